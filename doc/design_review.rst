@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan of Qufu-FXRX was reviewed by reading it against the requirements,
+working concrete cases through it and recomputing its budgets. The first
+review covered ordinary operation, limits and errors, and budgets
+(findings R1 to R16). A second reading of the plan added cases S1 to S6.
+Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Rate adaptation at the output, after pace, credit and an output
+       pair are spent: an inserted idle after a four-word grant needs a
+       fifth pair, and a deleted word keeps its credit.
+     - serious
+     - Insertion and deletion moved to W2, before pairing. The read side
+       only reads at pace, with credits.
+     - ``ppm``; the scoreboard's check that pairs never exceed credits
+   * - R2
+     - Deletion of whole two-idle words: at minimum gap no such word
+       forms, and an 80-slot client at +200 ppm overflows in about 1.8 ms.
+     - serious
+     - Single idle blocks are deleted in stream order at W2.
+     - ``ppm`` with minimum-gap packets
+   * - R3
+     - A 16-entry write queue overflows when 16 aligned clients complete
+       words for one bank in one window.
+     - serious
+     - Bank is ``(offset + 3c) mod 7``, four write ports, and a 32-entry
+       queue derived from the worst case at 24 clients (specification,
+       section Write queue).
+     - ``queue_worst`` reads ``QUEUE_PEAK`` and ``QUEUE_LOST``; RTL
+       assertion on lost words
+   * - R4
+     - With 22 words a slot the region wrap put two consecutive words in
+       one bank, so a multi-word grant read one bank twice.
+     - serious
+     - Regions of whole rows, 21 words a slot.
+     - ``queue_worst`` with 1-slot and odd-slot clients across wraps; RTL
+       assertion of distinct read banks
+   * - R5
+     - A calendar switch by ring write cannot line up with the far end,
+       so a moved slot's blocks enter the wrong client, and a resized
+       region can overwrite a neighbour.
+     - serious
+     - The switch is hitless only for unchanged clients. A changed client
+       is disabled and re-enabled, and regions are written only while
+       disabled.
+     - ``calendar_switch``
+   * - R6
+     - A ring reset alone with the request toggle at 1 repeats the last
+       write. A core reset alone drops the acknowledge while ring
+       accesses are still taken.
+     - serious
+     - Four-phase handshake resting at zero, and a synchronized
+       core-in-reset flag that answers with status ``CORE_RESET``.
+     - ``core_reset``, ``ring_reset``, ``both_resets``
+   * - R7
+     - Static IR drop: about 1.9 W/mm2 in the bank band reads 3.1% to 6.4%
+       against 2.4%, depending on the feed points.
+     - serious
+     - Pad footprints as feed points, wide M8 and M9 straps for both
+       nets, the bump array centred on the die and the band on a bump
+       row, hot-spot straps and vias.
+     - Placement-stage IR estimate; ``signoff ir`` on ``virus``
+   * - R8
+     - Buses crossing the bank band east to west find about 1,280 tracks
+       for about 1,150 wires before clock, BIST and power.
+     - serious
+     - Band across the middle with north-south channels, write strip
+       north, read strip south, M6 over the band for power.
+     - Global-route congestion map and overflow
+   * - R9
+     - The read arbiter is about 50 logic levels; a plain two-stage split
+       grants from stale counts and halves an 80-slot client's rate.
+     - serious
+     - Two stages with a bypass of the previous cycle's grants, write
+       banks picked a cycle ahead, both in the Murphi pipeline model.
+     - Murphi models; ``one_client``; placed timing of the arbiter
+   * - R10
+     - The planned structures come to about 70,000 cells against 50,000.
+     - serious
+     - Cells counted at the first synthesis, ``CLIENTS`` set nearest
+       50,000 and the planned size corrected with its reason if still off.
+     - Synthesis cell report by unit
+   * - R11
+     - The write queue picked writes in one cycle while grants used the
+       SRAM two cycles later, so a write could take a granted bank.
+     - moderate
+     - The queue picks for the same SRAM cycle, one cycle ahead of the
+       grants.
+     - RTL assertion of one access a bank a cycle
+   * - R12
+     - The virus gives five accesses on seven banks, so not every bank
+       works every cycle.
+     - minor
+     - SRAM power for IR stays at every cycle, as required, about 1.4
+       times the real activity.
+     - None needed
+   * - R13
+     - A core reset alone refuses credits, so the packet side's pool no
+       longer matches.
+     - moderate
+     - The packet side's pool resets with ``core_rst_n`` (integration
+       notes), and counters restart from a ``CREDIT_POOL`` write (S2).
+     - ``core_reset``
+   * - R14
+     - A fault could race the client's words still in the write queue,
+       leaving stale written marks in the next lap.
+     - moderate
+     - Queue entries and written marks carry the client's epoch.
+     - Murphi models; ``fault``
+   * - R15
+     - An 80 ps skew target does not give the 30 ps port-register window
+       for registers 250 um apart.
+     - moderate
+     - Balanced west and east clock trunks; the skew script reports the
+       port registers.
+     - Skew script; ``signoff clocks``
+   * - R16
+     - Channels were unsized, and the seventh bank had no partner.
+     - moderate
+     - Channels about 10 um wide, designed with the band.
+     - Floorplan script and placement density map
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The virus toggles every payload bit each block, but pairing
+       ``P, ~P, P, ~P`` gives every word ``{P, ~P}``, so write data, read
+       data and outputs never change and IR signs off on too little power.
+     - serious
+     - The virus sends ``X, X, ~X, ~X`` in one global phase, so a client's
+       consecutive words complement each other, and the run checks the
+       output toggle rate.
+     - ``virus`` (``FIGURE out_toggle_pct``)
+   * - S2
+     - Packet credits had no defined start after a core reset: a counter
+       reset to 0 hangs an empty client, one reset to 8 overruns a busy
+       one.
+     - serious
+     - Counters reset to 0 and unarmed. A ``CREDIT_POOL`` write, made
+       with the packet side drained, loads and arms them. Disable and
+       enable keep them.
+     - ``core_reset``, ``backpressure``
+   * - S3
+     - A client carrying continuous remote fault has no idle or
+       terminate block, so it can be neither deleted from nor inserted
+       into, and it falsely goes to local fault.
+     - serious
+     - An ordered set equal to the previous ordered set can be deleted,
+       and an idle can be inserted after an ordered set. An ordered set
+       counts as a packet boundary.
+     - ``ppm`` with continuous remote fault at +200 and -200 ppm
+   * - S4
+     - Pace saved during a credit stall (50 words in 1,600 cycles) drains
+       a client held at 14 words by idle deletion into underflow.
+     - serious
+     - Pace saturates at 16 blocks (8 words), below the low threshold
+       that software must keep above 8 words, and is 0 while disabled.
+     - ``backpressure``
+   * - S5
+     - Scan capture is timed in no mode, although ``test_mode`` makes the
+       ring flops synchronous to ``core_clk``.
+     - serious
+     - Capture timed at 10 ns with ``test_mode`` 1 and ``scan_en`` 0, as
+       the constraints notes in the README describe.
+     - ``signoff timing`` in the test mode
+   * - S6
+     - No burst limit was agreed with deskew: 72 blocks in nine cycles at
+       full width put 36 words into a 32-entry queue.
+     - serious
+     - The interface limits the lanes to ``5k + 3`` blocks in any ``k``
+       cycles, and the queue depth is derived from that limit.
+     - ``queue_worst``

@@ -1,0 +1,555 @@
+Qufu-FXRX specification
+=======================
+
+Qufu-FXRX is the receive client buffer of one 400G FlexE group. It takes
+the group's 66b blocks from deskew and calendar extraction on eight lanes,
+maps each calendar slot to its client, adapts each client's rate by idle
+insertion and deletion, pairs each client's blocks into two-block words
+and holds the words in seven SRAM banks. A paced read side sends each
+client's words to the packet side against per-client credits, and sends
+local fault for a client that is lost or overflows. A register ring on its
+own clock holds the configuration and starts memory BIST.
+
+The ports, registers and the outcome of colliding requests are in the
+Qufu-FXRX interface guide. This document gives the units, their pipeline
+and the sizes and margins that follow from them. The block is hardened
+flat as ``qufu_fxrx`` in ASAP7 at 1.25 GHz.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``CLIENTS``
+     - 16
+     - Client contexts (12 to 24 accepted). Client IDs are 5 bits wide.
+   * - ``LANES``
+     - 8
+     - Block lanes in; four pairs (eight blocks) out.
+   * - ``SLOTS``
+     - 80
+     - Calendar slots of 5G. One calendar round takes 16 cycles at five
+       blocks a cycle.
+   * - ``BANKS``
+     - 7
+     - Each a ``fakeram_256x128`` (two 64-bit payloads) beside a
+       ``fakeram7_256x32`` (side word).
+   * - ``GRANTS``
+     - 4
+     - Word reads granted a cycle, one output pair each.
+   * - ``WRITE_PORTS``
+     - 4
+     - Word writes a cycle from the write queue.
+   * - ``QUEUE_DEPTH``
+     - 32
+     - Write queue entries (section Write queue).
+   * - ``PACE_LIMIT``
+     - 16
+     - Blocks of pace that a client can save (8 words).
+   * - ``EPOCH_BITS``
+     - 2
+     - Width of a client's epoch.
+   * - ``LAP_BITS``
+     - 9
+     - Width of a client's lap count (word offset divided by seven).
+
+The line rate of the group is 80 slots of 5G, one block a slot every 16
+cycles at 1.25 GHz, so five blocks a cycle. The FlexE overhead takes about
+49 ppm of each PHY, and the far end may run 200 ppm off, so the average
+input rate per client is within 250 ppm of its slots.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (0.8 ns) clocks everything except the ring stop, which runs on
+``ring_clk`` (10 ns), asynchronous. In ``test_mode`` the ring domain is
+clocked by ``core_clk`` through ``fxrx_clock_mux`` (instance
+``u_ring_clock_mux``), so scan has one clock.
+
+Each reset goes through ``fxrx_reset_sync`` (instances
+``u_core_reset_sync`` and ``u_ring_reset_sync``): two flops with
+asynchronous clear, released on the clock edge. In ``test_mode`` the
+synchronizer is bypassed and the port drives the reset directly, so the
+tester controls it. Every other flop takes the synchronized reset as a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Data flops that need no reset have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Mode
+     - Settings
+     - What is timed
+   * - ``func``
+     - test_mode 0, scan_en 0
+     - Operation at 0.8 ns, ring at 10 ns, crossings bounded.
+   * - ``bist``
+     - test_mode 0, scan_en 0
+     - Memory BIST at 0.8 ns, with the wrappers' test multiplexers
+       selecting the BIST controller.
+   * - ``shift``
+     - test_mode 1, scan_en 1
+     - Scan shift at 10 ns through 16 chains.
+
+The minimum reset length is 80 ns for either reset. It covers the two
+synchronizer flops and the one-cycle synchronous clear of the slow
+domain (30 ns), the two-flop synchronization of the core-in-reset flag
+into the ring domain and the abort of a ring access in flight (three
+``ring_clk`` cycles, 30 ns), with a margin of two ``ring_clk`` cycles.
+
+Write side
+----------
+
+A block spends one cycle in each write stage, and two in W2. Stage
+outputs are registered at the end of the stage.
+
+W0, input registers
+~~~~~~~~~~~~~~~~~~~
+
+``fxrx_lane_input`` registers ``lane_valid``, ``lane_slot`` and
+``lane_block`` straight from the ports, near the west edge. The valid
+flops are cleared by reset; while the core is in reset, and in the first
+cycle after it, they stay 0.
+
+W1, block check and slot map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fxrx_block_check`` (one a lane) checks the sync header and block type
+(interface guide, section Block lanes in) and classifies the block for
+W2. A bad block is replaced by an error block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Code
+     - Kind
+     - Block
+   * - 0
+     - ``DATA``
+     - Sync header data.
+   * - 1
+     - ``IDLE``
+     - Type 0x1E, all eight control codes 0x00.
+   * - 2
+     - ``ORDERED``
+     - Type 0x4B.
+   * - 3
+     - ``START``
+     - Type 0x78.
+   * - 4
+     - ``TERMINATE``
+     - Types 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF.
+   * - 5
+     - ``CONTROL``
+     - Any other type 0x1E block, including the error block.
+
+The slot indexes the write side's active calendar in ``fxrx_calendar``
+(80 entries of valid and client). A slot above 79, or an invalid entry,
+drops the block and counts it.
+
+W2, rate adaptation and pairing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fxrx_pairer`` works in lane order, in two cycles. In the first (W2a)
+it takes or drops each block, finds the client's earlier blocks in the
+cycle and decides deletion and insertion (interface guide, section Block
+lanes in). In the second (W2b) it gives each surviving block its rank
+among the client's blocks of the cycle, counting the client's held
+half-word first, and pairs them. Each cycle closes its own per-client
+loop: W2a holds the boundary flag and the previous block, W2b the held
+half-word and the write position. A single cycle came to about 25 gate
+levels, against about 20 at the slow corner. A lane that holds an inserted idle counts
+as two blocks: its own, then the idle.
+
+A block with an odd rank (1, 3, 5, ...) is a second half, and completes a
+word with the block of rank one lower. So every lane completes at most
+one word, a cycle completes at most eight, and one client at most four.
+The word is produced at the lane of its second half, so the write queue
+has eight entry ports, one a lane. The last unpaired block of a client
+becomes its held half-word.
+
+Per client the pairer keeps the held half-word, the packet-boundary flag
+and the write position. Blocks of a client that is disabled or in fault
+are dropped, and so are blocks of a filling client before its first
+packet boundary (which is stored). A change of the client's epoch clears
+the held half-word, the boundary flag and the write position. A client
+whose epoch changes between W2a and W2b has that cycle's blocks dropped,
+so no word of an old epoch is counted in the new one.
+
+The write position is kept as a lap and a column: word offset ``n`` of the
+epoch has lap ``n div 7`` and column ``n mod 7``. It lies in bank
+``(column + 3c) mod 7`` of client ``c`` and in row
+``first_row + (lap mod rows)``. Because a region is whole rows, any four
+consecutive words of a client are in four different banks, also across
+the region's wrap (review finding R4), and clients with the same slot
+pattern start in different banks (R3).
+
+Write queue
+~~~~~~~~~~~
+
+``fxrx_write_queue`` (W3) holds completed words until their bank is free.
+Each entry holds the word (128 payload bits and two control flags), its
+client, epoch, bank and row. Up to eight entries are written in a cycle
+and up to four leave.
+
+In every cycle the queue picks the writes of one SRAM cycle: for each bank
+its oldest live entry, and of the banks that have one, at most four by a
+priority that rotates over the seven banks every cycle. An entry whose
+epoch is no longer its client's is freed without a write. The pick is
+registered, and in the next cycle its bank mask goes to the arbiter's
+second stage, which grants reads for the same SRAM cycle on the other
+banks only (R11). The picked entries' data are read out in that cycle and
+registered into the banks' write registers, aligned with the grants.
+
+A written mark (client, bank, epoch) for each picked live entry goes to
+the client contexts in the cycle after the pick, so a word becomes
+readable two SRAM cycles before it can first be read.
+
+Depth. The worst case at ``CLIENTS = 24`` is every client holding a
+half-word whose next word lies in one bank (R3). With the burst limit of
+``5k + 3`` blocks in ``k`` cycles, the 24 second halves arrive in five
+cycles and that bank writes one a cycle, which leaves 20 entries. The
+next 24 blocks are first halves and leave 15. The next 24 complete words
+for the following bank while two banks drain, and the queue peaks at 29
+to 30 entries, which repeats bank by bank but does not grow, because each
+wave meets one more draining bank. ``QUEUE_DEPTH = 32`` covers this. The
+testbench drives this case and asserts the bound, and the queue counts
+any lost word in ``QUEUE_LOST``.
+
+Buffer
+------
+
+Each bank has a ``fakeram_256x128`` and a ``fakeram7_256x32``, behind
+``fxrx_sram_payload`` and ``fxrx_sram_side``, and its own bank-local
+registers in ``fxrx_bank``: an access register (chip enable, write
+enable, row, write data) placed next to the macros' pins, and a capture
+register for the read data. The macros are clocked by ``core_clk``
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - Payload [63:0]
+     - First block's payload (block bits [65:2]).
+   * - Payload [127:64]
+     - Second block's payload.
+   * - Side [1:0]
+     - Control flags of the first and second block (1 = control).
+   * - Side [17:2]
+     - Even parity of each payload byte, byte ``k`` at bit ``2 + k``.
+   * - Side [22:18]
+     - Client tag.
+   * - Side [31:23]
+     - Spare, written 0.
+
+The parity and client tag are computed in the bank from the write data.
+On a read, a byte whose parity fails turns its block into an error
+block, and a client tag that differs from the granted client turns both
+blocks into error blocks. Either counts in ``PARITY_ERRORS``.
+
+Client context
+--------------
+
+``fxrx_client_context`` holds one context a client:
+
+* state (disabled, filling, running, fault) and epoch;
+* fill: words enqueued and not yet granted (+4 and -4 at most in one
+  cycle);
+* the read position as lap, column and row;
+* the written laps of each of the seven columns;
+* pace (0 to ``PACE_LIMIT`` blocks) and credits (0 to 255, armed flag).
+
+Readable prefix. Words of one bank are written oldest first, and a
+client's words of one column all lie in one bank, so the words of a
+column are written in offset order. A column's written-lap count then
+says exactly which of its words are written: word (lap ``L``, column
+``j``) is written when the count of column ``j`` has passed ``L``. A read
+is allowed only for a word that is written with every older word of the
+client written, which is the run of written words from the read
+position. The arbiter needs at most eight words of it.
+
+Fill, pace and credits change as follows in each cycle:
+
+* fill grows by the client's completed words at W2 and falls by its
+  grants of the current epoch;
+* pace grows by the read calendar walker's blocks for the client,
+  saturating at ``PACE_LIMIT``, and falls by two blocks for every grant;
+  it is held at 0 while the client is disabled;
+* credits grow by credit returns once armed and fall by one for every
+  grant, read or local fault.
+
+A grant of an old epoch still uses its pace and credit, because its pair
+is sent. Written marks and grants of an old epoch do not change the
+new epoch's fill, read position or written laps.
+
+Overflow is a word that would make fill exceed ``7 * rows``. Underflow is
+fill 0 while a running client's pace is at ``PACE_LIMIT``. Either takes
+the client to fault (interface guide, section Client contexts). The
+epoch advances when the client is enabled, when it is disabled and on a
+fault, so the queue frees every word of the old epoch. Words that W2
+completed for the old epoch reach the context in the fault cycle, and are
+not counted. The state machine goes disabled to filling (enable written 1), filling to
+running (fill at or above the start threshold), running or filling to
+fault, fault to filling (next cycle), and any state to disabled (enable
+written 0).
+
+Read side
+---------
+
+R0, pacing
+~~~~~~~~~~
+
+``fxrx_pacer`` walks the read side's active calendar five slots a cycle,
+so one round takes 16 cycles, and adds one block of pace to each valid
+slot's client. It switches calendars when it wraps to slot 0. The
+per-client additions (0 to 5 blocks) are registered before they reach the
+contexts. Because rate adaptation on the write side holds each client's
+fill, the read side never inserts or deletes.
+
+R1 and R2, arbiter
+~~~~~~~~~~~~~~~~~~
+
+``fxrx_read_arbiter`` grants up to four words a cycle in two stages
+(R9). The contexts absorb a cycle's grants one cycle after the grants are
+registered.
+
+Stage 1, in cycle ``t``, reads the contexts (which hold every grant
+decided up to cycle ``t - 2``) and subtracts the grants decided in cycle
+``t - 1``. For each client it computes a request count: for a running
+client the least of its pace words, readable words from the adjusted read
+position, credits and four; for a filling or fault client, the least of
+its pace words, credits and four, as local-fault pairs that need no bank.
+It then picks up to four requesting clients by a priority that rotates
+past the last client granted, and registers them with their counts,
+their first bank and row, and whether they are fault pairs.
+
+Stage 2, in cycle ``t + 1``, takes the four candidates in order. For each
+it first subtracts that client's grants of cycle ``t`` (the bypass), and
+moves its first bank and row on by as many words. It then grants the
+longest run of the client's next words whose banks are free: not picked
+by the write queue for this SRAM cycle and not granted to an earlier
+candidate. Local-fault pairs take no bank. Grants fill the pair slots in
+order, at most four. The grants are registered with their client, bank,
+row, epoch and fault flag, and a per-client grant count.
+
+R3 to R8, read pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - R3
+     - ``fxrx_bank``
+     - The grant's row (or the write queue's row and data) enters the
+       bank's access register.
+   * - R4
+     - macros
+     - The SRAMs read or write on the clock edge.
+   * - R5
+     - ``fxrx_bank``
+     - The read data enter the bank's capture register.
+   * - R6
+     - ``fxrx_read_crossbar``
+     - Each pair slot takes the capture register of its bank (seven banks
+       to four pairs).
+   * - R7
+     - ``fxrx_format``
+     - Blocks are rebuilt with their sync headers, parity and tag are
+       checked, and local-fault pairs are inserted.
+   * - R8
+     - ``fxrx_output``
+     - The output registers, near the east edge, drive ``out_*``.
+
+A grant's client, bank and fault flag travel with it through R3 to R7.
+A granted read reaches ``out_*`` exactly six cycles after its grant,
+which the packet side's credit pool assumes.
+
+Credits
+~~~~~~~
+
+``fxrx_credit_input`` registers ``credit_valid`` and ``credit_client``
+near the east edge and counts the returns of each client in the cycle
+(0 to 4), which the contexts add in the next cycle.
+
+Configuration
+-------------
+
+``fxrx_ring_stop`` (``ring_clk``) receives ring packets, forwards what is
+not its own, answers ring registers itself and passes core register
+accesses to ``fxrx_register_bridge`` through a four-phase request and
+acknowledge. The request, the held address, operation and write data
+cross from ``ring_clk`` and the acknowledge with the held read data and
+status cross back, each handshake bit through ``fxrx_sync``. Both sides
+rest at zero, so a reset of either side alone creates no request (R6).
+The ring side starts a request only while the acknowledge reads 0.
+
+The core reset is synchronized into the ring domain as the core-in-reset
+flag. While it is set, the ring stop answers core accesses itself with
+status ``CORE_RESET`` and drops any request it has raised.
+
+``fxrx_config`` holds the configuration and status registers as
+``core_clk`` flops, clocked through ``fxrx_clock_gate`` cells that their
+write strobes enable, one gate for each register. ``fxrx_calendar`` holds
+the two calendars the same way, one gate for each group of four entries,
+and answers the slot lookups of both sides.
+
+Calendar switch. ``CONTROL.CALENDAR_SELECT`` names the wanted calendar.
+The write side adopts it for the whole of the first cycle in which any
+valid W0 lane carries slot 0, and the read side when its walker next
+starts a round. The switch is hitless only for clients whose slots are
+the same in both calendars (R5), because the lanes carry no calendar
+indication.
+
+Memory BIST
+-----------
+
+``fxrx_bist`` runs March C- on all fourteen macros together, at speed: up
+w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0, over 256 rows,
+with all-zero and all-one data. It takes 2,560 operations a macro, one a
+cycle, plus the read latency. Each ``fxrx_bank`` compares its macros'
+read data with the expected value two cycles after each read and keeps a
+fail flag a macro. The wrappers' test multiplexers give the BIST
+controller the macros while it runs. It starts from a ``BIST_CONTROL``
+write with every client disabled, and reports done and a fail bit a
+macro in ``BIST_STATUS``.
+
+Test
+----
+
+Every flop except the reset synchronizers is a scan flop, stitched into
+16 chains balanced within 10% by location. Clock gates pass the clock
+while ``scan_en`` is high. The scan ports stand in the RTL; ``scan_out``
+is tied low there and connected when the chains are stitched.
+
+Units
+-----
+
+One module a file, in ``rtl/``. Constants are in ``fxrx_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Module
+     - Content
+   * - ``qufu_fxrx``
+     - Top: units, reset synchronizers, ring clock mux.
+   * - ``fxrx_lane_input``
+     - W0 registers, eight ``fxrx_block_check``, W1 registers.
+   * - ``fxrx_block_check``
+     - Sync header and block type check, classification.
+   * - ``fxrx_calendar``
+     - Calendars A and B, lookups for both sides, switch.
+   * - ``fxrx_pairer``
+     - W2 for all clients.
+   * - ``fxrx_write_queue``
+     - W3, pick and write issue.
+   * - ``fxrx_client_context``
+     - Every client's context.
+   * - ``fxrx_pacer``
+     - Read calendar walker.
+   * - ``fxrx_read_arbiter``
+     - Stages 1 and 2.
+   * - ``fxrx_bank``
+     - Access and capture registers, parity, BIST compare.
+   * - ``fxrx_sram_payload``, ``fxrx_sram_side``
+     - Macro wrappers with test multiplexers.
+   * - ``fxrx_read_crossbar``
+     - R6.
+   * - ``fxrx_format``
+     - R7.
+   * - ``fxrx_output``
+     - R8.
+   * - ``fxrx_credit_input``
+     - Credit registers and counts.
+   * - ``fxrx_bist``
+     - March C- controller.
+   * - ``fxrx_ring_stop``
+     - Ring packets and ring registers.
+   * - ``fxrx_register_bridge``
+     - Core side of the crossing.
+   * - ``fxrx_config``
+     - Configuration and status registers.
+   * - ``fxrx_sync``, ``fxrx_reset_sync``, ``fxrx_clock_gate``,
+       ``fxrx_clock_mux``
+     - Cell wrappers.
+
+The signals between the units are listed in section Unit signals.
+
+Unit signals
+------------
+
+The top level ``qufu_fxrx`` names every signal between the units. All of
+them are registered at the unit that drives them, except the calendar
+lookups and the context outputs, which are functions of registers within
+the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Timing and meaning
+   * - ``w0_valid``, ``w0_slot``
+     - W0 registers.
+   * - ``lookup_valid``, ``lookup_client``
+     - The calendar entry of ``w0_slot`` in the calendar that the write
+       side uses in this cycle, within the cycle.
+   * - ``w1_*``
+     - W1 registers. ``w1_valid`` marks a checked block of an assigned
+       slot.
+   * - ``slot_drop_count``, ``bad_block_count``
+     - Registered with W1: drops and bad blocks of that cycle (0 to 8).
+   * - ``w2_*``
+     - W2 registers, one word at the lane of its second half.
+       ``w2_client_words`` gives each client's words of the cycle (0 to
+       4).
+   * - ``write_mask``
+     - The registered pick of the write queue. The arbiter's second
+       stage grants reads for the same SRAM cycle in this cycle.
+   * - ``mark_*``
+     - Written marks, registered one cycle after the pick.
+   * - ``issue_*``
+     - The picked words, one a bank, registered at the same edge as the
+       grants for that SRAM cycle.
+   * - ``client_*``
+     - Context registers of the current cycle, or functions of them
+       within the cycle. ``client_fill_high`` is fill at or above the
+       high threshold, and ``client_fill_low`` fill below the low
+       threshold, both registered. ``client_readable`` is the number of
+       consecutive written words from the read position (0 to 8).
+   * - ``pace_add``, ``credit_add``
+     - Registered per-client additions, applied by the contexts in the
+       next cycle.
+   * - ``grant_*``
+     - Stage 2 registers. ``grant_count`` counts every grant of a client
+       in the cycle, ``grant_read_count`` its reads, and
+       ``grant_epoch`` the epoch that stage 1 saw for it.
+   * - ``capture_*``, ``xbar_*``, ``format_*``
+     - R5, R6 and R7 registers.
+   * - ``bist_*``
+     - Registered outputs of the BIST controller. ``bist_fail`` holds a
+       sticky fail flag for each macro of a bank.
+   * - ``bridge_*``
+     - The ring side holds request, operation, address and write data in
+       ``ring_clk`` registers. The core side holds acknowledge, read data
+       and status in ``core_clk`` registers. Each side synchronizes the
+       other's handshake bit.
+   * - ``access_*``
+     - A one-cycle access strobe from the bridge. ``fxrx_config`` answers
+       with ``access_ready`` and its read data and status in the next
+       cycle.

@@ -1,0 +1,40 @@
+# Qufu-FXRX build
+
+SHELL := /bin/bash
+CONFIG := signoff/qufu_fxrx.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all lint bench mutants early ci signoff xcheck
+
+all: place
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  -y $(FLOW_HOME)/platforms/asap7/verilog/stdcell -f rtl/files.f --top-module qufu_fxrx
+
+# Run the testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Run the mutants on the RTL
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+# Check no control output is unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Judge the constraints and taps on the placed database
+early: | $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
+
+# Checks of every landing
+ci: bench xcheck place check-floorplan early
+
+# Full sign-off from a clean checkout
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)

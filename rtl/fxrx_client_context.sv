@@ -1,0 +1,317 @@
+// Client contexts
+
+module fxrx_client_context
+  import fxrx_pkg::*;
+#(
+  parameter int CLIENTS = 16
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // configuration
+  input  logic [CLIENTS-1:0] client_enable,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
+  input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
+  input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
+  input  logic [CLIENTS-1:0] credit_load,
+  input  logic [CREDIT_BITS-1:0] credit_load_value,
+
+  // write side
+  input  logic [CLIENTS-1:0][2:0] w2_client_words,
+  input  logic [WRITE_PORTS-1:0] mark_valid,
+  input  logic [WRITE_PORTS-1:0][CLIENT_BITS-1:0] mark_client,
+  input  logic [WRITE_PORTS-1:0][BANK_BITS-1:0] mark_bank,
+  input  logic [WRITE_PORTS-1:0][EPOCH_BITS-1:0] mark_epoch,
+
+  // read side
+  input  logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add,
+  input  logic [CLIENTS-1:0][2:0] credit_add,
+  input  logic [CLIENTS-1:0][GRANT_COUNT_BITS-1:0] grant_count,
+  input  logic [CLIENTS-1:0][GRANT_COUNT_BITS-1:0] grant_read_count,
+  input  logic [CLIENTS-1:0][EPOCH_BITS-1:0] grant_epoch,
+
+  // context
+  output logic [CLIENTS-1:0][1:0] client_state,
+  output logic [CLIENTS-1:0][EPOCH_BITS-1:0] client_epoch,
+  output logic [CLIENTS-1:0] client_fill_high,
+  output logic [CLIENTS-1:0] client_fill_low,
+  output logic [CLIENTS-1:0][FILL_BITS-1:0] client_fill,
+  output logic [CLIENTS-1:0][PACE_BITS-1:0] client_pace,
+  output logic [CLIENTS-1:0][CREDIT_BITS-1:0] client_credits,
+  output logic [CLIENTS-1:0] client_credit_armed,
+  output logic [CLIENTS-1:0] client_credit_overrun,
+  output logic [CLIENTS-1:0][2:0] client_read_column,
+  output logic [CLIENTS-1:0][ROW_BITS-1:0] client_read_row,
+  output logic [CLIENTS-1:0][READABLE_BITS-1:0] client_readable,
+  output logic [CLIENTS-1:0] overflow_event,
+  output logic [CLIENTS-1:0] underflow_event
+);
+
+  localparam int COLUMNS = BANKS;
+  localparam int WINDOW = 8;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_client
+
+    // context registers
+    logic [1:0] state_q;
+    logic [EPOCH_BITS-1:0] epoch_q;
+    logic [FILL_BITS-1:0] fill_q;
+    logic [2:0] column_q;
+    logic [ROW_BITS-1:0] row_q;
+    logic [COLUMNS-1:0][LAP_BITS-1:0] ahead_q;
+    logic [READABLE_BITS-1:0] readable_q;
+    logic [PACE_BITS-1:0] pace_q;
+    logic [CREDIT_BITS-1:0] credits_q;
+    logic armed_q;
+    logic overrun_q;
+    logic fill_high_q;
+    logic fill_low_q;
+    logic overflow_q;
+    logic underflow_q;
+
+    // next state
+    logic [1:0] state_next;
+    logic [EPOCH_BITS-1:0] epoch_next;
+    logic restart;
+    logic active;
+    logic overflow;
+    logic underflow;
+    logic [2:0] words;
+    logic [GRANT_COUNT_BITS-1:0] reads;
+    logic [FILL_BITS:0] fill_sum;
+    logic [FILL_BITS:0] capacity;
+    logic [FILL_BITS-1:0] fill_kept;
+    logic [FILL_BITS-1:0] fill_next;
+    logic [3:0] position;
+    logic lap_wrap;
+    logic [ROW_BITS-1:0] last_row;
+    logic [ROW_BITS-1:0] row_after;
+    logic [2:0] column_next;
+    logic [ROW_BITS-1:0] row_next;
+    logic [COLUMNS-1:0] marked;
+    logic [COLUMNS-1:0] consumed;
+    logic [COLUMNS-1:0][LAP_BITS-1:0] ahead_next;
+    logic [COLUMNS-1:0] first_written;
+    logic [COLUMNS-1:0] second_written;
+    logic [WINDOW+GRANTS-1:0] words_written;
+    logic [WINDOW-1:0] window;
+    logic [WINDOW-1:0] run;
+    logic [READABLE_BITS-1:0] readable_next;
+    logic [PACE_BITS+1:0] pace_sum;
+    logic [PACE_BITS-1:0] pace_next;
+    logic [CREDIT_BITS:0] credit_sum;
+    logic [CREDIT_BITS-1:0] credits_next;
+    logic armed_next;
+    logic overrun_next;
+
+    // decode the cycle's words and reads
+    assign active = (state_q == STATE_FILLING) || (state_q == STATE_RUNNING);
+    assign words = active ? w2_client_words[c] : 3'd0;
+    assign reads = (grant_epoch[c] == epoch_q) ? grant_read_count[c] : '0;
+
+    // check the region bounds
+    assign fill_sum = {1'b0, fill_q} + (FILL_BITS + 1)'(words);
+    assign capacity = ((FILL_BITS + 1)'(region_rows[c]) << 3) - (FILL_BITS + 1)'(region_rows[c]);
+    assign overflow = active && (fill_sum > capacity);
+    assign underflow = (state_q == STATE_RUNNING) && (fill_q == '0) && (pace_q == PACE_BITS'(PACE_LIMIT));
+
+    // step the state machine
+    always_comb begin
+      state_next = state_q;
+      epoch_next = epoch_q;
+      restart = 1'b0;
+      if (!client_enable[c]) begin
+        state_next = STATE_DISABLED;
+        if (state_q != STATE_DISABLED) begin
+          epoch_next = epoch_q + 1'b1;
+        end
+      end else if (state_q == STATE_DISABLED) begin
+        state_next = STATE_FILLING;
+        epoch_next = epoch_q + 1'b1;
+        restart = 1'b1;
+      end else if (active && (overflow || underflow)) begin
+        state_next = STATE_FAULT;
+        epoch_next = epoch_q + 1'b1;
+        restart = 1'b1;
+      end else if (state_q == STATE_FAULT) begin
+        state_next = STATE_FILLING;
+      end else if (state_q == STATE_FILLING && fill_q >= threshold_start[c]) begin
+        state_next = STATE_RUNNING;
+      end
+    end
+
+    // update the fill
+    assign fill_kept = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(reads));
+    assign fill_next = restart ? '0 : fill_kept;
+
+    // move the read position
+    assign position = {1'b0, column_q} + 4'(reads);
+    assign lap_wrap = (position >= 4'(COLUMNS));
+    assign last_row = region_first_row[c] + region_rows[c] - 1'b1;
+    assign row_after = (row_q == last_row) ? region_first_row[c] : row_q + 1'b1;
+    assign column_next = lap_wrap ? 3'(position - 4'(COLUMNS)) : position[2:0];
+    assign row_next = lap_wrap ? row_after : row_q;
+
+    // decode written marks and reads by column
+    always_comb begin
+      for (int j = 0; j < COLUMNS; j++) begin
+        marked[j] = 1'b0;
+        for (int p = 0; p < WRITE_PORTS; p++) begin
+          if (mark_valid[p]
+              && mark_client[p] == CLIENT_BITS'(c)
+              && mark_bank[p] == BANK_BITS'((j + 3 * c) % COLUMNS)
+              && mark_epoch[p] == epoch_q) begin
+            marked[j] = 1'b1;
+          end
+        end
+        consumed[j] = 1'b0;
+        for (int v = 0; v < COLUMNS; v++) begin
+          if (column_q == 3'(v) && 3'((j + COLUMNS - v) % COLUMNS) < reads) begin
+            consumed[j] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // count written laps ahead of the read position
+    always_comb begin
+      for (int j = 0; j < COLUMNS; j++) begin
+        ahead_next[j] = ahead_q[j] + LAP_BITS'(marked[j]) - LAP_BITS'(consumed[j]);
+        first_written[j] = (ahead_q[j] != '0) || marked[j];
+        second_written[j] = (ahead_q[j] > LAP_BITS'(1)) || ((ahead_q[j] != '0) && marked[j]);
+      end
+    end
+
+    // find the written run from the next read position
+    always_comb begin
+      words_written = '0;
+      for (int v = 0; v < COLUMNS; v++) begin
+        if (column_q == 3'(v)) begin
+          for (int u = 0; u < WINDOW + GRANTS; u++) begin
+            if (u < COLUMNS) begin
+              words_written[u] = first_written[(v + u) % COLUMNS];
+            end else begin
+              words_written[u] = second_written[(v + u - COLUMNS) % COLUMNS];
+            end
+          end
+        end
+      end
+      window = words_written[4'(reads) +: WINDOW];
+      for (int i = 0; i < WINDOW; i++) begin
+        run[i] = 1'b1;
+        for (int m = 0; m <= i; m++) begin
+          run[i] = run[i] & window[m];
+        end
+      end
+      readable_next[3] = run[7];
+      readable_next[2] = run[3] & ~run[7];
+      readable_next[1] = (run[1] & ~run[3]) | (run[5] & ~run[7]);
+      readable_next[0] = (run[0] & ~run[1]) | (run[2] & ~run[3]) | (run[4] & ~run[5]) | (run[6] & ~run[7]);
+    end
+
+    // update the pace
+    assign pace_sum = (PACE_BITS + 2)'(pace_q) + (PACE_BITS + 2)'(pace_add[c]) - (PACE_BITS + 2)'({grant_count[c], 1'b0});
+    always_comb begin
+      if (!client_enable[c] || state_q == STATE_DISABLED) begin
+        pace_next = '0;
+      end else if (pace_sum[PACE_BITS+1]) begin
+        pace_next = '0;
+      end else if (pace_sum > (PACE_BITS + 2)'(PACE_LIMIT)) begin
+        pace_next = PACE_BITS'(PACE_LIMIT);
+      end else begin
+        pace_next = PACE_BITS'(pace_sum);
+      end
+    end
+
+    // update the credits
+    assign credit_sum = {1'b0, credits_q} + (CREDIT_BITS + 1)'(armed_q ? credit_add[c] : 3'd0);
+    always_comb begin
+      armed_next = armed_q;
+      overrun_next = overrun_q;
+      if (credit_load[c]) begin
+        credits_next = credit_load_value;
+        armed_next = 1'b1;
+        overrun_next = 1'b0;
+      end else if (credit_sum[CREDIT_BITS]) begin
+        credits_next = {CREDIT_BITS{1'b1}} - CREDIT_BITS'(grant_count[c]);
+        overrun_next = 1'b1;
+      end else begin
+        credits_next = credit_sum[CREDIT_BITS-1:0] - CREDIT_BITS'(grant_count[c]);
+      end
+    end
+
+    // register the context
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state_q <= STATE_DISABLED;
+        epoch_q <= '0;
+        fill_q <= '0;
+        column_q <= '0;
+        row_q <= '0;
+        ahead_q <= '0;
+        readable_q <= '0;
+        pace_q <= '0;
+        credits_q <= '0;
+        armed_q <= 1'b0;
+        overrun_q <= 1'b0;
+        fill_high_q <= 1'b0;
+        fill_low_q <= 1'b0;
+        overflow_q <= 1'b0;
+        underflow_q <= 1'b0;
+      end else begin
+        state_q <= state_next;
+        epoch_q <= epoch_next;
+        fill_q <= fill_next;
+        column_q <= restart ? 3'd0 : column_next;
+        row_q <= restart ? region_first_row[c] : row_next;
+        ahead_q <= restart ? '0 : ahead_next;
+        readable_q <= restart ? '0 : readable_next;
+        pace_q <= pace_next;
+        credits_q <= credits_next;
+        armed_q <= armed_next;
+        overrun_q <= overrun_next;
+        // compare before the restart mux, which only adds depth
+        fill_high_q <= !restart && (fill_kept >= threshold_high[c]);
+        fill_low_q <= restart || (fill_kept < threshold_low[c]);
+        overflow_q <= client_enable[c] && active && overflow;
+        underflow_q <= client_enable[c] && active && underflow;
+      end
+    end
+
+    // drive the outputs from the registers
+    assign client_state[c] = state_q;
+    assign client_epoch[c] = epoch_q;
+    assign client_fill[c] = fill_q;
+    assign client_pace[c] = pace_q;
+    assign client_credits[c] = credits_q;
+    assign client_credit_armed[c] = armed_q;
+    assign client_credit_overrun[c] = overrun_q;
+    assign client_read_column[c] = column_q;
+    assign client_read_row[c] = row_q;
+    assign client_readable[c] = readable_q;
+    assign client_fill_high[c] = fill_high_q;
+    assign client_fill_low[c] = fill_low_q;
+    assign overflow_event[c] = overflow_q;
+    assign underflow_event[c] = underflow_q;
+
+    // check the counters
+    always_ff @(posedge clk) begin
+      if (rst_n && !restart) begin
+        for (int j = 0; j < COLUMNS; j++) begin
+          assert (!consumed[j] || first_written[j])
+            else $error("client %0d reads an unwritten word in column %0d", c, j);
+        end
+        assert ({1'b0, fill_sum} >= (FILL_BITS + 2)'(reads))
+          else $error("client %0d fill below zero", c);
+      end
+      if (rst_n && client_enable[c] && state_q != STATE_DISABLED) begin
+        assert (!pace_sum[PACE_BITS+1])
+          else $error("client %0d pace below zero", c);
+      end
+    end
+
+  end
+
+endmodule

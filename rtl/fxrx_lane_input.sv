@@ -1,0 +1,93 @@
+// Block lane input, W0 and W1
+
+module fxrx_lane_input
+  import fxrx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [LANES-1:0] lane_valid,
+  input  logic [LANES*SLOT_BITS-1:0] lane_slot,
+  input  logic [LANES*BLOCK_BITS-1:0] lane_block,
+
+  output logic [LANES-1:0] w0_valid,
+  output logic [LANES-1:0][SLOT_BITS-1:0] w0_slot,
+  input  logic [LANES-1:0] lookup_valid,
+  input  logic [LANES-1:0][CLIENT_BITS-1:0] lookup_client,
+
+  output logic [LANES-1:0] w1_valid,
+  output logic [LANES-1:0][CLIENT_BITS-1:0] w1_client,
+  output logic [LANES-1:0][KIND_BITS-1:0] w1_kind,
+  output logic [LANES-1:0][BLOCK_BITS-1:0] w1_block,
+  output logic [3:0] slot_drop_count,
+  output logic [3:0] bad_block_count
+);
+
+  logic [LANES-1:0][BLOCK_BITS-1:0] w0_block;
+  logic [LANES-1:0][BLOCK_BITS-1:0] checked_block;
+  logic [LANES-1:0][KIND_BITS-1:0] kind;
+  logic [LANES-1:0] bad;
+  logic [3:0] slot_drops;
+  logic [3:0] bad_blocks;
+
+  // add as a tree, since the drop count follows the calendar lookup in the same cycle
+  function automatic logic [3:0] count_lanes(input logic [LANES-1:0] mask);
+    logic [3:0][1:0] pairs;
+    logic [1:0][2:0] quads;
+    for (int pair = 0; pair < 4; pair++) begin
+      pairs[pair] = 2'(mask[2*pair]) + 2'(mask[2*pair+1]);
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      quads[quad] = 3'(pairs[2*quad]) + 3'(pairs[2*quad+1]);
+    end
+    return 4'(quads[0]) + 4'(quads[1]);
+  endfunction
+
+  // register the ports (W0)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w0_valid <= '0;
+    end else begin
+      w0_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w0_slot <= lane_slot;
+    w0_block <= lane_block;
+  end
+
+  // check each block
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    fxrx_block_check u_block_check (
+      .block         (w0_block[lane]),
+      .checked_block (checked_block[lane]),
+      .kind          (kind[lane]),
+      .bad           (bad[lane])
+    );
+  end
+
+  // count drops and bad blocks
+  assign slot_drops = count_lanes(w0_valid & ~lookup_valid);
+  assign bad_blocks = count_lanes(w0_valid & bad);
+
+  // register W1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w1_valid <= '0;
+      slot_drop_count <= '0;
+      bad_block_count <= '0;
+    end else begin
+      w1_valid <= w0_valid & lookup_valid;
+      slot_drop_count <= slot_drops;
+      bad_block_count <= bad_blocks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w1_client <= lookup_client;
+    w1_kind <= kind;
+    w1_block <= checked_block;
+  end
+
+endmodule

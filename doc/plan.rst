@@ -404,8 +404,9 @@ status ``CORE_RESET`` and drops any request it has raised.
 ``fxrx_config`` holds the configuration and status registers as
 ``core_clk`` flops, clocked through ``fxrx_clock_gate`` cells that their
 write strobes enable, one gate for each register. ``fxrx_calendar`` holds
-the two calendars the same way, one gate for each group of four entries,
-and answers the slot lookups of both sides.
+the two calendars the same way, one gate for each entry, and answers the
+slot lookups of both sides. Each entry first selects the write side's
+calendar, so the eight lane lookups search 80 entries, not 160.
 
 Calendar switch. ``CONTROL.CALENDAR_SELECT`` names the wanted calendar.
 The write side adopts it for the whole of the first cycle in which any
@@ -513,7 +514,8 @@ the cycle.
      - W1 registers. ``w1_valid`` marks a checked block of an assigned
        slot.
    * - ``slot_drop_count``, ``bad_block_count``
-     - Registered with W1: drops and bad blocks of that cycle (0 to 8).
+     - Drops and bad blocks of one cycle (0 to 8). The bad-block count is
+       registered with W1, the drop count one cycle later.
    * - ``w2_*``
      - W2 registers, one word at the lane of its second half.
        ``w2_client_words`` gives each client's words of the cycle (0 to

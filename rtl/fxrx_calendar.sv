@@ -36,44 +36,43 @@ module fxrx_calendar
   output logic switch_pending
 );
 
-  localparam int GROUPS = SLOTS / 4;
-
   logic [1:0][SLOTS-1:0][5:0] entry;
-  logic [1:0][SLOTS-1:0] usable;
-  logic [1:0][GROUPS-1:0] group_write;
-  logic [1:0][GROUPS-1:0] group_clk;
+  logic [1:0][SLOTS-1:0] entry_write;
+  logic [1:0][SLOTS-1:0] entry_clk;
+  logic [5:0] write_value;
 
   logic write_switch;
   logic write_calendar;
   logic read_switch;
   logic read_calendar;
+  logic [SLOTS-1:0][5:0] write_entry;
+  logic [WALK_SLOTS-1:0][5:0] walk_entry;
 
-  // store entries under clock gates
+  // clear every entry in reset through the write data
+  assign write_value = rst_n ? calendar_write_data : 6'd0;
+
+  // store entries under clock gates, one for each entry
+  // A gate for each entry leaves the 960 entry flops without a hold multiplexer, at the cost of
+  // 160 gates instead of 40.
   for (genvar calendar = 0; calendar < 2; calendar++) begin : g_calendar
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      assign group_write[calendar][group] = calendar_write && (calendar_write_b == 1'(calendar)) && (calendar_write_slot[SLOT_BITS-1:2] == (SLOT_BITS-2)'(group));
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
+      logic [5:0] value;
 
-      // run the clock in reset too, so that the synchronous clear is taken
+      assign entry_write[calendar][slot] = calendar_write && (calendar_write_b == 1'(calendar)) && (calendar_write_slot == SLOT_BITS'(slot));
+
+      // run the clock in reset too, so that the clear is taken
       fxrx_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (group_write[calendar][group] || !rst_n),
+        .enable      (entry_write[calendar][slot] || !rst_n),
         .test_enable (scan_en),
-        .gated_clk   (group_clk[calendar][group])
+        .gated_clk   (entry_clk[calendar][slot])
       );
 
-      for (genvar member = 0; member < 4; member++) begin : g_entry
-        logic [5:0] value;
-
-        always_ff @(posedge group_clk[calendar][group]) begin
-          if (!rst_n) begin
-            value <= '0;
-          end else if (group_write[calendar][group] && calendar_write_slot[1:0] == 2'(member)) begin
-            value <= calendar_write_data;
-          end
-        end
-
-        assign entry[calendar][4*group+member] = value;
+      always_ff @(posedge entry_clk[calendar][slot]) begin
+        value <= write_value;
       end
+
+      assign entry[calendar][slot] = value;
     end
   end
 
@@ -103,44 +102,39 @@ module fxrx_calendar
   assign switch_pending = calendar_select != active_write_calendar || calendar_select != active_read_calendar;
   assign calendar_write_refused = calendar_write_b == active_write_calendar || calendar_write_b == active_read_calendar || calendar_write_b == calendar_select;
 
-  // mark entries that name an existing client
+  // look up the write side's slots in the calendar in force
+  // The calendar is chosen per entry ahead of the eight lookups, so that each lane searches 80
+  // entries, not 160. An entry is usable when it is valid and names an existing client.
   always_comb begin
-    for (int calendar = 0; calendar < 2; calendar++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        usable[calendar][slot] = entry[calendar][slot][5] && entry[calendar][slot][4:0] < CLIENT_BITS'(CLIENTS);
-      end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_entry[slot] = write_calendar ? entry[1][slot] : entry[0][slot];
     end
-  end
-
-  // look up the write side's slots in both calendars, then choose
-  // The choice comes last because the switch depends on this cycle's slots, and the slot drop
-  // count in the lane input follows lookup_valid within the same cycle.
-  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0][5:0] found;
-
-      found = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        for (int calendar = 0; calendar < 2; calendar++) begin
-          found[calendar] |= {usable[calendar][slot], entry[calendar][slot][4:0]} & {6{w0_slot[lane] == SLOT_BITS'(slot)}};
-        end
-      end
-      lookup_valid[lane] = found[write_calendar][5];
-      lookup_client[lane] = found[write_calendar][4:0];
-    end
-  end
-
-  // look up the walker's slots
-  always_comb begin
-    for (int member = 0; member < WALK_SLOTS; member++) begin
       logic [5:0] found;
 
       found = '0;
-      for (int group = 0; group < WALK_GROUPS; group++) begin
-        found |= {usable[read_calendar][WALK_SLOTS*group+member], entry[read_calendar][WALK_SLOTS*group+member][4:0]} & {6{walk_group == 4'(group)}};
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        found |= write_entry[slot] & {6{w0_slot[lane] == SLOT_BITS'(slot)}};
       end
-      walk_entry_valid[member] = found[5];
-      walk_entry_client[member] = found[4:0];
+      lookup_valid[lane] = found[5] && found[4:0] < CLIENT_BITS'(CLIENTS);
+      lookup_client[lane] = found[4:0];
+    end
+  end
+
+  // look up the walker's slots in both calendars, then choose
+  always_comb begin
+    for (int member = 0; member < WALK_SLOTS; member++) begin
+      logic [1:0][5:0] found;
+
+      found = '0;
+      for (int group = 0; group < WALK_GROUPS; group++) begin
+        for (int calendar = 0; calendar < 2; calendar++) begin
+          found[calendar] |= entry[calendar][WALK_SLOTS*group+member] & {6{walk_group == 4'(group)}};
+        end
+      end
+      walk_entry[member] = found[read_calendar];
+      walk_entry_valid[member] = walk_entry[member][5] && walk_entry[member][4:0] < CLIENT_BITS'(CLIENTS);
+      walk_entry_client[member] = walk_entry[member][4:0];
     end
   end
 

@@ -52,6 +52,22 @@ module fxrx_client_context
   localparam int COLUMNS = BANKS;
   localparam int WINDOW = 8;
 
+  // lap counter taps (x^9 + x^5 + 1) and its first two states
+  localparam int LAP_TAP = 5;
+  localparam logic [LAP_BITS-1:0] LAP_ZERO = '0;
+  localparam logic [LAP_BITS-1:0] LAP_ONE = 9'b000000001;
+
+  // decode the written marks' banks once for every client
+  logic [WRITE_PORTS-1:0][BANKS-1:0] mark_bank_hot;
+
+  always_comb begin
+    for (int p = 0; p < WRITE_PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        mark_bank_hot[p][b] = (mark_bank[p] == BANK_BITS'(b));
+      end
+    end
+  end
+
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
 
     // context registers
@@ -74,7 +90,7 @@ module fxrx_client_context
     // next state
     logic [1:0] state_next;
     logic [EPOCH_BITS-1:0] epoch_next;
-    logic restart;
+    logic clear;
     logic active;
     logic overflow;
     logic underflow;
@@ -83,7 +99,6 @@ module fxrx_client_context
     logic [FILL_BITS:0] fill_sum;
     logic [FILL_BITS:0] capacity;
     logic [FILL_BITS-1:0] fill_kept;
-    logic [FILL_BITS-1:0] fill_next;
     logic [3:0] position;
     logic lap_wrap;
     logic [ROW_BITS-1:0] last_row;
@@ -96,8 +111,8 @@ module fxrx_client_context
     logic [COLUMNS-1:0] first_written;
     logic [COLUMNS-1:0] second_written;
     logic [WINDOW+GRANTS-1:0] words_written;
-    logic [WINDOW-1:0] window;
-    logic [WINDOW-1:0] run;
+    logic [WINDOW+GRANTS-1:0] run;
+    logic [WINDOW-1:0] run_left;
     logic [READABLE_BITS-1:0] readable_next;
     logic [PACE_BITS+1:0] pace_sum;
     logic [PACE_BITS-1:0] pace_next;
@@ -121,7 +136,6 @@ module fxrx_client_context
     always_comb begin
       state_next = state_q;
       epoch_next = epoch_q;
-      restart = 1'b0;
       if (!client_enable[c]) begin
         state_next = STATE_DISABLED;
         if (state_q != STATE_DISABLED) begin
@@ -130,11 +144,9 @@ module fxrx_client_context
       end else if (state_q == STATE_DISABLED) begin
         state_next = STATE_FILLING;
         epoch_next = epoch_q + 1'b1;
-        restart = 1'b1;
-      end else if (active && (overflow || underflow)) begin
+      end else if (overflow || underflow) begin
         state_next = STATE_FAULT;
         epoch_next = epoch_q + 1'b1;
-        restart = 1'b1;
       end else if (state_q == STATE_FAULT) begin
         state_next = STATE_FILLING;
       end else if (state_q == STATE_FILLING && fill_q >= threshold_start[c]) begin
@@ -142,9 +154,14 @@ module fxrx_client_context
       end
     end
 
+    // The fill and the read position are cleared while the client is
+    // disabled or in fault, rather than on the edge that restarts it. The
+    // clear then depends on registers only, and no word of the new epoch
+    // is counted before the client is filling.
+    assign clear = !rst_n || state_q == STATE_DISABLED || state_q == STATE_FAULT;
+
     // update the fill
     assign fill_kept = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(reads));
-    assign fill_next = restart ? '0 : fill_kept;
 
     // move the read position
     assign position = {1'b0, column_q} + 4'(reads);
@@ -156,15 +173,14 @@ module fxrx_client_context
 
     // decode written marks and reads by column
     always_comb begin
+      logic [WRITE_PORTS-1:0] mark_own;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        mark_own[p] = mark_valid[p] && mark_client[p] == CLIENT_BITS'(c) && mark_epoch[p] == epoch_q;
+      end
       for (int j = 0; j < COLUMNS; j++) begin
         marked[j] = 1'b0;
         for (int p = 0; p < WRITE_PORTS; p++) begin
-          if (mark_valid[p]
-              && mark_client[p] == CLIENT_BITS'(c)
-              && mark_bank[p] == BANK_BITS'((j + 3 * c) % COLUMNS)
-              && mark_epoch[p] == epoch_q) begin
-            marked[j] = 1'b1;
-          end
+          marked[j] = marked[j] | (mark_own[p] & mark_bank_hot[p][(j + 3 * c) % COLUMNS]);
         end
         consumed[j] = 1'b0;
         for (int v = 0; v < COLUMNS; v++) begin
@@ -175,40 +191,58 @@ module fxrx_client_context
       end
     end
 
-    // count written laps ahead of the read position
+    // Each column's count of written laps is kept as the state of a 9-bit
+    // maximal-length LFSR, stepped forward for a mark and backward for a read.
+    // The readable prefix only asks whether the count is 0 or 1, and an LFSR
+    // step is a shift with one XNOR, far smaller than a binary up/down
+    // counter. Laps ahead never exceed the region's rows (at most 255).
     always_comb begin
       for (int j = 0; j < COLUMNS; j++) begin
-        ahead_next[j] = ahead_q[j] + LAP_BITS'(marked[j]) - LAP_BITS'(consumed[j]);
-        first_written[j] = (ahead_q[j] != '0) || marked[j];
-        second_written[j] = (ahead_q[j] > LAP_BITS'(1)) || ((ahead_q[j] != '0) && marked[j]);
+        logic up;
+        logic down;
+        logic hold;
+        logic [LAP_BITS-1:0] forward;
+        logic [LAP_BITS-1:0] backward;
+        logic none;
+        logic one;
+        up = marked[j] & ~consumed[j];
+        down = consumed[j] & ~marked[j];
+        hold = ~(up | down);
+        forward = {ahead_q[j][LAP_BITS-2:0], ~(ahead_q[j][LAP_BITS-1] ^ ahead_q[j][LAP_TAP-1])};
+        backward = {~(ahead_q[j][0] ^ ahead_q[j][LAP_TAP]), ahead_q[j][LAP_BITS-1:1]};
+        ahead_next[j] = ({LAP_BITS{up}} & forward) | ({LAP_BITS{down}} & backward) | ({LAP_BITS{hold}} & ahead_q[j]);
+        none = (ahead_q[j] == LAP_ZERO);
+        one = (ahead_q[j] == LAP_ONE);
+        first_written[j] = !none || marked[j];
+        second_written[j] = (!none && !one) || (one && marked[j]);
       end
     end
 
-    // find the written run from the next read position
+    // find the written run from the read position, then drop the words read
     always_comb begin
       words_written = '0;
       for (int v = 0; v < COLUMNS; v++) begin
         if (column_q == 3'(v)) begin
           for (int u = 0; u < WINDOW + GRANTS; u++) begin
-            if (u < COLUMNS) begin
+            if (v + u < COLUMNS) begin
               words_written[u] = first_written[(v + u) % COLUMNS];
             end else begin
-              words_written[u] = second_written[(v + u - COLUMNS) % COLUMNS];
+              words_written[u] = second_written[(v + u) % COLUMNS];
             end
           end
         end
       end
-      window = words_written[4'(reads) +: WINDOW];
-      for (int i = 0; i < WINDOW; i++) begin
-        run[i] = 1'b1;
-        for (int m = 0; m <= i; m++) begin
-          run[i] = run[i] & window[m];
-        end
+      run[0] = words_written[0];
+      for (int u = 1; u < WINDOW + GRANTS; u++) begin
+        run[u] = run[u-1] & words_written[u];
       end
-      readable_next[3] = run[7];
-      readable_next[2] = run[3] & ~run[7];
-      readable_next[1] = (run[1] & ~run[3]) | (run[5] & ~run[7]);
-      readable_next[0] = (run[0] & ~run[1]) | (run[2] & ~run[3]) | (run[4] & ~run[5]) | (run[6] & ~run[7]);
+      for (int i = 0; i < WINDOW; i++) begin
+        run_left[i] = run[i + 32'(reads)];
+      end
+      readable_next[3] = run_left[7];
+      readable_next[2] = run_left[3] & ~run_left[7];
+      readable_next[1] = (run_left[1] & ~run_left[3]) | (run_left[5] & ~run_left[7]);
+      readable_next[0] = (run_left[0] & ~run_left[1]) | (run_left[2] & ~run_left[3]) | (run_left[4] & ~run_left[5]) | (run_left[6] & ~run_left[7]);
     end
 
     // update the pace
@@ -242,42 +276,52 @@ module fxrx_client_context
       end
     end
 
-    // register the context
+    // register the control state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q <= STATE_DISABLED;
         epoch_q <= '0;
-        fill_q <= '0;
-        column_q <= '0;
-        row_q <= '0;
-        ahead_q <= '0;
-        readable_q <= '0;
         pace_q <= '0;
         credits_q <= '0;
         armed_q <= 1'b0;
         overrun_q <= 1'b0;
-        fill_high_q <= 1'b0;
-        fill_low_q <= 1'b0;
         overflow_q <= 1'b0;
         underflow_q <= 1'b0;
       end else begin
         state_q <= state_next;
         epoch_q <= epoch_next;
-        fill_q <= fill_next;
-        column_q <= restart ? 3'd0 : column_next;
-        row_q <= restart ? region_first_row[c] : row_next;
-        ahead_q <= restart ? '0 : ahead_next;
-        readable_q <= restart ? '0 : readable_next;
         pace_q <= pace_next;
         credits_q <= credits_next;
         armed_q <= armed_next;
         overrun_q <= overrun_next;
-        // compare before the restart mux, which only adds depth
-        fill_high_q <= !restart && (fill_kept >= threshold_high[c]);
-        fill_low_q <= restart || (fill_kept < threshold_low[c]);
-        overflow_q <= client_enable[c] && active && overflow;
-        underflow_q <= client_enable[c] && active && underflow;
+        overflow_q <= client_enable[c] && overflow;
+        underflow_q <= client_enable[c] && underflow;
       end
+    end
+
+    // register the fill and the read position, cleared with the reset
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        fill_q <= '0;
+        column_q <= '0;
+        row_q <= region_first_row[c];
+        ahead_q <= '0;
+        fill_high_q <= 1'b0;
+        fill_low_q <= 1'b1;
+      end else begin
+        fill_q <= fill_kept;
+        column_q <= column_next;
+        row_q <= row_next;
+        ahead_q <= ahead_next;
+        fill_high_q <= (fill_kept >= threshold_high[c]);
+        fill_low_q <= (fill_kept < threshold_low[c]);
+      end
+    end
+
+    // The readable count follows the cleared counters one cycle later, while
+    // the client is still filling, so it needs no clear of its own.
+    always_ff @(posedge clk) begin
+      readable_q <= readable_next;
     end
 
     // drive the outputs from the registers
@@ -298,7 +342,7 @@ module fxrx_client_context
 
     // check the counters
     always_ff @(posedge clk) begin
-      if (rst_n && !restart) begin
+      if (!clear) begin
         for (int j = 0; j < COLUMNS; j++) begin
           assert (!consumed[j] || first_written[j])
             else $error("client %0d reads an unwritten word in column %0d", c, j);

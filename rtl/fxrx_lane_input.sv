@@ -27,10 +27,10 @@ module fxrx_lane_input
   logic [LANES-1:0][BLOCK_BITS-1:0] checked_block;
   logic [LANES-1:0][KIND_BITS-1:0] kind;
   logic [LANES-1:0] bad;
-  logic [3:0] slot_drops;
+  logic [LANES-1:0] slot_drop;
   logic [3:0] bad_blocks;
 
-  // add as a tree, since the drop count follows the calendar lookup in the same cycle
+  // add as a tree
   function automatic logic [3:0] count_lanes(input logic [LANES-1:0] mask);
     logic [3:0][1:0] pairs;
     logic [1:0][2:0] quads;
@@ -67,20 +67,29 @@ module fxrx_lane_input
     );
   end
 
-  // count drops and bad blocks
-  assign slot_drops = count_lanes(w0_valid & ~lookup_valid);
+  // count bad blocks
   assign bad_blocks = count_lanes(w0_valid & bad);
 
   // register W1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w1_valid <= '0;
-      slot_drop_count <= '0;
+      slot_drop <= '0;
       bad_block_count <= '0;
     end else begin
       w1_valid <= w0_valid & lookup_valid;
-      slot_drop_count <= slot_drops;
+      slot_drop <= w0_valid & ~lookup_valid;
       bad_block_count <= bad_blocks;
+    end
+  end
+
+  // count slot drops a cycle after W1
+  // The count is a status count, so the calendar lookup only has to reach the drop flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_drop_count <= '0;
+    end else begin
+      slot_drop_count <= count_lanes(slot_drop);
     end
   end
 

@@ -30,12 +30,9 @@ module fxrx_pairer
   output logic [CLIENTS-1:0][2:0] w2_client_words
 );
 
-  // W2 takes two cycles. W2A accepts blocks and finds deletion and insertion candidates, with the
-  // boundary flag and the previous block. W2B ranks and pairs, with the held half-word and the
-  // write position. Each loop closes within its own cycle.
-
   localparam int HALF_BITS = PAYLOAD_BITS / 2;
   localparam int MATCH_BITS = 28;
+  localparam int RANKS = LANES + 2;
   localparam logic [HALF_BITS-1:0] IDLE_PAYLOAD = HALF_BITS'(8'h1E);
 
   // W2A client state
@@ -47,14 +44,13 @@ module fxrx_pairer
   // W2A lane fields
   logic [CLIENTS-1:0] client_clear;
   logic [LANES-1:0][CLIENTS-1:0] lane_hit;
-  logic [CLIENTS-1:0][LANES-1:0] client_lanes;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0][HALF_BITS-1:0] lane_payload;
+  logic [LANES-1:0][MATCH_BITS-1:0] lane_match;
   logic [LANES-1:0] is_idle;
   logic [LANES-1:0] is_repeatable;
   logic [LANES-1:0] is_opener;
   logic [LANES-1:0] is_insert_point;
-  logic [LANES-1:0][MATCH_BITS-1:0] lane_match;
   logic [LANES-1:0] lane_ok;
   logic [LANES-1:0] lane_boundary_seen;
   logic [LANES-1:0] lane_previous_ordered;
@@ -66,17 +62,14 @@ module fxrx_pairer
   // W2A lane relations, [i][j] with j < i
   logic [LANES-1:0][LANES-1:0] same;
   logic [LANES-1:0][LANES-1:0] nearest;
-  logic [LANES-1:0][LANES-1:0] payload_equal;
   logic [LANES-1:0] opener_seen;
-  logic [LANES-1:0][2:0] earlier_count;
-  logic [LANES-1:0][2:0] earlier_open_count;
+  logic [LANES-1:0][LANES-1:0] before_onehot;
   logic cycle_full;
 
   // W2A results
   logic [LANES-1:0] accepted;
   logic [LANES-1:0] delete_candidate;
   logic [LANES-1:0] insert_candidate;
-  logic [LANES-1:0][2:0] accepted_before;
   logic [LANES-1:0] last_accepted;
   logic [CLIENTS-1:0] client_accepted;
   logic [CLIENTS-1:0][3:0] client_count;
@@ -93,9 +86,9 @@ module fxrx_pairer
   logic [LANES-1:0] w2a_control;
   logic [LANES-1:0][LANES-1:0] w2a_same;
   logic [LANES-1:0] w2a_accepted;
+  logic [LANES-1:0][LANES-1:0] w2a_before;
   logic [LANES-1:0] w2a_delete_candidate;
   logic [LANES-1:0] w2a_insert_candidate;
-  logic [LANES-1:0][2:0] w2a_accepted_before;
   logic w2a_cycle_full;
   logic [CLIENTS-1:0] w2a_clear;
   logic [CLIENTS-1:0][EPOCH_BITS-1:0] w2a_client_epoch;
@@ -114,18 +107,15 @@ module fxrx_pairer
   logic [CLIENTS-1:0] client_stale;
   logic [CLIENTS-1:0][ROW_BITS-1:0] row_next;
   logic [CLIENTS-1:0][2:0] start_bank;
+  logic [CLIENTS-1:0][3:1] wrap_at;
   logic [LANES-1:0] lane_held_valid;
   logic [LANES-1:0][HALF_BITS-1:0] lane_held_payload;
   logic [LANES-1:0] lane_held_control;
   logic [LANES-1:0] lane_stale;
-  logic [LANES-1:0][2:0] lane_column;
   logic [LANES-1:0][2:0] lane_start_bank;
+  logic [LANES-1:0][3:1] lane_wrap_at;
   logic [LANES-1:0][ROW_BITS-1:0] lane_row;
   logic [LANES-1:0][ROW_BITS-1:0] lane_row_next;
-
-  // W2B lane relations
-  logic [LANES-1:0][LANES-1:0] pair_nearest;
-  logic [LANES-1:0][LANES-1:0] pair_second;
 
   // W2B rate adaptation
   logic [LANES-1:0] insert_allowed;
@@ -137,10 +127,14 @@ module fxrx_pairer
   logic [LANES-1:0] last_surviving;
 
   // W2B pairing
-  logic [LANES-1:0][3:0] rank;
-  logic [LANES-1:0][3:0] end_count;
+  logic [LANES-1:0][RANKS-1:0] rank;
+  logic [LANES-1:0] rank_odd;
+  logic [LANES-1:0][3:0] word_index;
   logic [LANES-1:0] word;
   logic [LANES-1:0] word_with_idle;
+  logic [LANES-1:0][LANES-1:0] take_lane;
+  logic [LANES-1:0] take_idle;
+  logic [LANES-1:0] take_held;
   logic [LANES-1:0][HALF_BITS-1:0] first_payload;
   logic [LANES-1:0] first_control;
   logic [LANES-1:0][HALF_BITS-1:0] second_payload;
@@ -152,25 +146,40 @@ module fxrx_pairer
   logic [CLIENTS-1:0] client_contributed;
   logic [CLIENTS-1:0] client_inserts;
   logic [CLIENTS-1:0][3:0] client_end_count;
-  logic [CLIENTS-1:0][3:0] lane_end_count;
   logic [CLIENTS-1:0][2:0] client_words;
   logic [CLIENTS-1:0][3:0] column_sum;
   logic [CLIENTS-1:0][HALF_BITS-1:0] next_held_payload;
   logic [CLIENTS-1:0] next_held_control;
-  logic [CLIENTS-1:0] client_deleted;
-  logic [CLIENTS-1:0] client_inserted;
 
-  // add as a tree, since the count follows acceptance in the same cycle
-  function automatic logic [3:0] count_lanes(input logic [LANES-1:0] mask);
-    logic [3:0][1:0] pairs;
-    logic [1:0][2:0] quads;
+  // count set bits as a thermometer, at_least[k] set for k or more
+  // Halves are merged pairwise instead of added, because binary adders map to slow XOR chains.
+  function automatic logic [LANES:1] tally(input logic [LANES-1:0] mask);
+    logic [3:0][2:1] pairs;
+    logic [1:0][4:1] quads;
+    logic [LANES:1] total;
     for (int pair = 0; pair < 4; pair++) begin
-      pairs[pair] = 2'(mask[2*pair]) + 2'(mask[2*pair+1]);
+      pairs[pair][1] = mask[2*pair] || mask[2*pair+1];
+      pairs[pair][2] = mask[2*pair] && mask[2*pair+1];
     end
     for (int quad = 0; quad < 2; quad++) begin
-      quads[quad] = 3'(pairs[2*quad]) + 3'(pairs[2*quad+1]);
+      for (int k = 1; k <= 4; k++) begin
+        quads[quad][k] = 1'b0;
+        for (int low = 0; low <= 2; low++) begin
+          if (k - low >= 0 && k - low <= 2) begin
+            quads[quad][k] |= (low == 0 || pairs[2*quad][low]) && (k - low == 0 || pairs[2*quad+1][k-low]);
+          end
+        end
+      end
     end
-    return 4'(quads[0]) + 4'(quads[1]);
+    for (int k = 1; k <= LANES; k++) begin
+      total[k] = 1'b0;
+      for (int low = 0; low <= 4; low++) begin
+        if (k - low >= 0 && k - low <= 4) begin
+          total[k] |= (low == 0 || quads[0][low]) && (k - low == 0 || quads[1][k-low]);
+        end
+      end
+    end
+    return total;
   endfunction
 
   // decode lanes
@@ -181,7 +190,6 @@ module fxrx_pairer
     for (int lane = 0; lane < LANES; lane++) begin
       for (int client = 0; client < CLIENTS; client++) begin
         lane_hit[lane][client] = w1_client[lane] == CLIENT_BITS'(client);
-        client_lanes[client][lane] = lane_hit[lane][client];
       end
       lane_valid[lane] = w1_valid[lane] && |lane_hit[lane];
       lane_payload[lane] = w1_block[lane][BLOCK_BITS-1:2];
@@ -217,18 +225,19 @@ module fxrx_pairer
 
   // relate each lane to the earlier lanes of its client
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        same[lane][other] = other < lane && lane_valid[lane] && lane_valid[other] && w1_client[other] == w1_client[lane];
-        payload_equal[lane][other] = other < lane && lane_match[other] == lane_match[lane];
+    same = '0;
+    nearest = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      for (int other = 0; other < lane; other++) begin
+        same[lane][other] = lane_valid[lane] && lane_valid[other] && w1_client[other] == w1_client[lane];
       end
     end
 
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 1; lane < LANES; lane++) begin
       logic closer;
 
       closer = 1'b0;
-      for (int other = LANES - 1; other >= 0; other--) begin
+      for (int other = lane - 1; other >= 0; other--) begin
         nearest[lane][other] = same[lane][other] && !closer;
         closer |= same[lane][other];
       end
@@ -236,17 +245,8 @@ module fxrx_pairer
 
     for (int lane = 0; lane < LANES; lane++) begin
       opener_seen[lane] = is_opener[lane];
-      earlier_count[lane] = '0;
-      for (int other = 0; other < LANES; other++) begin
+      for (int other = 0; other < lane; other++) begin
         opener_seen[lane] |= same[lane][other] && is_opener[other];
-        earlier_count[lane] += 3'(same[lane][other]);
-      end
-    end
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      earlier_open_count[lane] = '0;
-      for (int other = 0; other < LANES; other++) begin
-        earlier_open_count[lane] += 3'(same[lane][other] && opener_seen[other]);
       end
     end
 
@@ -259,54 +259,66 @@ module fxrx_pairer
   // accept blocks and find candidates
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [LANES:1] all_before;
+      logic [LANES:1] open_before;
+      logic [LANES:1] count_before;
       logic before_ordered;
+      logic [MATCH_BITS-1:0] before_match;
       logic before_equal;
 
       accepted[lane] = lane_valid[lane] && lane_ok[lane] && (lane_boundary_seen[lane] || opener_seen[lane]);
-      accepted_before[lane] = lane_boundary_seen[lane] ? earlier_count[lane] : earlier_open_count[lane];
 
-      // compare with the previous block, an earlier lane or the stored one
+      // count the client's accepted blocks in earlier lanes both ways, then choose
+      all_before = tally(same[lane]);
+      open_before = tally(same[lane] & opener_seen);
+      count_before = lane_boundary_seen[lane] ? all_before : open_before;
+      for (int count = 0; count < LANES; count++) begin
+        before_onehot[lane][count] = (count == 0 || count_before[count]) && !count_before[count+1];
+      end
+
+      // compare with the previous block, from the nearest earlier lane or the stored one
       // Only ordered sets with bits [65:38] zero, as clause 82 sends them, are compared, to save
       // storing the whole payload. Any other ordered set is never deleted.
       before_ordered = 1'b0;
-      before_equal = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
+      before_match = '0;
+      for (int other = 0; other < lane; other++) begin
         before_ordered |= nearest[lane][other] && is_repeatable[other];
-        before_equal |= nearest[lane][other] && payload_equal[lane][other];
+        before_match |= lane_match[other] & {MATCH_BITS{nearest[lane][other]}};
       end
       if (!(|same[lane])) begin
         before_ordered = lane_previous_ordered[lane];
-        before_equal = lane_match[lane] == lane_previous_payload[lane];
+        before_match = lane_previous_payload[lane];
       end
+      before_equal = lane_match[lane] == before_match;
 
       delete_candidate[lane] = accepted[lane] && lane_high[lane] && (is_idle[lane] || (is_repeatable[lane] && before_ordered && before_equal));
       insert_candidate[lane] = accepted[lane] && lane_low[lane] && !lane_high[lane] && is_insert_point[lane];
     end
   end
 
-  // find each client's last accepted block
+  // gather each client's blocks
   // Lanes after an accepted lane of the same client are accepted too.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic later;
 
       later = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
+      for (int other = lane + 1; other < LANES; other++) begin
         later |= same[other][lane];
       end
       last_accepted[lane] = accepted[lane] && !later;
     end
 
     for (int client = 0; client < CLIENTS; client++) begin
-      client_accepted[client] = 1'b0;
-      // count both ways and choose by the client's flags, to keep the lane selects off this path
-      if (client_clear[client]) begin
-        client_count[client] = '0;
-      end else if (boundary_seen[client]) begin
-        client_count[client] = count_lanes(lane_valid & client_lanes[client]);
-      end else begin
-        client_count[client] = count_lanes(lane_valid & opener_seen & client_lanes[client]);
+      // take the count from the client's last accepted lane
+      client_count[client] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int count = 0; count < LANES; count++) begin
+          client_count[client] |= 4'(count + 1) & {4{lane_hit[lane][client] && last_accepted[lane] && before_onehot[lane][count]}};
+        end
       end
+
+      client_accepted[client] = 1'b0;
       client_delete[client] = 1'b0;
       client_insert[client] = 1'b0;
       next_previous_ordered[client] = 1'b0;
@@ -365,9 +377,9 @@ module fxrx_pairer
     w2a_client <= w1_client;
     w2a_epoch <= lane_epoch;
     w2a_same <= same;
+    w2a_before <= before_onehot;
     w2a_delete_candidate <= delete_candidate;
     w2a_insert_candidate <= insert_candidate;
-    w2a_accepted_before <= accepted_before;
     w2a_cycle_full <= cycle_full;
     w2a_client_epoch <= client_epoch;
     w2a_client_count <= client_count;
@@ -394,6 +406,11 @@ module fxrx_pairer
 
       bank_sum = 4'(column[client]) + 4'((3 * client) % BANKS);
       start_bank[client] = bank_sum >= 4'(BANKS) ? 3'(bank_sum - 4'(BANKS)) : bank_sum[2:0];
+
+      // word k of the cycle moves to the next row when column + k reaches a lap
+      for (int index = 1; index < 4; index++) begin
+        wrap_at[client][index] = column[client] >= 3'(BANKS - index);
+      end
     end
   end
 
@@ -404,8 +421,8 @@ module fxrx_pairer
       lane_held_payload[lane] = '0;
       lane_held_control[lane] = 1'b0;
       lane_stale[lane] = 1'b0;
-      lane_column[lane] = '0;
       lane_start_bank[lane] = '0;
+      lane_wrap_at[lane] = '0;
       lane_row[lane] = '0;
       lane_row_next[lane] = '0;
       for (int client = 0; client < CLIENTS; client++) begin
@@ -413,27 +430,10 @@ module fxrx_pairer
         lane_held_payload[lane] |= held_payload[client] & {HALF_BITS{w2a_hit[lane][client]}};
         lane_held_control[lane] |= w2a_hit[lane][client] && held_control[client];
         lane_stale[lane] |= w2a_hit[lane][client] && client_stale[client];
-        lane_column[lane] |= column[client] & {3{w2a_hit[lane][client]}};
         lane_start_bank[lane] |= start_bank[client] & {3{w2a_hit[lane][client]}};
+        lane_wrap_at[lane] |= wrap_at[client] & {3{w2a_hit[lane][client]}};
         lane_row[lane] |= row[client] & {ROW_BITS{w2a_hit[lane][client]}};
         lane_row_next[lane] |= row_next[client] & {ROW_BITS{w2a_hit[lane][client]}};
-      end
-    end
-  end
-
-  // find the accepted blocks before each lane
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic closer;
-      logic second;
-
-      closer = 1'b0;
-      second = 1'b0;
-      for (int other = LANES - 1; other >= 0; other--) begin
-        pair_nearest[lane][other] = w2a_same[lane][other] && w2a_accepted[other] && !closer;
-        pair_second[lane][other] = w2a_same[lane][other] && w2a_accepted[other] && closer && !second;
-        second |= closer && w2a_same[lane][other] && w2a_accepted[other];
-        closer |= w2a_same[lane][other] && w2a_accepted[other];
       end
     end
   end
@@ -447,7 +447,7 @@ module fxrx_pairer
     for (int lane = 0; lane < LANES; lane++) begin
       earlier_delete[lane] = 1'b0;
       earlier_insert[lane] = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
+      for (int other = 0; other < lane; other++) begin
         earlier_delete[lane] |= w2a_same[lane][other] && w2a_delete_candidate[other];
         earlier_insert[lane] |= w2a_same[lane][other] && insert_allowed[other];
       end
@@ -460,88 +460,98 @@ module fxrx_pairer
       logic later_surviving;
 
       later_surviving = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
+      for (int other = lane + 1; other < LANES; other++) begin
         later_surviving |= w2a_same[other][lane] && !delete_block[other];
       end
       last_surviving[lane] = surviving[lane] && !later_surviving;
     end
   end
 
-  // rank blocks and form words
+  // rank blocks as one-hot counts and form words
+  // The rank is the count of earlier accepted blocks, moved by the held half-word, an earlier
+  // inserted idle and an earlier deleted block. Deletion and insertion never meet in one client.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] rank_base;
-      logic nearest_found;
-      logic second_found;
-      logic nearest_deleted;
-      logic nearest_inserted;
-      logic [HALF_BITS-1:0] nearest_payload;
-      logic nearest_control;
-      logic [HALF_BITS-1:0] second_payload_before;
-      logic second_control_before;
-      logic [1:0] word_index;
-      logic [3:0] word_column;
-      logic [3:0] bank_sum;
+      logic down;
+      logic stay;
+      logic up;
+      logic up_two;
+      logic [RANKS+2:0] base;
 
-      rank_base = 4'(lane_held_valid[lane]) + 4'(w2a_accepted_before[lane]);
-      if (earlier_delete[lane]) begin
-        rank[lane] = rank_base - 1'b1;
-      end else if (earlier_insert[lane]) begin
-        rank[lane] = rank_base + 1'b1;
-      end else begin
-        rank[lane] = rank_base;
-      end
-      end_count[lane] = rank[lane] + 4'd1 + 4'(insert_idle[lane]);
+      down = earlier_delete[lane] && !lane_held_valid[lane];
+      stay = lane_held_valid[lane] ? earlier_delete[lane] : !earlier_delete[lane] && !earlier_insert[lane];
+      up = lane_held_valid[lane] ? !earlier_delete[lane] && !earlier_insert[lane] : earlier_insert[lane];
+      up_two = lane_held_valid[lane] && earlier_insert[lane];
 
-      word[lane] = surviving[lane] && (rank[lane][0] || insert_idle[lane]);
-      word_with_idle[lane] = insert_idle[lane] && !rank[lane][0];
-
-      // gather the two accepted blocks before this one
-      nearest_found = 1'b0;
-      second_found = 1'b0;
-      nearest_deleted = 1'b0;
-      nearest_inserted = 1'b0;
-      nearest_payload = '0;
-      nearest_control = 1'b0;
-      second_payload_before = '0;
-      second_control_before = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
-        nearest_found |= pair_nearest[lane][other];
-        second_found |= pair_second[lane][other];
-        nearest_deleted |= pair_nearest[lane][other] && delete_block[other];
-        nearest_inserted |= pair_nearest[lane][other] && insert_idle[other];
-        nearest_payload |= w2a_payload[other] & {HALF_BITS{pair_nearest[lane][other]}};
-        nearest_control |= pair_nearest[lane][other] && w2a_control[other];
-        second_payload_before |= w2a_payload[other] & {HALF_BITS{pair_second[lane][other]}};
-        second_control_before |= pair_second[lane][other] && w2a_control[other];
+      base = '0;
+      base[LANES+1:2] = w2a_before[lane];
+      for (int count = 0; count < RANKS; count++) begin
+        rank[lane][count] = (down && base[count+3]) || (stay && base[count+2]) || (up && base[count+1]) || (up_two && base[count]);
       end
 
-      // pick the first half: own block ahead of an idle, else the previous surviving block or idle
-      if (word_with_idle[lane]) begin
-        first_payload[lane] = w2a_payload[lane];
-        first_control[lane] = w2a_control[lane];
-      end else if (nearest_found && !nearest_deleted && nearest_inserted) begin
-        first_payload[lane] = IDLE_PAYLOAD;
-        first_control[lane] = 1'b1;
-      end else if (nearest_found && !nearest_deleted) begin
-        first_payload[lane] = nearest_payload;
-        first_control[lane] = nearest_control;
-      end else if (nearest_found && second_found) begin
-        first_payload[lane] = second_payload_before;
-        first_control[lane] = second_control_before;
-      end else begin
-        first_payload[lane] = lane_held_payload[lane];
-        first_control[lane] = lane_held_control[lane];
+      rank_odd[lane] = 1'b0;
+      for (int count = 1; count < RANKS; count += 2) begin
+        rank_odd[lane] |= rank[lane][count];
+      end
+      for (int index = 0; index < 4; index++) begin
+        word_index[lane][index] = rank[lane][2*index] || rank[lane][2*index+1];
+      end
+
+      word[lane] = surviving[lane] && (rank_odd[lane] || insert_idle[lane]);
+      word_with_idle[lane] = insert_idle[lane] && !rank_odd[lane];
+    end
+  end
+
+  // choose the first half: the previous surviving block or its idle, else the held half-word
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic closer;
+
+      closer = 1'b0;
+      take_lane[lane] = '0;
+      take_idle[lane] = 1'b0;
+      for (int other = lane - 1; other >= 0; other--) begin
+        logic previous;
+
+        previous = w2a_same[lane][other] && surviving[other] && !closer;
+        take_lane[lane][other] = previous && !insert_idle[other] && !word_with_idle[lane];
+        take_idle[lane] |= previous && insert_idle[other] && !word_with_idle[lane];
+        closer |= w2a_same[lane][other] && surviving[other];
+      end
+      take_held[lane] = !closer && !word_with_idle[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_payload[lane] = (w2a_payload[lane] & {HALF_BITS{word_with_idle[lane]}}) | (lane_held_payload[lane] & {HALF_BITS{take_held[lane]}}) | (IDLE_PAYLOAD & {HALF_BITS{take_idle[lane]}});
+      first_control[lane] = (word_with_idle[lane] && w2a_control[lane]) || (take_held[lane] && lane_held_control[lane]) || take_idle[lane];
+      for (int other = 0; other < lane; other++) begin
+        first_payload[lane] |= w2a_payload[other] & {HALF_BITS{take_lane[lane][other]}};
+        first_control[lane] |= take_lane[lane][other] && w2a_control[other];
       end
       second_payload[lane] = word_with_idle[lane] ? IDLE_PAYLOAD : w2a_payload[lane];
       second_control[lane] = word_with_idle[lane] || w2a_control[lane];
+    end
+  end
 
-      // place the word at the client's next position
-      word_index = rank[lane][2:1];
-      word_column = 4'(lane_column[lane]) + 4'(word_index);
-      word_row[lane] = word_column >= 4'(BANKS) ? lane_row_next[lane] : lane_row[lane];
-      bank_sum = 4'(lane_start_bank[lane]) + 4'(word_index);
-      word_bank[lane] = bank_sum >= 4'(BANKS) ? 3'(bank_sum - 4'(BANKS)) : bank_sum[2:0];
+  // place each word at the client's next position
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic wraps;
+
+      word_bank[lane] = '0;
+      wraps = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        logic [3:0] bank_sum;
+
+        bank_sum = 4'(lane_start_bank[lane]) + 4'(index);
+        word_bank[lane] |= (bank_sum >= 4'(BANKS) ? 3'(bank_sum - 4'(BANKS)) : bank_sum[2:0]) & {3{word_index[lane][index]}};
+        if (index > 0) begin
+          wraps |= word_index[lane][index] && lane_wrap_at[lane][index];
+        end
+      end
+      word_row[lane] = wraps ? lane_row_next[lane] : lane_row[lane];
     end
   end
 
@@ -551,29 +561,28 @@ module fxrx_pairer
       client_inserts[client] = w2a_client_insert[client] && !(held_valid[client] && w2a_cycle_full);
       client_contributed[client] = w2a_client_count[client] != '0 && !(w2a_client_count[client] == 4'd1 && w2a_client_delete[client]);
       client_end_count[client] = 4'(held_valid[client]) + w2a_client_count[client] + 4'(client_inserts[client]) - 4'(w2a_client_delete[client]);
-      client_words[client] = client_contributed[client] ? client_end_count[client][3:1] : 3'd0;
+      client_words[client] = client_end_count[client][3:1];
       column_sum[client] = 4'(column[client]) + 4'(client_words[client]);
     end
   end
 
-  // collect each client's results
+  // collect each client's last block, from the lane chosen for the client
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      lane_end_count[client] = '0;
+      logic idle_last;
+
       next_held_payload[client] = '0;
       next_held_control[client] = 1'b0;
-      client_deleted[client] = 1'b0;
-      client_inserted[client] = 1'b0;
+      idle_last = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        logic take_held;
+        logic last;
 
-        take_held = w2a_hit[lane][client] && last_surviving[lane];
-        lane_end_count[client] |= end_count[lane] & {4{take_held}};
-        next_held_payload[client] |= (insert_idle[lane] ? IDLE_PAYLOAD : w2a_payload[lane]) & {HALF_BITS{take_held}};
-        next_held_control[client] |= take_held && (insert_idle[lane] || w2a_control[lane]);
-        client_deleted[client] |= w2a_hit[lane][client] && delete_block[lane];
-        client_inserted[client] |= w2a_hit[lane][client] && insert_idle[lane];
+        last = w2a_hit[lane][client] && last_surviving[lane];
+        next_held_payload[client] |= w2a_payload[lane] & {HALF_BITS{last && !insert_idle[lane]}};
+        next_held_control[client] |= last && (insert_idle[lane] || w2a_control[lane]);
+        idle_last |= last && insert_idle[lane];
       end
+      next_held_payload[client] |= IDLE_PAYLOAD & {HALF_BITS{idle_last}};
     end
   end
 
@@ -588,9 +597,7 @@ module fxrx_pairer
           held_valid[client] <= 1'b0;
           column[client] <= '0;
         end else begin
-          if (client_contributed[client]) begin
-            held_valid[client] <= client_end_count[client][0];
-          end
+          held_valid[client] <= client_end_count[client][0];
           column[client] <= column_sum[client] >= 4'(BANKS) ? 3'(column_sum[client] - 4'(BANKS)) : column_sum[client][2:0];
         end
       end
@@ -640,16 +647,34 @@ module fxrx_pairer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int client = 0; client < CLIENTS; client++) begin
+        logic deleted;
+        logic inserted;
+        logic [3:0] last_end;
+
+        deleted = 1'b0;
+        inserted = 1'b0;
+        last_end = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          deleted |= w2a_hit[lane][client] && delete_block[lane];
+          inserted |= w2a_hit[lane][client] && insert_idle[lane];
+          for (int count = 0; count < RANKS; count++) begin
+            if (w2a_hit[lane][client] && last_surviving[lane] && rank[lane][count]) begin
+              last_end = 4'(count + 1) + 4'(insert_idle[lane]);
+            end
+          end
+        end
         assert (!client_contributed[client] || client_end_count[client] <= 4'd9)
           else $error("client %0d completes more than four words", client);
-        assert (!(client_deleted[client] && client_inserted[client]))
+        assert (!(deleted && inserted))
           else $error("client %0d deletes and inserts in one cycle", client);
-        assert (!client_contributed[client] || client_end_count[client] == lane_end_count[client])
+        assert (!client_contributed[client] || client_end_count[client] == last_end)
           else $error("client %0d block count differs from its last lane's rank", client);
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!word[lane] || !rank[lane][3])
+        assert (!word[lane] || !(rank[lane][8] || rank[lane][9]))
           else $error("lane %0d word index above three", lane);
+        assert (!surviving[lane] || (rank[lane] != '0 && (rank[lane] & (rank[lane] - 1'b1)) == '0))
+          else $error("lane %0d rank is not one-hot", lane);
       end
     end
   end

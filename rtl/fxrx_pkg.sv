@@ -26,7 +26,6 @@ package fxrx_pkg;
   localparam int ROW_BITS = 8;
   localparam int PAYLOAD_BITS = 128;
   localparam int SIDE_BITS = 32;
-  localparam int QUEUE_DEPTH = 32;
   localparam int QUEUE_BITS = 6;
   localparam int WRITE_PORTS = 4;
 

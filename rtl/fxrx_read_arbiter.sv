@@ -33,9 +33,9 @@ module fxrx_read_arbiter
   output logic [CLIENTS-1:0][EPOCH_BITS-1:0] grant_epoch
 );
 
-  // Counts of 0 to 4 are carried as thermometer codes: bit j is set when the
-  // count is above j. The stage 1 count goes up to 8, because stage 2 takes
-  // up to one more cycle of grants off it.
+  // Grant counts of 0 to 4 are carried as thermometer codes: bit j is set
+  // when the count is above j. The stage 1 count goes up to 8, because stage
+  // 2 takes up to one more cycle of grants off it, and is carried in binary.
   localparam int COUNT_LIMIT = 2 * GRANTS;
   localparam int CANDIDATES = GRANTS;
 
@@ -85,63 +85,47 @@ module fxrx_read_arbiter
   // ---------------------------------------------------------------------
 
   logic [CLIENTS-1:0] request;
-  logic [CLIENTS-1:0][COUNT_LIMIT-1:0] request_count;
+  logic [CLIENTS-1:0][3:0] request_count;
   logic [CLIENTS-1:0] request_fault;
   logic [CLIENTS-1:0][BANKS-1:0] start_bank;
   logic [CLIENTS-1:0][2:0] start_column;
-  logic [CLIENTS-1:0][ROW_BITS-1:0] start_row;
-  logic [CLIENTS-1:0][ROW_BITS-1:0] later_row;
 
   // compute each client's request less the previous grants
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      logic [2:0] granted;
-      logic [2:0] granted_reads;
+      logic [3:0] granted;
+      logic [3:0] granted_reads;
       logic [3:0] pace_words;
       logic [3:0] credit_words;
-      logic [3:0] pace_left;
-      logic [3:0] credit_left;
+      logic [3:0] send_words;
+      logic [3:0] send_left;
       logic [3:0] read_left;
       logic running;
       logic local_fault;
       logic [3:0] position;
-      logic lap_wrap;
-      logic [ROW_BITS-1:0] last_row;
-      logic [ROW_BITS-1:0] row_after;
 
-      granted = grant_count[c];
-      granted_reads = grant_read_count[c];
+      granted = 4'(grant_count[c]);
+      granted_reads = 4'(grant_read_count[c]);
       running = (client_state[c] == STATE_RUNNING);
       local_fault = (client_state[c] == STATE_FILLING) || (client_state[c] == STATE_FAULT);
 
-      // take the grants of the previous cycle off pace, credits and readable words
+      // decide the request from the comparisons alone
       pace_words = client_pace[c][PACE_BITS-1:1];
-      credit_words = (client_credits[c] > CREDIT_BITS'(COUNT_LIMIT)) ? 4'(COUNT_LIMIT) : client_credits[c][3:0];
-      pace_left = (pace_words > 4'(granted)) ? pace_words - 4'(granted) : 4'd0;
-      credit_left = (credit_words > 4'(granted)) ? credit_words - 4'(granted) : 4'd0;
-      read_left = (client_readable[c] > 4'(granted_reads)) ? client_readable[c] - 4'(granted_reads) : 4'd0;
-
-      // take the least, bit by bit of the thermometer code
-      for (int j = 0; j < COUNT_LIMIT; j++) begin
-        request_count[c][j] = (pace_left > 4'(j))
-                              && (credit_left > 4'(j))
-                              && (running ? (read_left > 4'(j)) : local_fault);
-      end
-
-      // decide the request without waiting for the count
-      request[c] = (pace_words > 4'(granted))
+      request[c] = (pace_words > granted)
                    && (client_credits[c] > CREDIT_BITS'(granted))
-                   && (running ? (client_readable[c] > 4'(granted_reads)) : local_fault);
+                   && (running ? (4'(client_readable[c]) > granted_reads) : local_fault);
       request_fault[c] = !running;
 
-      // move the read position past the previous grants
-      position = {1'b0, client_read_column[c]} + 4'(granted_reads);
-      lap_wrap = (position >= 4'(BANKS));
-      start_column[c] = lap_wrap ? 3'(position - 4'(BANKS)) : position[2:0];
-      last_row = region_first_row[c] + region_rows[c] - 1'b1;
-      row_after = (client_read_row[c] == last_row) ? region_first_row[c] : client_read_row[c] + 1'b1;
-      start_row[c] = lap_wrap ? row_after : client_read_row[c];
-      later_row[c] = row_after;
+      // count the words, which is only needed once the client is picked
+      credit_words = (client_credits[c] > CREDIT_BITS'(COUNT_LIMIT)) ? 4'(COUNT_LIMIT) : client_credits[c][3:0];
+      send_words = (pace_words < credit_words) ? pace_words : credit_words;
+      send_left = (send_words > granted) ? send_words - granted : 4'd0;
+      read_left = (4'(client_readable[c]) > granted_reads) ? 4'(client_readable[c]) - granted_reads : 4'd0;
+      request_count[c] = (running && read_left < send_left) ? read_left : send_left;
+
+      // move the read column past the previous grants
+      position = {1'b0, client_read_column[c]} + granted_reads;
+      start_column[c] = (position >= 4'(BANKS)) ? 3'(position - 4'(BANKS)) : position[2:0];
 
       // column j of client c lies in bank (j + 3c) mod 7
       for (int b = 0; b < BANKS; b++) begin
@@ -213,23 +197,19 @@ module fxrx_read_arbiter
   // candidate registers
   logic [CANDIDATES-1:0][CLIENTS-1:0] candidate_onehot_q;
   logic [CANDIDATES-1:0][CLIENT_BITS-1:0] candidate_client_q;
-  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_count_q;
+  logic [CANDIDATES-1:0][3:0] candidate_count_q;
   logic [CANDIDATES-1:0] candidate_fault_q;
   logic [CANDIDATES-1:0][EPOCH_BITS-1:0] candidate_epoch_q;
   logic [CANDIDATES-1:0][BANKS-1:0] candidate_bank_q;
   logic [CANDIDATES-1:0][2:0] candidate_column_q;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_row_q;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_later_row_q;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_match_q;
 
   logic [CANDIDATES-1:0][CLIENT_BITS-1:0] candidate_client;
-  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_count;
+  logic [CANDIDATES-1:0][3:0] candidate_count;
   logic [CANDIDATES-1:0] candidate_fault;
   logic [CANDIDATES-1:0][EPOCH_BITS-1:0] candidate_epoch;
   logic [CANDIDATES-1:0][BANKS-1:0] candidate_bank;
   logic [CANDIDATES-1:0][2:0] candidate_column;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_row;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_later_row;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_match;
 
   // select the picked clients' requests
@@ -241,17 +221,13 @@ module fxrx_read_arbiter
       candidate_epoch[k] = '0;
       candidate_bank[k] = '0;
       candidate_column[k] = '0;
-      candidate_row[k] = '0;
-      candidate_later_row[k] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
         candidate_client[k] |= {CLIENT_BITS{pick[k][c]}} & CLIENT_BITS'(c);
-        candidate_count[k] |= {COUNT_LIMIT{pick[k][c]}} & request_count[c];
+        candidate_count[k] |= {4{pick[k][c]}} & request_count[c];
         candidate_fault[k] |= pick[k][c] & request_fault[c];
         candidate_epoch[k] |= {EPOCH_BITS{pick[k][c]}} & client_epoch[c];
         candidate_bank[k] |= {BANKS{pick[k][c]}} & start_bank[c];
         candidate_column[k] |= {3{pick[k][c]}} & start_column[c];
-        candidate_row[k] |= {ROW_BITS{pick[k][c]}} & start_row[c];
-        candidate_later_row[k] |= {ROW_BITS{pick[k][c]}} & later_row[c];
       end
       // Note which candidate in stage 2 now is the same client, so that
       // stage 2 can take that candidate's grants off without a client lookup.
@@ -281,13 +257,36 @@ module fxrx_read_arbiter
     candidate_epoch_q <= candidate_epoch;
     candidate_bank_q <= candidate_bank;
     candidate_column_q <= candidate_column;
-    candidate_row_q <= candidate_row;
-    candidate_later_row_q <= candidate_later_row;
   end
 
   // ---------------------------------------------------------------------
   // Stage 2
   // ---------------------------------------------------------------------
+
+  // The contexts now hold the grants that stage 1 took off, so a candidate's
+  // row is read from its context. A context clears its read position one
+  // cycle after a restart, so the row is still valid when the client restarts
+  // at this edge.
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] row;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] later_row;
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      logic [ROW_BITS-1:0] first_row;
+      logic [ROW_BITS-1:0] rows;
+      logic [ROW_BITS-1:0] last_row;
+      row[k] = '0;
+      first_row = '0;
+      rows = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        row[k] |= {ROW_BITS{candidate_onehot_q[k][c]}} & client_read_row[c];
+        first_row |= {ROW_BITS{candidate_onehot_q[k][c]}} & region_first_row[c];
+        rows |= {ROW_BITS{candidate_onehot_q[k][c]}} & region_rows[c];
+      end
+      last_row = first_row + rows - 1'b1;
+      later_row[k] = (row[k] == last_row) ? first_row : row[k] + 1'b1;
+    end
+  end
 
   count_t [CANDIDATES-1:0] last_grant_q;
   count_t [CANDIDATES-1:0] last_read_q;
@@ -298,6 +297,7 @@ module fxrx_read_arbiter
   count_t [CANDIDATES-1:0] need;
   logic [CANDIDATES-1:0][BANKS-1:0] first_bank;
   logic [CANDIDATES-1:0][GRANTS-1:0][BANKS-1:0] word_bank;
+  logic [CANDIDATES-1:0][GRANTS-1:0][BANK_BITS-1:0] word_bank_number;
   logic [CANDIDATES-1:0][GRANTS-1:0] word_written;
   logic [CANDIDATES-1:0][GRANTS-1:0] word_later;
   count_t [CANDIDATES-1:0] own_run;
@@ -306,6 +306,7 @@ module fxrx_read_arbiter
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       count_t bypass_read;
+      logic [COUNT_LIMIT-1:0] count_level;
       bypass_grant[k] = '0;
       bypass_read = '0;
       for (int m = 0; m < CANDIDATES; m++) begin
@@ -316,11 +317,14 @@ module fxrx_read_arbiter
       bypass_read_hot[k] = count_onehot(bypass_read);
 
       // words still wanted
+      for (int j = 0; j < COUNT_LIMIT; j++) begin
+        count_level[j] = (candidate_count_q[k] > 4'(j));
+      end
       for (int j = 0; j < GRANTS; j++) begin
         need[k][j] = 1'b0;
         for (int i = 0; i <= GRANTS; i++) begin
           if (i + j < COUNT_LIMIT) begin
-            need[k][j] = need[k][j] | (bypass_grant_hot[k][i] & candidate_count_q[k][i+j]);
+            need[k][j] = need[k][j] | (bypass_grant_hot[k][i] & count_level[i+j]);
           end
         end
       end
@@ -333,8 +337,10 @@ module fxrx_read_arbiter
         end
       end
       for (int w = 0; w < GRANTS; w++) begin
+        word_bank_number[k][w] = '0;
         for (int b = 0; b < BANKS; b++) begin
           word_bank[k][w][b] = first_bank[k][(b + BANKS - w) % BANKS];
+          word_bank_number[k][w] |= {BANK_BITS{word_bank[k][w][b]}} & BANK_BITS'(b);
         end
         word_written[k][w] = |(word_bank[k][w] & write_mask);
         word_later[k][w] = 1'b0;
@@ -492,19 +498,21 @@ module fxrx_read_arbiter
       slot_bank[s] = '0;
       slot_row[s] = '0;
       for (int k = 0; k < CANDIDATES; k++) begin
+        logic owner;
+        logic owner_later;
+        owner = 1'b0;
+        owner_later = 1'b0;
         for (int a = 0; a <= s; a++) begin
-          logic owner;
-          logic [BANK_BITS-1:0] bank;
-          owner = slot_base_hot[k][a] & granted[k][s-a];
-          bank = '0;
-          for (int b = 0; b < BANKS; b++) begin
-            bank |= {BANK_BITS{word_bank[k][s-a][b]}} & BANK_BITS'(b);
-          end
-          slot_client[s] |= {CLIENT_BITS{owner}} & candidate_client_q[k];
-          slot_fault[s] |= owner & candidate_fault_q[k];
-          slot_bank[s] |= {BANK_BITS{owner}} & bank;
-          slot_row[s] |= {ROW_BITS{owner}} & (word_later[k][s-a] ? candidate_later_row_q[k] : candidate_row_q[k]);
+          logic word_owner;
+          word_owner = slot_base_hot[k][a] & granted[k][s-a];
+          owner = owner | word_owner;
+          owner_later = owner_later | (word_owner & word_later[k][s-a]);
+          slot_bank[s] |= {BANK_BITS{word_owner}} & word_bank_number[k][s-a];
         end
+        slot_client[s] |= {CLIENT_BITS{owner}} & candidate_client_q[k];
+        slot_fault[s] |= owner & candidate_fault_q[k];
+        slot_row[s] |= {ROW_BITS{owner & ~owner_later}} & row[k];
+        slot_row[s] |= {ROW_BITS{owner_later}} & later_row[k];
       end
     end
   end

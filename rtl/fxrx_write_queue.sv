@@ -39,7 +39,8 @@ module fxrx_write_queue
 );
 
   localparam int GROUPS = LANES;
-  localparam int ENTRIES = QUEUE_DEPTH / GROUPS;
+  // Keep one entry a group above the simulated peak (Write queue, Depth).
+  localparam int ENTRIES = CLIENTS > 16 ? 7 : 6;
   localparam int DEPTH = GROUPS * ENTRIES;
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
   localparam int WORD_BITS = CLIENT_BITS + EPOCH_BITS + ROW_BITS + 2 + PAYLOAD_BITS;
@@ -93,7 +94,6 @@ module fxrx_write_queue
   logic [DEPTH-1:0] entry_picked;
   logic [DEPTH-1:0] entry_current;
   logic [PAIRS-1:0] entry_age;
-  logic [DEPTH-1:0][BANK_BITS-1:0] entry_bank;
   logic [DEPTH-1:0][CLIENT_BITS-1:0] entry_client;
   logic [DEPTH-1:0][WORD_BITS-1:0] entry_word;
   logic [CLIENTS-1:0][EPOCH_BITS-1:0] epoch_previous;
@@ -102,6 +102,11 @@ module fxrx_write_queue
   // group search state
   logic [GROUPS-1:0] group_space;
   logic [GROUPS-1:0] group_open;
+  logic [GROUPS-1:0] group_spare;
+  logic [GROUPS-1:0] group_roomy;
+  logic [GROUPS-1:0] spare_next;
+  logic [GROUPS-1:0] group_tight;
+  logic [LANES-1:0] roomy_total;
   logic [GROUPS-1:0] search_start;
   logic [GROUPS-1:0][GROUPS-1:0] search_ahead;
   logic [GROUPS-1:0][LANES-1:0] group_place;
@@ -111,13 +116,14 @@ module fxrx_write_queue
   logic [LANES-1:0] word_count;
   logic [LANES-1:0][LANES-1:0] lane_rank;
   logic [LANES-1:0] lane_current;
+  logic [LANES-1:0][BANKS-1:0] lane_bank;
   logic [LANES-1:0] rank_taken;
   logic [LANES-1:0] lane_lost;
   logic [3:0] lost_count;
   logic [GROUPS-1:0][LANES-1:0] group_lane;
   logic [GROUPS-1:0] group_write;
   logic [GROUPS-1:0][WORD_BITS-1:0] group_word;
-  logic [GROUPS-1:0][BANK_BITS-1:0] group_bank;
+  logic [GROUPS-1:0][BANKS-1:0] group_bank;
   logic [GROUPS-1:0] group_current;
   logic [GROUPS-1:0][GROUPS-1:0] group_earlier;
   logic [DEPTH-1:0] entry_free;
@@ -188,17 +194,30 @@ module fxrx_write_queue
 
   assign word_count = valid_span[3][LANES-1];
 
-  // An entry picked last cycle is free now but was not known to be when group_space was registered.
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_open[group] = group_space[group] | (|entry_picked[group*ENTRIES +: ENTRIES]);
-    end
-  end
+  // Rank the groups from registers alone to keep the last pick off the enqueue path. An entry
+  // picked last cycle counts as free a cycle later, which costs one entry a group.
+  assign group_open = group_space;
+  assign group_roomy = group_spare;
 
-  // place the groups with space in search order
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_place[group] = {LANES{group_open[group]}} & count_exact(count_bits(group_open & search_ahead[group]));
+  // Place the groups with two or more free entries first, each class in search order, to keep the groups level.
+  assign group_tight = group_open & ~group_roomy;
+  assign roomy_total = count_bits(group_roomy);
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_place
+    logic [LANES-1:0] roomy_ahead;
+    logic [LANES-1:0] tight_ahead;
+
+    assign roomy_ahead = count_bits(group_roomy & search_ahead[group]);
+    assign tight_ahead = add_counts(roomy_total, count_bits(group_tight & search_ahead[group]));
+
+    always_comb begin
+      if (group_roomy[group]) begin
+        group_place[group] = count_exact(roomy_ahead);
+      end else if (group_tight[group]) begin
+        group_place[group] = count_exact(tight_ahead);
+      end else begin
+        group_place[group] = '0;
+      end
     end
   end
 
@@ -234,6 +253,15 @@ module fxrx_write_queue
     lost_count = 4'($countones(lane_lost));
   end
 
+  // decode each lane's bank
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lane_bank[lane][bank] = w2_bank[lane] == BANK_BITS'(bank);
+      end
+    end
+  end
+
   // select each group's lane
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -242,7 +270,7 @@ module fxrx_write_queue
       group_current[group] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         group_word[group] = group_word[group] | ({WORD_BITS{group_lane[group][lane]}} & {w2_client[lane], w2_epoch[lane], w2_row[lane], w2_control[lane], w2_data[lane]});
-        group_bank[group] = group_bank[group] | ({BANK_BITS{group_lane[group][lane]}} & w2_bank[lane]);
+        group_bank[group] = group_bank[group] | ({BANKS{group_lane[group][lane]}} & lane_bank[lane]);
         group_current[group] = group_current[group] | (group_lane[group][lane] & lane_current[lane]);
       end
     end
@@ -272,7 +300,7 @@ module fxrx_write_queue
   // data entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clock;
-    logic [BANK_BITS-1:0] stored_bank;
+    logic [BANKS-1:0] stored_bank;
     logic [WORD_BITS-1:0] stored_word;
 
     fxrx_clock_gate u_clock_gate (
@@ -287,7 +315,7 @@ module fxrx_write_queue
       stored_word <= group_word[entry/ENTRIES];
     end
 
-    assign entry_bank[entry] = stored_bank;
+    assign entry_bank_select[entry] = stored_bank;
     assign entry_word[entry] = stored_word;
     assign entry_client[entry] = stored_word[WORD_BITS-1 -: CLIENT_BITS];
   end
@@ -326,6 +354,12 @@ module fxrx_write_queue
     end
     for (int group = 0; group < GROUPS; group++) begin
       space_next[group] = |entry_left_free[group*ENTRIES +: ENTRIES];
+      spare_next[group] = 1'b0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        for (int other = index + 1; other < ENTRIES; other++) begin
+          spare_next[group] = spare_next[group] | (entry_left_free[group*ENTRIES+index] & entry_left_free[group*ENTRIES+other]);
+        end
+      end
     end
   end
 
@@ -385,20 +419,12 @@ module fxrx_write_queue
   // find the oldest live entry of each bank
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        entry_bank_select[entry][bank] = entry_bank[entry] == BANK_BITS'(bank);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
       entry_blocked[entry] = 1'b0;
       for (int other = 0; other < DEPTH; other++) begin
         if (other < entry) begin
-          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (entry_bank[other] == entry_bank[entry]) & entry_age[pair_index(other, entry)]);
+          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & entry_age[pair_index(other, entry)]);
         end else if (other > entry) begin
-          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (entry_bank[other] == entry_bank[entry]) & ~entry_age[pair_index(entry, other)]);
+          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & ~entry_age[pair_index(entry, other)]);
         end
       end
     end
@@ -505,6 +531,7 @@ module fxrx_write_queue
       entry_valid <= '0;
       entry_picked <= '0;
       group_space <= '1;
+      group_spare <= '1;
       search_start <= GROUPS'(1);
       for (int group = 0; group < GROUPS; group++) begin
         for (int other = 0; other < GROUPS; other++) begin
@@ -524,6 +551,7 @@ module fxrx_write_queue
       entry_valid <= entry_write | entry_live;
       entry_picked <= pick;
       group_space <= space_next;
+      group_spare <= spare_next;
       search_start <= start_next;
       search_ahead <= ahead_next;
       bank_any <= bank_live_any;

@@ -39,9 +39,10 @@ First review
      - A 16-entry write queue overflows when 16 aligned clients complete
        words for one bank in one window.
      - serious
-     - Bank is ``(offset + 3c) mod 7``, four write ports, and a 32-entry
-       queue derived from the worst case at 24 clients (specification,
-       section Write queue).
+     - Bank is ``(offset + 3c) mod 7``, four write ports, and a queue
+       sized from ``CLIENTS`` by the aligned worst case (48 entries at 16
+       clients, 56 at 24; specification, section Write queue). A flat
+       32-entry queue was simulated and loses words at 24 clients.
      - ``queue_worst`` reads ``QUEUE_PEAK`` and ``QUEUE_LOST``; RTL
        assertion on lost words
    * - R4
@@ -179,20 +180,27 @@ Second reading
      - Pace saved during a credit stall (50 words in 1,600 cycles) drains
        a client held at 14 words by idle deletion into underflow.
      - serious
-     - Pace saturates at 16 blocks (8 words), below the low threshold
-       that software must keep above 8 words, and is 0 while disabled.
+     - Pace saturates at a per-client limit (16 blocks after reset), and
+       software keeps the low threshold above half of it. It is 0 while
+       disabled. A fixed limit of 16 blocks was tried first and starved an
+       80-slot client, whose pipeline holds about 15 blocks of pace in
+       flight, so the limit became a register field.
      - ``backpressure``
    * - S5
      - Scan capture is timed in no mode, although ``test_mode`` makes the
        ring flops synchronous to ``core_clk``.
      - serious
-     - Capture timed at 10 ns with ``test_mode`` 1 and ``scan_en`` 0, as
-       the constraints notes in the README describe.
+     - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en``
+       free, so capture is timed at 10 ns with shift. A separate
+       ``capture`` mode is refused by the locked limits, whose clock
+       entries name only ``func``, ``shift`` and ``bist``.
      - ``signoff timing`` in the test mode
    * - S6
      - No burst limit was agreed with deskew: 72 blocks in nine cycles at
        full width put 36 words into a 32-entry queue.
      - serious
      - The interface limits the lanes to ``5k + 3`` blocks in any ``k``
-       cycles, and the queue depth is derived from that limit.
+       cycles, and the queue depth is derived from that limit. Eight
+       blocks every cycle, above the limit, is simulated and loses words
+       as expected.
      - ``queue_worst``

@@ -229,11 +229,12 @@ both clocks running.
   register crossing. A packet in flight through the stop is lost, and an
   access in flight is either completed by the core or not started, and is
   never answered. The core keeps running with its configuration.
-* Lanes and credit returns are taken from the fourth rising edge of
-  ``core_clk`` after ``core_rst_n`` rises: two edges for the synchronizer
-  and one of margin for the asynchronous release. The first ring packet
-  may start at the fourth rising edge of ``ring_clk`` after
-  ``ring_rst_n`` rises.
+* After ``core_rst_n`` rises, lanes and credit returns are ignored at the
+  first two rising edges of ``core_clk`` and taken from the third, or
+  from the fourth when the release falls close to an edge and the
+  synchronizer needs one more cycle. The sender must hold them invalid
+  until the fourth edge. The first ring packet may start at the fourth
+  rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Register ring
 -------------
@@ -367,7 +368,8 @@ reset. Every other register is a ``core_clk`` register.
    * - 0x0403 + 8c
      - ``CLIENT_START[c]``
      - RW
-     - [10:0] start threshold, in words.
+     - [10:0] start threshold, in words. [21:16] pace limit, in blocks
+       (16 after reset).
    * - 0x0404 + 8c
      - ``CREDIT_POOL[c]``
      - RW
@@ -393,10 +395,15 @@ A client owns a region of whole rows across all seven banks: rows
 must not overlap and must end at or below row 255. Three rows (21 words)
 a slot are the rule, so 80 slots take 240 rows.
 
-Thresholds are in words. Software must keep ``8 < low < start < high``
-and ``high + 8 <= 7 * rows``. The read side saves at most 8 words of pace
-for a client, so a low threshold above 8 words keeps a client whose
-packet side stalls from running dry when credits return.
+Thresholds are in words. Software must keep ``limit / 2 < low < start <
+high`` and ``high + 8 <= 7 * rows``, where ``limit`` is the client's pace
+limit in blocks. The read side saves at most that much pace for a client,
+so a low threshold above half the limit keeps a client whose packet side
+stalls from running dry when credits return. The limit must be at least
+16 blocks, and should grow with the client's slots so that the pace in
+flight in the read pipeline (about four cycles of the client's rate) and
+short bank conflicts never reach it: 16 blocks suit up to 5 slots, and an
+80-slot client needs about 48.
 
 .. list-table::
    :header-rows: 1

@@ -45,12 +45,14 @@ Sizes
    * - ``WRITE_PORTS``
      - 4
      - Word writes a cycle from the write queue.
-   * - ``QUEUE_DEPTH``
-     - 32
-     - Write queue entries (section Write queue).
-   * - ``PACE_LIMIT``
-     - 16
-     - Blocks of pace that a client can save (8 words).
+   * - Write queue entries
+     - 48
+     - Eight groups of six up to 16 clients, of seven above (section
+       Write queue).
+   * - Pace limit
+     - 16 to 63
+     - Blocks of pace that a client can save, set for each client in
+       ``CLIENT_START`` (16 after reset).
    * - ``EPOCH_BITS``
      - 2
      - Width of a client's epoch.
@@ -94,8 +96,11 @@ Data flops that need no reset have none.
      - Memory BIST at 0.8 ns, with the wrappers' test multiplexers
        selecting the BIST controller.
    * - ``shift``
-     - test_mode 1, scan_en 1
-     - Scan shift at 10 ns through 16 chains.
+     - test_mode 1, scan_en free
+     - Scan shift and scan capture at 10 ns through 16 chains. With
+       ``scan_en`` left free both the scan path and the capture path
+       into every flop are timed, including the paths between the core
+       and ring flops that ``test_mode`` makes synchronous.
 
 The minimum reset length is 80 ns for either reset. It covers the two
 synchronizer flops and the one-cycle synchronous clear of the slow
@@ -191,37 +196,7 @@ consecutive words of a client are in four different banks, also across
 the region's wrap (review finding R4), and clients with the same slot
 pattern start in different banks (R3).
 
-Write queue
-~~~~~~~~~~~
-
-``fxrx_write_queue`` (W3) holds completed words until their bank is free.
-Each entry holds the word (128 payload bits and two control flags), its
-client, epoch, bank and row. Up to eight entries are written in a cycle
-and up to four leave.
-
-In every cycle the queue picks the writes of one SRAM cycle: for each bank
-its oldest live entry, and of the banks that have one, at most four by a
-priority that rotates over the seven banks every cycle. An entry whose
-epoch is no longer its client's is freed without a write. The pick is
-registered, and in the next cycle its bank mask goes to the arbiter's
-second stage, which grants reads for the same SRAM cycle on the other
-banks only (R11). The picked entries' data are read out in that cycle and
-registered into the banks' write registers, aligned with the grants.
-
-A written mark (client, bank, epoch) for each picked live entry goes to
-the client contexts in the cycle after the pick, so a word becomes
-readable two SRAM cycles before it can first be read.
-
-Depth. The worst case at ``CLIENTS = 24`` is every client holding a
-half-word whose next word lies in one bank (R3). With the burst limit of
-``5k + 3`` blocks in ``k`` cycles, the 24 second halves arrive in five
-cycles and that bank writes one a cycle, which leaves 20 entries. The
-next 24 blocks are first halves and leave 15. The next 24 complete words
-for the following bank while two banks drain, and the queue peaks at 29
-to 30 entries, which repeats bank by bank but does not grow, because each
-wave meets one more draining bank. ``QUEUE_DEPTH = 32`` covers this. The
-testbench drives this case and asserts the bound, and the queue counts
-any lost word in ``QUEUE_LOST``.
+.. include:: write_queue.rst
 
 Buffer
 ------
@@ -267,7 +242,8 @@ Client context
   cycle);
 * the read position as lap, column and row;
 * the written laps of each of the seven columns;
-* pace (0 to ``PACE_LIMIT`` blocks) and credits (0 to 255, armed flag).
+* pace (0 to the client's pace limit, at most 63 blocks) and credits (0 to
+  255, armed flag).
 
 Readable prefix. Words of one bank are written oldest first, and a
 client's words of one column all lie in one bank, so the words of a
@@ -282,9 +258,11 @@ Fill, pace and credits change as follows in each cycle:
 
 * fill grows by the client's completed words at W2 and falls by its
   grants of the current epoch;
-* pace grows by the read calendar walker's blocks for the client,
-  saturating at ``PACE_LIMIT``, and falls by two blocks for every grant;
-  it is held at 0 while the client is disabled;
+* pace becomes the least of the client's pace limit and the old pace plus the
+  walker's blocks less two blocks for every grant. Subtracting before
+  saturating matters: about 15 blocks of pace are in flight for an
+  80-slot client, and the other order caps it at 2.0 words a cycle. Pace
+  is held at 0 while the client is disabled;
 * credits grow by credit returns once armed and fall by one for every
   grant, read or local fault.
 
@@ -292,8 +270,12 @@ A grant of an old epoch still uses its pace and credit, because its pair
 is sent. Written marks and grants of an old epoch do not change the
 new epoch's fill, read position or written laps.
 
+In the fault cycle itself the context still shows the old fill and
+readable count. They read 0 from the next cycle, when the client is
+filling.
+
 Overflow is a word that would make fill exceed ``7 * rows``. Underflow is
-fill 0 while a running client's pace is at ``PACE_LIMIT``. Either takes
+fill 0 while a running client's pace is at its limit. Either takes
 the client to fault (interface guide, section Client contexts). The
 epoch advances when the client is enabled, when it is disabled and on a
 fault, so the queue frees every word of the old epoch. Words that W2
@@ -331,11 +313,16 @@ position, credits and four; for a filling or fault client, the least of
 its pace words, credits and four, as local-fault pairs that need no bank.
 It then picks up to four requesting clients by a priority that rotates
 past the last client granted, and registers them with their counts,
-their first bank and row, and whether they are fault pairs.
+their first bank, and whether they are fault pairs. The request count
+is capped at eight, not four, so that one client can take four grants in
+each of two consecutive cycles, which an 80-slot client needs. The
+rotating priority moves past the last client that stage 1 picked,
+because the granted client is known only a cycle later.
 
 Stage 2, in cycle ``t + 1``, takes the four candidates in order. For each
 it first subtracts that client's grants of cycle ``t`` (the bypass), and
-moves its first bank and row on by as many words. It then grants the
+moves its first bank on by as many words. It takes the candidate's row
+from its context, which has absorbed those grants by then. It then grants the
 longest run of the client's next words whose banks are free: not picked
 by the write queue for this SRAM cycle and not granted to an earlier
 candidate. Local-fault pairs take no bank. Grants fill the pair slots in

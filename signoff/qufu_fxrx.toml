@@ -1,0 +1,72 @@
+# Qufu-FXRX sign-off configuration
+include = ["signoff/qufu_fxrx.limits.toml", "signoff/qufu_fxrx.bumps.toml"]
+design = "design.json"
+
+# Flat block of 14 macros and some 50,000 cells
+patience = 2
+
+# ORFS results: WORK_HOME build/qufu_fxrx, FLOW_VARIANT base
+[files]
+synth = "build/qufu_fxrx/results/asap7/qufu_fxrx/base/1_2_yosys.v"
+odb = "build/qufu_fxrx/results/asap7/qufu_fxrx/base/6_final.odb"
+gds = "build/qufu_fxrx/results/asap7/qufu_fxrx/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/qufu_fxrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qufu_fxrx_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/qufu_fxrx_bist.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for SDFH scan flops after the floorplan and stitches 16 chains by location after global placement"
+
+# Register crossing: request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.bridge_request*"]
+to = ["*sync_stage*"]
+reason = "four-phase request, raised by the ring stop and held until it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.bridge_acknowledge*"]
+to = ["*sync_stage*"]
+reason = "four-phase acknowledge, raised by the core side when the access is done and dropped after the request falls"
+
+# Register crossing: held fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.bridge_write*", "u_ring_stop.bridge_address*", "u_register_bridge.bridge_read_data*", "u_register_bridge.bridge_status*"]
+reason = "operation, address and data are held while the request is up and the answer while the acknowledge is up, and each side samples them only on the synchronized handshake"
+
+# Core-in-reset flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.sync_stage[1]*"]
+to = ["*sync_stage*"]
+reason = "the ring stop answers core-register accesses with CORE_RESET while the synchronized core reset is low"
+
+# Asynchronous ports
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "both resets are asserted asynchronously and released through fxrx_reset_sync in their own domain. In shift the synchronizers are bypassed, and the tester drives the resets as inputs on core_clk"

@@ -542,3 +542,5 @@ the cycle.
      - A one-cycle access strobe from the bridge. ``fxrx_config`` answers
        with ``access_ready`` and its read data and status in the next
        cycle.
+
+.. include:: ordering_model.rst

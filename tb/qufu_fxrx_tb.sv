@@ -1,0 +1,1628 @@
+// Qufu-FXRX top-level testbench
+
+module qufu_fxrx_tb;
+  import fxrx_tb_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD = 10.0;
+  localparam real RESET_LENGTH = 80.0;
+
+  // clocks and resets
+  real core_period = 0.8;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // design ports
+  logic [7:0] lane_valid;
+  logic [55:0] lane_slot;
+  logic [527:0] lane_block;
+  logic [3:0] out_valid;
+  logic [19:0] out_client;
+  logic [527:0] out_block;
+  logic [3:0] credit_valid;
+  logic [19:0] credit_client;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic [15:0] scan_out;
+
+  // run
+  string test_name = "virus";
+  int unsigned seed = 0;
+  int unsigned random_state = 1;
+  int errors = 0;
+  real watchdog_ns = 400000.0;
+
+  // client configuration as written over the ring
+  int client_slots[CLIENTS][$];
+  int client_first_row[CLIENTS];
+  int client_rows[CLIENTS];
+  int client_low[CLIENTS];
+  int client_start_level[CLIENTS];
+  int client_high[CLIENTS];
+  int client_limit[CLIENTS];
+  int client_pool[CLIENTS];
+  bit client_enabled[CLIENTS];
+
+  qufu_fxrx dut (
+    .lane_valid     (lane_valid),
+    .lane_slot      (lane_slot),
+    .lane_block     (lane_block),
+    .out_valid      (out_valid),
+    .out_client     (out_client),
+    .out_block      (out_block),
+    .credit_valid   (credit_valid),
+    .credit_client  (credit_client),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  fxrx_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  fxrx_lane_driver u_lanes (
+    .core_clk   (core_clk),
+    .lane_valid (lane_valid),
+    .lane_slot  (lane_slot),
+    .lane_block (lane_block)
+  );
+
+  fxrx_credit_driver u_credits (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .out_valid     (out_valid),
+    .out_client    (out_client),
+    .credit_valid  (credit_valid),
+    .credit_client (credit_client)
+  );
+
+  fxrx_scoreboard u_score (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_valid    (lane_valid),
+    .lane_slot     (lane_slot),
+    .lane_block    (lane_block),
+    .out_valid     (out_valid),
+    .out_client    (out_client),
+    .out_block     (out_block),
+    .credit_valid  (credit_valid),
+    .credit_client (credit_client)
+  );
+
+  // Core clock from +period_ns, ring clock at 100 MHz with an offset
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.8;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Messages and checks
+
+  function automatic void note(string text);
+    $display("[%s] %0.1f ns: %s", test_name, $realtime, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition) begin
+      errors++;
+      $display("[%s] ERROR at %0.1f ns: %s", test_name, $realtime, text);
+    end
+  endfunction
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.4f", name, value);
+  endfunction
+
+  function automatic int maximum(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int minimum(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Register access
+
+  task automatic register_access(input logic [7:0] operation, input logic [15:0] address, input logic [31:0] data,
+                                 input logic [7:0] expected, output logic [31:0] read_data);
+    logic [7:0] status;
+    u_ring.access(operation, address, data, status, read_data);
+    check(status == expected, $sformatf("access %02h to %04h answered %02h, expected %02h", operation, address, status,
+                                        expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(OP_WRITE, address, data, STATUS_DONE, unused);
+  endtask
+
+  task automatic write_refused(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(OP_WRITE, address, data, STATUS_REFUSED, unused);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    register_access(OP_READ, address, 32'd0, STATUS_DONE, data);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    check((data & mask) == (expected & mask), $sformatf("%s reads %08h, expected %08h (mask %08h)", name, data, expected,
+                                                        mask));
+  endtask
+
+  // Client configuration
+
+  // Pace limit in blocks: 16 up to 5 slots, rising to 48 at 80 slots
+  function automatic int pace_limit(int slot_count);
+    return minimum(63, 16 + (maximum(0, slot_count - 5) * 32 + 74) / 75);
+  endfunction
+
+  function automatic void plan_client(int client, int slots[$], int first_row);
+    int words;
+    client_slots[client] = slots;
+    client_rows[client] = 3 * slots.size();
+    client_first_row[client] = first_row;
+    client_limit[client] = pace_limit(slots.size());
+    words = 7 * client_rows[client];
+    client_low[client] = maximum(client_limit[client] / 2 + 1, maximum(9, words / 8));
+    client_start_level[client] = maximum(client_low[client] + 2, words / 4);
+    client_high[client] = minimum(maximum(client_start_level[client] + 2, 3 * words / 4), words - 8);
+    client_pool[client] = minimum(255, 32 + slots.size());
+  endfunction
+
+  function automatic void set_thresholds(int client, int low, int start, int high);
+    client_low[client] = low;
+    client_start_level[client] = start;
+    client_high[client] = high;
+  endfunction
+
+  // Slots c, c + 16, c + 32, ... spread the client over the round
+  function automatic void plan_spread(int client, int slot_count, int first_row);
+    int slots[$];
+    for (int j = 0; j < slot_count; j++) begin
+      slots.push_back(client + 16 * j);
+    end
+    plan_client(client, slots, first_row);
+  endfunction
+
+  function automatic void map_client(int client, bit on);
+    foreach (client_slots[client][i]) begin
+      u_lanes.slot_client[client_slots[client][i]] = on ? client : NO_CLIENT;
+      u_score.map_slot(client_slots[client][i], on ? client : NO_CLIENT);
+    end
+  endfunction
+
+  task automatic write_calendar(input int client, input bit calendar_b);
+    foreach (client_slots[client][i]) begin
+      write_register(calendar_register(calendar_b, client_slots[client][i]), {26'd0, 1'b1, 5'(client)});
+    end
+  endtask
+
+  function automatic logic [31:0] threshold_value(int client);
+    return {5'd0, 11'(client_high[client]), 5'd0, 11'(client_low[client])};
+  endfunction
+
+  function automatic logic [31:0] start_value(int client);
+    return {10'd0, 6'(client_limit[client]), 5'd0, 11'(client_start_level[client])};
+  endfunction
+
+  task automatic write_client(input int client);
+    write_register(client_register(client, CLIENT_REGION),
+                   {16'd0, 8'(client_rows[client]), 8'(client_first_row[client])});
+    write_register(client_register(client, CLIENT_THRESHOLD), threshold_value(client));
+    write_register(client_register(client, CLIENT_START), start_value(client));
+  endtask
+
+  task automatic load_pool(input int client, input int value);
+    u_score.credit_load(client, value);
+    write_register(client_register(client, CREDIT_POOL), {24'd0, 8'(value)});
+  endtask
+
+  task automatic enable_client(input int client);
+    u_score.client_start(client);
+    write_register(client_register(client, CLIENT_CONTROL), 32'd1);
+    client_enabled[client] = 1'b1;
+  endtask
+
+  task automatic disable_client(input int client);
+    write_register(client_register(client, CLIENT_CONTROL), 32'd0);
+    u_score.client_stop(client);
+    client_enabled[client] = 1'b0;
+  endtask
+
+  // Calendar A, region, thresholds and credits of a planned client
+  task automatic bring_up(input int client);
+    map_client(client, 1'b1);
+    write_calendar(client, 1'b0);
+    write_client(client);
+    load_pool(client, client_pool[client]);
+  endtask
+
+  // Clients 0 to count - 1, each with slot_count slots spread over the round
+  task automatic bring_up_spread(input int count, input int slot_count);
+    for (int c = 0; c < count; c++) begin
+      plan_spread(c, slot_count, c * 3 * slot_count);
+      bring_up(c);
+    end
+  endtask
+
+  task automatic read_client_status(input int client, output int state, output int epoch, output int fill);
+    logic [31:0] data;
+    read_register(client_register(client, CLIENT_STATUS), data);
+    state = int'(data[1:0]);
+    epoch = int'(data[3:2]);
+    fill = int'(data[26:16]);
+  endtask
+
+  // Counters that must stay at 0 in a clean run, and each client's faults
+  task automatic check_clean(input bit check_faults = 1'b1);
+    expect_register(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS");
+    expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST");
+    if (check_faults) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (client_enabled[c] && !u_score.model[c].fault_allowed) begin
+          expect_register(client_register(c, CLIENT_FAULTS), 32'd0, $sformatf("CLIENT_FAULTS[%0d]", c));
+        end
+      end
+    end
+  endtask
+
+  // Every enabled client has sent its stream up to what its buffer may hold
+  function automatic void check_backlogs();
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (client_enabled[c]) begin
+        u_score.check_backlog(c, 2 * 7 * client_rows[c] + 48);
+        check(u_score.model[c].pairs > u_score.model[c].local_fault_pairs, $sformatf("client %0d sent no data", c));
+      end
+    end
+  endfunction
+
+  function automatic void report_clients();
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (client_enabled[c]) begin
+        note($sformatf("client %0d: %0d blocks in, %0d pairs out, %0d matched, %0d inserted, %0d deleted, %0d dropped, %0d local-fault pairs",
+                       c, u_score.blocks_in_client[c], u_score.pairs_client[c], u_score.model[c].matched,
+                       u_score.model[c].inserted, u_score.model[c].deleted, u_score.model[c].dropped,
+                       u_score.model[c].local_fault_pairs));
+      end
+    end
+  endfunction
+
+  // Resets
+
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    u_lanes.running = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_enabled[c] = 1'b0;
+    end
+  endtask
+
+  task automatic start_run();
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_enabled[c] = 1'b0;
+      client_rows[c] = 0;
+      client_first_row[c] = 0;
+      client_pool[c] = 0;
+      client_limit[c] = 16;
+    end
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_LENGTH + 20.0);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    u_lanes.running = 1'b1;
+    expect_register(REG_RING_ID, RING_ID_VALUE, "RING_ID");
+  endtask
+
+  // The request's first byte is sampled at the next ring edge but one after this call
+  task automatic align_ring();
+    @(posedge ring_clk);
+  endtask
+
+  // virus: every slot, every bank, every payload bit
+
+  task automatic test_virus();
+    // A whole number of 32-cycle periods of the read calendar's grants
+    localparam int WINDOW = 4000;
+    longint in_start;
+    longint pairs_start;
+    longint bits_start;
+    longint transitions_start;
+    longint lane_bits_start;
+    longint lane_transitions_start;
+    longint adapted_start;
+    longint adapted_end;
+    real start_ns;
+    real end_ns;
+    real in_rate;
+    real out_rate;
+    real toggle_pct;
+
+    u_lanes.toggle_payload = 1'b1;
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.set_packets(c, 150, 250, 1, 2);
+    end
+    note("configuring 16 clients of 5 slots, slot s to client s mod 16");
+    bring_up_spread(CLIENTS, 5);
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    note("all clients enabled, warming up");
+    cycles(800);
+
+    // Measure the steady window
+    start_ns = $realtime;
+    in_start = u_score.blocks_in;
+    pairs_start = u_score.pairs_out;
+    bits_start = u_score.toggled_bits;
+    transitions_start = u_score.toggle_transitions;
+    lane_bits_start = u_score.lane_toggled_bits;
+    lane_transitions_start = u_score.lane_transitions;
+    adapted_start = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      adapted_start += u_score.model[c].inserted + u_score.model[c].deleted + u_score.model[c].local_fault_pairs;
+    end
+    note("steady window starts");
+    cycles(WINDOW);
+    end_ns = $realtime;
+    note("steady window ends");
+    adapted_end = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      adapted_end += u_score.model[c].inserted + u_score.model[c].deleted + u_score.model[c].local_fault_pairs;
+    end
+
+    in_rate = real'(u_score.blocks_in - in_start) / WINDOW;
+    out_rate = 2.0 * real'(u_score.pairs_out - pairs_start) / WINDOW;
+    toggle_pct = 100.0 * real'(u_score.toggled_bits - bits_start)
+                 / (132.0 * real'(maximum(1, int'(u_score.toggle_transitions - transitions_start))));
+    figure("blocks_in_per_cycle", in_rate);
+    figure("blocks_out_per_cycle", out_rate);
+    figure("out_toggle_pct", toggle_pct);
+    figure("in_toggle_pct", 100.0 * real'(u_score.lane_toggled_bits - lane_bits_start)
+                            / (66.0 * real'(maximum(1, int'(u_score.lane_transitions - lane_transitions_start)))));
+    figure("virus_start_ns", start_ns);
+    figure("virus_end_ns", end_ns);
+    figure("cycles", WINDOW);
+    check(in_rate >= 4.99, $sformatf("%0.4f blocks in a cycle, below 4.99", in_rate));
+    check(out_rate >= 4.99, $sformatf("%0.4f blocks out a cycle, below 4.99", out_rate));
+    check(toggle_pct >= 40.0, $sformatf("out_block toggles %0.1f%% between pairs, below 40%%", toggle_pct));
+    check(adapted_end == adapted_start,
+          $sformatf("%0d idle insertions, deletions or local-fault pairs in the steady window", adapted_end - adapted_start));
+
+    check_clean(1'b0);
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // bist: memory BIST over the ring
+
+  task automatic wait_bist(output logic [31:0] status);
+    int polls = 0;
+    do begin
+      read_register(REG_BIST_STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 60);
+    check(status[1] == 1'b1, $sformatf("BIST not done after %0d polls", polls));
+    note($sformatf("BIST_STATUS %08h after %0d polls", status, polls));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+
+    expect_register(REG_BIST_STATUS, 32'd0, "BIST_STATUS after reset");
+    note("starting memory BIST with every client disabled");
+    write_register(REG_BIST_CONTROL, 32'd1);
+    read_register(REG_STATUS, data);
+    check(data[3] == 1'b1, $sformatf("STATUS %08h does not show BIST running", data));
+    read_register(REG_BIST_STATUS, data);
+    check(data[0] == 1'b1 && data[1] == 1'b0, $sformatf("BIST_STATUS %08h does not show running", data));
+
+    // A start while BIST runs is refused
+    write_refused(REG_BIST_CONTROL, 32'd1);
+    read_register(REG_BIST_STATUS, data);
+    check(data[2] == 1'b1, $sformatf("BIST_STATUS %08h does not show the refused start", data));
+
+    wait_bist(data);
+    check(data[0] == 1'b0, "BIST still running when done");
+    check(data[29:16] == 14'd0, $sformatf("macros failed BIST: %04h", data[29:16]));
+    check(data[31:30] == 2'd0 && data[15:3] == 13'd0, $sformatf("reserved BIST_STATUS bits set: %08h", data));
+    expect_register(REG_STATUS, 32'd0, "STATUS after BIST", 32'h0000_0008);
+
+    // A start with a client enabled is refused and keeps the result
+    bring_up_spread(2, 5);
+    enable_client(0);
+    enable_client(1);
+    cycles(100);
+    note("BIST start with clients enabled");
+    write_refused(REG_BIST_CONTROL, 32'd1);
+    read_register(REG_BIST_STATUS, data);
+    check(data[2:0] == 3'b110 && data[29:16] == 14'd0,
+          $sformatf("BIST_STATUS %08h after a refused start, expected done, refused and no failure", data));
+    read_register(REG_STATUS, data);
+    check(data[3] == 1'b0, "STATUS shows BIST running after a refused start");
+
+    // The buffer carries traffic after BIST
+    cycles(1200);
+    check_clean();
+    check_backlogs();
+    report_clients();
+
+    // BIST again over a buffer that held data
+    disable_client(0);
+    disable_client(1);
+    cycles(40);
+    note("second BIST after traffic");
+    write_register(REG_BIST_CONTROL, 32'd1);
+    wait_bist(data);
+    check(data[29:16] == 14'd0, $sformatf("macros failed the second BIST: %04h", data[29:16]));
+  endtask
+
+  // core_reset: core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    logic [7:0] status;
+    logic [31:0] data;
+
+    bring_up_spread(2, 3);
+    for (int c = 0; c < 2; c++) begin
+      enable_client(c);
+    end
+    cycles(800);
+    note("traffic running on 2 clients");
+
+    // A core register read whose last byte arrives during the reset. Blocks
+    // sent at the first two edges after the release must be ignored and
+    // those at the fourth taken. The third edge is left empty because the
+    // release may or may not take effect there.
+    align_ring();
+    fork
+      begin
+        u_ring.access(OP_READ, client_register(0, CLIENT_THRESHOLD), 32'd0, status, data);
+      end
+      begin
+        #33.37;
+        assert_core_reset();
+        u_lanes.probe_blocks = 5;
+        note("core reset asserted");
+        #(RESET_LENGTH);
+        core_rst_n = 1'b1;
+        note("core reset released");
+        repeat (2) @(posedge core_clk);
+        u_lanes.probe_blocks = 0;
+        @(posedge core_clk);
+        u_lanes.probe_blocks = 8;
+        u_credits.force_returns(4'hF, 0, 1, 2, 3);
+        @(posedge core_clk);
+        u_lanes.probe_blocks = 0;
+      end
+    join
+    check(status == STATUS_CORE_RESET, $sformatf("read during the core reset answered %02h, expected 83", status));
+    cycles(20);
+
+    // Everything is back at its reset value
+    expect_register(REG_RING_STATUS, 32'd0, "RING_STATUS");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL");
+    expect_register(REG_STATUS, 32'd0, "STATUS");
+    expect_register(REG_SLOT_DROPS, 32'd8, "SLOT_DROPS from the fourth edge only");
+    expect_register(REG_BAD_BLOCKS, 32'd0, "BAD_BLOCKS");
+    expect_register(REG_QUEUE_PEAK, 32'd0, "QUEUE_PEAK");
+    expect_register(REG_BIST_STATUS, 32'd0, "BIST_STATUS");
+    expect_register(calendar_register(1'b0, 17), 32'd0, "CALENDAR_A[17]");
+    expect_register(client_register(0, CLIENT_REGION), 32'd0, "CLIENT_REGION[0]");
+    expect_register(client_register(0, CLIENT_THRESHOLD), 32'd0, "CLIENT_THRESHOLD[0]");
+    expect_register(client_register(0, CLIENT_START), 32'h0010_0000, "CLIENT_START[0], pace limit 16");
+    expect_register(client_register(0, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[0]");
+    expect_register(client_register(0, CLIENT_STATUS), 32'd0, "CLIENT_STATUS[0]");
+    for (int c = 0; c < 2; c++) begin
+      expect_register(client_register(c, CLIENT_CONTROL), 32'd0, $sformatf("CLIENT_CONTROL[%0d]", c));
+      expect_register(client_register(c, CREDIT_POOL), 32'd0, $sformatf("CREDIT_POOL[%0d], counter 0 and unarmed", c));
+    end
+
+    // A second pulse at rest, with a core access in the first ring cycle after it
+    #0.29;
+    assert_core_reset();
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+    note("second core reset released, core access follows at once");
+    expect_register(client_register(1, CLIENT_REGION), 32'd0, "CLIENT_REGION[1] right after the reset");
+    write_register(REG_SLOT_DROPS, 32'd0);
+    expect_register(REG_SLOT_DROPS, 32'd0, "SLOT_DROPS after clear");
+
+    // Reconfigure and resume with the credit pools loaded again
+    note("reconfiguring");
+    for (int c = 0; c < 2; c++) begin
+      u_lanes.restart_stream(c, 1'b0);
+      bring_up(c);
+    end
+    u_lanes.running = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      expect_register(client_register(c, CREDIT_POOL), {23'd0, 1'b1, 8'(client_pool[c])},
+                      $sformatf("CREDIT_POOL[%0d] after the load", c));
+      enable_client(c);
+    end
+    cycles(1000);
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // ring_reset: ring reset alone in mid-traffic and mid-access
+
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    note("ring reset asserted");
+    #(RESET_LENGTH);
+    ring_rst_n = 1'b1;
+    note("ring reset released");
+  endtask
+
+  // First request at the fourth ring edge after the release
+  task automatic first_ring_access();
+    repeat (3) @(posedge ring_clk);
+    expect_register(REG_RING_ID, RING_ID_VALUE, "RING_ID in the first ring cycle after the reset");
+  endtask
+
+  // The same, with a core register read as the first request
+  task automatic first_ring_read(input logic [15:0] address, output logic [31:0] data);
+    repeat (3) @(posedge ring_clk);
+    read_register(address, data);
+  endtask
+
+  task automatic wait_stalled(input int client);
+    longint pairs;
+    int waited = 0;
+    do begin
+      pairs = u_score.pairs_client[client];
+      cycles(64);
+      waited += 64;
+    end while ((u_score.credits_left(client) != 0 || u_score.pairs_client[client] != pairs) && waited < 20000);
+    check(u_score.credits_left(client) == 0, $sformatf("client %0d did not use up its credits", client));
+  endtask
+
+  task automatic test_ring_reset();
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [63:0] packet;
+    longint first_cycle;
+    longint sent_cycle;
+    bit found;
+    longint pairs_after_load;
+
+    // Client 3 carries idles, so that long credit stalls end in deletion
+    u_lanes.set_mode(3, u_lanes.MODE_IDLE);
+    for (int c = 0; c < 4; c++) begin
+      plan_spread(c, 2, 6 * c);
+    end
+    client_pool[3] = 12;
+    for (int c = 0; c < 4; c++) begin
+      bring_up(c);
+    end
+    for (int c = 0; c < 4; c++) begin
+      enable_client(c);
+    end
+    cycles(300);
+    note("traffic running on 4 clients");
+
+    // Reset in the middle of the request bytes
+    old_value = threshold_value(1);
+    new_value = old_value - 32'h0001_0000;
+    align_ring();
+    fork
+      u_ring.access(OP_WRITE, client_register(1, CLIENT_THRESHOLD), new_value, status, data);
+      begin
+        #(45.0 + 2.7);
+        ring_reset_pulse();
+      end
+    join
+    check(status == STATUS_NONE, $sformatf("access cut in its request was answered %02h", status));
+    first_ring_access();
+    read_register(client_register(1, CLIENT_THRESHOLD), data);
+    check(data == old_value || data == new_value, $sformatf("CLIENT_THRESHOLD[1] reads %08h", data));
+
+    // Reset while the response leaves: the write has been done
+    new_value = threshold_value(2) - 32'h0002_0000;
+    fork
+      u_ring.access(OP_WRITE, client_register(2, CLIENT_THRESHOLD), new_value, status, data);
+      begin
+        @(posedge ring_clk iff ring_out_valid === 1'b1);
+        repeat (2) @(posedge ring_clk);
+        #1.3;
+        ring_reset_pulse();
+      end
+    join
+    check(status == STATUS_NONE, $sformatf("response cut by the reset was taken with status %02h", status));
+    first_ring_access();
+    expect_register(client_register(2, CLIENT_THRESHOLD), new_value, "CLIENT_THRESHOLD[2] written before the reset");
+
+    // The configuration is kept
+    for (int c = 0; c < 4; c++) begin
+      expect_register(client_register(c, CLIENT_CONTROL), 32'd1, $sformatf("CLIENT_CONTROL[%0d]", c));
+    end
+    expect_register(client_register(3, CLIENT_REGION), {16'd0, 8'(client_rows[3]), 8'(client_first_row[3])},
+                    "CLIENT_REGION[3]");
+    expect_register(calendar_register(1'b0, 16), {26'd0, 1'b1, 5'd0}, "CALENDAR_A[16]");
+    expect_register(client_register(0, CLIENT_STATUS), STATE_RUNNING, "CLIENT_STATUS[0] running", 32'h3);
+
+    // A write cut by the reset is never repeated: a stalled client spends
+    // one CREDIT_POOL load, never two
+    for (int round = 0; round < 2; round++) begin
+      u_credits.set_policy(3, u_credits.POLICY_HOLD);
+      wait_stalled(3);
+      note($sformatf("client 3 stalled on credits, loading 12 with a ring reset (%0d)", round));
+      u_score.credit_load(3, 12);
+      align_ring();
+      fork
+        u_ring.access(OP_WRITE, client_register(3, CREDIT_POOL), 32'd12, status, data);
+        begin
+          if (round == 0) begin
+            #(85.0 + 0.9);
+          end else begin
+            @(posedge ring_clk iff ring_out_valid === 1'b1);
+            #0.6;
+          end
+          ring_reset_pulse();
+        end
+      join
+      first_ring_access();
+      cycles(300);
+      pairs_after_load = u_score.pairs_since_load[3];
+      note($sformatf("client 3 sent %0d pairs after the load", pairs_after_load));
+      if (round == 0) begin
+        check(pairs_after_load == 0 || pairs_after_load == 12, $sformatf("%0d pairs on one load of 12", pairs_after_load));
+        if (pairs_after_load == 0) begin
+          note("the cut write was not done");
+          u_score.credit_load(3, 0);
+        end
+      end else begin
+        check(pairs_after_load == 12, $sformatf("%0d pairs on a completed load of 12", pairs_after_load));
+      end
+      expect_register(client_register(3, CREDIT_POOL), 32'h0000_0100, "CREDIT_POOL[3] armed and spent");
+      u_credits.set_policy(3, u_credits.POLICY_AT_ONCE);
+      cycles(100);
+    end
+
+    // Forwarding takes two cycles. A request for a later stop loses one hop,
+    // and a response passes unchanged.
+    u_ring.clear_received();
+    u_ring.send_packet({8'h02, OP_READ, REG_RING_ID, 32'd0});
+    sent_cycle = u_ring.last_send_first_cycle;
+    u_ring.wait_packet(20, packet, found, first_cycle);
+    check(found && packet == {8'h01, OP_READ, REG_RING_ID, 32'd0},
+          $sformatf("forwarded request reads %016h", packet));
+    check(first_cycle == sent_cycle + 2,
+          $sformatf("request forwarded %0d cycles later, expected 2", first_cycle - sent_cycle));
+    u_ring.send_packet({8'h00, STATUS_DONE, 16'h1234, 32'hCAFE_F00D});
+    sent_cycle = u_ring.last_send_first_cycle;
+    u_ring.wait_packet(20, packet, found, first_cycle);
+    check(found && packet == {8'h00, STATUS_DONE, 16'h1234, 32'hCAFE_F00D},
+          $sformatf("forwarded response reads %016h", packet));
+    check(first_cycle == sent_cycle + 2,
+          $sformatf("response forwarded %0d cycles later, expected 2", first_cycle - sent_cycle));
+
+    // A request while the stop is busy is dropped and flagged
+    u_ring.send_packet({8'h00, OP_READ, client_register(0, CLIENT_STATUS), 32'd0});
+    u_ring.send_packet({8'h00, OP_READ, REG_CONTROL, 32'd0});
+    u_ring.wait_packet(40, packet, found, first_cycle);
+    check(found && packet[47:32] == client_register(0, CLIENT_STATUS),
+          $sformatf("response to the first request reads %016h", packet));
+    u_ring.wait_packet(40, packet, found, first_cycle);
+    check(!found, $sformatf("the request sent while busy was answered: %016h", packet));
+    expect_register(REG_RING_STATUS, 32'h2, "RING_STATUS with DROPPED");
+    write_register(REG_RING_STATUS, 32'h2);
+    expect_register(REG_RING_STATUS, 32'h0, "RING_STATUS after clearing DROPPED");
+
+    cycles(100);
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // both_resets: resets swept across a register transfer, and together
+
+  task automatic test_both_resets();
+    localparam int SWEEP_FIRST = 7;
+    localparam int SWEEP_DENSE = 12;
+    localparam int SWEEP_LAST = 18;
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    int completed;
+    int points;
+    real offset;
+
+    bring_up_spread(2, 2);
+    enable_client(0);
+    enable_client(1);
+    cycles(400);
+
+    // Ring reset alone across a write, from its last request byte to its
+    // first response bytes. Step every ring cycle until the core has taken
+    // the write, then every second cycle, where the outcome no longer changes.
+    note("ring reset swept across a register write");
+    old_value = threshold_value(0);
+    completed = 0;
+    points = 0;
+    for (int i = SWEEP_FIRST; i <= SWEEP_LAST; i += (i < SWEEP_DENSE) ? 1 : 2) begin
+      points++;
+      value = {5'd0, 11'(client_high[0] - 1 - (i % 5)), 5'd0, 11'(client_low[0])};
+      offset = 5.0 + RING_PERIOD * i + 0.37 * (i % 27);
+      align_ring();
+      fork
+        u_ring.access(OP_WRITE, client_register(0, CLIENT_THRESHOLD), value, status, data);
+        begin
+          #(offset);
+          ring_rst_n = 1'b0;
+          #(RESET_LENGTH);
+          ring_rst_n = 1'b1;
+        end
+      join
+      first_ring_read(client_register(0, CLIENT_THRESHOLD), data);
+      note($sformatf("ring reset %0.1f ns into the write: status %02h, register %08h", offset, status, data));
+      if (status == STATUS_DONE) begin
+        completed++;
+        check(data == value, $sformatf("ring reset at %0.1f ns into the access: answered write reads back %08h",
+                                       offset, data));
+      end else begin
+        check(status == STATUS_NONE, $sformatf("ring reset at %0.1f ns: status %02h", offset, status));
+        check(data == value || data == old_value,
+              $sformatf("ring reset at %0.1f ns: CLIENT_THRESHOLD[0] reads %08h", offset, data));
+      end
+      old_value = data;
+    end
+    note($sformatf("%0d of %0d writes answered before the ring reset", completed, points));
+    check_backlogs();
+
+    // Core reset alone at each ring cycle of a write
+    note("core reset swept across a register write");
+    completed = 0;
+    points = 0;
+    for (int i = SWEEP_FIRST; i <= SWEEP_LAST; i += (i < SWEEP_DENSE) ? 1 : 2) begin
+      points++;
+      value = 32'h0040_0020 + 32'(i);
+      offset = 5.0 + RING_PERIOD * i + 0.41 * (i % 23);
+      align_ring();
+      fork
+        u_ring.access(OP_WRITE, client_register(0, CLIENT_THRESHOLD), value, status, data);
+        begin
+          #(offset);
+          assert_core_reset();
+          #(RESET_LENGTH);
+          core_rst_n = 1'b1;
+        end
+      join
+      note($sformatf("core reset %0.1f ns into the write: status %02h", offset, status));
+      check(status == STATUS_DONE || status == STATUS_CORE_RESET,
+            $sformatf("core reset at %0.1f ns into the access: status %02h", offset, status));
+      if (status == STATUS_DONE) begin
+        completed++;
+      end
+      expect_register(client_register(0, CLIENT_THRESHOLD), 32'd0,
+                      $sformatf("CLIENT_THRESHOLD[0] after a core reset at %0.1f ns", offset));
+      if (i % 4 == 0) begin
+        write_register(client_register(0, CLIENT_THRESHOLD), value);
+        expect_register(client_register(0, CLIENT_THRESHOLD), value, "CLIENT_THRESHOLD[0] written after the reset");
+      end
+    end
+    note($sformatf("%0d of %0d writes done before the core reset", completed, points));
+
+    // Both resets together from a running state
+    for (int round = 0; round < 1; round++) begin
+      for (int c = 0; c < 2; c++) begin
+        u_lanes.restart_stream(c, 1'b0);
+        bring_up(c);
+      end
+      u_lanes.running = 1'b1;
+      enable_client(0);
+      enable_client(1);
+      cycles(random_range(random_state, 300, 600));
+      offset = 5.0 + real'(random_range(random_state, 0, 2500)) / 10.0;
+      note($sformatf("both resets %0.1f ns into a write", offset));
+      align_ring();
+      fork
+        u_ring.access(OP_WRITE, client_register(1, CLIENT_THRESHOLD), threshold_value(1), status, data);
+        begin
+          #(offset);
+          assert_core_reset();
+          ring_rst_n = 1'b0;
+          #(RESET_LENGTH);
+          core_rst_n = 1'b1;
+          ring_rst_n = 1'b1;
+        end
+      join
+      first_ring_access();
+      expect_register(REG_CONTROL, 32'd0, "CONTROL after both resets");
+      expect_register(client_register(0, CLIENT_CONTROL), 32'd0, "CLIENT_CONTROL[0] after both resets");
+      expect_register(client_register(1, CLIENT_THRESHOLD), 32'd0, "CLIENT_THRESHOLD[1] after both resets");
+      expect_register(client_register(0, CREDIT_POOL), 32'd0, "CREDIT_POOL[0] after both resets");
+    end
+
+    // Configure again and carry traffic
+    for (int c = 0; c < 2; c++) begin
+      u_lanes.restart_stream(c, 1'b0);
+      bring_up(c);
+    end
+    u_lanes.running = 1'b1;
+    enable_client(0);
+    enable_client(1);
+    cycles(800);
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // ppm: rate adaptation against the read pace
+
+  task automatic test_ppm();
+    localparam int FAST = 0;
+    localparam int SLOW = 1;
+    localparam int FAST_FAULT = 2;
+    localparam int SLOW_FAULT = 3;
+    int slots[CLIENTS][$];
+    int state;
+    int epoch;
+    int fill;
+    int fills[4];
+    int hidden;
+
+    // Slots by s mod 8: 2 + 2 + 1 + 1 of each 8
+    for (int s = 0; s < SLOTS; s++) begin
+      case (s % 8)
+        0, 1: slots[FAST].push_back(s);
+        2, 3: slots[SLOW].push_back(s);
+        4: slots[FAST_FAULT].push_back(s);
+        5: slots[SLOW_FAULT].push_back(s);
+        default: ;
+      endcase
+    end
+    plan_client(FAST, slots[FAST], 0);
+    plan_client(SLOW, slots[SLOW], 60);
+    plan_client(FAST_FAULT, slots[FAST_FAULT], 120);
+    plan_client(SLOW_FAULT, slots[SLOW_FAULT], 150);
+    set_thresholds(FAST, 30, 50, 52);
+    set_thresholds(SLOW, 48, 50, 90);
+    set_thresholds(FAST_FAULT, 20, 40, 42);
+    set_thresholds(SLOW_FAULT, 38, 40, 80);
+    u_lanes.set_packets(FAST, 8, 30, 1, 1);
+    u_lanes.set_packets(SLOW, 8, 30, 0, 1, 200);
+    u_lanes.set_mode(FAST_FAULT, u_lanes.MODE_REMOTE_FAULT);
+    u_lanes.set_mode(SLOW_FAULT, u_lanes.MODE_REMOTE_FAULT);
+
+    // FlexE overhead (49 ppm) and a far end 200 ppm slow on the whole group
+    u_lanes.gap_period = 4016;
+
+    // The packet side of the fast clients drains 449 ppm below the pace, so
+    // their input runs 200 ppm above what is read
+    u_credits.set_policy(FAST, u_credits.POLICY_RATE, 20.0 / 32.0 * (1.0 - 449e-6));
+    u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
+    for (int c = 0; c < 4; c++) begin
+      client_pool[c] = 64;
+      bring_up(c);
+    end
+    for (int c = 0; c < 4; c++) begin
+      enable_client(c);
+    end
+    cycles(600);
+
+    // A short stall takes the fast clients to their high threshold, where the
+    // 200 ppm keeps them
+    u_credits.set_policy(FAST, u_credits.POLICY_HOLD);
+    u_credits.set_policy(FAST_FAULT, u_credits.POLICY_HOLD);
+    cycles(80);
+    u_credits.set_policy(FAST, u_credits.POLICY_RATE, 20.0 / 32.0 * (1.0 - 449e-6));
+    u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
+    cycles(1000);
+
+    for (int step = 0; step < 3; step++) begin
+      cycles(1200);
+      for (int c = 0; c < 4; c++) begin
+        read_client_status(c, state, epoch, fill);
+        fills[c] = fill;
+        check(state == STATE_RUNNING, $sformatf("client %0d in state %0d", c, state));
+        check(fill >= client_low[c] - 4 && fill <= client_high[c] + 4,
+              $sformatf("client %0d fill %0d outside %0d to %0d", c, fill, client_low[c], client_high[c]));
+        if (step == 2) begin
+          note($sformatf("client %0d fill %0d (thresholds %0d, %0d)", c, fill, client_low[c], client_high[c]));
+        end
+      end
+    end
+
+    check(u_score.model[FAST].deleted > 0, "the fast packet client had no idle deleted");
+    check(u_score.model[SLOW].inserted > 0, "the slow packet client had no idle inserted");
+    // Identical ordered sets match in order whichever was deleted, so the
+    // deleted ones stay in the model's backlog beyond the stored fill and
+    // the few words in flight
+    hidden = u_score.model[FAST_FAULT].expected.size() - 2 * fills[FAST_FAULT];
+    note($sformatf("the fast remote-fault client holds %0d blocks more than its fill", hidden));
+    check(hidden >= 24, "the fast remote-fault client had no ordered set deleted");
+    check(u_score.model[SLOW_FAULT].inserted > 0, "the slow remote-fault client had no idle inserted");
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // calendar_switch: calendar B mid-traffic
+
+  task automatic test_calendar_switch();
+    localparam int UNCHANGED = 2;
+    int moved_slots[$];
+    int new_slots[$];
+    longint losses[UNCHANGED];
+
+    // Calendar A: clients 0, 1, 4 and 5 of 3 slots
+    for (int c = 0; c < 6; c++) begin
+      if (c < UNCHANGED || c >= 4) begin
+        plan_spread(c, 3, 9 * c);
+        bring_up(c);
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      if (c < UNCHANGED || c >= 4) begin
+        enable_client(c);
+      end
+    end
+    cycles(600);
+    note("traffic on calendar A");
+
+    // Entries of the active calendar are refused while clients are enabled
+    write_refused(calendar_register(1'b0, 79), {26'd0, 1'b1, 5'd0});
+    expect_register(calendar_register(1'b0, 79), 32'd0, "CALENDAR_A[79] after a refused write");
+
+    // Calendar B: clients 0 and 1 unchanged, client 4 on 4 new slots, client 5
+    // gone, client 6 on the old slots of 4 and two of 5
+    for (int c = 0; c < UNCHANGED; c++) begin
+      write_calendar(c, 1'b1);
+    end
+    moved_slots = '{6, 22, 38, 54};
+    new_slots = '{4, 20, 36, 5, 21};
+    foreach (moved_slots[i]) begin
+      write_register(calendar_register(1'b1, moved_slots[i]), {26'd0, 1'b1, 5'd4});
+    end
+    foreach (new_slots[i]) begin
+      write_register(calendar_register(1'b1, new_slots[i]), {26'd0, 1'b1, 5'd6});
+    end
+    expect_register(calendar_register(1'b1, 6), {26'd0, 1'b1, 5'd4}, "CALENDAR_B[6]");
+
+    // Changed clients stop before the switch
+    for (int c = 0; c < UNCHANGED; c++) begin
+      losses[c] = u_score.model[c].dropped + u_score.model[c].resyncs + u_score.model[c].local_fault_pairs;
+    end
+    disable_client(4);
+    disable_client(5);
+    map_client(4, 1'b0);
+    map_client(5, 1'b0);
+    note("switching to calendar B");
+    write_register(REG_CONTROL, 32'd1);
+    cycles(40);
+    expect_register(REG_STATUS, 32'h3, "STATUS after the switch");
+    expect_register(REG_CONTROL, 32'h1, "CONTROL");
+
+    // B is now in use, A is free
+    write_refused(calendar_register(1'b1, 79), {26'd0, 1'b1, 5'd0});
+    write_register(calendar_register(1'b0, 79), {26'd0, 1'b1, 5'd2});
+    expect_register(calendar_register(1'b0, 79), {26'd0, 1'b1, 5'd2}, "CALENDAR_A[79] once A is free");
+
+    // Client 4 keeps its credits across disable and enable
+    expect_register(client_register(4, CREDIT_POOL), {23'd0, 1'b1, 8'(client_pool[4])}, "CREDIT_POOL[4] kept");
+
+    // Changed clients restart with new regions
+    plan_client(4, moved_slots, 54);
+    plan_client(6, new_slots, 66);
+    map_client(4, 1'b1);
+    map_client(6, 1'b1);
+    write_client(4);
+    write_client(6);
+    load_pool(6, client_pool[6]);
+    u_score.credit_load(4, client_pool[4]);
+    enable_client(4);
+    enable_client(6);
+    cycles(1000);
+
+    for (int c = 0; c < UNCHANGED; c++) begin
+      check(u_score.model[c].dropped + u_score.model[c].resyncs + u_score.model[c].local_fault_pairs == losses[c],
+            $sformatf("unchanged client %0d lost blocks over the switch", c));
+    end
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // bad_blocks: bad headers, bad types, unassigned and high slots
+
+  task automatic test_bad_blocks();
+    longint bad_start;
+    longint drops_start;
+    longint bad_count;
+    longint drop_count;
+
+    for (int c = 0; c < 4; c++) begin
+      u_lanes.set_packets(c, 8, 40, 1, 4, 100);
+    end
+    bring_up_spread(4, 4);
+    for (int c = 0; c < 4; c++) begin
+      enable_client(c);
+    end
+    cycles(600);
+    write_register(REG_SLOT_DROPS, 32'd0);
+    write_register(REG_BAD_BLOCKS, 32'd0);
+
+    // Inject between register accesses, so the counts are exact
+    note("injecting bad blocks and dropped slots");
+    bad_start = u_lanes.bad_sent;
+    drops_start = u_lanes.unassigned_sent + u_lanes.high_slots_sent;
+    u_lanes.scatter = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      u_lanes.bad_per_mille[c] = 25;
+    end
+    u_lanes.inject_unassigned = 1'b1;
+    u_lanes.high_slot_per_mille = 40;
+    cycles(1800);
+    for (int c = 0; c < 4; c++) begin
+      u_lanes.bad_per_mille[c] = 0;
+    end
+    u_lanes.inject_unassigned = 1'b0;
+    u_lanes.high_slot_per_mille = 0;
+    cycles(40);
+    bad_count = u_lanes.bad_sent - bad_start;
+    drop_count = u_lanes.unassigned_sent + u_lanes.high_slots_sent - drops_start;
+    note($sformatf("%0d bad blocks, %0d blocks on unassigned slots and %0d above slot 79", bad_count,
+                   u_lanes.unassigned_sent, u_lanes.high_slots_sent));
+    check(bad_count > 20 && u_lanes.high_slots_sent > 20, "too few bad blocks or high slots injected");
+    expect_register(REG_BAD_BLOCKS, 32'(bad_count), "BAD_BLOCKS");
+    expect_register(REG_SLOT_DROPS, 32'(drop_count), "SLOT_DROPS");
+
+    // Any write clears
+    write_register(REG_BAD_BLOCKS, 32'h1234_5678);
+    write_register(REG_SLOT_DROPS, 32'hFFFF_FFFF);
+    expect_register(REG_BAD_BLOCKS, 32'd0, "BAD_BLOCKS after a write");
+    expect_register(REG_SLOT_DROPS, 32'd0, "SLOT_DROPS after a write");
+
+    // Blocks of a disabled client are dropped without a count
+    disable_client(3);
+    cycles(300);
+    expect_register(REG_SLOT_DROPS, 32'd0, "SLOT_DROPS with client 3 disabled");
+    expect_register(REG_BAD_BLOCKS, 32'd0, "BAD_BLOCKS with client 3 disabled");
+
+    cycles(200);
+    check(u_score.error_blocks_out > 0, "no error block reached the output");
+    note($sformatf("%0d error blocks sent", u_score.error_blocks_out));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // fault: overflow and underflow
+
+  task automatic test_fault();
+    localparam int OVERFLOW = 1;
+    localparam int UNDERFLOW = 2;
+    int state;
+    int epoch_overflow;
+    int epoch_underflow;
+    int epoch;
+    int fill;
+    real expected_pairs;
+    real seen_pairs;
+
+    // The overflow client starts on idles, then carries one long packet with
+    // nothing to delete
+    u_lanes.set_packets(OVERFLOW, 1300, 1300, 2, 2);
+    bring_up_spread(4, 5);
+    u_score.model[OVERFLOW].fault_allowed = 1'b1;
+    u_score.model[UNDERFLOW].fault_allowed = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      if (c == OVERFLOW) begin
+        u_lanes.restart_stream(c, 1'b0, 150);
+      end
+      enable_client(c);
+    end
+    cycles(600);
+    read_client_status(OVERFLOW, state, epoch_overflow, fill);
+    check(state == STATE_RUNNING, $sformatf("client %0d in state %0d before the fault", OVERFLOW, state));
+    read_client_status(UNDERFLOW, state, epoch_underflow, fill);
+    check(state == STATE_RUNNING, $sformatf("client %0d in state %0d before the fault", UNDERFLOW, state));
+
+    // Withhold credits on one client and stop the input of another
+    note("withholding credits of client 1, stopping the input of client 2");
+    u_credits.set_policy(OVERFLOW, u_credits.POLICY_HOLD);
+    u_lanes.stopped[UNDERFLOW] = 1'b1;
+    cycles(700);
+    expect_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'h0000_0001, "CLIENT_FAULTS[1], one overflow");
+    expect_register(client_register(UNDERFLOW, CLIENT_FAULTS), 32'h0001_0000, "CLIENT_FAULTS[2], one underflow");
+    read_client_status(OVERFLOW, state, epoch, fill);
+    check(state == STATE_FILLING, $sformatf("client 1 in state %0d after the overflow", state));
+    check(epoch == (epoch_overflow + 1) % 4, $sformatf("client 1 epoch %0d after %0d", epoch, epoch_overflow));
+    read_client_status(UNDERFLOW, state, epoch, fill);
+    check(state == STATE_FILLING, $sformatf("client 2 in state %0d after the underflow", state));
+    check(epoch == (epoch_underflow + 1) % 4, $sformatf("client 2 epoch %0d after %0d", epoch, epoch_underflow));
+
+    // Local fault at the pace of each client, 5 slots giving one pair in 6.4
+    // cycles, measured past the burst of saved pace
+    u_credits.set_policy(OVERFLOW, u_credits.POLICY_AT_ONCE);
+    cycles(100);
+    u_score.mark_faults(OVERFLOW);
+    u_score.mark_faults(UNDERFLOW);
+    cycles(600);
+    for (int c = OVERFLOW; c <= UNDERFLOW; c++) begin
+      seen_pairs = real'(u_score.fault_pairs[c] - 1);
+      expected_pairs = real'(u_score.fault_last_cycle[c] - u_score.fault_first_cycle[c]) * 5.0 / 32.0;
+      note($sformatf("client %0d sent %0.0f local-fault pairs over %0d cycles", c, seen_pairs + 1.0,
+                     u_score.fault_last_cycle[c] - u_score.fault_first_cycle[c]));
+      check(expected_pairs >= 50.0, $sformatf("client %0d sent local fault for too short a time", c));
+      check(seen_pairs >= 0.9 * expected_pairs - 1.0 && seen_pairs <= 1.1 * expected_pairs + 1.0,
+            $sformatf("client %0d sent %0.0f local-fault pairs, its pace gives %0.0f", c, seen_pairs, expected_pairs));
+    end
+
+    // Both refill and resume at a packet boundary
+    note("resuming the input of client 2");
+    u_lanes.stopped[UNDERFLOW] = 1'b0;
+    cycles(1200);
+    for (int c = OVERFLOW; c <= UNDERFLOW; c++) begin
+      read_client_status(c, state, epoch, fill);
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d after refilling", c, state));
+      check(u_score.model[c].resyncs == 1 && !u_score.model[c].resync,
+            $sformatf("client %0d: %0d restarts, waiting %0d", c, u_score.model[c].resyncs, u_score.model[c].resync));
+    end
+    expect_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'h0000_0001, "CLIENT_FAULTS[1] at the end");
+    expect_register(client_register(UNDERFLOW, CLIENT_FAULTS), 32'h0001_0000, "CLIENT_FAULTS[2] at the end");
+    write_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'd0);
+    expect_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[1] after a write");
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // backpressure: long credit stalls, pace limit, credit counting
+
+  task automatic test_backpressure();
+    localparam int IDLES = 0;
+    localparam int SPARSE = 1;
+    localparam int REFERENCE = 2;
+    localparam int PROBE = 3;
+    localparam int COUNTER = 4;
+    localparam int ONE_SLOT = 5;
+    int stalled[3] = '{IDLES, SPARSE, ONE_SLOT};
+    logic [7:0] status;
+    logic [31:0] data;
+    longint burst_pairs;
+    longint one_slot_burst;
+    longint pairs_mark;
+    longint one_slot_mark;
+    int saved;
+    int latency;
+    int shortest;
+    int longest;
+    int state;
+    int epoch;
+    int fill;
+    longint returns_after;
+    bit access_done;
+
+    // Credits start at 0 and unarmed, and returns before the load are lost
+    expect_register(client_register(0, CREDIT_POOL), 32'd0, "CREDIT_POOL[0] after reset");
+    u_credits.force_returns(4'hF, 0, 0, 0, 0);
+    u_credits.force_returns(4'hF, 0, 0, 4, 4);
+    cycles(10);
+    expect_register(client_register(0, CREDIT_POOL), 32'd0, "CREDIT_POOL[0] after returns while unarmed");
+
+    // Clients: all idles, sparse packets, reference, latency probe, credit
+    // counter, and a 1-slot client of idles
+    u_lanes.set_mode(IDLES, u_lanes.MODE_IDLE);
+    u_lanes.set_mode(ONE_SLOT, u_lanes.MODE_IDLE);
+    u_lanes.set_packets(SPARSE, 1, 4, 16, 24);
+    u_lanes.set_packets(PROBE, 4, 12, 2, 6);
+    for (int c = 0; c < 5; c++) begin
+      plan_spread(c, 5, 15 * c);
+    end
+    plan_spread(ONE_SLOT, 1, 75);
+    client_pool[ONE_SLOT] = 8;
+
+    // Give the idle client twice the default pace limit, so that the cap is
+    // seen to follow the register field
+    client_limit[IDLES] = 32;
+    set_thresholds(IDLES, 17, 24, 40);
+    set_thresholds(SPARSE, 13, 20, 40);
+    set_thresholds(ONE_SLOT, 9, 11, 13);
+    for (int c = 0; c <= ONE_SLOT; c++) begin
+      bring_up(c);
+    end
+    for (int c = 0; c <= ONE_SLOT; c++) begin
+      if (c != COUNTER) begin
+        enable_client(c);
+      end
+    end
+    cycles(600);
+
+    // Long stall on the idle, sparse and 1-slot clients
+    note("withholding credits of clients 0, 1 and 5 for 1000 cycles");
+    foreach (stalled[i]) begin
+      u_credits.set_policy(stalled[i], u_credits.POLICY_HOLD);
+    end
+    cycles(300);
+    pairs_mark = u_score.pairs_client[IDLES] + u_score.pairs_client[SPARSE] + u_score.pairs_client[ONE_SLOT];
+    cycles(700);
+    check(u_score.pairs_client[IDLES] + u_score.pairs_client[SPARSE] + u_score.pairs_client[ONE_SLOT] == pairs_mark,
+          "pairs sent during the stall");
+    foreach (stalled[i]) begin
+      read_client_status(stalled[i], state, epoch, fill);
+      note($sformatf("client %0d fill %0d at the end of the stall", stalled[i], fill));
+      check(state == STATE_RUNNING && fill <= 7 * client_rows[stalled[i]],
+            $sformatf("client %0d state %0d fill %0d", stalled[i], state, fill));
+      // Deletion holds an idle stream at its high threshold
+      if (stalled[i] != SPARSE) begin
+        check(fill >= client_high[stalled[i]] - 1 && fill <= client_high[stalled[i]] + 2,
+              $sformatf("idle client %0d fill %0d during the stall, high threshold %0d", stalled[i], fill,
+                        client_high[stalled[i]]));
+      end
+    end
+
+    // Saved pace is capped at each client's limit and leaves when credits
+    // return. The 1-slot client must not run dry on its burst.
+    pairs_mark = u_score.pairs_client[IDLES];
+    one_slot_mark = u_score.pairs_client[ONE_SLOT];
+    foreach (stalled[i]) begin
+      u_credits.set_policy(stalled[i], u_credits.POLICY_AT_ONCE);
+    end
+    cycles(48);
+    burst_pairs = u_score.pairs_client[IDLES] - pairs_mark;
+    one_slot_burst = u_score.pairs_client[ONE_SLOT] - one_slot_mark;
+    note($sformatf("clients 0 and 5 sent %0d and %0d pairs in the 48 cycles after the stall", burst_pairs,
+                   one_slot_burst));
+    saved = client_limit[IDLES] / 2;
+    check(burst_pairs >= saved && burst_pairs <= saved + 8,
+          $sformatf("client 0 sent %0d pairs after the stall, saved pace allows %0d plus 7.5", burst_pairs, saved));
+    saved = client_limit[ONE_SLOT] / 2;
+    check(one_slot_burst >= saved && one_slot_burst <= saved + 2,
+          $sformatf("client 5 sent %0d pairs after the stall, saved pace allows %0d plus 1.5", one_slot_burst, saved));
+    cycles(800);
+    expect_register(client_register(IDLES, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[0] after the stall");
+    expect_register(client_register(SPARSE, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[1] after the stall");
+    expect_register(client_register(ONE_SLOT, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[5], no underflow after the stall");
+
+    // Credit return to pair on a stalled client
+    u_credits.set_policy(PROBE, u_credits.POLICY_HOLD);
+    wait_stalled(PROBE);
+    cycles(100);
+    // Both ends are taken from the scoreboard's samples of the ports. A write
+    // to the client's next bank can hold a grant back, so the least of several
+    // probes is the pipeline's latency.
+    shortest = 1000;
+    longest = 0;
+    for (int probe = 0; probe < 6; probe++) begin
+      pairs_mark = u_score.pairs_client[PROBE];
+      u_credits.force_returns(4'h1, PROBE, 0, 0, 0);
+      cycles(40 + probe);
+      check(u_score.pairs_client[PROBE] == pairs_mark + 1,
+            $sformatf("%0d pairs for one credit", u_score.pairs_client[PROBE] - pairs_mark));
+      latency = int'(u_score.last_pair_cycle[PROBE] - u_score.last_return_cycle[PROBE]);
+      shortest = minimum(shortest, latency);
+      longest = maximum(longest, latency);
+    end
+    note($sformatf("credit return to pair: %0d to %0d cycles", shortest, longest));
+    figure("credit_to_pair_cycles", shortest);
+    check(shortest <= 11, $sformatf("credit-to-pair latency at least %0d, the read pipeline gives 11", shortest));
+    u_credits.set_policy(PROBE, u_credits.POLICY_AT_ONCE);
+
+    // Several returns for one client in one cycle each count
+    load_pool(COUNTER, 10);
+    u_credits.force_returns(4'hF, COUNTER, COUNTER, COUNTER, COUNTER);
+    u_credits.force_returns(4'hF, COUNTER, 5, COUNTER, 6);
+    u_credits.force_returns(4'hE, 7, COUNTER, COUNTER, COUNTER);
+    cycles(10);
+    expect_register(client_register(COUNTER, CREDIT_POOL), 32'h0000_0100 | 32'd19, "CREDIT_POOL[4] after 9 returns");
+
+    // Returns past 255 are lost and flag CREDIT_OVERRUN until the next load
+    load_pool(COUNTER, 250);
+    u_credits.force_returns(4'hF, COUNTER, COUNTER, COUNTER, COUNTER);
+    u_credits.force_returns(4'hF, COUNTER, COUNTER, COUNTER, COUNTER);
+    cycles(10);
+    expect_register(client_register(COUNTER, CREDIT_POOL), 32'h0000_01FF, "CREDIT_POOL[4] saturated");
+    expect_register(client_register(COUNTER, CLIENT_STATUS), 32'h10, "CREDIT_OVERRUN set", 32'h10);
+    load_pool(COUNTER, 100);
+    expect_register(client_register(COUNTER, CLIENT_STATUS), 32'h0, "CREDIT_OVERRUN cleared by the load", 32'h10);
+
+    // A load meets a return in its cycle: the loaded value wins
+    u_score.credit_load(COUNTER, 7);
+    access_done = 1'b0;
+    returns_after = 0;
+    fork
+      begin
+        u_ring.access(OP_WRITE, client_register(COUNTER, CREDIT_POOL), 32'd7, status, data);
+        access_done = 1'b1;
+      end
+      begin
+        while (!access_done) begin
+          u_credits.force_returns(4'h1, COUNTER, 0, 0, 0);
+          @(posedge core_clk);
+          if (u_ring.last_request_time > 0.0 && $realtime > u_ring.last_request_time) begin
+            returns_after++;
+          end
+        end
+      end
+    join
+    check(status == STATUS_DONE, $sformatf("CREDIT_POOL write answered %02h", status));
+    cycles(10);
+    read_register(client_register(COUNTER, CREDIT_POOL), data);
+    note($sformatf("CREDIT_POOL[4] reads %08h after a load of 7 among %0d returns", data, returns_after));
+    check(data[8] == 1'b1 && data[7:0] >= 7 && int'(data[7:0]) <= 7 + returns_after,
+          $sformatf("CREDIT_POOL[4] %08h after a load of 7 met returns, at most %0d", data, 7 + returns_after));
+    expect_register(client_register(COUNTER, CLIENT_STATUS), 32'h0, "no CREDIT_OVERRUN after the load", 32'h10);
+
+    cycles(300);
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // one_client: one client of 80 slots at full rate
+
+  task automatic test_one_client();
+    localparam int WINDOW = 2400;
+    int slots[$];
+    longint in_start;
+    longint pairs_start;
+    longint cycle_start;
+    real in_rate;
+    real out_rate;
+
+    for (int s = 0; s < SLOTS; s++) begin
+      slots.push_back(s);
+    end
+    plan_client(0, slots, 0);
+    client_pool[0] = 96;
+    u_lanes.set_packets(0, 20, 200, 1, 3, 50);
+    u_lanes.scatter = 1'b1;
+    note($sformatf("one client of 80 slots, pace limit %0d", client_limit[0]));
+    bring_up(0);
+    enable_client(0);
+    cycles(800);
+
+    // Five blocks a cycle in and out
+    in_start = u_score.blocks_in;
+    pairs_start = u_score.pairs_out;
+    cycle_start = u_score.cycle;
+    cycles(WINDOW);
+    in_rate = real'(u_score.blocks_in - in_start) / real'(u_score.cycle - cycle_start);
+    out_rate = 2.0 * real'(u_score.pairs_out - pairs_start) / real'(u_score.cycle - cycle_start);
+    figure("one_client_blocks_in_per_cycle", in_rate);
+    figure("one_client_blocks_out_per_cycle", out_rate);
+    check(in_rate >= 4.99 && out_rate >= 4.99, $sformatf("one client at %0.3f in and %0.3f out a cycle", in_rate,
+                                                         out_rate));
+
+    // Rounds that start with 8 blocks in one cycle, 4 words of the client
+    for (int round = 0; round < 8; round++) begin
+      @(posedge core_clk iff u_lanes.slot_pointer == 0);
+      u_lanes.queue_burst_round();
+      cycles(17);
+    end
+    cycles(100);
+    check(u_score.max_pairs_in_cycle[0] == 4, $sformatf("one client reached only %0d pairs in a cycle",
+                                                        u_score.max_pairs_in_cycle[0]));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // queue_worst: aligned clients, burst limit, region wraps
+
+  task automatic test_queue_worst();
+    logic [31:0] data;
+    int words;
+    int wrap_slots[4][$];
+    int wraps;
+    longint wrap_pairs[4];
+
+    // Every client holds a half-word whose next word lies in bank 0. Slots 0
+    // to 47 carry three waves a round (second halves, first halves, second
+    // halves), which is where the queue peaks.
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.budget[c] = 0;
+      u_lanes.set_packets(c, 5000, 5000, 2, 2);
+    end
+    bring_up_spread(CLIENTS, 3);
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      words = (7 - (3 * c) % 7) % 7 + 7;
+      u_lanes.restart_stream(c, 1'b1);
+      u_lanes.budget[c] = 2 * words + 1;
+    end
+    note("aligning 16 clients on bank 0");
+    cycles(300);
+    write_register(REG_QUEUE_PEAK, 32'd0);
+
+    // Rounds that start with 8 blocks in one cycle
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.budget[c] = -1;
+    end
+    note("bursts of 5k + 3 blocks");
+    for (int round = 0; round < 8; round++) begin
+      @(posedge core_clk iff u_lanes.slot_pointer == 0);
+      u_lanes.queue_burst_round();
+      cycles(17);
+    end
+    cycles(40);
+    read_register(REG_QUEUE_PEAK, data);
+    figure("queue_peak", data[5:0]);
+    check(data[31:6] == 26'd0 && data[5:0] > 0 && data[5:0] <= 30,
+          $sformatf("QUEUE_PEAK %08h, the derived bound is 30", data));
+    expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST");
+    cycles(200);
+    check_clean(1'b0);
+    check_backlogs();
+
+    // 1-slot and odd-slot clients across region wraps, on calendar B
+    note("1-slot and odd-slot clients on calendar B");
+    wrap_slots[0] = '{0};
+    wrap_slots[1] = '{16, 43, 70};
+    wrap_slots[2] = '{1, 12, 23, 34, 45, 56, 67};
+    wrap_slots[3] = '{40};
+    for (int c = 0; c < 4; c++) begin
+      foreach (wrap_slots[c][i]) begin
+        write_register(calendar_register(1'b1, wrap_slots[c][i]), {26'd0, 1'b1, 5'(c)});
+      end
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      disable_client(c);
+      map_client(c, 1'b0);
+    end
+
+    // The write side switches on a lane that carries slot 0
+    for (int c = 0; c < 4; c++) begin
+      client_slots[c] = wrap_slots[c];
+      map_client(c, 1'b1);
+    end
+    write_register(REG_CONTROL, 32'd1);
+    cycles(40);
+    expect_register(REG_STATUS, 32'h3, "STATUS on calendar B");
+    plan_client(0, wrap_slots[0], 0);
+    plan_client(1, wrap_slots[1], 3);
+    plan_client(2, wrap_slots[2], 12);
+    plan_client(3, wrap_slots[3], 33);
+    for (int c = 4; c < CLIENTS; c++) begin
+      client_rows[c] = 0;
+    end
+    set_thresholds(1, 9, 15, 47);
+    set_thresholds(2, 18, 36, 110);
+    for (int c = 0; c < 4; c++) begin
+      u_lanes.set_packets(c, 1, 2, 14, 20);
+      u_lanes.restart_stream(c, 1'b0);
+      write_client(c);
+      load_pool(c, 8);
+      wrap_pairs[c] = u_score.pairs_client[c];
+      enable_client(c);
+    end
+
+    // Stall and release credits so that saved pace leaves in multi-word grants
+    for (int period = 0; period < 2; period++) begin
+      for (int c = 0; c < 4; c++) begin
+        u_credits.set_policy(c, u_credits.POLICY_HOLD);
+      end
+      cycles(450);
+      for (int c = 0; c < 4; c++) begin
+        u_credits.set_policy(c, u_credits.POLICY_AT_ONCE);
+      end
+      cycles(250);
+    end
+    for (int c = 0; c < 4; c++) begin
+      wraps = int'((u_score.pairs_client[c] - wrap_pairs[c]) / (7 * client_rows[c]));
+      note($sformatf("client %0d: %0d region wraps, up to %0d pairs in a cycle", c, wraps,
+                     u_score.max_pairs_in_cycle[c]));
+      check(u_score.max_pairs_in_cycle[c] >= 3, $sformatf("client %0d had no multi-word grant", c));
+    end
+    check(u_score.pairs_client[0] - wrap_pairs[0] >= 4 * 21, "the 1-slot client wrapped its region fewer than 4 times");
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // Run
+
+  function automatic int unsigned default_seed(string name);
+    int unsigned value = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++) begin
+      value = (value ^ 32'(name[i])) * 32'h0100_0193;
+    end
+    return value;
+  endfunction
+
+  initial begin
+    int total;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "virus";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = default_seed(test_name);
+    end
+    random_state = (seed == 0) ? 32'h1 : seed;
+    u_lanes.seed(seed ^ 32'h9E37_79B9);
+    $display("[%s] seed %0d", test_name, seed);
+
+    // Watchdog
+    fork
+      begin
+        #(watchdog_ns);
+        $display("[%s] ERROR: watchdog expired at %0.1f ns", test_name, $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    start_run();
+    note("resets released");
+    case (test_name)
+      "virus": test_virus();
+      "bist": test_bist();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "ppm": test_ppm();
+      "calendar_switch": test_calendar_switch();
+      "bad_blocks": test_bad_blocks();
+      "fault": test_fault();
+      "backpressure": test_backpressure();
+      "one_client": test_one_client();
+      "queue_worst": test_queue_worst();
+      default: check(1'b0, $sformatf("unknown test %s", test_name));
+    endcase
+
+    total = errors + u_ring.errors + u_lanes.errors + u_score.errors;
+    note($sformatf("%0d core cycles, %0d ring accesses, worst response %0d ring cycles", u_score.cycle, u_ring.accesses,
+                   u_ring.worst_latency));
+    if (test_name != "virus") begin
+      figure("cycles", real'(u_score.cycle));
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors (bench %0d, ring %0d, lanes %0d, scoreboard %0d)", total, errors, u_ring.errors,
+               u_lanes.errors, u_score.errors);
+    end
+    $finish;
+  end
+
+endmodule

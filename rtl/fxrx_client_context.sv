@@ -15,6 +15,7 @@ module fxrx_client_context
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
+  input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
   input  logic [CLIENTS-1:0] credit_load,
   input  logic [CREDIT_BITS-1:0] credit_load_value,
 
@@ -130,7 +131,7 @@ module fxrx_client_context
     assign fill_sum = {1'b0, fill_q} + (FILL_BITS + 1)'(words);
     assign capacity = ((FILL_BITS + 1)'(region_rows[c]) << 3) - (FILL_BITS + 1)'(region_rows[c]);
     assign overflow = active && (fill_sum > capacity);
-    assign underflow = (state_q == STATE_RUNNING) && (fill_q == '0) && (pace_q == PACE_BITS'(PACE_LIMIT));
+    assign underflow = (state_q == STATE_RUNNING) && (fill_q == '0) && (pace_q == pace_limit[c]);
 
     // step the state machine
     always_comb begin
@@ -252,8 +253,8 @@ module fxrx_client_context
         pace_next = '0;
       end else if (pace_sum[PACE_BITS+1]) begin
         pace_next = '0;
-      end else if (pace_sum > (PACE_BITS + 2)'(PACE_LIMIT)) begin
-        pace_next = PACE_BITS'(PACE_LIMIT);
+      end else if (pace_sum > (PACE_BITS + 2)'(pace_limit[c])) begin
+        pace_next = pace_limit[c];
       end else begin
         pace_next = PACE_BITS'(pace_sum);
       end

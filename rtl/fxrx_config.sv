@@ -39,6 +39,7 @@ module fxrx_config
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
+  output logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
   output logic [CLIENTS-1:0] credit_load,
   output logic [CREDIT_BITS-1:0] credit_load_value,
 
@@ -124,6 +125,7 @@ module fxrx_config
   logic [FILL_BITS-1:0] selected_low;
   logic [FILL_BITS-1:0] selected_high;
   logic [FILL_BITS-1:0] selected_start;
+  logic [PACE_BITS-1:0] selected_pace_limit;
   logic [1:0] selected_state;
   logic [EPOCH_BITS-1:0] selected_epoch;
   logic [FILL_BITS-1:0] selected_fill;
@@ -226,7 +228,7 @@ module fxrx_config
         CLIENT_CONTROL: read_value = {31'd0, selected_enable};
         CLIENT_REGION: read_value = {16'd0, selected_rows, selected_first_row};
         CLIENT_THRESHOLD: read_value = {5'd0, selected_high, 5'd0, selected_low};
-        CLIENT_START: read_value = {21'd0, selected_start};
+        CLIENT_START: read_value = {10'd0, selected_pace_limit, 5'd0, selected_start};
         CREDIT_POOL: read_value = {23'd0, selected_armed, selected_credits};
         CLIENT_STATUS: read_value = {5'd0, selected_fill, 11'd0, selected_overrun, selected_epoch, selected_state};
         CLIENT_FAULTS: read_value = {selected_underflow_faults, selected_overflow_faults};
@@ -243,6 +245,7 @@ module fxrx_config
     selected_low = '0;
     selected_high = '0;
     selected_start = '0;
+    selected_pace_limit = '0;
     selected_state = '0;
     selected_epoch = '0;
     selected_fill = '0;
@@ -258,6 +261,7 @@ module fxrx_config
       selected_low |= threshold_low[c] & {FILL_BITS{client_selected[c]}};
       selected_high |= threshold_high[c] & {FILL_BITS{client_selected[c]}};
       selected_start |= threshold_start[c] & {FILL_BITS{client_selected[c]}};
+      selected_pace_limit |= pace_limit[c] & {PACE_BITS{client_selected[c]}};
       selected_state |= client_state[c] & {2{client_selected[c]}};
       selected_epoch |= client_epoch[c] & {EPOCH_BITS{client_selected[c]}};
       selected_fill |= client_fill[c] & {FILL_BITS{client_selected[c]}};
@@ -415,6 +419,7 @@ module fxrx_config
     logic [FILL_BITS-1:0] low_q;
     logic [FILL_BITS-1:0] high_q;
     logic [FILL_BITS-1:0] start_q;
+    logic [PACE_BITS-1:0] pace_limit_q;
     logic [15:0] overflow_q;
     logic [15:0] underflow_q;
 
@@ -496,12 +501,15 @@ module fxrx_config
     always_ff @(posedge start_clk) begin
       if (!rst_n) begin
         start_q <= '0;
+        pace_limit_q <= PACE_BITS'(PACE_LIMIT_MIN);
       end else begin
         start_q <= access_write_data[10:0];
+        pace_limit_q <= (access_write_data[21:20] == 2'd0) ? PACE_BITS'(PACE_LIMIT_MIN) : access_write_data[21:16];
       end
     end
 
     assign threshold_start[c] = start_q;
+    assign pace_limit[c] = pace_limit_q;
 
     // CREDIT_POOL
     always_ff @(posedge clk) begin

@@ -33,8 +33,8 @@ package fxrx_pkg;
   localparam int GRANTS = 4;
   localparam int GRANT_COUNT_BITS = 3;
   localparam int READABLE_BITS = 4;
-  localparam int PACE_LIMIT = 16;
-  localparam int PACE_BITS = 5;
+  localparam int PACE_BITS = 6;
+  localparam int PACE_LIMIT_MIN = 16;
   localparam int PACE_ADD_BITS = 3;
 
   // client context

@@ -18,9 +18,11 @@ module fxrx_read_arbiter
   input  logic [CLIENTS-1:0][READABLE_BITS-1:0] client_readable,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
 
-  // banks written in this SRAM cycle
+  // banks written in this SRAM cycle, and banks kept free of writes in the next
   input  logic [BANKS-1:0] write_mask,
+  output logic [BANKS-1:0] read_reserve,
 
   // grants
   output logic [GRANTS-1:0] grant_valid,
@@ -110,7 +112,7 @@ module fxrx_read_arbiter
       local_fault = (client_state[c] == STATE_FILLING) || (client_state[c] == STATE_FAULT);
 
       // decide the request from the comparisons alone
-      pace_words = client_pace[c][PACE_BITS-1:1];
+      pace_words = (client_pace[c] >= PACE_BITS'(2 * COUNT_LIMIT)) ? 4'(COUNT_LIMIT) : 4'(client_pace[c][PACE_BITS-1:1]);
       request[c] = (pace_words > granted)
                    && (client_credits[c] > CREDIT_BITS'(granted))
                    && (running ? (4'(client_readable[c]) > granted_reads) : local_fault);
@@ -185,12 +187,80 @@ module fxrx_read_arbiter
     end
   end
 
-  // move the pointer past the last pick
+  // With equal client rates, the write queue's long run of writes to one
+  // bank moves on by one bank in the time a client reads one word, so a
+  // client whose next word waits behind that run never catches up and loses
+  // pace at its limit. A client within four blocks of its limit is therefore
+  // rescued: its next four banks are kept free of writes for one SRAM cycle
+  // and the priority starts at it. Rescues are at least eight cycles apart
+  // to bound the writes they delay.
+  localparam int RESCUE_WORDS = GRANTS;
+
+  logic [CLIENTS-1:0] lagging;
+  logic [CLIENTS-1:0] lagging_q;
+  logic [CLIENTS-1:0] rescue_mask;
+  logic [BANKS-1:0] rescue_banks;
+  logic rescue;
+  logic [2:0] rescue_wait_q;
+
+  // find the clients whose pace is close to the limit
   always_comb begin
-    if (!high_total[GRANTS-1] && low_total[0]) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      lagging[c] = (client_state[c] == STATE_RUNNING)
+                   && ({1'b0, client_pace[c]} + (PACE_BITS + 1)'(RESCUE_WORDS) >= {1'b0, pace_limit[c]})
+                   && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
+                   && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS))
+                   && (grant_count[c] == '0);
+    end
+  end
+
+  // pick the lowest lagging client of the previous cycle and its next banks
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    rescue_mask = '0;
+    rescue_banks = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (lagging_q[c] && !found) begin
+        found = 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          for (int w = 0; w < RESCUE_WORDS; w++) begin
+            if (client_read_column[c] == 3'((b + 2 * BANKS - w - (3 * c) % BANKS) % BANKS)) begin
+              rescue_banks[b] = 1'b1;
+            end
+          end
+        end
+      end
+      rescue_mask[c] = found;
+    end
+    rescue = found && (rescue_wait_q == '0);
+  end
+
+  // move the pointer past the last pick, or to the rescued client
+  always_comb begin
+    if (rescue) begin
+      priority_mask_next = rescue_mask;
+    end else if (!high_total[GRANTS-1] && low_total[0]) begin
       priority_mask_next = after_last | priority_mask_q;
     end else begin
       priority_mask_next = after_last & priority_mask_q;
+    end
+  end
+
+  // register the rescue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lagging_q <= '0;
+      read_reserve <= '0;
+      rescue_wait_q <= '0;
+    end else begin
+      lagging_q <= lagging;
+      read_reserve <= rescue ? rescue_banks : '0;
+      if (rescue) begin
+        rescue_wait_q <= 3'd7;
+      end else if (rescue_wait_q != '0) begin
+        rescue_wait_q <= rescue_wait_q - 1'b1;
+      end
     end
   end
 
@@ -578,7 +648,7 @@ module fxrx_read_arbiter
         pending_reads = ((grant_epoch[c] == client_epoch[c]) ? 5'(grant_read_count[c]) : 5'd0)
                         + ((epoch_next[c] == client_epoch[c]) ? 5'(read_count_next[c]) : 5'd0);
         if (client_state[c] != STATE_DISABLED) begin
-          assert ({pending, 1'b0} <= 6'(client_pace[c]))
+          assert (7'({pending, 1'b0}) <= 7'(client_pace[c]))
             else $error("client %0d granted %0d words beyond its pace of %0d blocks", c, pending, client_pace[c]);
         end
         assert (9'(pending) <= 9'(client_credits[c]))

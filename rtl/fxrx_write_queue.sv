@@ -18,6 +18,7 @@ module fxrx_write_queue
   input  logic [LANES-1:0][PAYLOAD_BITS-1:0] w2_data,
   input  logic [LANES-1:0][1:0] w2_control,
   input  logic [CLIENTS-1:0][EPOCH_BITS-1:0] client_epoch,
+  input  logic [BANKS-1:0] read_reserve,
 
   // pick and written marks
   output logic [BANKS-1:0] write_mask,
@@ -460,7 +461,8 @@ module fxrx_write_queue
   end
 
   // A bank with one live entry that was picked last cycle has none left, unless a word arrived for it.
-  assign bank_pending = bank_many | (bank_any & ~write_mask) | bank_new;
+  // A bank that the read arbiter reserves for this SRAM cycle is not written.
+  assign bank_pending = (bank_many | (bank_any & ~write_mask) | bank_new) & ~read_reserve;
 
   // mark the banks ahead of each bank in the rotating order
   always_comb begin

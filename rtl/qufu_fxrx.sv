@@ -65,6 +65,7 @@ module qufu_fxrx
 
   // W3
   logic [BANKS-1:0] write_mask;
+  logic [BANKS-1:0] read_reserve;
   logic [WRITE_PORTS-1:0] mark_valid;
   logic [WRITE_PORTS-1:0][CLIENT_BITS-1:0] mark_client;
   logic [WRITE_PORTS-1:0][BANK_BITS-1:0] mark_bank;
@@ -102,6 +103,7 @@ module qufu_fxrx
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start;
+  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit;
   logic [CLIENTS-1:0] credit_load;
   logic [CREDIT_BITS-1:0] credit_load_value;
 
@@ -294,6 +296,7 @@ module qufu_fxrx
     .w2_data          (w2_data),
     .w2_control       (w2_control),
     .client_epoch     (client_epoch),
+    .read_reserve     (read_reserve),
     .write_mask       (write_mask),
     .mark_valid       (mark_valid),
     .mark_client      (mark_client),
@@ -320,6 +323,7 @@ module qufu_fxrx
     .threshold_low         (threshold_low),
     .threshold_high        (threshold_high),
     .threshold_start       (threshold_start),
+    .pace_limit            (pace_limit),
     .credit_load           (credit_load),
     .credit_load_value     (credit_load_value),
     .w2_client_words       (w2_client_words),
@@ -386,7 +390,9 @@ module qufu_fxrx
     .client_readable    (client_readable),
     .region_first_row   (region_first_row),
     .region_rows        (region_rows),
+    .pace_limit         (pace_limit),
     .write_mask         (write_mask),
+    .read_reserve       (read_reserve),
     .grant_valid        (grant_valid),
     .grant_client       (grant_client),
     .grant_fault        (grant_fault),
@@ -559,6 +565,7 @@ module qufu_fxrx
     .threshold_low           (threshold_low),
     .threshold_high          (threshold_high),
     .threshold_start         (threshold_start),
+    .pace_limit              (pace_limit),
     .credit_load             (credit_load),
     .credit_load_value       (credit_load_value),
     .client_state            (client_state),

@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all lint bench mutants early ci signoff xcheck
+.PHONY: all lint bench mutants function-checks early ci signoff xcheck
 
 all: place
 
@@ -32,8 +32,12 @@ xcheck:
 early: | $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
 
+# Run the testbench and the mutants together, as CI does
+function-checks:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
 # Checks of every landing
-ci: bench xcheck place check-floorplan early
+ci: function-checks xcheck place check-floorplan early
 
 # Full sign-off from a clean checkout
 signoff:

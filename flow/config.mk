@@ -1,0 +1,95 @@
+# Qufu-FXRX design settings for OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = qufu_fxrx
+export DESIGN_NICKNAME = qufu_fxrx
+
+# Sources
+RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
+FLOW_SDC_FILE ?= $(PROJECT_ROOT)/constraints/qufu_fxrx_func.sdc
+
+# Each entry of the file list counts from the project root, or else from the list's own folder.
+RTL_ENTRIES := $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_FILE_LIST) 2>/dev/null)
+export VERILOG_FILES := $(foreach entry,$(filter-out +% -%,$(RTL_ENTRIES)),\
+  $(abspath $(firstword $(wildcard $(PROJECT_ROOT)/$(entry) $(dir $(RTL_FILE_LIST))$(entry)) $(entry))))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_SDC_FILE)
+# Later stages source the SDC again after the clock tree is built, when the
+# flow has already dropped SDC_FILE.
+export FLOW_SDC_FILE
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Synthesis
+# LVT comes first so that flops and clock buffers are LVT; SLVT is left to
+# the mapper for the critical cones and is counted after placement.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+# Each module is mapped on its own: flat ABC mapping of the whole block
+# stops on an internal assertion (Aig_ManDupDfs), and the kept hierarchy
+# gives the cell count by unit. The placer still sees a flat netlist.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 800
+# Register arrays such as the write queue and the client contexts are flops
+# by design; only the fourteen macros are SRAMs.
+export SYNTH_MEMORY_MAX_BITS  = 32768
+
+# Timing corners for repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The die is sized for 48% at the first placement. Placement removes the
+# mapper's buffers and buffers long and loaded nets again, which added 6.4%
+# to the synthesized cell area on the first full run, so the die allows for
+# that growth. check_floorplan shows when it has drifted.
+export FLOOR_UTILIZATION      = 48
+export FLOOR_PLACEMENT_GROWTH = 6
+export FLOOR_ASPECT_RATIO     = 1.5
+export FLOOR_CORE_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/die_area.tcl
+# Pins are placed with the floorplan, which also keeps the flow's own pin
+# placer from moving them.
+export FOOTPRINT_TCL          = $(FLOW_DIR)/io_pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Routing layers
+# Signals stay on M2 to M7; M8 and M9 carry the bump straps only.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Reports
+# The stock stage reports take minutes at this size; the flow's own checks
+# and reports replace them.
+export SKIP_REPORT_METRICS = 1
+
+# Scan
+# Left out: the reset synchronizers, which clear asynchronously, and the first
+# stage of every synchronizer. Patterns match instance names without escapes,
+# whose hierarchy separator is / in a hierarchical netlist and . in a flat one.
+export SCAN_CHAINS  = 16
+export SCAN_EXCLUDE = u_core_reset_sync[./]* u_ring_reset_sync[./]* *sync_stage\[0\]*

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run that decided something. Figures come from the run's
+own reports. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 10 8 8 6 14 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis
+     - ``dc29b0f``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 177,863 cells, 35,403 um2
+     - 2026-12-24_synthesis_count.rst
+   * - First placement
+     - ``957f5b8``
+     - global placement
+     - -353
+     - -1,720
+     - -
+     - -
+     - -
+     - 197,588 cells, die 356.4 x 237.6 um
+     - 2026-12-24_placement.rst
+   * - Bench through signoff
+     - ``957f5b8``
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16 of 16 items pass
+     - this page
+   * - First mutants
+     - ``957f5b8``
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22 of 30, 12 of 20 caught
+     - 2026-12-24_mutants.rst
+
+Bench figures of the virus run at ``957f5b8`` (``signoff run --only
+lock,design,bench``)::
+
+    bench_blocks_in_per_cycle=5 bench_blocks_out_per_cycle=5.001
+    bench_out_toggle_pct=49.999 bench_virus_start_ns=42573 bench_virus_end_ns=45773
+    bench_credit_to_pair_cycles=11 bench_one_client_blocks_out_per_cycle=5 bench_queue_peak=19
+
+The four-state reset check (``make xcheck``) passes on the RTL and fails,
+as it must, when both resets are left released from the start::
+
+    [xcheck] negative run without resets, which must fail
+    XCHECK FAIL: 400 cycles with an unknown control output

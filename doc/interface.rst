@@ -369,7 +369,7 @@ reset. Every other register is a ``core_clk`` register.
      - ``CLIENT_START[c]``
      - RW
      - [10:0] start threshold, in words. [21:16] pace limit, in blocks
-       (16 after reset).
+       (16 after reset). A value below 16 is stored as 16.
    * - 0x0404 + 8c
      - ``CREDIT_POOL[c]``
      - RW
@@ -445,6 +445,10 @@ Requests that meet
    * - A write and a read on one bank in one SRAM cycle
      - Never happens. The write queue chooses its writes first, and the
        arbiter grants reads only on the other banks of that SRAM cycle.
+       The one exception is a rescue: a running client whose pace is
+       within four blocks of its limit has its next four banks kept out
+       of the write pick for one SRAM cycle, at most once in eight
+       cycles.
    * - Two or more credit returns for one client in one cycle
      - Each counts once. The count is added in the next cycle.
    * - Credit returns and a ``CREDIT_POOL`` write for one client in one

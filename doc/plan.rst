@@ -329,6 +329,19 @@ candidate. Local-fault pairs take no bank. Grants fill the pair slots in
 order, at most four. The grants are registered with their client, bank,
 row, epoch and fault flag, and a per-client grant count.
 
+Rescue. When all clients write in step, the write queue can write one
+bank for a long run that moves on by one bank in the time a client
+reads one word. A client whose next word lies behind that run then reads
+exactly at its own rate, never catches up, and its pace reaches its
+limit and is lost (the virus run lost 1.6% of its output this way). So
+a running client whose pace is within four blocks of its limit, with
+four readable words, eight credits and no grant in flight, is rescued:
+the arbiter keeps its next four banks out of the write queue's pick for
+one SRAM cycle (``read_reserve``) and starts stage 1's priority at that
+client. Rescues are at least eight cycles apart. The virus run rescues
+about once in 530 cycles, and the write queue's peak in the aligned case
+stays at 19 entries.
+
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -542,5 +555,77 @@ the cycle.
      - A one-cycle access strobe from the bridge. ``fxrx_config`` answers
        with ``access_ready`` and its read data and status in the next
        cycle.
+
+Size
+----
+
+The plan counted about 50,000 placed cells, and its own estimate of the
+structures that it asks for was about 70,000. The first synthesis at
+``CLIENTS = 16`` gave 177,863 cells and 24,293 flops (the record of the
+run lists them by unit). The write queue (52,584 cells: 48 entries of 148
+bits, one write port for each of eight groups and an age matrix) and the
+pairer (43,233 cells: a held half-word and a previous block for each of
+16 clients, written from and read by eight lanes) are half of it. The
+planned size is therefore corrected to the synthesized one for this
+version, with the reason that the queue depth had to grow from 32 to 48
+entries to lose no word under the burst limit, and that per-client state
+in the pairer is read and written by every lane. ``CLIENTS`` cannot go
+below 16, because the power-virus run assigns its 80 slots to 16
+clients. Nothing was padded or cut. Reducing the queue and the pairer is
+the first work of the next RTL pass.
+
+Floorplan
+---------
+
+Die. The core holds the synthesized cell area, the growth of the scan
+swap (each DFFHQN becomes an SDFH of the same drive and threshold) and
+the fourteen macros at 48% utilization, with half a percent left for tap
+cells. For the first synthesis that is 23,363 um2 of cells, 1,771 um2 of
+scan growth and 12,289 um2 of macros, so a core of 82,133 um2. At an
+aspect ratio of 1.5 and a core margin of 2.16 um, the die is 356.4 x
+237.6 um. The flow computes this from the synthesis report at every run.
+
+Bank band. Each bank has a north-south channel of its own, 10 um wide,
+that both of its macros face: the payload macro (16.72 x 84 um) from one
+side and the side macro (8.36 x 42 um) from the other. The side macros of
+banks 2k and 2k+1 share one column of 84 um, the upper facing west into
+the channel of bank 2k and the lower facing east into that of bank 2k+1::
+
+    | P0 |ch0| S0/S1 |ch1| P1 || P2 |ch2| S2/S3 |ch3| P3 || P4 |ch4| S4/S5 |ch5| P5 || P6 |ch6| S6 |
+
+Each macro has a 1 um halo. The band is centred on the core and its foot
+sits on a multiple of 2.16 um, so that rows meet it squarely and every
+macro pin lies on an M4 track. A channel holds one bank's access, write
+data and capture registers (about 324 flops and their multiplexers) and
+the BIST compare, about 250 um2 in 840 um2. Address and control pins sit
+at the top of each pin edge and read data in the lower half, so the write
+strip is north of the band and the read strip south of it.
+
+Pins. Lanes enter on the west edge and pairs and credits leave and enter
+on the east edge, each bus in bit order. Clocks, resets, the ring and the
+test ports are on the south edge, with ``core_clk`` at its middle.
+
+Power. M1 and M2 rails follow the rows. M5, M6 and M7 form a mesh at 5.4,
+5.4 and 10.8 um, and over the macros the M5 and M6 straps run at twice
+that density to reach the macros' M4 supply pins, with their own M7
+straps. M8 and M9 carry only power: straps of 1.6 um for both nets every
+10 um, a fifth of the bump pitch, with VDD 2.5 um below or left of each
+bump centre and VSS 2.5 um above or right of it, so every 16 um pad
+covers straps of its own net. The bumps form a 50 um checkerboard centred
+on the die. The feed points of each rail are where its M9 straps lie
+under its pads, written by ``scripts/flow/write_bumps.tcl`` into the
+sign-off settings. The band's middle lies 0.96 um from a bump row.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the south edge. The tree is built
+with clock wires estimated on M5. SRAM clock pins are taken off the macro
+tree and hung on the register tree, because the tree builder otherwise
+clocks them well ahead of their registers. The west input registers and
+the east output and credit registers get balanced trunks: sign-off holds
+port registers within 30 ps of their mean arrival, and registers 250 um
+apart on a plain tree spread by more than that. The global skew target is
+80 ps. The clock tree is not built in this version of the flow.
 
 .. include:: ordering_model.rst

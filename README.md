@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Placed layout](runs/layout_placed.png)
+![Placed layout: cell density, the bank band and the bump pads](runs/layout_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -20,22 +20,30 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off. This is the trial netlist: the full RTL,
-its testbench and the flow through global placement. Routing, the
-clock tree and the full sign-off run have not been done yet.
+its testbench, the ordering models and the flow through global
+placement, at the real clock of 0.8 ns. The clock tree, routing and the
+full sign-off run have not been done. Placed timing misses 0.8 ns by a
+wide margin, and the cell count is more than three times the plan.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus | at least 4.99 blocks a cycle | see runs/ | `bench`, see runs/README.rst |
-| Throughput out, virus | at least 4.99 blocks a cycle | see runs/ | `bench` |
-| Cells | about 50,000 planned, 100,000 ceiling | see runs/ | `synth` |
-| Setup at SS, 0.8 ns | WNS 0 | see runs/ | placement estimate |
-| Utilization at first placement | 48% | see runs/ | `check-floorplan` |
-| SLVT share | at most 28% | not measured yet | |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench through signoff, `957f5b8` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 5.001 | bench through signoff, `957f5b8` |
+| Bench runs | all pass | 12 of 12 | bench through signoff, `957f5b8` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 73%, 60% (open) | mutants, `957f5b8` |
+| Cells | about 50,000 planned | 177,863 after synthesis, 197,588 placed | synthesis `dc29b0f`, placement `957f5b8` |
+| Setup at SS, 0.8 ns | WNS 0 | -353 ps after global placement, ideal clock (open) | placement, `957f5b8` |
+| Utilization at first placement | 48% | 48.77% | placement, `957f5b8` |
+| SLVT share | at most 28% | 16.2% of placed cells | placement, `957f5b8` |
+| Scan chains | 16, balanced within 10% | 16 of 1,518 to 1,519 flops | placement, `957f5b8` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
 | Skew | 80 ps | not measured yet (no clock tree) | |
 
-Open items stand in [signoff/pending](signoff/pending) with their
-figures.
+The records of these runs are in [runs/](runs/README.rst). Open items
+stand in [signoff/pending](signoff/pending) with their figures. The
+size and timing misses come from the write queue (48 entries with eight
+write ports, sized from stress runs at 24 clients) and the pairer, and
+are the first work of the next RTL pass.
 
 ## Tools
 
@@ -51,10 +59,11 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/qufu_fxrx.toml --only lock,design,bench`,
-the four-state reset check in Icarus, the flow through global placement,
-the floorplan and scan check on the placed database, and `signoff run
---early` on it.
+It runs `signoff run signoff/qufu_fxrx.toml --only
+lock,design,bench,mutants`, the four-state reset check in Icarus, the
+flow through global placement, the floorplan and scan check on the
+placed database, and `signoff run --early` on it. It takes about an
+hour on 15 cores, most of it in synthesis, placement and the mutants.
 
 Other targets:
 
@@ -62,6 +71,7 @@ Other targets:
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the testbench's twelve runs through `signoff` |
+| `make mutants` | the mutant check through `signoff` |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the saved database of the one before |
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |

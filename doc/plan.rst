@@ -505,10 +505,13 @@ the cycle.
 
    * - Signal
      - Timing and meaning
-   * - ``w0_valid``, ``w0_slot``
-     - W0 registers.
+   * - ``w0_valid``, ``w0_first``, ``w0_slot_group``, ``w0_slot_member``
+     - W0 registers. The slot is held decoded, as a one-hot group of
+       eight slots (10 groups, none for a slot above 79) and a one-hot
+       member within the group. ``w0_first`` marks each valid lane that
+       carries slot 0.
    * - ``lookup_valid``, ``lookup_client``
-     - The calendar entry of ``w0_slot`` in the calendar that the write
+     - The calendar entry of the W0 slot in the calendar that the write
        side uses in this cycle, within the cycle.
    * - ``w1_*``
      - W1 registers. ``w1_valid`` marks a checked block of an assigned
@@ -536,7 +539,9 @@ the cycle.
        consecutive written words from the read position (0 to 8).
    * - ``pace_add``, ``credit_add``
      - Registered per-client additions, applied by the contexts in the
-       next cycle.
+       next cycle. The pacer registers the five calendar entries of its
+       walk position before it counts them, so ``pace_add`` holds the
+       group that ``walk_group`` named two cycles earlier.
    * - ``grant_*``
      - Stage 2 registers. ``grant_count`` counts every grant of a client
        in the cycle, ``grant_read_count`` its reads, and
@@ -553,8 +558,8 @@ the cycle.
        other's handshake bit.
    * - ``access_*``
      - A one-cycle access strobe from the bridge. ``fxrx_config`` answers
-       with ``access_ready`` and its read data and status in the next
-       cycle.
+       with ``access_ready`` and its read data and status two cycles
+       after the strobe, and the bridge waits for ``access_ready``.
 
 Size
 ----

@@ -10,8 +10,9 @@ module fxrx_calendar
   input  logic scan_en,
 
   // write side lookups
-  input  logic [LANES-1:0] w0_valid,
-  input  logic [LANES-1:0][SLOT_BITS-1:0] w0_slot,
+  input  logic [LANES-1:0] w0_first,
+  input  logic [LANES-1:0][SLOTS/8-1:0] w0_slot_group,
+  input  logic [LANES-1:0][7:0] w0_slot_member,
   output logic [LANES-1:0] lookup_valid,
   output logic [LANES-1:0][CLIENT_BITS-1:0] lookup_client,
 
@@ -77,14 +78,9 @@ module fxrx_calendar
   end
 
   // choose this cycle's calendars
-  always_comb begin
-    write_switch = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_switch |= w0_valid[lane] && w0_slot[lane] == '0;
-    end
-    write_switch &= calendar_select != active_write_calendar;
-    write_calendar = write_switch ? calendar_select : active_write_calendar;
-  end
+  // W0 flags each valid lane at slot 0, which keeps the write side's choice a few gates from flops
+  assign write_switch = |w0_first && calendar_select != active_write_calendar;
+  assign write_calendar = write_switch ? calendar_select : active_write_calendar;
 
   assign read_switch = walk_wrap && calendar_select != active_read_calendar;
   assign read_calendar = read_switch ? calendar_select : active_read_calendar;
@@ -104,7 +100,8 @@ module fxrx_calendar
 
   // look up the write side's slots in the calendar in force
   // The calendar is chosen per entry ahead of the eight lookups, so that each lane searches 80
-  // entries, not 160. An entry is usable when it is valid and names an existing client.
+  // entries, not 160. Each lane selects the member within every group of eight slots, then the
+  // group. An entry is usable when it is valid and names an existing client.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       write_entry[slot] = write_calendar ? entry[1][slot] : entry[0][slot];
@@ -113,8 +110,14 @@ module fxrx_calendar
       logic [5:0] found;
 
       found = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        found |= write_entry[slot] & {6{w0_slot[lane] == SLOT_BITS'(slot)}};
+      for (int group = 0; group < SLOTS / 8; group++) begin
+        logic [5:0] member_found;
+
+        member_found = '0;
+        for (int member = 0; member < 8; member++) begin
+          member_found |= write_entry[8*group+member] & {6{w0_slot_member[lane][member]}};
+        end
+        found |= member_found & {6{w0_slot_group[lane][group]}};
       end
       lookup_valid[lane] = found[5] && found[4:0] < CLIENT_BITS'(CLIENTS);
       lookup_client[lane] = found[4:0];
@@ -139,11 +142,17 @@ module fxrx_calendar
   end
 
   // read an entry for the registers
+  // Both calendars are read and the page bit chooses last, to keep it off the 160 entries.
   always_comb begin
-    calendar_read_data = '0;
+    logic [1:0][5:0] found;
+
+    found = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      calendar_read_data |= entry[calendar_read_b][slot] & {6{calendar_read_slot == SLOT_BITS'(slot)}};
+      for (int calendar = 0; calendar < 2; calendar++) begin
+        found[calendar] |= entry[calendar][slot] & {6{calendar_read_slot == SLOT_BITS'(slot)}};
+      end
     end
+    calendar_read_data = found[calendar_read_b];
   end
 
 endmodule

@@ -121,11 +121,16 @@ module fxrx_client_context
     logic [CREDIT_BITS-1:0] credits_next;
     logic armed_next;
     logic overrun_next;
+    logic epoch_match;
+    logic [FILL_BITS-1:0] fill_read;
+    logic fill_high_next;
+    logic fill_low_next;
 
     // decode the cycle's words and reads
     assign active = (state_q == STATE_FILLING) || (state_q == STATE_RUNNING);
     assign words = active ? w2_client_words[c] : 3'd0;
-    assign reads = (grant_epoch[c] == epoch_q) ? grant_read_count[c] : '0;
+    assign epoch_match = (grant_epoch[c] == epoch_q);
+    assign reads = epoch_match ? grant_read_count[c] : '0;
 
     // check the region bounds
     assign fill_sum = {1'b0, fill_q} + (FILL_BITS + 1)'(words);
@@ -163,6 +168,12 @@ module fxrx_client_context
 
     // update the fill
     assign fill_kept = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(reads));
+
+    // The threshold flags are compared both with and without the reads, and
+    // the epoch match selects last, because it arrives late.
+    assign fill_read = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(grant_read_count[c]));
+    assign fill_high_next = epoch_match ? (fill_read >= threshold_high[c]) : (FILL_BITS'(fill_sum) >= threshold_high[c]);
+    assign fill_low_next = epoch_match ? (fill_read < threshold_low[c]) : (FILL_BITS'(fill_sum) < threshold_low[c]);
 
     // move the read position
     assign position = {1'b0, column_q} + 4'(reads);
@@ -314,8 +325,8 @@ module fxrx_client_context
         column_q <= column_next;
         row_q <= row_next;
         ahead_q <= ahead_next;
-        fill_high_q <= (fill_kept >= threshold_high[c]);
-        fill_low_q <= (fill_kept < threshold_low[c]);
+        fill_high_q <= fill_high_next;
+        fill_low_q <= fill_low_next;
       end
     end
 

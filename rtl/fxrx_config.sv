@@ -103,6 +103,10 @@ module fxrx_config
   logic write_access;
   logic [CLIENTS-1:0] client_selected;
   logic [DATA_BITS-1:0] read_value;
+  logic read_pending;
+  logic [DATA_BITS-1:0] read_word;
+  logic [5:0] calendar_word;
+  logic calendar_read;
 
   logic write_control;
   logic write_peak;
@@ -184,18 +188,35 @@ module fxrx_config
     assign write_counter[i] = write_access && page == PAGE_GLOBAL && offset == OFFSET_SLOT_DROPS + 8'(i);
   end
 
-  // Answer in the next cycle
+  // Answer two cycles after the strobe
+  // The calendar read is a 160-way multiplexer, so its entry is registered apart from the other
+  // registers' read value and merged in the second cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       access_ready <= 1'b0;
     end else begin
-      access_ready <= access_valid;
+      read_pending <= access_valid;
+      access_ready <= read_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      access_read_data <= access_write ? '0 : read_value;
+      read_word <= access_write ? '0 : read_value;
+      calendar_word <= calendar_read_data;
+      calendar_read <= !access_write && calendar_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      access_read_data <= calendar_read ? {26'd0, calendar_word} : read_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
       if (!address_hit) begin
         access_status <= ACCESS_BAD_ADDRESS;
       end else if (refused) begin
@@ -221,8 +242,6 @@ module fxrx_config
         OFFSET_BIST_STATUS: read_value = {2'd0, bist_result, 13'd0, bist_refused, bist_done, bist_running};
         default: read_value = '0;
       endcase
-    end else if (calendar_hit) begin
-      read_value = {26'd0, calendar_read_data};
     end else if (page == PAGE_CLIENT) begin
       case (client_register)
         CLIENT_CONTROL: read_value = {31'd0, selected_enable};
@@ -550,10 +569,10 @@ module fxrx_config
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (access_valid) begin
-        assert (!access_ready);
+        assert (!read_pending && !access_ready);
       end
       if (calendar_write) begin
-        assert (access_ready);
+        assert (read_pending);
       end
     end
   end

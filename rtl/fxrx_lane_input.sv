@@ -11,7 +11,9 @@ module fxrx_lane_input
   input  logic [LANES*BLOCK_BITS-1:0] lane_block,
 
   output logic [LANES-1:0] w0_valid,
-  output logic [LANES-1:0][SLOT_BITS-1:0] w0_slot,
+  output logic [LANES-1:0] w0_first,
+  output logic [LANES-1:0][SLOTS/8-1:0] w0_slot_group,
+  output logic [LANES-1:0][7:0] w0_slot_member,
   input  logic [LANES-1:0] lookup_valid,
   input  logic [LANES-1:0][CLIENT_BITS-1:0] lookup_client,
 
@@ -29,6 +31,10 @@ module fxrx_lane_input
   logic [LANES-1:0] bad;
   logic [LANES-1:0] slot_drop;
   logic [3:0] bad_blocks;
+  logic [LANES-1:0][SLOT_BITS-1:0] slot;
+  logic [LANES-1:0][SLOTS/8-1:0] slot_group;
+  logic [LANES-1:0][7:0] slot_member;
+  logic [LANES-1:0] first;
 
   // add as a tree
   function automatic logic [3:0] count_lanes(input logic [LANES-1:0] mask);
@@ -43,17 +49,37 @@ module fxrx_lane_input
     return 4'(quads[0]) + 4'(quads[1]);
   endfunction
 
+  // decode the slots as they enter
+  // W0 holds each slot as a group of eight and a member one-hot, so that the calendar lookup
+  // in W0 starts from flops. A slot above 79 decodes to no group and is dropped.
+  assign slot = lane_slot;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int group = 0; group < SLOTS / 8; group++) begin
+        slot_group[lane][group] = slot[lane][SLOT_BITS-1:3] == 4'(group);
+      end
+      for (int member = 0; member < 8; member++) begin
+        slot_member[lane][member] = slot[lane][2:0] == 3'(member);
+      end
+      first[lane] = lane_valid[lane] && slot[lane] == '0;
+    end
+  end
+
   // register the ports (W0)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w0_valid <= '0;
+      w0_first <= '0;
     end else begin
       w0_valid <= lane_valid;
+      w0_first <= first;
     end
   end
 
   always_ff @(posedge clk) begin
-    w0_slot <= lane_slot;
+    w0_slot_group <= slot_group;
+    w0_slot_member <= slot_member;
     w0_block <= lane_block;
   end
 

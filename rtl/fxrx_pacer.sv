@@ -14,6 +14,8 @@ module fxrx_pacer
   output logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add
 );
 
+  logic [WALK_SLOTS-1:0] entry_valid;
+  logic [WALK_SLOTS-1:0][CLIENT_BITS-1:0] entry_client;
   logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] add_next;
 
   // step one group of five slots a cycle
@@ -27,12 +29,27 @@ module fxrx_pacer
 
   assign walk_wrap = (walk_group == '0);
 
+  // register the group's entries
+  // The lookup spans both calendars, so its entries are held for a cycle before they are
+  // counted. Every addition then comes one cycle later, which leaves the rate unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= walk_entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_client <= walk_entry_client;
+  end
+
   // count the group's blocks for each client
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       add_next[c] = '0;
       for (int s = 0; s < WALK_SLOTS; s++) begin
-        if (walk_entry_valid[s] && walk_entry_client[s] == CLIENT_BITS'(c)) begin
+        if (entry_valid[s] && entry_client[s] == CLIENT_BITS'(c)) begin
           add_next[c] = add_next[c] + PACE_ADD_BITS'(1);
         end
       end

@@ -67,7 +67,10 @@ module fxrx_pairer
   logic cycle_full;
 
   // W2A results
+  logic [LANES-1:0] accepted_open;
   logic [LANES-1:0] accepted;
+  logic [LANES-1:0] delete_open;
+  logic [LANES-1:0] insert_open;
   logic [LANES-1:0] delete_candidate;
   logic [LANES-1:0] insert_candidate;
   logic [LANES-1:0] last_accepted;
@@ -266,7 +269,8 @@ module fxrx_pairer
       logic [MATCH_BITS-1:0] before_match;
       logic before_equal;
 
-      accepted[lane] = lane_valid[lane] && lane_ok[lane] && (lane_boundary_seen[lane] || opener_seen[lane]);
+      accepted_open[lane] = lane_valid[lane] && (lane_boundary_seen[lane] || opener_seen[lane]);
+      accepted[lane] = accepted_open[lane] && lane_ok[lane];
 
       // count the client's accepted blocks in earlier lanes both ways, then choose
       all_before = tally(same[lane]);
@@ -291,13 +295,16 @@ module fxrx_pairer
       end
       before_equal = lane_match[lane] == before_match;
 
-      delete_candidate[lane] = accepted[lane] && lane_high[lane] && (is_idle[lane] || (is_repeatable[lane] && before_ordered && before_equal));
-      insert_candidate[lane] = accepted[lane] && lane_low[lane] && !lane_high[lane] && is_insert_point[lane];
+      delete_open[lane] = accepted_open[lane] && lane_high[lane] && (is_idle[lane] || (is_repeatable[lane] && before_ordered && before_equal));
+      insert_open[lane] = accepted_open[lane] && lane_low[lane] && !lane_high[lane] && is_insert_point[lane];
+      delete_candidate[lane] = delete_open[lane] && lane_ok[lane];
+      insert_candidate[lane] = insert_open[lane] && lane_ok[lane];
     end
   end
 
   // gather each client's blocks
-  // Lanes after an accepted lane of the same client are accepted too.
+  // Lanes after an accepted lane of the same client are accepted too. The client's clear is left
+  // out here and applied where the results are registered, because it comes late from the contexts.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic later;
@@ -306,7 +313,7 @@ module fxrx_pairer
       for (int other = lane + 1; other < LANES; other++) begin
         later |= same[other][lane];
       end
-      last_accepted[lane] = accepted[lane] && !later;
+      last_accepted[lane] = accepted_open[lane] && !later;
     end
 
     for (int client = 0; client < CLIENTS; client++) begin
@@ -324,9 +331,9 @@ module fxrx_pairer
       next_previous_ordered[client] = 1'b0;
       next_previous_payload[client] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        client_accepted[client] |= lane_hit[lane][client] && accepted[lane];
-        client_delete[client] |= lane_hit[lane][client] && delete_candidate[lane];
-        client_insert[client] |= lane_hit[lane][client] && insert_candidate[lane];
+        client_accepted[client] |= lane_hit[lane][client] && accepted_open[lane];
+        client_delete[client] |= lane_hit[lane][client] && delete_open[lane];
+        client_insert[client] |= lane_hit[lane][client] && insert_open[lane];
         next_previous_ordered[client] |= lane_hit[lane][client] && last_accepted[lane] && is_repeatable[lane];
         next_previous_payload[client] |= lane_match[lane] & {MATCH_BITS{lane_hit[lane][client] && last_accepted[lane]}};
       end
@@ -355,7 +362,7 @@ module fxrx_pairer
 
   always_ff @(posedge clk) begin
     for (int client = 0; client < CLIENTS; client++) begin
-      if (client_accepted[client]) begin
+      if (client_accepted[client] && !client_clear[client]) begin
         previous_payload[client] <= next_previous_payload[client];
       end
     end
@@ -382,9 +389,11 @@ module fxrx_pairer
     w2a_insert_candidate <= insert_candidate;
     w2a_cycle_full <= cycle_full;
     w2a_client_epoch <= client_epoch;
-    w2a_client_count <= client_count;
-    w2a_client_delete <= client_delete;
-    w2a_client_insert <= client_insert;
+    for (int client = 0; client < CLIENTS; client++) begin
+      w2a_client_count[client] <= client_clear[client] ? 4'd0 : client_count[client];
+      w2a_client_delete[client] <= client_delete[client] && !client_clear[client];
+      w2a_client_insert[client] <= client_insert[client] && !client_clear[client];
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       w2a_payload[lane] <= lane_payload[lane];
       w2a_control[lane] <= w1_kind[lane] != KIND_DATA;

@@ -43,7 +43,9 @@ module qufu_fxrx
 
   // W0 and W1
   logic [LANES-1:0] w0_valid;
-  logic [LANES-1:0][SLOT_BITS-1:0] w0_slot;
+  logic [LANES-1:0] w0_first;
+  logic [LANES-1:0][SLOTS/8-1:0] w0_slot_group;
+  logic [LANES-1:0][7:0] w0_slot_member;
   logic [LANES-1:0] lookup_valid;
   logic [LANES-1:0][CLIENT_BITS-1:0] lookup_client;
   logic [LANES-1:0] w1_valid;
@@ -216,7 +218,9 @@ module qufu_fxrx
     .lane_slot       (lane_slot),
     .lane_block      (lane_block),
     .w0_valid        (w0_valid),
-    .w0_slot         (w0_slot),
+    .w0_first        (w0_first),
+    .w0_slot_group   (w0_slot_group),
+    .w0_slot_member  (w0_slot_member),
     .lookup_valid    (lookup_valid),
     .lookup_client   (lookup_client),
     .w1_valid        (w1_valid),
@@ -233,8 +237,9 @@ module qufu_fxrx
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
     .scan_en                (scan_en),
-    .w0_valid               (w0_valid),
-    .w0_slot                (w0_slot),
+    .w0_first               (w0_first),
+    .w0_slot_group          (w0_slot_group),
+    .w0_slot_member         (w0_slot_member),
     .lookup_valid           (lookup_valid),
     .lookup_client          (lookup_client),
     .walk_group             (walk_group),

@@ -48,6 +48,16 @@ own reports. A dash means the stage was not reached.
      - -
      - 16 of 16 items pass
      - this page
+   * - Early check of the placed database
+     - ``957f5b8``
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lock, taps, sdc, constrained, exceptions pass
+     - this page
    * - First mutants
      - ``957f5b8``
      - RTL mutants
@@ -71,3 +81,12 @@ as it must, when both resets are left released from the start::
 
     [xcheck] negative run without resets, which must fail
     XCHECK FAIL: 400 cycles with an unknown control output
+
+The early check (``signoff run --early`` on ``3_3_place_gp.odb``) judged
+the constraints of all three modes at every corner, and the taps::
+
+    PASS  placement    2 of 2 items passed, 25 s
+    PASS  exceptions   3 of 3 items passed, 485 s
+    PASS  constrained  26 of 26 items passed, 486 s
+    PASS  sdc          30 of 30 items passed, 490 s
+    figures: timed_endpoints=1.7692e+05 exceptions=11 excepted_endpoints=820 max_delays_ns=10.8

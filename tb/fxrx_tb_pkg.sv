@@ -1,4 +1,4 @@
-// Testbench constants and block helpers
+// Testbench constants and block functions
 
 package fxrx_tb_pkg;
 

@@ -431,8 +431,13 @@ macro in ``BIST_STATUS``.
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop, stitched into
-16 chains balanced within 10% by location. Clock gates pass the clock
+Every flop is a scan flop except the reset synchronizers, whose flops
+clear asynchronously, and the first stage of each synchronizer, which
+must not start or end a chain. The scan flops are stitched into 16 chains
+balanced within 10% by location, each running up the west half of its
+strip of the die and down the east half. ASAP7's SDFH has only an
+inverted output, so the chain file records the inversion at each
+position. Clock gates pass the clock
 while ``scan_en`` is high. The scan ports stand in the RTL; ``scan_out``
 is tied low there and connected when the chains are stitched.
 

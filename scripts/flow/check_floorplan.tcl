@@ -530,7 +530,8 @@ if { [info exists ::env(CHECK_BUMPS)] } {
   }
 }
 
-puts "check_floorplan: $passed passed, $failed failed, $open open"
+puts "check_floorplan: $open open items named in signoff/pending"
+puts "check_floorplan: $passed passed, $failed failed"
 if { $failed } {
   exit 1
 }

@@ -14,6 +14,11 @@ module qufu_fxrx_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  bit ring_clock_on = 1'b1;
+
+  // The ring master follows core_clk in test mode, as the ring stop does
+  wire ring_master_clk = test_mode ? core_clk : ring_clk;
 
   // design ports
   logic [7:0] lane_valid;
@@ -66,13 +71,13 @@ module qufu_fxrx_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out)
   );
 
   fxrx_ring_master u_ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_master_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -124,7 +129,7 @@ module qufu_fxrx_tb;
     #3.3;
     forever begin
       #(RING_PERIOD / 2.0);
-      ring_clk = ~ring_clk;
+      ring_clk = ring_clock_on ? ~ring_clk : 1'b1;
     end
   end
 
@@ -758,6 +763,34 @@ module qufu_fxrx_tb;
     check_clean();
     check_backlogs();
     report_clients();
+
+    // In test mode the ring stop runs on core_clk. Stop ring_clk high, so that
+    // the stop sees no edge unless the mux takes core_clk.
+    note("forwarding a packet in test mode with ring_clk stopped");
+    ring_clock_on = 1'b0;
+    wait (ring_clk === 1'b1);
+    #(RING_PERIOD);
+    test_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    u_ring.clear_received();
+    u_ring.send_packet({8'h03, OP_READ, REG_CONTROL, 32'd0});
+    sent_cycle = u_ring.last_send_first_cycle;
+    u_ring.wait_packet(20, packet, found, first_cycle);
+    check(found && packet == {8'h02, OP_READ, REG_CONTROL, 32'd0},
+          $sformatf("request forwarded in test mode reads %016h (found %0d)", packet, found));
+    check(!found || first_cycle == sent_cycle + 2,
+          $sformatf("request forwarded %0d core cycles later in test mode, expected 2", first_cycle - sent_cycle));
+
+    // Leave test mode and reset both domains
+    test_mode = 1'b0;
+    ring_clock_on = 1'b1;
+    assert_core_reset();
+    ring_rst_n = 1'b0;
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    first_ring_access();
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after leaving test mode");
   endtask
 
   // both_resets: resets swept across a register transfer, and together
@@ -899,13 +932,15 @@ module qufu_fxrx_tb;
   task automatic test_ppm();
     localparam int FAST = 0;
     localparam int SLOW = 1;
-    localparam int FAST_FAULT = 2;
+    localparam int FAST_FAULT = 4;
     localparam int SLOW_FAULT = 3;
     int slots[CLIENTS][$];
     int state;
     int epoch;
     int fill;
-    int fills[4];
+    int fills[CLIENTS];
+    int clients[4] = '{FAST, SLOW, FAST_FAULT, SLOW_FAULT};
+    int client;
     int hidden;
 
     // Slots by s mod 8: 2 + 2 + 1 + 1 of each 8
@@ -938,12 +973,12 @@ module qufu_fxrx_tb;
     // their input runs 200 ppm above what is read
     u_credits.set_policy(FAST, u_credits.POLICY_RATE, 20.0 / 32.0 * (1.0 - 449e-6));
     u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
-    for (int c = 0; c < 4; c++) begin
-      client_pool[c] = 64;
-      bring_up(c);
+    foreach (clients[i]) begin
+      client_pool[clients[i]] = 64;
+      bring_up(clients[i]);
     end
-    for (int c = 0; c < 4; c++) begin
-      enable_client(c);
+    foreach (clients[i]) begin
+      enable_client(clients[i]);
     end
     cycles(600);
 
@@ -958,14 +993,17 @@ module qufu_fxrx_tb;
 
     for (int step = 0; step < 3; step++) begin
       cycles(1200);
-      for (int c = 0; c < 4; c++) begin
-        read_client_status(c, state, epoch, fill);
-        fills[c] = fill;
-        check(state == STATE_RUNNING, $sformatf("client %0d in state %0d", c, state));
-        check(fill >= client_low[c] - 4 && fill <= client_high[c] + 4,
-              $sformatf("client %0d fill %0d outside %0d to %0d", c, fill, client_low[c], client_high[c]));
+      foreach (clients[i]) begin
+        client = clients[i];
+        read_client_status(client, state, epoch, fill);
+        fills[client] = fill;
+        check(state == STATE_RUNNING, $sformatf("client %0d in state %0d", client, state));
+        check(fill >= client_low[client] - 4 && fill <= client_high[client] + 4,
+              $sformatf("client %0d fill %0d outside %0d to %0d", client, fill, client_low[client],
+                        client_high[client]));
         if (step == 2) begin
-          note($sformatf("client %0d fill %0d (thresholds %0d, %0d)", c, fill, client_low[c], client_high[c]));
+          note($sformatf("client %0d fill %0d (thresholds %0d, %0d)", client, fill, client_low[client],
+                         client_high[client]));
         end
       end
     end
@@ -979,6 +1017,19 @@ module qufu_fxrx_tb;
     note($sformatf("the fast remote-fault client holds %0d blocks more than its fill", hidden));
     check(hidden >= 24, "the fast remote-fault client had no ordered set deleted");
     check(u_score.model[SLOW_FAULT].inserted > 0, "the slow remote-fault client had no idle inserted");
+
+    // Repeated ordered sets are deleted at the high threshold, so a stall on
+    // the fast remote-fault client must leave its fill there
+    note("withholding credits of the fast remote-fault client");
+    u_credits.set_policy(FAST_FAULT, u_credits.POLICY_HOLD);
+    cycles(400);
+    read_client_status(FAST_FAULT, state, epoch, fill);
+    note($sformatf("client %0d fill %0d after 400 cycles without credits", FAST_FAULT, fill));
+    check(state == STATE_RUNNING && fill >= client_high[FAST_FAULT] - 1 && fill <= client_high[FAST_FAULT] + 2,
+          $sformatf("client %0d state %0d fill %0d during the stall, high threshold %0d", FAST_FAULT, state, fill,
+                    client_high[FAST_FAULT]));
+    u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
+    cycles(300);
     check_clean();
     check_backlogs();
     report_clients();
@@ -1012,12 +1063,12 @@ module qufu_fxrx_tb;
     expect_register(calendar_register(1'b0, 79), 32'd0, "CALENDAR_A[79] after a refused write");
 
     // Calendar B: clients 0 and 1 unchanged, client 4 on 4 new slots, client 5
-    // gone, client 6 on the old slots of 4 and two of 5
+    // gone, client 6 on the old slots of 4, two of 5 and slot 60
     for (int c = 0; c < UNCHANGED; c++) begin
       write_calendar(c, 1'b1);
     end
     moved_slots = '{6, 22, 38, 54};
-    new_slots = '{4, 20, 36, 5, 21};
+    new_slots = '{4, 20, 36, 5, 21, 60};
     foreach (moved_slots[i]) begin
       write_register(calendar_register(1'b1, moved_slots[i]), {26'd0, 1'b1, 5'd4});
     end
@@ -1139,6 +1190,11 @@ module qufu_fxrx_tb;
   task automatic test_fault();
     localparam int OVERFLOW = 1;
     localparam int UNDERFLOW = 2;
+    localparam int START_ONLY = 12;
+    int dry_clients[3] = '{7, 10, 13};
+    int dry_slots[3] = '{7, 4, 13};
+    int slot_list[$];
+    int client;
     int state;
     int epoch_overflow;
     int epoch_underflow;
@@ -1148,11 +1204,32 @@ module qufu_fxrx_tb;
     real seen_pairs;
 
     // The overflow client starts on idles, then carries one long packet with
-    // nothing to delete
+    // nothing to delete. Blocks go on any lanes.
+    u_lanes.scatter = 1'b1;
     u_lanes.set_packets(OVERFLOW, 1300, 1300, 2, 2);
     bring_up_spread(4, 5);
     u_score.model[OVERFLOW].fault_allowed = 1'b1;
     u_score.model[UNDERFLOW].fault_allowed = 1'b1;
+
+    // Set up 1-slot clients that run dry with client 2, spread over the client
+    // IDs. Slot 4 is the last of its cycle, so its blocks reach the upper lanes.
+    foreach (dry_clients[i]) begin
+      slot_list = '{dry_slots[i]};
+      plan_client(dry_clients[i], slot_list, 60 + 3 * i);
+      bring_up(dry_clients[i]);
+      u_score.model[dry_clients[i]].fault_allowed = 1'b1;
+    end
+
+    // Give one client that stays disabled a start register to be reset later
+    client_limit[START_ONLY] = 20;
+    client_start_level[START_ONLY] = 11;
+    write_register(client_register(START_ONLY, CLIENT_START), start_value(START_ONLY));
+
+    // Enable the 1-slot clients first, so that client 1 still meets the
+    // credit stall below in its long packet
+    foreach (dry_clients[i]) begin
+      enable_client(dry_clients[i]);
+    end
     for (int c = 0; c < 4; c++) begin
       if (c == OVERFLOW) begin
         u_lanes.restart_stream(c, 1'b0, 150);
@@ -1169,6 +1246,9 @@ module qufu_fxrx_tb;
     note("withholding credits of client 1, stopping the input of client 2");
     u_credits.set_policy(OVERFLOW, u_credits.POLICY_HOLD);
     u_lanes.stopped[UNDERFLOW] = 1'b1;
+    foreach (dry_clients[i]) begin
+      u_lanes.stopped[dry_clients[i]] = 1'b1;
+    end
     cycles(700);
     expect_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'h0000_0001, "CLIENT_FAULTS[1], one overflow");
     expect_register(client_register(UNDERFLOW, CLIENT_FAULTS), 32'h0001_0000, "CLIENT_FAULTS[2], one underflow");
@@ -1199,12 +1279,21 @@ module qufu_fxrx_tb;
     // Both refill and resume at a packet boundary
     note("resuming the input of client 2");
     u_lanes.stopped[UNDERFLOW] = 1'b0;
+    foreach (dry_clients[i]) begin
+      u_lanes.stopped[dry_clients[i]] = 1'b0;
+    end
     cycles(1200);
-    for (int c = OVERFLOW; c <= UNDERFLOW; c++) begin
-      read_client_status(c, state, epoch, fill);
-      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d after refilling", c, state));
-      check(u_score.model[c].resyncs == 1 && !u_score.model[c].resync,
-            $sformatf("client %0d: %0d restarts, waiting %0d", c, u_score.model[c].resyncs, u_score.model[c].resync));
+    for (int i = 0; i < 2 + $size(dry_clients); i++) begin
+      client = (i < 2) ? OVERFLOW + i : dry_clients[i - 2];
+      read_client_status(client, state, epoch, fill);
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d after refilling", client, state));
+      check(u_score.model[client].resyncs == 1 && !u_score.model[client].resync,
+            $sformatf("client %0d: %0d restarts, waiting %0d", client, u_score.model[client].resyncs,
+                      u_score.model[client].resync));
+    end
+    foreach (dry_clients[i]) begin
+      expect_register(client_register(dry_clients[i], CLIENT_FAULTS), 32'h0001_0000,
+                      $sformatf("CLIENT_FAULTS[%0d], one underflow", dry_clients[i]));
     end
     expect_register(client_register(OVERFLOW, CLIENT_FAULTS), 32'h0000_0001, "CLIENT_FAULTS[1] at the end");
     expect_register(client_register(UNDERFLOW, CLIENT_FAULTS), 32'h0001_0000, "CLIENT_FAULTS[2] at the end");
@@ -1213,18 +1302,42 @@ module qufu_fxrx_tb;
     check_clean();
     check_backlogs();
     report_clients();
+
+    // Read back the start and fault registers of every configured client
+    // after a core reset. Each of them held a written value or a fault count.
+    note("core reset, reading back CLIENT_START and CLIENT_FAULTS");
+    assert_core_reset();
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (client_rows[c] != 0 || c == START_ONLY) begin
+        expect_register(client_register(c, CLIENT_START), 32'h0010_0000,
+                        $sformatf("CLIENT_START[%0d] after reset", c));
+        expect_register(client_register(c, CLIENT_FAULTS), 32'd0, $sformatf("CLIENT_FAULTS[%0d] after reset", c));
+      end
+    end
   endtask
 
   // backpressure: long credit stalls, pace limit, credit counting
 
   task automatic test_backpressure();
     localparam int IDLES = 0;
-    localparam int SPARSE = 1;
+    localparam int SPARSE = 9;
     localparam int REFERENCE = 2;
     localparam int PROBE = 3;
     localparam int COUNTER = 4;
     localparam int ONE_SLOT = 5;
+    int spread_clients[5] = '{IDLES, SPARSE, REFERENCE, PROBE, COUNTER};
     int stalled[3] = '{IDLES, SPARSE, ONE_SLOT};
+    int trickled[5] = '{IDLES, SPARSE, REFERENCE, PROBE, ONE_SLOT};
+    longint trickle_marks[5];
+    int trickle_batches[5];
+    int trickle_left[5];
+    int trickle_starts[5];
+    logic [3:0] return_valid;
+    int return_clients[4];
+    int lane;
+    int index;
     logic [7:0] status;
     logic [31:0] data;
     longint burst_pairs;
@@ -1254,8 +1367,8 @@ module qufu_fxrx_tb;
     u_lanes.set_mode(ONE_SLOT, u_lanes.MODE_IDLE);
     u_lanes.set_packets(SPARSE, 1, 4, 16, 24);
     u_lanes.set_packets(PROBE, 4, 12, 2, 6);
-    for (int c = 0; c < 5; c++) begin
-      plan_spread(c, 5, 15 * c);
+    foreach (spread_clients[i]) begin
+      plan_spread(spread_clients[i], 5, 15 * i);
     end
     plan_spread(ONE_SLOT, 1, 75);
     client_pool[ONE_SLOT] = 8;
@@ -1266,18 +1379,20 @@ module qufu_fxrx_tb;
     set_thresholds(IDLES, 17, 24, 40);
     set_thresholds(SPARSE, 13, 20, 40);
     set_thresholds(ONE_SLOT, 9, 11, 13);
-    for (int c = 0; c <= ONE_SLOT; c++) begin
-      bring_up(c);
+    foreach (spread_clients[i]) begin
+      bring_up(spread_clients[i]);
     end
-    for (int c = 0; c <= ONE_SLOT; c++) begin
-      if (c != COUNTER) begin
-        enable_client(c);
+    bring_up(ONE_SLOT);
+    foreach (spread_clients[i]) begin
+      if (spread_clients[i] != COUNTER) begin
+        enable_client(spread_clients[i]);
       end
     end
+    enable_client(ONE_SLOT);
     cycles(600);
 
     // Long stall on the idle, sparse and 1-slot clients
-    note("withholding credits of clients 0, 1 and 5 for 1000 cycles");
+    note($sformatf("withholding credits of clients %0d, %0d and %0d for 1000 cycles", IDLES, SPARSE, ONE_SLOT));
     foreach (stalled[i]) begin
       u_credits.set_policy(stalled[i], u_credits.POLICY_HOLD);
     end
@@ -1319,7 +1434,8 @@ module qufu_fxrx_tb;
           $sformatf("client 5 sent %0d pairs after the stall, saved pace allows %0d plus 1.5", one_slot_burst, saved));
     cycles(800);
     expect_register(client_register(IDLES, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[0] after the stall");
-    expect_register(client_register(SPARSE, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[1] after the stall");
+    expect_register(client_register(SPARSE, CLIENT_FAULTS), 32'd0,
+                    $sformatf("CLIENT_FAULTS[%0d] after the stall", SPARSE));
     expect_register(client_register(ONE_SLOT, CLIENT_FAULTS), 32'd0, "CLIENT_FAULTS[5], no underflow after the stall");
 
     // Credit return to pair on a stalled client
@@ -1390,6 +1506,63 @@ module qufu_fxrx_tb;
     check(data[8] == 1'b1 && data[7:0] >= 7 && int'(data[7:0]) <= 7 + returns_after,
           $sformatf("CREDIT_POOL[4] %08h after a load of 7 met returns, at most %0d", data, 7 + returns_after));
     expect_register(client_register(COUNTER, CLIENT_STATUS), 32'h0, "no CREDIT_OVERRUN after the load", 32'h10);
+
+    // Return one or three credits at a time to five stalled clients. They are
+    // read candidates in consecutive cycles and in changing order, and each
+    // must send exactly the pairs it was given credits for. The 1-slot client
+    // is held back by its pace, so only the credit limit applies to it.
+    note("returning small credit batches to five stalled clients");
+    u_lanes.set_mode(REFERENCE, u_lanes.MODE_IDLE);
+    u_lanes.set_mode(PROBE, u_lanes.MODE_IDLE);
+    foreach (trickled[i]) begin
+      u_credits.set_policy(trickled[i], u_credits.POLICY_HOLD);
+    end
+    foreach (trickled[i]) begin
+      wait_stalled(trickled[i]);
+    end
+    for (int round = 0; round < 24; round++) begin
+      foreach (trickled[i]) begin
+        trickle_marks[i] = u_score.pairs_client[trickled[i]];
+        trickle_batches[i] = 2 * random_range(random_state, 0, 1) + 1;
+        trickle_left[i] = trickle_batches[i];
+        trickle_starts[i] = random_range(random_state, 0, 3);
+        u_credits.owed[trickled[i]] -= trickle_batches[i];
+      end
+
+      // Queue one return entry a cycle, each client from its start cycle and
+      // at random spread over cycles
+      for (int delay = 0; delay < 12; delay++) begin
+        return_valid = '0;
+        return_clients = '{0, 0, 0, 0};
+        lane = 0;
+        for (int j = 0; j < $size(trickled); j++) begin
+          index = (j + round) % $size(trickled);
+          while (trickle_left[index] > 0 && delay >= trickle_starts[index] && lane < PAIRS) begin
+            return_valid[lane] = 1'b1;
+            return_clients[lane] = trickled[index];
+            lane++;
+            trickle_left[index]--;
+            if (random_range(random_state, 0, 1) == 0) begin
+              break;
+            end
+          end
+        end
+        u_credits.force_returns(return_valid, return_clients[0], return_clients[1], return_clients[2],
+                                return_clients[3]);
+      end
+      cycles(30);
+      foreach (trickled[i]) begin
+        if (trickled[i] == ONE_SLOT) begin
+          continue;
+        end
+        check(u_score.pairs_client[trickled[i]] - trickle_marks[i] == trickle_batches[i],
+              $sformatf("client %0d sent %0d pairs for %0d credits", trickled[i],
+                        u_score.pairs_client[trickled[i]] - trickle_marks[i], trickle_batches[i]));
+      end
+    end
+    foreach (trickled[i]) begin
+      u_credits.set_policy(trickled[i], u_credits.POLICY_AT_ONCE);
+    end
 
     cycles(300);
     check_clean();

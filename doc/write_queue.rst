@@ -16,11 +16,9 @@ Enqueue
 
 The valid lanes of a cycle are ranked in lane order, and the groups that
 have a free entry are ranked in search order. The word of rank ``k`` goes
-to the group of rank ``k``, into the lowest free entry of that group. The
-words are first gathered by rank from the lanes, and each group then
-selects the word of its rank with an eight-input select. The group ranks
-come from registers, and the split keeps their wide fanout in the last
-stage of the select.
+to the group of rank ``k``, into the lowest free entry of that group. A
+lane select of eight inputs in front of each group is the only wide
+multiplexer on the write side.
 
 The search order puts the groups with two or more free entries first and
 the groups with one free entry after them. Within each class the groups
@@ -55,21 +53,17 @@ In cycle ``t - 1`` the queue picks the writes of one SRAM cycle:
 
 #. Each bank's head is its oldest live entry. An entry is live when it is
    valid, was not picked in the previous cycle, and its epoch is current.
-   The head is found from flags registered a cycle ahead (see Head search
-   below).
+   The bank is stored one-hot, so that two entries are matched by bank
+   without a compare on this path.
 #. Of the banks that have live entries, the first four in a rotating
-   priority are chosen. The priority starts one bank later every cycle,
-   and the order of the banks is decoded a cycle ahead into a register.
+   priority are chosen. The priority starts one bank later every cycle.
 #. A group can be read once a cycle. When the heads of two chosen banks
    lie in one group, the bank later in the priority waits, and its write
    slot is not given to a fifth bank.
 
 The pick is registered at edge ``t``. In cycle ``t`` each group reads its
 picked entry, and eight group ports are steered to the seven bank issue
-registers. The group read select has its own register. It holds the head
-that survives the group conflict, which is the picked entry whenever the
-group is steered to a bank, so the picked flags drive only the control
-logic.
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -101,27 +95,6 @@ choice of four runs in parallel with the search for the heads. A bank
 counts as having live entries when it had two or more in the previous
 cycle, or had one that was not written, or received a word. A bank whose
 only entry turned stale can be chosen without a write.
-
-Head search
-~~~~~~~~~~~
-
-At every edge each entry registers two flags: whether at least one, and
-whether at least two, of the entries live in the cycle before are older
-and in the same bank. The bank is stored one-hot, so that two entries are
-matched by bank without a compare. A word written at that edge takes its
-flags from its lane. A live entry of its bank counts as older, and so does
-a live word of its bank on a lower lane.
-
-In the pick cycle an entry is the head of its bank when it is live and
-either has no older entry, or has exactly one and its bank was picked in
-the previous cycle. The entry picked then was the oldest of the bank, so
-it is the one older entry. A word lost for lack of space always comes from
-a higher lane than every word placed, so it never hides the head of a new
-bank.
-
-An entry whose epoch turned stale at the last edge still counts as older
-for one cycle. The entries behind it in its bank wait for that cycle, even
-when the bank is chosen, and the order within the bank is kept.
 
 Stale epochs
 ~~~~~~~~~~~~

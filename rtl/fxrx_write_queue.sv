@@ -90,27 +90,9 @@ module fxrx_write_queue
     return exact;
   endfunction
 
-  // Tells whether two or more bits of a vector are set, in a tree.
-  function automatic logic at_least_two(input logic [DEPTH-1:0] bits);
-    logic [63:0] any;
-    logic [63:0] many;
-    any = 64'(bits);
-    many = '0;
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int index = 0; index < width; index++) begin
-        many[index] = many[2*index] | many[2*index+1] | (any[2*index] & any[2*index+1]);
-        any[index] = any[2*index] | any[2*index+1];
-      end
-    end
-    return many[0];
-  endfunction
-
   // entry state
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_picked;
-  logic [DEPTH-1:0] entry_read;
-  logic [DEPTH-1:0] entry_older_any;
-  logic [DEPTH-1:0] entry_older_many;
   logic [DEPTH-1:0] entry_current;
   logic [PAIRS-1:0] entry_age;
   logic [DEPTH-1:0][CLIENT_BITS-1:0] entry_client;
@@ -136,24 +118,14 @@ module fxrx_write_queue
   logic [LANES-1:0][LANES-1:0] lane_rank;
   logic [LANES-1:0] lane_current;
   logic [LANES-1:0][BANKS-1:0] lane_bank;
-  logic [LANES-1:0] lane_live;
-  logic [LANES-1:0] lane_follows;
-  logic [LANES-1:0] lane_older_any;
-  logic [LANES-1:0] lane_older_many;
   logic [LANES-1:0] rank_taken;
   logic [LANES-1:0] lane_lost;
   logic [3:0] lost_count;
-  logic [LANES-1:0][WORD_BITS-1:0] rank_word;
-  logic [LANES-1:0][BANKS-1:0] rank_bank;
-  logic [LANES-1:0] rank_current;
-  logic [LANES-1:0] rank_older_any;
-  logic [LANES-1:0] rank_older_many;
+  logic [GROUPS-1:0][LANES-1:0] group_lane;
   logic [GROUPS-1:0] group_write;
   logic [GROUPS-1:0][WORD_BITS-1:0] group_word;
   logic [GROUPS-1:0][BANKS-1:0] group_bank;
   logic [GROUPS-1:0] group_current;
-  logic [GROUPS-1:0] group_older_any;
-  logic [GROUPS-1:0] group_older_many;
   logic [GROUPS-1:0][GROUPS-1:0] group_earlier;
   logic [DEPTH-1:0] entry_free;
   logic [DEPTH-1:0] entry_first_free;
@@ -169,15 +141,9 @@ module fxrx_write_queue
   logic [DEPTH-1:0] entry_held;
   logic [DEPTH-1:0] entry_live;
   logic [DEPTH-1:0][BANKS-1:0] entry_bank_select;
-  logic [DEPTH-1:0][DEPTH-1:0] entry_blocker;
-  logic [DEPTH-1:0] older_any_next;
-  logic [DEPTH-1:0] older_many_next;
-  logic [DEPTH-1:0] entry_bank_picked;
+  logic [DEPTH-1:0] entry_blocked;
   logic [DEPTH-1:0] entry_head;
-  logic [DEPTH-1:0][ENTRIES-1:0] entry_ahead;
   logic [DEPTH-1:0] entry_beaten;
-  logic [DEPTH-1:0] entry_chosen;
-  logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] pick;
   logic [BANKS-1:0] bank_live_any;
   logic [BANKS-1:0] bank_live_many;
@@ -190,8 +156,6 @@ module fxrx_write_queue
   logic [BANKS-1:0] bank_picked;
   logic [BANKS-1:0] priority_first;
   logic [BANKS-1:0][BANKS-1:0] priority_ahead;
-  logic [BANKS-1:0] priority_next;
-  logic [BANKS-1:0][BANKS-1:0] ahead_bank_next;
   logic [BANKS-1:0][GROUPS-1:0] steer_next;
   logic [GROUPS-1:0][QUEUE_BITS-1:0] group_count;
   logic [GROUPS-1:0][QUEUE_BITS-1:0] held_count;
@@ -268,9 +232,12 @@ module fxrx_write_queue
     end
   end
 
-  // find the group placed k-th
+  // give the k-th valid lane to the group placed k-th
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        group_lane[group][lane] = |(lane_rank[lane] & group_place[group]);
+      end
       group_write[group] = |(group_place[group] & word_count);
     end
   end
@@ -296,54 +263,16 @@ module fxrx_write_queue
     end
   end
 
-  // A new word is younger than every held entry, and of the words of one cycle the lower lane is
-  // older. Store with each word whether a held entry or a lower lane of its bank is ahead of it.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_live[lane] = w2_valid[lane] & lane_current[lane];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_follows[lane] = 1'b0;
-      for (int lower = 0; lower < lane; lower++) begin
-        lane_follows[lane] = lane_follows[lane] | (lane_live[lower] & (w2_bank[lower] == w2_bank[lane]));
-      end
-      lane_older_any[lane] = lane_follows[lane] | (|(lane_bank[lane] & bank_live_any));
-      lane_older_many[lane] = lane_follows[lane] | (|(lane_bank[lane] & bank_live_many));
-    end
-  end
-
-  // Gather the words by rank, then give each group the word of its rank. The group ranks come
-  // from registers, and this split keeps their wide fanout in the last stage of the select.
-  always_comb begin
-    for (int rank = 0; rank < LANES; rank++) begin
-      rank_word[rank] = '0;
-      rank_bank[rank] = '0;
-      rank_current[rank] = 1'b0;
-      rank_older_any[rank] = 1'b0;
-      rank_older_many[rank] = 1'b0;
-      for (int lane = rank; lane < LANES; lane++) begin
-        rank_word[rank] = rank_word[rank] | ({WORD_BITS{lane_rank[lane][rank]}} & {w2_client[lane], w2_epoch[lane], w2_row[lane], w2_control[lane], w2_data[lane]});
-        rank_bank[rank] = rank_bank[rank] | ({BANKS{lane_rank[lane][rank]}} & lane_bank[lane]);
-        rank_current[rank] = rank_current[rank] | (lane_rank[lane][rank] & lane_current[lane]);
-        rank_older_any[rank] = rank_older_any[rank] | (lane_rank[lane][rank] & lane_older_any[lane]);
-        rank_older_many[rank] = rank_older_many[rank] | (lane_rank[lane][rank] & lane_older_many[lane]);
-      end
-    end
-  end
-
+  // select each group's lane
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       group_word[group] = '0;
       group_bank[group] = '0;
       group_current[group] = 1'b0;
-      group_older_any[group] = 1'b0;
-      group_older_many[group] = 1'b0;
-      for (int rank = 0; rank < LANES; rank++) begin
-        group_word[group] = group_word[group] | ({WORD_BITS{group_place[group][rank]}} & rank_word[rank]);
-        group_bank[group] = group_bank[group] | ({BANKS{group_place[group][rank]}} & rank_bank[rank]);
-        group_current[group] = group_current[group] | (group_place[group][rank] & rank_current[rank]);
-        group_older_any[group] = group_older_any[group] | (group_place[group][rank] & rank_older_any[rank]);
-        group_older_many[group] = group_older_many[group] | (group_place[group][rank] & rank_older_many[rank]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        group_word[group] = group_word[group] | ({WORD_BITS{group_lane[group][lane]}} & {w2_client[lane], w2_epoch[lane], w2_row[lane], w2_control[lane], w2_data[lane]});
+        group_bank[group] = group_bank[group] | ({BANKS{group_lane[group][lane]}} & lane_bank[lane]);
+        group_current[group] = group_current[group] | (group_lane[group][lane] & lane_current[lane]);
       end
     end
   end
@@ -488,44 +417,21 @@ module fxrx_write_queue
   assign entry_held = entry_valid & ~entry_picked;
   assign entry_live = entry_held & entry_current;
 
-  // mark the live entries older than each entry in its bank
+  // find the oldest live entry of each bank
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_blocked[entry] = 1'b0;
       for (int other = 0; other < DEPTH; other++) begin
         if (other < entry) begin
-          entry_blocker[entry][other] = entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & entry_age[pair_index(other, entry)];
+          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & entry_age[pair_index(other, entry)]);
         end else if (other > entry) begin
-          entry_blocker[entry][other] = entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & ~entry_age[pair_index(entry, other)];
-        end else begin
-          entry_blocker[entry][other] = 1'b0;
+          entry_blocked[entry] = entry_blocked[entry] | (entry_live[other] & (|(entry_bank_select[other] & entry_bank_select[entry])) & ~entry_age[pair_index(entry, other)]);
         end
       end
     end
   end
 
-  // count them up to two for the next cycle
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_write[entry]) begin
-        older_any_next[entry] = group_older_any[entry/ENTRIES];
-        older_many_next[entry] = group_older_many[entry/ENTRIES];
-      end else begin
-        older_any_next[entry] = |entry_blocker[entry];
-        older_many_next[entry] = at_least_two(entry_blocker[entry]);
-      end
-    end
-  end
-
-  // The older flags still count the entry picked last cycle, which was the oldest of its bank, so
-  // an entry with exactly one older entry is the head when its bank was picked. An entry that
-  // turned stale counts for one more cycle and holds back the entries behind it.
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_bank_picked[entry] = |(entry_bank_select[entry] & write_mask);
-    end
-  end
-
-  assign entry_head = entry_live & (~entry_older_any | (~entry_older_many & entry_bank_picked));
+  assign entry_head = entry_live & ~entry_blocked;
 
   // count live entries a bank for the next cycle's choice
   always_comb begin
@@ -558,17 +464,14 @@ module fxrx_write_queue
   // A bank that the read arbiter reserves for this SRAM cycle is not written.
   assign bank_pending = (bank_many | (bank_any & ~write_mask) | bank_new) & ~read_reserve;
 
-  // Mark the banks ahead of each bank in next cycle's rotating order, registered to keep the
-  // decode off the pick path.
-  assign priority_next = {priority_first[BANKS-2:0], priority_first[BANKS-1]};
-
+  // mark the banks ahead of each bank in the rotating order
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int other = 0; other < BANKS; other++) begin
-        ahead_bank_next[bank][other] = 1'b0;
+        priority_ahead[bank][other] = 1'b0;
         for (int first = 0; first < BANKS; first++) begin
           if (other != bank && (other - first + BANKS) % BANKS < (bank - first + BANKS) % BANKS) begin
-            ahead_bank_next[bank][other] = ahead_bank_next[bank][other] | priority_next[first];
+            priority_ahead[bank][other] = priority_ahead[bank][other] | priority_first[first];
           end
         end
       end
@@ -591,43 +494,30 @@ module fxrx_write_queue
   // order waits. Its write slot is not passed to a fifth bank.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        entry_ahead[entry][index] = 1'b0;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          entry_ahead[entry][index] = entry_ahead[entry][index] | (entry_bank_select[entry][bank] & (|(entry_bank_select[(entry/ENTRIES)*ENTRIES+index] & priority_ahead[bank])));
+      entry_beaten[entry] = 1'b0;
+      for (int other = (entry / ENTRIES) * ENTRIES; other < (entry / ENTRIES + 1) * ENTRIES; other++) begin
+        if (other != entry) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            entry_beaten[entry] = entry_beaten[entry] | (entry_head[other] & entry_bank_select[entry][bank] & (|(entry_bank_select[other] & priority_ahead[bank])));
+          end
         end
       end
+      pick[entry] = entry_head[entry] & ~entry_beaten[entry] & (|(entry_bank_select[entry] & bank_chosen));
     end
   end
 
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_beaten[entry] = |(entry_head[(entry/ENTRIES)*ENTRIES +: ENTRIES] & entry_ahead[entry]);
-      entry_chosen[entry] = |(entry_bank_select[entry] & bank_chosen);
-      candidate[entry] = entry_head[entry] & ~entry_beaten[entry];
-      pick[entry] = candidate[entry] & entry_chosen[entry];
-    end
-  end
-
-  // Route each group's candidate to its bank and apply the choice of banks last, because the
-  // choice waits for the read reservations.
+  // route each group's pick to its bank
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_picked[bank] = 1'b0;
       for (int group = 0; group < GROUPS; group++) begin
         steer_next[bank][group] = 1'b0;
         for (int index = 0; index < ENTRIES; index++) begin
-          steer_next[bank][group] = steer_next[bank][group] | (candidate[group*ENTRIES+index] & entry_bank_select[group*ENTRIES+index][bank]);
+          steer_next[bank][group] = steer_next[bank][group] | (pick[group*ENTRIES+index] & entry_bank_select[group*ENTRIES+index][bank]);
         end
-        steer_next[bank][group] = steer_next[bank][group] & bank_chosen[bank];
         bank_picked[bank] = bank_picked[bank] | steer_next[bank][group];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    entry_older_any <= older_any_next;
-    entry_older_many <= older_many_next;
   end
 
   // Count from the registers in two steps to keep the epoch check and the adder off the pick paths.
@@ -656,18 +546,12 @@ module fxrx_write_queue
       bank_steer <= '0;
       write_mask <= '0;
       priority_first <= BANKS'(1);
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int other = 0; other < BANKS; other++) begin
-          priority_ahead[bank][other] <= other < bank;
-        end
-      end
       held_count <= '0;
       queue_occupancy <= '0;
       queue_lost_count <= '0;
     end else begin
       entry_valid <= entry_write | entry_live;
       entry_picked <= pick;
-      entry_read <= candidate;
       group_space <= space_next;
       group_spare <= spare_next;
       search_start <= start_next;
@@ -677,8 +561,7 @@ module fxrx_write_queue
       bank_new <= bank_written;
       bank_steer <= steer_next;
       write_mask <= bank_picked;
-      priority_first <= priority_next;
-      priority_ahead <= ahead_bank_next;
+      priority_first <= {priority_first[BANKS-2:0], priority_first[BANKS-1]};
       held_count <= group_count;
       queue_occupancy <= held_total;
       queue_lost_count <= lost_count;
@@ -699,13 +582,12 @@ module fxrx_write_queue
     end
   end
 
-  // A group has at most one candidate, and it is the picked entry whenever the group is steered
-  // to a bank. Read with a register of its own to keep the word select off the picked flags.
+  // read each group's picked entry
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       port_word[group] = '0;
       for (int index = 0; index < ENTRIES; index++) begin
-        port_word[group] = port_word[group] | ({WORD_BITS{entry_read[group*ENTRIES+index]}} & entry_word[group*ENTRIES+index]);
+        port_word[group] = port_word[group] | ({WORD_BITS{entry_picked[group*ENTRIES+index]}} & entry_word[group*ENTRIES+index]);
       end
     end
   end

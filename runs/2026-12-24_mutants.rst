@@ -56,3 +56,27 @@ Survivors and the behaviour they show untested:
 
 Both items stand in ``signoff/pending`` until a run passes. The
 testbench, not the design, gets the changes.
+
+Second mutant run
+-----------------
+
+Run: ``signoff run signoff/qufu_fxrx.toml --only lock,design,bench,mutants
+-j 4`` at commit ``ef1f35b`` (the final RTL of this version and the
+strengthened testbench), 15.5 minutes::
+
+    PASS  bench        16 of 16 items passed, 120 s
+    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The new checks are: a calendar B client with ID bit 1 set on the write
+side, the ring stop forwarding on ``core_clk`` in test mode, exact pair
+counts on tight credit pools, several one-slot clients run dry with exact
+per-client fault counts and reset values, and clients moved to the IDs
+and lanes that went untested.
+
+Survivors: 9 (readable count of client 12, which only costs throughput),
+19 (an inverted clock at a gate, invisible in zero-delay simulation), 29
+and 31 (write queue group ranking), 91 (write queue free-entry choice)
+and 93 (insertion after an ordered set on lane 7 only). The bar over all
+modules is met with no margin, so the write queue's ranking is the next
+place for a test. The two pending rows were removed.

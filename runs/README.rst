@@ -68,6 +68,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 22 of 30, 12 of 20 caught
      - 2026-12-24_mutants.rst
+   * - Second placement, queue heads ahead
+     - ``065bbeb``
+     - global placement
+     - -428
+     - -1,920
+     - -
+     - -
+     - -
+     - 190,395 cells, die 358.0 x 238.7 um
+     - 2026-12-24_placement_queue_head.rst
+   * - Second mutants
+     - ``ef1f35b``
+     - RTL bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26 of 30, 18 of 20 caught
+     - 2026-12-24_mutants.rst
 
 Bench figures of the virus run at ``957f5b8`` (``signoff run --only
 lock,design,bench``)::

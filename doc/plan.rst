@@ -581,19 +581,22 @@ version, with the reason that the queue depth had to grow from 32 to 48
 entries to lose no word under the burst limit, and that per-client state
 in the pairer is read and written by every lane. ``CLIENTS`` cannot go
 below 16, because the power-virus run assigns its 80 slots to 16
-clients. Nothing was padded or cut. Reducing the queue and the pairer is
-the first work of the next RTL pass.
+clients. Nothing was padded or cut. The version described here, with
+shorter paths in several units, synthesizes to 170,700 cells. Reducing
+the queue and the pairer is the first work of the next RTL pass.
 
 Floorplan
 ---------
 
 Die. The core holds the synthesized cell area, the growth of the scan
-swap (each DFFHQN becomes an SDFH of the same drive and threshold) and
-the fourteen macros at 48% utilization, with half a percent left for tap
-cells. For the first synthesis that is 23,363 um2 of cells, 1,771 um2 of
-scan growth and 12,289 um2 of macros, so a core of 82,133 um2. At an
-aspect ratio of 1.5 and a core margin of 2.16 um, the die is 356.4 x
-237.6 um. The flow computes this from the synthesis report at every run.
+swap (each DFFHQN becomes an SDFH of the same drive and threshold), an
+allowance of 6% of cell area for what placement adds, and the fourteen
+macros at 48% utilization, with half a percent left for tap cells. For
+the synthesis of this version that is 22,756 um2 of cells, 1,793 um2 of
+scan growth and 12,289 um2 of macros, so a core of 80,624 um2. At an
+aspect ratio of 1.5 and a core margin of 2.16 um, the die is 353.2 x
+235.4 um. The flow computes this from the synthesis report at every run,
+and the bump feed points follow from the die.
 
 Bank band. Each bank has a north-south channel of its own, 10 um wide,
 that both of its macros face: the payload macro (16.72 x 84 um) from one
@@ -624,7 +627,7 @@ bump centre and VSS 2.5 um above or right of it, so every 16 um pad
 covers straps of its own net. The bumps form a 50 um checkerboard centred
 on the die. The feed points of each rail are where its M9 straps lie
 under its pads, written by ``scripts/flow/write_bumps.tcl`` into the
-sign-off settings. The band's middle lies 0.96 um from a bump row.
+sign-off settings. The band is centred on the die and snapped to the 2.16 um grid, so its middle lies within about 1 um of a bump row (0.12 um in this version).
 
 Clocks
 ------

@@ -78,6 +78,16 @@ own reports. A dash means the stage was not reached.
      - -
      - 190,395 cells, die 358.0 x 238.7 um
      - 2026-12-24_placement_queue_head.rst
+   * - Third placement
+     - ``ef1f35b``
+     - global placement
+     - -280
+     - -1,321
+     - -
+     - -
+     - -
+     - 180,859 cells, die 353.2 x 235.4 um
+     - 2026-12-24_placement_final.rst
    * - Second mutants
      - ``ef1f35b``
      - RTL bench and mutants

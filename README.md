@@ -29,13 +29,13 @@ wide margin, and the cell count is more than three times the plan.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench through signoff, `957f5b8` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 5.001 | bench through signoff, `957f5b8` |
-| Bench runs | all pass | 12 of 12 | bench through signoff, `957f5b8` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73%, 60% (open) | mutants, `957f5b8` |
-| Cells | about 50,000 planned | 177,863 after synthesis, 197,588 placed | synthesis `dc29b0f`, placement `957f5b8` |
-| Setup at SS, 0.8 ns | WNS 0 | -353 ps after global placement, ideal clock (open) | placement, `957f5b8` |
-| Utilization at first placement | 48% | 48.77% | placement, `957f5b8` |
-| SLVT share | at most 28% | 16.2% of placed cells | placement, `957f5b8` |
-| Scan chains | 16, balanced within 10% | 16 of 1,518 to 1,519 flops | placement, `957f5b8` |
+| Bench runs | all pass | 12 of 12 | bench and mutants, `ef1f35b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | bench and mutants, `ef1f35b` |
+| Cells | about 50,000 planned | 170,700 after synthesis, 180,859 placed | placement, `ef1f35b` |
+| Setup at SS, 0.8 ns | WNS 0 | -280 ps, TNS -1,321 ns after global placement, ideal clock (open) | placement, `ef1f35b` |
+| Utilization at first placement | 48% | 47.73% | placement, `ef1f35b` |
+| SLVT share | at most 28% | 17.5% of placed cells | placement, `ef1f35b` |
+| Scan chains | 16, balanced within 10% | 16 of 1,529 to 1,530 flops | placement, `ef1f35b` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
 | Skew | 80 ps | not measured yet (no clock tree) | |
 

@@ -120,3 +120,12 @@ the constraints of all three modes at every corner, and the taps::
     PASS  constrained  26 of 26 items passed, 486 s
     PASS  sdc          30 of 30 items passed, 490 s
     figures: timed_endpoints=1.7692e+05 exceptions=11 excepted_endpoints=820 max_delays_ns=10.8
+
+On the third placement (``ef1f35b``) the early check gives the same
+verdict::
+
+    PASS  placement    2 of 2 items passed, 33 s
+    PASS  exceptions   3 of 3 items passed, 510 s
+    PASS  constrained  26 of 26 items passed, 511 s
+    PASS  sdc          30 of 30 items passed, 514 s
+    figures: timed_endpoints=1.7808e+05 exceptions=11 excepted_endpoints=660 max_delays_ns=10.8

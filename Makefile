@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all lint bench mutants function-checks early ci signoff xcheck
+.PHONY: all lint bench mutants function-checks early ci signoff xcheck scan-sim
 
 all: place
 
@@ -27,6 +27,10 @@ mutants:
 # Check no control output is unknown after reset
 xcheck:
 	bash tests/xcheck/run.sh
+
+# Shift every scan chain of the final netlist
+scan-sim:
+	bash tests/scan/run.sh
 
 # Judge the constraints and taps on the placed database
 early: | $(FLOW_RESULTS)/3_3_place_gp.odb

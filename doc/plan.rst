@@ -168,10 +168,10 @@ cycle and decides deletion and insertion (interface guide, section Block
 lanes in). In the second (W2b) it gives each surviving block its rank
 among the client's blocks of the cycle, counting the client's held
 half-word first, and pairs them. Each cycle closes its own per-client
-loop: W2a holds the boundary flag and the previous block, W2b the held
-half-word and the write position. A single cycle came to about 25 gate
-levels, against about 20 at the slow corner. A lane that holds an inserted idle counts
-as two blocks: its own, then the idle.
+loop: W2a holds the boundary flag and whether the previous block was a
+repeatable ordered set, W2b the held half-word and the write position. A
+lane that holds an inserted idle counts as two blocks: its own, then the
+idle.
 
 A block with an odd rank (1, 3, 5, ...) is a second half, and completes a
 word with the block of rank one lower. So every lane completes at most
@@ -187,6 +187,33 @@ packet boundary (which is stored). A change of the client's epoch clears
 the held half-word, the boundary flag and the write position. A client
 whose epoch changes between W2a and W2b has that cycle's blocks dropped,
 so no word of an old epoch is counted in the new one.
+
+The work is split so that the unit alone keeps about 200 ps of slack at
+the slow corner, which placement needs, and the inputs from the client
+contexts pass only a few gates before a register:
+
+* W2a takes each context value of its own cycle, but only into
+  registers. The clear of a client (disabled, in fault, or a new epoch)
+  is registered, W2a applies it to its own state in the next cycle, and
+  W2b drops the cleared cycle's blocks. The fill flags pass one select
+  and one gate into the registered deletion and insertion of each lane.
+  Every value used is the one of the W2a cycle, so the result is the
+  same as with the clear and the flags applied at once.
+* W2a decides deletion and insertion in full. The only W2b state that
+  they need is the held flag, which W2a takes from the value that W2b
+  writes in the same cycle. Insertion is registered twice, with and
+  without the case of a client on all eight lanes with a held half-word.
+* Each lane works out its client's block count and words as if it were
+  the client's last accepted lane, and W2b takes the result of that
+  lane, so no binary adder sits before the column and row update.
+
+The pairer keeps no copy of the previous block. The held half-word is
+stored without the idle that may follow it, with a flag for that idle,
+and while the previous block is a repeatable ordered set the held
+half-word has the same payload, because a deleted ordered set equals the
+block before it. W2a therefore compares a client's first block of the
+cycle with the held half-word, or with the previous cycle's block in W2b
+when the client had one there.
 
 The write position is kept as a lap and a column: word offset ``n`` of the
 epoch has lap ``n div 7`` and column ``n mod 7``. It lies in bank

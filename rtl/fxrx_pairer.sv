@@ -35,15 +35,20 @@ module fxrx_pairer
   localparam int RANKS = LANES + 2;
   localparam logic [HALF_BITS-1:0] IDLE_PAYLOAD = HALF_BITS'(8'h1E);
 
+  // context registers
+  logic [CLIENTS-1:0] clear_q;
+  logic [CLIENTS-1:0][EPOCH_BITS-1:0] epoch_q;
+  logic [CLIENTS-1:0] client_clear;
+
   // W2A client state
   logic [CLIENTS-1:0] boundary_seen;
   logic [CLIENTS-1:0] previous_ordered;
-  logic [CLIENTS-1:0][MATCH_BITS-1:0] previous_payload;
-  logic [CLIENTS-1:0][EPOCH_BITS-1:0] seen_epoch;
+  logic [CLIENTS-1:0] kept_boundary;
+  logic [CLIENTS-1:0] kept_ordered;
 
   // W2A lane fields
-  logic [CLIENTS-1:0] client_clear;
   logic [LANES-1:0][CLIENTS-1:0] lane_hit;
+  logic [LANES-1:0][LANES-1:0] lane_recent;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0][HALF_BITS-1:0] lane_payload;
   logic [LANES-1:0][MATCH_BITS-1:0] lane_match;
@@ -51,81 +56,85 @@ module fxrx_pairer
   logic [LANES-1:0] is_repeatable;
   logic [LANES-1:0] is_opener;
   logic [LANES-1:0] is_insert_point;
-  logic [LANES-1:0] lane_ok;
   logic [LANES-1:0] lane_boundary_seen;
   logic [LANES-1:0] lane_previous_ordered;
   logic [LANES-1:0][MATCH_BITS-1:0] lane_previous_payload;
+  logic [LANES-1:0][MATCH_BITS-1:0] lane_recent_payload;
+  logic [LANES-1:0] lane_recent_any;
   logic [LANES-1:0] lane_high;
   logic [LANES-1:0] lane_low;
-  logic [LANES-1:0][EPOCH_BITS-1:0] lane_epoch;
+  logic [LANES-1:0] lane_held;
 
   // W2A lane relations, [i][j] with j < i
   logic [LANES-1:0][LANES-1:0] same;
   logic [LANES-1:0][LANES-1:0] nearest;
+  logic [LANES-1:0][LANES-1:0] second;
+  logic [LANES-1:0] later_same;
   logic [LANES-1:0] opener_seen;
-  logic [LANES-1:0][LANES-1:0] before_onehot;
   logic cycle_full;
 
   // W2A results
-  logic [LANES-1:0] accepted_open;
   logic [LANES-1:0] accepted;
+  logic [LANES-1:0][LANES-1:0] accepted_before;
+  logic [LANES-1:0][LANES-1:0] before_onehot;
+  logic [LANES-1:0] before_odd;
   logic [LANES-1:0] delete_open;
   logic [LANES-1:0] insert_open;
-  logic [LANES-1:0] delete_candidate;
-  logic [LANES-1:0] insert_candidate;
+  logic [LANES-1:0] delete_earlier;
+  logic [LANES-1:0] insert_earlier;
   logic [LANES-1:0] last_accepted;
   logic [CLIENTS-1:0] client_accepted;
-  logic [CLIENTS-1:0][3:0] client_count;
-  logic [CLIENTS-1:0] client_delete;
-  logic [CLIENTS-1:0] client_insert;
   logic [CLIENTS-1:0] next_previous_ordered;
-  logic [CLIENTS-1:0][MATCH_BITS-1:0] next_previous_payload;
 
   // W2A to W2B registers
   logic [LANES-1:0][CLIENTS-1:0] w2a_hit;
+  logic [LANES-1:0][CLIENTS-1:0] w2a_member;
+  logic [LANES-1:0][CLIENTS-1:0] w2a_last_member;
   logic [LANES-1:0][CLIENT_BITS-1:0] w2a_client;
-  logic [LANES-1:0][EPOCH_BITS-1:0] w2a_epoch;
   logic [LANES-1:0][HALF_BITS-1:0] w2a_payload;
   logic [LANES-1:0] w2a_control;
   logic [LANES-1:0][LANES-1:0] w2a_same;
+  logic [LANES-1:0][LANES-1:0] w2a_nearest;
+  logic [LANES-1:0][LANES-1:0] w2a_second;
   logic [LANES-1:0] w2a_accepted;
+  logic [LANES-1:0] w2a_last_repeatable;
   logic [LANES-1:0][LANES-1:0] w2a_before;
-  logic [LANES-1:0] w2a_delete_candidate;
-  logic [LANES-1:0] w2a_insert_candidate;
-  logic w2a_cycle_full;
-  logic [CLIENTS-1:0] w2a_clear;
-  logic [CLIENTS-1:0][EPOCH_BITS-1:0] w2a_client_epoch;
-  logic [CLIENTS-1:0][3:0] w2a_client_count;
-  logic [CLIENTS-1:0] w2a_client_delete;
-  logic [CLIENTS-1:0] w2a_client_insert;
+  logic [LANES-1:0] w2a_before_odd;
+  logic [LANES-1:0] w2a_held;
+  logic [LANES-1:0] w2a_delete;
+  logic [LANES-1:0] w2a_delete_before;
+  logic [LANES-1:0] w2a_insert;
+  logic [LANES-1:0] w2a_insert_before;
+  logic [LANES-1:0] w2a_insert_held;
+  logic [LANES-1:0] w2a_insert_before_held;
+  logic [CLIENTS-1:0] w2a_client_recent;
 
   // W2B client state
   logic [CLIENTS-1:0] held_valid;
   logic [CLIENTS-1:0][HALF_BITS-1:0] held_payload;
   logic [CLIENTS-1:0] held_control;
+  logic [CLIENTS-1:0] held_idle;
   logic [CLIENTS-1:0][2:0] column;
   logic [CLIENTS-1:0][ROW_BITS-1:0] row;
 
   // W2B client terms
-  logic [CLIENTS-1:0] client_stale;
+  logic [CLIENTS-1:0] client_drop;
   logic [CLIENTS-1:0][ROW_BITS-1:0] row_next;
   logic [CLIENTS-1:0][2:0] start_bank;
   logic [CLIENTS-1:0][3:1] wrap_at;
-  logic [LANES-1:0] lane_held_valid;
   logic [LANES-1:0][HALF_BITS-1:0] lane_held_payload;
   logic [LANES-1:0] lane_held_control;
-  logic [LANES-1:0] lane_stale;
+  logic [LANES-1:0] lane_held_idle;
+  logic [LANES-1:0] lane_drop;
+  logic [LANES-1:0][EPOCH_BITS-1:0] lane_epoch;
   logic [LANES-1:0][2:0] lane_start_bank;
   logic [LANES-1:0][3:1] lane_wrap_at;
   logic [LANES-1:0][ROW_BITS-1:0] lane_row;
   logic [LANES-1:0][ROW_BITS-1:0] lane_row_next;
 
   // W2B rate adaptation
-  logic [LANES-1:0] insert_allowed;
-  logic [LANES-1:0] earlier_delete;
-  logic [LANES-1:0] earlier_insert;
-  logic [LANES-1:0] delete_block;
   logic [LANES-1:0] insert_idle;
+  logic [LANES-1:0] insert_before;
   logic [LANES-1:0] surviving;
   logic [LANES-1:0] last_surviving;
 
@@ -146,13 +155,19 @@ module fxrx_pairer
   logic [LANES-1:0][ROW_BITS-1:0] word_row;
 
   // W2B client updates
+  logic [LANES-1:0][RANKS:0] lane_end;
+  logic [LANES-1:0][4:0] lane_words;
+  logic [LANES-1:0] lane_odd;
   logic [CLIENTS-1:0] client_contributed;
-  logic [CLIENTS-1:0] client_inserts;
-  logic [CLIENTS-1:0][3:0] client_end_count;
+  logic [CLIENTS-1:0][4:0] client_word_count;
   logic [CLIENTS-1:0][2:0] client_words;
-  logic [CLIENTS-1:0][3:0] column_sum;
+  logic [CLIENTS-1:0][3:0] client_end_count;
+  logic [CLIENTS-1:0] client_wrap;
+  logic [CLIENTS-1:0][2:0] column_next;
+  logic [CLIENTS-1:0] next_held_valid;
   logic [CLIENTS-1:0][HALF_BITS-1:0] next_held_payload;
   logic [CLIENTS-1:0] next_held_control;
+  logic [CLIENTS-1:0] next_held_idle;
 
   // count set bits as a thermometer, at_least[k] set for k or more
   // Halves are merged pairwise instead of added, because binary adders map to slow XOR chains.
@@ -185,11 +200,30 @@ module fxrx_pairer
     return total;
   endfunction
 
-  // decode lanes
+  // register the client clear
+  // The clear of a cycle only reaches a register here. W2A applies it to its client state in the
+  // next cycle, and W2B drops the blocks of the cycle, so the result equals a clear applied at
+  // once, without the contexts in the lane logic.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      client_clear[client] = client_state[client] == STATE_DISABLED || client_state[client] == STATE_FAULT || client_epoch[client] != seen_epoch[client];
+      client_clear[client] = client_state[client] == STATE_DISABLED || client_state[client] == STATE_FAULT || client_epoch[client] != epoch_q[client];
+      kept_boundary[client] = boundary_seen[client] && !clear_q[client];
+      kept_ordered[client] = previous_ordered[client] && !clear_q[client];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= '1;
+      epoch_q <= '0;
+    end else begin
+      clear_q <= client_clear;
+      epoch_q <= client_epoch;
+    end
+  end
+
+  // decode lanes
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int client = 0; client < CLIENTS; client++) begin
         lane_hit[lane][client] = w1_client[lane] == CLIENT_BITS'(client);
@@ -204,24 +238,38 @@ module fxrx_pairer
     end
   end
 
-  // select W2A client terms for each lane
+  // select client terms for each lane
+  // The held flag is taken as W2B writes it in this cycle, the value that the lane meets in W2B.
+  // No copy of the previous block is kept. While it is a repeatable ordered set, the held
+  // half-word has the same payload, because a deleted ordered set equals the block before it, so
+  // the held half-word is compared instead. A previous block still in W2B is taken from its lane.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ok[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        lane_recent[lane][other] = w2a_last_repeatable[other] && w2a_client[other] == w1_client[lane];
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
       lane_boundary_seen[lane] = 1'b0;
       lane_previous_ordered[lane] = 1'b0;
       lane_previous_payload[lane] = '0;
       lane_high[lane] = 1'b0;
       lane_low[lane] = 1'b0;
-      lane_epoch[lane] = '0;
+      lane_held[lane] = 1'b0;
+      lane_recent_any[lane] = 1'b0;
       for (int client = 0; client < CLIENTS; client++) begin
-        lane_ok[lane] |= lane_hit[lane][client] && !client_clear[client];
-        lane_boundary_seen[lane] |= lane_hit[lane][client] && boundary_seen[client];
-        lane_previous_ordered[lane] |= lane_hit[lane][client] && previous_ordered[client];
-        lane_previous_payload[lane] |= previous_payload[client] & {MATCH_BITS{lane_hit[lane][client]}};
+        lane_boundary_seen[lane] |= lane_hit[lane][client] && kept_boundary[client];
+        lane_previous_ordered[lane] |= lane_hit[lane][client] && kept_ordered[client];
+        lane_previous_payload[lane] |= held_payload[client][MATCH_BITS+7:8] & {MATCH_BITS{lane_hit[lane][client]}};
         lane_high[lane] |= lane_hit[lane][client] && client_fill_high[client];
         lane_low[lane] |= lane_hit[lane][client] && client_fill_low[client];
-        lane_epoch[lane] |= client_epoch[client] & {EPOCH_BITS{lane_hit[lane][client]}};
+        lane_held[lane] |= lane_hit[lane][client] && next_held_valid[client];
+        lane_recent_any[lane] |= lane_hit[lane][client] && w2a_client_recent[client];
+      end
+      lane_recent_payload[lane] = '0;
+      for (int other = 0; other < LANES; other++) begin
+        lane_recent_payload[lane] |= w2a_payload[other][MATCH_BITS+7:8] & {MATCH_BITS{lane_recent[lane][other]}};
       end
     end
   end
@@ -230,6 +278,7 @@ module fxrx_pairer
   always_comb begin
     same = '0;
     nearest = '0;
+    second = '0;
     for (int lane = 1; lane < LANES; lane++) begin
       for (int other = 0; other < lane; other++) begin
         same[lane][other] = lane_valid[lane] && lane_valid[other] && w1_client[other] == w1_client[lane];
@@ -238,11 +287,22 @@ module fxrx_pairer
 
     for (int lane = 1; lane < LANES; lane++) begin
       logic closer;
+      logic closer_two;
 
       closer = 1'b0;
+      closer_two = 1'b0;
       for (int other = lane - 1; other >= 0; other--) begin
         nearest[lane][other] = same[lane][other] && !closer;
+        second[lane][other] = same[lane][other] && closer && !closer_two;
+        closer_two |= same[lane][other] && closer;
         closer |= same[lane][other];
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      later_same[lane] = 1'b0;
+      for (int other = lane + 1; other < LANES; other++) begin
+        later_same[lane] |= same[other][lane];
       end
     end
 
@@ -259,83 +319,71 @@ module fxrx_pairer
     end
   end
 
-  // accept blocks and find candidates
+  // accept blocks and count them
+  // A client's accepted lanes follow its first accepted lane, so its last accepted lane carries
+  // the client's count.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [LANES:1] all_before;
-      logic [LANES:1] open_before;
       logic [LANES:1] count_before;
-      logic before_ordered;
-      logic [MATCH_BITS-1:0] before_match;
-      logic before_equal;
 
-      accepted_open[lane] = lane_valid[lane] && (lane_boundary_seen[lane] || opener_seen[lane]);
-      accepted[lane] = accepted_open[lane] && lane_ok[lane];
-
-      // count the client's accepted blocks in earlier lanes both ways, then choose
-      all_before = tally(same[lane]);
-      open_before = tally(same[lane] & opener_seen);
-      count_before = lane_boundary_seen[lane] ? all_before : open_before;
+      accepted[lane] = lane_valid[lane] && (lane_boundary_seen[lane] || opener_seen[lane]);
+      accepted_before[lane] = same[lane] & accepted;
+      count_before = tally(accepted_before[lane]);
       for (int count = 0; count < LANES; count++) begin
         before_onehot[lane][count] = (count == 0 || count_before[count]) && !count_before[count+1];
       end
+      before_odd[lane] = ^accepted_before[lane];
+      last_accepted[lane] = accepted[lane] && !later_same[lane];
+    end
+  end
 
-      // compare with the previous block, from the nearest earlier lane or the stored one
-      // Only ordered sets with bits [65:38] zero, as clause 82 sends them, are compared, to save
-      // storing the whole payload. Any other ordered set is never deleted.
+  // find the candidates to delete and insert
+  // Only ordered sets with bits [65:38] zero, as clause 82 sends them, are compared, to save
+  // comparing the whole payload. Any other ordered set is never deleted. A first lane compares
+  // with both stored sources and then chooses, to keep the choice off the wide compare.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic before_ordered;
+      logic before_equal;
+      logic [MATCH_BITS-1:0] before_match;
+
       before_ordered = 1'b0;
       before_match = '0;
       for (int other = 0; other < lane; other++) begin
         before_ordered |= nearest[lane][other] && is_repeatable[other];
         before_match |= lane_match[other] & {MATCH_BITS{nearest[lane][other]}};
       end
+      before_equal = lane_match[lane] == before_match;
       if (!(|same[lane])) begin
         before_ordered = lane_previous_ordered[lane];
-        before_match = lane_previous_payload[lane];
+        before_equal = lane_recent_any[lane] ? lane_match[lane] == lane_recent_payload[lane] : lane_match[lane] == lane_previous_payload[lane];
       end
-      before_equal = lane_match[lane] == before_match;
 
-      delete_open[lane] = accepted_open[lane] && lane_high[lane] && (is_idle[lane] || (is_repeatable[lane] && before_ordered && before_equal));
-      insert_open[lane] = accepted_open[lane] && lane_low[lane] && !lane_high[lane] && is_insert_point[lane];
-      delete_candidate[lane] = delete_open[lane] && lane_ok[lane];
-      insert_candidate[lane] = insert_open[lane] && lane_ok[lane];
+      delete_open[lane] = accepted[lane] && (is_idle[lane] || (is_repeatable[lane] && before_ordered && before_equal));
+      insert_open[lane] = accepted[lane] && is_insert_point[lane];
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      delete_earlier[lane] = 1'b0;
+      insert_earlier[lane] = 1'b0;
+      for (int other = 0; other < lane; other++) begin
+        delete_earlier[lane] |= same[lane][other] && delete_open[other];
+        insert_earlier[lane] |= same[lane][other] && insert_open[other];
+      end
     end
   end
 
   // gather each client's blocks
-  // Lanes after an accepted lane of the same client are accepted too. The client's clear is left
-  // out here and applied where the results are registered, because it comes late from the contexts.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic later;
-
-      later = 1'b0;
-      for (int other = lane + 1; other < LANES; other++) begin
-        later |= same[other][lane];
-      end
-      last_accepted[lane] = accepted_open[lane] && !later;
-    end
-
     for (int client = 0; client < CLIENTS; client++) begin
-      // take the count from the client's last accepted lane
-      client_count[client] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int count = 0; count < LANES; count++) begin
-          client_count[client] |= 4'(count + 1) & {4{lane_hit[lane][client] && last_accepted[lane] && before_onehot[lane][count]}};
-        end
-      end
-
       client_accepted[client] = 1'b0;
-      client_delete[client] = 1'b0;
-      client_insert[client] = 1'b0;
       next_previous_ordered[client] = 1'b0;
-      next_previous_payload[client] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        client_accepted[client] |= lane_hit[lane][client] && accepted_open[lane];
-        client_delete[client] |= lane_hit[lane][client] && delete_open[lane];
-        client_insert[client] |= lane_hit[lane][client] && insert_open[lane];
-        next_previous_ordered[client] |= lane_hit[lane][client] && last_accepted[lane] && is_repeatable[lane];
-        next_previous_payload[client] |= lane_match[lane] & {MATCH_BITS{lane_hit[lane][client] && last_accepted[lane]}};
+        logic last;
+
+        last = lane_hit[lane][client] && last_accepted[lane];
+        client_accepted[client] |= last;
+        next_previous_ordered[client] |= last && is_repeatable[lane];
       end
     end
   end
@@ -345,25 +393,10 @@ module fxrx_pairer
     if (!rst_n) begin
       boundary_seen <= '0;
       previous_ordered <= '0;
-      seen_epoch <= '0;
     end else begin
       for (int client = 0; client < CLIENTS; client++) begin
-        if (client_clear[client]) begin
-          boundary_seen[client] <= 1'b0;
-          previous_ordered[client] <= 1'b0;
-          seen_epoch[client] <= client_epoch[client];
-        end else if (client_accepted[client]) begin
-          boundary_seen[client] <= 1'b1;
-          previous_ordered[client] <= next_previous_ordered[client];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int client = 0; client < CLIENTS; client++) begin
-      if (client_accepted[client] && !client_clear[client]) begin
-        previous_payload[client] <= next_previous_payload[client];
+        boundary_seen[client] <= kept_boundary[client] || client_accepted[client];
+        previous_ordered[client] <= client_accepted[client] ? next_previous_ordered[client] : kept_ordered[client];
       end
     end
   end
@@ -372,43 +405,48 @@ module fxrx_pairer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w2a_accepted <= '0;
-      w2a_clear <= '1;
+      w2a_last_repeatable <= '0;
     end else begin
       w2a_accepted <= accepted;
-      w2a_clear <= client_clear;
+      w2a_last_repeatable <= last_accepted & is_repeatable;
     end
   end
 
   always_ff @(posedge clk) begin
     w2a_hit <= lane_hit;
-    w2a_client <= w1_client;
-    w2a_epoch <= lane_epoch;
-    w2a_same <= same;
-    w2a_before <= before_onehot;
-    w2a_delete_candidate <= delete_candidate;
-    w2a_insert_candidate <= insert_candidate;
-    w2a_cycle_full <= cycle_full;
-    w2a_client_epoch <= client_epoch;
-    for (int client = 0; client < CLIENTS; client++) begin
-      w2a_client_count[client] <= client_clear[client] ? 4'd0 : client_count[client];
-      w2a_client_delete[client] <= client_delete[client] && !client_clear[client];
-      w2a_client_insert[client] <= client_insert[client] && !client_clear[client];
+    for (int lane = 0; lane < LANES; lane++) begin
+      w2a_member[lane] <= lane_hit[lane] & {CLIENTS{accepted[lane]}};
+      w2a_last_member[lane] <= lane_hit[lane] & {CLIENTS{last_accepted[lane]}};
     end
+    w2a_client <= w1_client;
+    w2a_same <= same;
+    w2a_nearest <= nearest;
+    w2a_second <= second;
+    w2a_before <= before_onehot;
+    w2a_before_odd <= before_odd;
+    w2a_held <= lane_held;
+    w2a_client_recent <= next_previous_ordered;
     for (int lane = 0; lane < LANES; lane++) begin
       w2a_payload[lane] <= lane_payload[lane];
       w2a_control[lane] <= w1_kind[lane] != KIND_DATA;
+      w2a_delete[lane] <= delete_open[lane] && !delete_earlier[lane] && lane_high[lane];
+      w2a_delete_before[lane] <= delete_earlier[lane] && lane_high[lane];
+      w2a_insert[lane] <= insert_open[lane] && !insert_earlier[lane] && lane_low[lane] && !lane_high[lane];
+      w2a_insert_before[lane] <= insert_earlier[lane] && lane_low[lane] && !lane_high[lane];
+      w2a_insert_held[lane] <= insert_open[lane] && !insert_earlier[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
+      w2a_insert_before_held[lane] <= insert_earlier[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
     end
   end
 
   // derive W2B client terms
-  // A client whose epoch changed since W2A loses its words here, so that the contexts never count
-  // them. W2B clears the client in the next cycle.
+  // A client cleared in W2A, or whose epoch changed since, loses its words here, so that the
+  // contexts never count them. A changed epoch clears the client state in the next cycle.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
       logic [ROW_BITS-1:0] last_row;
       logic [3:0] bank_sum;
 
-      client_stale[client] = client_epoch[client] != w2a_client_epoch[client];
+      client_drop[client] = clear_q[client] || client_epoch[client] != epoch_q[client];
 
       last_row = region_first_row[client] + region_rows[client] - 1'b1;
       row_next[client] = row[client] == last_row ? region_first_row[client] : row[client] + 1'b1;
@@ -426,19 +464,21 @@ module fxrx_pairer
   // select W2B client terms for each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_held_valid[lane] = 1'b0;
       lane_held_payload[lane] = '0;
       lane_held_control[lane] = 1'b0;
-      lane_stale[lane] = 1'b0;
+      lane_held_idle[lane] = 1'b0;
+      lane_drop[lane] = 1'b0;
+      lane_epoch[lane] = '0;
       lane_start_bank[lane] = '0;
       lane_wrap_at[lane] = '0;
       lane_row[lane] = '0;
       lane_row_next[lane] = '0;
       for (int client = 0; client < CLIENTS; client++) begin
-        lane_held_valid[lane] |= w2a_hit[lane][client] && held_valid[client];
-        lane_held_payload[lane] |= held_payload[client] & {HALF_BITS{w2a_hit[lane][client]}};
-        lane_held_control[lane] |= w2a_hit[lane][client] && held_control[client];
-        lane_stale[lane] |= w2a_hit[lane][client] && client_stale[client];
+        lane_held_payload[lane] |= held_payload[client] & {HALF_BITS{w2a_member[lane][client]}};
+        lane_held_control[lane] |= w2a_member[lane][client] && held_control[client];
+        lane_held_idle[lane] |= w2a_member[lane][client] && held_idle[client];
+        lane_drop[lane] |= w2a_hit[lane][client] && client_drop[client];
+        lane_epoch[lane] |= epoch_q[client] & {EPOCH_BITS{w2a_hit[lane][client]}};
         lane_start_bank[lane] |= start_bank[client] & {3{w2a_hit[lane][client]}};
         lane_wrap_at[lane] |= wrap_at[client] & {3{w2a_hit[lane][client]}};
         lane_row[lane] |= row[client] & {ROW_BITS{w2a_hit[lane][client]}};
@@ -447,22 +487,17 @@ module fxrx_pairer
     end
   end
 
-  // delete and insert the first candidate of each client
+  // apply the held flag to insertion
+  // A client with all eight lanes and a held half-word would complete five words with an idle,
+  // so W2A also registers the insertion for a held half-word, with that case removed.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      insert_allowed[lane] = w2a_insert_candidate[lane] && !(lane_held_valid[lane] && w2a_cycle_full);
-    end
-
-    for (int lane = 0; lane < LANES; lane++) begin
-      earlier_delete[lane] = 1'b0;
-      earlier_insert[lane] = 1'b0;
-      for (int other = 0; other < lane; other++) begin
-        earlier_delete[lane] |= w2a_same[lane][other] && w2a_delete_candidate[other];
-        earlier_insert[lane] |= w2a_same[lane][other] && insert_allowed[other];
-      end
-      delete_block[lane] = w2a_delete_candidate[lane] && !earlier_delete[lane];
-      insert_idle[lane] = insert_allowed[lane] && !earlier_insert[lane];
-      surviving[lane] = w2a_accepted[lane] && !delete_block[lane];
+      insert_idle[lane] = w2a_held[lane] ? w2a_insert_held[lane] : w2a_insert[lane];
+      insert_before[lane] = w2a_held[lane] ? w2a_insert_before_held[lane] : w2a_insert_before[lane];
+      surviving[lane] = w2a_accepted[lane] && !w2a_delete[lane];
+      rank_odd[lane] = w2a_before_odd[lane] ^ w2a_held[lane] ^ w2a_delete_before[lane] ^ insert_before[lane];
+      word_with_idle[lane] = insert_idle[lane] && !rank_odd[lane];
+      word[lane] = surviving[lane] && (rank_odd[lane] || insert_idle[lane]);
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -470,13 +505,13 @@ module fxrx_pairer
 
       later_surviving = 1'b0;
       for (int other = lane + 1; other < LANES; other++) begin
-        later_surviving |= w2a_same[other][lane] && !delete_block[other];
+        later_surviving |= w2a_same[other][lane] && surviving[other];
       end
       last_surviving[lane] = surviving[lane] && !later_surviving;
     end
   end
 
-  // rank blocks as one-hot counts and form words
+  // rank blocks as one-hot counts for the word position
   // The rank is the count of earlier accepted blocks, moved by the held half-word, an earlier
   // inserted idle and an earlier deleted block. Deletion and insertion never meet in one client.
   always_comb begin
@@ -487,54 +522,48 @@ module fxrx_pairer
       logic up_two;
       logic [RANKS+2:0] base;
 
-      down = earlier_delete[lane] && !lane_held_valid[lane];
-      stay = lane_held_valid[lane] ? earlier_delete[lane] : !earlier_delete[lane] && !earlier_insert[lane];
-      up = lane_held_valid[lane] ? !earlier_delete[lane] && !earlier_insert[lane] : earlier_insert[lane];
-      up_two = lane_held_valid[lane] && earlier_insert[lane];
+      down = w2a_delete_before[lane] && !w2a_held[lane];
+      stay = w2a_held[lane] ? w2a_delete_before[lane] : !w2a_delete_before[lane] && !insert_before[lane];
+      up = w2a_held[lane] ? !w2a_delete_before[lane] && !insert_before[lane] : insert_before[lane];
+      up_two = w2a_held[lane] && insert_before[lane];
 
       base = '0;
       base[LANES+1:2] = w2a_before[lane];
       for (int count = 0; count < RANKS; count++) begin
         rank[lane][count] = (down && base[count+3]) || (stay && base[count+2]) || (up && base[count+1]) || (up_two && base[count]);
       end
-
-      rank_odd[lane] = 1'b0;
-      for (int count = 1; count < RANKS; count += 2) begin
-        rank_odd[lane] |= rank[lane][count];
-      end
       for (int index = 0; index < 4; index++) begin
         word_index[lane][index] = rank[lane][2*index] || rank[lane][2*index+1];
       end
-
-      word[lane] = surviving[lane] && (rank_odd[lane] || insert_idle[lane]);
-      word_with_idle[lane] = insert_idle[lane] && !rank_odd[lane];
     end
   end
 
   // choose the first half: the previous surviving block or its idle, else the held half-word
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic closer;
+      logic nearest_deleted;
+      logic nearest_inserted;
+      logic [LANES-1:0] previous;
 
-      closer = 1'b0;
-      take_lane[lane] = '0;
-      take_idle[lane] = 1'b0;
-      for (int other = lane - 1; other >= 0; other--) begin
-        logic previous;
-
-        previous = w2a_same[lane][other] && surviving[other] && !closer;
-        take_lane[lane][other] = previous && !insert_idle[other] && !word_with_idle[lane];
-        take_idle[lane] |= previous && insert_idle[other] && !word_with_idle[lane];
-        closer |= w2a_same[lane][other] && surviving[other];
-      end
-      take_held[lane] = !closer && !word_with_idle[lane];
+      nearest_deleted = |(w2a_nearest[lane] & w2a_delete);
+      nearest_inserted = |(w2a_nearest[lane] & insert_idle);
+      previous = nearest_deleted ? w2a_second[lane] & w2a_accepted : w2a_nearest[lane] & w2a_accepted;
+      take_lane[lane] = previous & {LANES{!nearest_inserted && !word_with_idle[lane]}};
+      take_idle[lane] = nearest_inserted && !word_with_idle[lane];
+      take_held[lane] = !(|previous) && !word_with_idle[lane];
     end
   end
 
+  // form the words
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      first_payload[lane] = (w2a_payload[lane] & {HALF_BITS{word_with_idle[lane]}}) | (lane_held_payload[lane] & {HALF_BITS{take_held[lane]}}) | (IDLE_PAYLOAD & {HALF_BITS{take_idle[lane]}});
-      first_control[lane] = (word_with_idle[lane] && w2a_control[lane]) || (take_held[lane] && lane_held_control[lane]) || take_idle[lane];
+      logic held_block;
+      logic held_idle_block;
+
+      held_block = take_held[lane] && !lane_held_idle[lane];
+      held_idle_block = take_held[lane] && lane_held_idle[lane];
+      first_payload[lane] = (w2a_payload[lane] & {HALF_BITS{word_with_idle[lane]}}) | (lane_held_payload[lane] & {HALF_BITS{held_block}}) | (IDLE_PAYLOAD & {HALF_BITS{take_idle[lane] || held_idle_block}});
+      first_control[lane] = (word_with_idle[lane] && w2a_control[lane]) || (held_block && lane_held_control[lane]) || take_idle[lane] || held_idle_block;
       for (int other = 0; other < lane; other++) begin
         first_payload[lane] |= w2a_payload[other] & {HALF_BITS{take_lane[lane][other]}};
         first_control[lane] |= take_lane[lane][other] && w2a_control[other];
@@ -564,34 +593,91 @@ module fxrx_pairer
     end
   end
 
-  // count each client's blocks from the W2A totals, which is shorter than through the lane ranks
+  // count each client's blocks at its last accepted lane
+  // Every lane works out the client's count as if it were the client's last accepted lane, as a
+  // one-hot shift of its count of earlier blocks by the held half-word, one inserted idle or one
+  // deleted block. The client takes the count of its last lane, which keeps binary adders off
+  // the column and row updates.
   always_comb begin
-    for (int client = 0; client < CLIENTS; client++) begin
-      client_inserts[client] = w2a_client_insert[client] && !(held_valid[client] && w2a_cycle_full);
-      client_contributed[client] = w2a_client_count[client] != '0 && !(w2a_client_count[client] == 4'd1 && w2a_client_delete[client]);
-      client_end_count[client] = 4'(held_valid[client]) + w2a_client_count[client] + 4'(client_inserts[client]) - 4'(w2a_client_delete[client]);
-      client_words[client] = client_end_count[client][3:1];
-      column_sum[client] = 4'(column[client]) + 4'(client_words[client]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic deleted;
+      logic inserted;
+      logic [3:0] shift;
+      logic [RANKS+3:0] base;
+
+      deleted = w2a_delete[lane] || w2a_delete_before[lane];
+      inserted = insert_idle[lane] || insert_before[lane];
+      shift[0] = deleted && !w2a_held[lane];
+      shift[1] = w2a_held[lane] ? deleted : !deleted && !inserted;
+      shift[2] = w2a_held[lane] ? !deleted && !inserted : inserted;
+      shift[3] = inserted && w2a_held[lane];
+
+      base = '0;
+      base[LANES+2:3] = w2a_before[lane];
+      for (int count = 0; count <= RANKS; count++) begin
+        lane_end[lane][count] = (shift[0] && base[count+3]) || (shift[1] && base[count+2]) || (shift[2] && base[count+1]) || (shift[3] && base[count]);
+      end
+      lane_odd[lane] = 1'b0;
+      for (int count = 1; count <= RANKS; count += 2) begin
+        lane_odd[lane] |= lane_end[lane][count];
+      end
+      for (int words = 0; words <= 4; words++) begin
+        lane_words[lane][words] = lane_end[lane][2*words] || lane_end[lane][2*words+1];
+      end
     end
-  end
 
-  // collect each client's last block, from the lane chosen for the client
-  always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      logic idle_last;
+      logic found;
+      logic odd;
 
-      next_held_payload[client] = '0;
-      next_held_control[client] = 1'b0;
-      idle_last = 1'b0;
+      found = 1'b0;
+      odd = 1'b0;
+      client_word_count[client] = '0;
+      client_contributed[client] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         logic last;
 
-        last = w2a_hit[lane][client] && last_surviving[lane];
-        next_held_payload[client] |= w2a_payload[lane] & {HALF_BITS{last && !insert_idle[lane]}};
-        next_held_control[client] |= last && (insert_idle[lane] || w2a_control[lane]);
-        idle_last |= last && insert_idle[lane];
+        last = w2a_last_member[lane][client];
+        found |= last;
+        odd |= last && lane_odd[lane];
+        client_word_count[client] |= lane_words[lane] & {5{last}};
+        client_contributed[client] |= w2a_member[lane][client] && !w2a_delete[lane];
       end
-      next_held_payload[client] |= IDLE_PAYLOAD & {HALF_BITS{idle_last}};
+      if (!found) begin
+        client_word_count[client] = 5'd1;
+        odd = held_valid[client];
+      end
+
+      client_words[client] = '0;
+      client_wrap[client] = 1'b0;
+      column_next[client] = '0;
+      for (int words = 0; words <= 4; words++) begin
+        logic [3:0] sum;
+
+        sum = 4'(column[client]) + 4'(words);
+        client_words[client] |= 3'(words) & {3{client_word_count[client][words]}};
+        client_wrap[client] |= client_word_count[client][words] && sum >= 4'(BANKS);
+        column_next[client] |= (sum >= 4'(BANKS) ? 3'(sum - 4'(BANKS)) : sum[2:0]) & {3{client_word_count[client][words]}};
+      end
+      client_end_count[client] = {client_words[client], odd};
+      next_held_valid[client] = odd && !clear_q[client];
+    end
+  end
+
+  // collect each client's last block, and whether an idle follows it
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      next_held_payload[client] = '0;
+      next_held_control[client] = 1'b0;
+      next_held_idle[client] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic last;
+
+        last = w2a_member[lane][client] && last_surviving[lane];
+        next_held_payload[client] |= w2a_payload[lane] & {HALF_BITS{last}};
+        next_held_control[client] |= last && w2a_control[lane];
+        next_held_idle[client] |= last && insert_idle[lane];
+      end
     end
   end
 
@@ -601,13 +687,12 @@ module fxrx_pairer
       held_valid <= '0;
       column <= '0;
     end else begin
+      held_valid <= next_held_valid;
       for (int client = 0; client < CLIENTS; client++) begin
-        if (w2a_clear[client]) begin
-          held_valid[client] <= 1'b0;
+        if (clear_q[client]) begin
           column[client] <= '0;
         end else begin
-          held_valid[client] <= client_end_count[client][0];
-          column[client] <= column_sum[client] >= 4'(BANKS) ? 3'(column_sum[client] - 4'(BANKS)) : column_sum[client][2:0];
+          column[client] <= column_next[client];
         end
       end
     end
@@ -616,14 +701,15 @@ module fxrx_pairer
   // load the first row while the client is cleared, since its region may change while disabled
   always_ff @(posedge clk) begin
     for (int client = 0; client < CLIENTS; client++) begin
-      if (w2a_clear[client]) begin
+      if (clear_q[client]) begin
         row[client] <= region_first_row[client];
-      end else if (column_sum[client] >= 4'(BANKS)) begin
+      end else if (client_wrap[client]) begin
         row[client] <= row_next[client];
       end
       if (client_contributed[client]) begin
         held_payload[client] <= next_held_payload[client];
         held_control[client] <= next_held_control[client];
+        held_idle[client] <= next_held_idle[client];
       end
     end
   end
@@ -634,9 +720,9 @@ module fxrx_pairer
       w2_valid <= '0;
       w2_client_words <= '0;
     end else begin
-      w2_valid <= word & ~lane_stale;
+      w2_valid <= word & ~lane_drop;
       for (int client = 0; client < CLIENTS; client++) begin
-        w2_client_words[client] <= client_stale[client] ? 3'd0 : client_words[client];
+        w2_client_words[client] <= client_drop[client] ? 3'd0 : client_words[client];
       end
     end
   end
@@ -644,7 +730,7 @@ module fxrx_pairer
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       w2_client[lane] <= w2a_client[lane];
-      w2_epoch[lane] <= w2a_epoch[lane];
+      w2_epoch[lane] <= lane_epoch[lane];
       w2_bank[lane] <= word_bank[lane];
       w2_row[lane] <= word_row[lane];
       w2_data[lane] <= {second_payload[lane], first_payload[lane]};
@@ -664,19 +750,19 @@ module fxrx_pairer
         inserted = 1'b0;
         last_end = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          deleted |= w2a_hit[lane][client] && delete_block[lane];
-          inserted |= w2a_hit[lane][client] && insert_idle[lane];
+          deleted |= w2a_hit[lane][client] && w2a_accepted[lane] && w2a_delete[lane];
+          inserted |= w2a_hit[lane][client] && w2a_accepted[lane] && insert_idle[lane];
           for (int count = 0; count < RANKS; count++) begin
             if (w2a_hit[lane][client] && last_surviving[lane] && rank[lane][count]) begin
               last_end = 4'(count + 1) + 4'(insert_idle[lane]);
             end
           end
         end
-        assert (!client_contributed[client] || client_end_count[client] <= 4'd9)
+        assert (clear_q[client] || !client_contributed[client] || last_end <= 4'd9)
           else $error("client %0d completes more than four words", client);
         assert (!(deleted && inserted))
           else $error("client %0d deletes and inserts in one cycle", client);
-        assert (!client_contributed[client] || client_end_count[client] == last_end)
+        assert (clear_q[client] || !client_contributed[client] || client_end_count[client] == last_end)
           else $error("client %0d block count differs from its last lane's rank", client);
       end
       for (int lane = 0; lane < LANES; lane++) begin

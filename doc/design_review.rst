@@ -43,8 +43,8 @@ First review
        sized from ``CLIENTS`` by the aligned worst case (48 entries at 16
        clients, 56 at 24; specification, section Write queue). A flat
        32-entry queue was simulated and loses words at 24 clients.
-     - ``queue_worst`` reads ``QUEUE_PEAK`` and ``QUEUE_LOST``; RTL
-       assertion on lost words
+     - ``virus`` reads ``QUEUE_PEAK`` and ``QUEUE_LOST`` after an
+       aligned wave; RTL assertion on lost words
    * - R4
      - With 22 words a slot the region wrap put two consecutive words in
        one bank, so a multi-word grant read one bank twice.
@@ -203,4 +203,4 @@ Second reading
        cycles, and the queue depth is derived from that limit. Eight
        blocks every cycle, above the limit, is simulated and loses words
        as expected.
-     - ``queue_worst``
+     - ``virus``, aligned wave in rounds that start with eight blocks

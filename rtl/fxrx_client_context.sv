@@ -236,7 +236,7 @@ module fxrx_client_context
       for (int v = 0; v < COLUMNS; v++) begin
         if (column_q == 3'(v)) begin
           for (int u = 0; u < WINDOW + GRANTS; u++) begin
-            if (v + u < COLUMNS) begin
+            if (u < COLUMNS) begin
               words_written[u] = first_written[(v + u) % COLUMNS];
             end else begin
               words_written[u] = second_written[(v + u) % COLUMNS];

@@ -30,6 +30,7 @@ module fxrx_lane_driver
   int gap_period = 0;
   longint position_count = 0;
   bit scatter = 1'b0;
+  bit pack_high = 1'b0;
   bit toggle_payload = 1'b0;
   logic [63:0] toggle_pattern = 64'h5A5A_A5A5_3C3C_C3C3;
   bit inject_unassigned = 1'b0;
@@ -283,9 +284,11 @@ module fxrx_lane_driver
     end
     tokens -= count;
 
-    // Place blocks in order, on any lanes when scattered
+    // Place blocks in order, on the top lanes when packed high, on any lanes when scattered
     for (int i = 0, l = 0; i < count; i++) begin
-      if (scatter) begin
+      if (pack_high) begin
+        l = LANES - count + i;
+      end else if (scatter) begin
         while (l < LANES - (count - i) && random_range(random_state, 0, 2) == 0) begin
           l++;
         end

@@ -17,6 +17,7 @@ class fxrx_stream_model;
   bit resync_idle_seen;
   bit data_seen;
   bit fault_allowed;
+  bit exact_restart;
 
   longint pushed;
   longint matched;
@@ -32,6 +33,7 @@ class fxrx_stream_model;
     client = client_id;
     active = 1'b0;
     fault_allowed = 1'b0;
+    exact_restart = 1'b0;
     clear_counts();
     restart();
   endfunction
@@ -57,6 +59,13 @@ class fxrx_stream_model;
     resync = 1'b1;
     resync_idle_seen = 1'b0;
     data_seen = 1'b0;
+  endfunction
+
+  // The client is filling with nothing stored and no block sent since, so
+  // its output must start at the first boundary that it is sent from now on
+  function void restart_exact();
+    restart();
+    exact_restart = 1'b1;
   endfunction
 
   function void start();
@@ -167,6 +176,21 @@ class fxrx_stream_model;
   // After an enable or a fault the stream restarts at a stored packet boundary
   function string take_first_block(logic [65:0] block);
     int position;
+    if (exact_restart) begin
+      exact_restart = 1'b0;
+      position = -1;
+      for (int i = 0; i < expected.size(); i++) begin
+        if (fxrx_tb_pkg::is_boundary(expected[i])) begin
+          position = i;
+          break;
+        end
+      end
+      if (position < 0 || expected[position] !== block) begin
+        errors++;
+        return $sformatf("restarted with %s, not at the first boundary sent, %s", fxrx_tb_pkg::block_text(block),
+                         position < 0 ? "none" : fxrx_tb_pkg::block_text(expected[position]));
+      end
+    end
     if (fxrx_tb_pkg::is_idle(block)) begin
       resync_idle_seen = 1'b1;
       previous_output = block;

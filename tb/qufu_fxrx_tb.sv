@@ -383,6 +383,8 @@ module qufu_fxrx_tb;
     real in_rate;
     real out_rate;
     real toggle_pct;
+    int words;
+    logic [31:0] data;
 
     u_lanes.toggle_payload = 1'b1;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -434,6 +436,47 @@ module qufu_fxrx_tb;
     check(toggle_pct >= 40.0, $sformatf("out_block toggles %0.1f%% between pairs, below 40%%", toggle_pct));
     check(adapted_end == adapted_start,
           $sformatf("%0d idle insertions, deletions or local-fault pairs in the steady window", adapted_end - adapted_start));
+
+    // Restart every client holding a half-word whose next word lies in bank
+    // 0. The calendar then sends five waves a round (second halves, first
+    // halves, and so on), which is where the queue peaks.
+    note("aligning 16 clients on bank 0");
+    for (int c = 0; c < CLIENTS; c++) begin
+      disable_client(c);
+      u_lanes.budget[c] = 0;
+      u_lanes.set_packets(c, 5000, 5000, 2, 2);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      words = (7 - (3 * c) % 7) % 7 + 7;
+      u_lanes.restart_stream(c, 1'b1);
+      u_lanes.budget[c] = 2 * words + 1;
+    end
+    cycles(300);
+    write_register(REG_QUEUE_PEAK, 32'd0);
+
+    // Rounds that start with 8 blocks in one cycle
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.budget[c] = -1;
+    end
+    note("bursts of 5k + 3 blocks");
+    for (int round = 0; round < 8; round++) begin
+      @(posedge core_clk iff u_lanes.slot_pointer == 0);
+      u_lanes.queue_burst_round();
+      cycles(17);
+    end
+    cycles(40);
+
+    // The aligned wave at 16 clients peaks at 22 held entries, and no run
+    // within the burst limit went above 23
+    read_register(REG_QUEUE_PEAK, data);
+    figure("queue_peak", data[5:0]);
+    check(data[31:6] == 26'd0 && data[5:0] > 0 && data[5:0] <= 23,
+          $sformatf("QUEUE_PEAK %08h, above the 23 entries simulated at 16 clients", data));
+    expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST");
+    cycles(200);
 
     check_clean(1'b0);
     check_backlogs();
@@ -563,6 +606,22 @@ module qufu_fxrx_tb;
       expect_register(client_register(c, CLIENT_CONTROL), 32'd0, $sformatf("CLIENT_CONTROL[%0d]", c));
       expect_register(client_register(c, CREDIT_POOL), 32'd0, $sformatf("CREDIT_POOL[%0d], counter 0 and unarmed", c));
     end
+
+    // Check addresses without a register and an unknown operation
+    note("bad addresses, a bad operation and read-only fields");
+    register_access(OP_READ, 16'h0002, 32'd0, STATUS_BAD_ADDRESS, data);
+    register_access(OP_READ, 16'h0107, 32'd0, STATUS_BAD_ADDRESS, data);
+    register_access(OP_READ, client_register(0, 7), 32'd0, STATUS_BAD_ADDRESS, data);
+    register_access(OP_WRITE, client_register(CLIENTS, CLIENT_CONTROL), 32'd1, STATUS_BAD_ADDRESS, data);
+    register_access(8'h03, REG_CONTROL, 32'd0, STATUS_BAD_OPERATION, data);
+    expect_register(client_register(0, CLIENT_CONTROL), 32'd0, "CLIENT_CONTROL[0] after a write past the last client");
+
+    // Write RING_ID, which is read-only, and a pace limit below 16
+    u_ring.access(OP_WRITE, REG_RING_ID, 32'h1234_5678, status, data);
+    check(status == STATUS_DONE || status == STATUS_REFUSED, $sformatf("write to RING_ID answered %02h", status));
+    expect_register(REG_RING_ID, RING_ID_VALUE, "RING_ID after a write");
+    write_register(client_register(0, CLIENT_START), 32'h0005_000B);
+    expect_register(client_register(0, CLIENT_START), 32'h0010_000B, "CLIENT_START[0] with a pace limit of 5");
 
     // A second pulse at rest, with a core access in the first ring cycle after it
     #0.29;
@@ -1190,9 +1249,9 @@ module qufu_fxrx_tb;
   task automatic test_fault();
     localparam int OVERFLOW = 1;
     localparam int UNDERFLOW = 2;
-    localparam int START_ONLY = 12;
-    int dry_clients[3] = '{7, 10, 13};
-    int dry_slots[3] = '{7, 4, 13};
+    localparam int START_ONLY = 14;
+    int dry_clients[4] = '{7, 10, 12, 13};
+    int dry_slots[4] = '{7, 4, 9, 13};
     int slot_list[$];
     int client;
     int state;
@@ -1276,13 +1335,25 @@ module qufu_fxrx_tb;
             $sformatf("client %0d sent %0.0f local-fault pairs, its pace gives %0.0f", c, seen_pairs, expected_pairs));
     end
 
-    // Both refill and resume at a packet boundary
-    note("resuming the input of client 2");
+    // Both refill and resume at a packet boundary. The clients without input
+    // hold nothing, so each must restart at the first boundary it is sent.
+    // Client 10 restarts with ordered sets on lane 7, the last lane of its
+    // cycle when the blocks are packed on the top lanes.
+    note("resuming the input of client 2 and the 1-slot clients on the top lanes");
+    u_lanes.pack_high = 1'b1;
+    u_lanes.ordered_per_mille[10] = 1000;
+    u_lanes.restart_stream(10, 1'b0, 2);
+    u_score.model[UNDERFLOW].restart_exact();
+    foreach (dry_clients[i]) begin
+      u_score.model[dry_clients[i]].restart_exact();
+    end
     u_lanes.stopped[UNDERFLOW] = 1'b0;
     foreach (dry_clients[i]) begin
       u_lanes.stopped[dry_clients[i]] = 1'b0;
     end
-    cycles(1200);
+    cycles(200);
+    u_lanes.pack_high = 1'b0;
+    cycles(1000);
     for (int i = 0; i < 2 + $size(dry_clients); i++) begin
       client = (i < 2) ? OVERFLOW + i : dry_clients[i - 2];
       read_client_status(client, state, epoch, fill);
@@ -1574,23 +1645,30 @@ module qufu_fxrx_tb;
 
   task automatic test_one_client();
     localparam int WINDOW = 2400;
+    localparam int CLIENT = 12;
     int slots[$];
     longint in_start;
     longint pairs_start;
     longint cycle_start;
     real in_rate;
     real out_rate;
+    int state;
+    int epoch;
+    int fill;
+    longint pairs_mark;
+    longint pairs_seen;
+    int widest;
 
     for (int s = 0; s < SLOTS; s++) begin
       slots.push_back(s);
     end
-    plan_client(0, slots, 0);
-    client_pool[0] = 96;
-    u_lanes.set_packets(0, 20, 200, 1, 3, 50);
+    plan_client(CLIENT, slots, 0);
+    client_pool[CLIENT] = 96;
+    u_lanes.set_packets(CLIENT, 20, 200, 1, 3, 50);
     u_lanes.scatter = 1'b1;
-    note($sformatf("one client of 80 slots, pace limit %0d", client_limit[0]));
-    bring_up(0);
-    enable_client(0);
+    note($sformatf("client %0d on all 80 slots, pace limit %0d", CLIENT, client_limit[CLIENT]));
+    bring_up(CLIENT);
+    enable_client(CLIENT);
     cycles(800);
 
     // Five blocks a cycle in and out
@@ -1612,63 +1690,85 @@ module qufu_fxrx_tb;
       cycles(17);
     end
     cycles(100);
-    check(u_score.max_pairs_in_cycle[0] == 4, $sformatf("one client reached only %0d pairs in a cycle",
-                                                        u_score.max_pairs_in_cycle[0]));
+    check(u_score.max_pairs_in_cycle[CLIENT] == 4, $sformatf("one client reached only %0d pairs in a cycle",
+                                                             u_score.max_pairs_in_cycle[CLIENT]));
+
+    // Restart the client with its input stopped at 26 words and no credits,
+    // so that only pace, readable words and credits by hand limit its grants
+    // and no write takes a bank
+    note("restarting the client with 26 words and credits returned by hand");
+    u_lanes.budget[CLIENT] = 0;
+    u_credits.set_policy(CLIENT, u_credits.POLICY_HOLD);
+    disable_client(CLIENT);
+    set_thresholds(CLIENT, 25, 26, 60);
+    write_client(CLIENT);
+    load_pool(CLIENT, 0);
+    u_lanes.set_packets(CLIENT, 5000, 5000, 2, 2);
+    u_lanes.restart_stream(CLIENT, 1'b1);
+    enable_client(CLIENT);
+    u_lanes.budget[CLIENT] = 2 * 26 + 1;
+    cycles(40);
+    read_client_status(CLIENT, state, epoch, fill);
+    check(state == STATE_RUNNING && fill == 26, $sformatf("client %0d in state %0d with %0d words, expected running with 26",
+                                                          CLIENT, state, fill));
+
+    // Read it down to 6 words
+    for (int i = 0; i < 5; i++) begin
+      u_credits.force_returns(4'hF, CLIENT, CLIENT, CLIENT, CLIENT);
+    end
+    cycles(40);
+
+    // One credit, then four in one cycle a few cycles later. With the five
+    // words ahead written, pace saved and no write in the way, the four
+    // leave as four pairs in one cycle. Each probe starts five words on, so
+    // the seven probes start at every column of a lap.
+    for (int delay = 1; delay <= 7; delay++) begin
+      pairs_mark = u_score.pairs_client[CLIENT];
+      pairs_seen = pairs_mark;
+      widest = 0;
+      u_credits.force_returns(4'h1, CLIENT, 0, 0, 0);
+      for (int i = 1; i < delay; i++) begin
+        u_credits.force_returns(4'h0, 0, 0, 0, 0);
+      end
+      u_credits.force_returns(4'hF, CLIENT, CLIENT, CLIENT, CLIENT);
+      repeat (30) begin
+        @(negedge core_clk);
+        widest = maximum(widest, int'(u_score.pairs_client[CLIENT] - pairs_seen));
+        pairs_seen = u_score.pairs_client[CLIENT];
+      end
+      check(pairs_seen - pairs_mark == 5 && widest == 4,
+            $sformatf("credits 1 and 4 apart by %0d cycles at 6 words gave %0d pairs, at most %0d in a cycle, expected 5 and 4",
+                      delay, pairs_seen - pairs_mark, widest));
+
+      // Refill five words
+      u_lanes.budget[CLIENT] = 10;
+      cycles(30);
+    end
+
+    // Resume packets, and credits once the client holds words again, so that
+    // its saved pace cannot empty it into an underflow
+    u_lanes.set_packets(CLIENT, 20, 200, 1, 3, 50);
+    u_lanes.restart_stream(CLIENT, 1'b0);
+    u_lanes.budget[CLIENT] = -1;
+    cycles(40);
+    u_credits.owed[CLIENT] = 0;
+    load_pool(CLIENT, client_pool[CLIENT]);
+    u_credits.set_policy(CLIENT, u_credits.POLICY_AT_ONCE);
+    cycles(400);
     check_clean();
     check_backlogs();
     report_clients();
   endtask
 
-  // queue_worst: aligned clients, burst limit, region wraps
+  // queue_worst: 1-slot and odd-slot clients across region wraps
 
   task automatic test_queue_worst();
-    logic [31:0] data;
-    int words;
     int wrap_slots[4][$];
     int wraps;
     longint wrap_pairs[4];
 
-    // Every client holds a half-word whose next word lies in bank 0. Slots 0
-    // to 47 carry three waves a round (second halves, first halves, second
-    // halves), which is where the queue peaks.
-    for (int c = 0; c < CLIENTS; c++) begin
-      u_lanes.budget[c] = 0;
-      u_lanes.set_packets(c, 5000, 5000, 2, 2);
-    end
-    bring_up_spread(CLIENTS, 3);
-    for (int c = 0; c < CLIENTS; c++) begin
-      enable_client(c);
-    end
-    for (int c = 0; c < CLIENTS; c++) begin
-      words = (7 - (3 * c) % 7) % 7 + 7;
-      u_lanes.restart_stream(c, 1'b1);
-      u_lanes.budget[c] = 2 * words + 1;
-    end
-    note("aligning 16 clients on bank 0");
-    cycles(300);
-    write_register(REG_QUEUE_PEAK, 32'd0);
-
-    // Rounds that start with 8 blocks in one cycle
-    for (int c = 0; c < CLIENTS; c++) begin
-      u_lanes.budget[c] = -1;
-    end
-    note("bursts of 5k + 3 blocks");
-    for (int round = 0; round < 8; round++) begin
-      @(posedge core_clk iff u_lanes.slot_pointer == 0);
-      u_lanes.queue_burst_round();
-      cycles(17);
-    end
-    cycles(40);
-    read_register(REG_QUEUE_PEAK, data);
-    figure("queue_peak", data[5:0]);
-    check(data[31:6] == 26'd0 && data[5:0] > 0 && data[5:0] <= 30,
-          $sformatf("QUEUE_PEAK %08h, the derived bound is 30", data));
-    expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST");
-    cycles(200);
-    check_clean(1'b0);
-    check_backlogs();
-
-    // 1-slot and odd-slot clients across region wraps, on calendar B
+    // Clients on calendar B, which the write side takes on a lane that
+    // carries slot 0
     note("1-slot and odd-slot clients on calendar B");
     wrap_slots[0] = '{0};
     wrap_slots[1] = '{16, 43, 70};
@@ -1679,12 +1779,6 @@ module qufu_fxrx_tb;
         write_register(calendar_register(1'b1, wrap_slots[c][i]), {26'd0, 1'b1, 5'(c)});
       end
     end
-    for (int c = 0; c < CLIENTS; c++) begin
-      disable_client(c);
-      map_client(c, 1'b0);
-    end
-
-    // The write side switches on a lane that carries slot 0
     for (int c = 0; c < 4; c++) begin
       client_slots[c] = wrap_slots[c];
       map_client(c, 1'b1);
@@ -1696,9 +1790,6 @@ module qufu_fxrx_tb;
     plan_client(1, wrap_slots[1], 3);
     plan_client(2, wrap_slots[2], 12);
     plan_client(3, wrap_slots[3], 33);
-    for (int c = 4; c < CLIENTS; c++) begin
-      client_rows[c] = 0;
-    end
     set_thresholds(1, 9, 15, 47);
     set_thresholds(2, 18, 36, 110);
     for (int c = 0; c < 4; c++) begin

@@ -52,11 +52,42 @@ module fxrx_client_context
 
   localparam int COLUMNS = BANKS;
   localparam int WINDOW = 8;
+  // words from column 0 of the read row to the window's far end
+  localparam int SPAN = COLUMNS - 1 + GRANTS + WINDOW;
 
   // lap counter taps (x^9 + x^5 + 1) and its first two states
   localparam int LAP_TAP = 5;
   localparam logic [LAP_BITS-1:0] LAP_ZERO = '0;
   localparam logic [LAP_BITS-1:0] LAP_ONE = 9'b000000001;
+
+  // Compare a new fill with a threshold. The fill is given as the top part
+  // of the old fill (bits 10:2) and the new bottom part (-4 to 7), whose
+  // bits 3:2 step the top part by -1, 0 or +1. The top part is compared from
+  // the registers, and only the bottom part waits for the words and reads.
+  function automatic logic fill_reaches(
+    input logic [FILL_BITS-3:0] top,
+    input logic [3:0] bottom,
+    input logic [FILL_BITS-1:0] threshold
+  );
+    logic [FILL_BITS-2:0] difference;
+    logic equal;
+    logic above;
+    logic step_equal;
+    logic bottom_reaches;
+    difference = {1'b0, top} - {1'b0, threshold[FILL_BITS-1:2]};
+    equal = (difference == '0);
+    above = !difference[FILL_BITS-2] && !equal;
+    bottom_reaches = (bottom[1:0] >= threshold[1:0]);
+    if (bottom[3]) begin
+      step_equal = (difference == (FILL_BITS - 1)'(1));
+      return (above && !step_equal) || (step_equal && bottom_reaches);
+    end else if (bottom[2]) begin
+      step_equal = (difference == '1);
+      return above || equal || (step_equal && bottom_reaches);
+    end else begin
+      return above || (equal && bottom_reaches);
+    end
+  endfunction
 
   // decode the written marks' banks once for every client
   logic [WRITE_PORTS-1:0][BANKS-1:0] mark_bank_hot;
@@ -96,23 +127,28 @@ module fxrx_client_context
     logic overflow;
     logic underflow;
     logic [2:0] words;
+    logic epoch_match;
     logic [GRANT_COUNT_BITS-1:0] reads;
-    logic [FILL_BITS:0] fill_sum;
-    logic [FILL_BITS:0] capacity;
-    logic [FILL_BITS-1:0] fill_kept;
+    logic [3:0] fill_bottom;
+    logic [FILL_BITS-3:0] fill_top;
+    logic [FILL_BITS-3:0] fill_top_less;
+    logic [FILL_BITS-3:0] fill_top_more;
+    logic [FILL_BITS-1:0] capacity;
+    logic [FILL_BITS-1:0] fill_next;
+    logic fill_high_next;
+    logic fill_low_next;
     logic [3:0] position;
     logic lap_wrap;
     logic [ROW_BITS-1:0] last_row;
     logic [ROW_BITS-1:0] row_after;
     logic [2:0] column_next;
     logic [ROW_BITS-1:0] row_next;
+    logic [WRITE_PORTS-1:0] mark_own;
     logic [COLUMNS-1:0] marked;
     logic [COLUMNS-1:0] consumed;
     logic [COLUMNS-1:0][LAP_BITS-1:0] ahead_next;
-    logic [COLUMNS-1:0] first_written;
-    logic [COLUMNS-1:0] second_written;
-    logic [WINDOW+GRANTS-1:0] words_written;
-    logic [WINDOW+GRANTS-1:0] run;
+    logic [COLUMNS-1:0] none;
+    logic [COLUMNS-1:0] one;
     logic [WINDOW-1:0] run_left;
     logic [READABLE_BITS-1:0] readable_next;
     logic [PACE_BITS+1:0] pace_sum;
@@ -121,21 +157,16 @@ module fxrx_client_context
     logic [CREDIT_BITS-1:0] credits_next;
     logic armed_next;
     logic overrun_next;
-    logic epoch_match;
-    logic [FILL_BITS-1:0] fill_read;
-    logic fill_high_next;
-    logic fill_low_next;
 
     // decode the cycle's words and reads
-    assign active = (state_q == STATE_FILLING) || (state_q == STATE_RUNNING);
+    assign active = state_q[0] ^ state_q[1];
     assign words = active ? w2_client_words[c] : 3'd0;
     assign epoch_match = (grant_epoch[c] == epoch_q);
     assign reads = epoch_match ? grant_read_count[c] : '0;
 
     // check the region bounds
-    assign fill_sum = {1'b0, fill_q} + (FILL_BITS + 1)'(words);
-    assign capacity = ((FILL_BITS + 1)'(region_rows[c]) << 3) - (FILL_BITS + 1)'(region_rows[c]);
-    assign overflow = active && (fill_sum > capacity);
+    assign capacity = (FILL_BITS'(region_rows[c]) << 3) - FILL_BITS'(region_rows[c]);
+    assign overflow = active && (({1'b0, fill_q} + (FILL_BITS + 1)'(words)) > {1'b0, capacity});
     assign underflow = (state_q == STATE_RUNNING) && (fill_q == '0) && (pace_q == pace_limit[c]);
 
     // step the state machine
@@ -166,14 +197,24 @@ module fxrx_client_context
     // is counted before the client is filling.
     assign clear = !rst_n || state_q == STATE_DISABLED || state_q == STATE_FAULT;
 
-    // update the fill
-    assign fill_kept = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(reads));
+    // Update the fill in two parts. The words and reads take the bottom two
+    // bits to -4 to 7, so the top part steps by at most one, and both of its
+    // neighbours are ready from the register before the counts arrive.
+    assign fill_bottom = 4'(fill_q[1:0]) + 4'(words) - 4'(reads);
+    assign fill_top = fill_q[FILL_BITS-1:2];
+    assign fill_top_less = fill_top - 1'b1;
+    assign fill_top_more = fill_top + 1'b1;
+    always_comb begin
+      case (fill_bottom[3:2])
+        2'b11: fill_next = {fill_top_less, fill_bottom[1:0]};
+        2'b01: fill_next = {fill_top_more, fill_bottom[1:0]};
+        default: fill_next = {fill_top, fill_bottom[1:0]};
+      endcase
+    end
 
-    // The threshold flags are compared both with and without the reads, and
-    // the epoch match selects last, because it arrives late.
-    assign fill_read = FILL_BITS'(fill_sum - (FILL_BITS + 1)'(grant_read_count[c]));
-    assign fill_high_next = epoch_match ? (fill_read >= threshold_high[c]) : (FILL_BITS'(fill_sum) >= threshold_high[c]);
-    assign fill_low_next = epoch_match ? (fill_read < threshold_low[c]) : (FILL_BITS'(fill_sum) < threshold_low[c]);
+    // compare the new fill with the thresholds
+    assign fill_high_next = fill_reaches(fill_top, fill_bottom, threshold_high[c]);
+    assign fill_low_next = !fill_reaches(fill_top, fill_bottom, threshold_low[c]);
 
     // move the read position
     assign position = {1'b0, column_q} + 4'(reads);
@@ -185,7 +226,6 @@ module fxrx_client_context
 
     // decode written marks and reads by column
     always_comb begin
-      logic [WRITE_PORTS-1:0] mark_own;
       for (int p = 0; p < WRITE_PORTS; p++) begin
         mark_own[p] = mark_valid[p] && mark_client[p] == CLIENT_BITS'(c) && mark_epoch[p] == epoch_q;
       end
@@ -215,41 +255,37 @@ module fxrx_client_context
         logic hold;
         logic [LAP_BITS-1:0] forward;
         logic [LAP_BITS-1:0] backward;
-        logic none;
-        logic one;
         up = marked[j] & ~consumed[j];
         down = consumed[j] & ~marked[j];
         hold = ~(up | down);
         forward = {ahead_q[j][LAP_BITS-2:0], ~(ahead_q[j][LAP_BITS-1] ^ ahead_q[j][LAP_TAP-1])};
         backward = {~(ahead_q[j][0] ^ ahead_q[j][LAP_TAP]), ahead_q[j][LAP_BITS-1:1]};
         ahead_next[j] = ({LAP_BITS{up}} & forward) | ({LAP_BITS{down}} & backward) | ({LAP_BITS{hold}} & ahead_q[j]);
-        none = (ahead_q[j] == LAP_ZERO);
-        one = (ahead_q[j] == LAP_ONE);
-        first_written[j] = !none || marked[j];
-        second_written[j] = (!none && !one) || (one && marked[j]);
+        none[j] = (ahead_q[j] == LAP_ZERO);
+        one[j] = (ahead_q[j] == LAP_ONE);
       end
     end
 
-    // find the written run from the read position, then drop the words read
+    // The run of written words is found in place, counted from column 0 of
+    // the read row, so the columns need no rotation. A word less than seven
+    // words past the read position needs one written lap in its column, and
+    // any later word two. Each readable prefix is one wide AND over the words
+    // from the old read position to its own end.
     always_comb begin
-      words_written = '0;
-      for (int v = 0; v < COLUMNS; v++) begin
-        if (column_q == 3'(v)) begin
-          for (int u = 0; u < WINDOW + GRANTS; u++) begin
-            if (u < COLUMNS) begin
-              words_written[u] = first_written[(v + u) % COLUMNS];
-            end else begin
-              words_written[u] = second_written[(v + u) % COLUMNS];
-            end
-          end
-        end
-      end
-      run[0] = words_written[0];
-      for (int u = 1; u < WINDOW + GRANTS; u++) begin
-        run[u] = run[u-1] & words_written[u];
+      logic [COLUMNS-1:0] first_written;
+      logic [COLUMNS-1:0] second_written;
+      logic [SPAN-1:0] written;
+      logic [SPAN-1:0] outside;
+      first_written = ~none | marked;
+      second_written = (~none & ~one) | (one & marked);
+      for (int x = 0; x < SPAN; x++) begin
+        written[x] = (5'(x) < 5'(column_q) + 5'(COLUMNS)) ? first_written[x % COLUMNS] : second_written[x % COLUMNS];
       end
       for (int i = 0; i < WINDOW; i++) begin
-        run_left[i] = run[i + 32'(reads)];
+        for (int x = 0; x < SPAN; x++) begin
+          outside[x] = (5'(x) < 5'(column_q)) || (5'(x) > 5'(position) + 5'(i));
+        end
+        run_left[i] = &(written | outside);
       end
       readable_next[3] = run_left[7];
       readable_next[2] = run_left[3] & ~run_left[7];
@@ -321,7 +357,7 @@ module fxrx_client_context
         fill_high_q <= 1'b0;
         fill_low_q <= 1'b1;
       end else begin
-        fill_q <= fill_kept;
+        fill_q <= fill_next;
         column_q <= column_next;
         row_q <= row_next;
         ahead_q <= ahead_next;
@@ -356,11 +392,13 @@ module fxrx_client_context
     always_ff @(posedge clk) begin
       if (!clear) begin
         for (int j = 0; j < COLUMNS; j++) begin
-          assert (!consumed[j] || first_written[j])
+          assert (!consumed[j] || !none[j] || marked[j])
             else $error("client %0d reads an unwritten word in column %0d", c, j);
         end
-        assert ({1'b0, fill_sum} >= (FILL_BITS + 2)'(reads))
+        assert ({1'b0, fill_q} + 12'(words) >= 12'(reads))
           else $error("client %0d fill below zero", c);
+        assert (words <= 3'd4 && reads <= 3'd4)
+          else $error("client %0d takes more than four words or reads", c);
       end
       if (rst_n && client_enable[c] && state_q != STATE_DISABLED) begin
         assert (!pace_sum[PACE_BITS+1])

@@ -281,6 +281,13 @@ is allowed only for a word that is written with every older word of the
 client written, which is the run of written words from the read
 position. The arbiter needs at most eight words of it.
 
+The context keeps, for each column, the count of its written words that
+are not yet read. The word at offset ``u`` from the read position is the
+first unread word of its column for ``u`` below 7, and the second for
+``u`` from 7 to 11. The arbiter takes the reads in flight off the
+readable count, so the count must never fall by more than the reads that
+it absorbs in a cycle.
+
 Fill, pace and credits change as follows in each cycle:
 
 * fill grows by the client's completed words at W2 and falls by its

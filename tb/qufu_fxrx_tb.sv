@@ -1641,6 +1641,80 @@ module qufu_fxrx_tb;
     report_clients();
   endtask
 
+  // Queue credit returns for one client, up to four a cycle
+  task automatic return_credits(input int client, input int count);
+    for (int left = count; left > 0; left -= PAIRS) begin
+      u_credits.force_returns(4'((1 << minimum(left, PAIRS)) - 1), client, client, client, client);
+    end
+  endtask
+
+  // Flood credits onto 0 to 12 stored words at every read column, while the
+  // input resumes at five blocks a cycle. The client must be running on
+  // credits returned by hand with its input stopped, no half-word held, and
+  // fill words stored from read column column. The reads cross into columns
+  // already read in the lap while new words are marked, which is where a
+  // wrong window test lets the readable count fall by more than its reads
+  // and trips the arbiter's readable assertion.
+  task automatic flood_stored_words(input int client, input int fill, input int column);
+    localparam int INPUT_WORDS = 20;
+    localparam int LEFT = 2;
+    int emptying;
+    int hold;
+    int extra;
+    int credits;
+    int lag;
+    longint pairs_mark;
+
+    // Start one long packet, so that no idle is inserted or deleted
+    u_lanes.set_packets(client, 20000, 20000, 2, 2);
+    u_lanes.restart_stream(client, 1'b1);
+
+    for (int start = 0; start < 7; start++) begin
+      note($sformatf("flooding credits onto 0 to 12 stored words from read column %0d", start));
+      for (int stored = 0; stored <= 12; stored++) begin
+        // An empty buffer with the input stopped would underflow, so with
+        // nothing stored the flood's first four credits read the last four
+        // words while the input resumes.
+        emptying = (stored == 0) ? PAIRS : 0;
+        hold = stored + emptying;
+        extra = ((start - emptying - column) % 7 + 14) % 7;
+        while (hold + extra < fill) begin
+          extra += 7;
+        end
+
+        // Refill, then read down to the held words
+        if (hold + extra > fill) begin
+          u_lanes.budget[client] = 2 * (hold + extra - fill);
+          cycles(14 + (hold + extra - fill) / 2);
+        end
+        pairs_mark = u_score.pairs_client[client];
+        return_credits(client, extra);
+        cycles(16 + extra / PAIRS);
+        check(u_score.pairs_client[client] - pairs_mark == extra,
+              $sformatf("client %0d sent %0d pairs for %0d credits before the flood", client,
+                        u_score.pairs_client[client] - pairs_mark, extra));
+        column = (column + extra) % 7;
+
+        // Resume the input and flood credits, some cycles apart
+        credits = hold + INPUT_WORDS - LEFT;
+        lag = (start + stored) % 3;
+        pairs_mark = u_score.pairs_client[client];
+        u_lanes.budget[client] = 2 * INPUT_WORDS;
+        return_credits(client, emptying);
+        repeat (lag) begin
+          u_credits.force_returns(4'h0, 0, 0, 0, 0);
+        end
+        return_credits(client, credits - emptying);
+        cycles(40);
+        check(u_score.pairs_client[client] - pairs_mark == credits,
+              $sformatf("client %0d sent %0d pairs for %0d credits with %0d words stored from column %0d", client,
+                        u_score.pairs_client[client] - pairs_mark, credits, stored, start));
+        fill = LEFT;
+        column = (column + credits) % 7;
+      end
+    end
+  endtask
+
   // one_client: one client of 80 slots at full rate
 
   task automatic test_one_client();
@@ -1744,6 +1818,9 @@ module qufu_fxrx_tb;
       u_lanes.budget[CLIENT] = 10;
       cycles(30);
     end
+
+    // Flood credits onto stored words, from 6 words at column 6 (55 read)
+    flood_stored_words(CLIENT, 6, 6);
 
     // Resume packets, and credits once the client holds words again, so that
     // its saved pace cannot empty it into an underflow

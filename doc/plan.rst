@@ -374,7 +374,7 @@ the arbiter keeps its next four banks out of the write queue's pick for
 one SRAM cycle (``read_reserve``) and starts stage 1's priority at that
 client. Rescues are at least eight cycles apart. The virus run rescues
 about once in 530 cycles, and the write queue's peak in the aligned case
-stays at 19 entries.
+stays at 24 entries.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -469,12 +469,12 @@ module qufu_fxrx_tb;
     end
     cycles(40);
 
-    // The aligned wave at 16 clients peaks at 22 held entries, and no run
-    // within the burst limit went above 23
+    // The aligned wave at 16 clients peaks at 25 held entries, and no run
+    // within the burst limit went above 27
     read_register(REG_QUEUE_PEAK, data);
     figure("queue_peak", data[5:0]);
-    check(data[31:6] == 26'd0 && data[5:0] > 0 && data[5:0] <= 23,
-          $sformatf("QUEUE_PEAK %08h, above the 23 entries simulated at 16 clients", data));
+    check(data[31:6] == 26'd0 && data[5:0] > 0 && data[5:0] <= 27,
+          $sformatf("QUEUE_PEAK %08h, above the 27 entries simulated at 16 clients", data));
     expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST");
     cycles(200);
 

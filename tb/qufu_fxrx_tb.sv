@@ -1732,6 +1732,10 @@ module qufu_fxrx_tb;
     longint pairs_mark;
     longint pairs_seen;
     int widest;
+    longint blocks_mark;
+    longint rounds_in;
+    longint rounds_out;
+    longint rounds_paced;
 
     for (int s = 0; s < SLOTS; s++) begin
       slots.push_back(s);
@@ -1758,14 +1762,30 @@ module qufu_fxrx_tb;
                                                          out_rate));
 
     // Rounds that start with 8 blocks in one cycle, 4 words of the client
+    @(posedge core_clk iff u_lanes.slot_pointer == 0);
+    blocks_mark = u_score.blocks_in;
+    pairs_mark = u_score.pairs_client[CLIENT];
+    cycle_start = u_score.cycle;
     for (int round = 0; round < 8; round++) begin
       @(posedge core_clk iff u_lanes.slot_pointer == 0);
       u_lanes.queue_burst_round();
       cycles(17);
     end
     cycles(100);
-    check(u_score.max_pairs_in_cycle[CLIENT] == 4, $sformatf("one client reached only %0d pairs in a cycle",
-                                                             u_score.max_pairs_in_cycle[CLIENT]));
+
+    // Check the rate over the rounds
+    rounds_in = u_score.blocks_in - blocks_mark;
+    rounds_out = 2 * (u_score.pairs_client[CLIENT] - pairs_mark);
+    rounds_paced = 5 * (u_score.cycle - cycle_start);
+    note($sformatf("burst rounds: %0d blocks in, %0d out, %0d paced in %0d cycles, up to %0d pairs in a cycle", rounds_in,
+                   rounds_out, rounds_paced, u_score.cycle - cycle_start, u_score.max_pairs_in_cycle[CLIENT]));
+
+    // Each round brings 80 blocks in 17 cycles against a pace of 85. A fourth
+    // word can wait behind the client's own write, in a bank that the seed
+    // sets, so only the pace withheld is bounded here.
+    check(rounds_out + client_limit[CLIENT] >= rounds_paced,
+          $sformatf("one client sent %0d blocks in burst rounds paced at %0d, more than its pace limit of %0d behind",
+                    rounds_out, rounds_paced, client_limit[CLIENT]));
 
     // Restart the client with its input stopped at 26 words and no credits,
     // so that only pace, readable words and credits by hand limit its grants

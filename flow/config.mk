@@ -51,11 +51,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The die is sized for 48% at the first placement. Placement removes the
-# mapper's buffers and buffers long and loaded nets again, which added 6.4%
-# to the synthesized cell area on the first full run, so the die allows for
-# that growth. check_floorplan shows when it has drifted.
+# mapper's buffers and buffers long and loaded nets again, which added 2.8%
+# to the synthesized cell area (with the scan swap) once the write queue's
+# selects were registered, so the die allows for that growth.
+# check_floorplan shows when it has drifted.
 export FLOOR_UTILIZATION      = 48
-export FLOOR_PLACEMENT_GROWTH = 6
+export FLOOR_PLACEMENT_GROWTH = 3
 export FLOOR_ASPECT_RATIO     = 1.5
 export FLOOR_CORE_MARGIN      = 2.16
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/die_area.tcl

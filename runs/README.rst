@@ -99,6 +99,53 @@ own reports. A dash means the stage was not reached.
      - 26 of 30, 18 of 20 caught
      - 2026-12-24_mutants.rst
 
+   * - Third placement with repair
+     - ``ef1f35b``
+     - placement, repair (3_6)
+     - -77
+     - -424
+     - +0.16
+     - -
+     - -
+     - 181,607 cells, SLVT 19.7%
+     - 2026-12-24_placement_repair.rst
+   * - Placement after the RTL pass
+     - ``02a3f49``
+     - placement, repair (3_6)
+     - -87.7
+     - -4.27
+     - +0.05
+     - -
+     - -
+     - 165,902 cells at synthesis, 168,236 placed
+     - 2026-12-24_placement_rtl_pass.rst
+   * - Die for 2.8% growth
+     - ``1a82920``
+     - global placement
+     - -138.8
+     - -27.5
+     - -
+     - -
+     - -
+     - die 348.3 x 232.2 um, 47.38%, early check passes
+     - 2026-12-24_placement_rtl_pass.rst
+   * - Third mutants
+     - ``6b5dac0``
+     - RTL bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 30, 18 of 20 caught
+     - this page
+
+The third mutant run (``6b5dac0``) leaves three survivors: 19, a clock
+inverted at a configuration clock gate, which moves a register write by
+half a cycle that a zero-delay simulation cannot see; 95 and 109, the
+pairer's ``w2a_delete`` term in ``client_contributed``, which no run
+reaches yet and which need a better test.
+
 Bench figures of the virus run at ``957f5b8`` (``signoff run --only
 lock,design,bench``)::
 

@@ -19,31 +19,34 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. This is the trial netlist: the full RTL,
-its testbench, the ordering models and the flow through global
-placement, at the real clock of 0.8 ns. The clock tree, routing and the
-full sign-off run have not been done. Placed timing misses 0.8 ns by a
-wide margin, and the cell count is more than three times the plan.
+The design is not signed off. The full RTL, its testbench, the ordering
+models and the flow through placement with timing repair run at the real
+clock of 0.8 ns. The clock tree, routing and the full sign-off run are
+not in the committed flow yet. After placement and repair only the read
+arbiter misses the placed-timing target, and the cell count is more than
+three times the plan.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench through signoff, `957f5b8` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 5.001 | bench through signoff, `957f5b8` |
-| Bench runs | all pass | 12 of 12 | bench and mutants, `ef1f35b` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 90% | bench and mutants, `ef1f35b` |
-| Cells | about 50,000 planned | 170,700 after synthesis, 180,859 placed | placement, `ef1f35b` |
-| Setup at SS, 0.8 ns | WNS 0 | -280 ps, TNS -1,321 ns after global placement, ideal clock (open) | placement, `ef1f35b` |
-| Utilization at first placement | 48% | 47.73% | placement, `ef1f35b` |
-| SLVT share | at most 28% | 17.5% of placed cells | placement, `ef1f35b` |
-| Scan chains | 16, balanced within 10% | 16 of 1,529 to 1,530 flops | placement, `ef1f35b` |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `02a3f49` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 5.003 | bench, `02a3f49` |
+| Bench runs | all pass | 12 of 12 | bench, `6b5dac0` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants, `6b5dac0` |
+| Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL before the queue and context changes |
+| Cells | about 50,000 planned | 165,902 after synthesis | placement after the RTL pass, `02a3f49` |
+| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -87.7 ps, TNS -4.27 ns after placement and repair, ideal clock (open: read arbiter) | placement after the RTL pass, `02a3f49` |
+| Utilization at first placement | 48% | 47.38% | die for 2.8% growth, `1a82920` |
+| SLVT share | at most 28% | 18.6% at global placement, 19.6% after repair | `1a82920`, `02a3f49` |
+| Scan chains | 16, balanced within 10% | 16 of 1,603 to 1,604 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | `1a82920`, `5a3fb02` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
-| Skew | 80 ps | not measured yet (no clock tree) | |
+| Skew | 80 ps | not measured yet (no committed clock tree) | |
 
 The records of these runs are in [runs/](runs/README.rst). Open items
 stand in [signoff/pending](signoff/pending) with their figures. The
-size and timing misses come from the write queue (48 entries with eight
-write ports, sized from stress runs at 24 clients) and the pairer, and
-are the first work of the next RTL pass.
+timing miss is the read arbiter's first stage (a four-stage version that
+meets timing alone is not placed yet). The size miss comes from the
+pairer and the write queue, and about 17,000 of the synthesized cells are
+the mapper's buffers.
 
 ## Tools
 
@@ -76,6 +79,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the saved database of the one before |
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
 | `make signoff` | the whole sign-off run |
 
@@ -92,6 +96,6 @@ Build output goes to `build/`, which is not committed.
 | `flow/` | ORFS configuration and Tcl hooks: floorplan, pins, power grid, scan, placement |
 | `scripts/` | own checks and generators of the flow |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `tests/` | the four-state check, test inputs and fixtures |
+| `tests/` | the four-state check, the scan shift simulation, test inputs and fixtures |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |

@@ -616,8 +616,9 @@ entries to lose no word under the burst limit, and that per-client state
 in the pairer is read and written by every lane. ``CLIENTS`` cannot go
 below 16, because the power-virus run assigns its 80 slots to 16
 clients. Nothing was padded or cut. The version described here, with
-shorter paths in several units, synthesizes to 170,700 cells. Reducing
-the queue and the pairer is the first work of the next RTL pass.
+shorter paths in several units, synthesizes to 165,902 cells, of which
+the write queue has 45,003 and the pairer 44,871. Reducing both is still
+open.
 
 Floorplan
 ---------

@@ -142,9 +142,9 @@ own reports. A dash means the stage was not reached.
 
 The third mutant run (``6b5dac0``) leaves three survivors: 19, a clock
 inverted at a configuration clock gate, which moves a register write by
-half a cycle that a zero-delay simulation cannot see; 95 and 109, the
-pairer's ``w2a_delete`` term in ``client_contributed``, which no run
-reaches yet and which need a better test.
+half a cycle that a zero-delay simulation cannot see; 95 and 109, in the
+pairer's ``client_contributed`` logic, which are not analysed yet and
+need a better test.
 
 Bench figures of the virus run at ``957f5b8`` (``signoff run --only
 lock,design,bench``)::

@@ -3,7 +3,7 @@ Ordering model
 
 The ordering of the shared buffer is checked in two Murphi models before
 its RTL: the write queue's out-of-order bank writes, the readable prefix,
-the two-stage arbiter with its bypass, and the epochs. Both are in
+the arbiter's stages with their bypass, and the epochs. Both are in
 ``model/murphi``:
 
 * ``buffer_messages.m`` treats each word's events (enqueue, pick, written
@@ -11,9 +11,9 @@ the two-stage arbiter with its bypass, and the epochs. Both are in
   any order. A unit that receives a message its state does not expect
   fails an assertion.
 * ``buffer_pipeline.m`` steps the pipeline one cycle a rule, with the
-  queue entries, scoreboards, client contexts, pick register, stage 1 and
-  stage 2 registers, and only the stalls and bypasses that this
-  specification states.
+  queue entries, scoreboards, client contexts, the write pick register,
+  the arbiter's R1a flags, R1b picks and R1c candidates, and only the
+  stalls and bypasses that this specification states.
 
 Running the models
 ~~~~~~~~~~~~~~~~~~
@@ -49,7 +49,7 @@ The model sizes are the smallest at which requests collide:
    * - Write queue entries, writes a cycle
      - ``QUEUE_DEPTH``, 4
      - 3, 2 (message model 2, any)
-   * - Grants a cycle, stage 1 count limit
+   * - Grants a cycle, R1c count limit
      - 4, 8
      - 2, 4
    * - Pace and credits
@@ -64,7 +64,9 @@ The model sizes are the smallest at which requests collide:
 
 Pace and credits enter the arbiter only as the lesser of the two, and
 both fall by one for each grant, so the pipeline model keeps one counter
-for them. Client 1 always has pace and credits to spare.
+for them. R1a adds the cycle's pace to it, as the design adds the pace
+and credits that reach the contexts at the next edge. Client 1 always has
+pace and credits to spare.
 
 In the pipeline model the SRAM access is checked in the cycle in which
 the grant is decided, together with the writes picked one cycle earlier.
@@ -93,21 +95,23 @@ Runs
    * - ``pipeline_faults``
      - region of 1 row, client 0 faults, pace up to 2 words
      - safety
-     - 155,682
-     - 7 s
+     - 431,224
+     - 36 s
    * - ``pipeline_progress``
      - region of 1 row, no fault, the input may end
      - safety, progress
-     - 124,583
-     - 13 s
+     - 367,918
+     - 58 s
    * - ``pipeline_full_rate``
      - regions of 2 rows, pace up to 4 words, client 1 sends nothing
      - safety, two full grants in a row
-     - 4,808
+     - 9,924
      - 1 s
 
-The fault run with regions of 2 rows also passes (3,955,138 states), but
-takes about 200 s, too close to the limit to be part of ``make model``.
+The pipeline times were measured on two threads. The fault run with
+regions of 2 rows explored more than 10 million states without an error
+in 480 s on two threads, without finishing, so it is not part of
+``make model``.
 
 Properties
 ~~~~~~~~~~
@@ -148,7 +152,7 @@ Properties
 
 ``make model`` also runs every planted rule error listed below, and
 passes only when each gives its counterexample. The bank check of the
-pipeline model is not reached by any of them, because stage 2 takes its
+pipeline model is not reached by any of them, because R2 takes its
 free banks from the same mask.
 
 Decisions
@@ -157,16 +161,22 @@ Decisions
 These rules were fixed while the models were written, and the design
 follows them.
 
-#. Stage 1 saturates a client's request count at eight words, two cycles
-   of grants, and not at four. Stage 2 subtracts up to four grants of the
+#. R1c saturates a client's request count at eight words, two cycles
+   of grants, and not at four. R2 subtracts up to four grants of the
    previous cycle, so with a limit of four a client granted four words is
    granted none in the next cycle, and one client gets at most two words
-   a cycle (design review, finding R9). Stage 2 grants at most four.
-#. Stage 1 subtracts the grants of the previous cycle from pace and
-   credits as well as from the readable words. Stage 2 subtracts its own
-   previous grants from the stage 1 count, and starts the client's run
+   a cycle (design review, finding R9). R2 grants at most four.
+#. R1c subtracts the grants of the previous cycle from pace and
+   credits as well as from the readable words. R2 subtracts its own
+   previous grants from the R1c count, and starts the client's run
    that many words further on.
-#. A fault drops its client's stage 1 candidate, so stage 2 grants
+#. R1c counts from the contexts of its own cycle, not from the R1a flags.
+   The flags are a cycle old and lack the grants of two cycles, so a
+   count taken from them would need a bypass of two cycles of grants. The
+   readable words, which the contexts hold only up to eight, would then
+   limit one client to two words a cycle. The flags only decide the picks,
+   and a pick that finds no words costs a candidate, never a wrong grant.
+#. A fault drops its client's picks and R1c candidate, so R2 grants
    nothing to that client in the next cycle. Grants decided in the fault
    cycle and in the cycle before still charge pace and credits, because
    their pairs are sent, but they do not change the new epoch's fill,
@@ -202,7 +212,7 @@ Counterexamples and testbench cases
 
 Each planted error is selected by ``PLANTED`` in the model. Errors 2 and 3
 of the pipeline model are the first rules as stated before decisions 1
-and 3, and error 1 of the message model is a mark without its epoch.
+and 4, and error 1 of the message model is a mark without its epoch.
 
 .. list-table::
    :header-rows: 1
@@ -211,22 +221,23 @@ and 3, and error 1 of the message model is a mark without its epoch.
    * - Planted error
      - Counterexample
      - Testbench case
-   * - Pipeline 1, stage 2 without the bypass
-     - Client 0 has one word of pace. Stage 1 counts it in two
-       consecutive cycles, and stage 2 grants it twice (grant beyond pace
+   * - Pipeline 1, R2 without the bypass
+     - Client 0 has one word of pace. R1c counts it in two
+       consecutive cycles, and R2 grants it twice (grant beyond pace
        or credits).
      - Credit back-pressure run with credits returned one at a time, and
        the assertion that pairs sent never exceed credits.
-   * - Pipeline 2, no flush of the stage 1 and grant registers on a fault
-     - Client 0 overflows in a cycle in which stage 1 picks it. In the
-       next cycle stage 2 grants word 0 of the new epoch, which is not
+   * - Pipeline 2, no flush of the pick, candidate and grant registers on
+       a fault
+     - Client 0 overflows in a cycle in which R1c counts it. In the
+       next cycle R2 grants word 0 of the new epoch, which is not
        written. In other traces the old grant is taken from the new
        epoch's fill, which goes below 0.
-     - Overflow run in which the fault falls in the cycle after stage 1
-       picks the client, and in a cycle with a grant to it. Assertions
+     - Overflow run in which the fault falls in the cycle after R1c
+       counts the client, and in a cycle with a grant to it. Assertions
        that every grant lies in its client's readable prefix of the
        current epoch and that fill never goes below 0.
-   * - Pipeline 3, stage 1 count limited to one cycle of grants
+   * - Pipeline 3, R1c count limited to one cycle of grants
      - The cover of two full grants in a row is never reached.
      - Run of one client of 80 slots at full rate, which must read 2.5
        words a cycle without overflow.
@@ -235,7 +246,7 @@ and 3, and error 1 of the message model is a mark without its epoch.
      - Overflow run with a busy bank, so that a word of the client is
        picked in the fault cycle. Assertion that no mark lies outside
        fill.
-   * - Pipeline 5, stage 1 without the subtraction
+   * - Pipeline 5, R1c without the subtraction
      - Grants beyond pace in consecutive cycles.
      - As for pipeline 1.
    * - Pipeline 6, a request only with two readable words
@@ -265,6 +276,8 @@ and 3, and error 1 of the message model is a mark without its epoch.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Credit returns that R1b counts before they reach the contexts. Pace
+  and credits are one counter, and R1a adds the cycle's pace to it.
 * Local-fault pairs of a filling or fault client, which use pace and
   credits but no bank, and the disabled state. Enable and disable advance
   the epoch as a fault does.

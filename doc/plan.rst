@@ -335,33 +335,71 @@ fill, the read side never inserts or deletes.
 R1 and R2, arbiter
 ~~~~~~~~~~~~~~~~~~
 
-``fxrx_read_arbiter`` grants up to four words a cycle in two stages
+``fxrx_read_arbiter`` grants up to four words a cycle in four stages
 (R9). The contexts absorb a cycle's grants one cycle after the grants are
-registered.
+registered, so in any cycle they lack the grants of the previous two
+cycles. R1a and R1b only choose which clients become candidates. How many
+words a candidate may take is counted in R1c from the contexts of its own
+cycle, and R2 takes off the grants that R1c could not see, so no client
+is granted beyond its readable words, pace or credits.
 
-Stage 1, in cycle ``t``, reads the contexts (which hold every grant
-decided up to cycle ``t - 2``) and subtracts the grants decided in cycle
-``t - 1``. For each client it computes a request count: for a running
-client the least of its pace words, readable words from the adjusted read
-position, credits and four; for a filling or fault client, the least of
-its pace words, credits and four, as local-fault pairs that need no bank.
-It then picks up to four requesting clients by a priority that rotates
-past the last client granted, and registers them with their counts,
-their first bank, and whether they are fault pairs. The request count
-is capped at eight, not four, so that one client can take four grants in
-each of two consecutive cycles, which an 80-slot client needs. The
-rotating priority moves past the last client that stage 1 picked,
-because the granted client is known only a cycle later.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
 
-Stage 2, in cycle ``t + 1``, takes the four candidates in order. For each
-it first subtracts that client's grants of cycle ``t`` (the bypass), and
-moves its first bank on by as many words. It takes the candidate's row
-from its context, which has absorbed those grants by then. It then grants the
-longest run of the client's next words whose banks are free: not picked
-by the write queue for this SRAM cycle and not granted to an earlier
-candidate. Local-fault pairs take no bank. Grants fill the pair slots in
-order, at most four. The grants are registered with their client, bank,
-row, epoch and fault flag, and a per-client grant count.
+   * - Stage
+     - Work
+     - Registered
+   * - R1a
+     - Works out each client's context of the next cycle: adds the pace
+       and credits that the context takes in at the next edge, takes off
+       the grants that it absorbs, and compares the result with every
+       grant count from 0 to 4.
+     - Two flags for each client and count: ready (pace, and readable
+       words or a local fault) and credits.
+   * - R1b
+     - Selects each client's flags at its grant count of the previous
+       cycle and picks up to four requesting clients by a priority that
+       rotates past the last client picked.
+     - The picks, one-hot, and the priority.
+   * - R1c
+     - Counts each picked client's words from the context less the
+       previous cycle's grants, and moves its first bank and its rows on
+       by the same reads.
+     - The candidates: client, count, first bank, rows, epoch, fault
+       flag, and the R2 candidate of the same client, if any.
+   * - R2
+     - Takes the matching candidate's grants of the previous cycle off
+       (the bypass) and grants runs of free banks.
+     - The grants, each client's grant count, and each candidate's bank
+       after its grants.
+
+The request count in R1c is, for a running client, the least of its
+pace words, credits and readable words from the adjusted read position,
+and for a filling or fault client the least of its pace words and
+credits, as local-fault pairs that need no bank. The count is capped at
+eight, not four, so that one client can take four grants in each of two
+consecutive cycles, which an 80-slot client needs.
+
+The R1a flags are exact for pace and credits. They use the readable words
+of the R1a cycle, which can only be fewer than those of the next cycle.
+R1b also counts a credit return that is in the credit input register, so
+that a return is granted as soon as it reaches the context. The shortest
+time from a credit return on ``credit_*`` to its pair on ``out_*`` is
+then 11 cycles. A client
+picked on a flag that the grants of the same cycle have used up gets a
+count of 0 in R1c and takes a candidate without a grant.
+
+R2, in cycle ``t``, takes the four candidates in order. A candidate whose
+client read in cycle ``t - 1`` starts at the bank after those reads. R2
+then grants the longest run of the client's next words whose banks are
+free: not picked by the write queue for this SRAM cycle and not granted
+to an earlier candidate. Local-fault pairs take no bank. Each
+candidate's run is worked out for every grant count of the earlier
+candidates, and the earlier grants select one, so the candidates do not
+form a serial chain. Grants fill the pair slots in order, at most four.
+The write queue decides the writes of an SRAM cycle in the cycle before R2
+grants the reads for it (R11).
 
 Rescue. When all clients write in step, the write queue can write one
 bank for a long run that moves on by one bank in the time a client
@@ -369,12 +407,26 @@ reads one word. A client whose next word lies behind that run then reads
 exactly at its own rate, never catches up, and its pace reaches its
 limit and is lost (the virus run lost 1.6% of its output this way). So
 a running client whose pace is within four blocks of its limit, with
-four readable words, eight credits and no grant in flight, is rescued:
-the arbiter keeps its next four banks out of the write queue's pick for
-one SRAM cycle (``read_reserve``) and starts stage 1's priority at that
-client. Rescues are at least eight cycles apart. The virus run rescues
-about once in 530 cycles, and the write queue's peak in the aligned case
-stays at 24 entries.
+four readable words, eight credits and no grant in the two previous
+cycles is rescued: R1b's priority starts at that client in the next
+cycle, and its next four banks are kept out of the write queue's pick for one SRAM
+cycle (``read_reserve``). Because the rescued client is granted two
+cycles after R1b picks it, ``read_reserve`` is registered twice, so the
+queue sees it when it picks the writes of that SRAM cycle. Rescues are
+at least eight cycles apart.
+
+Note that the second cycle without a grant is checked when the rescue is
+taken, not when the client is found. A client granted in that cycle has
+already moved past the banks that would be reserved, and the writes held
+back then fall on its next words in the following SRAM cycle. In the
+one-client run with burst rounds all 1780 blocks in come out (test
+``one_client``). A client that is granted in every cycle is never
+rescued, however far its pace falls behind its own writes. With the
+two-stage arbiter such a client lost about 10 blocks of pace a burst
+round; with this arbiter the one-client run loses none, but no run yet
+drives the worst case for it, and this stays an open item. The write
+queue's peak in the virus run is held to the Depth table of the write
+queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +615,8 @@ the cycle.
        ``w2_client_words`` gives each client's words of the cycle (0 to
        4).
    * - ``write_mask``
-     - The registered pick of the write queue. The arbiter's second
-       stage grants reads for the same SRAM cycle in this cycle.
+     - The registered pick of the write queue. The arbiter's R2 stage
+       grants reads for the same SRAM cycle in this cycle.
    * - ``mark_*``
      - Written marks, registered one cycle after the pick.
    * - ``issue_*``
@@ -582,9 +634,9 @@ the cycle.
        walk position before it counts them, so ``pace_add`` holds the
        group that ``walk_group`` named two cycles earlier.
    * - ``grant_*``
-     - Stage 2 registers. ``grant_count`` counts every grant of a client
+     - R2 registers. ``grant_count`` counts every grant of a client
        in the cycle, ``grant_read_count`` its reads, and
-       ``grant_epoch`` the epoch that stage 1 saw for it.
+       ``grant_epoch`` the epoch that R1c saw for it.
    * - ``capture_*``, ``xbar_*``, ``format_*``
      - R5, R6 and R7 registers.
    * - ``bist_*``
@@ -616,19 +668,21 @@ entries to lose no word under the burst limit, and that per-client state
 in the pairer is read and written by every lane. ``CLIENTS`` cannot go
 below 16, because the power-virus run assigns its 80 slots to 16
 clients. Nothing was padded or cut. The version described here, with
-shorter paths in several units, synthesizes to 165,902 cells, of which
-the write queue has 45,003 and the pairer 44,871. Reducing both is still
-open.
+shorter paths in several units and a four-stage read arbiter,
+synthesizes to 174,267 cells, or 154,210 with buffers and ties aside, of
+which the write queue has 44,883, the pairer 44,871, the client contexts
+24,281 and the read arbiter 18,495. Reducing them is still open.
 
 Floorplan
 ---------
 
 Die. The core holds the synthesized cell area, the growth of the scan
 swap (each DFFHQN becomes an SDFH of the same drive and threshold), an
-allowance of 6% of cell area for what placement adds, and the fourteen
-macros at 48% utilization, with half a percent left for tap cells. For
-the synthesis of this version that is 22,756 um2 of cells, 1,793 um2 of
-scan growth and 12,289 um2 of macros, so a core of 80,624 um2. At an
+allowance of 3% of cell area for what placement adds (the placement of
+commit ``02a3f49`` grew the cell area by 2.8%), and the fourteen macros
+at 48% utilization, with half a percent left for tap cells. For the
+synthesis of this version that is 23,391 um2 of cells, 1,926 um2 of scan
+growth and 12,289 um2 of macros, so a core of 80,624 um2. At an
 aspect ratio of 1.5 and a core margin of 2.16 um, the die is 353.2 x
 235.4 um. The flow computes this from the synthesis report at every run,
 and the bump feed points follow from the die.

@@ -82,6 +82,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The first resizing buffers scan_en, which the functional SDC holds constant.
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize.tcl
 
 # Reports
 # The stock stage reports take minutes at this size; the flow's own checks

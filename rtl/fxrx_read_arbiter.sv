@@ -19,6 +19,11 @@ module fxrx_read_arbiter
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
   input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
+  input  logic [CLIENTS-1:0] client_credit_armed,
+
+  // pace and credits that the contexts add at the next edge
+  input  logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add,
+  input  logic [CLIENTS-1:0][2:0] credit_add,
 
   // banks written in this SRAM cycle, and banks kept free of writes in the next
   input  logic [BANKS-1:0] write_mask,
@@ -35,13 +40,14 @@ module fxrx_read_arbiter
   output logic [CLIENTS-1:0][EPOCH_BITS-1:0] grant_epoch
 );
 
-  // Grant counts of 0 to 4 are carried as thermometer codes: bit j is set
-  // when the count is above j. The stage 1 count goes up to 8, because stage
-  // 2 takes up to one more cycle of grants off it, and is carried in binary.
+  // Counts of 0 to 4 are carried as thermometer codes (bit j set when the
+  // count is above j) or as one-hot codes.
   localparam int COUNT_LIMIT = 2 * GRANTS;
   localparam int CANDIDATES = GRANTS;
+  localparam int REACH = COUNT_LIMIT + GRANTS;
 
   typedef logic [GRANTS-1:0] count_t;
+  typedef logic [GRANTS:0] hot_t;
 
   // add two counts, saturating at 4
   function automatic count_t count_sum(input count_t a, input count_t b);
@@ -60,9 +66,9 @@ module fxrx_read_arbiter
   endfunction
 
   // one-hot value of a count
-  function automatic logic [GRANTS:0] count_onehot(input count_t a);
+  function automatic hot_t count_onehot(input count_t a);
     logic [GRANTS+1:0] x;
-    logic [GRANTS:0] hot;
+    hot_t hot;
     x = {1'b0, a, 1'b1};
     for (int i = 0; i <= GRANTS; i++) begin
       hot[i] = x[i] & ~x[i+1];
@@ -83,55 +89,73 @@ module fxrx_read_arbiter
   endfunction
 
   // ---------------------------------------------------------------------
-  // Stage 1
+  // R1a, availability
   // ---------------------------------------------------------------------
 
-  logic [CLIENTS-1:0] request;
-  logic [CLIENTS-1:0][3:0] request_count;
-  logic [CLIENTS-1:0] request_fault;
-  logic [CLIENTS-1:0][BANKS-1:0] start_bank;
-  logic [CLIENTS-1:0][2:0] start_column;
+  // one-hot copies of the grant counts, registered by R2
+  hot_t [CLIENTS-1:0] granted_hot_q;
+  hot_t [CLIENTS-1:0] granted_read_hot_q;
 
-  // compute each client's request less the previous grants
+  // The flags are computed for the contexts of the next cycle: the pace and
+  // credits that arrive at the next edge are added and the grants absorbed
+  // there are taken off. Readable words are taken as they are now, because
+  // they can only grow. A flag only decides a pick, never a grant.
+  hot_t [CLIENTS-1:0] ready;
+  hot_t [CLIENTS-1:0] credit_ready;
+  hot_t [CLIENTS-1:0] ready_q;
+  hot_t [CLIENTS-1:0] credit_ready_q;
+
+  // compare with every grant count of the next cycle
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      logic [3:0] granted;
-      logic [3:0] granted_reads;
-      logic [3:0] pace_words;
-      logic [3:0] credit_words;
-      logic [3:0] send_words;
-      logic [3:0] send_left;
-      logic [3:0] read_left;
       logic running;
       logic local_fault;
-      logic [3:0] position;
-
-      granted = 4'(grant_count[c]);
-      granted_reads = 4'(grant_read_count[c]);
+      logic [PACE_BITS:0] pace_total;
+      logic [CREDIT_BITS:0] credit_total;
+      logic [4:0] used;
+      logic [4:0] reads;
       running = (client_state[c] == STATE_RUNNING);
       local_fault = (client_state[c] == STATE_FILLING) || (client_state[c] == STATE_FAULT);
+      pace_total = {1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c]);
+      credit_total = {1'b0, client_credits[c]} + (CREDIT_BITS + 1)'(client_credit_armed[c] ? credit_add[c] : 3'd0);
+      for (int x = 0; x <= GRANTS; x++) begin
+        used = 5'(grant_count[c]) + 5'(x);
+        reads = 5'(grant_read_count[c]) + 5'(x);
+        ready[c][x] = (pace_total >= (PACE_BITS + 1)'({used, 1'b0} + 6'd2))
+                      && (running ? (5'(client_readable[c]) > reads) : local_fault);
+        credit_ready[c][x] = (credit_total > (CREDIT_BITS + 1)'(used));
+      end
+    end
+  end
 
-      // decide the request from the comparisons alone
-      pace_words = (client_pace[c] >= PACE_BITS'(2 * COUNT_LIMIT)) ? 4'(COUNT_LIMIT) : 4'(client_pace[c][PACE_BITS-1:1]);
-      request[c] = (pace_words > granted)
-                   && (client_credits[c] > CREDIT_BITS'(granted))
-                   && (running ? (4'(client_readable[c]) > granted_reads) : local_fault);
-      request_fault[c] = !running;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      credit_ready_q <= '0;
+    end else begin
+      ready_q <= ready;
+      credit_ready_q <= credit_ready;
+    end
+  end
 
-      // count the words, which is only needed once the client is picked
-      credit_words = (client_credits[c] > CREDIT_BITS'(COUNT_LIMIT)) ? 4'(COUNT_LIMIT) : client_credits[c][3:0];
-      send_words = (pace_words < credit_words) ? pace_words : credit_words;
-      send_left = (send_words > granted) ? send_words - granted : 4'd0;
-      read_left = (4'(client_readable[c]) > granted_reads) ? 4'(client_readable[c]) - granted_reads : 4'd0;
-      request_count[c] = (running && read_left < send_left) ? read_left : send_left;
+  // ---------------------------------------------------------------------
+  // R1b, pick
+  // ---------------------------------------------------------------------
 
-      // move the read column past the previous grants
-      position = {1'b0, client_read_column[c]} + granted_reads;
-      start_column[c] = (position >= 4'(BANKS)) ? 3'(position - 4'(BANKS)) : position[2:0];
+  // A credit return in the credit input register counts as a credit here,
+  // because R1a could not see it yet. The return is then granted as soon as
+  // R1c finds it in the context.
+  logic [CLIENTS-1:0] request;
 
-      // column j of client c lies in bank (j + 3c) mod 7
-      for (int b = 0; b < BANKS; b++) begin
-        start_bank[c][b] = (start_column[c] == 3'((b + BANKS - (3 * c) % BANKS) % BANKS));
+  // take off the grants of the previous cycle
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic returning;
+      returning = |credit_add[c];
+      request[c] = 1'b0;
+      for (int x = 0; x <= GRANTS; x++) begin
+        request[c] = request[c] | (granted_hot_q[c][x] & ready_q[c][x] & (credit_ready_q[c][x] | returning));
       end
     end
   end
@@ -139,21 +163,23 @@ module fxrx_read_arbiter
   // rotating priority: requests at or above the pointer come first
   logic [CLIENTS-1:0] priority_mask_q;
   logic [CLIENTS-1:0] priority_mask_next;
+  logic [CLIENTS-1:0] after_last;
+
   logic [CLIENTS-1:0] high;
   logic [CLIENTS-1:0] low;
-  logic [CLIENTS-1:0][GRANTS-1:0] high_through;
-  logic [CLIENTS-1:0][GRANTS-1:0] low_through;
-  logic [CLIENTS-1:0][GRANTS-1:0] ahead;
-  logic [CLIENTS-1:0] after_last;
+  count_t [CLIENTS-1:0] high_through;
+  count_t [CLIENTS-1:0] low_through;
+  count_t [CLIENTS-1:0] ahead;
   count_t high_total;
   count_t low_total;
   count_t picks;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick;
+  logic [CANDIDATES-1:0][CLIENTS-1:0] pick_q;
 
   assign high = request & priority_mask_q;
   assign low = request & ~priority_mask_q;
 
-  // count the requests up to each client, in parallel prefix
+  // count requests, in parallel prefix
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       high_through[c] = {{(GRANTS-1){1'b0}}, high[c]};
@@ -171,7 +197,7 @@ module fxrx_read_arbiter
   assign low_total = low_through[CLIENTS-1];
   assign picks = count_sum(high_total, low_total);
 
-  // place each request by the requests ahead of it
+  // place each request
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       count_t high_before;
@@ -200,6 +226,7 @@ module fxrx_read_arbiter
   logic [CLIENTS-1:0] lagging_q;
   logic [CLIENTS-1:0] rescue_mask;
   logic [BANKS-1:0] rescue_banks;
+  logic [BANKS-1:0] rescue_banks_q;
   logic rescue;
   logic [2:0] rescue_wait_q;
 
@@ -210,18 +237,21 @@ module fxrx_read_arbiter
                    && ({1'b0, client_pace[c]} + (PACE_BITS + 1)'(RESCUE_WORDS) >= {1'b0, pace_limit[c]})
                    && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
                    && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS))
-                   && (grant_count[c] == '0);
+                   && granted_hot_q[c][0];
     end
   end
 
-  // pick the lowest lagging client of the previous cycle and its next banks
+  // Pick the lowest lagging client of the previous cycle and its next
+  // banks. A client granted since it was found is skipped, because it has
+  // moved past those banks and the writes held back would fall on its next
+  // words instead.
   always_comb begin
     logic found;
     found = 1'b0;
     rescue_mask = '0;
     rescue_banks = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      if (lagging_q[c] && !found) begin
+      if (lagging_q[c] && granted_hot_q[c][0] && !found) begin
         found = 1'b1;
         for (int b = 0; b < BANKS; b++) begin
           for (int w = 0; w < RESCUE_WORDS; w++) begin
@@ -236,6 +266,27 @@ module fxrx_read_arbiter
     rescue = found && (rescue_wait_q == '0);
   end
 
+  // The rescued client is picked first in the next cycle and granted two
+  // cycles after that. Its banks are held one more cycle, so that they
+  // reach the write queue when it picks the writes of that SRAM cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lagging_q <= '0;
+      rescue_banks_q <= '0;
+      read_reserve <= '0;
+      rescue_wait_q <= '0;
+    end else begin
+      lagging_q <= lagging;
+      rescue_banks_q <= rescue ? rescue_banks : '0;
+      read_reserve <= rescue_banks_q;
+      if (rescue) begin
+        rescue_wait_q <= 3'd7;
+      end else if (rescue_wait_q != '0) begin
+        rescue_wait_q <= rescue_wait_q - 1'b1;
+      end
+    end
+  end
+
   // move the pointer past the last pick, or to the rescued client
   always_comb begin
     if (rescue) begin
@@ -247,77 +298,189 @@ module fxrx_read_arbiter
     end
   end
 
-  // register the rescue
+  // register the picks and the pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lagging_q <= '0;
-      read_reserve <= '0;
-      rescue_wait_q <= '0;
+      priority_mask_q <= '1;
+      pick_q <= '0;
     end else begin
-      lagging_q <= lagging;
-      read_reserve <= rescue ? rescue_banks : '0;
-      if (rescue) begin
-        rescue_wait_q <= 3'd7;
-      end else if (rescue_wait_q != '0) begin
-        rescue_wait_q <= rescue_wait_q - 1'b1;
+      priority_mask_q <= priority_mask_next;
+      pick_q <= pick;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // R1c, candidates
+  // ---------------------------------------------------------------------
+
+  // The count is taken from the contexts of this cycle, not from the R1a
+  // flags. R2 then bypasses one cycle of grants, and the count goes up to
+  // 8 words so that R2 can take four off and still grant four.
+  logic [CLIENTS-1:0][COUNT_LIMIT-1:0] request_level;
+  logic [CLIENTS-1:0] request_fault;
+  logic [CLIENTS-1:0][BANKS-1:0] start_bank;
+  logic [CLIENTS-1:0][COUNT_LIMIT-1:0] start_later;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] start_row;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] start_next_row;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_request
+    logic running;
+    logic [REACH-1:0] pace_above;
+    logic [REACH-1:0] credits_above;
+    logic [REACH-1:0] readable_above;
+    logic [BANKS-1:0] column_hot;
+    logic wrap;
+    logic [ROW_BITS-1:0] last_row_q;
+    logic [ROW_BITS-1:0] first_after;
+    logic [ROW_BITS-1:0] row_plus_one;
+    logic [ROW_BITS-1:0] row_after;
+    logic [ROW_BITS-1:0] row_second;
+
+    assign running = (client_state[c] == STATE_RUNNING);
+
+    // compare with every level
+    always_comb begin
+      for (int x = 0; x < REACH; x++) begin
+        pace_above[x] = (x < COUNT_LIMIT) && (client_pace[c] >= PACE_BITS'(2 * x + 2));
+        credits_above[x] = (x < COUNT_LIMIT) && (client_credits[c] > CREDIT_BITS'(x));
+        readable_above[x] = (client_readable[c] > READABLE_BITS'(x));
       end
     end
+
+    // skip the previous grants
+    always_comb begin
+      for (int n = 0; n < COUNT_LIMIT; n++) begin
+        logic send_level;
+        logic read_level;
+        send_level = 1'b0;
+        read_level = 1'b0;
+        for (int g = 0; g <= GRANTS; g++) begin
+          send_level = send_level | (granted_hot_q[c][g] & pace_above[g+n] & credits_above[g+n]);
+          read_level = read_level | (granted_read_hot_q[c][g] & readable_above[g+n]);
+        end
+        request_level[c][n] = send_level & (!running | read_level);
+      end
+    end
+
+    assign request_fault[c] = !running;
+
+    // move the column past the previous reads
+    // Column j of client c lies in bank (j + 3c) mod 7.
+    always_comb begin
+      for (int j = 0; j < BANKS; j++) begin
+        column_hot[j] = (client_read_column[c] == 3'(j));
+      end
+      start_bank[c] = '0;
+      start_later[c] = '0;
+      wrap = 1'b0;
+      for (int g = 0; g <= GRANTS; g++) begin
+        for (int j = 0; j < BANKS; j++) begin
+          start_bank[c][(j + g + 3 * c) % BANKS] |= granted_read_hot_q[c][g] & column_hot[j];
+          wrap = wrap | (granted_read_hot_q[c][g] & column_hot[j] & (j + g >= BANKS));
+          for (int n = 0; n < COUNT_LIMIT; n++) begin
+            if ((j + g) % BANKS + n >= BANKS) begin
+              start_later[c][n] |= granted_read_hot_q[c][g] & column_hot[j];
+            end
+          end
+        end
+      end
+    end
+
+    // A region is written only while its client is disabled, so the last
+    // row is registered to shorten the row path, and the copy is current
+    // whenever a candidate reads.
+    always_ff @(posedge clk) begin
+      last_row_q <= region_first_row[c] + region_rows[c] - 1'b1;
+    end
+
+    // rows of this lap and the next
+    assign first_after = (region_first_row[c] == last_row_q) ? region_first_row[c] : region_first_row[c] + 1'b1;
+    assign row_plus_one = client_read_row[c] + 1'b1;
+    always_comb begin
+      if (client_read_row[c] == last_row_q) begin
+        row_after = region_first_row[c];
+        row_second = first_after;
+      end else if (row_plus_one == last_row_q) begin
+        row_after = row_plus_one;
+        row_second = region_first_row[c];
+      end else begin
+        row_after = row_plus_one;
+        row_second = client_read_row[c] + ROW_BITS'(2);
+      end
+    end
+    assign start_row[c] = wrap ? row_after : client_read_row[c];
+    assign start_next_row[c] = wrap ? row_second : row_after;
   end
 
   // candidate registers
   logic [CANDIDATES-1:0][CLIENTS-1:0] candidate_onehot_q;
   logic [CANDIDATES-1:0][CLIENT_BITS-1:0] candidate_client_q;
-  logic [CANDIDATES-1:0][3:0] candidate_count_q;
+  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_level_q;
   logic [CANDIDATES-1:0] candidate_fault_q;
   logic [CANDIDATES-1:0][EPOCH_BITS-1:0] candidate_epoch_q;
   logic [CANDIDATES-1:0][BANKS-1:0] candidate_bank_q;
-  logic [CANDIDATES-1:0][2:0] candidate_column_q;
+  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_later_q;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_row_q;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_next_row_q;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_match_q;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_follow_q;
+  logic [CANDIDATES-1:0] candidate_own_bank_q;
 
   logic [CANDIDATES-1:0][CLIENT_BITS-1:0] candidate_client;
-  logic [CANDIDATES-1:0][3:0] candidate_count;
+  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_level;
   logic [CANDIDATES-1:0] candidate_fault;
   logic [CANDIDATES-1:0][EPOCH_BITS-1:0] candidate_epoch;
   logic [CANDIDATES-1:0][BANKS-1:0] candidate_bank;
-  logic [CANDIDATES-1:0][2:0] candidate_column;
+  logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_later;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_row;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] candidate_next_row;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_match;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_follow;
+  logic [CANDIDATES-1:0] candidate_own_bank;
 
-  // select the picked clients' requests
+  // select the picked clients
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       candidate_client[k] = '0;
-      candidate_count[k] = '0;
+      candidate_level[k] = '0;
       candidate_fault[k] = 1'b0;
       candidate_epoch[k] = '0;
       candidate_bank[k] = '0;
-      candidate_column[k] = '0;
+      candidate_later[k] = '0;
+      candidate_row[k] = '0;
+      candidate_next_row[k] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
-        candidate_client[k] |= {CLIENT_BITS{pick[k][c]}} & CLIENT_BITS'(c);
-        candidate_count[k] |= {4{pick[k][c]}} & request_count[c];
-        candidate_fault[k] |= pick[k][c] & request_fault[c];
-        candidate_epoch[k] |= {EPOCH_BITS{pick[k][c]}} & client_epoch[c];
-        candidate_bank[k] |= {BANKS{pick[k][c]}} & start_bank[c];
-        candidate_column[k] |= {3{pick[k][c]}} & start_column[c];
+        candidate_client[k] |= {CLIENT_BITS{pick_q[k][c]}} & CLIENT_BITS'(c);
+        candidate_level[k] |= {COUNT_LIMIT{pick_q[k][c]}} & request_level[c];
+        candidate_fault[k] |= pick_q[k][c] & request_fault[c];
+        candidate_epoch[k] |= {EPOCH_BITS{pick_q[k][c]}} & client_epoch[c];
+        candidate_bank[k] |= {BANKS{pick_q[k][c]}} & start_bank[c];
+        candidate_later[k] |= {COUNT_LIMIT{pick_q[k][c]}} & start_later[c];
+        candidate_row[k] |= {ROW_BITS{pick_q[k][c]}} & start_row[c];
+        candidate_next_row[k] |= {ROW_BITS{pick_q[k][c]}} & start_next_row[c];
       end
-      // Note which candidate in stage 2 now is the same client, so that
-      // stage 2 can take that candidate's grants off without a client lookup.
+      // find the R2 candidate of the same client, for the bypass
       for (int m = 0; m < CANDIDATES; m++) begin
-        candidate_match[k][m] = |(pick[k] & candidate_onehot_q[m]);
+        candidate_match[k][m] = |(pick_q[k] & candidate_onehot_q[m]);
+        candidate_follow[k][m] = candidate_match[k][m] & ~candidate_fault_q[m];
       end
+      candidate_own_bank[k] = ~|candidate_follow[k];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask_q <= '1;
       candidate_onehot_q <= '0;
-      candidate_count_q <= '0;
+      candidate_level_q <= '0;
       candidate_match_q <= '0;
+      candidate_follow_q <= '0;
+      candidate_own_bank_q <= '1;
     end else begin
-      priority_mask_q <= priority_mask_next;
-      candidate_onehot_q <= pick;
-      candidate_count_q <= candidate_count;
+      candidate_onehot_q <= pick_q;
+      candidate_level_q <= candidate_level;
       candidate_match_q <= candidate_match;
+      candidate_follow_q <= candidate_follow;
+      candidate_own_bank_q <= candidate_own_bank;
     end
   end
 
@@ -326,104 +489,67 @@ module fxrx_read_arbiter
     candidate_fault_q <= candidate_fault;
     candidate_epoch_q <= candidate_epoch;
     candidate_bank_q <= candidate_bank;
-    candidate_column_q <= candidate_column;
+    candidate_later_q <= candidate_later;
+    candidate_row_q <= candidate_row;
+    candidate_next_row_q <= candidate_next_row;
   end
 
   // ---------------------------------------------------------------------
-  // Stage 2
+  // R2, grant
   // ---------------------------------------------------------------------
 
-  // The contexts now hold the grants that stage 1 took off, so a candidate's
-  // row is read from its context. A context clears its read position one
-  // cycle after a restart, so the row is still valid when the client restarts
-  // at this edge.
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] row;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] later_row;
+  // R2 registers the bank after each reading candidate's grants. A
+  // candidate that follows it in the next cycle starts there, which keeps
+  // the bypass off the bank lookups.
+  hot_t [CANDIDATES-1:0] last_grant_hot_q;
+  hot_t [CANDIDATES-1:0] last_read_hot_q;
+  logic [CANDIDATES-1:0][BANKS-1:0] last_end_bank_q;
 
-  always_comb begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      logic [ROW_BITS-1:0] first_row;
-      logic [ROW_BITS-1:0] rows;
-      logic [ROW_BITS-1:0] last_row;
-      row[k] = '0;
-      first_row = '0;
-      rows = '0;
-      for (int c = 0; c < CLIENTS; c++) begin
-        row[k] |= {ROW_BITS{candidate_onehot_q[k][c]}} & client_read_row[c];
-        first_row |= {ROW_BITS{candidate_onehot_q[k][c]}} & region_first_row[c];
-        rows |= {ROW_BITS{candidate_onehot_q[k][c]}} & region_rows[c];
-      end
-      last_row = first_row + rows - 1'b1;
-      later_row[k] = (row[k] == last_row) ? first_row : row[k] + 1'b1;
-    end
-  end
-
-  count_t [CANDIDATES-1:0] last_grant_q;
-  count_t [CANDIDATES-1:0] last_read_q;
-
-  count_t [CANDIDATES-1:0] bypass_grant;
-  logic [CANDIDATES-1:0][GRANTS:0] bypass_grant_hot;
-  logic [CANDIDATES-1:0][GRANTS:0] bypass_read_hot;
-  count_t [CANDIDATES-1:0] need;
+  hot_t [CANDIDATES-1:0] bypass_hot;
+  hot_t [CANDIDATES-1:0] bypass_read_hot;
   logic [CANDIDATES-1:0][BANKS-1:0] first_bank;
-  logic [CANDIDATES-1:0][GRANTS-1:0][BANKS-1:0] word_bank;
+  count_t [CANDIDATES-1:0] need;
+  logic [CANDIDATES-1:0][GRANTS-1:0] word_free;
   logic [CANDIDATES-1:0][GRANTS-1:0][BANK_BITS-1:0] word_bank_number;
-  logic [CANDIDATES-1:0][GRANTS-1:0] word_written;
   logic [CANDIDATES-1:0][GRANTS-1:0] word_later;
   count_t [CANDIDATES-1:0] own_run;
 
-  // take this cycle's grants of the same client off each candidate
+  // bypass the last grants
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
-      count_t bypass_read;
-      logic [COUNT_LIMIT-1:0] count_level;
-      bypass_grant[k] = '0;
-      bypass_read = '0;
+      bypass_hot[k] = '0;
+      bypass_read_hot[k] = '0;
+      bypass_hot[k][0] = ~|candidate_match_q[k];
+      bypass_read_hot[k][0] = ~|candidate_match_q[k];
+      first_bank[k] = '0;
       for (int m = 0; m < CANDIDATES; m++) begin
-        bypass_grant[k] |= {GRANTS{candidate_match_q[k][m]}} & last_grant_q[m];
-        bypass_read |= {GRANTS{candidate_match_q[k][m]}} & last_read_q[m];
+        bypass_hot[k] |= {(GRANTS+1){candidate_match_q[k][m]}} & last_grant_hot_q[m];
+        bypass_read_hot[k] |= {(GRANTS+1){candidate_match_q[k][m]}} & last_read_hot_q[m];
+        first_bank[k] |= {BANKS{candidate_follow_q[k][m]}} & last_end_bank_q[m];
       end
-      bypass_grant_hot[k] = count_onehot(bypass_grant[k]);
-      bypass_read_hot[k] = count_onehot(bypass_read);
+      first_bank[k] |= {BANKS{candidate_own_bank_q[k]}} & candidate_bank_q[k];
 
-      // words still wanted
-      for (int j = 0; j < COUNT_LIMIT; j++) begin
-        count_level[j] = (candidate_count_q[k] > 4'(j));
-      end
+      // next words
       for (int j = 0; j < GRANTS; j++) begin
         need[k][j] = 1'b0;
+        word_later[k][j] = 1'b0;
         for (int i = 0; i <= GRANTS; i++) begin
-          if (i + j < COUNT_LIMIT) begin
-            need[k][j] = need[k][j] | (bypass_grant_hot[k][i] & count_level[i+j]);
-          end
+          need[k][j] = need[k][j] | (bypass_hot[k][i] & candidate_level_q[k][i+j]);
+          word_later[k][j] = word_later[k][j] | (bypass_read_hot[k][i] & candidate_later_q[k][i+j]);
         end
-      end
-
-      // banks and rows of the next words
-      for (int b = 0; b < BANKS; b++) begin
-        first_bank[k][b] = 1'b0;
-        for (int i = 0; i <= GRANTS; i++) begin
-          first_bank[k][b] = first_bank[k][b] | (bypass_read_hot[k][i] & candidate_bank_q[k][(b + 2 * BANKS - i) % BANKS]);
-        end
-      end
-      for (int w = 0; w < GRANTS; w++) begin
-        word_bank_number[k][w] = '0;
+        word_free[k][j] = 1'b1;
+        word_bank_number[k][j] = '0;
         for (int b = 0; b < BANKS; b++) begin
-          word_bank[k][w][b] = first_bank[k][(b + BANKS - w) % BANKS];
-          word_bank_number[k][w] |= {BANK_BITS{word_bank[k][w][b]}} & BANK_BITS'(b);
-        end
-        word_written[k][w] = |(word_bank[k][w] & write_mask);
-        word_later[k][w] = 1'b0;
-        for (int i = 0; i <= GRANTS; i++) begin
-          word_later[k][w] = word_later[k][w] | (bypass_read_hot[k][i] & ({1'b0, candidate_column_q[k]} + 4'(i + w) >= 4'(BANKS)));
+          word_free[k][j] = word_free[k][j] & ~(first_bank[k][(b + BANKS - j) % BANKS] & write_mask[b]);
+          word_bank_number[k][j] |= {BANK_BITS{first_bank[k][(b + BANKS - j) % BANKS]}} & BANK_BITS'(b);
         end
       end
 
-      // longest run on its own: words wanted, banks not written
+      // longest run on its own
       for (int j = 0; j < GRANTS; j++) begin
         own_run[k][j] = need[k][j];
         for (int w = 0; w <= j; w++) begin
-          own_run[k][j] = own_run[k][j] & (candidate_fault_q[k] | ~word_written[k][w]);
+          own_run[k][j] = own_run[k][j] & (candidate_fault_q[k] | word_free[k][w]);
         end
       end
     end
@@ -461,8 +587,8 @@ module fxrx_read_arbiter
   end
 
   // Candidate k's grant is worked out for every grant count of the earlier
-  // candidates and selected once those are known, so that the four
-  // candidates do not form a serial chain.
+  // candidates. The path that the earlier grants take then selects it in
+  // one step, so that the four candidates do not form a serial chain.
   count_t [GRANTS:0] second_choice;
   count_t [GRANTS:0][GRANTS:0] third_choice;
   count_t [GRANTS:0][GRANTS:0][GRANTS:0] fourth_choice;
@@ -500,89 +626,92 @@ module fxrx_read_arbiter
     end
   end
 
+  // path3[a][b][e]: the first three candidates are granted a, b and e words
   count_t [CANDIDATES-1:0] granted;
-  logic [CANDIDATES-2:0][GRANTS:0] granted_hot;
-  count_t [GRANTS:0] third_after_first;
-  count_t [GRANTS:0][GRANTS:0] fourth_after_first;
-  count_t [GRANTS:0] fourth_after_second;
+  hot_t [CANDIDATES-1:0] granted_hot;
+  logic [GRANTS:0][GRANTS:0] path2;
+  logic [GRANTS:0][GRANTS:0][GRANTS:0] path3;
 
   // select the grants in candidate order
   always_comb begin
+    granted = '0;
+    granted_hot = '0;
+    path2 = '0;
+    path3 = '0;
     granted[0] = own_run[0];
-    granted_hot[0] = count_onehot(granted[0]);
-
-    granted[1] = '0;
-    third_after_first = '0;
-    fourth_after_first = '0;
+    granted_hot[0] = count_onehot(own_run[0]);
     for (int a = 0; a <= GRANTS; a++) begin
+      hot_t second_hot;
+      second_hot = count_onehot(second_choice[a]);
       granted[1] |= {GRANTS{granted_hot[0][a]}} & second_choice[a];
-      for (int b = 0; b <= GRANTS; b++) begin
-        third_after_first[b] |= {GRANTS{granted_hot[0][a]}} & third_choice[a][b];
-        for (int e = 0; e <= GRANTS; e++) begin
-          fourth_after_first[b][e] |= {GRANTS{granted_hot[0][a]}} & fourth_choice[a][b][e];
+      granted_hot[1] |= {(GRANTS+1){granted_hot[0][a]}} & second_hot;
+      for (int b = 0; a + b <= GRANTS; b++) begin
+        hot_t third_hot;
+        path2[a][b] = granted_hot[0][a] & second_hot[b];
+        third_hot = count_onehot(third_choice[a][b]);
+        granted[2] |= {GRANTS{path2[a][b]}} & third_choice[a][b];
+        granted_hot[2] |= {(GRANTS+1){path2[a][b]}} & third_hot;
+        for (int e = 0; a + b + e <= GRANTS; e++) begin
+          path3[a][b][e] = path2[a][b] & third_hot[e];
+          granted[3] |= {GRANTS{path3[a][b][e]}} & fourth_choice[a][b][e];
+          granted_hot[3] |= {(GRANTS+1){path3[a][b][e]}} & count_onehot(fourth_choice[a][b][e]);
         end
       end
     end
-    granted_hot[1] = count_onehot(granted[1]);
-
-    granted[2] = '0;
-    fourth_after_second = '0;
-    for (int b = 0; b <= GRANTS; b++) begin
-      granted[2] |= {GRANTS{granted_hot[1][b]}} & third_after_first[b];
-      for (int e = 0; e <= GRANTS; e++) begin
-        fourth_after_second[e] |= {GRANTS{granted_hot[1][b]}} & fourth_after_first[b][e];
-      end
-    end
-    granted_hot[2] = count_onehot(granted[2]);
-
-    granted[3] = '0;
-    for (int e = 0; e <= GRANTS; e++) begin
-      granted[3] |= {GRANTS{granted_hot[2][e]}} & fourth_after_second[e];
-    end
   end
 
-  // place the grants in pair slots, in candidate order
-  count_t second_base;
-  count_t third_base;
-  count_t grant_total;
-  logic [CANDIDATES-1:0][GRANTS:0] slot_base_hot;
+  // Grants fill the pair slots in candidate order, so each path fixes the
+  // owner of every slot. Slots past the last grant are not valid, and
+  // their contents do not matter.
   logic [GRANTS-1:0] slot_valid;
   logic [GRANTS-1:0][CLIENT_BITS-1:0] slot_client;
   logic [GRANTS-1:0] slot_fault;
   logic [GRANTS-1:0][BANK_BITS-1:0] slot_bank;
   logic [GRANTS-1:0][ROW_BITS-1:0] slot_row;
-
-  assign second_base = count_sum(granted[0], granted[1]);
-  assign third_base = count_sum(second_base, granted[2]);
-  assign grant_total = count_sum(third_base, granted[3]);
-  assign slot_base_hot[0] = count_onehot('0);
-  assign slot_base_hot[1] = count_onehot(granted[0]);
-  assign slot_base_hot[2] = count_onehot(second_base);
-  assign slot_base_hot[3] = count_onehot(third_base);
+  logic [CANDIDATES-1:0][GRANTS-1:0][ROW_BITS-1:0] word_row;
 
   always_comb begin
-    for (int s = 0; s < GRANTS; s++) begin
-      slot_valid[s] = grant_total[s];
-      slot_client[s] = '0;
-      slot_fault[s] = 1'b0;
-      slot_bank[s] = '0;
-      slot_row[s] = '0;
-      for (int k = 0; k < CANDIDATES; k++) begin
-        logic owner;
-        logic owner_later;
-        owner = 1'b0;
-        owner_later = 1'b0;
-        for (int a = 0; a <= s; a++) begin
-          logic word_owner;
-          word_owner = slot_base_hot[k][a] & granted[k][s-a];
-          owner = owner | word_owner;
-          owner_later = owner_later | (word_owner & word_later[k][s-a]);
-          slot_bank[s] |= {BANK_BITS{word_owner}} & word_bank_number[k][s-a];
+    for (int k = 0; k < CANDIDATES; k++) begin
+      for (int w = 0; w < GRANTS; w++) begin
+        word_row[k][w] = word_later[k][w] ? candidate_next_row_q[k] : candidate_row_q[k];
+      end
+    end
+  end
+
+  always_comb begin
+    slot_valid = '0;
+    slot_client = '0;
+    slot_fault = '0;
+    slot_bank = '0;
+    slot_row = '0;
+    for (int a = 0; a <= GRANTS; a++) begin
+      for (int b = 0; a + b <= GRANTS; b++) begin
+        for (int e = 0; a + b + e <= GRANTS; e++) begin
+          for (int s = 0; s < GRANTS; s++) begin
+            int k;
+            int w;
+            logic taken;
+            if (s < a) begin
+              k = 0;
+              w = s;
+            end else if (s < a + b) begin
+              k = 1;
+              w = s - a;
+            end else if (s < a + b + e) begin
+              k = 2;
+              w = s - a - b;
+            end else begin
+              k = 3;
+              w = s - a - b - e;
+            end
+            taken = path3[a][b][e] & ((k < 3) ? 1'b1 : fourth_choice[a][b][e][w]);
+            slot_valid[s] = slot_valid[s] | taken;
+            slot_client[s] |= {CLIENT_BITS{path3[a][b][e]}} & candidate_client_q[k];
+            slot_fault[s] = slot_fault[s] | (path3[a][b][e] & candidate_fault_q[k]);
+            slot_bank[s] |= {BANK_BITS{path3[a][b][e]}} & word_bank_number[k][w];
+            slot_row[s] |= {ROW_BITS{path3[a][b][e]}} & word_row[k][w];
+          end
         end
-        slot_client[s] |= {CLIENT_BITS{owner}} & candidate_client_q[k];
-        slot_fault[s] |= owner & candidate_fault_q[k];
-        slot_row[s] |= {ROW_BITS{owner & ~owner_later}} & row[k];
-        slot_row[s] |= {ROW_BITS{owner_later}} & later_row[k];
       end
     end
   end
@@ -591,16 +720,26 @@ module fxrx_read_arbiter
   logic [CLIENTS-1:0][GRANT_COUNT_BITS-1:0] count_next;
   logic [CLIENTS-1:0][GRANT_COUNT_BITS-1:0] read_count_next;
   logic [CLIENTS-1:0][EPOCH_BITS-1:0] epoch_next;
+  logic [CLIENTS-1:0][GRANTS:0] count_hot_next;
+  logic [CLIENTS-1:0][GRANTS:0] read_hot_next;
 
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       count_next[c] = '0;
       read_count_next[c] = '0;
       epoch_next[c] = '0;
+      count_hot_next[c] = '0;
+      read_hot_next[c] = '0;
+      count_hot_next[c][0] = 1'b1;
+      read_hot_next[c][0] = 1'b1;
       for (int k = 0; k < CANDIDATES; k++) begin
         count_next[c] |= {GRANT_COUNT_BITS{candidate_onehot_q[k][c]}} & count_binary(granted[k]);
         read_count_next[c] |= {GRANT_COUNT_BITS{candidate_onehot_q[k][c] & ~candidate_fault_q[k]}} & count_binary(granted[k]);
         epoch_next[c] |= {EPOCH_BITS{candidate_onehot_q[k][c]}} & candidate_epoch_q[k];
+        count_hot_next[c][GRANTS:1] |= {GRANTS{candidate_onehot_q[k][c]}} & granted_hot[k][GRANTS:1];
+        read_hot_next[c][GRANTS:1] |= {GRANTS{candidate_onehot_q[k][c] & ~candidate_fault_q[k]}} & granted_hot[k][GRANTS:1];
+        count_hot_next[c][0] = count_hot_next[c][0] & ~(candidate_onehot_q[k][c] & ~granted_hot[k][0]);
+        read_hot_next[c][0] = read_hot_next[c][0] & ~(candidate_onehot_q[k][c] & ~candidate_fault_q[k] & ~granted_hot[k][0]);
       end
     end
   end
@@ -612,16 +751,34 @@ module fxrx_read_arbiter
       grant_count <= '0;
       grant_read_count <= '0;
       grant_epoch <= '0;
-      last_grant_q <= '0;
-      last_read_q <= '0;
+      granted_hot_q <= {CLIENTS{hot_t'(1)}};
+      granted_read_hot_q <= {CLIENTS{hot_t'(1)}};
+      last_grant_hot_q <= {CANDIDATES{hot_t'(1)}};
+      last_read_hot_q <= {CANDIDATES{hot_t'(1)}};
     end else begin
       grant_valid <= slot_valid;
       grant_count <= count_next;
       grant_read_count <= read_count_next;
       grant_epoch <= epoch_next;
+      granted_hot_q <= count_hot_next;
+      granted_read_hot_q <= read_hot_next;
+      last_grant_hot_q <= granted_hot;
       for (int k = 0; k < CANDIDATES; k++) begin
-        last_grant_q[k] <= granted[k];
-        last_read_q[k] <= candidate_fault_q[k] ? '0 : granted[k];
+        last_read_hot_q[k] <= candidate_fault_q[k] ? hot_t'(1) : granted_hot[k];
+      end
+    end
+  end
+
+  // bank after the grants
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      last_end_bank_q[k] <= '0;
+      for (int i = 0; i <= GRANTS; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (granted_hot[k][i]) begin
+            last_end_bank_q[k][(b + i) % BANKS] <= first_bank[k][b];
+          end
+        end
       end
     end
   end

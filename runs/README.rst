@@ -139,6 +139,33 @@ own reports. A dash means the stage was not reached.
      - -
      - 29 of 30, 18 of 20 caught
      - this page
+   * - Placement with the four-stage arbiter
+     - four-stage arbiter commit
+     - placement, repair (3_6)
+     - -3.7
+     - -0.004
+     - met
+     - -
+     - -
+     - 174,267 cells at synthesis, 176,262 placed, SLVT 18.4%
+     - 2026-12-24_placement_arbiter.rst
+   * - Fourth mutants
+     - four-stage arbiter commit
+     - RTL bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 30, 18 of 20 caught
+     - this page
+
+The fourth mutant run, on the commit that brings in the four-stage read
+arbiter, draws a new set and leaves 19 (below) and two new survivors in
+the full set: 29, the ``active`` term of client 2's overflow flag stuck
+at 0, and 31, the epoch compare of the write queue's ``lane_current``
+stuck at 0. In the control set 95 and 109 survive again. None of the four
+is analysed yet, and each needs a better test.
 
 The third mutant run (``6b5dac0``) leaves three survivors: 19, a clock
 inverted at a configuration clock gate, which moves a register write by

@@ -14,8 +14,8 @@ const
   PACE_MAX: 2;
   PACE_STEP: 2;
 
-  -- The stage 1 count saturates at two cycles of grants, because stage 2
-  -- subtracts up to one cycle of grants from it before granting.
+  -- The R1c count saturates at two cycles of grants, because R2 subtracts
+  -- up to one cycle of grants from it before granting.
   REQUEST_LIMIT: 4;
 
   -- Client 0 can fault when FAULT_CLIENTS is 1. The progress run sets it
@@ -29,11 +29,11 @@ const
   ACTIVE_CLIENTS: 2;
 
   -- Planted rule errors, 0 for the design:
-  -- 1 stage 2 without the bypass
-  -- 2 grant register and stage 1 register not flushed on a fault
-  -- 3 stage 1 count saturated at one cycle of grants
+  -- 1 R2 without the bypass
+  -- 2 grant, pick and candidate registers not flushed on a fault
+  -- 3 R1c count saturated at one cycle of grants
   -- 4 written mark wins over the fault clear in one edge
-  -- 5 stage 1 without the subtraction of the previous grants
+  -- 5 R1c without the subtraction of the previous grants
   -- 6 a client requests only with two readable words
   PLANTED: 0;
 
@@ -44,6 +44,7 @@ type
   fill_t: 0..REGION;
   grant_t: 0..GRANTS;
   request_t: 0..REQUEST_LIMIT;
+  available_t: 0..GRANTS+1;
   epoch_t: 0..EPOCHS-1;
   pace_t: 0..PACE_MAX;
   level_t: -8..8;
@@ -79,6 +80,8 @@ var
   queue_count: 0..QUEUE_DEPTH;
   bank_pointer: bank_t;
   picked: array [0..WRITE_PORTS-1] of entry_t;
+  available: array [client_t] of available_t;
+  picks: array [0..CLIENTS-1] of client_t;
   candidates: array [0..CLIENTS-1] of candidate_t;
   client_pointer: client_t;
   granted: array [client_t] of grant_t;
@@ -163,6 +166,8 @@ var
   pace_free: level_t;
   ready: level_t;
   next_candidates: array [0..CLIENTS-1] of candidate_t;
+  next_available: array [client_t] of available_t;
+  next_picks: array [0..CLIENTS-1] of client_t;
   next_picked: array [0..WRITE_PORTS-1] of entry_t;
   ports: 0..WRITE_PORTS;
   taken: array [0..QUEUE_DEPTH-1] of boolean;
@@ -216,7 +221,7 @@ begin
     endif;
   end;
 
-  -- stage 2: grant runs on free banks
+  -- R2: grant runs on free banks
   total := 0;
   for i: client_t do grants[i] := 0; end;
   for i: 0..CLIENTS-1 do
@@ -256,34 +261,67 @@ begin
     endif;
   end;
 
-  -- stage 1: request counts less the previous grants
+  -- R1c: request counts of the picked clients less the previous grants
   for i: 0..CLIENTS-1 do undefine next_candidates[i]; end;
   n := 0;
   for j: 0..CLIENTS-1 do
-    c := (client_pointer + j) % CLIENTS;
-    if context[c].state = running then
-      pace_free := context[c].pace;
-      ready := readable(c);
-      if PLANTED != 5 then
-        pace_free := pace_free - granted[c];
-        if granted_live[c] then
-          ready := ready - granted[c];
+    if !isundefined(picks[j]) then
+      c := picks[j];
+      if context[c].state = running then
+        pace_free := context[c].pace;
+        ready := readable(c);
+        if PLANTED != 5 then
+          pace_free := pace_free - granted[c];
+          if granted_live[c] then
+            ready := ready - granted[c];
+          endif;
         endif;
-      endif;
-      count := smaller(smaller(pace_free, ready), (PLANTED = 3 ? GRANTS : REQUEST_LIMIT));
-      if PLANTED = 6 & ready < 2 then
-        count := 0;
-      endif;
-      if count > 0 then
-        next_candidates[n].client := c;
-        next_candidates[n].count := count;
-        n := n + 1;
+        count := smaller(smaller(pace_free, ready), (PLANTED = 3 ? GRANTS : REQUEST_LIMIT));
+        if PLANTED = 6 & ready < 2 then
+          count := 0;
+        endif;
+        if count > 0 then
+          next_candidates[n].client := c;
+          next_candidates[n].count := count;
+          n := n + 1;
+        endif;
       endif;
     endif;
   end;
+
+  -- R1b: pick the clients whose flags exceed the previous grants
+  for i: 0..CLIENTS-1 do undefine next_picks[i]; end;
+  n := 0;
+  for j: 0..CLIENTS-1 do
+    c := (client_pointer + j) % CLIENTS;
+    if available[c] > granted[c] then
+      next_picks[n] := c;
+      n := n + 1;
+    endif;
+  end;
   if n > 0 then
-    client_pointer := (next_candidates[0].client + 1) % CLIENTS;
+    client_pointer := (next_picks[0] + 1) % CLIENTS;
   endif;
+
+  -- R1a: flags of the next cycle, with this cycle's pace added
+  for i: client_t do
+    next_available[i] := 0;
+    if context[i].state = running then
+      if i < PACED_CLIENTS then
+        pace_free := context[i].pace - granted[i] + add[i];
+      else
+        pace_free := PACE_MAX;
+      endif;
+      ready := readable(i);
+      if granted_live[i] then
+        ready := ready - granted[i];
+      endif;
+      count := smaller(smaller(pace_free, ready), GRANTS + 1);
+      if count > 0 then
+        next_available[i] := count;
+      endif;
+    endif;
+  end;
 
   -- pick writes for the next SRAM cycle
   for i: 0..QUEUE_DEPTH-1 do taken[i] := false; end;
@@ -429,12 +467,30 @@ begin
       endif;
     endif;
   end;
-  -- close gaps left by a flushed candidate
+  for i: 0..CLIENTS-1 do
+    if !isundefined(next_picks[i]) then
+      if fault[next_picks[i]] & PLANTED != 2 then
+        undefine next_picks[i];
+      endif;
+    endif;
+  end;
+  for i: client_t do
+    if fault[i] then
+      next_available[i] := 0;
+    endif;
+  end;
+  -- close gaps left by a flushed candidate or pick
   if isundefined(next_candidates[0].client) & !isundefined(next_candidates[1].client) then
     next_candidates[0] := next_candidates[1];
     undefine next_candidates[1];
   endif;
+  if isundefined(next_picks[0]) & !isundefined(next_picks[1]) then
+    next_picks[0] := next_picks[1];
+    undefine next_picks[1];
+  endif;
   candidates := next_candidates;
+  available := next_available;
+  picks := next_picks;
   picked := next_picked;
 end;
 end;
@@ -469,6 +525,8 @@ begin
   bank_pointer := 0;
   undefine picked;
   undefine candidates;
+  undefine picks;
+  for c: client_t do available[c] := 0; end;
   client_pointer := 0;
   for c: client_t do for p: offset_t do stored[c][p] := false; end; end;
   back_to_back := false;

@@ -21,32 +21,36 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 The design is not signed off. The full RTL, its testbench, the ordering
 models and the flow through placement with timing repair run at the real
-clock of 0.8 ns. The clock tree, routing and the full sign-off run are
-not in the committed flow yet. After placement and repair only the read
-arbiter misses the placed-timing target, and the cell count is more than
-three times the plan.
+clock of 0.8 ns, and placed timing is within 4 ps of it. The clock tree,
+routing and the full sign-off run are not in the committed flow yet. The
+cell count is more than three times the plan, and 2.8% over the size
+ceiling.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `02a3f49` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 5.003 | bench, `02a3f49` |
-| Bench runs | all pass | 12 of 12 | bench, `6b5dac0` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 90% | mutants, `6b5dac0` |
-| Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL before the queue and context changes |
-| Cells | about 50,000 planned | 165,902 after synthesis | placement after the RTL pass, `02a3f49` |
-| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -87.7 ps, TNS -4.27 ns after placement and repair, ideal clock (open: read arbiter) | placement after the RTL pass, `02a3f49` |
-| Utilization at first placement | 48% | 47.38% | die for 2.8% growth, `1a82920` |
-| SLVT share | at most 28% | 18.6% at global placement, 19.6% after repair | `1a82920`, `02a3f49` |
-| Scan chains | 16, balanced within 10% | 16 of 1,603 to 1,604 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | `1a82920`, `5a3fb02` |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, four-stage arbiter commit |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, four-stage arbiter commit |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | bench, four-stage arbiter commit |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | mutants, four-stage arbiter commit |
+| Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL, before the queue, context and arbiter changes |
+| Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter |
+| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter |
+| Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter |
+| Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter |
+| SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter |
+| Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | placement with the four-stage arbiter, `5a3fb02` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
 | Skew | 80 ps | not measured yet (no committed clock tree) | |
 
-The records of these runs are in [runs/](runs/README.rst). Open items
-stand in [signoff/pending](signoff/pending) with their figures. The
-timing miss is the read arbiter's first stage (a four-stage version that
-meets timing alone is not placed yet). The size miss comes from the
-pairer and the write queue, and about 17,000 of the synthesized cells are
-the mapper's buffers.
+The records of these runs are in [runs/](runs/README.rst); "the
+four-stage arbiter commit" is the commit that brings in the four-stage
+read arbiter and the record runs/2026-12-24_placement_arbiter.rst. Open
+items stand in [signoff/pending](signoff/pending) with their figures. The
+size miss comes from the write queue, the pairer, the client contexts and
+the read arbiter. Three mutants survive in the bench (an inverted clock
+at a clock gate, which zero-delay simulation cannot see, an epoch compare
+in the write queue and one client's overflow flag), and two of twenty in
+the control set, both in the pairer's count of contributed words.
 
 ## Tools
 

@@ -140,7 +140,7 @@ own reports. A dash means the stage was not reached.
      - 29 of 30, 18 of 20 caught
      - this page
    * - Placement with the four-stage arbiter
-     - four-stage arbiter commit
+     - ``8a61f02``
      - placement, repair (3_6)
      - -3.7
      - -0.004
@@ -150,7 +150,7 @@ own reports. A dash means the stage was not reached.
      - 174,267 cells at synthesis, 176,262 placed, SLVT 18.4%
      - 2026-12-24_placement_arbiter.rst
    * - Fourth mutants
-     - four-stage arbiter commit
+     - ``8a61f02``
      - RTL bench and mutants
      - -
      - -
@@ -160,7 +160,7 @@ own reports. A dash means the stage was not reached.
      - 27 of 30, 18 of 20 caught
      - this page
 
-The fourth mutant run, on the commit that brings in the four-stage read
+The fourth mutant run (``8a61f02``), on the four-stage read
 arbiter, draws a new set and leaves 19 (below) and two new survivors in
 the full set: 29, the ``active`` term of client 2's overflow flag stuck
 at 0, and 31, the epoch compare of the write queue's ``lane_current``

@@ -28,23 +28,23 @@ ceiling.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, four-stage arbiter commit |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, four-stage arbiter commit |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | bench, four-stage arbiter commit |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | mutants, four-stage arbiter commit |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `8a61f02` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, `8a61f02` |
+| Bench runs | all pass | 12 of 12 (16 of 16 items) | bench, `8a61f02` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | mutants, `8a61f02` |
 | Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL, before the queue, context and arbiter changes |
-| Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter |
-| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter |
-| Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter |
-| Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter |
-| SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter |
-| Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | placement with the four-stage arbiter, `5a3fb02` |
+| Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter, `8a61f02` |
+| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter, `8a61f02` |
+| Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter, `8a61f02` |
+| Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter, `8a61f02` |
+| SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter, `8a61f02` |
+| Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | placement `8a61f02`, scan simulation `5a3fb02` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
 | Skew | 80 ps | not measured yet (no committed clock tree) | |
 
-The records of these runs are in [runs/](runs/README.rst); "the
-four-stage arbiter commit" is the commit that brings in the four-stage
-read arbiter and the record runs/2026-12-24_placement_arbiter.rst. Open
+The records of these runs are in [runs/](runs/README.rst); commit
+`8a61f02` brings in the four-stage read arbiter, and its placement is
+recorded in runs/2026-12-24_placement_arbiter.rst. Open
 items stand in [signoff/pending](signoff/pending) with their figures. The
 size miss comes from the write queue, the pairer, the client contexts and
 the read arbiter. Three mutants survive in the bench (an inverted clock

@@ -157,15 +157,25 @@ own reports. A dash means the stage was not reached.
      - -
      - -
      - -
-     - 27 of 30, 18 of 20 caught
+     - 27 of 30, 18 of 20 caught; 29 of 30, 20 of 20 with the new checks
      - this page
 
-The fourth mutant run (``8a61f02``), on the four-stage read
-arbiter, draws a new set and leaves 19 (below) and two new survivors in
-the full set: 29, the ``active`` term of client 2's overflow flag stuck
-at 0, and 31, the epoch compare of the write queue's ``lane_current``
-stuck at 0. In the control set 95 and 109 survive again. None of the four
-is analysed yet, and each needs a better test.
+The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
+draws a new set and leaves 19 (below) and two new survivors in the full
+set: 29, the ``active`` term of client 2's overflow flag stuck at 0, and
+31, the epoch compare of the write queue's ``lane_current`` stuck at 0.
+In the control set 95 and 109 survive again. Each of the four changes one
+lane and one client (31: lane 5 and client 9, 95: lane 7 and client 4,
+109: lane 6 and client 11), and no run put those clients on the upper
+lanes. The testbench now packs three calendar rounds on lanes 3 to 7
+during the virus run's warm-up, packs the stalled remote-fault client's
+blocks there in the ppm run, and overflows client 2 in the fault run.
+Each mutant, applied by hand with assertions off, fails its run (31: 1137
+scoreboard errors, 109: 1235, 95: 20, 29: ``CLIENT_FAULTS[2]`` reads
+0x00010000 for 0x00010001), and the mutant run on the same RTL then
+catches 29 of 30 (96.7%) and 20 of 20 in control, with only 19 left.
+Overflow is still checked on clients 2 and those of the earlier fault
+steps only, so an overflow mutant drawn on another client could survive.
 
 The third mutant run (``6b5dac0``) leaves three survivors: 19, a clock
 inverted at a configuration clock gate, which moves a register write by

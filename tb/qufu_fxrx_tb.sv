@@ -396,7 +396,16 @@ module qufu_fxrx_tb;
       enable_client(c);
     end
     note("all clients enabled, warming up");
-    cycles(800);
+    cycles(400);
+
+    // Pack three rounds on lanes 3 to 7. Every client then completes words
+    // and keeps half-words on each of the upper lanes, and a word lost there
+    // stalls its client in the steady window.
+    note("three rounds packed on the upper lanes");
+    u_lanes.pack_high = 1'b1;
+    cycles(48);
+    u_lanes.pack_high = 1'b0;
+    cycles(352);
 
     // Measure the steady window
     start_ns = $realtime;
@@ -1078,10 +1087,13 @@ module qufu_fxrx_tb;
     check(u_score.model[SLOW_FAULT].inserted > 0, "the slow remote-fault client had no idle inserted");
 
     // Repeated ordered sets are deleted at the high threshold, so a stall on
-    // the fast remote-fault client must leave its fill there
-    note("withholding credits of the fast remote-fault client");
+    // the fast remote-fault client must leave its fill there. Its blocks are
+    // packed on lanes 3 to 7 meanwhile, so that it deletes on each of them.
+    note("withholding credits of the fast remote-fault client, blocks on the upper lanes");
     u_credits.set_policy(FAST_FAULT, u_credits.POLICY_HOLD);
+    u_lanes.pack_high = 1'b1;
     cycles(400);
+    u_lanes.pack_high = 1'b0;
     read_client_status(FAST_FAULT, state, epoch, fill);
     note($sformatf("client %0d fill %0d after 400 cycles without credits", FAST_FAULT, fill));
     check(state == STATE_RUNNING && fill >= client_high[FAST_FAULT] - 1 && fill <= client_high[FAST_FAULT] + 2,
@@ -1373,6 +1385,17 @@ module qufu_fxrx_tb;
     check_clean();
     check_backlogs();
     report_clients();
+
+    // Overflow client 2 as well, on one long packet with its credits
+    // withheld. Its credits in hand last about 250 cycles, and from its low
+    // threshold it then passes 105 words within 600 more.
+    note("overflowing client 2");
+    u_lanes.set_packets(UNDERFLOW, 5000, 5000, 2, 2);
+    u_lanes.restart_stream(UNDERFLOW, 1'b1);
+    u_credits.set_policy(UNDERFLOW, u_credits.POLICY_HOLD);
+    cycles(1000);
+    expect_register(client_register(UNDERFLOW, CLIENT_FAULTS), 32'h0001_0001,
+                    "CLIENT_FAULTS[2], one underflow and one overflow");
 
     // Read back the start and fault registers of every configured client
     // after a core reset. Each of them held a written value or a fault count.

@@ -30,8 +30,8 @@ ceiling.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `8a61f02` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, `8a61f02` |
-| Bench runs | all pass | 12 of 12 (16 of 16 items) | bench, `8a61f02` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 90% | mutants, `8a61f02` |
+| Bench runs | all pass, under 40 s | 12 of 12 (16 of 16 items); 44 s while the flow ran, about 34 s alone | bench, `8a61f02` and the next commit |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants, `8a61f02` RTL with the testbench of the next commit |
 | Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL, before the queue, context and arbiter changes |
 | Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter, `8a61f02` |
 | Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter, `8a61f02` |
@@ -47,10 +47,10 @@ The records of these runs are in [runs/](runs/README.rst); commit
 recorded in runs/2026-12-24_placement_arbiter.rst. Open
 items stand in [signoff/pending](signoff/pending) with their figures. The
 size miss comes from the write queue, the pairer, the client contexts and
-the read arbiter. Three mutants survive in the bench (an inverted clock
-at a clock gate, which zero-delay simulation cannot see, an epoch compare
-in the write queue and one client's overflow flag), and two of twenty in
-the control set, both in the pairer's count of contributed words.
+the read arbiter. One mutant survives: an inverted clock at a clock gate,
+a half-cycle shift that zero-delay simulation cannot see. The bench took
+44 s for its twelve runs on a loaded machine and about 34 s alone,
+against a target of 40 s.
 
 ## Tools
 

@@ -43,6 +43,6 @@ function-checks:
 # Checks of every landing
 ci: function-checks xcheck place check-floorplan early
 
-# Full sign-off from a clean checkout
-signoff:
+# Full sign-off from a clean checkout, through the flow to GDS
+signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)

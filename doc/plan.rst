@@ -722,12 +722,26 @@ Clocks
 ------
 
 ``core_clk`` enters at the middle of the south edge. The tree is built
-with clock wires estimated on M5. SRAM clock pins are taken off the macro
-tree and hung on the register tree, because the tree builder otherwise
-clocks them well ahead of their registers. The west input registers and
-the east output and credit registers get balanced trunks: sign-off holds
-port registers within 30 ps of their mean arrival, and registers 250 um
-apart on a plain tree spread by more than that. The global skew target is
-80 ps. The clock tree is not built in this version of the flow.
+with clock wires estimated on M5. SRAM clock pins are taken off the tree
+before it is built and hung on the register tree after it, each behind a
+buffer of the same cell as its nearest leaf buffer, because the tree
+builder otherwise puts them on a macro tree of their own and clocks them
+well ahead of their registers.
+
+Clock gates. The flow splits every clock gate into gates of at most 16
+registers (ICGx4, LVT), each placed at the middle of its own registers,
+and the tree builder clocks the gates about when it clocks the registers
+(``-no_insertion_delay``). Any buffers that the builder grows behind a
+gate are then removed, so each gate drives its registers itself. A gate's
+enable is timed to the gate's clock pin, so with a subtree of two or three
+levels behind a gate of 150 registers the write queue's entry enables lost
+about 300 ps; now they lose none, and the gated registers come one gate
+delay (about 40 ps at SS) after the others. The 323 gates of the RTL
+become 1,410.
+
+The global skew target is 80 ps, and sign-off holds the port registers
+(the west input registers and the east output and credit registers)
+within 30 ps of their mean arrival. Neither is met by the tree of this
+version: see the record of the first clock tree.
 
 .. include:: ordering_model.rst

@@ -96,3 +96,38 @@ export SKIP_REPORT_METRICS = 1
 # whose hierarchy separator is / in a hierarchical netlist and . in a flat one.
 export SCAN_CHAINS  = 16
 export SCAN_EXCLUDE = u_core_reset_sync[./]* u_ring_reset_sync[./]* *sync_stage\[0\]*
+
+# Clock tree
+# The hooks take the SRAM clock pins off before the tree and hang them on
+# the register tree after it, and split every clock gate into gates of at
+# most 16 registers, which then drive their registers without a subtree.
+# The builder clocks the gates about when it clocks the registers
+# (-no_insertion_delay), so that an enable loses no subtree delay.
+export PRE_CTS_TCL       = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_GATE_SINKS  = 16
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+# LVT buffers, as the flops.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The port budgets follow the tree, so timing is repaired in POST_CTS_TCL,
+# once the SDC has been read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired at both corners to 15 ps over the SDC, for the
+# difference between the flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+# Layer adjustments are set in the hook, where the placer does not read them.
+# The stock repair after global routing is skipped: its setup repair does
+# not finish at this size, and hold was repaired after the tree with the
+# margin above.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Final report
+# M8 and M9 need a resistance for the drop analysis, and each corner reads
+# the extracted SPEF on its own.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl

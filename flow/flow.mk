@@ -1,4 +1,4 @@
-# Qufu-FXRX physical flow through global placement
+# Qufu-FXRX physical flow
 
 FLOW_MK_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT    := $(abspath $(FLOW_MK_DIR)/..)
@@ -22,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan placement-image
+.PHONY: place-repair cts grt route final gds clock-skew
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -36,6 +37,35 @@ endef
 
 define flow_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+endef
+
+define flow_place_repair
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+endef
+
+# The tree starts from the placement after timing repair, which ORFS reads
+# under the name 3_place.odb.
+define flow_cts
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+endef
+
+define flow_grt
+	$(ORFS) do-5_1_grt
+endef
+
+# Detailed routing and filler cells
+define flow_route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+define flow_final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+endef
+
+define flow_gds
+	$(ORFS) do-gds
 endef
 
 synth:
@@ -55,6 +85,57 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: | $(FLOW_RESULTS)/2_floorplan.odb
 	$(flow_place)
+
+# Resizing, detailed placement and timing repair
+place-repair: | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(flow_place_repair)
+
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(flow_place_repair)
+
+cts: | $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	$(flow_cts)
+
+$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	$(flow_cts)
+
+grt: | $(FLOW_RESULTS)/4_cts.odb
+	$(flow_grt)
+
+$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(flow_grt)
+
+# Start detailed routing only from a global route without overflow
+route: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(flow_route)
+
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(flow_route)
+
+final: | $(FLOW_RESULTS)/5_route.odb
+	$(flow_final)
+
+$(FLOW_RESULTS)/6_final.odb: | $(FLOW_RESULTS)/5_route.odb
+	$(flow_final)
+
+gds: | $(FLOW_RESULTS)/6_final.odb
+	$(flow_gds)
+
+# Check the clock skew of a saved stage, one corner a session. A stage with
+# a SPEF of its own (6_final) is read with it.
+SKEW_STAGE           ?= 4_cts
+SKEW_LIMIT_PS        ?= 80
+PORT_SPREAD_LIMIT_PS ?= 30
+SKEW_SPEF            ?= $(wildcard $(FLOW_RESULTS)/$(SKEW_STAGE).spef)
+
+clock-skew: | $(FLOW_RESULTS)/$(SKEW_STAGE).odb
+	status=0; \
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/clock_skew.tcl RUN_LOG_NAME_STEM=clock_skew_$(SKEW_STAGE)_$$corner \
+	    SKEW_CORNER=$$corner SKEW_DB=$(FLOW_RESULTS)/$(SKEW_STAGE).odb SKEW_SDC=$(FLOW_RESULTS)/$(SKEW_STAGE).sdc \
+	    SKEW_SPEF='$(SKEW_SPEF)' SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) PORT_SPREAD_LIMIT_PS=$(PORT_SPREAD_LIMIT_PS) || status=1; \
+	done; \
+	exit $$status
 
 # Write the bump feed points of the current floorplan into the sign-off settings
 bumps: | $(FLOW_RESULTS)/2_floorplan.odb

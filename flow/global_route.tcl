@@ -1,0 +1,14 @@
+# Before global routing
+
+# Limit the routing layers
+# M8 and M9 carry the bump straps only.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Reserve part of each layer for the detailed router
+# M2 also holds the rails and most pin access, so it keeps the most room.
+# These are set here and not in the floorplan, because the placer reads
+# the floorplan's adjustments and spreads cells by them.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20

@@ -80,12 +80,15 @@ Other targets:
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make mutants` | the mutant check through `signoff` |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
-| `make synth`, `make floorplan`, `make place` | the flow, each stage from the saved database of the one before |
+| `make synth`, `make floorplan`, `make place` | the flow through global placement, each stage from the saved database of the one before |
+| `make place-repair`, `make cts` | resizing and timing repair after placement; the clock tree and its timing repair |
+| `make grt`, `make route`, `make final`, `make gds` | global and detailed routing, the final report and the GDS (not yet run on this netlist) |
+| `make clock-skew` | global skew and the port registers' spread at each corner, of `SKEW_STAGE` (default `4_cts`) |
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS and the whole sign-off run |
 
 Build output goes to `build/`, which is not committed.
 

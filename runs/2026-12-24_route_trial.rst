@@ -45,6 +45,12 @@ a figure of any committed netlist.
     M6   1527069   476038   31.17%   0 /  0 /  0
     M7   1525814   171471   11.24%   0 /  0 /  0
 
+Timing at global route, with the stock tree and global-route parasitics::
+
+    slow  setup WNS   -785.1 ps  TNS    -2625.9 ns   hold WNS  -329.9 ps  TNS   -135.7 ns
+    fast  setup WNS   -415.0 ps  TNS      -14.3 ns   hold WNS  -313.4 ps  TNS   -216.3 ns
+    slow  core_clk flops 24359: latency 524.5 to 872.7 ps, mean 601.3, skew 348.1 ps
+
 The router's memory grew faster than the machine (47 GB) could hold with
 other runs beside it, so the run was stopped. A whole first pass would
 take about an hour at 6 threads. Two causes of the load were found and

@@ -159,6 +159,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 27 of 30, 18 of 20 caught; 29 of 30, 20 of 20 with the new checks
      - this page
+   * - First clock tree
+     - ``490f5b2``
+     - clock tree and repair
+     - -40.8
+     - -0.1
+     - -92.3
+     - -
+     - -
+     - 196,453 cells, skew 158.8 ps at SS
+     - 2026-12-24_clock_tree.rst
+   * - Routing trial
+     - ``ef1f35b``
+     - global route, 10% of detailed route
+     - -785
+     - -2,626
+     - -330
+     - 0
+     - -
+     - 207,494 cells, 24 GB in detailed route
+     - 2026-12-24_route_trial.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -20,19 +20,20 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off. The full RTL, its testbench, the ordering
-models and the flow through placement with timing repair run at the real
-clock of 0.8 ns, and placed timing is within 4 ps of it. The clock tree,
-routing and the full sign-off run are not in the committed flow yet. The
-cell count is more than three times the plan, and 2.8% over the size
+models and the flow through the clock tree with timing repair run at the
+real clock of 0.8 ns. Placed timing is within 4 ps of it; after the clock
+tree, setup misses by 40.8 ps, hold by 92.3 ps and the skew targets are
+missed. Routing and the full sign-off run have not run on this netlist.
+The cell count is more than three times the plan, and 2.8% over the size
 ceiling.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `8a61f02` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, `8a61f02` |
-| Bench runs | all pass, under 40 s | 12 of 12 (16 of 16 items); 44 s while the flow ran, about 34 s alone | bench, `8a61f02` and the next commit |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants, `8a61f02` RTL with the testbench of the next commit |
-| Line and branch coverage | 90% | 99.2% and 98.3% | coverage, `4434eb6` RTL, before the queue, context and arbiter changes |
+| Bench runs | all pass, under 40 s | 12 of 12 (16 of 16 items); 44 to 47 s while the flow ran, about 34 s alone | bench, `028996f` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants, `028996f` |
+| Line and branch coverage | 90% | 99.27% and 98.34% | coverage, `028996f` |
 | Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter, `8a61f02` |
 | Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter, `8a61f02` |
 | Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter, `8a61f02` |
@@ -40,7 +41,10 @@ ceiling.
 | SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter, `8a61f02` |
 | Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | placement `8a61f02`, scan simulation `5a3fb02` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
-| Skew | 80 ps | not measured yet (no committed clock tree) | |
+| Setup after the clock tree, SS | WNS 0 | -40.8 ps, TNS -0.1 ns after repair, placement parasitics | first clock tree, `490f5b2` |
+| Hold after the clock tree | 0 | -92.3 ps at SS, -69.9 ps at FF, mostly scan inputs | first clock tree, `490f5b2` |
+| Skew | 80 ps | 158.8 ps at SS, 100.0 ps at FF | first clock tree, `490f5b2` |
+| Port registers from their mean | 30 ps | 37.7 ps at SS, 31.9 ps at FF | first clock tree, `490f5b2` |
 
 The records of these runs are in [runs/](runs/README.rst); commit
 `8a61f02` brings in the four-stage read arbiter, and its placement is
@@ -100,7 +104,7 @@ Build output goes to `build/`, which is not committed.
 | `tb/` | the self-checking testbench, its reference model, and SRAM models |
 | `model/` | Murphi models of the shared buffer's ordering |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | ORFS configuration and Tcl hooks: floorplan, pins, power grid, scan, placement |
+| `flow/` | ORFS configuration and Tcl hooks: floorplan, pins, power grid, scan, placement, clock tree, routing |
 | `scripts/` | own checks and generators of the flow |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `tests/` | the four-state check, the scan shift simulation, test inputs and fixtures |

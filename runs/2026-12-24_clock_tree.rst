@@ -130,5 +130,15 @@ Open
 - Hold is not met after the repair: it stopped with RSZ-0064 at -92.3 ps
   at SS, most of it at scan inputs, where a late gated register follows
   an early register in its chain.
-- Not run on this tree: global and detailed routing, extraction, and the
-  sign-off run.
+- Global route (``make grt``) was started on this database and had not
+  finished when the work landed. Pin access took 9.4 minutes. After 30
+  rounds of rip-up the congestion reports still held 678 spots (10,067
+  after 5 rounds, 1,013 after 15, 688 after 20), 608 of them horizontal,
+  most around x = 150 to 175 um and y = 75 to 100 um at the bank band's
+  lower edge near banks 2 and 3, on nets of the read arbiter, banks 2 and
+  3, the pairer and the write queue. The router then dropped the
+  non-default rules of clock nets and began another 30 rounds. The band's
+  macros leave only M6 for horizontal wires across it, so the next floorplan
+  needs more horizontal room at the band's edges.
+- Not run on this tree: detailed routing, extraction, and the sign-off
+  run.

@@ -41,7 +41,7 @@ function-checks:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Checks of every landing
-ci: function-checks xcheck place check-floorplan early
+ci: function-checks xcheck place check-floorplan check-floorplan-negative early
 
 # Full sign-off from a clean checkout, through the flow to GDS
 signoff: gds

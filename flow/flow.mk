@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place bumps check-floorplan placement-image
+.PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
 .PHONY: place-repair cts grt route final gds clock-skew
 
 # Each stage starts again from the saved database of the stage before it,
@@ -146,6 +146,25 @@ bumps: | $(FLOW_RESULTS)/2_floorplan.odb
 check-floorplan: | $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_BUMPS=$(FLOW_ROOT)/signoff/qufu_fxrx.bumps.toml
+
+# Show that the floorplan check fails: on a copy of the placed database
+# with too many cells, too many SLVT cells and unbalanced scan chains, it
+# must fail on exactly those three targets
+DAMAGED_DB = $(FLOW_RESULTS)/3_3_place_gp_damaged.odb
+check-floorplan-negative: | $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/damage_floorplan.tcl RUN_LOG_NAME_STEM=damage_floorplan \
+	  CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb DAMAGED_DB=$(DAMAGED_DB)
+	if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_negative \
+	  CHECK_DB=$(DAMAGED_DB); then \
+	  echo "check-floorplan-negative: the check passed a damaged database"; exit 1; fi
+	log=$(FLOW_LOGS)/check_floorplan_negative.log; status=0; \
+	for item in 'FAIL  utilization ' 'FAIL  SLVT share of cells ' 'FAIL  scan chains .*more than 10% apart'; do \
+	  grep -q "^$$item" $$log || { echo "check-floorplan-negative: no line '$$item'"; status=1; }; \
+	done; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	[ "$$failed" -eq 3 ] || { echo "check-floorplan-negative: $$failed failures, expected 3"; status=1; }; \
+	[ $$status -eq 0 ] && echo "check-floorplan-negative: the check failed on the three damaged targets"; \
+	exit $$status
 
 # Draw the placement density of the placed database
 placement-image: | $(FLOW_RESULTS)/3_3_place_gp.odb

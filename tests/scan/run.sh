@@ -32,7 +32,7 @@ done
 yosys -q -l "$out/yosys.log" -p "$script write_verilog -noattr $out/cells.v"
 
 # Give the physical-only cells (taps, fill, decap) empty models
-grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$netlist" | sort -u |
+{ grep -oE "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*" "$netlist" || true; } | sort -u |
   awk '{ print "module " $1 " ();\nendmodule" }' > "$out/physical_cells.v"
 
 # Compile and shift the netlist as it is

@@ -73,7 +73,8 @@ The test command, which CI runs from a clean checkout:
 It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
-placed database, and `signoff run --early` on it. It takes about an
+placed database and its negative run on a damaged copy, and `signoff
+run --early` on it. It takes about an
 hour on 15 cores, most of it in synthesis, placement and the mutants.
 
 Other targets:
@@ -89,6 +90,7 @@ Other targets:
 | `make grt`, `make route`, `make final`, `make gds` | global and detailed routing, the final report and the GDS (not yet run on this netlist) |
 | `make clock-skew` | global skew and the port registers' spread at each corner, of `SKEW_STAGE` (default `4_cts`) |
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |
+| `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |

@@ -58,6 +58,56 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set start $end
 }
 
+# Return the source of a flop's clock: the port or the cell that the clock
+# pin reaches through buffers and clock gates
+proc clock_source { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif { [string match BUF* $master] } {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+# End each chain on a core_clk flop
+# In func and bist the ring stop's flops run on ring_clk, and a chain that
+# ended on one would carry a ring_clk signal to a scan output that the
+# constraints time on core_clk. The last core_clk flop of such a chain is
+# moved to its end.
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set cells [lindex $chain_cells $chain]
+  if { [clock_source [lindex $cells end]] eq "core_clk" } {
+    continue
+  }
+  for { set index [expr {[llength $cells] - 2}] } { $index >= 0 } { incr index -1 } {
+    if { [clock_source [lindex $cells $index]] eq "core_clk" } {
+      break
+    }
+  }
+  if { $index < 0 } {
+    utl::error FLW 954 "Scan chain $chain has no core_clk flop."
+  }
+  set last [lindex $cells $index]
+  puts "Scan chain $chain: [[lindex $cells end] getName] is not on core_clk; [$last getName] moves to the end"
+  lset chain_cells $chain [concat [lreplace $cells $index $index] [list $last]]
+}
+
 # Return the net on a port, creating it for a port that drives nothing
 proc port_net { name } {
   set block [ord::get_db_block]

@@ -7,15 +7,21 @@
 # CLOCK_GATE_SINKS registers, of the stronger CLOCK_GATE_MASTER, drives
 # its registers itself.
 # The registers are split by recursive halving along the wider side of
-# their spread, and each clone sits at the middle of its own registers.
+# their spread, also while they spread over more than CLOCK_GATE_SPAN um
+# (width plus height), and each clone sits at the middle of its own
+# registers. Without the span limit, a clone of the first tree drove ten
+# registers of one write queue entry over a long wire, with a slew of
+# 600 ps and 180 ps of wire delay at global route.
 # A clone has the same inputs as its original, so the function is the same.
 
 set ::clock_gate_sinks $::env(CLOCK_GATE_SINKS)
+set ::clock_gate_span $::env(CLOCK_GATE_SPAN)
 set ::clock_gate_master $::env(CLOCK_GATE_MASTER)
 
-# Split a list of {iterm x y} into clusters of at most the limit
-proc clock_gate_clusters { sinks limit } {
-  if { [llength $sinks] <= $limit } {
+# Split a list of {iterm x y} into clusters of at most the limit, each
+# spread over at most span (width plus height, in dbu)
+proc clock_gate_clusters { sinks limit span } {
+  if { [llength $sinks] <= 1 } {
     return [list $sinks]
   }
   set xs {}
@@ -26,11 +32,14 @@ proc clock_gate_clusters { sinks limit } {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $sinks] <= $limit && $width + $height <= $span } {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_gate_clusters [lrange $sorted 0 $half-1] $limit] \
-    [clock_gate_clusters [lrange $sorted $half end] $limit]]
+  return [concat [clock_gate_clusters [lrange $sorted 0 $half-1] $limit $span] \
+    [clock_gate_clusters [lrange $sorted $half end] $limit $span]]
 }
 
 proc clone_clock_gates { } {
@@ -61,7 +70,8 @@ proc clone_clock_gates { } {
       }
       lappend sinks [list $iterm $x $y]
     }
-    set clusters [clock_gate_clusters $sinks $::clock_gate_sinks]
+    set span [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]
+    set clusters [clock_gate_clusters $sinks $::clock_gate_sinks $span]
     set index 0
     foreach cluster $clusters {
       if { $index == 0 } {
@@ -101,8 +111,8 @@ proc clone_clock_gates { } {
       incr split
     }
   }
-  puts [format "Clock gates: %d, %d of them split into %d clones, at most %d registers a gate" \
-    [llength $gates] $split $clones $::clock_gate_sinks]
+  puts [format "Clock gates: %d, %d of them split into %d clones, at most %d registers over %s um a gate" \
+    [llength $gates] $split $clones $::clock_gate_sinks $::clock_gate_span]
 }
 
 clone_clock_gates

@@ -100,12 +100,14 @@ export SCAN_EXCLUDE = u_core_reset_sync[./]* u_ring_reset_sync[./]* *sync_stage\
 # Clock tree
 # The hooks take the SRAM clock pins off before the tree and hang them on
 # the register tree after it, and split every clock gate into gates of at
-# most 16 registers, which then drive their registers without a subtree.
+# most 16 registers within 20 um (width plus height), which then drive
+# their registers without a subtree.
 # The builder clocks the gates about when it clocks the registers
 # (-no_insertion_delay), so that an enable loses no subtree delay.
 export PRE_CTS_TCL       = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_GATE_SINKS  = 16
+export CLOCK_GATE_SPAN   = 20
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 # LVT buffers, as the flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \

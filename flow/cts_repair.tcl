@@ -42,6 +42,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 
+# Tie the supply pins of the cells that the repairs added
+global_connect
+
 # Legalize the repair buffers
 detailed_placement
 check_placement -verbose

@@ -216,7 +216,9 @@ Clocks and resets
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. Each reset must be held low for at
 least 80 ns (eight ``ring_clk`` periods, 100 ``core_clk`` periods), with
-both clocks running.
+both clocks running. The core's registers clear on clock edges, so its
+outputs are undefined at power-up until two ``core_clk`` edges have passed
+in reset.
 
 * ``core_rst_n`` alone clears the whole core: client contexts, write
   queue, arbiter, read pipeline, BIST, counters and every configuration

@@ -43,8 +43,11 @@ module fxrx_scoreboard
   longint fault_last_cycle[CLIENTS];
 
   // reset tracking
+  // The outputs are defined only once the core has been reset: until then
+  // a netlist that starts from random or all-ones state may show anything.
   int edges_in_reset = 0;
   int edges_after_release = 100;
+  bit reset_seen = 1'b0;
 
   // counts
   longint cycle = 0;
@@ -179,6 +182,7 @@ module fxrx_scoreboard
       edges_after_release = 0;
       if (edges_in_reset == 2) begin
         clear_state();
+        reset_seen = 1'b1;
       end
     end else begin
       edges_in_reset = 0;
@@ -232,7 +236,7 @@ module fxrx_scoreboard
       cycle_pairs[c] = 0;
     end
     for (int p = 0; p < PAIRS; p++) begin
-      if (out_valid[p] !== 1'b1) begin
+      if (!reset_seen || out_valid[p] !== 1'b1) begin
         continue;
       end
       pairs_out++;

@@ -179,6 +179,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 207,494 cells, 24 GB in detailed route
      - 2026-12-24_route_trial.rst
+   * - Global route of the first tree
+     - ``6f089a6``
+     - global route; detailed route stopped out of memory at 40%
+     - -154.9
+     - -35.1
+     - -260.6
+     - 0
+     - 41,072 at 40% of the first pass
+     - 196,453 cells, 2.75 m of wire, skew 365.1 ps at SS, 49 GB
+     - 2026-12-24_global_route.rst
+   * - Placement at density 0.50
+     - ``8a61f02`` netlist, ``PLACE_DENSITY=0.50``
+     - placement and repair
+     - +0.001
+     - 0.0
+     - met
+     - -
+     - -
+     - 178,493 placed cells; placer's overflow 772 against 1,347
+     - 2026-12-24_global_route.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -1,0 +1,186 @@
+Global route of the first clock tree
+====================================
+
+Global route of the first tree's database (``4_cts.odb``: netlist of
+commit ``8a61f02``, tree of commit ``490f5b2``), with the layer
+adjustments of commit ``6f089a6``: ``make grt``, 8 threads.
+
+Cause
+-----
+
+The earlier global route of this database kept a fifth of M4 to M7 (and
+0.45 of M2, 0.30 of M3) for the detailed router. After 30 rounds of
+rip-up it still had 678 congested spots, nearly all horizontal inside the
+bank band (x = 60 to 225 um, y = 75 to 160 um), and it was stopped after
+95 minutes in a second series of rounds. Inside the band M2 and M4 are
+blocked by the macros, so M6, between the macro grid's straps, is the
+only horizontal layer, and the congestion report names read data of
+banks 2 and 3 and nets of the write queue, the pairer and the read
+arbiter there (the placement has the pairer in the west region and in
+both strips, and the client contexts and the read arbiter in both
+strips, so their nets cross the band).
+
+Fix
+---
+
+M4 to M7 reach no cell pin (the macros' M4 pins lie at the channel
+edges), so the router now keeps a tenth of them instead of a fifth. M2
+and M3, where the cells' pins are, keep 0.45 and 0.30.
+
+Result
+------
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1290519        604326           46.83%             0 /  0 /  0
+    M3             2255610       1025502           45.46%             0 /  0 /  0
+    M4             2116484        919621           43.45%             0 /  0 /  0
+    M5             2186467        717855           32.83%             0 /  0 /  0
+    M6             1739971        589049           33.85%             0 /  0 /  0
+    M7             1740868        248847           14.29%             0 /  0 /  0
+    Total         11329919       4105200           36.23%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2747320 um
+
+Congested spots by round: 2,356 after 5 and 156 after 10 (10,067 and
+2,009 before the change), none at the end. Global routing took 17
+minutes and the stage 29.6 minutes, in 7.5 GB.
+
+Timing with global-route parasitics (the stage's own report, no repair
+at this stage):
+
+::
+
+    slow  setup WNS   -154.9 ps  TNS      -35.1 ns   hold WNS  -260.6 ps  TNS    -22.5 ns
+    fast  setup WNS      0.0 ps  TNS        0.0 ns   hold WNS  -229.0 ps  TNS    -37.8 ns
+    slow  core_clk flops 26186: latency 398.1 to 763.2 ps, mean 483.7, skew 365.1 ps
+    slow    port registers: 63.0 ps below and 72.8 ps above their mean of 469.4 ps
+
+After placement the tree's skew read 158.8 ps with clock wires estimated
+on M5. With the routed clock wires most flops lie between 425 and 550
+ps, and a tail of about 240 flops runs from 575 to 763 ps. The latest
+are registers of write queue entries 42 and 43: the clone
+``u_write_queue/g_entry[42].u_clock_gate/u_icg_clone9`` drives ten
+registers spread over a long wire (58 fF), with 600 ps of slew and 179
+ps of wire delay at the register. The worst hold paths (-260.6 ps) are
+scan paths out of those late registers, and the worst setup paths
+(-154.9 ps) end at the lane input's ``w1_client`` registers, which are
+clocked early. Commit ``23bd8cd`` splits the clock gates also by the
+spread of their registers (at most 20 um, width plus height); it takes
+effect at the next tree.
+
+Detailed routing was started on this database with 10 threads, as the
+first full pass that the sign-off run needs, with these timing misses
+known (``make route``). Pin access took about 8 minutes and left the
+router at 6.8 GB. The first pass then grew to 25.6 GB at 10%, 42.1 GB at
+20% and 43.5 GB at 40% (41,072 violations), and the kernel stopped it
+after 43.8 minutes at a peak of 49 GB, on a machine of 48 GB whose other
+runs had been stopped for it::
+
+    Completing 40% with 41072 violations.
+    elapsed time = 00:27:32, memory = 43477.22 (MB).
+    Command terminated by signal 9
+    Elapsed time: 43:50.93[h:]min:sec. CPU time: user 24787.21 sys 368.75 (956%). Peak memory: 48993944KB.
+
+The trial on the ``ef1f35b`` netlist had shown 24 GB at 10% with 6
+threads, so the thread count is not the cause. The router's shape
+queries hold 4.2 million M1 shapes and 7.2 million V1 cuts, nearly all
+of them the grid's M1 to M2 connections along every row.
+
+Trial: clock gates one level up the tree
+----------------------------------------
+
+On the tree before repair (``4_1_cts.odb``), each clock gate was moved
+from its leaf net to the net driving its leaf buffer, so that the gate
+stands in for that buffer's delay (1,422 gates moved, 179 leaf buffers
+left without loads removed). The skew check at SS, placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Global skew (ps)
+     - Gated flops, median (ps)
+     - Ungated flops, 90th percentile (ps)
+   * - As built
+     - 158.8
+     - 443
+     - 420
+   * - Gates one level up
+     - 137.8
+     - 440
+     - 433
+
+The gated registers came only 3 ps earlier at the median, and the
+parent nets, now loaded with the gates, made the ungated ones later, so
+the change was not taken into the flow.
+
+Trial: placement density 0.50
+-----------------------------
+
+The placement of commit ``8a61f02`` fills the north strip and the west
+region to 55 to 79% in 20 um bins and leaves the south-east corner and
+the east edge nearly empty, because the placer's target density (0.62,
+raised to 0.65 by its timing mode) lets it pack. A placement of the same
+netlist at ``PLACE_DENSITY = 0.50`` (6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global placement, the placer's estimate)
+     - Density 0.62
+     - Density 0.50
+   * - Total routing overflow
+     - 1,439 to 1,347
+     - 924 to 772
+   * - Overflowed tiles
+     - 7.05% to 6.62%
+     - 5.05% to 4.60%
+   * - Top 5% congestion
+     - 1.106 to 1.101
+     - 1.072 to 1.062
+   * - Setup WNS before repair, SS
+     - -84.9 ps (at global placement)
+     - -154.5 ps (at the start of repair)
+   * - Setup WNS after repair, SS
+     - -3.7 ps
+     - +0.001 ps, 747 hold buffers
+
+Its clock tree, with the clock gates also split by spread (3,331 clones
+from 323 gates), was started and stopped when the detailed route needed
+the memory. It has not been routed.
+
+Dry sign-off run on the tree's database
+---------------------------------------
+
+``signoff run`` with a copy of the configuration whose ``odb`` is the
+tree's database (``--only gatesim,equiv,structure,crossings,placement,macros,grid``,
+4 jobs) showed three faults before any routing:
+
+- grid: 29,528 supply pins on no net, all of cells added by the repairs
+  after the tree. The final report's own ``global_connect`` ties them in
+  the final database; commit ``23bd8cd`` also ties them after the repair.
+- crossings: scan chains 7 and 12 ended on ring stop flops, so a
+  ``ring_clk`` signal reached a scan output that the constraints time on
+  ``core_clk``. Commit ``0032b6f`` ends every chain on a ``core_clk``
+  flop; it takes effect at the next placement, so the routed database of
+  this pass still has the two chain ends.
+- gatesim: every run from random and all-ones states failed with a
+  stray output pair at the first clock edge (0.4 ns), before the core
+  had seen a reset; the rest of each run matched. Commit ``9ea6c9f``
+  makes the bench read the outputs only after the core's reset, as the
+  interface guide now states.
+
+Placement, structure, equivalence and macros passed on that database.
+
+Open
+----
+
+- Detailed routing of this database does not fit in the machine's
+  memory as the flow runs it; the GDS and the sign-off run wait for it.
+- Clock tree: the routed clock wires show the tail of late registers
+  behind spread clock gates, and the port registers spread by up to
+  72.8 ps from their mean at SS.
+- The density 0.50 placement needs its tree and a global route to be
+  judged against this one.

@@ -20,12 +20,16 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off. The full RTL, its testbench, the ordering
-models and the flow through the clock tree with timing repair run at the
-real clock of 0.8 ns. Placed timing is within 4 ps of it; after the clock
-tree, setup misses by 40.8 ps, hold by 92.3 ps and the skew targets are
-missed. Routing and the full sign-off run have not run on this netlist.
-The cell count is more than three times the plan, and 2.8% over the size
-ceiling.
+models and the flow through the clock tree, its timing repair and global
+route run at the real clock of 0.8 ns. Placed timing is within 4 ps of
+it; after the clock tree setup misses by 40.8 ps and hold by 92.3 ps,
+and with the global route's parasitics by 154.9 ps and 260.6 ps, most
+of it behind clock gates whose registers are spread out (split by spread
+since commit `23bd8cd`, not yet routed). Global route ends with no
+overflow, but detailed routing runs out of the machine's 48 GB at 40% of
+its first pass, so there is no routed layout, GDS or sign-off run yet.
+The cell count is more than three times the plan, and 2.8% over the
+size ceiling.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -39,12 +43,15 @@ ceiling.
 | Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter, `8a61f02` |
 | Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter, `8a61f02` |
 | SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter, `8a61f02` |
-| Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the `ef1f35b` placed netlist | placement `8a61f02`, scan simulation `5a3fb02` |
+| Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the tree's netlist | placement `8a61f02`, scan simulation on its tree, `aa59e61` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
 | Setup after the clock tree, SS | WNS 0 | -40.8 ps, TNS -0.1 ns after repair, placement parasitics | first clock tree, `490f5b2` |
 | Hold after the clock tree | 0 | -92.3 ps at SS, -69.9 ps at FF, mostly scan inputs | first clock tree, `490f5b2` |
 | Skew | 80 ps | 158.8 ps at SS, 100.0 ps at FF | first clock tree, `490f5b2` |
 | Port registers from their mean | 30 ps | 37.7 ps at SS, 31.9 ps at FF | first clock tree, `490f5b2` |
+| Global route overflow | 0 | 0, in 29.6 minutes | global route of the first tree, `6f089a6` |
+| Setup and hold at global route, SS | 0 | setup -154.9 ps, hold -260.6 ps; skew 365.1 ps with routed clock wires | global route of the first tree, `6f089a6` |
+| Detailed route | no violation | stopped by the kernel at 40% of its first pass, 49 GB on a 48 GB machine | global route of the first tree, `6f089a6` |
 
 The records of these runs are in [runs/](runs/README.rst); commit
 `8a61f02` brings in the four-stage read arbiter, and its placement is
@@ -74,8 +81,8 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It takes about an
-hour on 15 cores, most of it in synthesis, placement and the mutants.
+run --early` on it. It took 38 minutes on 15 cores in a clean clone at
+commit `aa4fb4f`, most of it in synthesis, placement and the mutants.
 
 Other targets:
 

@@ -55,9 +55,11 @@ define flow_grt
 	$(ORFS) do-5_1_grt
 endef
 
-# Detailed routing and filler cells
+# Detailed routing in the flow's own steps (flow/detail_route.tcl), then
+# filler cells
 define flow_route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
 define flow_final

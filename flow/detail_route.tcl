@@ -5,9 +5,10 @@
 # batch ends. On this block its first pass grew from 6.8 GB after pin
 # access to 25 GB at 10% and 49 GB at 40%, where the machine (48 GB) ran
 # out of memory, with or without the maze log. In windows of 14 cells the
-# first pass held 14.9 GB at 10%. So the passes that reroute every net
-# use windows of 14 cells, and the passes that repair violations, which
-# open windows only where violations are, keep the stock 7.
+# first pass held 14.9 GB at 10% and 23.2 GB at 20% (42 GB in the stock
+# windows). So the pass that reroutes every net uses windows of 14 cells,
+# and the passes that repair violations, which open windows only where
+# violations are, keep the stock 7.
 #
 # Each step gives the router's search-and-repair arguments:
 #   window size and offset (in global-route cells), maze iterations,
@@ -23,9 +24,10 @@ if { ![grt::have_routes] } {
 set_propagated_clock [all_clocks]
 
 set ripup_modes {DRC 0 ALL 1 NEAR_DRC 2}
+# One pass reroutes every net: at this size such a pass takes over an
+# hour, and the repair passes then work only where violations are.
 set steps {
   {14  0 3 8  0 0 0.95 ALL      1}
-  {14 -7 3 8  8 0 0.95 ALL      1}
   { 7  0 8 8 32 0 0.95 DRC      1}
   { 7 -2 8 8 32 0 0.95 DRC      1}
   { 7 -4 8 8 32 0 0.95 DRC      1}

@@ -58,6 +58,12 @@ foreach step $steps {
   if { $violations == 0 } {
     break
   }
+  # A run that is not converging is ended after its current step by
+  # creating this file; the routing so far is kept.
+  if { [file exists $::env(RESULTS_DIR)/5_2_route.stop] } {
+    puts "Route: 5_2_route.stop found, ending after step [expr {$index - 1}]"
+    break
+  }
 }
 drt::step_end
 

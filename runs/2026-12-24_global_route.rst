@@ -147,9 +147,51 @@ netlist at ``PLACE_DENSITY = 0.50`` (6 threads):
      - -3.7 ps
      - +0.001 ps, 747 hold buffers
 
-Its clock tree, with the clock gates also split by spread (3,331 clones
-from 323 gates), was started and stopped when the detailed route needed
-the memory. It has not been routed.
+Second tree: density 0.50 and clock gates split by spread
+-----------------------------------------------------------
+
+The tree of that placement, with the flow of commit ``23bd8cd`` (clock
+gates split to at most 16 registers within 20 um, width plus height):
+``make cts``, 6 threads. 323 gates became 3,654 (3,331 clones, against
+1,410 gates in the first tree); 9,829 buffers that the builder grew
+behind 2,850 gates were removed; 3,047 leaf nets. The tree took 6.5
+minutes, the setup repair 22.3 and the hold repair 11.7 (49 and 15 for
+the first tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named, placement parasitics)
+     - First tree
+     - Second tree
+   * - Setup WNS / TNS after the tree
+     - -228.4 ps / -105.5 ns
+     - -642.0 ps / -390.1 ns
+   * - Setup WNS / TNS after repair
+     - -40.8 ps / -0.1 ns
+     - -23.3 ps / -0.1 ns
+   * - Hold WNS / TNS after repair
+     - -92.3 ps / -11.4 ns
+     - -30.8 ps / -0.1 ns
+   * - Hold WNS / TNS after repair, FF
+     - -69.9 ps / -14.3 ns
+     - -24.7 ps / -0.6 ns
+   * - Flop latency, global skew
+     - 366.9 to 525.8 ps, 158.8 ps
+     - 386.5 to 472.1 ps, 85.7 ps
+   * - Global skew at FF
+     - 100.0 ps
+     - 52.4 ps
+   * - Port registers from their mean
+     - 37.7 ps
+     - 19.1 ps (limit 30)
+   * - Cells, hold buffers
+     - 196,453, 14,078
+     - 200,928, 12,917
+
+By group at SS (skew check, tree before repair): gated flops 400 to 472
+ps (median 441), ungated 386 to 440 ps (median 414); the gated registers
+still come about 27 ps after the others at the median.
 
 Dry sign-off run on the tree's database
 ---------------------------------------
@@ -182,5 +224,5 @@ Open
 - Clock tree: the routed clock wires show the tail of late registers
   behind spread clock gates, and the port registers spread by up to
   72.8 ps from their mean at SS.
-- The density 0.50 placement needs its tree and a global route to be
-  judged against this one.
+- Global skew of the second tree is 85.7 ps against 80, most of it the
+  27 ps by which gated registers follow ungated ones.

@@ -80,7 +80,12 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# Cells fill about 43% of the free core area after the placer's own
+# buffering. At a target of 0.62 the placer packed the north strip and the
+# west region to 55-79% and left the south-east empty; at 0.50 its routing
+# overflow estimate fell from 1,347 to 772, repair met timing, and the
+# first global route rounds found 10 congested spots where 2,356 had been.
+export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # The first resizing buffers scan_en, which the functional SDC holds constant.
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize.tcl

@@ -193,6 +193,30 @@ By group at SS (skew check, tree before repair): gated flops 400 to 472
 ps (median 441), ungated 386 to 440 ps (median 414); the gated registers
 still come about 27 ps after the others at the median.
 
+Global route of the second tree (``make grt``, 4 threads, adjustments of
+commit ``6f089a6``): no overflow, 10 congested spots after 5 rounds
+(2,356 for the first tree), global routing 7.5 minutes (17), 2.65 m of
+wire (2.75)::
+
+    M2             1288252        686309           53.27%             0 /  0 /  0
+    M3             2255610       1061897           47.08%             0 /  0 /  0
+    M4             2116484        955928           45.17%             0 /  0 /  0
+    M5             2186467        491253           22.47%             0 /  0 /  0
+    M6             1739971        574946           33.04%             0 /  0 /  0
+    M7             1740868        104097            5.98%             0 /  0 /  0
+    Total         11327652       3874430           34.20%             0 /  0 /  0
+    slow  setup WNS    -99.6 ps  TNS      -26.0 ns   hold WNS   -37.4 ps  TNS     -0.2 ns
+    fast  setup WNS      0.0 ps  TNS        0.0 ns   hold WNS   -33.5 ps  TNS     -1.1 ns
+    slow  core_clk flops 26186: latency 408.1 to 509.4 ps, mean 460.6, skew 101.3 ps
+    slow    port registers: 31.7 ps below and 34.5 ps above their mean of 455.8 ps
+    fast  core_clk flops 26186: latency 242.9 to 319.7 ps, mean 277.1, skew 76.8 ps
+    fast    port registers: 24.4 ps below and 31.0 ps above their mean of 277.1 ps
+
+Against the first tree at the same stage: setup -99.6 ps against -154.9,
+hold -37.4 ps against -260.6, skew 101.3 ps against 365.1, port
+registers 34.5 ps from their mean against 72.8 (limit 30). Commit
+``2d99a16`` makes 0.50 the flow's placement density.
+
 Dry sign-off run on the tree's database
 ---------------------------------------
 
@@ -224,5 +248,9 @@ Open
 - Clock tree: the routed clock wires show the tail of late registers
   behind spread clock gates, and the port registers spread by up to
   72.8 ps from their mean at SS.
-- Global skew of the second tree is 85.7 ps against 80, most of it the
-  27 ps by which gated registers follow ungated ones.
+- Global skew of the second tree is 85.7 ps against 80 after the tree
+  and 101.3 ps with the global route's clock wires, most of it the 27 ps
+  by which gated registers follow ungated ones; the port registers' 34.5
+  ps from their mean at global route misses 30, and there are no
+  balanced trunks for them yet.
+- Setup at global route (-99.6 ps) is not repaired at that stage.

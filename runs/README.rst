@@ -189,6 +189,16 @@ own reports. A dash means the stage was not reached.
      - 41,072 at 40% of the first pass
      - 196,453 cells, 2.75 m of wire, skew 365.1 ps at SS, 49 GB
      - 2026-12-24_global_route.rst
+   * - Second tree and global route, density 0.50
+     - ``2d99a16``
+     - global route
+     - -99.6
+     - -26.0
+     - -37.4
+     - 0
+     - -
+     - 200,928 cells, 2.65 m of wire, skew 101.3 ps at SS
+     - 2026-12-24_global_route.rst
    * - Placement at density 0.50
      - ``8a61f02`` netlist, ``PLACE_DENSITY=0.50``
      - placement and repair

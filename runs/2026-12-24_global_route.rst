@@ -151,7 +151,11 @@ Second tree: density 0.50 and clock gates split by spread
 -----------------------------------------------------------
 
 The tree of that placement, with the flow of commit ``23bd8cd`` (clock
-gates split to at most 16 registers within 20 um, width plus height):
+gates split to at most 16 registers within 20 um, width plus height).
+The placement itself ran with the flow of commit ``aa59e61`` and
+``PLACE_DENSITY=0.50`` on the command line, before commit ``0032b6f``
+moved core_clk flops to the chain ends, so two of its chains still end
+on ring stop flops:
 ``make cts``, 6 threads. 323 gates became 3,654 (3,331 clones, against
 1,410 gates in the first tree); 9,829 buffers that the builder grew
 behind 2,850 gates were removed; 3,047 leaf nets. The tree took 6.5

@@ -21,15 +21,16 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 The design is not signed off. The full RTL, its testbench, the ordering
 models and the flow through the clock tree, its timing repair and global
-route run at the real clock of 0.8 ns. Placed timing is within 4 ps of
-it; after the clock tree setup misses by 40.8 ps and hold by 92.3 ps,
-and with the global route's parasitics by 154.9 ps and 260.6 ps, most
-of it behind clock gates whose registers are spread out (split by spread
-since commit `23bd8cd`, not yet routed). Global route ends with no
-overflow, but detailed routing runs out of the machine's 48 GB at 40% of
-its first pass, so there is no routed layout, GDS or sign-off run yet.
-The cell count is more than three times the plan, and 2.8% over the
-size ceiling.
+route run at the real clock of 0.8 ns. With the placement density of
+0.50 and clock gates split by the spread of their registers (commits
+`23bd8cd` and `2d99a16`), placed timing meets after repair; after the clock tree setup
+misses by 23.3 ps and hold by 30.8 ps, and with the global route's
+parasitics by 99.6 ps and 37.4 ps (no repair at that stage yet). Global
+route ends with no overflow. Detailed routing of the first tree ran out
+of the machine's 48 GB in the stock router steps, so the flow now routes
+in steps of its own with wider windows for the pass that reroutes every
+net; no routed layout, GDS or sign-off run exists yet. The cell count is
+more than three times the plan, and 2.8% over the size ceiling.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -39,19 +40,19 @@ size ceiling.
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% | mutants, `028996f` |
 | Line and branch coverage | 90% | 99.27% and 98.34% | coverage, `028996f` |
 | Cells | about 50,000 planned, ceiling 150,000 | 174,267 after synthesis, 154,210 with buffers and ties aside | placement with the four-stage arbiter, `8a61f02` |
-| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | -3.7 ps, TNS -0.004 ns, 34 endpoints after placement and repair, ideal clock | placement with the four-stage arbiter, `8a61f02` |
+| Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | +0.001 ps after placement and repair at density 0.50, ideal clock (-3.7 ps at 0.62) | placement at density 0.50, `aa59e61` (0.62: `8a61f02`) |
 | Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter, `8a61f02` |
 | Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter, `8a61f02` |
 | SLVT share | at most 28% | 18.4% at global placement and after repair | placement with the four-stage arbiter, `8a61f02` |
 | Scan chains | 16, balanced within 10% | 16 of 1,643 to 1,644 flops; all 16 shift in simulation on the tree's netlist | placement `8a61f02`, scan simulation on its tree, `aa59e61` |
 | Static IR drop, virus | at most 2.4% | not measured yet | |
-| Setup after the clock tree, SS | WNS 0 | -40.8 ps, TNS -0.1 ns after repair, placement parasitics | first clock tree, `490f5b2` |
-| Hold after the clock tree | 0 | -92.3 ps at SS, -69.9 ps at FF, mostly scan inputs | first clock tree, `490f5b2` |
-| Skew | 80 ps | 158.8 ps at SS, 100.0 ps at FF | first clock tree, `490f5b2` |
-| Port registers from their mean | 30 ps | 37.7 ps at SS, 31.9 ps at FF | first clock tree, `490f5b2` |
-| Global route overflow | 0 | 0, in 29.6 minutes | global route of the first tree, `6f089a6` |
-| Setup and hold at global route, SS | 0 | setup -154.9 ps, hold -260.6 ps; skew 365.1 ps with routed clock wires | global route of the first tree, `6f089a6` |
-| Detailed route | no violation | stopped by the kernel at 40% of its first pass, 49 GB on a 48 GB machine | global route of the first tree, `6f089a6` |
+| Setup after the clock tree, SS | WNS 0 | -23.3 ps, TNS -0.1 ns after repair, placement parasitics | second tree, `23bd8cd` with density 0.50 |
+| Hold after the clock tree | 0 | -30.8 ps at SS, -24.7 ps at FF | second tree, `23bd8cd` with density 0.50 |
+| Skew | 80 ps | 85.7 ps at SS, 52.4 ps at FF after the tree; 101.3 ps at SS with routed clock wires | second tree, `23bd8cd` with density 0.50 |
+| Port registers from their mean | 30 ps | 19.1 ps at SS after the tree; 34.5 ps with routed clock wires | second tree, `23bd8cd` with density 0.50 |
+| Global route overflow | 0 | 0, 7.5 minutes of routing | second tree, `23bd8cd` with density 0.50 |
+| Setup and hold at global route, SS | 0 | setup -99.6 ps, hold -37.4 ps (-154.9 and -260.6 on the first tree) | second tree, `23bd8cd` with density 0.50 |
+| Detailed route | no violation | first tree: stopped by the kernel at 40% of the stock first pass (49 GB on a 48 GB machine) | first tree, `6f089a6` |
 
 The records of these runs are in [runs/](runs/README.rst); commit
 `8a61f02` brings in the four-stage read arbiter, and its placement is

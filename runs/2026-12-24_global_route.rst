@@ -147,6 +147,11 @@ netlist at ``PLACE_DENSITY = 0.50`` (6 threads):
      - -3.7 ps
      - +0.001 ps, 747 hold buffers
 
+The picture ``runs/layout_placed_density50.png`` (``make
+placement-image`` on this placement's global placement) shows the cells
+spread over the south-east corner and the east edge, which the placement
+at 0.62 had left nearly empty.
+
 Second tree: density 0.50 and clock gates split by spread
 -----------------------------------------------------------
 

@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Placed layout: cell density, the bank band and the bump pads](runs/layout_placed.png)
+![Placed layout at density 0.50: cell density, the bank band and the bump pads (VDD red, VSS blue)](runs/layout_placed_density50.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level

@@ -88,6 +88,82 @@ threads, so the thread count is not the cause. The router's shape
 queries hold 4.2 million M1 shapes and 7.2 million V1 cuts, nearly all
 of them the grid's M1 to M2 connections along every row.
 
+Detailed route in steps of the flow's own
+-----------------------------------------
+
+The stock step was run a second time without its maze log (the flow's
+own script, 8 threads): it held 25.1 GB at 10% again, so the log is not
+the cause, and it was stopped. The router keeps the nets of every window
+of a batch until the batch ends, so the memory follows the number of
+window edges that nets cross. A first pass alone in windows of 14 cells
+(6 threads, stopped at about 22%) held 14.9 GB at 10% and 23.2 GB at 20%,
+against 25.1 and 42.1 GB in windows of 7.
+
+``flow/detail_route.tcl`` (commits ``6f38d83`` to ``eb8237d``) routes in
+the router's single steps: one pass that reroutes every net in windows of
+14 cells, then repair passes in the stock windows of 7 and 5 with rising
+marker costs, until no violation is left; a stop file ends the run after
+its current step and keeps the routing so far. On the platform's gcd
+example it ends with no violation after six steps (100, 64, 6, 3, 3, 0).
+
+On the first tree's database (``make route``, 10 threads), the wide pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Progress
+     - Minutes
+     - Memory (GB)
+     - Violations
+   * - 10%
+     - 8.0
+     - 17.3
+     - 0
+   * - 30%
+     - 23.4
+     - 29.3
+     - 55,606
+   * - 50%
+     - 47.9
+     - 31.8
+     - 55,606
+   * - 60%
+     - 63.6
+     - 33.7
+     - 109,486
+   * - 70%
+     - 89.4
+     - 34.3
+     - 109,486
+   * - 80%
+     - 101.0
+     - 36.2
+     - 161,531
+
+   * - 90%
+     - 131.6
+     - 36.3
+     - 161,531
+   * - 100%
+     - 155.1
+     - 38.4 (peak)
+     - 229,671
+
+The stop file was set during the pass so that the run ended after it::
+
+    Route step 0: 229671 violations
+    Route: 5_2_route.stop found, ending after step 0
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 25:07:01, elapsed time = 02:35:05, memory = 34476.94 (MB), peak = 38400.02 (MB)
+
+The wide pass fits in the machine's memory (38.4 GB peak against 49 GB
+at 40% of the stock pass) but takes 2 h 35 min at 10 threads, and it
+leaves 229,671 violations for the repair passes, which have not run. The
+routed database with filler cells (``5_route.odb``) was written; the
+final report, extraction and GDS have not run on it. The next run should
+start from the second tree's global route, whose timing and clocks are
+far better, and continue with the repair passes.
+
 Trial: clock gates one level up the tree
 ----------------------------------------
 
@@ -252,8 +328,9 @@ Placement, structure, equivalence and macros passed on that database.
 Open
 ----
 
-- Detailed routing of this database does not fit in the machine's
-  memory as the flow runs it; the GDS and the sign-off run wait for it.
+- Detailed routing: the flow's wide first pass fits in memory (38.4 GB)
+  but leaves 229,671 violations after 2 h 35 min; the repair passes, the
+  final report, the GDS and the sign-off run have not run.
 - Clock tree: the routed clock wires show the tail of late registers
   behind spread clock gates, and the port registers spread by up to
   72.8 ps from their mean at SS.

@@ -189,6 +189,16 @@ own reports. A dash means the stage was not reached.
      - 41,072 at 40% of the first pass
      - 196,453 cells, 2.75 m of wire, skew 365.1 ps at SS, 49 GB
      - 2026-12-24_global_route.rst
+   * - First tree, detailed route in the flow's steps
+     - ``eb8237d``
+     - first detailed-route pass (14-cell windows), stopped after it
+     - -
+     - -
+     - -
+     - 0
+     - 229,671
+     - 38.4 GB peak, 2 h 35 min at 10 threads
+     - 2026-12-24_global_route.rst
    * - Second tree and global route, density 0.50
      - ``2d99a16``
      - global route

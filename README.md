@@ -29,7 +29,9 @@ parasitics by 99.6 ps and 37.4 ps (no repair at that stage yet). Global
 route ends with no overflow. Detailed routing of the first tree ran out
 of the machine's 48 GB in the stock router steps, so the flow now routes
 in steps of its own with wider windows for the pass that reroutes every
-net; no routed layout, GDS or sign-off run exists yet. The cell count is
+net; that pass fits (38.4 GB) but leaves 229,671 violations for repair
+passes that have not run, so no clean routed layout, GDS or sign-off run
+exists yet. The cell count is
 more than three times the plan, and 2.8% over the size ceiling.
 
 | Target | Limit | Measured | Run, commit |
@@ -52,7 +54,7 @@ more than three times the plan, and 2.8% over the size ceiling.
 | Port registers from their mean | 30 ps | 19.1 ps at SS after the tree; 34.5 ps with routed clock wires | second tree, `23bd8cd` with density 0.50 |
 | Global route overflow | 0 | 0, 7.5 minutes of routing | second tree, `23bd8cd` with density 0.50 |
 | Setup and hold at global route, SS | 0 | setup -99.6 ps, hold -37.4 ps (-154.9 and -260.6 on the first tree) | second tree, `23bd8cd` with density 0.50 |
-| Detailed route | no violation | first tree: stopped by the kernel at 40% of the stock first pass (49 GB on a 48 GB machine) | first tree, `6f089a6` |
+| Detailed route | no violation | first tree: the stock first pass ran out of memory at 40% (49 GB on 48); the flow's first pass in 14-cell windows fits (38.4 GB peak, 2 h 35 min) and leaves 229,671 violations, repair passes not run | first tree, `eb8237d` |
 
 The records of these runs are in [runs/](runs/README.rst); commit
 `8a61f02` brings in the four-stage read arbiter, and its placement is

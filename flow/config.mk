@@ -138,3 +138,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 # the extracted SPEF on its own.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
+
+# Leave the drop to sign-off
+# The flow's own analysis feeds each rail over all its top straps, not at
+# the bumps, so it reads a smaller drop than sign-off and only adds time.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

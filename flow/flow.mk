@@ -57,8 +57,14 @@ endef
 
 # Detailed routing in the flow's own steps (flow/detail_route.tcl), then
 # filler cells
+# Route with jemalloc in place of the C library's allocator. With the
+# latter the router's freed memory stayed with the process, and its first
+# pass grew to 38 GB of the machine's 48 (Debian package libjemalloc2).
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 define flow_route
-	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 

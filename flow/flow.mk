@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt route final gds clock-skew
+.PHONY: place-repair cts grt route route-resume final gds clock-skew
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -64,6 +64,7 @@ ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 define flow_route
 	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_2_route.stop
 	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
@@ -119,6 +120,13 @@ route: | $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(flow_route)
+
+# Go on repairing a saved detailed route (ROUTE_FIRST_STEP, ROUTE_STEPS)
+route-resume: | $(FLOW_RESULTS)/5_2_route.odb
+	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_2_route.stop
+	ROUTE_RESUME=1 LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(flow_final)

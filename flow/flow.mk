@@ -57,9 +57,10 @@ endef
 
 # Detailed routing in the flow's own steps (flow/detail_route.tcl), then
 # filler cells
-# Route with jemalloc in place of the C library's allocator. With the
-# latter the router's freed memory stayed with the process, and its first
-# pass grew to 38 GB of the machine's 48 (Debian package libjemalloc2).
+# Route with jemalloc in place of the C library's allocator, which kept
+# the router's freed memory. The first pass then fell back between its
+# peaks (to 14 GB at 30%) instead of growing steadily to 36 GB, and ended
+# at 6 GB instead of 34 (Debian package libjemalloc2).
 ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 define flow_route

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt route route-resume final gds clock-skew
+.PHONY: place-repair cts grt route route-resume final gds clock-skew layout-image ir-map
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -187,3 +187,15 @@ check-floorplan-negative: | $(FLOW_RESULTS)/3_3_place_gp.odb
 placement-image: | $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/placement_image.tcl RUN_LOG_NAME_STEM=placement_image \
 	  IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_FILE=$(FLOW_REPORTS)/placement_density.png
+
+# Draw the routed layout, M3 to M6, from the GDS
+LAYOUT_IMAGE ?= $(FLOW_REPORTS)/layout_routed.png
+layout-image: | $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r $(FLOW_ROOT)/scripts/flow/layout_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(LAYOUT_IMAGE) -rd layers="M3 M4 M5 M6"
+
+# Map the static drop of a sign-off run's ir folder
+IR_FOLDER ?= build/signoff/qufu_fxrx/ir
+IR_MAP    ?= $(FLOW_REPORTS)/ir_virus
+ir-map:
+	python3 $(FLOW_ROOT)/scripts/flow/ir_map.py $(IR_FOLDER) $(IR_MAP)

@@ -219,6 +219,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 178,493 placed cells; placer's overflow 772 against 1,347
      - 2026-12-24_global_route.rst
+   * - Second tree, detailed route, first pass with jemalloc
+     - ``724f1d3``
+     - detailed route, first pass (second run stopped after it)
+     - -
+     - -
+     - -
+     - 0
+     - 196,094 router violations
+     - 2.22 m of wire, 2.50 million vias, 36.4 GB peak, 1 h 22 min at 13 threads
+     - 2026-12-25_detailed_route.rst
+   * - First sign-off run, routed first pass
+     - ``8dd385c``
+     - final report, GDS, full sign-off run
+     - -136.0
+     - -35.6
+     - -50.4 (func), -198.5 (shift)
+     - 0
+     - 20 rules beyond a stock block; LVS 2,925 shorts
+     - 498,265 cells with fill, IR drop VDD 2.56%, VSS 2.32%
+     - 2026-12-25_signoff_first.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -489,7 +489,10 @@ status ``CORE_RESET`` and drops any request it has raised.
 
 ``fxrx_config`` holds the configuration and status registers as
 ``core_clk`` flops, clocked through ``fxrx_clock_gate`` cells that their
-write strobes enable, one gate for each register. ``fxrx_calendar`` holds
+write strobes enable, one gate for each register. A region write also
+stores the region's last row (first row plus rows, less one), which the
+pairer, the client contexts and the arbiter compare with their rows, so
+none of them needs an adder for it. ``fxrx_calendar`` holds
 the two calendars the same way, one gate for each entry, and answers the
 slot lookups of both sides. Each entry first selects the write side's
 calendar, so the eight lane lookups search 80 entries, not 160.

@@ -12,6 +12,7 @@ module fxrx_client_context
   input  logic [CLIENTS-1:0] client_enable,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
@@ -139,7 +140,6 @@ module fxrx_client_context
     logic fill_low_next;
     logic [3:0] position;
     logic lap_wrap;
-    logic [ROW_BITS-1:0] last_row;
     logic [ROW_BITS-1:0] row_after;
     logic [2:0] column_next;
     logic [ROW_BITS-1:0] row_next;
@@ -219,8 +219,7 @@ module fxrx_client_context
     // move the read position
     assign position = {1'b0, column_q} + 4'(reads);
     assign lap_wrap = (position >= 4'(COLUMNS));
-    assign last_row = region_first_row[c] + region_rows[c] - 1'b1;
-    assign row_after = (row_q == last_row) ? region_first_row[c] : row_q + 1'b1;
+    assign row_after = (row_q == region_last_row[c]) ? region_first_row[c] : row_q + 1'b1;
     assign column_next = lap_wrap ? 3'(position - 4'(COLUMNS)) : position[2:0];
     assign row_next = lap_wrap ? row_after : row_q;
 

@@ -36,6 +36,7 @@ module fxrx_config
   output logic [CLIENTS-1:0] client_enable,
   output logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
   output logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  output logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
@@ -419,6 +420,11 @@ module fxrx_config
     end
   end
 
+  // work out the last row of a region write once for every client
+  logic [ROW_BITS-1:0] region_write_last;
+
+  assign region_write_last = access_write_data[7:0] + access_write_data[15:8] - 1'b1;
+
   // Per-client registers
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     logic write_client;
@@ -435,6 +441,7 @@ module fxrx_config
     logic enable_q;
     logic [ROW_BITS-1:0] first_row_q;
     logic [ROW_BITS-1:0] rows_q;
+    logic [ROW_BITS-1:0] last_row_q;
     logic [FILL_BITS-1:0] low_q;
     logic [FILL_BITS-1:0] high_q;
     logic [FILL_BITS-1:0] start_q;
@@ -475,18 +482,22 @@ module fxrx_config
       .gated_clk   (region_clk)
     );
 
+    // Store the region's last row with it, so that its users need no adder of their own.
     always_ff @(posedge region_clk) begin
       if (!rst_n) begin
         first_row_q <= '0;
         rows_q <= '0;
+        last_row_q <= '1;
       end else begin
         first_row_q <= access_write_data[7:0];
         rows_q <= access_write_data[15:8];
+        last_row_q <= region_write_last;
       end
     end
 
     assign region_first_row[c] = first_row_q;
     assign region_rows[c] = rows_q;
+    assign region_last_row[c] = last_row_q;
 
     // CLIENT_THRESHOLD
     fxrx_clock_gate u_threshold_gate (

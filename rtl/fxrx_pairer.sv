@@ -18,7 +18,7 @@ module fxrx_pairer
   input  logic [CLIENTS-1:0] client_fill_high,
   input  logic [CLIENTS-1:0] client_fill_low,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
-  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
 
   output logic [LANES-1:0] w2_valid,
   output logic [LANES-1:0][CLIENT_BITS-1:0] w2_client,
@@ -443,13 +443,11 @@ module fxrx_pairer
   // contexts never count them. A changed epoch clears the client state in the next cycle.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      logic [ROW_BITS-1:0] last_row;
       logic [3:0] bank_sum;
 
       client_drop[client] = clear_q[client] || client_epoch[client] != epoch_q[client];
 
-      last_row = region_first_row[client] + region_rows[client] - 1'b1;
-      row_next[client] = row[client] == last_row ? region_first_row[client] : row[client] + 1'b1;
+      row_next[client] = row[client] == region_last_row[client] ? region_first_row[client] : row[client] + 1'b1;
 
       bank_sum = 4'(column[client]) + 4'((3 * client) % BANKS);
       start_bank[client] = bank_sum >= 4'(BANKS) ? 3'(bank_sum - 4'(BANKS)) : bank_sum[2:0];

@@ -17,7 +17,7 @@ module fxrx_read_arbiter
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] client_read_row,
   input  logic [CLIENTS-1:0][READABLE_BITS-1:0] client_readable,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
-  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
   input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
   input  logic [CLIENTS-1:0] client_credit_armed,
 
@@ -330,7 +330,6 @@ module fxrx_read_arbiter
     logic [REACH-1:0] readable_above;
     logic [BANKS-1:0] column_hot;
     logic wrap;
-    logic [ROW_BITS-1:0] last_row_q;
     logic [ROW_BITS-1:0] first_after;
     logic [ROW_BITS-1:0] row_plus_one;
     logic [ROW_BITS-1:0] row_after;
@@ -386,21 +385,14 @@ module fxrx_read_arbiter
       end
     end
 
-    // A region is written only while its client is disabled, so the last
-    // row is registered to shorten the row path, and the copy is current
-    // whenever a candidate reads.
-    always_ff @(posedge clk) begin
-      last_row_q <= region_first_row[c] + region_rows[c] - 1'b1;
-    end
-
     // rows of this lap and the next
-    assign first_after = (region_first_row[c] == last_row_q) ? region_first_row[c] : region_first_row[c] + 1'b1;
+    assign first_after = (region_first_row[c] == region_last_row[c]) ? region_first_row[c] : region_first_row[c] + 1'b1;
     assign row_plus_one = client_read_row[c] + 1'b1;
     always_comb begin
-      if (client_read_row[c] == last_row_q) begin
+      if (client_read_row[c] == region_last_row[c]) begin
         row_after = region_first_row[c];
         row_second = first_after;
-      end else if (row_plus_one == last_row_q) begin
+      end else if (row_plus_one == region_last_row[c]) begin
         row_after = row_plus_one;
         row_second = region_first_row[c];
       end else begin

@@ -102,6 +102,7 @@ module qufu_fxrx
   logic [CLIENTS-1:0] client_enable;
   logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row;
   logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start;
@@ -275,7 +276,7 @@ module qufu_fxrx
     .client_fill_high (client_fill_high),
     .client_fill_low  (client_fill_low),
     .region_first_row (region_first_row),
-    .region_rows      (region_rows),
+    .region_last_row  (region_last_row),
     .w2_valid         (w2_valid),
     .w2_client        (w2_client),
     .w2_epoch         (w2_epoch),
@@ -325,6 +326,7 @@ module qufu_fxrx
     .client_enable         (client_enable),
     .region_first_row      (region_first_row),
     .region_rows           (region_rows),
+    .region_last_row       (region_last_row),
     .threshold_low         (threshold_low),
     .threshold_high        (threshold_high),
     .threshold_start       (threshold_start),
@@ -394,7 +396,7 @@ module qufu_fxrx
     .client_read_row     (client_read_row),
     .client_readable     (client_readable),
     .region_first_row    (region_first_row),
-    .region_rows         (region_rows),
+    .region_last_row     (region_last_row),
     .pace_limit          (pace_limit),
     .client_credit_armed (client_credit_armed),
     .pace_add            (pace_add),
@@ -570,6 +572,7 @@ module qufu_fxrx
     .client_enable           (client_enable),
     .region_first_row        (region_first_row),
     .region_rows             (region_rows),
+    .region_last_row         (region_last_row),
     .threshold_low           (threshold_low),
     .threshold_high          (threshold_high),
     .threshold_start         (threshold_start),

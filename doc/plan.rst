@@ -374,6 +374,11 @@ is granted beyond its readable words, pace or credits.
      - The grants, each client's grant count, and each candidate's bank
        after its grants.
 
+R1c selects each picked client's context, region and previous grants
+first and then works out the count, first bank and rows, so that this
+is done for four candidates and not for sixteen clients. The selection
+and the arithmetic are the same depth in either order.
+
 The request count in R1c is, for a running client, the least of its
 pace words, credits and readable words from the adjusted read position,
 and for a filling or fault client the least of its pace words and

@@ -316,92 +316,10 @@ module fxrx_read_arbiter
   // The count is taken from the contexts of this cycle, not from the R1a
   // flags. R2 then bypasses one cycle of grants, and the count goes up to
   // 8 words so that R2 can take four off and still grant four.
-  logic [CLIENTS-1:0][COUNT_LIMIT-1:0] request_level;
-  logic [CLIENTS-1:0] request_fault;
-  logic [CLIENTS-1:0][BANKS-1:0] start_bank;
-  logic [CLIENTS-1:0][COUNT_LIMIT-1:0] start_later;
-  logic [CLIENTS-1:0][ROW_BITS-1:0] start_row;
-  logic [CLIENTS-1:0][ROW_BITS-1:0] start_next_row;
+  logic [CLIENTS-1:0] running;
 
-  for (genvar c = 0; c < CLIENTS; c++) begin : g_request
-    logic running;
-    logic [REACH-1:0] pace_above;
-    logic [REACH-1:0] credits_above;
-    logic [REACH-1:0] readable_above;
-    logic [BANKS-1:0] column_hot;
-    logic wrap;
-    logic [ROW_BITS-1:0] first_after;
-    logic [ROW_BITS-1:0] row_plus_one;
-    logic [ROW_BITS-1:0] row_after;
-    logic [ROW_BITS-1:0] row_second;
-
-    assign running = (client_state[c] == STATE_RUNNING);
-
-    // compare with every level
-    always_comb begin
-      for (int x = 0; x < REACH; x++) begin
-        pace_above[x] = (x < COUNT_LIMIT) && (client_pace[c] >= PACE_BITS'(2 * x + 2));
-        credits_above[x] = (x < COUNT_LIMIT) && (client_credits[c] > CREDIT_BITS'(x));
-        readable_above[x] = (client_readable[c] > READABLE_BITS'(x));
-      end
-    end
-
-    // skip the previous grants
-    always_comb begin
-      for (int n = 0; n < COUNT_LIMIT; n++) begin
-        logic send_level;
-        logic read_level;
-        send_level = 1'b0;
-        read_level = 1'b0;
-        for (int g = 0; g <= GRANTS; g++) begin
-          send_level = send_level | (granted_hot_q[c][g] & pace_above[g+n] & credits_above[g+n]);
-          read_level = read_level | (granted_read_hot_q[c][g] & readable_above[g+n]);
-        end
-        request_level[c][n] = send_level & (!running | read_level);
-      end
-    end
-
-    assign request_fault[c] = !running;
-
-    // move the column past the previous reads
-    // Column j of client c lies in bank (j + 3c) mod 7.
-    always_comb begin
-      for (int j = 0; j < BANKS; j++) begin
-        column_hot[j] = (client_read_column[c] == 3'(j));
-      end
-      start_bank[c] = '0;
-      start_later[c] = '0;
-      wrap = 1'b0;
-      for (int g = 0; g <= GRANTS; g++) begin
-        for (int j = 0; j < BANKS; j++) begin
-          start_bank[c][(j + g + 3 * c) % BANKS] |= granted_read_hot_q[c][g] & column_hot[j];
-          wrap = wrap | (granted_read_hot_q[c][g] & column_hot[j] & (j + g >= BANKS));
-          for (int n = 0; n < COUNT_LIMIT; n++) begin
-            if ((j + g) % BANKS + n >= BANKS) begin
-              start_later[c][n] |= granted_read_hot_q[c][g] & column_hot[j];
-            end
-          end
-        end
-      end
-    end
-
-    // rows of this lap and the next
-    assign first_after = (region_first_row[c] == region_last_row[c]) ? region_first_row[c] : region_first_row[c] + 1'b1;
-    assign row_plus_one = client_read_row[c] + 1'b1;
-    always_comb begin
-      if (client_read_row[c] == region_last_row[c]) begin
-        row_after = region_first_row[c];
-        row_second = first_after;
-      end else if (row_plus_one == region_last_row[c]) begin
-        row_after = row_plus_one;
-        row_second = region_first_row[c];
-      end else begin
-        row_after = row_plus_one;
-        row_second = client_read_row[c] + ROW_BITS'(2);
-      end
-    end
-    assign start_row[c] = wrap ? row_after : client_read_row[c];
-    assign start_next_row[c] = wrap ? row_second : row_after;
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_running
+    assign running[c] = (client_state[c] == STATE_RUNNING);
   end
 
   // candidate registers
@@ -434,22 +352,12 @@ module fxrx_read_arbiter
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       candidate_client[k] = '0;
-      candidate_level[k] = '0;
       candidate_fault[k] = 1'b0;
       candidate_epoch[k] = '0;
-      candidate_bank[k] = '0;
-      candidate_later[k] = '0;
-      candidate_row[k] = '0;
-      candidate_next_row[k] = '0;
       for (int c = 0; c < CLIENTS; c++) begin
         candidate_client[k] |= {CLIENT_BITS{pick_q[k][c]}} & CLIENT_BITS'(c);
-        candidate_level[k] |= {COUNT_LIMIT{pick_q[k][c]}} & request_level[c];
-        candidate_fault[k] |= pick_q[k][c] & request_fault[c];
+        candidate_fault[k] |= pick_q[k][c] & ~running[c];
         candidate_epoch[k] |= {EPOCH_BITS{pick_q[k][c]}} & client_epoch[c];
-        candidate_bank[k] |= {BANKS{pick_q[k][c]}} & start_bank[c];
-        candidate_later[k] |= {COUNT_LIMIT{pick_q[k][c]}} & start_later[c];
-        candidate_row[k] |= {ROW_BITS{pick_q[k][c]}} & start_row[c];
-        candidate_next_row[k] |= {ROW_BITS{pick_q[k][c]}} & start_next_row[c];
       end
       // find the R2 candidate of the same client, for the bypass
       for (int m = 0; m < CANDIDATES; m++) begin
@@ -457,6 +365,130 @@ module fxrx_read_arbiter
         candidate_follow[k][m] = candidate_match[k][m] & ~candidate_fault_q[m];
       end
       candidate_own_bank[k] = ~|candidate_follow[k];
+    end
+  end
+
+  // Each candidate takes its client's context and region first and then works out its count,
+  // banks and rows, so that four candidates do the work that sixteen clients did. The depth is
+  // the same, with the selection ahead of the arithmetic instead of after it.
+  logic [CANDIDATES-1:0] pick_running;
+  logic [CANDIDATES-1:0][PACE_BITS-1:0] pick_pace;
+  logic [CANDIDATES-1:0][CREDIT_BITS-1:0] pick_credits;
+  logic [CANDIDATES-1:0][READABLE_BITS-1:0] pick_readable;
+  logic [CANDIDATES-1:0][GRANTS:0] pick_granted_hot;
+  logic [CANDIDATES-1:0][2:0] pick_column;
+  logic [CANDIDATES-1:0][GRANTS:0] pick_read_hot;
+  logic [CANDIDATES-1:0][BANKS-1:0] pick_offset;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_row;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_first_row;
+  logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_last_row;
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      pick_running[k] = 1'b0;
+      pick_pace[k] = '0;
+      pick_credits[k] = '0;
+      pick_readable[k] = '0;
+      pick_granted_hot[k] = '0;
+      pick_column[k] = '0;
+      pick_read_hot[k] = '0;
+      pick_offset[k] = '0;
+      pick_row[k] = '0;
+      pick_first_row[k] = '0;
+      pick_last_row[k] = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        pick_running[k] |= pick_q[k][c] & running[c];
+        pick_pace[k] |= {PACE_BITS{pick_q[k][c]}} & client_pace[c];
+        pick_credits[k] |= {CREDIT_BITS{pick_q[k][c]}} & client_credits[c];
+        pick_readable[k] |= {READABLE_BITS{pick_q[k][c]}} & client_readable[c];
+        pick_granted_hot[k] |= {(GRANTS+1){pick_q[k][c]}} & granted_hot_q[c];
+        pick_column[k] |= {3{pick_q[k][c]}} & client_read_column[c];
+        pick_read_hot[k] |= {(GRANTS+1){pick_q[k][c]}} & granted_read_hot_q[c];
+        pick_offset[k][(3 * c) % BANKS] |= pick_q[k][c];
+        pick_row[k] |= {ROW_BITS{pick_q[k][c]}} & client_read_row[c];
+        pick_first_row[k] |= {ROW_BITS{pick_q[k][c]}} & region_first_row[c];
+        pick_last_row[k] |= {ROW_BITS{pick_q[k][c]}} & region_last_row[c];
+      end
+    end
+  end
+
+  // count each candidate's words at every level, skipping the previous grants
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      logic [REACH-1:0] pace_above;
+      logic [REACH-1:0] credits_above;
+      logic [REACH-1:0] readable_above;
+
+      for (int x = 0; x < REACH; x++) begin
+        pace_above[x] = (x < COUNT_LIMIT) && (pick_pace[k] >= PACE_BITS'(2 * x + 2));
+        credits_above[x] = (x < COUNT_LIMIT) && (pick_credits[k] > CREDIT_BITS'(x));
+        readable_above[x] = (pick_readable[k] > READABLE_BITS'(x));
+      end
+      for (int n = 0; n < COUNT_LIMIT; n++) begin
+        logic send_level;
+        logic read_level;
+        send_level = 1'b0;
+        read_level = 1'b0;
+        for (int g = 0; g <= GRANTS; g++) begin
+          send_level = send_level | (pick_granted_hot[k][g] & pace_above[g+n] & credits_above[g+n]);
+          read_level = read_level | (pick_read_hot[k][g] & readable_above[g+n]);
+        end
+        candidate_level[k][n] = send_level & (!pick_running[k] | read_level);
+      end
+    end
+  end
+
+  // move each candidate's column past the previous reads
+  // Column j of client c lies in bank (j + 3c) mod 7.
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      logic [BANKS-1:0] column_hot;
+      logic [BANKS-1:0] column_after;
+      logic wrap;
+      logic [ROW_BITS-1:0] first_after;
+      logic [ROW_BITS-1:0] row_plus_one;
+      logic [ROW_BITS-1:0] row_after;
+      logic [ROW_BITS-1:0] row_second;
+
+      for (int j = 0; j < BANKS; j++) begin
+        column_hot[j] = (pick_column[k] == 3'(j));
+      end
+      column_after = '0;
+      wrap = 1'b0;
+      for (int g = 0; g <= GRANTS; g++) begin
+        for (int j = 0; j < BANKS; j++) begin
+          column_after[(j + g) % BANKS] |= pick_read_hot[k][g] & column_hot[j];
+          wrap = wrap | (pick_read_hot[k][g] & column_hot[j] & (j + g >= BANKS));
+        end
+      end
+      candidate_bank[k] = '0;
+      candidate_later[k] = '0;
+      for (int j = 0; j < BANKS; j++) begin
+        for (int offset = 0; offset < BANKS; offset++) begin
+          candidate_bank[k][(j + offset) % BANKS] |= column_after[j] & pick_offset[k][offset];
+        end
+        for (int n = 0; n < COUNT_LIMIT; n++) begin
+          if (j + n >= BANKS) begin
+            candidate_later[k][n] |= column_after[j];
+          end
+        end
+      end
+
+      // rows of this lap and the next
+      first_after = (pick_first_row[k] == pick_last_row[k]) ? pick_first_row[k] : pick_first_row[k] + 1'b1;
+      row_plus_one = pick_row[k] + 1'b1;
+      if (pick_row[k] == pick_last_row[k]) begin
+        row_after = pick_first_row[k];
+        row_second = first_after;
+      end else if (row_plus_one == pick_last_row[k]) begin
+        row_after = row_plus_one;
+        row_second = pick_first_row[k];
+      end else begin
+        row_after = row_plus_one;
+        row_second = pick_row[k] + ROW_BITS'(2);
+      end
+      candidate_row[k] = wrap ? row_after : pick_row[k];
+      candidate_next_row[k] = wrap ? row_second : row_after;
     end
   end
 

@@ -181,7 +181,9 @@ has eight entry ports, one a lane. The last unpaired block of a client
 becomes its held half-word.
 
 Per client the pairer keeps the held half-word, the packet-boundary flag
-and the write position. Blocks of a client that is disabled or in fault
+and the write position. Each client's held half-word is clocked through a
+gate of its own, enabled in a cycle in which a block of the client
+survives, so its 66 flops need no hold multiplexer. Blocks of a client that is disabled or in fault
 are dropped, and so are blocks of a filling client before its first
 packet boundary (which is stored). A change of the client's epoch clears
 the held half-word, the boundary flag and the write position. A client

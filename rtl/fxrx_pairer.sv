@@ -7,6 +7,7 @@ module fxrx_pairer
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [LANES-1:0] w1_valid,
   input  logic [LANES-1:0][CLIENT_BITS-1:0] w1_client,
@@ -704,12 +705,33 @@ module fxrx_pairer
       end else if (client_wrap[client]) begin
         row[client] <= row_next[client];
       end
-      if (client_contributed[client]) begin
-        held_payload[client] <= next_held_payload[client];
-        held_control[client] <= next_held_control[client];
-        held_idle[client] <= next_held_idle[client];
-      end
     end
+  end
+
+  // Hold each client's last half-word under a clock gate of its own, which spares the 66 hold
+  // multiplexers of every client.
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_held
+    logic held_clock;
+    logic [HALF_BITS-1:0] stored_payload;
+    logic stored_control;
+    logic stored_idle;
+
+    fxrx_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (client_contributed[client]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      stored_payload <= next_held_payload[client];
+      stored_control <= next_held_control[client];
+      stored_idle <= next_held_idle[client];
+    end
+
+    assign held_payload[client] = stored_payload;
+    assign held_control[client] = stored_control;
+    assign held_idle[client] = stored_idle;
   end
 
   // register W2

@@ -267,6 +267,7 @@ module qufu_fxrx
   ) u_pairer (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .w1_valid         (w1_valid),
     .w1_client        (w1_client),
     .w1_kind          (w1_kind),

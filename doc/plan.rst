@@ -183,7 +183,9 @@ becomes its held half-word.
 Per client the pairer keeps the held half-word, the packet-boundary flag
 and the write position. Each client's held half-word is clocked through a
 gate of its own, enabled in a cycle in which a block of the client
-survives, so its 66 flops need no hold multiplexer. Blocks of a client that is disabled or in fault
+survives, so its 66 flops need no hold multiplexer. The write row has a
+gate for each client too, enabled while the client is cleared and when
+its words move on to the next row. Blocks of a client that is disabled or in fault
 are dropped, and so are blocks of a filling client before its first
 packet boundary (which is stored). A change of the client's epoch clears
 the held half-word, the boundary flag and the write position. A client
@@ -305,6 +307,10 @@ Fill, pace and credits change as follows in each cycle:
 A grant of an old epoch still uses its pace and credit, because its pair
 is sent. Written marks and grants of an old epoch do not change the
 new epoch's fill, read position or written laps.
+
+The read row of each client is clocked through a gate of its own,
+enabled while the context is cleared and when the reads move on to the
+next row.
 
 In the fault cycle itself the context still shows the old fill and
 readable count. They read 0 from the next cycle, when the client is

@@ -7,6 +7,7 @@ module fxrx_client_context
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // configuration
   input  logic [CLIENTS-1:0] client_enable,
@@ -142,7 +143,7 @@ module fxrx_client_context
     logic lap_wrap;
     logic [ROW_BITS-1:0] row_after;
     logic [2:0] column_next;
-    logic [ROW_BITS-1:0] row_next;
+    logic row_clock;
     logic [WRITE_PORTS-1:0] mark_own;
     logic [COLUMNS-1:0] marked;
     logic [COLUMNS-1:0] consumed;
@@ -221,7 +222,6 @@ module fxrx_client_context
     assign lap_wrap = (position >= 4'(COLUMNS));
     assign row_after = (row_q == region_last_row[c]) ? region_first_row[c] : row_q + 1'b1;
     assign column_next = lap_wrap ? 3'(position - 4'(COLUMNS)) : position[2:0];
-    assign row_next = lap_wrap ? row_after : row_q;
 
     // decode written marks and reads by column
     always_comb begin
@@ -351,18 +351,28 @@ module fxrx_client_context
       if (clear) begin
         fill_q <= '0;
         column_q <= '0;
-        row_q <= region_first_row[c];
         ahead_q <= '0;
         fill_high_q <= 1'b0;
         fill_low_q <= 1'b1;
       end else begin
         fill_q <= fill_next;
         column_q <= column_next;
-        row_q <= row_next;
         ahead_q <= ahead_next;
         fill_high_q <= fill_high_next;
         fill_low_q <= fill_low_next;
       end
+    end
+
+    // clock the read row only when it is cleared or moves on a lap
+    fxrx_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (clear || lap_wrap),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_q <= clear ? region_first_row[c] : row_after;
     end
 
     // The readable count follows the cleared counters one cycle later, while

@@ -697,15 +697,24 @@ module fxrx_pairer
     end
   end
 
-  // load the first row while the client is cleared, since its region may change while disabled
-  always_ff @(posedge clk) begin
-    for (int client = 0; client < CLIENTS; client++) begin
-      if (clear_q[client]) begin
-        row[client] <= region_first_row[client];
-      end else if (client_wrap[client]) begin
-        row[client] <= row_next[client];
-      end
+  // Load the first row while the client is cleared, since its region may change while disabled.
+  // The row is clocked only then and when the client wraps to the next row.
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_row
+    logic row_clock;
+    logic [ROW_BITS-1:0] stored_row;
+
+    fxrx_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (clear_q[client] || client_wrap[client]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      stored_row <= clear_q[client] ? region_first_row[client] : row_next[client];
     end
+
+    assign row[client] = stored_row;
   end
 
   // Hold each client's last half-word under a clock gate of its own, which spares the 66 hold

@@ -324,6 +324,7 @@ module qufu_fxrx
   ) u_client_context (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .scan_en               (scan_en),
     .client_enable         (client_enable),
     .region_first_row      (region_first_row),
     .region_rows           (region_rows),

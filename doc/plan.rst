@@ -504,8 +504,9 @@ status ``CORE_RESET`` and drops any request it has raised.
 ``core_clk`` flops, clocked through ``fxrx_clock_gate`` cells that their
 write strobes enable, one gate for each register. A region write also
 stores the region's last row (first row plus rows, less one), which the
-pairer, the client contexts and the arbiter compare with their rows, so
-none of them needs an adder for it. ``fxrx_calendar`` holds
+pairer, the client contexts and the arbiter compare with their rows, and
+its capacity in words (seven times the rows), which the contexts compare
+with the fill, so none of them needs an adder for these. ``fxrx_calendar`` holds
 the two calendars the same way, one gate for each entry, and answers the
 slot lookups of both sides. Each entry first selects the write side's
 calendar, so the eight lane lookups search 80 entries, not 160.
@@ -644,6 +645,9 @@ the cycle.
        high threshold, and ``client_fill_low`` fill below the low
        threshold, both registered. ``client_readable`` is the number of
        consecutive written words from the read position (0 to 8).
+   * - ``region_first_row``, ``region_last_row``, ``region_capacity``
+     - Configuration registers of each client's region. The last row and
+       the capacity are stored when the region is written.
    * - ``pace_add``, ``credit_add``
      - Registered per-client additions, applied by the contexts in the
        next cycle. The pacer registers the five calendar entries of its

@@ -12,8 +12,8 @@ module fxrx_client_context
   // configuration
   input  logic [CLIENTS-1:0] client_enable,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
-  input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
+  input  logic [CLIENTS-1:0][FILL_BITS-1:0] region_capacity,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   input  logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
@@ -166,7 +166,7 @@ module fxrx_client_context
     assign reads = epoch_match ? grant_read_count[c] : '0;
 
     // check the region bounds
-    assign capacity = (FILL_BITS'(region_rows[c]) << 3) - FILL_BITS'(region_rows[c]);
+    assign capacity = region_capacity[c];
     assign overflow = active && (({1'b0, fill_q} + (FILL_BITS + 1)'(words)) > {1'b0, capacity});
     assign underflow = (state_q == STATE_RUNNING) && (fill_q == '0) && (pace_q == pace_limit[c]);
 

@@ -35,8 +35,8 @@ module fxrx_config
   // client configuration
   output logic [CLIENTS-1:0] client_enable,
   output logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
-  output logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows,
   output logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
+  output logic [CLIENTS-1:0][FILL_BITS-1:0] region_capacity,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high,
   output logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start,
@@ -67,6 +67,9 @@ module fxrx_config
   input  logic bist_done,
   input  logic [MACROS-1:0] bist_result
 );
+
+  // region sizes for the read back
+  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows;
 
   // Register pages and offsets
   localparam logic [7:0] PAGE_GLOBAL = 8'h01;
@@ -420,10 +423,12 @@ module fxrx_config
     end
   end
 
-  // work out the last row of a region write once for every client
+  // work out a region's last row and capacity once for every client
   logic [ROW_BITS-1:0] region_write_last;
+  logic [FILL_BITS-1:0] region_write_capacity;
 
   assign region_write_last = access_write_data[7:0] + access_write_data[15:8] - 1'b1;
+  assign region_write_capacity = (FILL_BITS'(access_write_data[15:8]) << 3) - FILL_BITS'(access_write_data[15:8]);
 
   // Per-client registers
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
@@ -442,6 +447,7 @@ module fxrx_config
     logic [ROW_BITS-1:0] first_row_q;
     logic [ROW_BITS-1:0] rows_q;
     logic [ROW_BITS-1:0] last_row_q;
+    logic [FILL_BITS-1:0] capacity_q;
     logic [FILL_BITS-1:0] low_q;
     logic [FILL_BITS-1:0] high_q;
     logic [FILL_BITS-1:0] start_q;
@@ -482,22 +488,26 @@ module fxrx_config
       .gated_clk   (region_clk)
     );
 
-    // Store the region's last row with it, so that its users need no adder of their own.
+    // Store the last row and the capacity with the region. The reset region of 0 rows at row 0
+    // ends at row 0 - 1, all ones, as the adders of the users gave before.
     always_ff @(posedge region_clk) begin
       if (!rst_n) begin
         first_row_q <= '0;
         rows_q <= '0;
         last_row_q <= '1;
+        capacity_q <= '0;
       end else begin
         first_row_q <= access_write_data[7:0];
         rows_q <= access_write_data[15:8];
         last_row_q <= region_write_last;
+        capacity_q <= region_write_capacity;
       end
     end
 
     assign region_first_row[c] = first_row_q;
     assign region_rows[c] = rows_q;
     assign region_last_row[c] = last_row_q;
+    assign region_capacity[c] = capacity_q;
 
     // CLIENT_THRESHOLD
     fxrx_clock_gate u_threshold_gate (

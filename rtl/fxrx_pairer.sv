@@ -717,8 +717,7 @@ module fxrx_pairer
     assign row[client] = stored_row;
   end
 
-  // Hold each client's last half-word under a clock gate of its own, which spares the 66 hold
-  // multiplexers of every client.
+  // hold each client's last half-word under its own clock gate
   for (genvar client = 0; client < CLIENTS; client++) begin : g_held
     logic held_clock;
     logic [HALF_BITS-1:0] stored_payload;

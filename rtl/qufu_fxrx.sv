@@ -101,8 +101,8 @@ module qufu_fxrx
   // client configuration
   logic [CLIENTS-1:0] client_enable;
   logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row;
-  logic [CLIENTS-1:0][ROW_BITS-1:0] region_rows;
   logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row;
+  logic [CLIENTS-1:0][FILL_BITS-1:0] region_capacity;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_low;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_high;
   logic [CLIENTS-1:0][FILL_BITS-1:0] threshold_start;
@@ -327,8 +327,8 @@ module qufu_fxrx
     .scan_en               (scan_en),
     .client_enable         (client_enable),
     .region_first_row      (region_first_row),
-    .region_rows           (region_rows),
     .region_last_row       (region_last_row),
+    .region_capacity       (region_capacity),
     .threshold_low         (threshold_low),
     .threshold_high        (threshold_high),
     .threshold_start       (threshold_start),
@@ -573,8 +573,8 @@ module qufu_fxrx
     .calendar_switch_pending (calendar_switch_pending),
     .client_enable           (client_enable),
     .region_first_row        (region_first_row),
-    .region_rows             (region_rows),
     .region_last_row         (region_last_row),
+    .region_capacity         (region_capacity),
     .threshold_low           (threshold_low),
     .threshold_high          (threshold_high),
     .threshold_start         (threshold_start),

@@ -121,7 +121,7 @@ module fxrx_read_arbiter
       for (int x = 0; x <= GRANTS; x++) begin
         used = 5'(grant_count[c]) + 5'(x);
         reads = 5'(grant_read_count[c]) + 5'(x);
-        ready[c][x] = (pace_total >= (PACE_BITS + 1)'({used, 1'b0} + 6'd2))
+        ready[c][x] = (pace_total[PACE_BITS:1] > PACE_BITS'(used))
                       && (running ? (5'(client_readable[c]) > reads) : local_fault);
         credit_ready[c][x] = (credit_total > (CREDIT_BITS + 1)'(used));
       end
@@ -244,24 +244,33 @@ module fxrx_read_arbiter
   // Pick the lowest lagging client of the previous cycle and its next
   // banks. A client granted since it was found is skipped, because it has
   // moved past those banks and the writes held back would fall on its next
-  // words instead.
+  // words instead. The banks are worked out once, from the column and
+  // bank offset of the client picked.
   always_comb begin
     logic found;
+    logic [2:0] column;
+    logic [BANKS-1:0] offset;
     found = 1'b0;
     rescue_mask = '0;
-    rescue_banks = '0;
+    column = '0;
+    offset = '0;
     for (int c = 0; c < CLIENTS; c++) begin
       if (lagging_q[c] && granted_hot_q[c][0] && !found) begin
-        found = 1'b1;
-        for (int b = 0; b < BANKS; b++) begin
-          for (int w = 0; w < RESCUE_WORDS; w++) begin
-            if (client_read_column[c] == 3'((b + 2 * BANKS - w - (3 * c) % BANKS) % BANKS)) begin
-              rescue_banks[b] = 1'b1;
-            end
+        column = client_read_column[c];
+        offset[(3 * c) % BANKS] = 1'b1;
+      end
+      found = found | (lagging_q[c] && granted_hot_q[c][0]);
+      rescue_mask[c] = found;
+    end
+    rescue_banks = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int o = 0; o < BANKS; o++) begin
+        for (int w = 0; w < RESCUE_WORDS; w++) begin
+          if (offset[o] && column == 3'((b + 2 * BANKS - w - o) % BANKS)) begin
+            rescue_banks[b] = 1'b1;
           end
         end
       end
-      rescue_mask[c] = found;
     end
     rescue = found && (rescue_wait_q == '0);
   end

@@ -442,7 +442,8 @@ module fxrx_config
     logic region_clk;
     logic threshold_clk;
     logic start_clk;
-    logic faults_clk;
+    logic overflow_clk;
+    logic underflow_clk;
     logic enable_q;
     logic [ROW_BITS-1:0] first_row_q;
     logic [ROW_BITS-1:0] rows_q;
@@ -561,24 +562,35 @@ module fxrx_config
     end
 
     // CLIENT_FAULTS
-    fxrx_clock_gate u_faults_gate (
+    // Each count has a gate of its own, which runs while the count is cleared or steps, so the
+    // counts need no hold of their own. A count stops at all ones.
+    fxrx_clock_gate u_overflow_gate (
       .clk         (clk),
-      .enable      (!rst_n || write_faults || overflow_seen[c] || underflow_seen[c]),
+      .enable      (!rst_n || write_faults || (overflow_seen[c] && overflow_q != '1)),
       .test_enable (scan_en),
-      .gated_clk   (faults_clk)
+      .gated_clk   (overflow_clk)
     );
 
-    always_ff @(posedge faults_clk) begin
+    always_ff @(posedge overflow_clk) begin
       if (!rst_n || write_faults) begin
         overflow_q <= '0;
+      end else begin
+        overflow_q <= overflow_q + 16'd1;
+      end
+    end
+
+    fxrx_clock_gate u_underflow_gate (
+      .clk         (clk),
+      .enable      (!rst_n || write_faults || (underflow_seen[c] && underflow_q != '1)),
+      .test_enable (scan_en),
+      .gated_clk   (underflow_clk)
+    );
+
+    always_ff @(posedge underflow_clk) begin
+      if (!rst_n || write_faults) begin
         underflow_q <= '0;
       end else begin
-        if (overflow_seen[c] && overflow_q != '1) begin
-          overflow_q <= overflow_q + 16'd1;
-        end
-        if (underflow_seen[c] && underflow_q != '1) begin
-          underflow_q <= underflow_q + 16'd1;
-        end
+        underflow_q <= underflow_q + 16'd1;
       end
     end
 

@@ -384,8 +384,9 @@ is granted beyond its readable words, pace or credits.
 
 R1c selects each picked client's context, region and previous grants
 first and then works out the count, first bank and rows, so that this
-is done for four candidates and not for sixteen clients. The selection
-and the arithmetic are the same depth in either order.
+is done for four candidates and not for sixteen clients. The row compares
+stay ahead of the selection, in the contexts and for each client, so the
+row path is no deeper than with the selection last.
 
 The request count in R1c is, for a running client, the least of its
 pace words, credits and readable words from the adjusted read position,
@@ -645,6 +646,8 @@ the cycle.
        high threshold, and ``client_fill_low`` fill below the low
        threshold, both registered. ``client_readable`` is the number of
        consecutive written words from the read position (0 to 8).
+       ``client_read_at_last`` and ``client_read_before_last`` flag a read
+       row that is the region's last row or the row before it.
    * - ``region_first_row``, ``region_last_row``, ``region_capacity``
      - Configuration registers of each client's region. The last row and
        the capacity are stored when the region is written.

@@ -47,6 +47,8 @@ module fxrx_client_context
   output logic [CLIENTS-1:0] client_credit_overrun,
   output logic [CLIENTS-1:0][2:0] client_read_column,
   output logic [CLIENTS-1:0][ROW_BITS-1:0] client_read_row,
+  output logic [CLIENTS-1:0] client_read_at_last,
+  output logic [CLIENTS-1:0] client_read_before_last,
   output logic [CLIENTS-1:0][READABLE_BITS-1:0] client_readable,
   output logic [CLIENTS-1:0] overflow_event,
   output logic [CLIENTS-1:0] underflow_event
@@ -141,6 +143,8 @@ module fxrx_client_context
     logic fill_low_next;
     logic [3:0] position;
     logic lap_wrap;
+    logic at_last;
+    logic [ROW_BITS-1:0] row_plus_one;
     logic [ROW_BITS-1:0] row_after;
     logic [2:0] column_next;
     logic row_clock;
@@ -220,7 +224,9 @@ module fxrx_client_context
     // move the read position
     assign position = {1'b0, column_q} + 4'(reads);
     assign lap_wrap = (position >= 4'(COLUMNS));
-    assign row_after = (row_q == region_last_row[c]) ? region_first_row[c] : row_q + 1'b1;
+    assign at_last = (row_q == region_last_row[c]);
+    assign row_plus_one = row_q + 1'b1;
+    assign row_after = at_last ? region_first_row[c] : row_plus_one;
     assign column_next = lap_wrap ? 3'(position - 4'(COLUMNS)) : position[2:0];
 
     // decode written marks and reads by column
@@ -391,6 +397,8 @@ module fxrx_client_context
     assign client_credit_overrun[c] = overrun_q;
     assign client_read_column[c] = column_q;
     assign client_read_row[c] = row_q;
+    assign client_read_at_last[c] = at_last;
+    assign client_read_before_last[c] = (row_plus_one == region_last_row[c]);
     assign client_readable[c] = readable_q;
     assign client_fill_high[c] = fill_high_q;
     assign client_fill_low[c] = fill_low_q;

@@ -16,6 +16,8 @@ module fxrx_read_arbiter
   input  logic [CLIENTS-1:0][2:0] client_read_column,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] client_read_row,
   input  logic [CLIENTS-1:0][READABLE_BITS-1:0] client_readable,
+  input  logic [CLIENTS-1:0] client_read_at_last,
+  input  logic [CLIENTS-1:0] client_read_before_last,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_first_row,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0] region_last_row,
   input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
@@ -326,9 +328,13 @@ module fxrx_read_arbiter
   // flags. R2 then bypasses one cycle of grants, and the count goes up to
   // 8 words so that R2 can take four off and still grant four.
   logic [CLIENTS-1:0] running;
+  logic [CLIENTS-1:0] region_one_row;
 
-  for (genvar c = 0; c < CLIENTS; c++) begin : g_running
+  // Compare the rows ahead of the selection, which keeps the compares off the candidates' row
+  // path. The contexts compare the read rows.
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     assign running[c] = (client_state[c] == STATE_RUNNING);
+    assign region_one_row[c] = (region_first_row[c] == region_last_row[c]);
   end
 
   // candidate registers
@@ -378,8 +384,7 @@ module fxrx_read_arbiter
   end
 
   // Each candidate takes its client's context and region first and then works out its count,
-  // banks and rows, so that four candidates do the work that sixteen clients did. The depth is
-  // the same, with the selection ahead of the arithmetic instead of after it.
+  // banks and rows, so that four candidates do the work that sixteen clients did.
   logic [CANDIDATES-1:0] pick_running;
   logic [CANDIDATES-1:0][PACE_BITS-1:0] pick_pace;
   logic [CANDIDATES-1:0][CREDIT_BITS-1:0] pick_credits;
@@ -390,7 +395,9 @@ module fxrx_read_arbiter
   logic [CANDIDATES-1:0][BANKS-1:0] pick_offset;
   logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_row;
   logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_first_row;
-  logic [CANDIDATES-1:0][ROW_BITS-1:0] pick_last_row;
+  logic [CANDIDATES-1:0] pick_at_last;
+  logic [CANDIDATES-1:0] pick_before_last;
+  logic [CANDIDATES-1:0] pick_one_row;
 
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
@@ -404,7 +411,9 @@ module fxrx_read_arbiter
       pick_offset[k] = '0;
       pick_row[k] = '0;
       pick_first_row[k] = '0;
-      pick_last_row[k] = '0;
+      pick_at_last[k] = 1'b0;
+      pick_before_last[k] = 1'b0;
+      pick_one_row[k] = 1'b0;
       for (int c = 0; c < CLIENTS; c++) begin
         pick_running[k] |= pick_q[k][c] & running[c];
         pick_pace[k] |= {PACE_BITS{pick_q[k][c]}} & client_pace[c];
@@ -416,7 +425,9 @@ module fxrx_read_arbiter
         pick_offset[k][(3 * c) % BANKS] |= pick_q[k][c];
         pick_row[k] |= {ROW_BITS{pick_q[k][c]}} & client_read_row[c];
         pick_first_row[k] |= {ROW_BITS{pick_q[k][c]}} & region_first_row[c];
-        pick_last_row[k] |= {ROW_BITS{pick_q[k][c]}} & region_last_row[c];
+        pick_at_last[k] |= pick_q[k][c] & client_read_at_last[c];
+        pick_before_last[k] |= pick_q[k][c] & client_read_before_last[c];
+        pick_one_row[k] |= pick_q[k][c] & region_one_row[c];
       end
     end
   end
@@ -484,12 +495,12 @@ module fxrx_read_arbiter
       end
 
       // rows of this lap and the next
-      first_after = (pick_first_row[k] == pick_last_row[k]) ? pick_first_row[k] : pick_first_row[k] + 1'b1;
+      first_after = pick_one_row[k] ? pick_first_row[k] : pick_first_row[k] + 1'b1;
       row_plus_one = pick_row[k] + 1'b1;
-      if (pick_row[k] == pick_last_row[k]) begin
+      if (pick_at_last[k]) begin
         row_after = pick_first_row[k];
         row_second = first_after;
-      end else if (row_plus_one == pick_last_row[k]) begin
+      end else if (pick_before_last[k]) begin
         row_after = row_plus_one;
         row_second = pick_first_row[k];
       end else begin

@@ -608,6 +608,14 @@ them are registered at the unit that drives them, except the calendar
 lookups and the context outputs, which are functions of registers within
 the cycle.
 
+ASAP7's flops (``DFFHQN``) have an inverted output only, so a register
+that drives a unit's output directly would need an inverter on every bit.
+The wide output registers of the lane input, the pairer, the write queue,
+the configuration, the read crossbar and the format unit therefore hold
+the complement of their signal. The inversion of the register's input is
+folded into the logic ahead of it. The contexts keep their registers in
+true form, because there the inverted form synthesized larger.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74

@@ -431,6 +431,9 @@ module fxrx_config
   assign region_write_capacity = (FILL_BITS'(access_write_data[15:8]) << 3) - FILL_BITS'(access_write_data[15:8]);
 
   // Per-client registers
+  // The registers that drive the client configuration hold its complement. The flops have an
+  // inverted output only, so the outputs then need no inverter of their own, and the write data
+  // are inverted once for every client.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     logic write_client;
     logic write_enable;
@@ -493,22 +496,22 @@ module fxrx_config
     // ends at row 0 - 1, all ones, as the adders of the users gave before.
     always_ff @(posedge region_clk) begin
       if (!rst_n) begin
-        first_row_q <= '0;
+        first_row_q <= '1;
         rows_q <= '0;
-        last_row_q <= '1;
-        capacity_q <= '0;
+        last_row_q <= '0;
+        capacity_q <= '1;
       end else begin
-        first_row_q <= access_write_data[7:0];
+        first_row_q <= ~access_write_data[7:0];
         rows_q <= access_write_data[15:8];
-        last_row_q <= region_write_last;
-        capacity_q <= region_write_capacity;
+        last_row_q <= ~region_write_last;
+        capacity_q <= ~region_write_capacity;
       end
     end
 
-    assign region_first_row[c] = first_row_q;
+    assign region_first_row[c] = ~first_row_q;
     assign region_rows[c] = rows_q;
-    assign region_last_row[c] = last_row_q;
-    assign region_capacity[c] = capacity_q;
+    assign region_last_row[c] = ~last_row_q;
+    assign region_capacity[c] = ~capacity_q;
 
     // CLIENT_THRESHOLD
     fxrx_clock_gate u_threshold_gate (
@@ -520,16 +523,16 @@ module fxrx_config
 
     always_ff @(posedge threshold_clk) begin
       if (!rst_n) begin
-        low_q <= '0;
-        high_q <= '0;
+        low_q <= '1;
+        high_q <= '1;
       end else begin
-        low_q <= access_write_data[10:0];
-        high_q <= access_write_data[26:16];
+        low_q <= ~access_write_data[10:0];
+        high_q <= ~access_write_data[26:16];
       end
     end
 
-    assign threshold_low[c] = low_q;
-    assign threshold_high[c] = high_q;
+    assign threshold_low[c] = ~low_q;
+    assign threshold_high[c] = ~high_q;
 
     // CLIENT_START
     fxrx_clock_gate u_start_gate (
@@ -541,16 +544,16 @@ module fxrx_config
 
     always_ff @(posedge start_clk) begin
       if (!rst_n) begin
-        start_q <= '0;
-        pace_limit_q <= PACE_BITS'(PACE_LIMIT_MIN);
+        start_q <= '1;
+        pace_limit_q <= ~PACE_BITS'(PACE_LIMIT_MIN);
       end else begin
-        start_q <= access_write_data[10:0];
-        pace_limit_q <= (access_write_data[21:20] == 2'd0) ? PACE_BITS'(PACE_LIMIT_MIN) : access_write_data[21:16];
+        start_q <= ~access_write_data[10:0];
+        pace_limit_q <= ~((access_write_data[21:20] == 2'd0) ? PACE_BITS'(PACE_LIMIT_MIN) : access_write_data[21:16]);
       end
     end
 
-    assign threshold_start[c] = start_q;
-    assign pace_limit[c] = pace_limit_q;
+    assign threshold_start[c] = ~start_q;
+    assign pace_limit[c] = ~pace_limit_q;
 
     // CREDIT_POOL
     always_ff @(posedge clk) begin

@@ -85,9 +85,15 @@ module fxrx_format
     end
   end
 
+  // Hold the blocks as complements. The flops have an inverted output only, so the outputs then
+  // need no inverter, and the inverted input is folded into the block select.
+  logic [2*GRANTS-1:0][BLOCK_BITS-1:0] block_inverted;
+
   always_ff @(posedge clk) begin
     format_client <= xbar_client;
-    format_block <= block;
+    block_inverted <= ~block;
   end
+
+  assign format_block = ~block_inverted;
 
 endmodule

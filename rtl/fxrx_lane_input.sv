@@ -77,11 +77,19 @@ module fxrx_lane_input
     end
   end
 
+  // Hold the slot decode as a complement. The flops have an inverted output only, so the
+  // outputs then need no inverter, and the inverted input is folded into the decode.
+  logic [LANES-1:0][SLOTS/8-1:0] slot_group_inverted;
+  logic [LANES-1:0][7:0] slot_member_inverted;
+
   always_ff @(posedge clk) begin
-    w0_slot_group <= slot_group;
-    w0_slot_member <= slot_member;
+    slot_group_inverted <= ~slot_group;
+    slot_member_inverted <= ~slot_member;
     w0_block <= lane_block;
   end
+
+  assign w0_slot_group = ~slot_group_inverted;
+  assign w0_slot_member = ~slot_member_inverted;
 
   // check each block
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
@@ -119,10 +127,17 @@ module fxrx_lane_input
     end
   end
 
+  // hold the checked blocks as complements too
+  logic [LANES-1:0][KIND_BITS-1:0] kind_inverted;
+  logic [LANES-1:0][BLOCK_BITS-1:0] block_inverted;
+
   always_ff @(posedge clk) begin
     w1_client <= lookup_client;
-    w1_kind <= kind;
-    w1_block <= checked_block;
+    kind_inverted <= ~kind;
+    block_inverted <= ~checked_block;
   end
+
+  assign w1_kind = ~kind_inverted;
+  assign w1_block = ~block_inverted;
 
 endmodule

@@ -742,29 +742,49 @@ module fxrx_pairer
     assign held_idle[client] = stored_idle;
   end
 
-  // register W2
+  // Register W2 as complements. ASAP7 flops have an inverted output only, so a register that
+  // drives a port directly would need an inverter on every bit, while the inverted input is
+  // folded into the logic ahead of it.
+  logic [LANES-1:0] w2_valid_inverted;
+  logic [CLIENTS-1:0][2:0] w2_client_words_inverted;
+  logic [LANES-1:0][CLIENT_BITS-1:0] w2_client_inverted;
+  logic [LANES-1:0][EPOCH_BITS-1:0] w2_epoch_inverted;
+  logic [LANES-1:0][BANK_BITS-1:0] w2_bank_inverted;
+  logic [LANES-1:0][ROW_BITS-1:0] w2_row_inverted;
+  logic [LANES-1:0][PAYLOAD_BITS-1:0] w2_data_inverted;
+  logic [LANES-1:0][1:0] w2_control_inverted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w2_valid <= '0;
-      w2_client_words <= '0;
+      w2_valid_inverted <= '1;
+      w2_client_words_inverted <= '1;
     end else begin
-      w2_valid <= word & ~lane_drop;
+      w2_valid_inverted <= ~(word & ~lane_drop);
       for (int client = 0; client < CLIENTS; client++) begin
-        w2_client_words[client] <= client_drop[client] ? 3'd0 : client_words[client];
+        w2_client_words_inverted[client] <= ~(client_drop[client] ? 3'd0 : client_words[client]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      w2_client[lane] <= w2a_client[lane];
-      w2_epoch[lane] <= lane_epoch[lane];
-      w2_bank[lane] <= word_bank[lane];
-      w2_row[lane] <= word_row[lane];
-      w2_data[lane] <= {second_payload[lane], first_payload[lane]};
-      w2_control[lane] <= {second_control[lane], first_control[lane]};
+      w2_client_inverted[lane] <= ~w2a_client[lane];
+      w2_epoch_inverted[lane] <= ~lane_epoch[lane];
+      w2_bank_inverted[lane] <= ~word_bank[lane];
+      w2_row_inverted[lane] <= ~word_row[lane];
+      w2_data_inverted[lane] <= ~{second_payload[lane], first_payload[lane]};
+      w2_control_inverted[lane] <= ~{second_control[lane], first_control[lane]};
     end
   end
+
+  assign w2_valid = ~w2_valid_inverted;
+  assign w2_client_words = ~w2_client_words_inverted;
+  assign w2_client = ~w2_client_inverted;
+  assign w2_epoch = ~w2_epoch_inverted;
+  assign w2_bank = ~w2_bank_inverted;
+  assign w2_row = ~w2_row_inverted;
+  assign w2_data = ~w2_data_inverted;
+  assign w2_control = ~w2_control_inverted;
 
   // check pairing limits
   always_ff @(posedge clk) begin

@@ -76,11 +76,19 @@ module fxrx_read_crossbar
     end
   end
 
+  // Hold the pairs as complements. The flops have an inverted output only, so the outputs
+  // then need no inverter, and the inverted input is folded into the select.
+  logic [GRANTS-1:0][PAYLOAD_BITS-1:0] payload_inverted;
+  logic [GRANTS-1:0][SIDE_BITS-1:0] side_inverted;
+
   always_ff @(posedge clk) begin
     xbar_client <= delay_client[DELAY-1];
     xbar_fault <= delay_fault[DELAY-1];
-    xbar_payload <= slot_payload;
-    xbar_side <= slot_side;
+    payload_inverted <= ~slot_payload;
+    side_inverted <= ~slot_side;
   end
+
+  assign xbar_payload = ~payload_inverted;
+  assign xbar_side = ~side_inverted;
 
 endmodule

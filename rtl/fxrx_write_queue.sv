@@ -771,11 +771,19 @@ module fxrx_write_queue
     end
   end
 
+  logic [WRITE_PORTS-1:0][CLIENT_BITS-1:0] mark_client_inverted;
+  logic [WRITE_PORTS-1:0][BANK_BITS-1:0] mark_bank_inverted;
+  logic [WRITE_PORTS-1:0][EPOCH_BITS-1:0] mark_epoch_inverted;
+
   always_ff @(posedge clk) begin
-    mark_client <= mark_next_client;
-    mark_bank <= mark_next_bank;
-    mark_epoch <= mark_next_epoch;
+    mark_client_inverted <= ~mark_next_client;
+    mark_bank_inverted <= ~mark_next_bank;
+    mark_epoch_inverted <= ~mark_next_epoch;
   end
+
+  assign mark_client = ~mark_client_inverted;
+  assign mark_bank = ~mark_bank_inverted;
+  assign mark_epoch = ~mark_epoch_inverted;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_issue
     logic issue_clock;
@@ -791,17 +799,18 @@ module fxrx_write_queue
       .gated_clk   (issue_clock)
     );
 
+    // hold the complement, which the flops' inverted output turns back without an inverter
     always_ff @(posedge issue_clock) begin
-      stored_row <= bank_row[bank];
-      stored_data <= bank_data[bank];
-      stored_control <= bank_control[bank];
-      stored_client <= bank_client[bank];
+      stored_row <= ~bank_row[bank];
+      stored_data <= ~bank_data[bank];
+      stored_control <= ~bank_control[bank];
+      stored_client <= ~bank_client[bank];
     end
 
-    assign issue_row[bank] = stored_row;
-    assign issue_data[bank] = stored_data;
-    assign issue_control[bank] = stored_control;
-    assign issue_client[bank] = stored_client;
+    assign issue_row[bank] = ~stored_row;
+    assign issue_data[bank] = ~stored_data;
+    assign issue_control[bank] = ~stored_control;
+    assign issue_client[bank] = ~stored_client;
   end
 
 endmodule

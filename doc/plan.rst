@@ -698,11 +698,16 @@ version, with the reason that the queue depth had to grow from 32 to 48
 entries to lose no word under the burst limit, and that per-client state
 in the pairer is read and written by every lane. ``CLIENTS`` cannot go
 below 16, because the power-virus run assigns its 80 slots to 16
-clients. Nothing was padded or cut. The version described here, with
-shorter paths in several units and a four-stage read arbiter,
-synthesizes to 174,267 cells, or 154,210 with buffers and ties aside, of
-which the write queue has 44,883, the pairer 44,871, the client contexts
-24,281 and the read arbiter 18,495. Reducing them is still open.
+clients. Nothing was padded or cut. With shorter paths in several units
+and a four-stage read arbiter the design synthesized to 174,267 cells, or
+154,226 with buffers and ties aside, over the ceiling of 150,000. The size
+pass (see the record of the size pass) then removed per-client arithmetic
+ahead of the arbiter's candidate selection, adders on region values,
+hold multiplexers behind wide selects and the inverters behind output
+registers, without a change at the ports. The version described here
+synthesizes to 157,177 cells, or 140,360 with buffers and ties aside, of
+which the write queue has 37,716, the pairer 32,067, the client contexts
+21,364 and the read arbiter 11,927 (buffers and ties aside).
 
 Floorplan
 ---------
@@ -712,10 +717,10 @@ swap (each DFFHQN becomes an SDFH of the same drive and threshold), an
 allowance of 3% of cell area for what placement adds (the placement of
 commit ``02a3f49`` grew the cell area by 2.8%), and the fourteen macros
 at 48% utilization, with half a percent left for tap cells. For the
-synthesis of this version that is 23,391 um2 of cells, 1,926 um2 of scan
-growth and 12,289 um2 of macros, so a core of 80,624 um2. At an
-aspect ratio of 1.5 and a core margin of 2.16 um, the die is 353.2 x
-235.4 um. The flow computes this from the synthesis report at every run,
+synthesis of this version that is 22,041 um2 of cells, 1,939 um2 of scan
+growth and 12,289 um2 of macros, so a core of 78,016 um2. At an
+aspect ratio of 1.5 and a core margin of 2.16 um, the die is 347.5 x
+231.7 um. The flow computes this from the synthesis report at every run,
 and the bump feed points follow from the die.
 
 Bank band. Each bank has a north-south channel of its own, 10 um wide,
@@ -747,7 +752,7 @@ bump centre and VSS 2.5 um above or right of it, so every 16 um pad
 covers straps of its own net. The bumps form a 50 um checkerboard centred
 on the die. The feed points of each rail are where its M9 straps lie
 under its pads, written by ``scripts/flow/write_bumps.tcl`` into the
-sign-off settings. The band is centred on the die and snapped to the 2.16 um grid, so its middle lies within about 1 um of a bump row (0.12 um in this version).
+sign-off settings. The band is centred on the die and snapped to the 2.16 um grid, so its middle lies within about 1 um of a bump row (0.12 um for the die of 353.2 x 235.4 um).
 
 Clocks
 ------
@@ -768,7 +773,9 @@ enable is timed to the gate's clock pin, so with a subtree of two or three
 levels behind a gate of 150 registers the write queue's entry enables lost
 about 300 ps; now they lose none, and the gated registers come one gate
 delay (about 40 ps at SS) after the others. The 323 gates of the RTL
-become 1,410.
+became 1,410 in the placement at density 0.50. The RTL now has 387, with
+gates for the pairer's held half-words and write rows, the contexts' read
+rows and the underflow counts.
 
 The global skew target is 80 ps, and sign-off holds the port registers
 (the west input registers and the east output and credit registers)

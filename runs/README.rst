@@ -239,6 +239,26 @@ own reports. A dash means the stage was not reached.
      - 20 rules beyond a stock block; LVS 2,925 shorts
      - 498,265 cells with fill, IR drop VDD 2.56%, VSS 2.32%
      - 2026-12-25_signoff_first.rst
+   * - Size pass synthesis
+     - ``f0f5c40``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 157,177 cells, 140,360 with buffers and ties aside
+     - 2026-12-25_size_pass.rst
+   * - Size pass mutants
+     - ``f0f5c40``
+     - RTL bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 30, 19 of 20 caught
+     - 2026-12-25_size_pass.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

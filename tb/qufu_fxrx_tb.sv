@@ -1421,7 +1421,7 @@ module qufu_fxrx_tb;
     localparam int PROBE = 3;
     localparam int COUNTER = 4;
     localparam int ONE_SLOT = 5;
-    int spread_clients[5] = '{IDLES, SPARSE, REFERENCE, PROBE, COUNTER};
+    int spread_clients[5] = '{SPARSE, IDLES, REFERENCE, PROBE, COUNTER};
     int stalled[3] = '{IDLES, SPARSE, ONE_SLOT};
     int trickled[5] = '{IDLES, SPARSE, REFERENCE, PROBE, ONE_SLOT};
     longint trickle_marks[5];
@@ -1447,6 +1447,7 @@ module qufu_fxrx_tb;
     int fill;
     longint returns_after;
     bit access_done;
+    longint data_words;
 
     // Credits start at 0 and unarmed, and returns before the load are lost
     expect_register(client_register(0, CREDIT_POOL), 32'd0, "CREDIT_POOL[0] after reset");
@@ -1461,6 +1462,9 @@ module qufu_fxrx_tb;
     u_lanes.set_mode(ONE_SLOT, u_lanes.MODE_IDLE);
     u_lanes.set_packets(SPARSE, 1, 4, 16, 24);
     u_lanes.set_packets(PROBE, 4, 12, 2, 6);
+
+    // Place the sparse client at row 0. Its reads wrap many times in the run,
+    // and a first row with every bit clear shows a wrap to any other row.
     foreach (spread_clients[i]) begin
       plan_spread(spread_clients[i], 5, 15 * i);
     end
@@ -1657,8 +1661,14 @@ module qufu_fxrx_tb;
     foreach (trickled[i]) begin
       u_credits.set_policy(trickled[i], u_credits.POLICY_AT_ONCE);
     end
-
     cycles(300);
+
+    // Count the sparse client's laps of its region
+    data_words = u_score.pairs_client[SPARSE] - u_score.model[SPARSE].local_fault_pairs;
+    note($sformatf("client %0d read %0d words, %0d laps of its region from row %0d", SPARSE, data_words,
+                   data_words / (7 * client_rows[SPARSE]), client_first_row[SPARSE]));
+    check(data_words > 2 * 7 * client_rows[SPARSE],
+          $sformatf("client %0d read %0d words, too few to wrap its region twice", SPARSE, data_words));
     check_clean();
     check_backlogs();
     report_clients();

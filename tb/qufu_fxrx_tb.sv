@@ -1002,6 +1002,7 @@ module qufu_fxrx_tb;
     localparam int SLOW = 1;
     localparam int FAST_FAULT = 4;
     localparam int SLOW_FAULT = 3;
+    localparam int EDGE = 11;
     int slots[CLIENTS][$];
     int state;
     int epoch;
@@ -1010,14 +1011,17 @@ module qufu_fxrx_tb;
     int clients[4] = '{FAST, SLOW, FAST_FAULT, SLOW_FAULT};
     int client;
     int hidden;
+    longint inserted_mark;
 
-    // Slots by s mod 8: 2 + 2 + 1 + 1 of each 8
+    // Slots by s mod 8: 2 + 2 + 1 + 1 of each 8, and 1 of each 16 for the
+    // client probed at its low threshold
     for (int s = 0; s < SLOTS; s++) begin
       case (s % 8)
         0, 1: slots[FAST].push_back(s);
         2, 3: slots[SLOW].push_back(s);
         4: slots[FAST_FAULT].push_back(s);
         5: slots[SLOW_FAULT].push_back(s);
+        6: if (s % 16 == 6) slots[EDGE].push_back(s);
         default: ;
       endcase
     end
@@ -1025,6 +1029,7 @@ module qufu_fxrx_tb;
     plan_client(SLOW, slots[SLOW], 60);
     plan_client(FAST_FAULT, slots[FAST_FAULT], 120);
     plan_client(SLOW_FAULT, slots[SLOW_FAULT], 150);
+    plan_client(EDGE, slots[EDGE], 180);
     set_thresholds(FAST, 30, 50, 52);
     set_thresholds(SLOW, 48, 50, 90);
     set_thresholds(FAST_FAULT, 20, 40, 42);
@@ -1045,6 +1050,13 @@ module qufu_fxrx_tb;
       client_pool[clients[i]] = 64;
       bring_up(clients[i]);
     end
+
+    // Set up the edge client's calendar now, while every client is
+    // disabled. It is enabled at the end with its input and credits by hand.
+    u_lanes.budget[EDGE] = 0;
+    u_credits.set_policy(EDGE, u_credits.POLICY_HOLD);
+    client_pool[EDGE] = 0;
+    bring_up(EDGE);
     foreach (clients[i]) begin
       enable_client(clients[i]);
     end
@@ -1101,6 +1113,66 @@ module qufu_fxrx_tb;
                     client_high[FAST_FAULT]));
     u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
     cycles(300);
+
+    // Fill the edge client to its start threshold with one long packet,
+    // which has no block that an idle may follow
+    note($sformatf("client %0d: a terminate block at fill %0d and %0d, low threshold %0d", EDGE, client_low[EDGE],
+                   client_low[EDGE] - 1, client_low[EDGE]));
+    u_lanes.set_packets(EDGE, 5000, 5000, 0, 0);
+    u_lanes.restart_stream(EDGE, 1'b1);
+    enable_client(EDGE);
+    u_lanes.budget[EDGE] = 2 * client_start_level[EDGE] + 1;
+    cycles(40 + 16 * (2 * client_start_level[EDGE] + 1) / 5);
+    read_client_status(EDGE, state, epoch, fill);
+    check(state == STATE_RUNNING && fill == client_start_level[EDGE],
+          $sformatf("client %0d in state %0d with %0d words, expected running with %0d", EDGE, state, fill,
+                    client_start_level[EDGE]));
+    inserted_mark = u_score.model[EDGE].inserted;
+
+    // Read down to the low threshold and send a terminate and a start. The
+    // fill is not below the threshold, so no idle may go between them.
+    return_credits(EDGE, client_start_level[EDGE] - client_low[EDGE]);
+    cycles(80);
+    read_client_status(EDGE, state, epoch, fill);
+    check(fill == client_low[EDGE], $sformatf("client %0d read down to %0d words, expected %0d", EDGE, fill,
+                                              client_low[EDGE]));
+    u_lanes.phase[EDGE] = u_lanes.PHASE_TERMINATE;
+    u_lanes.budget[EDGE] = 2;
+    cycles(60);
+    read_client_status(EDGE, state, epoch, fill);
+    check(fill == client_low[EDGE] + 1,
+          $sformatf("client %0d holds %0d words after a terminate at fill %0d, expected %0d with no idle inserted",
+                    EDGE, fill, client_low[EDGE], client_low[EDGE] + 1));
+
+    // Read down to one word below it and repeat. One idle must follow the
+    // terminate, which completes one word more.
+    return_credits(EDGE, 2);
+    cycles(40);
+    read_client_status(EDGE, state, epoch, fill);
+    check(fill == client_low[EDGE] - 1, $sformatf("client %0d read down to %0d words, expected %0d", EDGE, fill,
+                                                  client_low[EDGE] - 1));
+    u_lanes.phase[EDGE] = u_lanes.PHASE_TERMINATE;
+    u_lanes.budget[EDGE] = 2;
+    cycles(60);
+    read_client_status(EDGE, state, epoch, fill);
+    check(fill == client_low[EDGE] + 1,
+          $sformatf("client %0d holds %0d words after a terminate at fill %0d, expected %0d with one idle inserted",
+                    EDGE, fill, client_low[EDGE] - 1, client_low[EDGE] + 1));
+
+    // Resume the packet before the credits, so that the saved pace cannot
+    // empty the client into an underflow, and read both terminates out
+    u_lanes.budget[EDGE] = -1;
+    cycles(40);
+    u_credits.owed[EDGE] = 0;
+    load_pool(EDGE, 64);
+    u_credits.set_policy(EDGE, u_credits.POLICY_AT_ONCE);
+    cycles(300);
+    note($sformatf("client %0d: %0d idles inserted at the low-threshold edge", EDGE,
+                   u_score.model[EDGE].inserted - inserted_mark));
+    check(u_score.model[EDGE].inserted - inserted_mark == 1,
+          $sformatf("client %0d sent %0d inserted idles for the terminates at and below its low threshold, expected 1",
+                    EDGE, u_score.model[EDGE].inserted - inserted_mark));
+
     check_clean();
     check_backlogs();
     report_clients();

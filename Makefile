@@ -12,9 +12,13 @@ include flow/flow.mk
 all: place
 
 # Lint the RTL
+# The platform's cell models come in files by cell group, not by module,
+# and carry a timescale that the RTL leaves out.
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  -y $(FLOW_HOME)/platforms/asap7/verilog/stdcell -f rtl/files.f --top-module qufu_fxrx
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN scripts/lint.vlt \
+	  $(addprefix -v ,$(CELL_MODELS)) -y tb/models -f rtl/files.f --top-module qufu_fxrx
 
 # Run the testbench on the RTL
 bench:

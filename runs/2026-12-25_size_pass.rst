@@ -82,47 +82,47 @@ Changes
      - Change
      - Cells (unit)
      - Logic depth
-   * - ``1fcfcbd``
+   * - ``19d7378``
      - The region's last row is stored with the region in the
        configuration. The pairer, contexts and arbiter lose their adders,
        and the arbiter its 128 copy flops.
      - -3,355
      - shorter by the adder on the row paths
-   * - ``42fbd6b``
+   * - ``e5959cc``
      - R1c selects the picked client's context first and works out the
        count, banks and rows for four candidates.
      - -3,194
      - count and banks unchanged, rows see below
-   * - ``a57bf63``
+   * - ``60d4c82``
      - Each client's held half-word is clocked through its own gate.
      - -2,544
      - enable two gates from the W2A registers
-   * - ``f569912``
+   * - ``b4dfa94``
      - The pairer's write rows and the contexts' read rows have a gate for
        each client.
      - -493
      - the wrap term drives the gate instead of the hold select
-   * - ``db34b07``
+   * - ``1744e8e``
      - The region's capacity is stored with the region.
      - -802
      - shorter by the multiply on the overflow path
-   * - ``3126471``
+   * - ``bf3fea3``
      - Half the pace total is compared with the grant count, and the
        rescue banks are worked out once for the picked client.
      - -522
      - pace compare one bit narrower, rescue banks three levels longer
        (a path between two registers)
-   * - ``4e8e707``
+   * - ``767cd81``
      - The overflow and underflow counts have a gate each.
      - -115
      - enables from registers
-   * - ``8389442``
+   * - ``bc17479``
      - The row compares of R1c stay ahead of the selection: the contexts
        give the read row's compares, and the arbiter compares the region
        rows for each client.
      - -51
-     - candidates' row path back to its depth before ``42fbd6b``
-   * - ``f0f5c40``
+     - candidates' row path back to its depth before ``e5959cc``
+   * - ``982d0c6``
      - The wide output registers of the lane input, pairer, write queue,
        configuration, read crossbar and format unit hold the complement.
      - -4,098
@@ -171,13 +171,13 @@ logic, so only larger moves are read as an effect.
      - epoch
 
 The arbiter's R1c row path was +247 ps before the pass, +205 ps with the
-compares after the selection and +240 ps after ``8389442``. Its R2 paths
+compares after the selection and +240 ps after ``bc17479``. Its R2 paths
 did not change in the RTL.
 
 Result
 ------
 
-Synthesis of ``f0f5c40`` with the flow's settings, from the report::
+Synthesis of ``982d0c6`` with the flow's settings, from the report::
 
     === design hierarchy ===
        157177 3.41E+04 cells
@@ -251,21 +251,21 @@ report, against 353.2 x 235.4 um.
 Checks
 ------
 
-The testbench passes 16 of 16 items on ``f0f5c40`` with the same
+The testbench passes 16 of 16 items on ``982d0c6`` with the same
 figures as before the pass (4.9975 blocks a cycle out in the virus run,
 queue peak 24, 11 cycles from credit to pair). Lint (the checks of
 ``make lint``, with the bench's cell models) reports nothing on the RTL.
 
 The bench was also built with a trace of every port and every signal
 between the units (W2 words, marks, issues, contexts, grants) in every
-cycle. On ``db34b07`` all 12 tests with their default seeds, and 9 of them
-with seeds 2 to 5, gave the same trace as before the pass. On ``f0f5c40``
+cycle. On ``1744e8e`` all 12 tests with their default seeds, and 9 of them
+with seeds 2 to 5, gave the same trace as before the pass. On ``982d0c6``
 the 12 tests with their default seeds gave the same trace from the third
 cycle on. In the first two cycles, before the reset reaches the
 registers, the registers that hold complements show the opposite of the
 simulator's start value.
 
-The mutant run on ``f0f5c40`` passes both bars::
+The mutant run on ``982d0c6`` passes both bars::
 
     PASS  mutants      2 of 2 items passed, 1323 s
     all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -286,7 +286,7 @@ Placement and timing were not run on this RTL, so the placed slack of the
 changed paths is not known, and the unit slacks above are the only timing
 figures. The floorplan was not run either: the die, the bump feed points
 in the sign-off settings and the offset of the bank band from the bump
-row follow at the next floorplan. ``make lint`` itself stops on this
-machine, before and after the pass, because the platform has no
-``verilog/stdcell`` folder for the ICG, INV and AO22 cells that the
-wrappers use. The lock check was not applicable in the working clone.
+row follow at the next floorplan. ``make lint`` stopped, before and after the pass, because it looked up
+the platform's cell models by module name, while the platform keeps them
+in files by cell group. The target now reads those files and waives
+their own warnings, and passes on this RTL. The lock check was not applicable in the working clone.

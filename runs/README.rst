@@ -240,7 +240,7 @@ own reports. A dash means the stage was not reached.
      - 498,265 cells with fill, IR drop VDD 2.56%, VSS 2.32%
      - 2026-12-25_signoff_first.rst
    * - Size pass synthesis
-     - ``f0f5c40``
+     - ``982d0c6``
      - synthesis
      - -
      - -
@@ -250,7 +250,7 @@ own reports. A dash means the stage was not reached.
      - 157,177 cells, 140,360 with buffers and ties aside
      - 2026-12-25_size_pass.rst
    * - Size pass mutants
-     - ``f0f5c40``
+     - ``982d0c6``
      - RTL bench and mutants
      - -
      - -

@@ -33,7 +33,7 @@ slew, IR drop and one crossing fail, each with its cause in
 finished when this version landed, and only the RTL checks' figures are
 in `runs/signoff.csv`. The layout carries the
 netlist of commit `8a61f02`, 2.8% over the size ceiling. The RTL after
-the size pass of commit `SIZEPASS` synthesizes to 140,360 cells, under
+the size pass of commit `982d0c6` synthesizes to 140,360 cells, under
 the ceiling, and has not been placed yet. The RTL is not frozen.
 
 ![First routed layout, M3 to M6 (blue, green, red, orange): the bank band in the middle and M6 over most of the die](runs/layout_routed_first_pass.png)
@@ -45,9 +45,9 @@ the ceiling, and has not been placed yet. The RTL is not frozen.
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | bench, `8a61f02` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | bench, `8a61f02` |
 | Bench runs | all pass, under 40 s | 16 of 16 items; 41 to 42 s on a loaded machine, about 34 s alone | first sign-off run, `8dd385c` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass, one survivor (an inverted clock at a clock gate, which zero-delay simulation cannot see) | first sign-off run, `8dd385c` |
-| Line and branch coverage | 90% | pass (3 of 3 items) | first sign-off run, `8dd385c` |
-| Cells | about 50,000 planned, ceiling 150,000 | 154,210 with buffers and ties aside on the routed netlist; 140,360 after the size pass (157,160 in all, sign-off `size` passes) | first sign-off run, `8dd385c` (netlist of `8a61f02`); size pass, `SIZEPASS` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass on the routed netlist's RTL with one survivor (an inverted clock at a clock gate, which zero-delay simulation cannot see); pass with no survivor after the size pass and two new bench probes | first sign-off run, `8dd385c`; mutants at `80b0cd1` |
+| Line and branch coverage | 90% | pass (3 of 3 items) before and after the size pass | first sign-off run, `8dd385c`; coverage at `80b0cd1` |
+| Cells | about 50,000 planned, ceiling 150,000 | 154,210 with buffers and ties aside on the routed netlist; 140,360 after the size pass (157,160 in all, sign-off `size` passes) | first sign-off run, `8dd385c` (netlist of `8a61f02`); size pass, `982d0c6` |
 | Setup at SS, 0.8 ns | WNS 0; placed within -40 ps | +0.001 ps after placement and repair at density 0.50, ideal clock (-3.7 ps at 0.62) | placement at density 0.50, `aa59e61` (0.62: `8a61f02`) |
 | Hold after placement | 0 | met at SS and FF | placement with the four-stage arbiter, `8a61f02` |
 | Utilization at first placement | 48% | 47.36% | placement with the four-stage arbiter, `8a61f02` |
@@ -66,22 +66,22 @@ the ceiling, and has not been placed yet. The RTL is not frozen.
 | Gate-level bench, final netlist | all runs, memory BIST included | pass (gatesim 24 of 25 items; the one failure is a stale pending row) | first sign-off run, `8dd385c` |
 | DRC and LVS | none beyond a stock block | DRC 20 rules fail, LVS 2,925 shorts, from the unrepaired route | first sign-off run, `8dd385c` |
 
-The records of these runs are in [runs/](runs/README.rst); commit
-`8a61f02` brings in the four-stage read arbiter, and its placement is
-recorded in runs/2026-12-24_placement_arbiter.rst. Open
-items stand in [signoff/pending](signoff/pending) with their figures. The
-size miss comes from the write queue, the pairer, the client contexts and
-the read arbiter. One mutant survives: an inverted clock at a clock gate,
-a half-cycle shift that zero-delay simulation cannot see. The bench took
-44 s for its twelve runs on a loaded machine and about 34 s alone,
-against a target of 40 s.
+The records of these runs are in [runs/](runs/README.rst). Open items
+stand in [signoff/pending](signoff/pending) with their figures. The size
+pass (runs/2026-12-25_size_pass.rst) removed per-client arithmetic ahead
+of the read arbiter's selection, adders on region values, hold
+multiplexers in the pairer and output inverters; its RTL passes the
+bench and the mutants but has not been placed, so the routed figures
+above are those of the netlist before it. The bench took 41 to 42 s for
+its runs on a loaded machine and about 34 s alone, against a target of
+40 s.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`
 (`/opt/orfs/flow`), Yosys with `read_slang`, OpenROAD, Verilator 5,
-Icarus Verilog and, outside CI, rumur for the Murphi models. Only SIGNOFF
+Icarus Verilog, Debian's libjemalloc2 for detailed routing, KLayout for the layout picture and, outside CI, rumur for the Murphi models. Only SIGNOFF
 PASS from `signoff` counts as signed off.
 
 ## Use

@@ -21,9 +21,19 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_stage "tree built, before repair"
 
+# Buffer the scan and test ports
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_scan_ports BUFx4_ASAP7_75t_R
+estimate_parasitics -placement
+
 # Repair slew and capacitance
-# Each clock gate's enable now drives its clones too.
+# Each clock gate's enable now drives its clones too, and scan_en reaches
+# the clones' SE pins unbuffered. repair_design leaves a net under case
+# analysis alone, so scan_en and test_mode are freed for it: in shift
+# they switch, and sign-off holds them to Liberty's limits there.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup
 # The clock gates' enables see the tree here for the first time.
@@ -50,6 +60,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "after hold repair"
+
+check_scan_port_buffers
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

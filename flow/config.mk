@@ -17,6 +17,8 @@ export VERILOG_FILES := $(foreach entry,$(filter-out +% -%,$(RTL_ENTRIES)),\
   $(abspath $(firstword $(wildcard $(PROJECT_ROOT)/$(entry) $(dir $(RTL_FILE_LIST))$(entry)) $(entry))))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_SDC_FILE)
+# Shift-mode hold is repaired in a session of its own after the tree.
+export SHIFT_SDC_FILE ?= $(PROJECT_ROOT)/constraints/qufu_fxrx_shift.sdc
 # Later stages source the SDC again after the clock tree is built, when the
 # flow has already dropped SDC_FILE.
 export FLOW_SDC_FILE
@@ -126,10 +128,12 @@ export HOLD_SLACK_MARGIN = 15
 
 # Global route
 # Layer adjustments are set in the hook, where the placer does not read them.
-# The stock repair after global routing is skipped: its setup repair does
-# not finish at this size, and hold was repaired after the tree with the
-# margin above.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The stock repair after global routing is skipped: its setup repair of
+# every failing endpoint does not finish at this size. The hook after it
+# repairs slew, setup on the worst tenth of the failing endpoints, and
+# hold, with the global route's parasitics.
+export GRT_REPAIR            ?= 1
+export GRT_SETUP_TNS_PERCENT ?= 10
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt route route-resume final gds clock-skew layout-image ir-map
+.PHONY: place-repair cts grt route route-resume final gds clock-skew layout-image ir-map regrid
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -49,6 +49,7 @@ define flow_cts
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 endef
 
 define flow_grt
@@ -155,9 +156,19 @@ clock-skew: | $(FLOW_RESULTS)/$(SKEW_STAGE).odb
 	exit $$status
 
 # Write the bump feed points of the current floorplan into the sign-off settings
-bumps: | $(FLOW_RESULTS)/2_floorplan.odb
+BUMPS_STAGE ?= 2_floorplan
+
+bumps: | $(FLOW_RESULTS)/$(BUMPS_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/write_bumps.tcl RUN_LOG_NAME_STEM=write_bumps \
-	  BUMPS_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMPS_FILE=$(FLOW_ROOT)/signoff/qufu_fxrx.bumps.toml
+	  BUMPS_DB=$(FLOW_RESULTS)/$(BUMPS_STAGE).odb BUMPS_FILE=$(FLOW_ROOT)/signoff/qufu_fxrx.bumps.toml
+
+# Rebuild the power grid of a placed or clock-tree stage with the current
+# flow/pdn.tcl; the bumps must then be written again (BUMPS_STAGE)
+REGRID_STAGE ?= 4_cts
+
+regrid: | $(FLOW_RESULTS)/$(REGRID_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/regrid.tcl RUN_LOG_NAME_STEM=regrid_$(REGRID_STAGE) \
+	  REGRID_STAGE=$(REGRID_STAGE)
 
 # Hold the placed database to the floorplan and scan targets
 check-floorplan: | $(FLOW_RESULTS)/3_3_place_gp.odb

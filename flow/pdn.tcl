@@ -28,7 +28,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 # below or left of each bump centre and VSS 2.5 um above or right of it.
 # Every 16 um pad then covers a strap of its own net on M9 whatever its row
 # and column, and its feed points are where those straps lie under it.
-set strap_width 1.6
+# The straps are 2.0 um wide, the deck's widest on M8 and M9, because they
+# carry the largest share of the static drop.
+set strap_width 2.0
 set strap_pitch [expr {$::bump_pitch / 5}]
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 lassign [lindex [bump_array [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] 0] net bump_x bump_y
@@ -56,8 +58,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # power, so its straps run there at twice the density of the core mesh. The
 # grid carries its own M7 straps up to the M8 bump straps, because the core
 # mesh on M7 can miss a macro only 8.36 um wide.
+# The halo is 0.5 um above and below the macros. At 1.0 um the core straps
+# stopped just short of the first VDD rail above the band, which was then fed
+# only from the channels, up to 43 um apart.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x32} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} -grid_over_pg_pins
+  -voltage_domains CORE -halo {1.0 0.5} -grid_over_pg_pins
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.35

@@ -132,6 +132,7 @@ export HOLD_SLACK_MARGIN = 15
 # every failing endpoint does not finish at this size. The hook after it
 # repairs slew, setup on the worst tenth of the failing endpoints, and
 # hold, with the global route's parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR            ?= 1
 export GRT_SETUP_TNS_PERCENT ?= 10
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl

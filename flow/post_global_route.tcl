@@ -11,12 +11,16 @@ report_stage "global route"
 # after the tree to -136.0 ps, on SRAM read data whose compare gates lay
 # far from the macro's pins. The stock repair after global routing is
 # skipped, since its setup repair of every failing endpoint did not end
-# at this size; this one repairs slew first, then setup on the worst
+# at this size; this one repairs slew first (scan_en and test_mode
+# free, as after the tree, since routed wires slow the scan_en tree
+# beyond the placement's estimate), then setup on the worst
 # GRT_SETUP_TNS_PERCENT of the failing endpoints, then hold with scan_en
 # free as after the tree. Cells that move are routed again incrementally.
 if { $::env(GRT_REPAIR) } {
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design_helper
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing_helper -setup -repair_tns $::env(GRT_SETUP_TNS_PERCENT)
   unset_case_analysis [get_ports scan_en]
   repair_timing_helper -hold

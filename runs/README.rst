@@ -259,6 +259,36 @@ own reports. A dash means the stage was not reached.
      - -
      - 29 of 30, 19 of 20 caught
      - 2026-12-25_size_pass.rst
+   * - Size pass RTL, tree with port buffers and shift hold repair
+     - ``2b77b74``, grid of ``0da4423``
+     - clock tree and its repairs
+     - -4.5
+     - -0.0
+     - 0 after the shift session (-25.8 at FF after func)
+     - -
+     - -
+     - 187,063 cells (41,322 buffers), skew 80.2 ps at SS
+     - 2026-12-25_second_layout.rst
+   * - Size pass RTL, global route with repair
+     - ``9916ac9``
+     - global route
+     - -28.7
+     - -0.6
+     - met
+     - 0
+     - -
+     - 187,939 cells, 2.45 m of wire, skew 99.4 ps at SS
+     - 2026-12-25_second_layout.rst
+   * - Size pass RTL, detailed route, first pass
+     - ``9916ac9``
+     - detailed route, first pass (stopped after it), final report, GDS
+     - -42.3
+     - -2.7
+     - met
+     - 0
+     - 188,704 router violations
+     - 2.03 m of wire, 35.2 GB peak, 1 h 20 min at 14 threads
+     - 2026-12-25_second_layout.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -10,3 +10,4 @@ qufu_fxrx,bench_out_toggle_pct,50.8714
 qufu_fxrx,bench_queue_peak,24
 qufu_fxrx,bench_virus_end_ns,45773.2
 qufu_fxrx,bench_virus_start_ns,42573.2
+qufu_fxrx,power_mw,193.109

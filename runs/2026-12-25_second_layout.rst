@@ -171,3 +171,21 @@ Against the first routed layout, hold is met at both corners (-35.2 and
 -31.3 ps before), setup at SS is -42.3 ps (-136.0 before), and skew at SS
 is 95.2 ps (97.8 before). Setup lost 13.6 ps from global route to the
 extracted view.
+
+A resumed route
+---------------
+
+``make route-resume`` was started on a copy of the routed database at 10
+threads, beside the sign-off run, and stopped after 10 minutes to leave
+memory to it. Pin access took 5.6 minutes again, and the INCR step that
+finds the saved route's violations runs over every window like the
+first pass: 10% in 4.5 minutes at 21.1 GB. So a resumed route costs a
+pass about as long as the first before its repair steps begin. The
+router also reported two pins without an access point at the start of
+that step::
+
+    [ERROR DRT-1231] Pin u_client_context/g_client\[13\].ahead_q\[50\]$_SDFF_PP0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_write_queue/g_entry\[34\].stored_word\[53\]$_DFF_P_/D does not have access point
+
+Going straight on from the first pass in one run (``make route`` without
+the stop file) saves that pass.

@@ -21,7 +21,8 @@ its own ``--out``:
    * - slack, clocks, electrical, parasitics, corners, sdc, constrained,
        exceptions
      - 4
-     - CLOCKS_TIME
+     - 144 minutes, most of it in sign-off's per-endpoint audit of
+       each mode (32 minutes a mode)
    * - drc, lvs
      - 3
      - 35 minutes
@@ -31,7 +32,7 @@ its own ``--out``:
    * - gatesim, size, equiv, rtl, structure, crossings, routing, antenna,
        placement, macros, grid
      - 3
-     - LOGIC_TIME
+     - 61 minutes
 
 The last four ran side by side on the routed database. The drc and lvs
 part reports an error under ``record``, because neither check gives a
@@ -96,8 +97,23 @@ Results
    * - lvs
      - fail
      - 2,830 shorts between nets, VDD to VSS among them
-   * - CLOCKS_ROW
-   * - LOGIC_ROW
+   * - clocks
+     - pass
+     - a built tree to 26,493 clock pins; clock pin slew 29.7 ps at TT
+       (limit 60); port registers of core_clk within 27.6 ps of their mean
+       at SS (limit 40 ps, 5% of the period) and 18.0 ps at FF; its only
+       failure was the stale pending row, now removed
+   * - sdc, constrained, exceptions
+     - pass
+     - 206,958 timed endpoints, 11 exceptions covering 684 endpoints
+   * - rtl
+     - pass
+     - 6 of 6 items
+   * - routing
+     - fail
+     - 37 of 41 items, all of them the router's own rules on the first
+       pass (21,108 shorts, M2 end-of-line keep-out 31,002, M3 spacing
+       18,884, M4 shorts 16,785); no open net, every wire on M2 to M7
 
 Drop under the virus
 --------------------

@@ -289,6 +289,16 @@ own reports. A dash means the stage was not reached.
      - 188,704 router violations
      - 2.03 m of wire, 35.2 GB peak, 1 h 20 min at 14 threads
      - 2026-12-25_second_layout.rst
+   * - Second sign-off run, routed first pass of the frozen RTL
+     - ``9916ac9``
+     - final report, GDS, full sign-off run
+     - -42.3
+     - -2.7
+     - met in every mode
+     - 0
+     - 21 rules beyond a stock block; LVS 2,830 shorts
+     - IR drop VDD 2.04%, VSS 2.33%; 193.1 mW
+     - 2026-12-25_signoff_second.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -10,4 +10,16 @@ qufu_fxrx,bench_out_toggle_pct,50.8714
 qufu_fxrx,bench_queue_peak,24
 qufu_fxrx,bench_virus_end_ns,45773.2
 qufu_fxrx,bench_virus_start_ns,42573.2
+qufu_fxrx,cell_area_um2,28179.7
+qufu_fxrx,core_area_um2,78016.3
+qufu_fxrx,die_area_um2,80499.5
+qufu_fxrx,excepted_endpoints,684
+qufu_fxrx,exceptions,11
+qufu_fxrx,hold_slack_ns,0.007031
+qufu_fxrx,max_delays_ns,10.8
+qufu_fxrx,period_ns,0.8
 qufu_fxrx,power_mw,193.109
+qufu_fxrx,setup_slack_ns,-0.042292
+qufu_fxrx,synth_cells,157163
+qufu_fxrx,timed_endpoints,206958
+qufu_fxrx,wire_length_um,2.0336e+06

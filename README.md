@@ -29,11 +29,14 @@ routed with timing repair, and taken through the first pass of detailed
 routing only, which leaves 188,704 router violations (commit `9916ac9`,
 record runs/2026-12-25_second_layout.rst). A sign-off run of every
 check on it, in all three modes, is recorded in
-runs/2026-12-25_signoff_second.rst. The function, logic, crossing,
-placement, grid, macro, power and IR drop checks pass; DRC, LVS and
-routing fail on the unrepaired route, and the timing checks' results
-are listed in [signoff/pending](signoff/pending) with their causes. The
-route can resume from its saved database (`make route-resume`).
+runs/2026-12-25_signoff_second.rst. It is the first run in which every
+check finished. The function, logic, crossing, placement, grid, macro,
+power, IR drop, clock and constraint checks pass. Hold, recovery and
+removal are met in every mode and corner. DRC, LVS and routing fail
+on the unrepaired route, setup misses by 42.3 ps at SS, and the scan
+enable's slew is over Liberty's limit at 769 clock gate pins; each miss
+stands in [signoff/pending](signoff/pending) with its cause. The route
+can resume from its saved database (`make route-resume`).
 
 ![Routed layout of the frozen RTL after the first pass of detailed routing, M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
 
@@ -58,7 +61,7 @@ route can resume from its saved database (`make route-resume`).
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
 | Skew | 80 ps | 95.2 ps at SS, 67.1 ps at FF (80.2 and 55.4 after the tree) | `make clock-skew SKEW_STAGE=6_final`, `9916ac9` |
-| Port registers from their mean | 30 ps | 25.7 ps at SS, 21.4 ps at FF | `make clock-skew SKEW_STAGE=6_final`, `9916ac9` |
+| Port registers from their mean | 30 ps | 25.7 ps at SS, 21.4 ps at FF (sign-off `clocks` passes: 27.6 ps at SS against 40) | `make clock-skew SKEW_STAGE=6_final` and second sign-off run, `9916ac9` |
 | Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV) | second sign-off run, `9916ac9` |
 | Power, virus at SS | none | 193.1 mW (SRAMs 88.5) | second sign-off run, `9916ac9` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |

@@ -85,10 +85,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Cells fill about 43% of the free core area after the placer's own
 # buffering. At a target of 0.62 the placer packed the north strip and the
 # west region to 55-79% and left the south-east empty; at 0.50 its routing
-# overflow estimate fell from 1,347 to 772, repair met timing, and the
-# first global route rounds found 10 congested spots where 2,356 had been.
+# overflow estimate fell from 1,347 to 772. At 0.45 the placed wirelength
+# nearly doubled (2.85 m against 1.50 m) and timing repair started from
+# -778 ps, so the target stays at 0.50. The strip north of the bank band,
+# placed at 0.45 to 0.56, reached 0.60 to 0.78 only after the tree and its
+# 16,000 hold buffers.
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Flops, latches, clock gates and a few logic cells have M2 shapes; every
+# legalization keeps one site free on each side of them (flow/padding.tcl).
+export CELL_PAD_M2_SITES              = 1
+export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # The first resizing buffers scan_en, which the functional SDC holds constant.
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize.tcl
 
@@ -116,6 +124,9 @@ export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_GATE_SINKS  = 16
 export CLOCK_GATE_SPAN   = 20
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+# The ungated registers of each leaf and the SRAMs get one buffer more,
+# which stands for the gates' own delay.
+export CLOCK_UNGATED_BUFFER = BUFx4_ASAP7_75t_L
 # LVT buffers, as the flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

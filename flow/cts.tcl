@@ -39,3 +39,6 @@ puts "Took $taken SRAM clock pins off the tree"
 
 # Clone the clock gates
 source [file join [file dirname [info script]] clock_gates.tcl]
+
+# Pad the cells with M2 shapes for the tree's legalization
+source [file join [file dirname [info script]] padding.tcl]

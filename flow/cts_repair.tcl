@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] .. scripts flow stage_report.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] padding.tcl]
 
 # Read the constraints again with the tree in place
 # The port budgets count from the registers' mean arrival once the tree is

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. scripts flow stage_report.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 
 report_stage "global route"
 

@@ -17,6 +17,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 source [file join [file dirname [info script]] .. scripts flow stage_report.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] padding.tcl]
 
 set ::clock_tree_built 1
 source $::env(SHIFT_SDC_FILE)

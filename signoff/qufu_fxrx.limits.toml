@@ -97,3 +97,9 @@ min = 4.99
 [[goal]]
 figure = "bench_blocks_out_per_cycle"
 min = 4.99
+
+# Outline at RTL freeze: 48% starting utilization of the frozen netlist,
+# 347.49 x 231.66 um at 1.5:1. The die may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 80500

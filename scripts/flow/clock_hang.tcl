@@ -68,7 +68,7 @@ proc nearest_leaf { leaves x y } {
 # buffer of the same cell from the same parent net, so that the SRAM is
 # clocked about when the leaf's registers are. The leaf itself would slow
 # down, because the SRAM clock pin has the load of some 40 flops.
-proc hang_srams { leaves } {
+proc hang_srams { leaves {from_leaf 0} } {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set sram_pins {}
@@ -90,6 +90,9 @@ proc hang_srams { leaves } {
     lassign [nearest_leaf $leaves $pin_x $pin_y] best best_distance
     set leaf_buffer [[$best getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
+    if { $from_leaf } {
+      set parent $best
+    }
     set macro [$iterm getInst]
     set box [$macro getBBox]
     set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
@@ -164,4 +167,58 @@ proc flatten_gated_subtrees { } {
     incr gates
   }
   puts "Removed $removed subtree buffers behind $gates clock gates"
+}
+
+# Delay the ungated registers by one buffer
+# A clock gate adds its own delay ahead of its registers, and the builder,
+# run with -no_insertion_delay, clocks the gates about when it clocks the
+# ungated registers, so the gated registers came 27 ps late and most
+# hold repair was on scan paths between the two kinds. Each leaf net's
+# ungated registers move behind a buffer of their own at their middle.
+proc delay_ungated_registers { leaves master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    error "No master $master_name for the ungated registers."
+  }
+  set added 0
+  set moved 0
+  foreach net $leaves {
+    set registers {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if { [string match ICG* $name] || [is_buffer_master $name] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend registers $iterm
+    }
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set count [llength $registers]
+    set buffer [odb::dbInst_create $block $master clock_ungated_buffer_$added]
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clock_ungated_$added]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $delayed
+    }
+    incr added
+    incr moved $count
+  }
+  puts "Delayed $moved ungated registers behind $added buffers of $master_name"
+  return $added
 }

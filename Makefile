@@ -40,13 +40,22 @@ scan-sim:
 early: | $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES)
 
-# Run the testbench and the mutants together, as CI does
+# Run the testbench, the mutants and coverage together, as CI does
+# Coverage joined CI at RTL freeze.
 function-checks:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Checks of every landing
 ci: function-checks xcheck place check-floorplan check-floorplan-negative early
 
 # Full sign-off from a clean checkout, through the flow to GDS
+# The own checks run on the final layout after the command, and each one
+# runs even when an earlier one fails, so that one run reports them all.
 signoff: gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
+	exit $$status

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt route route-resume final gds clock-skew layout-image ir-map regrid
+.PHONY: place-repair cts grt route route-resume route-eco final gds clock-skew layout-image ir-map regrid
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -71,7 +71,31 @@ define flow_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
+# Timing repair on the routed block (flow/route_eco.tcl), a session for
+# each mode after an extraction session of its own
+# (flow/route_eco_extract.tcl), then detailed routing of the changed nets
+# (flow/route_eco_route.tcl). The route it starts from is kept as
+# 5_route_pre_eco.odb, and its result replaces 5_route.odb. A 5_route.odb
+# that is already the result starts again from 5_route_pre_eco.odb.
+define flow_route_eco
+	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
+	cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_eco.odb || \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract_$$mode ROUTE_ECO_MODE=$$mode && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$mode ROUTE_ECO_MODE=$$mode || exit 1; \
+	done
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_eco_route
+	cp $(FLOW_RESULTS)/5_4_route_eco.odb $(FLOW_RESULTS)/5_route.odb
+endef
+
+# The final stages run the ECO first unless 5_route.odb is already its
+# result; ROUTE_ECO=0 leaves it out.
+ROUTE_ECO ?= 1
+
 define flow_final
+	if [ "$(ROUTE_ECO)" = 1 ] && ! cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_eco.odb; then \
+	  $(MAKE) --no-print-directory -C $(FLOW_ROOT) route-eco; fi
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 endef
 
@@ -129,6 +153,9 @@ route-resume: | $(FLOW_RESULTS)/5_2_route.odb
 	rm -f $(FLOW_RESULTS)/5_2_route.stop
 	ROUTE_RESUME=1 LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-eco: | $(FLOW_RESULTS)/5_route.odb
+	$(flow_route_eco)
 
 final: | $(FLOW_RESULTS)/5_route.odb
 	$(flow_final)
@@ -192,6 +219,37 @@ check-floorplan-negative: | $(FLOW_RESULTS)/3_3_place_gp.odb
 	failed=$$(grep -c '^FAIL' $$log); \
 	[ "$$failed" -eq 3 ] || { echo "check-floorplan-negative: $$failed failures, expected 3"; status=1; }; \
 	[ $$status -eq 0 ] && echo "check-floorplan-negative: the check failed on the three damaged targets"; \
+	exit $$status
+
+.PHONY: check-floorplan-final
+
+# Hold the final layout to the same targets, with the SDC written beside it
+check-floorplan-final: | $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_STAGE=final CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  CHECK_BUMPS=$(FLOW_ROOT)/signoff/qufu_fxrx.bumps.toml
+
+# Show that the final check fails: on a copy of the final database with
+# signal wire on M8 and M1, a via off the pins, a cell outside the die and
+# a cell in a macro halo, it must fail on exactly the outline, the halos
+# and the wires
+.PHONY: check-floorplan-final-negative
+DAMAGED_FINAL_DB = $(FLOW_RESULTS)/6_final_damaged.odb
+check-floorplan-final-negative: | $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/damage_floorplan_final.tcl RUN_LOG_NAME_STEM=damage_floorplan_final \
+	  CHECK_DB=$(FLOW_RESULTS)/6_final.odb DAMAGED_DB=$(DAMAGED_FINAL_DB)
+	if $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final_negative \
+	  CHECK_STAGE=final CHECK_DB=$(DAMAGED_FINAL_DB) CHECK_SDC=$(FLOW_RESULTS)/6_final.sdc; then \
+	  echo "check-floorplan-final-negative: the check passed a damaged database"; exit 1; fi
+	log=$(FLOW_LOGS)/check_floorplan_final_negative.log; status=0; \
+	for item in 'FAIL  utilization .*outline' 'FAIL  macro halos and keep-outs .*damage_halo in the halo' \
+	  'FAIL  signal and clock wires on M2 to M7 .*wire on M8.*segment on M1.*VIA12 off its pins'; do \
+	  grep -q "^$$item" $$log || { echo "check-floorplan-final-negative: no line '$$item'"; status=1; }; \
+	done; \
+	failed=$$(grep -c '^FAIL' $$log); \
+	[ "$$failed" -eq 3 ] || { echo "check-floorplan-final-negative: $$failed failures, expected 3"; status=1; }; \
+	[ $$status -eq 0 ] && echo "check-floorplan-final-negative: the check failed on the three damaged targets"; \
+	rm -f $(DAMAGED_FINAL_DB); \
 	exit $$status
 
 # Draw the placement density of the placed database

@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed database
+# Floorplan and scan check of the placed or final database
 
 source [file join [file dirname [info script]] .. .. flow bump_array.tcl]
 
@@ -51,6 +51,26 @@ proc box_text { box } {
 
 set db_file $::env(CHECK_DB)
 puts "Checking $db_file"
+
+# Choose the stage: placed (the first placement) or final (routed, with fill)
+set stage placed
+if { [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) != "" } {
+  set stage $::env(CHECK_STAGE)
+}
+if { $stage ni {placed final} } {
+  puts "check_floorplan: unknown CHECK_STAGE $stage, use placed or final"
+  exit 1
+}
+if { $stage == "final" } {
+  puts "Stage final: fill, decap and tap cells are left out of the cell counts"
+}
+set sdc_file $::env(FLOW_SDC_FILE)
+if { [info exists ::env(CHECK_SDC)] } {
+  set sdc_file $::env(CHECK_SDC)
+} elseif { $stage == "final" } {
+  set sdc_file [file rootname $db_file].sdc
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -75,16 +95,63 @@ check "die aspect ratio" {
     [format "%.3f x %.3f um, %.3f:1" $die_width $die_height $ratio]
 }
 
-# Utilization: standard cells, taps and macros over the core
-check "utilization" {
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# Return 1 for a cell without logic: fill, decap, tap, antenna or end cap
+proc physical_only { master } {
+  set name [$master getName]
+  if { ![info exists ::physical($name)] } {
+    set type [$master getType]
+    set ::physical($name) [expr {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+      || [string match ENDCAP* $type] || [string match DECAP* $name] || [string match FILLER* $name]
+      || (![$master isBlock] && [sta::find_liberty_cell $name] == "NULL")}]
   }
-  set utilization [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-  list [expr {abs($utilization - $::env(FLOOR_UTILIZATION)) <= 1.0}] \
-    [format "%.2f%% against %s%% +/- 1" $utilization $::env(FLOOR_UTILIZATION)]
+  return $::physical($name)
+}
+
+if { $stage == "placed" } {
+  # Utilization: standard cells, taps and macros over the core
+  check "utilization" {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set utilization [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
+    list [expr {abs($utilization - $::env(FLOOR_UTILIZATION)) <= 1.0}] \
+      [format "%.2f%% against %s%% +/- 1" $utilization $::env(FLOOR_UTILIZATION)]
+  }
+} else {
+  # Utilization: logic cells and macros over the core, outline against the goal
+  # The 48% target holds at the first placement only. After repair, the
+  # tree and fill, the outline is judged against the die area goal.
+  check "utilization" {
+    set logic_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { ![physical_only $master] } {
+        set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+    set utilization [expr {100.0 * $logic_area / ([microns [$core dx]] * [microns [$core dy]])}]
+    set limits_file signoff/qufu_fxrx.limits.toml
+    set status [catch { exec python3 -c {
+import sys, tomllib
+goals = tomllib.load(open(sys.argv[1], "rb")).get("goal", [])
+limits = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2" and "max" in goal]
+if not limits:
+    sys.exit("no die_area_um2 goal with a max")
+print(limits[0])
+} $limits_file } die_limit]
+    if { $status || ![string is double -strict $die_limit] } {
+      error "no die area goal read from $limits_file: [lindex [split $die_limit "\n"] end]"
+    }
+    set extent [$block getBBox]
+    set outline_width [microns [expr {max([$die xMax], [$extent xMax]) - min([$die xMin], [$extent xMin])}]]
+    set outline_height [microns [expr {max([$die yMax], [$extent yMax]) - min([$die yMin], [$extent yMin])}]]
+    set outline_area [expr {$outline_width * $outline_height}]
+    list [expr {$outline_area <= $die_limit}] \
+      [format "logic cells and macros %.2f%% of the core; outline %.3f x %.3f um, %.1f um2 against the die_area_um2 goal of %s (48%% +/- 1 holds at the first placement only)" \
+        $utilization $outline_width $outline_height $outline_area $die_limit]
+  }
 }
 
 check "SLVT share of cells" {
@@ -92,7 +159,8 @@ check "SLVT share of cells" {
   set slvt 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if { [string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name] } {
+    if { [string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]
+         && !($stage == "final" && [physical_only [$inst getMaster]]) } {
       incr cells
       if { [string match *_ASAP7_75t_SL $name] } {
         incr slvt
@@ -206,6 +274,29 @@ check "macro halos and keep-outs" {
       }
     }
   }
+  if { $stage == "final" } {
+    set halos {}
+    foreach inst $macros {
+      set halo [$inst getHalo]
+      if { $halo != "NULL" } {
+        set box [$inst getBBox]
+        lappend halos [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach entry $halos {
+        lassign $entry macro left bottom right top
+        if { [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom } {
+          lappend bad "[$inst getName] in the halo of $macro"
+        }
+      }
+    }
+  }
   foreach first $macros {
     foreach second $macros {
       set a [$first getBBox]
@@ -216,7 +307,8 @@ check "macro halos and keep-outs" {
       }
     }
   }
-  list [expr {$bad == {}}] [expr {$bad == {} ? "every macro has a halo that no row enters, none overlap" : [join $bad ", "]}]
+  set kept [expr {$stage == "final" ? "no row or cell enters" : "no row enters"}]
+  list [expr {$bad == {}}] [expr {$bad == {} ? "every macro has a halo that $kept, none overlap" : [join [lrange $bad 0 9] ", "]}]
 }
 
 # Each bank's two macros face each other across its own channel
@@ -364,6 +456,96 @@ check "M8 and M9 carry power only" {
   list [expr {$bad == {}}] [expr {$bad == {} ? "straps of VDD and VSS on M8 and M9, no signal shape above $::env(MAX_ROUTING_LAYER)" : [join [lrange $bad 0 9] ", "]}]
 }
 
+# Read every signal and clock wire at the final stage. A via from M1 on
+# one of the net's own pins, with its patch, is pin access. An M1 segment
+# is routing.
+if { $stage == "final" } {
+  check "signal and clock wires on M2 to M7" {
+    set start [clock milliseconds]
+    set bottom_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set decoder [odb::dbWireDecoder]
+    set bad {}
+    set wires 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set level [[$box getTechLayer] getRoutingLevel]
+          if { $level < $bottom_level || $level > $top_level } {
+            lappend bad "[$net getName] special wire on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+      set wire [$net getWire]
+      if { $wire == "NULL" } {
+        continue
+      }
+      incr wires
+      set level 0
+      set last ""
+      set pins {}
+      $decoder begin $wire
+      while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+        switch -- $opcode \
+          $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+            set layer [$decoder getLayer]
+            set level [$layer getRoutingLevel]
+            set last ""
+            if { $level > $top_level } {
+              lappend bad "[$net getName] wire on [$layer getName]"
+            }
+          } \
+          $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+            set point [lrange [$decoder getPoint] 0 1]
+            if { $level < $bottom_level && $last != "" && $point != $last } {
+              lappend bad "[$net getName] segment on [$layer getName]"
+            }
+            set last $point
+          } \
+          $odb::dbWireDecoder_TECH_VIA - $odb::dbWireDecoder_VIA {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if { [[$via getTopLayer] getRoutingLevel] > $top_level } {
+              lappend bad "[$net getName] via [$via getName]"
+            } elseif { [[$via getBottomLayer] getRoutingLevel] < $bottom_level } {
+              if { $pins == {} } {
+                foreach iterm [$net getITerms] {
+                  set box [$iterm getBBox]
+                  lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+              }
+              lassign $last x y
+              set on_pin 0
+              foreach pin $pins {
+                lassign $pin left bottom right top
+                if { $x >= $left && $x <= $right && $y >= $bottom && $y <= $top } {
+                  set on_pin 1
+                  break
+                }
+              }
+              if { !$on_pin } {
+                lappend bad "[$net getName] via [$via getName] off its pins"
+              }
+            }
+            set layer [$decoder getLayer]
+            set level [$layer getRoutingLevel]
+          } \
+          $odb::dbWireDecoder_RECT {
+            if { [[$decoder getLayer] getRoutingLevel] > $top_level } {
+              lappend bad "[$net getName] patch on [[$decoder getLayer] getName]"
+            }
+          }
+      }
+    }
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    list [expr {$bad == {} && $wires > 0}] [expr {$bad == {}
+      ? [format "%d routed nets read in %.0f s, M1 for pin access only, nothing above %s" $wires $seconds $::env(MAX_ROUTING_LAYER)]
+      : [format "%d shapes out of range, such as %s (%d nets read in %.0f s)" [llength $bad] [join [lrange $bad 0 4] ", "] $wires $seconds]}]
+  }
+}
+
 # Supplies
 check "supply pins connected" {
   set bad {}
@@ -383,13 +565,17 @@ check "supply pins connected" {
 }
 
 # Scan
+# Hold repair after the tree puts delay cells (HB*) into the chains, so the
+# final stage follows them as it follows buffers.
+set buffer_pattern [expr {$stage == "final" ? {^(BUF|HB)} : {^BUF}}]
+
 # Return the nets that a net reaches through buffers, itself included
 proc buffered_nets { net } {
   set found [list $net]
   for { set i 0 } { $i < [llength $found] } { incr i } {
     foreach iterm [[lindex $found $i] getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp $::buffer_pattern [[$inst getMaster] getName]] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend found [$output getNet]
@@ -504,11 +690,11 @@ check "scan enable and flop swap" {
 # Constraints: every name in the SDC matches, every endpoint is constrained
 check "constraints match the design" {
   utl::teeStringBegin
-  set status [catch { read_sdc $::env(FLOW_SDC_FILE) } message]
+  set status [catch { read_sdc $sdc_file } message]
   set text [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^.*not found.*$} $text]
   list [expr {$status == 0 && $unmatched == {}}] \
-    [expr {$status != 0 ? $message : $unmatched == {} ? "[file tail $::env(FLOW_SDC_FILE)] read without an unmatched name" : [join [lrange $unmatched 0 4] "; "]}]
+    [expr {$status != 0 ? $message : $unmatched == {} ? "[file tail $sdc_file] read without an unmatched name" : [join [lrange $unmatched 0 4] "; "]}]
 }
 
 check "no unconstrained endpoint" {

@@ -1,0 +1,297 @@
+# Timing repair on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Pick the mode
+# The shift constraints can't be laid over the functional ones, so each
+# mode repairs in a session of its own (ROUTE_ECO_MODE), and shift starts
+# from the functional session's result.
+set mode func
+if { [env_var_exists_and_non_empty ROUTE_ECO_MODE] } {
+  set mode $::env(ROUTE_ECO_MODE)
+}
+if { $mode ni {func shift} } {
+  error "ROUTE_ECO_MODE must be func or shift, not $mode."
+}
+set_thread_count $::env(NUM_CORES)
+set report_file $::env(REPORTS_DIR)/5_4_route_eco.rpt
+
+proc eco_log { line } {
+  puts "Route ECO: $line"
+  set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt a]
+  puts $report $line
+  close $report
+}
+
+proc seconds_since { start } {
+  return [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# List setup and hold at each corner
+proc slack_lines { title } {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set found [sta::find_scene $scene]
+    lappend lines [format "%-13s %-5s setup WNS %8.1f ps  TNS %10.3f ns   hold WNS %7.1f ps  TNS %8.3f ns" \
+      $title $scene \
+      [expr {min(0, [sta::worst_slack_scene $found max]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found max] * 1e9}] \
+      [expr {min(0, [sta::worst_slack_scene $found min]) * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $found min] * 1e9}]]
+  }
+  return $lines
+}
+
+# Record the master and signal nets of every cell
+proc cell_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc cell_snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [cell_nets $inst]]
+  }
+  return $cells
+}
+
+# List the signal nets without wires
+proc unwired_nets { } {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Estimate nets from the global route
+proc estimate_nets { names } {
+  foreach name $names {
+    set net [sta::find_net $name]
+    if { $net ne "NULL" && $net ne "" } {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+# Load the route
+if { $mode eq "func" } {
+  load_design 5_route_pre_eco.odb 5_route.sdc
+  file delete $report_file
+} else {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_4_route_eco_func.odb
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC_FILE)
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Take out the fillers
+# They are placed again after detailed routing, so that the legalizer
+# finds the free sites.
+set fillers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    incr fillers
+  }
+}
+if { $fillers > 0 } {
+  remove_fillers
+}
+puts "Route ECO: $fillers fillers removed"
+
+# Find the SPEF of flow/route_eco_extract.tcl
+set spef $::env(RESULTS_DIR)/5_4_route_eco_$mode.spef
+if { ![file exists $spef] } {
+  error "Route ECO: $spef is missing."
+}
+
+# Read the extraction into each corner
+# The global route's estimate comes first, because it sets up the
+# estimator that the repair uses for the nets it changes. The SPEF
+# replaces it, so nets without wires (changed by the functional session)
+# are estimated again after it.
+set start [clock milliseconds]
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set unwired [unwired_nets]
+estimate_nets $unwired
+set parasitics_seconds [seconds_since $start]
+eco_log "$mode: parasitics read in $parasitics_seconds s, [llength $unwired] nets without wires estimated"
+
+set before [slack_lines "$mode before"]
+foreach line $before {
+  eco_log $line
+}
+set start [clock milliseconds]
+set cells [cell_snapshot]
+puts "Route ECO: cells recorded in [seconds_since $start] s"
+
+# Repair the functional mode
+# scan_en and test_mode are freed for repair_design and scan_en for hold,
+# as after the tree and after global routing.
+set times {}
+if { $mode eq "func" } {
+  set setup_percent 10
+  if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_TNS_PERCENT] } {
+    set setup_percent $::env(ROUTE_ECO_SETUP_TNS_PERCENT)
+  }
+
+  set start [clock milliseconds]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design_helper
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  lappend times "repair_design [seconds_since $start] s"
+
+  set start [clock milliseconds]
+  repair_timing_helper -setup -repair_tns $setup_percent
+  lappend times "setup repair [seconds_since $start] s"
+
+  set start [clock milliseconds]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing_helper -hold
+  set_case_analysis 0 [get_ports scan_en]
+  lappend times "hold repair [seconds_since $start] s"
+}
+
+# Repair hold in shift
+if { $mode eq "shift" } {
+  set start [clock milliseconds]
+  repair_timing_helper -hold
+  lappend times "shift hold repair [seconds_since $start] s"
+}
+eco_log "$mode: [join $times {, }]"
+
+# Sort the cells that the repair changed
+set added {}
+set resized {}
+set rewired {}
+set found 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells $name] } {
+    lappend added $inst
+    continue
+  }
+  incr found
+  lassign [dict get $cells $name] master nets
+  if { [[$inst getMaster] getName] ne $master } {
+    lappend resized $inst
+  }
+  if { [cell_nets $inst] ne $nets } {
+    lappend rewired $name
+  }
+}
+set removed [expr {[dict size $cells] - $found}]
+
+# Legalize the new and resized cells only
+# Every other placed cell is locked for the legalizer and placed again
+# after it, so that no routed cell moves. The cells with M2 shapes are
+# padded, as in every legalization of the flow.
+global_connect
+set movable [dict create]
+foreach inst [concat $added $resized] {
+  dict set movable [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { [env_var_exists_and_non_empty CELL_PAD_M2_SITES] } {
+  source [file join [file dirname [info script]] padding.tcl]
+}
+set start [clock milliseconds]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Check the placement without the padding
+# A route placed before the padding rule has padded cells that abut, and
+# check_placement fails on them (DPL-0033) although none of them moved.
+if { [info exists padded_masters] } {
+  set_placement_padding -masters $padded_masters -left 0 -right 0
+}
+check_placement -verbose
+set legalize_seconds [seconds_since $start]
+
+# Collect the nets whose pins changed or moved
+set changed [dict create]
+foreach inst [concat $added $resized] {
+  foreach {pin name} [cell_nets $inst] {
+    dict set changed $name 1
+  }
+}
+foreach name $rewired {
+  foreach {pin net} [lindex [dict get $cells $name] 1] {
+    dict set changed $net 1
+  }
+  foreach {pin net} [cell_nets [$block findInst $name]] {
+    dict set changed $net 1
+  }
+}
+
+# Destroy their wires
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+
+# Route the changed nets globally
+# Congestion is allowed, because a new cell in a full row can leave an
+# overflow of one or two tracks on M2 (seen on a small block). The
+# detailed route decides, and the stage fails on any violation it leaves.
+# The global router and the repair also take the wires off some nets
+# (the repair's trials among them), so the nets to route are counted after
+# it. Nets that it rerouted keep their wires: the router's repair steps
+# take those up where they conflict.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_route_eco_$mode.rpt
+
+set unwired [unwired_nets]
+estimate_nets $unwired
+
+eco_log "$mode: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+[llength $rewired] rewired; legalized in $legalize_seconds s; wires of $destroyed changed nets\
+destroyed, [llength $unwired] nets without wires"
+foreach line [slack_lines "$mode after"] {
+  eco_log $line
+}
+
+check_scan_port_buffers
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco_$mode.odb
+file delete $spef

@@ -1,0 +1,159 @@
+# Detailed routing after the timing repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_route_eco_shift.odb 5_route.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_log { line } {
+  puts "Route ECO: $line"
+  set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt a]
+  puts $report $line
+  close $report
+}
+
+# Find the nets named by the router's DRT-1231 errors
+proc access_nets { file } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if { ![string match *DRT-1231* $line] } {
+      continue
+    }
+    foreach token [regexp -all -inline {[^\s(),]+} $line] {
+      set token [string trimright $token .]
+      foreach name [list $token [string map {\\ {}} $token]] {
+        set net [$block findNet $name]
+        if { $net eq "NULL" && [string first / $name] > 0 } {
+          set iterm [$block findITerm $name]
+          if { $iterm ne "NULL" } {
+            set net [$iterm getNet]
+          }
+        }
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
+}
+
+# Route the changed nets and repair
+# The first step keeps every routed net (INCR) and routes the nets
+# without wires. The repair steps are those of flow/detail_route.tcl, whose
+# windows keep the router's memory within the machine at this size.
+set ripup_modes {DRC 0 ALL 1 NEAR_DRC 2 INCR 3}
+set steps {
+  {14  0 3 8  0 0 0.95 INCR     1}
+  {14 -7 8 8 32 0 0.95 DRC      1}
+  {14 -3 8 8 32 0 0.95 DRC      1}
+  { 7  0 8 8 32 0 0.95 DRC      1}
+  { 7 -2 8 8 32 0 0.95 DRC      1}
+  { 7 -4 8 8 32 0 0.95 DRC      1}
+  { 7 -6 8 8 32 0 0.95 DRC      1}
+  { 5 -2 8 8 32 0 0.95 NEAR_DRC 1}
+  { 7  0 8 8 64 0 0.95 DRC      1}
+  { 7 -3 8 8 64 0 0.95 DRC      1}
+  { 7 -5 8 8 64 0 0.95 DRC      1}
+  { 5 -1 8 8 64 0 0.95 NEAR_DRC 1}
+  { 7  0 16 8 128 0 0.95 DRC    0}
+  { 7 -3 16 8 128 0 0.95 DRC    0}
+  { 7 -5 16 8 128 0 0.95 DRC    0}
+}
+
+proc route_steps { steps ripup_modes } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 -single_step_dr
+  set ::router_open 1
+  set index 0
+  foreach step $steps {
+    lassign $step size offset maze drc_cost marker_cost fixed_cost decay mode follow
+    puts "Route ECO step $index: windows of $size cells at offset $offset, $mode"
+    drt::step_dr $size $offset $maze $drc_cost $marker_cost $fixed_cost $decay \
+      [dict get $ripup_modes $mode] $follow
+    set violations [drt::detailed_route_num_drvs]
+    puts "Route ECO step $index: $violations violations"
+    incr index
+    if { $violations == 0 } {
+      break
+    }
+  }
+  drt::step_end
+  set ::router_open 0
+  return $violations
+}
+
+# Route, and reroute the nets that lose their pin access
+# A routed neighbour of a new cell can stop the router with DRT-1231
+# (a pin without an access point) although its net was not changed.
+# Its wires are destroyed too and the router runs again.
+set rounds 3
+if { [env_var_exists_and_non_empty ROUTE_ECO_ROUNDS] } {
+  set rounds $::env(ROUTE_ECO_ROUNDS)
+}
+set transcript $::env(OBJECTS_DIR)/5_4_route_eco_router.txt
+set rerouted {}
+set ::router_open 0
+set start [clock milliseconds]
+for { set round 1 } { 1 } { incr round } {
+  puts "Route ECO: routing, round $round of $rounds"
+  utl::teeFileBegin $transcript
+  set failed [catch { route_steps $steps $ripup_modes } result]
+  utl::teeFileEnd
+  if { !$failed } {
+    set violations $result
+    break
+  }
+  # Close the router only if it was opened: drt::step_end crashes otherwise
+  if { $::router_open } {
+    catch { drt::step_end }
+    set ::router_open 0
+  }
+  if { $result ne "DRT-1231" } {
+    error "Route ECO: detailed routing stopped with $result."
+  }
+  if { $round >= $rounds } {
+    error "Route ECO: DRT-1231 is left after $rounds rounds."
+  }
+  set destroyed 0
+  foreach name [access_nets $transcript] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      lappend rerouted $name
+      incr destroyed
+    }
+  }
+  if { $destroyed == 0 } {
+    error "Route ECO: DRT-1231 names no routed net to reroute."
+  }
+  puts "Route ECO: wires of $destroyed more nets destroyed"
+}
+set route_minutes [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]]
+
+eco_log "route: $round rounds in $route_minutes min, [llength $rerouted] more nets rerouted for DRT-1231,\
+$violations violations"
+if { [llength $rerouted] > 0 } {
+  eco_log "route: rerouted for DRT-1231: [join $rerouted {, }]"
+}
+if { $violations > 0 } {
+  error "Route ECO: $violations router violations are left\
+(see $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)."
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
+if { ![design_is_routed] } {
+  error "Route ECO: the design has unrouted nets."
+}
+
+# Fill the free sites again
+if { [env_var_exists_and_non_empty FILL_CELLS] } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb

@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 -include model/model.mk
 
 .PHONY: all lint bench mutants function-checks early ci signoff xcheck scan-sim
@@ -58,6 +59,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory toggle-rates || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

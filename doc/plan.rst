@@ -173,6 +173,21 @@ repeatable ordered set, W2b the held half-word and the write position. A
 lane that holds an inserted idle counts as two blocks: its own, then the
 idle.
 
+The group inserts at most one idle a cycle, on the lane that holds the
+insertion token (interface guide, section Block lanes in). The token is a
+one-hot register that is on lane 0 after reset. It moves on by one lane
+every cycle, and by two when a 4-bit cycle count wraps. A client inserts
+only when its first insertion point of the cycle is on the token lane,
+and only then do its later lanes count the idle in their rank. The extra
+lane is needed because the calendar repeats every 16 cycles. A token that
+moved one lane a cycle would stand on the same lane at a given cycle of
+every round, and a slot whose blocks always arrive on another lane at
+that cycle would never insert. With the extra lane the token drifts by
+one lane a round and reaches every lane at every cycle of the round
+within 128 cycles, far more often than the 250 ppm of rate adaptation
+needs. The limit keeps the write queue's input within its write ports
+(section Write queue, Depth).
+
 A block with an odd rank (1, 3, 5, ...) is a second half, and completes a
 word with the block of rank one lower. So every lane completes at most
 one word, a cycle completes at most eight, and one client at most four.
@@ -207,6 +222,9 @@ contexts pass only a few gates before a register:
   they need is the held flag, which W2a takes from the value that W2b
   writes in the same cycle. Insertion is registered twice, with and
   without the case of a client on all eight lanes with a held half-word.
+  The token is a register, so it adds one gate to the insertion point's
+  term, and the later lanes take the token lane's first-insertion flag
+  through one select, with no priority chain.
 * Each lane works out its client's block count and words as if it were
   the client's last accepted lane, and W2b takes the result of that
   lane, so no binary adder sits before the column and row update.
@@ -759,10 +777,10 @@ Clocks
 
 ``core_clk`` enters at the middle of the south edge. The tree is built
 with clock wires estimated on M5. SRAM clock pins are taken off the tree
-before it is built and hung on the register tree after it, each behind a
-buffer of the same cell as its nearest leaf buffer, because the tree
-builder otherwise puts them on a macro tree of their own and clocks them
-well ahead of their registers.
+before it is built and hung on the register tree after it, because the
+tree builder otherwise puts them on a macro tree of their own and clocks
+them well ahead of their registers. Each SRAM gets a buffer of the same
+cell as its nearest leaf buffer, driven from that leaf's net.
 
 Clock gates. The flow splits every clock gate into gates of at most 16
 registers (ICGx4, LVT), each placed at the middle of its own registers,
@@ -771,15 +789,29 @@ and the tree builder clocks the gates about when it clocks the registers
 gate are then removed, so each gate drives its registers itself. A gate's
 enable is timed to the gate's clock pin, so with a subtree of two or three
 levels behind a gate of 150 registers the write queue's entry enables lost
-about 300 ps; now they lose none, and the gated registers come one gate
-delay (about 40 ps at SS) after the others. The 323 gates of the RTL
-became 1,410 in the placement at density 0.50. The RTL now has 387, with
-gates for the pairer's held half-words and write rows, the contexts' read
-rows and the underflow counts.
+about 300 ps; now they lose none. The gate's own delay would then clock
+the gated registers about 27 ps after the others, so the ungated
+registers of each leaf move behind one buffer of their own (BUFx4, LVT),
+placed at their middle, which stands for that delay. The 387 gates of the
+RTL become about 3,650 after the split.
 
 The global skew target is 80 ps, and sign-off holds the port registers
 (the west input registers and the east output and credit registers)
-within 30 ps of their mean arrival. Neither is met by the tree of this
-version: see the record of the first clock tree.
+within 30 ps of their mean arrival. The skew after routing must leave
+room for what routing adds, about 15 ps on the second layout.
+
+Power virus
+-----------
+
+The virus run sets every payload bit to toggle from one block to the next
+(``X, X, ~X, ~X`` in one global phase). Words that follow each other on a
+bank's write or read data, or on an output lane, come from different
+clients, so about half of their bits differ, and the testbench holds the
+output to at least 40% of bits changed between pairs. The activity of the
+drop analysis is held to the same share at the rate of each bus: 2.5
+words a cycle over seven banks gives each bank's write and read data a
+floor of 0.40 x 2.5 / 7 = 0.143 transitions a bit a cycle, and five
+blocks a cycle over eight lanes give ``out_block`` 0.40 x 5 / 8 = 0.25.
+``make toggle-rates`` measures them from sign-off's power run.
 
 .. include:: ordering_model.rst

@@ -10,11 +10,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # and 0.45 and 0.30 on M2 and M3, left 188,704 markers after the first
 # detailed-route pass, most of them on M2 to M4 next to the rails' via
 # stacks and between abutting flops. Half of M2 stays free for the rails
-# and pin access, 40% of M3 and a quarter of M4 to M7 for the vias
-# and stacks that cross them. On the second layout's tree database these
-# adjustments routed without overflow in 15 minutes.
+# and pin access, 40% of M3 and a quarter of M4, M5 and M7 for the vias
+# and stacks that cross them.
+# M6 keeps a tenth only: over the bank band it is the only horizontal
+# layer, between the macro grid's straps, and the clock trunks to the
+# east cross the band on it. With a quarter kept back there, the east
+# port registers were clocked 82 ps after the west ones at global route.
 # These are set here and not in the floorplan, because the placer reads
 # the floorplan's adjustments and spreads cells by them.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.25

@@ -133,9 +133,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # The port budgets follow the tree, so timing is repaired in POST_CTS_TCL,
 # once the SDC has been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold is repaired at both corners to 15 ps over the SDC, for the
-# difference between the flow's parasitics and sign-off's extraction.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired at both corners to 5 ps over the SDC. With 15 ps, the
+# tree's repair found 13,544 endpoints to mend where 1,535 had negative
+# slack (815 scan inputs, 664 data inputs, 56 scan enables), and added
+# 14,135 buffers that crowd the route; the timing ECO after detailed
+# routing mends what the extracted wires leave.
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 # Layer adjustments are set in the hook, where the placer does not read them.

@@ -5,6 +5,7 @@ CONFIG := signoff/qufu_fxrx.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include tests/review/review.mk
 include flow/views.mk
 include eco/eco.mk
 -include model/model.mk

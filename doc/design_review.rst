@@ -5,6 +5,11 @@ The plan of Qufu-FXRX was reviewed by reading it against the requirements,
 working concrete cases through it and recomputing its budgets. The first
 review covered ordinary operation, limits and errors, and budgets
 (findings R1 to R16). A second reading of the plan added cases S1 to S6.
+The architecture changes made after the second reading (the read arbiter in four
+stages, the 48-entry write queue, the clock-gate split and shift-mode
+timing) were read again against the requirements and the as-built
+specification alone, without the RTL (cases C1 to C5). Each of those
+cases was then driven by a directed test (``make review-tests``).
 Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument.
@@ -204,3 +209,74 @@ Second reading
        blocks every cycle, above the limit, is simulated and loses words
        as expected.
      - ``virus``, aligned wave in rounds that start with eight blocks
+
+Review of the architecture changes
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Idle insertion after a lane gap. With 16 clients of 5 slots, idle
+       traffic and a 192-cycle gap, every client falls below low and
+       inserts an idle after each block, so five lanes complete five
+       words a cycle against four write ports. The 48-entry queue fills
+       in about 45 cycles and loses words. The test fails on the frozen
+       RTL: ``write queue full, 2 words lost``, then 82 words lost after
+       the short gap and 273 after a long one, with no client fault.
+     - serious
+     - At most one insertion a cycle for the whole group, given by a
+       lane token whose phase drifts against the 16-cycle calendar, so
+       that every lane holds it at every calendar cycle within 128
+       cycles. The queue input is then at most six blocks (three words)
+       a cycle. With the change the test passes: the queue peaks at 11
+       entries after both gaps and loses no word.
+     - ``review_queue_insert``; ``ppm`` (insertion at the low threshold
+       within eight terminates); ``virus`` (no insertion under remote
+       fault)
+   * - C2
+     - The rescue skips a client granted in either of the two previous
+       cycles, so a fast client that reads at the speed of a write run
+       (4 clients of 20 slots after an aligned wave) could never be
+       rescued and would lose pace.
+     - serious (not shown)
+     - None needed. With 4 clients of 20 slots and 2 of 40, aligned
+       start, data only and bursts of ``5k + 3`` for 20,000 cycles, every
+       client kept pace within the blocks in flight and its fill stayed
+       flat.
+     - ``review_rescue``
+   * - C3
+     - A far end 200 ppm fast needs 5.000755 blocks a cycle, which
+       breaks the ``5k + 3`` burst limit after 3,974 cycles and the
+       one-block-in-16-cycles rule once in about 6,600 rounds, so the
+       stated lane contract excludes a rate that the requirements call
+       for.
+     - serious (contract)
+     - The design keeps up: one extra block every 1,325 cycles for 60,000
+       cycles lost nothing (queue peak 11, 629 idles deleted). The lane
+       rules in the interface guide need a rate term.
+     - ``review_fast_far_end``
+   * - C4
+     - Registers behind clock gates that only write strobes enable would
+       keep their values through a core reset.
+     - serious (not shown)
+     - None needed. The configuration and calendar gates are enabled by
+       the write strobe or the reset. Every core register reads back its
+       reset value after a reset at a random phase, on the RTL and on the
+       synthesized netlist.
+     - ``review_reset_gates``, RTL and netlist
+   * - C5
+     - ``scan_en`` is called static in the interface guide, so its paths
+       to the scan flops and clock gates would be untimed in shift.
+     - serious (not shown)
+     - None needed. The shift constraints leave ``scan_en`` free with
+       input delays on ``core_clk``, and sign-off times its 30,509
+       endpoints in shift (worst setup slack 1.638 ns, hold 0.079 ns at
+       SS). The interface guide's wording should follow the constraints.
+     - ``review-tests`` constraint check; ``signoff timing`` in shift

@@ -169,10 +169,17 @@ boundary is an idle block, an ordered set or a start block (type 0x78).
   stream of remote fault).
 * While a client's fill is below its low threshold, one idle block is
   inserted after the first idle, terminate (types 0x87 to 0xFF) or ordered
-  set block of that client in a cycle, only where the client's completed
-  words of that cycle stay within four.
-* At most one block of a client is deleted, and at most one is inserted,
-  in one cycle. Deletion and insertion never happen together.
+  set block of that client in a cycle, if that block is on the lane that
+  holds the insertion token, and only where the client's completed words
+  of that cycle stay within four.
+* One lane of the group holds the insertion token in every cycle, so at
+  most one idle is inserted a cycle. The token moves on by one lane every
+  cycle and by two lanes every 16th cycle. Every lane therefore holds it
+  at every cycle of a 16-cycle calendar round within 128 cycles, and a
+  client whose slots all carry such blocks gets an idle within 128
+  cycles.
+* At most one block of a client is deleted in one cycle. Deletion and
+  insertion never happen together.
 
 Pairs out
 ~~~~~~~~~

@@ -186,6 +186,19 @@ stream burst to eight blocks again, and the group conflicts, add two or
 three entries (35 at 24 clients, 36 at 23). Fewer clients give shorter
 waves and lower peaks.
 
+Inserted idles add to the blocks of the lanes. With one idle a cycle for
+the whole group (section W2, rate adaptation and pairing), the pairer
+passes at most ``6k + 3`` blocks in ``k`` cycles, so the queue input is
+at most six blocks, or three words, a cycle over any long stretch, within
+the four write ports. Without that limit, a long gap in the lanes would
+take every client below its low threshold, every block after the gap
+would be followed by an idle, and five lanes would complete five words a
+cycle. The 48 entries would then fill in about 45 cycles. Idles are
+inserted only below the low threshold, and the depth runs below leave
+them out. The whole design with 16 clients of 5 slots, idle traffic and a
+192-cycle gap in the lanes peaks at 11 held entries, and at 11 again
+after a gap long enough for every client to underflow and refill.
+
 The groups set the depth. When eight words arrive in a cycle, all eight
 groups need an entry that the ranks see as free. The search order keeps
 the groups within about one entry of each other, and an entry being read

@@ -83,9 +83,16 @@ module fxrx_pairer
   logic [LANES-1:0] insert_open;
   logic [LANES-1:0] delete_earlier;
   logic [LANES-1:0] insert_earlier;
+  logic [LANES-1:0] first_insert;
+  logic token_first_insert;
+  logic [LANES-1:0] token_before;
   logic [LANES-1:0] last_accepted;
   logic [CLIENTS-1:0] client_accepted;
   logic [CLIENTS-1:0] next_previous_ordered;
+
+  // W2A insertion token
+  logic [LANES-1:0] insert_token;
+  logic [3:0] token_cycle;
 
   // W2A to W2B registers
   logic [LANES-1:0][CLIENTS-1:0] w2a_hit;
@@ -372,6 +379,33 @@ module fxrx_pairer
         insert_earlier[lane] |= same[lane][other] && insert_open[other];
       end
     end
+
+    // gate insertion by the token
+    // Only the client whose first insertion point sits on the token lane inserts, so the group
+    // adds at most one idle a cycle. With an idle for every client below low, five lanes could
+    // complete five words a cycle after a gap in the lanes, more than the four write ports drain.
+    token_first_insert = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_insert[lane] = insert_open[lane] && !insert_earlier[lane];
+      token_first_insert |= insert_token[lane] && first_insert[lane];
+      token_before[lane] = |(same[lane] & insert_token);
+    end
+  end
+
+  // move the insertion token
+  // Step the token one lane a cycle, and two when the cycle count wraps. The calendar repeats
+  // every 16 cycles, so with one step a cycle the token would hold the same lane at a given
+  // phase of every round and never reach a slot that arrives on another lane there. The extra
+  // step drifts it by one lane a round, to every lane at every phase within 128 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_token <= LANES'(1);
+      token_cycle <= '0;
+    end else begin
+      insert_token <= token_cycle == 4'd15 ? {insert_token[LANES-3:0], insert_token[LANES-1:LANES-2]}
+                                            : {insert_token[LANES-2:0], insert_token[LANES-1]};
+      token_cycle <= token_cycle + 1'b1;
+    end
   end
 
   // gather each client's blocks
@@ -432,10 +466,10 @@ module fxrx_pairer
       w2a_control[lane] <= w1_kind[lane] != KIND_DATA;
       w2a_delete[lane] <= delete_open[lane] && !delete_earlier[lane] && lane_high[lane];
       w2a_delete_before[lane] <= delete_earlier[lane] && lane_high[lane];
-      w2a_insert[lane] <= insert_open[lane] && !insert_earlier[lane] && lane_low[lane] && !lane_high[lane];
-      w2a_insert_before[lane] <= insert_earlier[lane] && lane_low[lane] && !lane_high[lane];
-      w2a_insert_held[lane] <= insert_open[lane] && !insert_earlier[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
-      w2a_insert_before_held[lane] <= insert_earlier[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
+      w2a_insert[lane] <= first_insert[lane] && insert_token[lane] && lane_low[lane] && !lane_high[lane];
+      w2a_insert_before[lane] <= token_first_insert && token_before[lane] && lane_low[lane] && !lane_high[lane];
+      w2a_insert_held[lane] <= first_insert[lane] && insert_token[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
+      w2a_insert_before_held[lane] <= token_first_insert && token_before[lane] && lane_low[lane] && !lane_high[lane] && !cycle_full;
     end
   end
 
@@ -813,6 +847,8 @@ module fxrx_pairer
         assert (clear_q[client] || !client_contributed[client] || client_end_count[client] == last_end)
           else $error("client %0d block count differs from its last lane's rank", client);
       end
+      assert ((insert_idle & (insert_idle - 1'b1)) == '0)
+        else $error("more than one idle inserted in a cycle");
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!word[lane] || !(rank[lane][8] || rank[lane][9]))
           else $error("lane %0d word index above three", lane);

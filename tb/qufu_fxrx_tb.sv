@@ -446,6 +446,27 @@ module qufu_fxrx_tb;
     check(adapted_end == adapted_start,
           $sformatf("%0d idle insertions, deletions or local-fault pairs in the steady window", adapted_end - adapted_start));
 
+    // Send remote fault on every slot for 256 cycles, with every fill between its thresholds.
+    // Every block may take an idle and the token meets every slot within 128 cycles, so a client
+    // that took its fill for one below the low threshold would insert one. The window's blocks
+    // leave some 300 cycles later.
+    note("remote fault on every slot for 256 cycles");
+    adapted_start = adapted_end;
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.set_mode(c, u_lanes.MODE_REMOTE_FAULT);
+    end
+    cycles(256);
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.set_mode(c, u_lanes.MODE_PACKETS);
+    end
+    cycles(600);
+    adapted_end = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      adapted_end += u_score.model[c].inserted + u_score.model[c].deleted + u_score.model[c].local_fault_pairs;
+    end
+    check(adapted_end == adapted_start,
+          $sformatf("%0d idle insertions, deletions or local-fault pairs around the remote fault", adapted_end - adapted_start));
+
     // Restart every client holding a half-word whose next word lies in bank
     // 0. The calendar then sends five waves a round (second halves, first
     // halves, and so on), which is where the queue peaks.
@@ -997,6 +1018,25 @@ module qufu_fxrx_tb;
 
   // ppm: rate adaptation against the read pace
 
+  // Send a terminate and a start at the start of a round, exactly 57 rounds after the previous
+  // call, and read the fill 60 cycles later. With whole rounds of 16 cycles the terminate takes
+  // one lane at one calendar cycle, and the insertion token stands one lane further there on each
+  // call, so any eight calls in a row meet it once. Gaps in the lanes may have left the round
+  // start anywhere in the first cycle.
+  task automatic send_terminate(input int client, inout longint round_start, output int fill);
+    localparam longint SPACING = 57 * 16;
+    int state;
+    int epoch;
+    @(posedge core_clk iff u_lanes.slot_pointer < 5 && (round_start < 0 || u_lanes.cycle >= round_start + SPACING));
+    check(round_start < 0 || u_lanes.cycle == round_start + SPACING,
+          $sformatf("terminate %0d cycles after the previous one, expected %0d", u_lanes.cycle - round_start, SPACING));
+    round_start = u_lanes.cycle;
+    u_lanes.phase[client] = u_lanes.PHASE_TERMINATE;
+    u_lanes.budget[client] = 2;
+    cycles(60);
+    read_client_status(client, state, epoch, fill);
+  endtask
+
   task automatic test_ppm();
     localparam int FAST = 0;
     localparam int SLOW = 1;
@@ -1011,7 +1051,9 @@ module qufu_fxrx_tb;
     int clients[4] = '{FAST, SLOW, FAST_FAULT, SLOW_FAULT};
     int client;
     int hidden;
+    int tries;
     longint inserted_mark;
+    longint round_start;
 
     // Slots by s mod 8: 2 + 2 + 1 + 1 of each 8, and 1 of each 16 for the
     // client probed at its low threshold
@@ -1071,6 +1113,12 @@ module qufu_fxrx_tb;
     u_credits.set_policy(FAST_FAULT, u_credits.POLICY_RATE, 10.0 / 32.0 * (1.0 - 449e-6));
     cycles(1000);
 
+    // Stop the slow packet client's input for 8 cycles, some five words. Its input stays below
+    // its pace, so only inserted idles bring the fill back to the low threshold.
+    u_lanes.budget[SLOW] = 0;
+    cycles(8);
+    u_lanes.budget[SLOW] = -1;
+
     for (int step = 0; step < 3; step++) begin
       cycles(1200);
       foreach (clients[i]) begin
@@ -1115,9 +1163,11 @@ module qufu_fxrx_tb;
     cycles(300);
 
     // Fill the edge client to its start threshold with one long packet,
-    // which has no block that an idle may follow
-    note($sformatf("client %0d: a terminate block at fill %0d and %0d, low threshold %0d", EDGE, client_low[EDGE],
+    // which has no block that an idle may follow. The lanes drop the gap
+    // from here, so that every calendar round takes exactly 16 cycles.
+    note($sformatf("client %0d: terminate blocks at fill %0d and %0d, low threshold %0d", EDGE, client_low[EDGE],
                    client_low[EDGE] - 1, client_low[EDGE]));
+    u_lanes.gap_period = 0;
     u_lanes.set_packets(EDGE, 5000, 5000, 0, 0);
     u_lanes.restart_stream(EDGE, 1'b1);
     enable_client(EDGE);
@@ -1129,38 +1179,47 @@ module qufu_fxrx_tb;
                     client_start_level[EDGE]));
     inserted_mark = u_score.model[EDGE].inserted;
 
-    // Read down to the low threshold and send a terminate and a start. The
-    // fill is not below the threshold, so no idle may go between them.
+    // Read down to the low threshold and send a terminate and a start, eight
+    // times so that the token meets the terminate once. The fill is not below
+    // the threshold, so no idle may go between them.
     return_credits(EDGE, client_start_level[EDGE] - client_low[EDGE]);
     cycles(80);
     read_client_status(EDGE, state, epoch, fill);
     check(fill == client_low[EDGE], $sformatf("client %0d read down to %0d words, expected %0d", EDGE, fill,
                                               client_low[EDGE]));
-    u_lanes.phase[EDGE] = u_lanes.PHASE_TERMINATE;
-    u_lanes.budget[EDGE] = 2;
-    cycles(60);
-    read_client_status(EDGE, state, epoch, fill);
-    check(fill == client_low[EDGE] + 1,
-          $sformatf("client %0d holds %0d words after a terminate at fill %0d, expected %0d with no idle inserted",
-                    EDGE, fill, client_low[EDGE], client_low[EDGE] + 1));
+    round_start = -1;
+    for (int i = 0; i < 8; i++) begin
+      send_terminate(EDGE, round_start, fill);
+      check(fill == client_low[EDGE] + 1,
+            $sformatf("client %0d holds %0d words after terminate %0d at fill %0d, expected %0d with no idle inserted",
+                      EDGE, fill, i, client_low[EDGE], client_low[EDGE] + 1));
+      return_credits(EDGE, 1);
+      cycles(40);
+    end
 
-    // Read down to one word below it and repeat. One idle must follow the
-    // terminate, which completes one word more.
-    return_credits(EDGE, 2);
+    // Read down to one word below it and repeat until one idle follows a
+    // terminate, which completes one word more. Eight terminates must do.
+    return_credits(EDGE, 1);
     cycles(40);
     read_client_status(EDGE, state, epoch, fill);
     check(fill == client_low[EDGE] - 1, $sformatf("client %0d read down to %0d words, expected %0d", EDGE, fill,
                                                   client_low[EDGE] - 1));
-    u_lanes.phase[EDGE] = u_lanes.PHASE_TERMINATE;
-    u_lanes.budget[EDGE] = 2;
-    cycles(60);
-    read_client_status(EDGE, state, epoch, fill);
+    tries = 0;
+    do begin
+      send_terminate(EDGE, round_start, fill);
+      tries++;
+      if (fill == client_low[EDGE]) begin
+        return_credits(EDGE, 1);
+        cycles(40);
+      end
+    end while (fill == client_low[EDGE] && tries < 8);
+    note($sformatf("client %0d: an idle followed terminate %0d below the low threshold", EDGE, tries));
     check(fill == client_low[EDGE] + 1,
-          $sformatf("client %0d holds %0d words after a terminate at fill %0d, expected %0d with one idle inserted",
-                    EDGE, fill, client_low[EDGE] - 1, client_low[EDGE] + 1));
+          $sformatf("client %0d holds %0d words after %0d terminates at fill %0d, expected %0d with one idle inserted",
+                    EDGE, fill, tries, client_low[EDGE] - 1, client_low[EDGE] + 1));
 
     // Resume the packet before the credits, so that the saved pace cannot
-    // empty the client into an underflow, and read both terminates out
+    // empty the client into an underflow, and read the terminates out
     u_lanes.budget[EDGE] = -1;
     cycles(40);
     u_credits.owed[EDGE] = 0;
@@ -2026,6 +2085,489 @@ module qufu_fxrx_tb;
     report_clients();
   endtask
 
+  // review_queue_insert: idle insertion on 16 clients after a gap in the lanes
+
+  // Stop the lanes for a number of cycles, then resume at five blocks a cycle
+  task automatic lane_gap(input int length);
+    u_lanes.running = 1'b0;
+    cycles(length);
+    u_lanes.running = 1'b1;
+  endtask
+
+  task automatic expect_queue_clean(input string when);
+    logic [31:0] data;
+    read_register(REG_QUEUE_PEAK, data);
+    note($sformatf("QUEUE_PEAK %0d %s", data[5:0], when));
+    check(data[31:6] == 26'd0 && data[5:0] <= 27,
+          $sformatf("QUEUE_PEAK %08h %s, above the 27 entries of the depth table at 16 clients", data, when));
+    expect_register(REG_QUEUE_LOST, 32'd0, $sformatf("QUEUE_LOST %s", when));
+  endtask
+
+  task automatic test_review_queue_insert();
+    localparam int SHORT_GAP = 192;
+    localparam int LONG_GAP = 480;
+    int state;
+    int epoch;
+    int fill;
+    int fill_before[CLIENTS];
+    longint blocks_before[CLIENTS];
+    longint pairs_before[CLIENTS];
+    longint inserted;
+    longint inserted_sum;
+
+    // Regions of 15 rows hold data of earlier laps, so a stale row read shows in an idle stream
+    note("configuring 16 clients of 5 slots, thresholds 32, 48 and 80");
+    for (int c = 0; c < CLIENTS; c++) begin
+      plan_spread(c, 5, 15 * c);
+      set_thresholds(c, 32, 48, 80);
+      bring_up(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    cycles(1800);
+
+    // Switch every stream to idles and let the fills settle
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.set_mode(c, u_lanes.MODE_IDLE);
+    end
+    cycles(200);
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_client_status(c, state, epoch, fill_before[c]);
+      blocks_before[c] = u_score.blocks_in_client[c];
+      pairs_before[c] = u_score.pairs_client[c];
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d before the gap", c, state));
+      if (c % 4 == 0) begin
+        note($sformatf("client %0d fill %0d before the gap", c, fill_before[c]));
+      end
+    end
+    write_register(REG_QUEUE_PEAK, 32'd0);
+
+    // A gap takes every client below its low threshold, and the idles that follow are all doubled
+    note($sformatf("no block for %0d cycles, then idles at five blocks a cycle", SHORT_GAP));
+    lane_gap(SHORT_GAP);
+    cycles(400);
+    expect_queue_clean("after the short gap");
+
+    // Identical idles hide the inserted ones from the stream model, so count
+    // them from the fill, the blocks in and the pairs out
+    inserted_sum = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_client_status(c, state, epoch, fill);
+      inserted = 2 * (fill - fill_before[c] + u_score.pairs_client[c] - pairs_before[c])
+                 - (u_score.blocks_in_client[c] - blocks_before[c]);
+      inserted_sum += inserted;
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d after the short gap", c, state));
+      check(inserted >= 8, $sformatf("client %0d had %0d idles inserted after the gap, fill %0d", c, inserted, fill));
+    end
+    note($sformatf("%0d idles inserted after the gap", inserted_sum));
+    check_clean();
+
+    // A longer gap faults every client, and all of them refill from 0 together
+    note($sformatf("no block for %0d cycles, every client underflows", LONG_GAP));
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_score.model[c].fault_allowed = 1'b1;
+    end
+    write_register(REG_QUEUE_PEAK, 32'd0);
+    lane_gap(LONG_GAP);
+    cycles(800);
+    expect_queue_clean("after the long gap");
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_client_status(c, state, epoch, fill);
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d after refilling", c, state));
+      expect_register(client_register(c, CLIENT_FAULTS), 32'h0001_0000,
+                      $sformatf("CLIENT_FAULTS[%0d], one underflow", c));
+    end
+    check_clean(1'b0);
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // review_rescue: fast clients in step behind the write runs, data only
+
+  task automatic rescue_run(input int count, input int limit, input int window);
+    localparam int BURST_SPACING = 1280;
+    int slot_count;
+    int slots[$];
+    int words;
+    int state;
+    int epoch;
+    int fill;
+    int start_fill[CLIENTS];
+    longint pairs_mark[CLIENTS];
+    longint cycle_mark;
+    longint span;
+    longint read_blocks;
+    longint paced_blocks;
+
+    slot_count = SLOTS / count;
+    note($sformatf("%0d clients of %0d slots, pace limit %0d, one packet each", count, slot_count, limit));
+    for (int c = 0; c < count; c++) begin
+      slots.delete();
+      for (int s = c; s < SLOTS; s += count) begin
+        slots.push_back(s);
+      end
+      plan_client(c, slots, 3 * slot_count * c);
+      client_limit[c] = limit;
+      client_pool[c] = 128;
+      u_lanes.set_packets(c, 1000000, 1000000, 2, 2);
+      u_lanes.budget[c] = 0;
+      bring_up(c);
+    end
+    for (int c = 0; c < count; c++) begin
+      enable_client(c);
+    end
+
+    // Align every client on a half-word whose next word lies in bank 0
+    for (int c = 0; c < count; c++) begin
+      words = (7 - (3 * c) % 7) % 7 + 7;
+      u_lanes.restart_stream(c, 1'b1);
+      u_lanes.budget[c] = 2 * words + 1;
+    end
+    cycles(300);
+    for (int c = 0; c < count; c++) begin
+      u_lanes.budget[c] = -1;
+    end
+    for (int round = 0; round < 8; round++) begin
+      @(posedge core_clk iff u_lanes.slot_pointer == 0);
+      u_lanes.queue_burst_round();
+      cycles(17);
+    end
+    cycles(400);
+
+    // Measure the reads against the pace over the window
+    for (int c = 0; c < count; c++) begin
+      read_client_status(c, state, epoch, start_fill[c]);
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d at the window start", c, state));
+    end
+    cycle_mark = u_score.cycle;
+    for (int c = 0; c < count; c++) begin
+      pairs_mark[c] = u_score.pairs_client[c];
+    end
+    note($sformatf("window of %0d cycles with a burst round every %0d cycles", window, BURST_SPACING));
+    for (int i = 0; i < window / BURST_SPACING; i++) begin
+      @(posedge core_clk iff u_lanes.slot_pointer == 0);
+      u_lanes.queue_burst_round();
+      cycles(BURST_SPACING - 20);
+    end
+    span = u_score.cycle - cycle_mark;
+    for (int c = 0; c < count; c++) begin
+      read_blocks = 2 * (u_score.pairs_client[c] - pairs_mark[c]);
+      paced_blocks = slot_count * span / 16;
+      note($sformatf("client %0d read %0d blocks in %0d cycles, paced %0d", c, read_blocks, span, paced_blocks));
+      check(read_blocks + limit + 32 >= paced_blocks,
+            $sformatf("client %0d read %0d blocks against %0d paced, more than its pace limit %0d behind", c,
+                      read_blocks, paced_blocks, limit));
+    end
+    for (int c = 0; c < count; c++) begin
+      read_client_status(c, state, epoch, fill);
+      note($sformatf("client %0d fill %0d at the window end, %0d at its start", c, fill, start_fill[c]));
+      check(state == STATE_RUNNING && fill <= start_fill[c] + 8,
+            $sformatf("client %0d in state %0d with fill %0d, up from %0d", c, state, fill, start_fill[c]));
+    end
+    check_clean();
+    check_backlogs();
+    report_clients();
+
+    for (int c = 0; c < count; c++) begin
+      disable_client(c);
+      map_client(c, 1'b0);
+    end
+    cycles(100);
+  endtask
+
+  task automatic test_review_rescue();
+    rescue_run(4, 24, 20000);
+    rescue_run(2, pace_limit(40), 20000);
+  endtask
+
+  // review_fast_far_end: the whole group 151 ppm fast, above the burst limit
+
+  logic [7:0] fast_valid = '0;
+  logic [55:0] fast_slot = '0;
+  logic [527:0] fast_block = '0;
+
+  // Drive the lanes from here with one block more every extra_period cycles.
+  // The lane driver would flag every such block, so it is held off.
+  task automatic drive_fast_lanes(input int length, input int extra_period, output longint first_break,
+                                  output longint blocks_over, output longint slot_repeats);
+    int tokens = 8;
+    int count;
+    int slot;
+    int client;
+    longint slot_last[SLOTS];
+
+    first_break = -1;
+    blocks_over = 0;
+    slot_repeats = 0;
+    foreach (slot_last[s]) begin
+      slot_last[s] = -100;
+    end
+    u_lanes.running = 1'b0;
+    @(negedge core_clk);
+    slot = u_lanes.slot_pointer;
+    force lane_valid = fast_valid;
+    force lane_slot = fast_slot;
+    force lane_block = fast_block;
+    for (int i = 0; i < length; i++) begin
+      count = (i % extra_period == extra_period - 1) ? 6 : 5;
+      fast_valid = '0;
+      for (int l = 0; l < count; l++) begin
+        client = u_lanes.slot_client[slot];
+        if (client != NO_CLIENT) begin
+          fast_valid[l] = 1'b1;
+          fast_slot[7 * l +: 7] = 7'(slot);
+          fast_block[66 * l +: 66] = u_lanes.next_block(client);
+        end
+        if (i - slot_last[slot] < 16) begin
+          slot_repeats++;
+        end
+        slot_last[slot] = i;
+        slot = (slot + 1) % SLOTS;
+      end
+
+      // Count what breaks 5k + 3
+      tokens = minimum(8, tokens + 5) - count;
+      if (tokens < 0) begin
+        if (first_break < 0) begin
+          first_break = i;
+        end
+        blocks_over -= tokens;
+        tokens = 0;
+      end
+      @(negedge core_clk);
+    end
+    fast_valid = '0;
+    @(negedge core_clk);
+    release lane_valid;
+    release lane_slot;
+    release lane_block;
+    u_lanes.slot_pointer = slot;
+    u_lanes.running = 1'b1;
+  endtask
+
+  task automatic test_review_fast_far_end();
+    localparam int LENGTH = 60000;
+    localparam int EXTRA_PERIOD = 1325;
+    longint first_break;
+    longint blocks_over;
+    longint slot_repeats;
+    longint deleted_mark;
+    longint deleted_sum;
+    int state;
+    int epoch;
+    int fill;
+
+    note("configuring 16 clients of 5 slots, thresholds 24, 40 and 44");
+    for (int c = 0; c < CLIENTS; c++) begin
+      plan_spread(c, 5, 15 * c);
+      set_thresholds(c, 24, 40, 44);
+      bring_up(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    cycles(600);
+
+    // Withhold credits briefly, so that every fill reaches the high threshold
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_credits.set_policy(c, u_credits.POLICY_HOLD);
+    end
+    cycles(400);
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_credits.set_policy(c, u_credits.POLICY_AT_ONCE);
+    end
+    cycles(300);
+    write_register(REG_QUEUE_PEAK, 32'd0);
+
+    // Run 5.000755 blocks a cycle
+    deleted_mark = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      deleted_mark += u_score.model[c].deleted;
+    end
+    note($sformatf("%0d cycles with one block more every %0d cycles", LENGTH, EXTRA_PERIOD));
+    drive_fast_lanes(LENGTH, EXTRA_PERIOD, first_break, blocks_over, slot_repeats);
+    deleted_sum = -deleted_mark;
+    for (int c = 0; c < CLIENTS; c++) begin
+      deleted_sum += u_score.model[c].deleted;
+    end
+    note($sformatf("5k + 3 first broken after %0d cycles, %0d blocks above it, %0d slots twice within 16 cycles",
+                   first_break, blocks_over, slot_repeats));
+    note($sformatf("%0d blocks deleted while fast", deleted_sum));
+    check(first_break > 0 && slot_repeats > 0, "the fast far end kept to the lane rules, so the case was not driven");
+    check(deleted_sum > 0, "no block was deleted while the far end ran fast");
+
+    // Every client holds its fill at the high threshold
+    cycles(200);
+    expect_queue_clean("after the fast far end");
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_client_status(c, state, epoch, fill);
+      check(state == STATE_RUNNING && fill >= client_low[c] && fill <= client_high[c] + 4,
+            $sformatf("client %0d in state %0d with fill %0d, thresholds %0d and %0d", c, state, fill, client_low[c],
+                      client_high[c]));
+    end
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // review_reset_gates: a core reset over registers that were all written
+
+  task automatic test_review_reset_gates();
+    localparam int OVERFLOW = 3;
+    localparam int WIDE = 15;
+    int slots[$];
+    int state;
+    int epoch;
+    int fill;
+    logic [31:0] data;
+    logic [31:0] first_entry;
+    real phase;
+    longint blocks_mark;
+
+    // BIST leaves done set, which only a start or a core reset clears
+    write_register(REG_BIST_CONTROL, 32'd1);
+    wait_bist(data);
+
+    // Clients 0 to 14 on 4 slots each, client 15 on its 4 and slots 64 to 79
+    note("configuring 16 clients on calendars A and B, every entry valid");
+    for (int c = 0; c < CLIENTS; c++) begin
+      slots.delete();
+      for (int j = 0; j < 4; j++) begin
+        slots.push_back(c + 16 * j);
+      end
+      if (c == WIDE) begin
+        for (int s = 64; s < SLOTS; s++) begin
+          slots.push_back(s);
+        end
+      end
+      plan_client(c, slots, 12 * c);
+      client_limit[c] = (c == WIDE) ? 24 : 20;
+      bring_up(c);
+      write_calendar(c, 1'b1);
+    end
+    u_lanes.set_packets(OVERFLOW, 5000, 5000, 2, 2);
+
+    // Select calendar B before any client is enabled
+    write_register(REG_CONTROL, 32'd1);
+    cycles(40);
+    expect_register(REG_STATUS, 32'h3, "STATUS on calendar B");
+
+    // Traffic with bad blocks. The long packet of the overflow client follows
+    // 150 idles, so that it is enabled at a boundary.
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c == OVERFLOW) begin
+        u_lanes.restart_stream(c, 1'b0, 150);
+      end
+      u_score.model[c].fault_allowed = 1'b1;
+      enable_client(c);
+    end
+    u_lanes.bad_per_mille[0] = 100;
+    cycles(600);
+    u_lanes.bad_per_mille[0] = 0;
+
+    // Drop some blocks on slot 127
+    u_lanes.running = 1'b0;
+    u_lanes.probe_blocks = 3;
+    cycles(10);
+    u_lanes.probe_blocks = 0;
+    u_lanes.running = 1'b1;
+
+    // Underflow every client once
+    note("stopping every input, so that every client underflows");
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.stopped[c] = 1'b1;
+    end
+    cycles(500);
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.restart_stream(c, 1'b1);
+      u_lanes.stopped[c] = 1'b0;
+    end
+
+    // Overflow one client on its long packet with credits withheld
+    note($sformatf("withholding credits of client %0d to overflow it", OVERFLOW));
+    u_credits.set_policy(OVERFLOW, u_credits.POLICY_HOLD);
+    cycles(1300);
+    u_credits.set_policy(OVERFLOW, u_credits.POLICY_AT_ONCE);
+    cycles(200);
+
+    // Confirm that the registers hold values other than their reset values
+    expect_register(REG_CONTROL, 32'd1, "CONTROL before the reset");
+    expect_register(REG_STATUS, 32'h3, "STATUS before the reset");
+    expect_register(calendar_register(1'b0, 79), {26'd0, 1'b1, 5'(WIDE)}, "CALENDAR_A[79] before the reset");
+    expect_register(calendar_register(1'b1, 0), {26'd0, 1'b1, 5'd0}, "CALENDAR_B[0] before the reset");
+    read_register(REG_SLOT_DROPS, data);
+    check(data != 0, "SLOT_DROPS is 0 before the reset");
+    read_register(REG_BAD_BLOCKS, data);
+    check(data != 0, "BAD_BLOCKS is 0 before the reset");
+    read_register(REG_QUEUE_PEAK, data);
+    check(data != 0, "QUEUE_PEAK is 0 before the reset");
+    read_register(REG_BIST_STATUS, data);
+    check(data[1] == 1'b1, "BIST_STATUS shows no done before the reset");
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_register(client_register(c, CLIENT_FAULTS), data);
+      check(data[31:16] != 0, $sformatf("CLIENT_FAULTS[%0d] %08h shows no underflow before the reset", c, data));
+      if (c == OVERFLOW) begin
+        check(data[15:0] != 0, $sformatf("CLIENT_FAULTS[%0d] %08h shows no overflow before the reset", c, data));
+      end
+    end
+    read_client_status(WIDE, state, epoch, fill);
+    check(state == STATE_RUNNING && epoch != 0,
+          $sformatf("client %0d in state %0d epoch %0d before the reset", WIDE, state, epoch));
+
+    // Hold the core reset for exactly 80 ns at a random phase of core_clk
+    phase = real'(random_range(random_state, 0, 799)) / 1000.0;
+    @(posedge core_clk);
+    #(phase);
+    note($sformatf("core reset for %0.1f ns, %0.3f ns after a core_clk edge", RESET_LENGTH, phase));
+    assert_core_reset();
+    #(RESET_LENGTH);
+    core_rst_n = 1'b1;
+
+    // The first access writes an entry of the active calendar, with every client disabled
+    first_entry = {26'd0, 1'b1, 5'd0};
+    write_register(calendar_register(1'b0, 0), first_entry);
+
+    // Every core register at its reset value
+    note("reading every core register");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after the reset");
+    expect_register(REG_STATUS, 32'd0, "STATUS after the reset");
+    expect_register(REG_SLOT_DROPS, 32'd0, "SLOT_DROPS after the reset");
+    expect_register(REG_BAD_BLOCKS, 32'd0, "BAD_BLOCKS after the reset");
+    expect_register(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after the reset");
+    expect_register(REG_QUEUE_LOST, 32'd0, "QUEUE_LOST after the reset");
+    expect_register(REG_QUEUE_PEAK, 32'd0, "QUEUE_PEAK after the reset");
+    expect_register(REG_BIST_STATUS, 32'd0, "BIST_STATUS after the reset");
+    for (int s = 0; s < SLOTS; s++) begin
+      expect_register(calendar_register(1'b0, s), (s == 0) ? first_entry : 32'd0,
+                      $sformatf("CALENDAR_A[%0d] after the reset", s));
+      expect_register(calendar_register(1'b1, s), 32'd0, $sformatf("CALENDAR_B[%0d] after the reset", s));
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      expect_register(client_register(c, CLIENT_CONTROL), 32'd0, $sformatf("CLIENT_CONTROL[%0d] after the reset", c));
+      expect_register(client_register(c, CLIENT_REGION), 32'd0, $sformatf("CLIENT_REGION[%0d] after the reset", c));
+      expect_register(client_register(c, CLIENT_THRESHOLD), 32'd0,
+                      $sformatf("CLIENT_THRESHOLD[%0d] after the reset", c));
+      expect_register(client_register(c, CLIENT_START), 32'h0010_0000,
+                      $sformatf("CLIENT_START[%0d] after the reset", c));
+      expect_register(client_register(c, CREDIT_POOL), 32'd0, $sformatf("CREDIT_POOL[%0d] after the reset", c));
+      expect_register(client_register(c, CLIENT_STATUS), 32'd0, $sformatf("CLIENT_STATUS[%0d] after the reset", c));
+      expect_register(client_register(c, CLIENT_FAULTS), 32'd0, $sformatf("CLIENT_FAULTS[%0d] after the reset", c));
+    end
+
+    // Blocks on the slots that the reset made invalid are counted as drops
+    u_lanes.slot_client[0] = NO_CLIENT;
+    u_score.map_slot(0, NO_CLIENT);
+    blocks_mark = u_score.blocks_in;
+    u_lanes.running = 1'b1;
+    cycles(160);
+    u_lanes.running = 1'b0;
+    cycles(10);
+    note($sformatf("%0d blocks sent on slots 1 to 79", u_score.blocks_in - blocks_mark));
+    check(u_score.blocks_in - blocks_mark > 700, "too few blocks sent after the reset");
+    expect_register(REG_SLOT_DROPS, 32'(u_score.blocks_in - blocks_mark), "SLOT_DROPS after the reset");
+  endtask
+
   // Run
 
   function automatic int unsigned default_seed(string name);
@@ -2073,6 +2615,10 @@ module qufu_fxrx_tb;
       "backpressure": test_backpressure();
       "one_client": test_one_client();
       "queue_worst": test_queue_worst();
+      "review_queue_insert": test_review_queue_insert();
+      "review_rescue": test_review_rescue();
+      "review_fast_far_end": test_review_fast_far_end();
+      "review_reset_gates": test_review_reset_gates();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,7 +3,7 @@
 # and pin density by region, for the route-crowding record.
 #
 # Environment: GRT_DB (odb), GRT_SDC, GRT_ADJ ("M2 0.5 M3 0.5 M4-M7 0.3", or
-# empty for the density table alone),
+# empty for the density table alone), GRT_WRITE (optional database to write),
 # GRT_OUT (folder), REGION (um, default 20).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(GRT_DB) $::env(GRT_SDC)
@@ -18,6 +18,9 @@ if { $::env(GRT_ADJ) ne "" } {
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $out/congestion.rpt
   puts "GRT time: [expr {[clock seconds] - $t0}] s"
+  if { [info exists ::env(GRT_WRITE)] && $::env(GRT_WRITE) ne "" } {
+    write_db $::env(GRT_WRITE)
+  }
 }
 
 # Placement density and pin density by region

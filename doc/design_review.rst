@@ -260,7 +260,7 @@ Review of the architecture changes
      - serious (contract)
      - The design keeps up: one extra block every 1,325 cycles for 60,000
        cycles lost nothing (queue peak 11, 629 idles deleted). The lane
-       rules in the interface guide need a rate term.
+       rules of the interface guide now carry the rate term.
      - ``review_fast_far_end``
    * - C4
      - Registers behind clock gates that only write strobes enable would
@@ -278,5 +278,6 @@ Review of the architecture changes
      - None needed. The shift constraints leave ``scan_en`` free with
        input delays on ``core_clk``, and sign-off times its 30,509
        endpoints in shift (worst setup slack 1.638 ns, hold 0.079 ns at
-       SS). The interface guide's wording should follow the constraints.
+       SS). The interface guide now gives ``scan_en`` the ``core_clk``
+       budget, as the constraints do.
      - ``review-tests`` constraint check; ``signoff timing`` in shift

@@ -103,8 +103,10 @@ of ``out_client`` and ``credit_client``.
    * - ``scan_en``
      - 1
      - in
-     - static
-     - Scan shift enable. Held at 0 in operation and memory BIST.
+     - core_clk
+     - Scan shift enable. Held at 0 in operation and memory BIST. In
+       shift it switches with the input budget of ``core_clk``, and its
+       paths to every scan flop and clock gate are timed there.
    * - ``test_mode``
      - 1
      - in
@@ -131,6 +133,14 @@ any ``k`` consecutive cycles the lanes carry at most ``5k + 3`` valid
 blocks. The write queue is sized from this limit (Qufu-FXRX
 specification, section Write queue). A block that arrives above it can be
 lost, which is counted in ``QUEUE_LOST``.
+
+A far end that runs 200 ppm fast, less the 49 ppm of FlexE overhead,
+needs 5.000755 blocks a cycle, so over long spans the lanes may carry one
+block more every 1,300 cycles, at most ``5k + 3 + ceil(k / 1300)`` blocks
+in ``k`` cycles, and a slot may then carry two blocks within 16 cycles
+about once in 6,600 rounds. The block absorbs this rate by idle deletion:
+one extra block every 1,325 cycles for 60,000 cycles lost nothing, with
+a queue peak of 11 entries.
 
 Every block is checked in the cycle after it enters:
 

@@ -299,6 +299,76 @@ own reports. A dash means the stage was not reached.
      - 21 rules beyond a stock block; LVS 2,830 shorts
      - IR drop VDD 2.04%, VSS 2.33%; 193.1 mW
      - 2026-12-25_signoff_second.rst
+   * - Third layout trial, placement at density 0.45
+     - ``7518bf5``
+     - placement repair (stopped)
+     - -777.8
+     - -478.3
+     - -
+     - -
+     - -
+     - 2.85 m of placed wire against 1.50 m at 0.50
+     - 2026-12-25_third_layout.rst
+   * - Third layout, tree with padding and the ungated buffers, hold margin 15 ps
+     - ``7518bf5``
+     - tree, timing repair (stopped before shift)
+     - -6.1
+     - -0.0
+     - -14.8 SS, -27.5 FF
+     - -
+     - -
+     - 14,135 hold buffers; skew 56.4 ps at SS
+     - 2026-12-25_third_layout.rst
+   * - Third layout, hold margin 5 ps
+     - ``c22dea3``
+     - tree, timing repair, shift hold repair
+     - -6.1
+     - -0.0
+     - met at SS and FF, shift included
+     - -
+     - -
+     - 179,179 cells, 6,023 hold buffers; skew 56.4 ps SS, 38.6 ps FF
+     - 2026-12-25_third_layout.rst
+   * - Third layout, global route with a quarter of M4 to M7 kept back
+     - ``c22dea3``
+     - global route (stopped in repair)
+     - -348.5
+     - -238.6
+     - -33.0 SS
+     - 0
+     - -
+     - skew 141.6 ps at SS, east ports 82 ps after west
+     - 2026-12-25_third_layout.rst
+   * - Third layout, global route with M6 at a tenth
+     - ``5895675``
+     - global route, repair; incremental route congested (GRT-0116)
+     - -138.5 before repair
+     - -40.2
+     - -6.3 SS before repair
+     - 0 before repair
+     - -
+     - 2.66 m of guides, skew 108.6 ps at SS
+     - 2026-12-25_third_layout.rst
+   * - Review tests and the insertion token
+     - ``b9ab686``
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 of 5 review tests, bench 16 of 16, mutants 30 of 30 and 20 of 20
+     - ../doc/design_review.rst
+   * - IR hot-spot ECO trial on the second layout
+     - ``9f99f47``
+     - straps, sign-off power and ir checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop VSS 1.88%, VDD 1.85% (2.33, 2.04 before); reroute not run
+     - 2026-12-25_ir_eco_trial.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -1,0 +1,142 @@
+Third layout: the flow's route fixes on the size-pass RTL
+=========================================================
+
+The third layout tries the changes of the route-crowding record on the
+RTL of the second layout (commit ``982d0c6``), so that each change can be
+judged against the second layout's figures. It starts from the second
+layout's global placement, with the grid rebuilt from the current
+``flow/pdn.tcl``, and runs the flow of commits ``7518bf5`` to ``5895675``
+(padding, clock balance, hold margin 5 ps, global-route adjustments) on 8
+threads. The RTL has changed since (commit ``b9ab686``, one insertion a
+cycle), so this layout is a trial of the flow, and the closing layout
+will be built again from the new RTL.
+
+Placement
+---------
+
+Detailed placement with one site of padding on each side of the 114
+masters with M2 shapes moved cells by 0.3 um on average (19.6 um at
+most) and added 1% to the wirelength. Timing repair after placement
+then met setup at SS with ideal clocks, as on the second layout.
+
+A trial at a placement density of 0.45, from a new global placement,
+gave 2.85 m of wirelength against 1.50 m at 0.50, and timing repair
+started from -777.8 ps (6,673 endpoints) against -128.0 ps (527
+endpoints). It was stopped, and the density stays at 0.50.
+
+Clock tree
+----------
+
+The tree split the 387 clock gates into 3,665 clones, removed 9,953
+subtree buffers behind 2,904 gates, and moved the ungated registers of
+each leaf behind 2,064 buffers of their own. The stage summaries
+(placement parasitics, clock wires on M5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 14 16
+
+   * - Step
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Cells
+     - Hold buffers
+   * - tree built
+     - -479.1
+     - -73.6
+     - -51.9
+     - 172,477
+     - -
+   * - after setup repair
+     - -6.1
+     - -64.9
+     - -50.4
+     - 173,156
+     - -
+   * - after hold repair, margin 15 ps (stopped)
+     - -6.1
+     - -14.8
+     - -27.5
+     - 187,291
+     - 14,135
+   * - after hold repair, margin 5 ps
+     - -6.1
+     - 0.0
+     - 0.0
+     - 178,501
+     - 5,345
+   * - after shift hold repair
+     - 0.0 (shift)
+     - 0.0
+     - 0.0
+     - 179,179
+     - 678
+
+Skew after the tree and its repairs, from the stage report at the same
+estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Layout
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Port registers SS (ps)
+     - Port registers FF (ps)
+   * - second (``9916ac9``)
+     - 80.2
+     - 55.4
+     - 19.8
+     - 14.2
+   * - third
+     - 56.4
+     - 38.6
+     - 20.6
+     - 15.8
+
+Against the second layout the tree ends with 7,884 fewer cells, and the
+hold buffers of the tree and shift repairs fell from 16,005 to 6,023.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 14 16
+
+   * - Adjustments (M2, M3, M4 to M7)
+     - Overflow
+     - Time
+     - Setup SS (ps)
+     - Skew SS (ps)
+     - East minus west ports (ps)
+   * - 0.45, 0.30, 0.10 (second layout)
+     - 0
+     - 8.2 min
+     - -121.6
+     - 99.4
+     - 16.8
+   * - 0.50, 0.40, 0.25
+     - 0
+     - 14.7 min
+     - -348.5
+     - 141.6
+     - 81.9
+   * - 0.50, 0.40, 0.25 with 0.10 on M6
+     - 0
+     - 8.2 min
+     - -138.5
+     - 108.6
+     - 28.9
+   * - 0.50, 0.40, 0.10 (trial, no repair)
+     - 0
+     - 6.8 min
+     - -
+     - 87.2
+     - 24.3
+
+The second row routed the clock trunks to the east the long way across
+the bank band, where M6 is the only horizontal layer between the macro
+grid's straps. The third row is the flow's setting.

@@ -19,26 +19,54 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `982d0c6`,
-the size pass: `rtl/` has not changed since, its bench, coverage and
-mutant checks pass, and later changes to the design will be ECOs on the
-routed database. The flow to GDS runs at the real clock of 0.8 ns.
+The design is not signed off, and no layout of the current RTL has been
+routed yet.
 
-The current layout is the frozen RTL placed, clock-tree built, globally
-routed with timing repair, and taken through the first pass of detailed
-routing only, which leaves 188,704 router violations (commit `9916ac9`,
-record runs/2026-12-25_second_layout.rst). A sign-off run of every
-check on it, in all three modes, is recorded in
-runs/2026-12-25_signoff_second.rst. It is the first run in which every
-check finished. The function, logic, crossing, placement, grid, macro,
-power, IR drop, clock and constraint checks pass. Hold, recovery and
-removal are met in every mode and corner. DRC, LVS and routing fail
-on the unrepaired route, setup misses by 42.3 ps at SS, and the scan
-enable's slew is over Liberty's limit at 769 clock gate pins; each miss
-stands in [signoff/pending](signoff/pending) with its cause. The route
-can resume from its saved database (`make route-resume`).
+The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
+A review of the architecture changes, read against the requirements and
+the as-built specification alone, found that idle insertion after a long
+lane gap could put five words a cycle into the write queue, which drains
+four, and a directed test lost 82 words that way. The pairer now inserts
+at most one idle a cycle for the whole group, by a lane token. The other
+four findings do not fail on the design (review table C1 to C5 in
+[doc/design_review.rst](doc/design_review.rst), `make review-tests`). On
+the new RTL the bench passes 16 of 16 runs, coverage 3 of 3 items and the
+mutants 30 of 30 and 20 of 20. Its flow run has started from synthesis.
 
-![Routed layout of the frozen RTL after the first pass of detailed routing, M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
+The last routed layout is the second one (RTL `982d0c6`, commit
+`9916ac9`, runs/2026-12-25_second_layout.rst): placed, clock-tree
+built, globally routed with timing repair, and taken through the first
+pass of detailed routing only, which leaves 188,704 router violations.
+Its sign-off run in all three modes (runs/2026-12-25_signoff_second.rst)
+passes the function, logic, crossing, placement, grid, macro, power, IR
+drop, clock and constraint checks, with hold, recovery and removal met in
+every mode and corner. DRC, LVS and routing fail on the unrepaired
+route, setup misses by 42.3 ps at SS, and the scan enable's slew is over
+Liberty's limit at 769 clock gate pins.
+
+The route's crowding was read from that pass
+(runs/2026-12-25_route_crowding.rst). The flow now pads every cell with
+M2 shapes by one site a side, hangs the ungated registers and the SRAMs
+one buffer lower to balance them against the clock gates, repairs hold
+to 5 ps over the constraints instead of 15, keeps more of M2 to M5 and M7
+back in global routing, and routes every net again when the incremental
+route after the repair is congested. A third layout tried these on the
+second's RTL (runs/2026-12-25_third_layout.rst): 6,023 hold buffers
+instead of 16,005, 7,884 fewer cells, skew after the tree 56.4 ps at SS
+instead of 80.2, and a global route without overflow. At global route the
+skew is 108.6 ps at SS, over the target of 80 ps, because the clock wires
+into the bank band and to the east come out longer than the tree
+builder's estimate. No route has run its repair steps yet.
+
+The stages after closure have scripts that ran on the second layout: the
+timing ECO after detailed routing (`make route-eco`, run by `make
+final`), the IR hot-spot ECO (`make ir-eco`, straps only so far), the
+virus toggle check (`make toggle-rates`) and the hand-off views (`make
+views`). `make signoff` runs the command and then every own check on the
+final layout, and fails where one fails. Each open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
+
+![Routed layout of the RTL of `982d0c6` after the first pass of detailed routing (second layout), M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
 
 ![Static IR drop on VSS under the virus, second layout: 14.7 mV (2.33%) at worst, beside the bank band](runs/ir_virus_second_VSS.png)
 
@@ -46,23 +74,25 @@ can resume from its saved database (`make route-resume`).
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off RTL part, `9916ac9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | sign-off RTL part, `9916ac9` |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 46 s of runs on a loaded machine, about 34 s alone | sign-off RTL part, `9916ac9` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass with no survivor | sign-off RTL part, `9916ac9` |
-| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off RTL part, `9916ac9` |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 31.4 s of simulation in all on the new RTL, 46 s on a loaded machine at `9916ac9` | `make bench`, `b9ab686` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
+| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |
+| Review findings | serious ones fixed | 5 of 5 directed tests pass; C1 needed the insertion token | `make review-tests`, `b9ab686` |
+| Virus activity | floors of the specification | write data 0.171 to 0.172, read data 0.473 to 0.486, `out_block` 0.407 transitions a bit a cycle, all over their floors | `make toggle-rates` on the second sign-off run's activity, `9f99f47` |
 | Cells | about 50,000 planned, ceiling 150,000 | 140,360 with buffers and ties aside (157,160 in all); sign-off `size` passes | size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
 | Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
 | SLVT share | at most 28% | 17.8% at global placement | clean-clone CI run, `1c1aaa4` |
 | Scan chains | 16, balanced within 10% | 16 of 1,654 to 1,655 flops; all 16 shift in simulation on the final netlist, a broken chain fails | second layout, `make scan-sim` at `9916ac9` |
-| Setup and hold after the clock tree | 0 | setup -4.5 ps at SS; hold 0 after the shift-mode repair (-13.5 ps at SS and -25.8 ps at FF after the functional repair alone) | second layout, `9916ac9` |
-| Global route overflow | 0 | 0, 8.2 minutes of routing | second layout, `9916ac9` |
+| Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
+| Global route overflow | 0 | 0, 8.2 minutes of routing, with 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back (second layout: 0.45, 0.30 and 0.10) | third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -28.7 ps, hold met, after the repair at global route (-121.6 ps before it) | second layout, `9916ac9` |
 | Detailed route | no violation | first pass only: 188,704 violations, 1 h 20 min at 14 threads, 35.2 GB peak; repair steps not run | second layout, `9916ac9` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
-| Skew | 80 ps | 95.2 ps at SS, 67.1 ps at FF (80.2 and 55.4 after the tree) | `make clock-skew SKEW_STAGE=6_final`, `9916ac9` |
+| Skew | 80 ps | routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`); after the tree 56.4 and 38.6 ps, at global route 108.6 ps at SS (third layout) | `9916ac9`; `5895675` |
 | Port registers from their mean | 30 ps | 25.7 ps at SS, 21.4 ps at FF (sign-off `clocks` passes: 27.6 ps at SS against 40) | `make clock-skew SKEW_STAGE=6_final` and second sign-off run, `9916ac9` |
-| Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV) | second sign-off run, `9916ac9` |
+| Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV); with the hot-spot straps 1.85% and 1.88% (trial, not rerouted) | second sign-off run, `9916ac9`; ECO trial, `9f99f47` |
 | Power, virus at SS | none | 193.1 mW (SRAMs 88.5) | second sign-off run, `9916ac9` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |
 | DRC and LVS | none beyond a stock block | DRC 21 rules, LVS 2,830 shorts, from the unrepaired route | second sign-off run, `9916ac9` |
@@ -92,7 +122,7 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs `signoff run signoff/qufu_fxrx.toml --only
-lock,design,bench,mutants`, the four-state reset check in Icarus, the
+lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. It took 40 minutes on 15 cores in a clean clone
@@ -117,9 +147,15 @@ Other targets:
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
+| `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
+| `make route-eco` | the timing ECO on the routed database: extraction, setup, hold and slew repair in func and shift, and an incremental detailed route that fails on any violation; `make final` runs it first |
+| `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
+| `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
+| `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database, and its own sign-off configuration |
+| `make toggle-rates` | the virus toggle rates of the banks' data and `out_block` in a sign-off run's activity, against the specification's floors |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check, the toggle check and the views; fails where any fails |
 
 Build output goes to `build/`, which is not committed.
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt route route-resume route-eco final gds clock-skew layout-image ir-map regrid
+.PHONY: place-repair cts grt grt-reroute route route-resume route-eco final gds clock-skew layout-image ir-map regrid
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -139,6 +139,12 @@ grt: | $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
 	$(flow_grt)
+
+# Route a saved, repaired global route again with the full congestion
+# rounds, as the stage now does after its repair
+grt-reroute: | $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repaired.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_reroute.tcl RUN_LOG_NAME_STEM=5_1_grt_reroute
 
 # Start detailed routing only from a global route without overflow
 route: | $(FLOW_RESULTS)/5_1_grt.odb

@@ -29,27 +29,17 @@ if { $::env(GRT_REPAIR) } {
   global_connect
   detailed_placement
   check_placement -verbose
-  set report $::env(REPORTS_DIR)/congestion_post_repair.rpt
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  global_route -end_incremental -allow_congestion
 
-  # Route every net again where the incremental route left overflow
-  # The incremental route runs no extra rounds: on the third layout, where
-  # the first route needed 11 of them, the repair's 590 hold buffers and
-  # resized cells left it congested (GRT-0116) and the stage was lost. The
-  # repaired database is kept before the full route, which fails on any
-  # overflow that it cannot remove.
-  set congested 0
-  if { [file exists $report] } {
-    set handle [open $report r]
-    set congested [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-  }
-  if { $congested > 0 } {
-    puts "Global route: $congested congested regions after the incremental route, routing again"
-    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt
-  }
+  # Route every net again after the repair
+  # The incremental route runs no extra rounds, and it can end congested:
+  # on the third layout, where the first route needed 11 of them, the
+  # repair's 590 hold buffers and resized cells left it so (GRT-0116, and
+  # GRT-0115 with congestion allowed, without a report of where). The
+  # repaired database is kept, and the full route fails on any overflow
+  # that it cannot remove.
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
   estimate_parasitics -global_routing
   report_stage "global route, after repair"
   write_guides $::env(RESULTS_DIR)/route.guide

@@ -140,3 +140,26 @@ Global route
 The second row routed the clock trunks to the east the long way across
 the bank band, where M6 is the only horizontal layer between the macro
 grid's straps. The third row is the flow's setting.
+
+The repair at global route (slew with ``scan_en`` free, setup on the
+worst tenth of the failing endpoints, then hold) took setup at SS from
+-138.5 to -22.1 ps (TNS -1.4 ns) and added 590 hold buffers; hold read
+-12.3 ps at SS and -26.0 ps at FF after it, and skew 85.3 ps at SS and
+64.3 ps at FF, with the port registers 36.1 ps above their mean. The
+stage took 34 minutes.
+
+The incremental route that follows the repair runs no extra rounds. In
+the first run of the stage it stopped with GRT-0116 (congestion) and the
+stage was lost. With congestion allowed, the second run ended with
+GRT-0115 and wrote no report of where, so the check that the stage then
+had (commit ``0a8ca76``) saw none and went on. The stage now always
+routes every net again with the full congestion rounds after the repair,
+and ``make grt-reroute`` does the same to a saved database.
+
+``make grt-reroute`` routed the third layout's repaired database again
+with the full rounds, without overflow (the route fails on any), in 11
+minutes. Setup at SS then read -63.0 ps (TNS -4.7 ns), because the
+repair had been judged on the incremental routes, hold -0.6 ps at SS and
+-21.6 ps at FF, and skew 87.3 ps at SS and 66.3 ps at FF, with the port
+registers 36.9 ps above their mean. Detailed routing was not started on
+it: the setup and skew are not nearly met, and the RTL has changed since.

@@ -349,6 +349,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 2.66 m of guides, skew 108.6 ps at SS
      - 2026-12-25_third_layout.rst
+   * - Third layout, full reroute of the repaired global route
+     - ``6aa0bd1``
+     - global route, repair, full reroute
+     - -63.0
+     - -4.7
+     - -0.6 SS, -21.6 FF
+     - 0
+     - -
+     - skew 87.3 ps at SS, 66.3 ps at FF
+     - 2026-12-25_third_layout.rst
+   * - Fourth layout, RTL with the insertion token
+     - ``b9ab686``
+     - synthesis to global route
+     - -162.6 before repair
+     - -30.1
+     - -13.0 SS before repair
+     - -
+     - -
+     - 157,570 cells at synthesis; skew 88.7 ps after the tree, 119.3 at global route
+     - 2026-12-25_fourth_layout.rst
    * - Review tests and the insertion token
      - ``b9ab686``
      - RTL bench, coverage, mutants

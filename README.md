@@ -54,9 +54,13 @@ route after the repair is congested. A third layout tried these on the
 second's RTL (runs/2026-12-25_third_layout.rst): 6,023 hold buffers
 instead of 16,005, 7,884 fewer cells, skew after the tree 56.4 ps at SS
 instead of 80.2, and a global route without overflow. At global route the
-skew is 108.6 ps at SS, over the target of 80 ps, because the clock wires
-into the bank band and to the east come out longer than the tree
-builder's estimate. No route has run its repair steps yet.
+skew is 108.6 ps at SS before the repair and 87.3 ps after it and a full
+reroute, over the target of 80 ps, because the clock wires into the bank
+band and to the east come out longer than the tree builder's estimate,
+and setup reads -63.0 ps at SS. No detailed route was started on it.
+The current RTL has reached global route on the same flow
+(runs/2026-12-25_fourth_layout.rst), with 88.7 ps of skew after the tree.
+No route has run its repair steps yet.
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make
@@ -86,7 +90,7 @@ final layout, and fails where one fails. Each open item stands in
 | Scan chains | 16, balanced within 10% | 16 of 1,654 to 1,655 flops; all 16 shift in simulation on the final netlist, a broken chain fails | second layout, `make scan-sim` at `9916ac9` |
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0, 8.2 minutes of routing, with 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back (second layout: 0.45, 0.30 and 0.10) | third layout, `5895675` |
-| Setup and hold at global route, SS | 0 | setup -28.7 ps, hold met, after the repair at global route (-121.6 ps before it) | second layout, `9916ac9` |
+| Setup and hold at global route, SS | 0 | setup -63.0 ps, hold -0.6 ps at SS and -21.6 ps at FF, after the repair and a full reroute (-138.5 ps before the repair); second layout: -28.7 ps after an incremental one | third layout, `6aa0bd1`; second layout, `9916ac9` |
 | Detailed route | no violation | first pass only: 188,704 violations, 1 h 20 min at 14 threads, 35.2 GB peak; repair steps not run | second layout, `9916ac9` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |

@@ -29,17 +29,21 @@ if { $::env(GRT_REPAIR) } {
   global_connect
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -allow_congestion
 
-  # Route every net again after the repair
-  # The incremental route runs no extra rounds, and it can end congested:
-  # on the third layout, where the first route needed 11 of them, the
-  # repair's 590 hold buffers and resized cells left it so (GRT-0116, and
-  # GRT-0115 with congestion allowed, without a report of where). The
-  # repaired database is kept, and the full route fails on any overflow
-  # that it cannot remove.
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  # Route every net again only where the incremental route ends congested
+  # The incremental route runs no extra rounds: on the third layout, where
+  # the first route needed 11 of them, the repair's 590 hold buffers and
+  # resized cells left it congested (GRT-0116), and with congestion allowed
+  # it says so only by a warning (GRT-0115). A full route after every
+  # repair is not the answer either: it lost the repair's gains (setup at
+  # SS from -22.1 to -63.0 ps on the third layout, -49.4 to -102.0 ps on
+  # the fourth, whose incremental route was clean). The repaired database
+  # is kept before a full route, which fails on any overflow it leaves.
+  if { [catch { global_route -end_incremental } message] } {
+    puts "Global route: the incremental route ended congested ($message), routing every net again"
+    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  }
   estimate_parasitics -global_routing
   report_stage "global route, after repair"
   write_guides $::env(RESULTS_DIR)/route.guide

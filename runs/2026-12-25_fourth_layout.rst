@@ -53,6 +53,20 @@ endpoint, with ideal clocks.
      - -23.4
      - 119.3
      - -
+   * - global route, after repair (incremental)
+     - -49.4
+     - 0.0
+     - 0.0
+     - 119.3
+     - -
+
+The repair at global route took 42 minutes. Its hold repair found 656
+endpoints and added 738 buffers, and its incremental route ended without
+a congestion warning. ``make grt-reroute`` on that database routed every
+net again without overflow, but setup at SS fell from -49.4 to -102.0 ps
+and skew rose to 123.4 ps, so the repaired database with its incremental
+routes is the one kept, and the stage routes in full only when the
+incremental route fails.
 
 Skew after the tree is 88.7 ps at SS and 60.9 ps at FF, with the port
 registers 30.0 ps above their mean at SS, where the third layout's tree,

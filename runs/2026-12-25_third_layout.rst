@@ -152,9 +152,9 @@ The incremental route that follows the repair runs no extra rounds. In
 the first run of the stage it stopped with GRT-0116 (congestion) and the
 stage was lost. With congestion allowed, the second run ended with
 GRT-0115 and wrote no report of where, so the check that the stage then
-had (commit ``0a8ca76``) saw none and went on. The stage now always
-routes every net again with the full congestion rounds after the repair,
-and ``make grt-reroute`` does the same to a saved database.
+had (commit ``0a8ca76``) saw none and went on. The stage now catches the
+incremental route's error and only then routes every net again with the
+full congestion rounds; that path has not run yet. ``make grt-reroute`` routes a saved database again in full.
 
 ``make grt-reroute`` routed the third layout's repaired database again
 with the full rounds, without overflow (the route fails on any), in 11

@@ -361,11 +361,11 @@ own reports. A dash means the stage was not reached.
      - 2026-12-25_third_layout.rst
    * - Fourth layout, RTL with the insertion token
      - ``b9ab686``
-     - synthesis to global route
-     - -162.6 before repair
-     - -30.1
-     - -13.0 SS before repair
-     - -
+     - synthesis to global route with repair
+     - -49.4 (-162.6 before repair)
+     - -1.8
+     - met
+     - 0
      - -
      - 157,570 cells at synthesis; skew 88.7 ps after the tree, 119.3 at global route
      - 2026-12-25_fourth_layout.rst

@@ -59,7 +59,9 @@ reroute, over the target of 80 ps, because the clock wires into the bank
 band and to the east come out longer than the tree builder's estimate,
 and setup reads -63.0 ps at SS. No detailed route was started on it.
 The current RTL has reached global route on the same flow
-(runs/2026-12-25_fourth_layout.rst), with 88.7 ps of skew after the tree.
+(runs/2026-12-25_fourth_layout.rst): 88.7 ps of skew at SS after the
+tree, and after the repair at global route setup -49.4 ps, hold met and
+119.3 ps of skew at SS.
 No route has run its repair steps yet.
 
 The stages after closure have scripts that ran on the second layout: the

@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Placed layout at density 0.50: cell density, the bank band and the bump pads (VDD red, VSS blue)](runs/layout_placed_density50.png)
+![Routed layout of the RTL of `982d0c6` after the first pass of detailed routing (second layout, the last routed one; no closing run yet), M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -71,8 +71,6 @@ virus toggle check (`make toggle-rates`) and the hand-off views (`make
 views`). `make signoff` runs the command and then every own check on the
 final layout, and fails where one fails. Each open item stands in
 [signoff/pending](signoff/pending) with its figure and cause.
-
-![Routed layout of the RTL of `982d0c6` after the first pass of detailed routing (second layout), M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
 
 ![Static IR drop on VSS under the virus, second layout: 14.7 mV (2.33%) at worst, beside the bank band](runs/ir_virus_second_VSS.png)
 

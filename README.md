@@ -76,8 +76,8 @@ final layout, and fails where one fails. Each open item stands in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off RTL part, `9916ac9` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 4.998 | sign-off RTL part, `9916ac9` |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `b9ab686` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 4.9985 | sign-off function checks, `b9ab686` |
 | Bench runs | all pass, under 40 s | 16 of 16 items; 31.4 s of simulation in all on the new RTL, 46 s on a loaded machine at `9916ac9` | `make bench`, `b9ab686` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |

@@ -129,9 +129,9 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It took 41 minutes on 15 cores in a clean clone
-of commit `4feba7c`, beside two flow runs, most of it in synthesis,
-placement, the mutants and coverage.
+run --early` on it. It took 31 minutes on 15 cores in a clean clone
+of commit `8d0e8c8`, most of it in synthesis, placement, the mutants
+and coverage.
 
 Other targets:
 

@@ -800,6 +800,20 @@ The global skew target is 80 ps, and sign-off holds the port registers
 within 30 ps of their mean arrival. The skew after routing must leave
 room for what routing adds, about 15 ps on the second layout.
 
+Clock balance. The builder's wire estimate is shorter than the routed
+clock wires, and most so on the trunks to the east edge, so the tree
+that reads 88.7 ps of skew at SS read 119.3 ps at global route on the
+fourth layout. After global routing the flow reads the arrivals with
+the global route's wires and moves the leaf drivers outside a window of
+50 ps (``CLOCK_BALANCE_WIDTH``), with the port registers of both edges
+inside 15 ps of a common centre: a late ungated-register buffer is taken
+out and its registers hang on the leaf net above; a late clock gate or
+leaf buffer moves onto the net above the buffer that drives it; an early
+leaf gets a buffer after its driver (``scripts/flow/clock_balance.tcl``).
+The changed nets are routed again before the next round and before the
+timing repair. The route ECO runs one round on the extracted wires with
+a window of 60 ps.
+
 Power virus
 -----------
 

@@ -144,11 +144,22 @@ export HOLD_SLACK_MARGIN = 5
 # Layer adjustments are set in the hook, where the placer does not read them.
 # The stock repair after global routing is skipped: its setup repair of
 # every failing endpoint does not finish at this size. The hook after it
-# repairs slew, setup on the worst tenth of the failing endpoints, and
-# hold, with the global route's parasitics.
+# balances the clock tree; a session of its own (flow/grt_repair.tcl)
+# then repairs slew, setup on the worst tenth of the failing endpoints,
+# and hold, with the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR            ?= 1
 export GRT_SETUP_TNS_PERCENT ?= 10
+# The clock tree is balanced on the global route's wires first, in
+# rounds: the flops into a window of CLOCK_BALANCE_WIDTH ps at SS, the
+# port registers of both edges within CLOCK_BALANCE_PORT_HALF_WIDTH ps of a
+# common centre, leaving room for what detailed routing adds to the
+# limits of 80 ps and 30 ps. The route ECO balances again on the
+# extracted wires.
+export CLOCK_BALANCE_ROUNDS          ?= 2
+export CLOCK_BALANCE_WIDTH           ?= 50
+export CLOCK_BALANCE_PORT_HALF_WIDTH ?= 15
+export CLOCK_BALANCE_ECO_WIDTH       ?= 60
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: synth floorplan place bumps check-floorplan check-floorplan-negative placement-image
-.PHONY: place-repair cts grt grt-reroute route route-resume route-eco final gds clock-skew layout-image ir-map regrid
+.PHONY: place-repair cts grt grt-repair grt-reroute route route-resume route-eco final gds clock-skew layout-image ir-map regrid
 
 # Each stage starts again from the saved database of the stage before it,
 # and builds that first only when it is missing.
@@ -52,8 +52,16 @@ define flow_cts
 	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold
 endef
 
+# Global routing and the clock balance (flow/post_global_route.tcl),
+# then the timing repair in a session of its own (flow/grt_repair.tcl)
 define flow_grt
 	$(ORFS) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+	$(flow_grt_repair)
+endef
+
+define flow_grt_repair
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 endef
 
 # Detailed routing in the flow's own steps (flow/detail_route.tcl), then
@@ -77,11 +85,17 @@ endef
 # (flow/route_eco_route.tcl). The route it starts from is kept as
 # 5_route_pre_eco.odb, and its result replaces 5_route.odb. A 5_route.odb
 # that is already the result starts again from 5_route_pre_eco.odb.
+# The clock balance (mode clock, flow/route_eco.tcl) runs first, unless
+# ROUTE_ECO_CLOCK=0.
+ROUTE_ECO_CLOCK ?= 1
+ROUTE_ECO_MODES = $(if $(filter 1,$(ROUTE_ECO_CLOCK)),clock )func shift
+
 define flow_route_eco
 	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
 	cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_route_eco.odb || \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
-	for mode in func shift; do \
+	rm -f $(FLOW_RESULTS)/5_4_route_eco_clock.odb
+	for mode in $(ROUTE_ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract_$$mode ROUTE_ECO_MODE=$$mode && \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$mode ROUTE_ECO_MODE=$$mode || exit 1; \
 	done
@@ -138,6 +152,13 @@ grt: | $(FLOW_RESULTS)/4_cts.odb
 	$(flow_grt)
 
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
+	$(flow_grt)
+
+# The repair after global routing again, from the saved route before it
+grt-repair: | $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+	$(flow_grt_repair)
+
+$(FLOW_RESULTS)/5_1_grt_unrepaired.odb: | $(FLOW_RESULTS)/4_cts.odb
 	$(flow_grt)
 
 # Route a saved, repaired global route again with the full congestion

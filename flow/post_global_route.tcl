@@ -6,46 +6,37 @@ source [file join [file dirname [info script]] padding.tcl]
 
 report_stage "global route"
 
-# Repair with the global route's parasitics
-# Routed wires around the bank band are longer than the placement's
-# estimate: on the first routed layout, setup at SS went from -40.8 ps
-# after the tree to -136.0 ps, on SRAM read data whose compare gates lay
-# far from the macro's pins. The stock repair after global routing is
-# skipped, since its setup repair of every failing endpoint did not end
-# at this size; this one repairs slew first (scan_en and test_mode
-# free, as after the tree, since routed wires slow the scan_en tree
-# beyond the placement's estimate), then setup on the worst
-# GRT_SETUP_TNS_PERCENT of the failing endpoints, then hold with scan_en
-# free as after the tree. Cells that move are routed again incrementally.
-if { $::env(GRT_REPAIR) } {
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design_helper
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing_helper -setup -repair_tns $::env(GRT_SETUP_TNS_PERCENT)
-  unset_case_analysis [get_ports scan_en]
-  repair_timing_helper -hold
-  set_case_analysis 0 [get_ports scan_en]
-  global_connect
-  detailed_placement
-  check_placement -verbose
-
-  # Route every net again only where the incremental route ends congested
-  # The incremental route runs no extra rounds: on the third layout, where
-  # the first route needed 11 of them, the repair's 590 hold buffers and
-  # resized cells left it congested (GRT-0116), and with congestion allowed
-  # it says so only by a warning (GRT-0115). A full route after every
-  # repair is not the answer either: it lost the repair's gains (setup at
-  # SS from -22.1 to -63.0 ps on the third layout, -49.4 to -102.0 ps on
-  # the fourth, whose incremental route was clean). The repaired database
-  # is kept before a full route, which fails on any overflow it leaves.
-  if { [catch { global_route -end_incremental } message] } {
-    puts "Global route: the incremental route ended congested ($message), routing every net again"
-    orfs_write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# Balance the clock tree on the global route's wires
+# The tree builder's wire estimate is short of the routed clock wires,
+# most of all on the trunks to the east edge (skew at SS 88.7 ps after
+# the tree, 119.3 ps at global route on the fourth layout). Each round
+# reads the arrivals, changes the leaf drivers outside the window
+# (scripts/flow/clock_balance.tcl), legalizes and routes the changed
+# nets, so that the next round reads their wires. Nothing has been
+# repaired yet, so a route of every net loses nothing where the
+# incremental one ends congested. The repair runs in a session of its
+# own (flow/grt_repair.tcl): in this one, after the balance's database
+# edits, repair_design stopped with EST-0104 (inconsistent parasitics
+# state), and in a new session on the same database it did not.
+if { $::env(CLOCK_BALANCE_ROUNDS) > 0 } {
+  source [file join [file dirname [info script]] .. scripts flow clock_balance.tcl]
+  for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    global_route -start_incremental
+    set changes [clock_balance_round slow $::env(CLOCK_BALANCE_WIDTH) \
+      $::env(CLOCK_BALANCE_PORT_HALF_WIDTH) $round]
+    if { $changes == 0 } {
+      global_route -end_incremental
+      break
+    }
+    global_connect
+    detailed_placement
+    if { [catch { global_route -end_incremental } message] } {
+      puts "Clock balance: the incremental route ended congested ($message), routing every net again"
+      global_route -congestion_iterations 30 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
+    }
+    estimate_parasitics -global_routing
   }
-  estimate_parasitics -global_routing
-  report_stage "global route, after repair"
-  write_guides $::env(RESULTS_DIR)/route.guide
+  report_stage "global route, after clock balance"
 }
 check_scan_port_buffers

@@ -6,13 +6,16 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 # Pick the mode
 # The shift constraints can't be laid over the functional ones, so each
 # mode repairs in a session of its own (ROUTE_ECO_MODE), and shift starts
-# from the functional session's result.
+# from the functional session's result. The clock balance (mode clock)
+# comes first, in a session of its own too, since a repair in the session
+# of the balance's database edits stopped with EST-0104 after global
+# routing; func then starts from its result.
 set mode func
 if { [env_var_exists_and_non_empty ROUTE_ECO_MODE] } {
   set mode $::env(ROUTE_ECO_MODE)
 }
-if { $mode ni {func shift} } {
-  error "ROUTE_ECO_MODE must be func or shift, not $mode."
+if { $mode ni {clock func shift} } {
+  error "ROUTE_ECO_MODE must be clock, func or shift, not $mode."
 }
 set_thread_count $::env(NUM_CORES)
 set report_file $::env(REPORTS_DIR)/5_4_route_eco.rpt
@@ -88,9 +91,16 @@ proc estimate_nets { names } {
 }
 
 # Load the route
-if { $mode eq "func" } {
+if { $mode eq "clock" } {
   load_design 5_route_pre_eco.odb 5_route.sdc
   file delete $report_file
+} elseif { $mode eq "func" } {
+  if { [file exists $::env(RESULTS_DIR)/5_4_route_eco_clock.odb] } {
+    load_design 5_4_route_eco_clock.odb 5_route.sdc
+  } else {
+    load_design 5_route_pre_eco.odb 5_route.sdc
+    file delete $report_file
+  }
 } else {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -132,6 +142,7 @@ if { ![file exists $spef] } {
 # replaces it, so nets without wires (changed by the functional session)
 # are estimated again after it.
 set start [clock milliseconds]
+source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -150,10 +161,22 @@ set start [clock milliseconds]
 set cells [cell_snapshot]
 puts "Route ECO: cells recorded in [seconds_since $start] s"
 
+# Balance the clock tree on the extracted wires
+# As after global routing (scripts/flow/clock_balance.tcl), in one round
+# with the window CLOCK_BALANCE_ECO_WIDTH. The nets it changes lose their
+# wires below and are routed again.
+set times {}
+if { $mode eq "clock" } {
+  source [file join [file dirname [info script]] .. scripts flow clock_balance.tcl]
+  set start [clock milliseconds]
+  set changes [clock_balance_round slow $::env(CLOCK_BALANCE_ECO_WIDTH) \
+    $::env(CLOCK_BALANCE_PORT_HALF_WIDTH) 1]
+  lappend times "clock balance [seconds_since $start] s, $changes leaf changes"
+}
+
 # Repair the functional mode
 # scan_en and test_mode are freed for repair_design and scan_en for hold,
 # as after the tree and after global routing.
-set times {}
 if { $mode eq "func" } {
   set setup_percent 10
   if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_TNS_PERCENT] } {

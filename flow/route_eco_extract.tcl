@@ -2,8 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ROUTE_ECO_MODE)
-if { $mode eq "func" } {
+if { $mode eq "clock" || ($mode eq "func" && ![file exists $::env(RESULTS_DIR)/5_4_route_eco_clock.odb]) } {
   load_design 5_route_pre_eco.odb 5_route.sdc
+} elseif { $mode eq "func" } {
+  load_design 5_4_route_eco_clock.odb 5_route.sdc
 } else {
   load_design 5_4_route_eco_func.odb 5_route.sdc
 }

@@ -1,0 +1,120 @@
+Fourth layout: first detailed-route pass
+========================================
+
+The fourth layout (RTL ``b9ab686``, flow as at ``8d0e8c8``, record
+2026-12-25_fourth_layout.rst) went into detailed routing from its
+repaired global route: setup -49.4 ps at SS, hold met, no overflow, skew
+119.3 ps at SS. The run was ``make route`` at commit ``9c71667`` with
+``FLOW_THREADS=12`` and jemalloc, on the 15-core, 47 GB machine, with
+the steps of ``flow/detail_route.tcl``. It is the first route of a
+layout that carries the crowding fixes of
+2026-12-25_route_crowding.rst (padding of the cells with M2 shapes, hold
+margin 5 ps, the global route's larger layer adjustments).
+
+First pass
+----------
+
+Step 0 (windows of 14 global-route cells, every net rerouted) took
+1 h 12 min of wall time (13 h 58 min of CPU) with a peak of 34.4 GB, and
+left 176,716 router violations. The second layout's first pass, without
+the fixes, left 188,704, so the fixes took 6% off. The router's own count
+by layer and type:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10
+
+   * - Type
+     - M2
+     - M3
+     - V3
+     - M4
+     - M5
+     - M6
+     - other
+   * - metal spacing
+     - 29,609
+     - 20,692
+     - 0
+     - 12,038
+     - 4,770
+     - 2,261
+     - 1,589
+   * - end-of-line keep-out
+     - 28,389
+     - 3,812
+     - 0
+     - 12,426
+     - 311
+     - 186
+     - 16
+   * - short
+     - 6,760
+     - 7,754
+     - 349
+     - 14,617
+     - 2,244
+     - 923
+     - 301
+   * - end-of-line spacing
+     - 4,743
+     - 1,723
+     - 0
+     - 1,261
+     - 57
+     - 102
+     - 5
+   * - cut spacing
+     - 0
+     - 0
+     - 4,416
+     - 0
+     - 0
+     - 0
+     - 1,222
+   * - recheck
+     - 5,482
+     - 4,276
+     - 0
+     - 2,894
+     - 1,160
+     - 280
+     - 45
+
+The "other" column holds M1, V2, V4 to V6 and M7, and three corner
+spacing markers are left out of the table.
+
+The wires of the pass are 2.08 m long: 0.31 m on M2, 0.52 m on M3, 0.49
+m on M4, 0.31 m on M5, 0.38 m on M6 and 0.07 m on M7, with 2.33 million
+vias. Over the core less the fourteen macros (about 65,700 um2), that is
+about 21% of the M2 tracks, 28% of M3 and 36% of M4. The layers are not
+full: the markers come from pin access among the padded cells, the M2
+end-of-line rules, and the supply via stacks under the M5 straps, as on
+the second layout, not from a lack of tracks.
+
+First repair step
+-----------------
+
+Step 1 (windows of 14 cells at offset -7, rip-up at violations, 8 maze
+rounds) reached 20% after 39 min at 31.6 GB. At that rate the step alone
+would take over three hours, and the session could not have finished
+the route, so the run was ended by hand after about 45 minutes of the
+step. The route writes its database and marker report only when it
+ends, so neither exists for this pass, and the map by region of
+2026-12-25_route_crowding.rst could not be drawn again.
+
+What this says
+--------------
+
+* A route of this block is a run of many hours: the first pass takes
+  over an hour at 12 threads, and each repair step that opens windows
+  nearly everywhere takes hours while the count is this high. It needs a
+  session of its own from start to end, started from a global route that
+  has closed timing and skew, since nothing after the route can move
+  the clock tree much.
+* The fixes of the second layout's record did not change the count
+  much. What remains is local: the cells with M2 shapes, the via stacks
+  and the M2 end-of-line rules (on the second layout the markers
+  crowded the strip north of the bank band; this pass has no map).
+* The global route that the next route starts from now carries the
+  clock balance of 2026-12-26_clock_balance.rst.

@@ -807,12 +807,13 @@ fourth layout. After global routing the flow reads the arrivals with
 the global route's wires and moves the leaf drivers outside a window of
 50 ps (``CLOCK_BALANCE_WIDTH``), with the port registers of both edges
 inside 15 ps of a common centre: a late ungated-register buffer is taken
-out and its registers hang on the leaf net above; a late clock gate or
-leaf buffer moves onto the net above the buffer that drives it; an early
-leaf gets a buffer after its driver (``scripts/flow/clock_balance.tcl``).
-The changed nets are routed again before the next round and before the
-timing repair. The route ECO runs one round on the extracted wires with
-a window of 60 ps.
+out and its registers hang on the leaf net above; where two or more late
+clock gates or leaf buffers hang on a buffer of eight loads or more, a
+copy of that buffer takes them; an early leaf gets a buffer after its
+driver (``scripts/flow/clock_balance.tcl``). The changed nets are routed
+again before the next round, and the timing repair follows in a session
+of its own (``flow/grt_repair.tcl``). The route ECO runs one round on the
+extracted wires with a window of 60 ps, in a session before its repair.
 
 Power virus
 -----------

@@ -31,6 +31,21 @@ source [file join [file dirname [info script]] padding.tcl]
 # did. The full route takes about 8 minutes.
 source [file join [file dirname [info script]] global_route.tcl]
 
+# Take the tree builder's non-default rules off the clock nets
+# The builder gives its root nets double spacing. On the balanced fourth
+# layout the repair's incremental routes stopped with GRT-0229 (an edge's
+# usage below zero, read as 65535) after the full route below, and the
+# sign-off tool's closing notes (sky130hd at size) name the rules as the
+# cause of such stops (GRT-0183) in repair after global routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Global route repair: non-default rules taken off $ndr_nets nets"
+
 if { $::env(GRT_REPAIR) } {
   global_route -congestion_iterations 30 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt

@@ -379,6 +379,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 5 of 5 review tests, bench 16 of 16, mutants 30 of 30 and 20 of 20
      - ../doc/design_review.rst
+   * - Fourth layout, detailed route
+     - ``9c71667``
+     - first detailed-route pass; repair step 1 stopped at 20%
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 176,716 router violations after the first pass (1 h 12 min, 12 threads, 34.4 GB)
+     - 2026-12-26_fourth_route.rst
+   * - Clock balance, first version, on the fourth layout's tree
+     - ``11b255d`` with sizing in place of buffer copies
+     - global route, balance, repair in a new session
+     - -22.6 (-177.9 before repair)
+     - -0.9
+     - met
+     - 0
+     - -
+     - skew 56.0 ps at SS and 48.4 at FF; port registers 13.5 / 19.4 and 11.8 / 24.7 ps from their mean
+     - 2026-12-26_clock_balance.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

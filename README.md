@@ -61,8 +61,24 @@ and setup reads -63.0 ps at SS. No detailed route was started on it.
 The current RTL has reached global route on the same flow
 (runs/2026-12-25_fourth_layout.rst): 88.7 ps of skew at SS after the
 tree, and after the repair at global route setup -49.4 ps, hold met and
-119.3 ps of skew at SS.
-No route has run its repair steps yet.
+119.3 ps of skew at SS. Its first detailed-route pass
+(runs/2026-12-26_fourth_route.rst) left 176,716 router violations in
+1 h 12 min at 12 threads (34.4 GB), 6% fewer than the second layout's.
+The first repair step had reached 20% after 39 minutes when it was
+stopped, so no route has run its repair steps yet, and a route of this
+block needs a session of its own.
+
+The flow now balances the clock tree on the global route's wires
+(runs/2026-12-26_clock_balance.rst, commit `11b255d`): late
+ungated-register buffers come out, early leaves get a buffer, and
+loaded buffers with late leaves get a copy. On the fourth layout's
+global route this took the skew at SS from 119.3 to 65.9 ps (FF 85.6 to
+50.5) and the port registers from 49.8 to 26.7 ps above their mean. The
+timing repair after global routing now runs in a session of its own.
+A run with an earlier version of the balance rounds (sizing in place of
+the buffer copies) reached setup -22.6 ps at SS, hold met, and skew 56.0
+ps at SS and 48.4 at FF after its repair; the run of the committed
+version is recorded with its figures in the same record.
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make
@@ -91,7 +107,7 @@ final layout, and fails where one fails. Each open item stands in
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0, 8.2 minutes of routing, with 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back (second layout: 0.45, 0.30 and 0.10) | third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -63.0 ps, hold -0.6 ps at SS and -21.6 ps at FF, after the repair and a full reroute (-138.5 ps before the repair); second layout: -28.7 ps after an incremental one | third layout, `6aa0bd1`; second layout, `9916ac9` |
-| Detailed route | no violation | first pass only: 188,704 violations, 1 h 20 min at 14 threads, 35.2 GB peak; repair steps not run | second layout, `9916ac9` |
+| Detailed route | no violation | first pass only: 176,716 violations, 1 h 12 min at 12 threads, 34.4 GB peak; the first repair step stopped at 20% after 39 min (second layout: 188,704) | fourth layout, `9c71667`; second layout, `9916ac9` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
 | Skew | 80 ps | routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`); after the tree 56.4 and 38.6 ps, at global route 108.6 ps at SS (third layout) | `9916ac9`; `5895675` |

@@ -129,7 +129,8 @@ Flow run
 --------
 
 The flow at commit ``11b255d`` ran ``make grt`` on a copy of the fourth
-layout's tree database (``build/qufu_fxrx_rtl2c``, 8 threads):
+layout's tree database (``build/qufu_fxrx_rtl2c``, 8 threads), and
+``make grt-repair`` at commit ``1f75037`` ran its repair again:
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,38 @@ layout's tree database (``build/qufu_fxrx_rtl2c``, 8 threads):
      - 65.9
      - 50.5
      - 18.1 / 26.7, 17.0 / 20.5
+   * - repair session (commit ``1f75037``): every net routed again, the
+       clock nets' non-default rules off
+     - 67.3
+     - 47.1
+     - 19.4 / 21.6, 16.4 / 15.8
+   * - after the repair
+     - 67.3
+     - 47.1
+     - 19.3 / 21.6, 16.4 / 15.8
+
+The repair session started from setup -177.1 ps at SS (TNS -59.8 ns),
+hold -0.8 ps at SS and -20.4 ps at FF. It fixed 145 slew violations with
+226 buffers, repaired the worst 131 of 1,310 setup endpoints (262
+buffers, 1,787 cells resized, 1,573 of them to another Vt, 19 cloned) and
+777 hold endpoints with 738 buffers, and its incremental route ended
+clean. After it setup reads -25.6 ps at SS (TNS -1.1 ns), hold is met at
+SS and FF, and the block has 179,734 cells. Skew (80 ps) and the port
+registers (30 ps from their mean) pass at both corners on this global
+route; the same repair on the fourth layout without the balance left
+setup at -49.4 ps and skew at 119.3 ps.
+
+The first attempt of this repair session, which started the incremental
+route from the full route with the tree's non-default rules still on,
+stopped in setup repair with GRT-0229 (a vertical edge's usage read
+65535 against a limit of 3,400, a count below zero). The run of the
+first version of the rounds (``build/qufu_fxrx_rtl2b``, rules on) got
+through the same session: setup -22.6 ps at SS (TNS -0.9 ns), hold met,
+skew 56.0 ps at SS and 48.4 ps at FF, port registers 13.5 / 19.4 and
+11.8 / 24.7 ps from their mean. A full route moves the clock wires too:
+that database read 68.4 ps at the end of the stage and 56.0 ps once
+every net was routed again.
+
+This database (``build/qufu_fxrx_rtl2c``, 5_1_grt.odb) is the start of
+the next detailed route. Detailed routing adds to the skew: 15 ps on the
+second layout.

@@ -399,6 +399,16 @@ own reports. A dash means the stage was not reached.
      - -
      - skew 56.0 ps at SS and 48.4 at FF; port registers 13.5 / 19.4 and 11.8 / 24.7 ps from their mean
      - 2026-12-26_clock_balance.rst
+   * - Fourth layout, clock balance and repair at global route
+     - ``11b255d``, repair at ``1f75037``
+     - global route, balance, repair in a new session
+     - -25.6 (-177.1 before repair)
+     - -1.1
+     - met
+     - 0
+     - -
+     - 179,734 cells; skew 67.3 ps at SS and 47.1 at FF (119.3 and 85.6 before the balance); port registers within 21.6 and 16.4 ps of their mean
+     - 2026-12-26_clock_balance.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

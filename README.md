@@ -75,10 +75,11 @@ loaded buffers with late leaves get a copy. On the fourth layout's
 global route this took the skew at SS from 119.3 to 65.9 ps (FF 85.6 to
 50.5) and the port registers from 49.8 to 26.7 ps above their mean. The
 timing repair after global routing now runs in a session of its own.
-A run with an earlier version of the balance rounds (sizing in place of
-the buffer copies) reached setup -22.6 ps at SS, hold met, and skew 56.0
-ps at SS and 48.4 at FF after its repair; the run of the committed
-version is recorded with its figures in the same record.
+After the repair, which routes every net again and takes the tree's
+non-default rules off the clock nets first, setup reads -25.6 ps at SS,
+hold is met at SS and FF, and the skew is 67.3 ps at SS and 47.1 ps at FF
+with the port registers within 21.6 ps of their mean (commit `1f75037`).
+That global route is the start of the next detailed route.
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make
@@ -105,13 +106,13 @@ final layout, and fails where one fails. Each open item stands in
 | SLVT share | at most 28% | 17.8% at global placement | clean-clone CI run, `1c1aaa4` |
 | Scan chains | 16, balanced within 10% | 16 of 1,654 to 1,655 flops; all 16 shift in simulation on the final netlist, a broken chain fails | second layout, `make scan-sim` at `9916ac9` |
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
-| Global route overflow | 0 | 0, 8.2 minutes of routing, with 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back (second layout: 0.45, 0.30 and 0.10) | third layout, `5895675` |
-| Setup and hold at global route, SS | 0 | setup -63.0 ps, hold -0.6 ps at SS and -21.6 ps at FF, after the repair and a full reroute (-138.5 ps before the repair); second layout: -28.7 ps after an incremental one | third layout, `6aa0bd1`; second layout, `9916ac9` |
+| Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
+| Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | first pass only: 176,716 violations, 1 h 12 min at 12 threads, 34.4 GB peak; the first repair step stopped at 20% after 39 min (second layout: 188,704) | fourth layout, `9c71667`; second layout, `9916ac9` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
-| Skew | 80 ps | routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`); after the tree 56.4 and 38.6 ps, at global route 108.6 ps at SS (third layout) | `9916ac9`; `5895675` |
-| Port registers from their mean | 30 ps | 25.7 ps at SS, 21.4 ps at FF (sign-off `clocks` passes: 27.6 ps at SS against 40) | `make clock-skew SKEW_STAGE=6_final` and second sign-off run, `9916ac9` |
+| Skew | 80 ps | at global route after the balance and repair: 67.3 ps at SS, 47.1 ps at FF (119.3 and 85.6 before the balance); routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`) | balanced fourth layout, `1f75037`; `9916ac9` |
+| Port registers from their mean | 30 ps | at global route after the balance: 21.6 ps at SS, 16.4 ps at FF; routed: 25.7 ps at SS, 21.4 ps at FF (sign-off `clocks` passes: 27.6 ps at SS against 40) | balanced fourth layout, `1f75037`; `make clock-skew SKEW_STAGE=6_final` and second sign-off run, `9916ac9` |
 | Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV); with the hot-spot straps 1.85% and 1.88% (trial, not rerouted) | second sign-off run, `9916ac9`; ECO trial, `9f99f47` |
 | Power, virus at SS | none | 193.1 mW (SRAMs 88.5) | second sign-off run, `9916ac9` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |

@@ -187,3 +187,20 @@ every net was routed again.
 This database (``build/qufu_fxrx_rtl2c``, 5_1_grt.odb) is the start of
 the next detailed route. Detailed routing adds to the skew: 15 ps on the
 second layout.
+
+The route ECO's clock session
+-----------------------------
+
+``make route-eco`` now starts with a session of its own (``ROUTE_ECO_MODE
+= clock`` in ``flow/route_eco.tcl``) that runs one round in a 60 ps window
+on the extracted wires, before the func and shift repairs. It ran once,
+as a smoke test, on a copy of the second layout's routed database (RTL
+``982d0c6``, first detailed-route pass only), at commit ``de1ba01`` with 8
+threads: extraction 100 s, parasitics read in 171 s, the round in 7 s.
+The flops spread over 95.2 ps (366.3 to 461.5 ps); the round delayed 89
+early leaves and moved 8 late ones to a copy of one buffer, and left 95
+outside the window, most of them late clock gates under leaf buffers of
+fewer than eight loads. It added 90 cells, rewired 97 and destroyed the
+wires of 121 nets, and wrote its database. The skew after it was not
+measured, since that database has no route for the changed nets, and
+the func session has not yet started from it.

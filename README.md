@@ -161,7 +161,8 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow through global placement, each stage from the saved database of the one before |
 | `make place-repair`, `make cts` | resizing and timing repair after placement; the clock tree, its timing repair, and hold repair in shift mode |
 | `make regrid`, `make bumps` | rebuild the power grid of a placed or clock-tree stage (`REGRID_STAGE`, default `4_cts`) with the current `flow/pdn.tcl`; write the bump feed points from a stage (`BUMPS_STAGE`, default `2_floorplan`) |
-| `make grt`, `make route`, `make final`, `make gds` | global and detailed routing, the final report and the GDS |
+| `make grt`, `make route`, `make final`, `make gds` | global routing with the clock balance and then the timing repair in a session of its own, detailed routing, the final report and the GDS |
+| `make grt-repair` | the timing repair after global routing again, from the saved route before it (`5_1_grt_unrepaired.odb`) |
 | `make route-resume` | more repair steps on the saved detailed route (`ROUTE_FIRST_STEP`, `ROUTE_STEPS`) |
 | `make layout-image`, `make ir-map` | a picture of the routed layout from the GDS; maps and a table of the worst regions of the static drop, from a sign-off run's `ir` folder |
 | `make clock-skew` | global skew and the port registers' spread at each corner, of `SKEW_STAGE` (default `4_cts`) |
@@ -169,7 +170,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make route-eco` | the timing ECO on the routed database: extraction, setup, hold and slew repair in func and shift, and an incremental detailed route that fails on any violation; `make final` runs it first |
+| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and an incremental detailed route that fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
 | `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database, and its own sign-off configuration |

@@ -195,7 +195,7 @@ The route ECO's clock session
 = clock`` in ``flow/route_eco.tcl``) that runs one round in a 60 ps window
 on the extracted wires, before the func and shift repairs. It ran once,
 as a smoke test, on a copy of the second layout's routed database (RTL
-``982d0c6``, first detailed-route pass only), at commit ``de1ba01`` with 8
+``982d0c6``, first detailed-route pass only), at commit ``1f75037`` with 8
 threads: extraction 100 s, parasitics read in 171 s, the round in 7 s.
 The flops spread over 95.2 ps (366.3 to 461.5 ps); the round delayed 89
 early leaves and moved 8 late ones to a copy of one buffer, and left 95

@@ -118,3 +118,99 @@ What this says
   crowded the strip north of the bank band; this pass has no map).
 * The global route that the next route starts from now carries the
   clock balance of 2026-12-26_clock_balance.rst.
+
+First pass of the balanced layout
+---------------------------------
+
+The balanced and repaired global route of the same RTL (setup -25.6 ps
+at SS, hold met, skew 67.3 ps at SS, record
+2026-12-26_clock_balance.rst), whose repair session takes the tree
+builder's non-default rules (double spacing) off the 2,898 clock nets,
+went through the first pass at commit ``de1ba01``: ``make route
+FLOW_WORK=build/qufu_fxrx_rtl2c FLOW_THREADS=12``, with the stop file set
+so that the run ends after step 0 and writes its database and report.
+The pass took 28 min 43 s (5 h 23 min of CPU) with a peak of 33.9 GB,
+against 1 h 12 min before, and left 137,396 violations, 22% fewer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10
+
+   * - Type
+     - M2
+     - M3
+     - V3
+     - M4
+     - M5
+     - M6
+     - other
+   * - metal spacing
+     - 2,154
+     - 17,334
+     - 0
+     - 11,127
+     - 4,438
+     - 2,036
+     - 1,556
+   * - end-of-line keep-out
+     - 26,502
+     - 3,355
+     - 0
+     - 11,717
+     - 210
+     - 197
+     - 5
+   * - short
+     - 5,462
+     - 6,911
+     - 322
+     - 14,560
+     - 2,022
+     - 786
+     - 241
+   * - end-of-line spacing
+     - 4,578
+     - 1,771
+     - 0
+     - 1,147
+     - 36
+     - 109
+     - 3
+   * - cut spacing
+     - 0
+     - 0
+     - 4,040
+     - 0
+     - 0
+     - 0
+     - 1,037
+   * - recheck
+     - 5,392
+     - 4,065
+     - 0
+     - 2,879
+     - 1,135
+     - 220
+     - 47
+
+Two corner-spacing markers on M2 are left out of the table. M2 metal
+spacing fell from 29,609 to 2,154; the M2 end-of-line keep-out
+(26,502) and the M4 shorts (14,560) stay. Which of the two changes
+(the balance's cells or the clock nets without double spacing) made the
+difference was not separated.
+
+.. image:: route_violations_fourth.png
+
+The panels are, from the left, all layers, M2, M3, M4, V3 and M5 to M7,
+20 um a block, north up, brighter for more markers
+(``runs/route_violations_fourth.tsv``, written by
+``scripts/analysis/route_violation_map.py`` from the router's report,
+which lists at most 10,000 markers of each type: 53,248 of them). The
+west 60 um of the die hold 31% of the listed markers and the strip
+north of the bank band (y of 160 um and more) 37%; the worst region,
+x = 20 to 40 um and y = 20 to 40 um, has 829. The east 60 um are nearly
+clean.
+
+The route was then resumed from its first repair step (``make
+route-resume ROUTE_FIRST_STEP=1``) for the rest of the session; see the
+run table for how far it got.

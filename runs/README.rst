@@ -409,6 +409,16 @@ own reports. A dash means the stage was not reached.
      - -
      - 179,734 cells; skew 67.3 ps at SS and 47.1 at FF (119.3 and 85.6 before the balance); port registers within 21.6 and 16.4 ps of their mean
      - 2026-12-26_clock_balance.rst
+   * - Balanced fourth layout, detailed route
+     - ``de1ba01``
+     - first detailed-route pass, then repair steps resumed
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 137,396 router violations after the first pass (28.7 min, 12 threads, 33.9 GB); repair steps: see the closing figures of the record
+     - 2026-12-26_fourth_route.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

@@ -79,7 +79,9 @@ After the repair, which routes every net again and takes the tree's
 non-default rules off the clock nets first, setup reads -25.6 ps at SS,
 hold is met at SS and FF, and the skew is 67.3 ps at SS and 47.1 ps at FF
 with the port registers within 21.6 ps of their mean (commit `1f75037`).
-That global route is the start of the next detailed route.
+Its first detailed-route pass took 28.7 minutes at 12 threads and left
+137,396 violations, a third of them in the west 60 um of the die
+(runs/2026-12-26_fourth_route.rst).
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make
@@ -108,7 +110,7 @@ final layout, and fails where one fails. Each open item stands in
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | first pass only: 176,716 violations, 1 h 12 min at 12 threads, 34.4 GB peak; the first repair step stopped at 20% after 39 min (second layout: 188,704) | fourth layout, `9c71667`; second layout, `9916ac9` |
+| Detailed route | no violation | first pass only: 137,396 violations in 28.7 min at 12 threads, 33.9 GB peak, on the balanced global route (176,716 in 1 h 12 min before the balance; second layout 188,704); no repair step has finished | balanced fourth layout, `de1ba01`; fourth layout, `9c71667` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
 | Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
 | Skew | 80 ps | at global route after the balance and repair: 67.3 ps at SS, 47.1 ps at FF (119.3 and 85.6 before the balance); routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`) | balanced fourth layout, `1f75037`; `9916ac9` |

@@ -211,6 +211,14 @@ north of the bank band (y of 160 um and more) 37%; the worst region,
 x = 20 to 40 um and y = 20 to 40 um, has 829. The east 60 um are nearly
 clean.
 
-The route was then resumed from its first repair step (``make
-route-resume ROUTE_FIRST_STEP=1``) for the rest of the session; see the
-run table for how far it got.
+The route was then resumed from its saved first pass (``make
+route-resume ROUTE_FIRST_STEP=1``, 12 threads). Its first step, which
+keeps every routed net and only finds the violations, stopped after
+2 min 45 s of pin access and 20% of the step with DRT-1231 (a pin
+without an access point) on three flop pins (``ahead_q[48]`` of client
+0's context, ``rows_q[5]`` of client 3's configuration, ``group_before[47]``
+of the write queue), so the resumed route never reached a repair step.
+The route ECO's incremental route meets the same error by destroying the
+named nets' wires and routing again; the resume does not do that yet.
+Since the first pass now takes half an hour, the next route starts with
+``make route`` from the global route.

@@ -411,13 +411,13 @@ own reports. A dash means the stage was not reached.
      - 2026-12-26_clock_balance.rst
    * - Balanced fourth layout, detailed route
      - ``de1ba01``
-     - first detailed-route pass, then repair steps resumed
+     - first detailed-route pass; resume stopped (DRT-1231)
      - -
      - -
      - -
      - 0
      - -
-     - 137,396 router violations after the first pass (28.7 min, 12 threads, 33.9 GB); repair steps: see the closing figures of the record
+     - 137,396 router violations after the first pass (28.7 min, 12 threads, 33.9 GB); the resumed route stopped on DRT-1231 before its first repair step
      - 2026-12-26_fourth_route.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``

@@ -19,8 +19,9 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off, and no layout of the current RTL has been
-routed yet.
+The design is not signed off. The current RTL's layout has been taken
+through the first pass of detailed routing only, so no route has run its
+repair steps and nothing after detailed routing has run on it.
 
 The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and
@@ -31,9 +32,9 @@ at most one idle a cycle for the whole group, by a lane token. The other
 four findings do not fail on the design (review table C1 to C5 in
 [doc/design_review.rst](doc/design_review.rst), `make review-tests`). On
 the new RTL the bench passes 16 of 16 runs, coverage 3 of 3 items and the
-mutants 30 of 30 and 20 of 20. Its flow run has started from synthesis.
+mutants 30 of 30 and 20 of 20.
 
-The last routed layout is the second one (RTL `982d0c6`, commit
+The last layout with a sign-off run is the second one (RTL `982d0c6`, commit
 `9916ac9`, runs/2026-12-25_second_layout.rst): placed, clock-tree
 built, globally routed with timing repair, and taken through the first
 pass of detailed routing only, which leaves 188,704 router violations.
@@ -81,7 +82,9 @@ hold is met at SS and FF, and the skew is 67.3 ps at SS and 47.1 ps at FF
 with the port registers within 21.6 ps of their mean (commit `1f75037`).
 Its first detailed-route pass took 28.7 minutes at 12 threads and left
 137,396 violations, a third of them in the west 60 um of the die
-(runs/2026-12-26_fourth_route.rst).
+(runs/2026-12-26_fourth_route.rst). A resume from that saved pass stopped
+on DRT-1231 (three flop pins without an access point) before its first
+repair step.
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make

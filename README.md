@@ -153,7 +153,7 @@ flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. It took 30 minutes on 15 cores in a clean clone
 of commit `ab2d420`, beside a detailed route of 12 threads for its first
-20 minutes, most of it in synthesis, placement, the mutants and
+5 minutes, most of it in synthesis, placement, the mutants and
 coverage.
 
 Other targets:

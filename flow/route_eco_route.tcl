@@ -46,24 +46,10 @@ proc access_nets { file } {
 # The first step keeps every routed net (INCR) and routes the nets
 # without wires. The repair steps are those of flow/detail_route.tcl, whose
 # windows keep the router's memory within the machine at this size.
-set ripup_modes {DRC 0 ALL 1 NEAR_DRC 2 INCR 3}
-set steps {
-  {14  0 3 8  0 0 0.95 INCR     1}
-  {14 -7 8 8 32 0 0.95 DRC      1}
-  {14 -3 8 8 32 0 0.95 DRC      1}
-  { 7  0 8 8 32 0 0.95 DRC      1}
-  { 7 -2 8 8 32 0 0.95 DRC      1}
-  { 7 -4 8 8 32 0 0.95 DRC      1}
-  { 7 -6 8 8 32 0 0.95 DRC      1}
-  { 5 -2 8 8 32 0 0.95 NEAR_DRC 1}
-  { 7  0 8 8 64 0 0.95 DRC      1}
-  { 7 -3 8 8 64 0 0.95 DRC      1}
-  { 7 -5 8 8 64 0 0.95 DRC      1}
-  { 5 -1 8 8 64 0 0.95 NEAR_DRC 1}
-  { 7  0 16 8 128 0 0.95 DRC    0}
-  { 7 -3 16 8 128 0 0.95 DRC    0}
-  { 7 -5 16 8 128 0 0.95 DRC    0}
-}
+source [file join [file dirname [info script]] route_steps.tcl]
+set ripup_modes $route_ripup_modes
+set steps $route_steps
+lset steps 0 7 INCR
 
 proc route_steps { steps ripup_modes } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 -single_step_dr

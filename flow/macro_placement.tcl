@@ -22,6 +22,14 @@ set halo 1.0
 set back_gap [expr {2 * $halo}]
 set site_width 0.054
 set band_grid 2.16
+# The upper side-data macro of each stack stands this far above the lower
+# one. Its lowest pin (rd_out[0]) lies 0.048 um above its foot, and the
+# lower macro's M4 blockage covers it to its top, so with the two abutted
+# the wire on that pin was 0.048 um from a wide M4 shape, where the rule
+# asks 0.072 um: the first route that converged kept exactly these three
+# markers, one for each stack (runs/2026-12-26_fourth_route.rst). Two M4
+# pitches keep every pin on an M4 track.
+set stack_gap 0.096
 
 proc microns { value } {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -113,7 +121,7 @@ foreach column $columns {
     }
     stack {
       lassign $column kind upper lower
-      place_bank_macro [dict get $side $upper] $x [expr {$band_top - $side_height}] R0 $halo
+      place_bank_macro [dict get $side $upper] $x [expr {$band_top - $side_height + $stack_gap}] R0 $halo
       if { $lower != "" } {
         place_bank_macro [dict get $side $lower] $x $band_bottom MY $halo
       }

@@ -125,10 +125,6 @@ $violations violations"
 if { [llength $rerouted] > 0 } {
   eco_log "route: rerouted for DRT-1231: [join $rerouted {, }]"
 }
-if { $violations > 0 } {
-  error "Route ECO: $violations router violations are left\
-(see $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)."
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
 if { ![design_is_routed] } {
   error "Route ECO: the design has unrouted nets."
@@ -142,4 +138,10 @@ if { [env_var_exists_and_non_empty FILL_CELLS] } {
 global_connect
 
 report_design_area
+# A route with violations left is still written, so that it can be read,
+# but the step fails and make goes no further.
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+if { $violations > 0 } {
+  error "Route ECO: $violations router violations are left\
+(see $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)."
+}

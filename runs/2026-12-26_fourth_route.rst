@@ -222,3 +222,100 @@ The route ECO's incremental route meets the same error by destroying the
 named nets' wires and routing again; the resume does not do that yet.
 Since the first pass now takes half an hour, the next route starts with
 ``make route`` from the global route.
+
+Fixed shapes without cost
+-------------------------
+
+The marker report of that pass names the supply nets in 27,140 of its
+53,248 markers, nearly all the M3 metal spacing, the M4 shorts, end-of-line
+keep-outs and spacing, and the V3 cut spacing. Their x positions fall
+2.4 to 2.8 um past each multiple of 5.4 um from the core edge: they sit
+at the M2-to-M5 via stacks under each pair of M5 straps, where every M4
+wire crosses a column of M3 and M4 landing pads.
+
+The grid is the platform's own pattern (M5 straps at a pitch of 5.4 um,
+joined to the M2 rails), so the stacks alone do not explain it. The
+cause was in the flow's own router steps (``flow/detail_route.tcl``):
+every step gave fixed shapes (rails, straps, their via stacks, pins)
+a cost of 0, so the maze search did not steer clear of them. On the
+platform's gcd example, routed in one thread from the same global route
+(``-droute_end_iter 1`` against a single step), the stock first
+iteration leaves 63 violations, and a single step with a fixed-shape cost
+of 8 gives exactly 63, while costs of 0, 4, 16 and 32 give 115, 83, 65
+and 73. The steps now give fixed shapes a cost of 8, in one table that
+the route and the route ECO share (``flow/route_steps.tcl``, commit
+``af60fee``).
+
+The same global route (``build/qufu_fxrx_rtl2c``) went through the first
+pass again at ``af60fee`` (``make route FLOW_THREADS=12``, jemalloc): 24
+min 54 s, peak 34.0 GB, and 56,534 violations instead of 137,396:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 10
+
+   * - Type
+     - M2
+     - M3
+     - V3
+     - M4
+     - M5
+     - M6
+     - other
+   * - metal spacing
+     - 893
+     - 3,087
+     - 0
+     - 854
+     - 46
+     - 51
+     - 1,484
+   * - end-of-line keep-out
+     - 20,175
+     - 1,292
+     - 0
+     - 3,377
+     - 285
+     - 33
+     - 3
+   * - short
+     - 2,472
+     - 770
+     - 35
+     - 1,365
+     - 197
+     - 319
+     - 209
+   * - end-of-line spacing
+     - 3,151
+     - 395
+     - 0
+     - 615
+     - 44
+     - 6
+     - 0
+   * - cut spacing
+     - 0
+     - 0
+     - 444
+     - 0
+     - 0
+     - 0
+     - 447
+   * - recheck
+     - 5,677
+     - 4,405
+     - 0
+     - 3,015
+     - 1,100
+     - 229
+     - 59
+
+The M3 metal spacing fell from 17,334 to 3,087, the M4 shorts from
+14,560 to 1,365 and the M4 end-of-line keep-out from 11,717 to 3,377.
+The M2 end-of-line keep-out at the cells' pins (20,175) is now the
+largest class. The "other" column holds M1 (1,484 metal spacing), V2, V4 to V6 and M7.
+
+The first repair step (windows of 14 cells at offset -7) then ran at
+about 1 min 40 s for each tenth, against 39 minutes for two tenths on
+the fourth layout's first pass with cost 0.

@@ -316,8 +316,16 @@ proc clock_balance_round { scene width port_half_width round } {
   return $changes
 }
 
+# New cells and nets are numbered on from those of earlier sessions (the
+# rounds after global routing, then the route ECO's round), whose names
+# the database still holds: a name taken twice makes no cell.
 if { ![info exists ::clock_balance_index] } {
   set ::clock_balance_index 0
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if { [regexp {^clock_balance_\w+_(\d+)$} [$object getName] -> number] } {
+      set ::clock_balance_index [expr {max($::clock_balance_index, $number)}]
+    }
+  }
   set ::clock_balance_done [dict create]
   set ::clock_balance_nets [dict create]
 }

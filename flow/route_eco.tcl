@@ -137,14 +137,16 @@ if { ![file exists $spef] } {
 }
 
 # Read the extraction into each corner
-# The global route's estimate comes first, because it sets up the
-# estimator that the repair uses for the nets it changes. The SPEF
-# replaces it, so nets without wires (changed by the functional session)
-# are estimated again after it.
+# The placement estimate comes first, because it sets up the estimator
+# that the repair uses for the nets it changes. The SPEF replaces it, so
+# nets without wires (changed by an earlier session) are estimated again
+# after it. With the global route's estimate instead, repair_design built
+# each net's tree from the saved guides and stopped (RSZ-0074, a guide
+# reaching 7 of a net's 8 pins) on the fourth layout's converged route.
 set start [clock milliseconds]
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

@@ -32,7 +32,8 @@ endef
 define eco_run
 	$(eco_straps)
 	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
-	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_eco_route
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_eco_route \
+	  ROUTE_ECO_FIRST_MODE=INCR
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/ir_eco_finish.tcl RUN_LOG_NAME_STEM=ir_eco_finish \
 	  ECO_OUT=$(ECO_DIR)/ir_eco.odb
 	$(ORFS_ECO) do-gds

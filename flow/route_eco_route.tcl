@@ -43,13 +43,26 @@ proc access_nets { file } {
 }
 
 # Route the changed nets and repair
-# The first step keeps every routed net (INCR) and routes the nets
-# without wires. The repair steps are those of flow/detail_route.tcl, whose
-# windows keep the router's memory within the machine at this size.
+# The steps are those of flow/detail_route.tcl, whose windows keep the
+# router's memory within the machine at this size. The first step routes
+# every net again from the global route (ALL), unless
+# ROUTE_ECO_FIRST_MODE=INCR keeps every routed net and routes only the
+# nets without wires. On the fourth layout's converged route, the ECO's
+# incremental route stopped with DRT-1231 (a flop pin without an access
+# point) in its first repair step, on a different untouched flop in each
+# of three rounds of 15 to 20 minutes, while the full route had met no
+# such pin.
 source [file join [file dirname [info script]] route_steps.tcl]
 set ripup_modes $route_ripup_modes
 set steps $route_steps
-lset steps 0 7 INCR
+set first_mode ALL
+if { [env_var_exists_and_non_empty ROUTE_ECO_FIRST_MODE] } {
+  set first_mode $::env(ROUTE_ECO_FIRST_MODE)
+}
+if { $first_mode ni {ALL INCR} } {
+  error "Route ECO: ROUTE_ECO_FIRST_MODE is $first_mode, not ALL or INCR."
+}
+lset steps 0 7 $first_mode
 
 proc route_steps { steps ripup_modes } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 -single_step_dr

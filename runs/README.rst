@@ -419,6 +419,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 137,396 router violations after the first pass (28.7 min, 12 threads, 33.9 GB); the resumed route stopped on DRT-1231 before its first repair step
      - 2026-12-26_fourth_route.rst
+   * - Balanced fourth layout, route with fixed shapes at cost 8
+     - ``af60fee``
+     - detailed route, all 15 steps
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - router violations after each step: 56,534, 1,825, 368, 52, 21, 15, 15, 12, 7, 7, then 3 (about 53 min, 12 threads, 34.5 GB); the 3 are the abutted side-data macros' lowest pin; cell area 40,270 um2
+     - 2026-12-26_converged_route.rst
+   * - Converged route, timing ECO sessions
+     - ``53d1b18``
+     - route ECO clock, func, shift; incremental route stopped
+     - -17.8 (-79.2 before)
+     - -0.036 (-4.44 before)
+     - met at SS and FF
+     - -
+     - -
+     - 641 cells added in func, 37 in shift, 17 clock delays; the incremental route met DRT-1231 on a new untouched flop in each of two rounds and was stopped in the third
+     - 2026-12-26_converged_route.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

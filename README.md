@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Routed layout of the RTL of `982d0c6` after the first pass of detailed routing (second layout, the last routed one; no closing run yet), M3 to M6 (blue, green, red, orange)](runs/layout_routed_second.png)
+![Routed layout of the current RTL (`b9ab686`) with the raised macro stacks, 0 router violations, before the timing ECO (`qufu_fxrx_rtl3`, commit `e44a692`), M3 to M6 (blue, green, red, orange)](runs/layout_routed_clean.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -19,9 +19,45 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The current RTL's layout has been taken
-through the first pass of detailed routing only, so no route has run its
-repair steps and nothing after detailed routing has run on it.
+The design is not signed off. The block now routes to convergence, but
+no layout has passed the whole sign-off run, and the routed layouts
+still miss setup.
+
+- Detailed route (runs/2026-12-26_fourth_route.rst and
+  runs/2026-12-26_converged_route.rst). The flow's router steps had given
+  fixed shapes (rails, straps, their via stacks, pins) no cost, so half
+  of the first pass's markers lay at the supply's via stacks and the
+  repair steps crawled. With the stock cost (commit `af60fee`), the
+  balanced fourth layout (RTL `b9ab686`, build `qufu_fxrx_rtl2c`) routed
+  in about 53 minutes at 12 threads and 34.5 GB: 56,534 violations after
+  the first pass instead of 137,396, then 1,825, 368, 52 and, after the
+  last step, 3. Those 3 are one floorplan fault, once in each stack of
+  two side-data macros: the stacked macros abutted, and the wire on the
+  upper macro's lowest pin came 0.048 um from the lower macro's M4
+  blockage, where the rule asks 0.072 um. The upper macro now stands
+  0.096 um higher (commit `3731b23`), and that layout (`qufu_fxrx_rtl3`)
+  was built again from its synthesis. It routes to 0 router violations
+  and no antenna violation in 11 steps (55,845 after the first pass,
+  2,047, 271, 41, then 0; about 62 minutes at 10 threads, 33.5 GB). Its
+  global route after the repair read setup -33.1 ps and 78.9 ps of skew
+  at SS. Extracted after the route, without the timing ECO (`make final
+  ROUTE_ECO=0`): setup -51.4 ps at SS (TNS -3.4 ns), hold -2.4 ps at FF,
+  skew 61.9 ps at SS and 48.6 ps at FF, port registers within 23.1 and
+  20.3 ps of their mean. The timing ECO has not run on it. SIGNOFF_RTL3
+- The converged route, extracted, without the timing ECO (`make final
+  ROUTE_ECO=0` at `e44a692`): setup -79.2 ps at SS (TNS -3.4 ns), hold
+  -4.1 ps at FF. Skew 68.1 ps at SS and 49.0 ps at FF against 80, port
+  registers within 22.5 and 17.3 ps of their mean against 30: `make
+  clock-skew SKEW_STAGE=6_final` passes at both corners, the first
+  routed layout to do so. Sign-off `lvs` passes on it (its only failing
+  item is the stale pending row), and so does `drc` on the 168 of the
+  die's 840 windows that its deck drew (151,104 markers in 17 rules that
+  stock blocks break too are not judged), in 53 minutes at 2 jobs.
+- The timing ECO's sessions on that route took setup to -17.8 ps at SS
+  (4 endpoints at `u_pairer/w2a_delete`) and met hold in func and shift,
+  but its incremental route met DRT-1231 on a different untouched flop
+  in each round and was stopped. The ECO now routes every net again
+  (commit `e44a692`); that route has not run.
 
 The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and
@@ -34,57 +70,17 @@ four findings do not fail on the design (review table C1 to C5 in
 the new RTL the bench passes 16 of 16 runs, coverage 3 of 3 items and the
 mutants 30 of 30 and 20 of 20.
 
-The last layout with a sign-off run is the second one (RTL `982d0c6`, commit
-`9916ac9`, runs/2026-12-25_second_layout.rst): placed, clock-tree
-built, globally routed with timing repair, and taken through the first
-pass of detailed routing only, which leaves 188,704 router violations.
-Its sign-off run in all three modes (runs/2026-12-25_signoff_second.rst)
-passes the function, logic, crossing, placement, grid, macro, power, IR
-drop, clock and constraint checks, with hold, recovery and removal met in
-every mode and corner. DRC, LVS and routing fail on the unrepaired
-route, setup misses by 42.3 ps at SS, and the scan enable's slew is over
-Liberty's limit at 769 clock gate pins.
-
-The route's crowding was read from that pass
-(runs/2026-12-25_route_crowding.rst). The flow now pads every cell with
-M2 shapes by one site a side, hangs the ungated registers and the SRAMs
-one buffer lower to balance them against the clock gates, repairs hold
-to 5 ps over the constraints instead of 15, keeps more of M2 to M5 and M7
-back in global routing, and routes every net again when the incremental
-route after the repair is congested. A third layout tried these on the
-second's RTL (runs/2026-12-25_third_layout.rst): 6,023 hold buffers
-instead of 16,005, 7,884 fewer cells, skew after the tree 56.4 ps at SS
-instead of 80.2, and a global route without overflow. At global route the
-skew is 108.6 ps at SS before the repair and 87.3 ps after it and a full
-reroute, over the target of 80 ps, because the clock wires into the bank
-band and to the east come out longer than the tree builder's estimate,
-and setup reads -63.0 ps at SS. No detailed route was started on it.
-The current RTL has reached global route on the same flow
-(runs/2026-12-25_fourth_layout.rst): 88.7 ps of skew at SS after the
-tree, and after the repair at global route setup -49.4 ps, hold met and
-119.3 ps of skew at SS. Its first detailed-route pass
-(runs/2026-12-26_fourth_route.rst) left 176,716 router violations in
-1 h 12 min at 12 threads (34.4 GB), 6% fewer than the second layout's.
-The first repair step had reached 20% after 39 minutes when it was
-stopped, so no route has run its repair steps yet, and a route of this
-block needs a session of its own.
-
-The flow now balances the clock tree on the global route's wires
-(runs/2026-12-26_clock_balance.rst, commit `11b255d`): late
-ungated-register buffers come out, early leaves get a buffer, and
-loaded buffers with late leaves get a copy. On the fourth layout's
-global route this took the skew at SS from 119.3 to 65.9 ps (FF 85.6 to
-50.5) and the port registers from 49.8 to 26.7 ps above their mean. The
-timing repair after global routing now runs in a session of its own.
-After the repair, which routes every net again and takes the tree's
-non-default rules off the clock nets first, setup reads -25.6 ps at SS,
-hold is met at SS and FF, and the skew is 67.3 ps at SS and 47.1 ps at FF
-with the port registers within 21.6 ps of their mean (commit `1f75037`).
-Its first detailed-route pass took 28.7 minutes at 12 threads and left
-137,396 violations, a third of them in the west 60 um of the die
-(runs/2026-12-26_fourth_route.rst). A resume from that saved pass stopped
-on DRT-1231 (three flop pins without an access point) before its first
-repair step.
+The last layout with a whole sign-off run is the second one (RTL
+`982d0c6`, commit `9916ac9`, runs/2026-12-25_signoff_second.rst), routed
+through the first pass only. That run passes the function, logic,
+crossing, placement, grid, macro, power, IR drop, clock and constraint
+checks, with hold, recovery and removal met in every mode and corner;
+DRC, LVS and routing fail on its unrepaired route, setup misses by 42.3
+ps at SS, and the scan enable's slew is over Liberty's limit at 769
+clock gate pins. The clock balance after global routing
+(runs/2026-12-26_clock_balance.rst) and the crowding fixes
+(runs/2026-12-25_route_crowding.rst, runs/2026-12-25_third_layout.rst)
+came after it.
 
 The stages after closure have scripts that ran on the second layout: the
 timing ECO after detailed routing (`make route-eco`, run by `make
@@ -113,15 +109,15 @@ final layout, and fails where one fails. Each open item stands in
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | first pass only: 137,396 violations in 28.7 min at 12 threads, 33.9 GB peak, on the balanced global route (176,716 in 1 h 12 min before the balance; second layout 188,704); no repair step has finished | balanced fourth layout, `de1ba01`; fourth layout, `9c71667` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | setup -42.3 ps at SS in func and bist (234 endpoints); hold, recovery and removal met everywhere | second sign-off run, `9916ac9` |
-| Slew | Liberty's limits | 0.78 ns at SS on 769 pins, scan_en at the calendar's clock gates | second sign-off run, `9916ac9` |
-| Skew | 80 ps | at global route after the balance and repair: 67.3 ps at SS, 47.1 ps at FF (119.3 and 85.6 before the balance); routed: 95.2 ps at SS, 67.1 ps at FF (second layout, `make clock-skew SKEW_STAGE=6_final`) | balanced fourth layout, `1f75037`; `9916ac9` |
-| Port registers from their mean | 30 ps | at global route after the balance: 21.6 ps at SS, 16.4 ps at FF; routed: 25.7 ps at SS, 21.4 ps at FF (sign-off `clocks` passes: 27.6 ps at SS against 40) | balanced fourth layout, `1f75037`; `make clock-skew SKEW_STAGE=6_final` and second sign-off run, `9916ac9` |
+| Detailed route | no violation | 0 router violations and no antenna violation after 11 steps (55,845 after the first pass, 2,047, 271, then 0), about 62 min at 10 threads, 33.5 GB peak, with the raised macro stacks (`qufu_fxrx_rtl3`); the fourth layout before that fix ended at 3 (56,534 after the first pass; 137,396 with fixed shapes at no cost) | `make route` at `e44a692` on the raised stacks; `af60fee` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | converged route without the timing ECO, flow report: setup -79.2 ps at SS (TNS -3.4 ns), hold -4.1 ps at FF; after the ECO's func session (not yet routed): setup -17.8 ps, hold met; second layout's sign-off run: -42.3 ps at SS in func and bist | `make final ROUTE_ECO=0` and route ECO sessions on `qufu_fxrx_rtl2c`, `e44a692` and `53d1b18`; `9916ac9` |
+| Slew | Liberty's limits | converged route without the timing ECO, flow report at SS: 326 pins over 320 ps, up to 442.6 ps, 70 of them clock gate SE pins on scan_en; second layout's sign-off run: 0.78 ns on 769 pins | `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
+| Skew | 80 ps | routed and extracted: 68.1 ps at SS, 49.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); raised stacks at global route after the repair: 78.9 ps at SS | converged route without the ECO (`qufu_fxrx_rtl2c`), `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
+| Port registers from their mean | 30 ps | routed and extracted: 22.5 ps at SS, 17.3 ps at FF (passes); raised stacks at global route: 33.8 ps above the mean at SS | converged route without the ECO, `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
 | Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV); with the hot-spot straps 1.85% and 1.88% (trial, not rerouted) | second sign-off run, `9916ac9`; ECO trial, `9f99f47` |
 | Power, virus at SS | none | 193.1 mW (SRAMs 88.5) | second sign-off run, `9916ac9` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |
-| DRC and LVS | none beyond a stock block | DRC 21 rules, LVS 2,830 shorts, from the unrepaired route | second sign-off run, `9916ac9` |
+| DRC and LVS | none beyond a stock block | sign-off `drc` and `lvs` pass on the converged route of the fourth layout (3 router markers left), DRC on the deck's 168 of 840 windows; their only failing items were the stale pending rows, now removed; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only drc,lvs` on `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
 
 The records of these runs are in [runs/](runs/README.rst). Open items
 stand in [signoff/pending](signoff/pending) with their figures. The
@@ -169,14 +165,14 @@ Other targets:
 | `make regrid`, `make bumps` | rebuild the power grid of a placed or clock-tree stage (`REGRID_STAGE`, default `4_cts`) with the current `flow/pdn.tcl`; write the bump feed points from a stage (`BUMPS_STAGE`, default `2_floorplan`) |
 | `make grt`, `make route`, `make final`, `make gds` | global routing with the clock balance and then the timing repair in a session of its own, detailed routing, the final report and the GDS |
 | `make grt-repair` | the timing repair after global routing again, from the saved route before it (`5_1_grt_unrepaired.odb`) |
-| `make route-resume` | more repair steps on the saved detailed route (`ROUTE_FIRST_STEP`, `ROUTE_STEPS`) |
+| `make route-resume` | more repair steps on the saved detailed route (`ROUTE_FIRST_STEP`, `ROUTE_STEPS`); nets whose pins lose their access points on reloading (DRT-1231) are routed again |
 | `make layout-image`, `make ir-map` | a picture of the routed layout from the GDS; maps and a table of the worst regions of the static drop, from a sign-off run's `ir` folder |
 | `make clock-skew` | global skew and the port registers' spread at each corner, of `SKEW_STAGE` (default `4_cts`) |
 | `make check-floorplan` | utilization, macros, pins, layers and scan chains of the placed database |
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and an incremental detailed route that fails on any violation; `make final` runs it first |
+| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
 | `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database, and its own sign-off configuration |

@@ -218,3 +218,52 @@ threads), as a reference for the checks that do not need the ECO:
   GDS's metal and vias to the cells' pins (the platform has no LVS
   deck), with the SRAMs as their LEF pins.
 * Layout picture from its GDS, M3 to M6: runs/layout_routed_fourth.png.
+
+Sign-off parts on the raised-stack layout
+-----------------------------------------
+
+From a clean clone of ``e44a692`` whose ``build/qufu_fxrx`` points at
+``qufu_fxrx_rtl3`` (its final database without the timing ECO), four
+``signoff run --only`` parts ran side by side, each with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Checks, jobs
+     - Time
+     - Result
+   * - routing, antenna, macros, grid, structure; 2 jobs
+     - 44 min
+     - routing 6 of 7 items, the seventh being the stale pending row
+       ``qufu_fxrx:routing`` (removed); wire length 2.07 m; macros 11 of
+       11, grid 7 of 7, structure 6 of 6; antenna not applicable (the kit
+       has no antenna rules)
+   * - drc, lvs; 2 jobs
+     - 50 min
+     - lvs 7 of 7 items pass; drc 3 of 3 items pass on the 168 of the
+       die's 840 windows that the deck draws (151,807 markers in 17 rules
+       that stock blocks break too are not judged)
+   * - power, ir; 1 job
+     - 43 min
+     - power 4 of 4 items, 197.7 mW under the virus at SS (SRAMs 88.3 mW,
+       their Liberty and per-macro figures, so an estimate); ir passes:
+       VDD 2.29% (14.4 mV at ``clock_sram_buffer_1``, 104.0, 158.0 um),
+       VSS 2.10% (13.2 mV at 78.5, 94.5 um), against 2.4%. Both rails
+       have regions over the 1.92% hot-spot bound, which the IR ECO is to
+       clear.
+   * - clocks; 1 job
+     - over 57 min
+     - had not finished when the work landed, so it has no result
+
+Own checks on the same final layout, from ``/work/main`` at ``e44a692``:
+``make clock-skew SKEW_STAGE=6_final`` passes at SS and FF (figures
+above), ``make check-floorplan-final`` passes 22 of 22, and ``make
+scan-sim`` shifts all 16 chains of the final netlist and fails on the
+broken chain 5, as it must.
+
+Not run on this layout: the timing ECO, the sign-off timing checks
+(slack, electrical, corners, parasitics, sdc, constrained, exceptions),
+gatesim, equiv, size, crossings, placement, the RTL checks, the views and
+the IR ECO.

@@ -439,6 +439,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 641 cells added in func, 37 in shift, 17 clock delays; the incremental route met DRT-1231 on a new untouched flop in each of two rounds and was stopped in the third
      - 2026-12-26_converged_route.rst
+   * - Fourth layout, converged route without the timing ECO
+     - ``e44a692``
+     - final report, GDS, sign-off drc and lvs
+     - -79.2
+     - -3.4
+     - -4.1 ps at FF
+     - -
+     - pass
+     - skew 68.1 ps at SS, 49.0 at FF, port registers within 22.5 and 17.3 ps (``make clock-skew`` passes); LVS passes; 326 pins over the slew limit at SS
+     - 2026-12-26_converged_route.rst
+   * - Raised macro stacks, place to route
+     - ``3731b23`` to ``e44a692``
+     - detailed route, final report without the ECO, GDS
+     - -51.4 (-33.1 at global route)
+     - -3.4 (-1.7 at global route)
+     - -2.4 ps at FF
+     - 0
+     - pass
+     - router violations after each step: 55,845, 2,047, 271, 41, 15, 13, 13, 10, 6, 6, 0 (about 62 min, 10 threads, 33.5 GB); skew 61.9 ps at SS, 48.6 at FF, port registers within 23.1 and 20.3 ps; 5,113 hold buffers after the tree; cell area 40,272 um2; sign-off routing, drc, lvs, grid, macros, structure, power (197.7 mW) and ir (VDD 2.29%, VSS 2.10%) pass
+     - 2026-12-26_converged_route.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

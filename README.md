@@ -43,7 +43,15 @@ still miss setup.
   at SS. Extracted after the route, without the timing ECO (`make final
   ROUTE_ECO=0`): setup -51.4 ps at SS (TNS -3.4 ns), hold -2.4 ps at FF,
   skew 61.9 ps at SS and 48.6 ps at FF, port registers within 23.1 and
-  20.3 ps of their mean. The timing ECO has not run on it. SIGNOFF_RTL3
+  20.3 ps of their mean. The timing ECO has not run on it. The
+  sign-off checks run on it pass: routing, drc (on its deck's 168 of
+  840 windows), lvs, grid, macros, structure, power (197.7 mW under the
+  virus at SS) and ir (VDD 2.29%, VSS 2.10% against 2.4%), once the
+  stale pending rows were removed. So do the own checks on its final
+  layout: skew, the final floorplan check (22 of 22) and the scan shift
+  of all 16 chains. The sign-off clock check had not finished when the
+  work landed; the timing, electrical, gate-level, equivalence, size,
+  crossing and RTL checks were not run on it.
 - The converged route, extracted, without the timing ECO (`make final
   ROUTE_ECO=0` at `e44a692`): setup -79.2 ps at SS (TNS -3.4 ns), hold
   -4.1 ps at FF. Skew 68.1 ps at SS and 49.0 ps at FF against 80, port
@@ -114,10 +122,10 @@ final layout, and fails where one fails. Each open item stands in
 | Slew | Liberty's limits | converged route without the timing ECO, flow report at SS: 326 pins over 320 ps, up to 442.6 ps, 70 of them clock gate SE pins on scan_en; second layout's sign-off run: 0.78 ns on 769 pins | `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
 | Skew | 80 ps | routed and extracted: 68.1 ps at SS, 49.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); raised stacks at global route after the repair: 78.9 ps at SS | converged route without the ECO (`qufu_fxrx_rtl2c`), `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
 | Port registers from their mean | 30 ps | routed and extracted: 22.5 ps at SS, 17.3 ps at FF (passes); raised stacks at global route: 33.8 ps above the mean at SS | converged route without the ECO, `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
-| Static IR drop, virus | at most 2.4% | VDD 2.04% (12.9 mV), VSS 2.33% (14.7 mV); with the hot-spot straps 1.85% and 1.88% (trial, not rerouted) | second sign-off run, `9916ac9`; ECO trial, `9f99f47` |
-| Power, virus at SS | none | 193.1 mW (SRAMs 88.5) | second sign-off run, `9916ac9` |
+| Static IR drop, virus | at most 2.4% | VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10% (13.2 mV), both with regions over the 1.92% hot-spot bound; second layout: VDD 2.04%, VSS 2.33%, and 1.85%, 1.88% with the hot-spot straps (trial, not rerouted) | sign-off `ir` on the raised-stack route without the timing ECO, `e44a692`; `9916ac9`; ECO trial, `9f99f47` |
+| Power, virus at SS | none | 197.7 mW (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on the raised-stack route without the timing ECO, `e44a692` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |
-| DRC and LVS | none beyond a stock block | sign-off `drc` and `lvs` pass on the converged route of the fourth layout (3 router markers left), DRC on the deck's 168 of 840 windows; their only failing items were the stale pending rows, now removed; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only drc,lvs` on `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
+| DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's 168 of 840 windows) and `lvs` (7 of 7) pass on the raised-stack route; they passed on the fourth layout's converged route too, but for the stale pending rows, now removed; sign-off `routing` passes on the raised-stack route; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only` on `qufu_fxrx_rtl3` and `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
 
 The records of these runs are in [runs/](runs/README.rst). Open items
 stand in [signoff/pending](signoff/pending) with their figures. The
@@ -147,10 +155,10 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It took 30 minutes on 15 cores in a clean clone
-of commit `ab2d420`, beside a detailed route of 12 threads for its first
-5 minutes, most of it in synthesis, placement, the mutants and
-coverage.
+run --early` on it. It took 37 minutes on 15 cores in a clean clone
+of commit `e44a692`, beside a detailed route of 10 threads and a
+sign-off run of 2 jobs (30 minutes at `ab2d420` with less beside it),
+most of it in synthesis, placement, the mutants and coverage.
 
 Other targets:
 

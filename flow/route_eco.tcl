@@ -176,6 +176,23 @@ if { $mode eq "clock" } {
   lappend times "clock balance [seconds_since $start] s, $changes leaf changes"
 }
 
+# Repair timing on the placement estimate of the changed nets
+# repair_timing switches the estimator to the detailed route's source when
+# the design is routed, and then times each net that it changes on the
+# global router's incremental route of that net. On the raised-stack
+# layout's converged route, that stopped the func session's setup repair
+# after 130 passes with GRT-0703 (no route segment at a pin). The routing
+# test is held false for the call, so the changed nets keep the placement
+# estimate set up above; every unchanged net keeps its extracted SPEF.
+proc repair_timing_on_estimates { args } {
+  rename ::design_is_routed ::route_eco_design_is_routed
+  proc ::design_is_routed { args } { return 0 }
+  catch { repair_timing_helper {*}$args } result options
+  rename ::design_is_routed {}
+  rename ::route_eco_design_is_routed ::design_is_routed
+  return -options $options $result
+}
+
 # Repair the functional mode
 # scan_en and test_mode are freed for repair_design and scan_en for hold,
 # as after the tree and after global routing.
@@ -192,12 +209,12 @@ if { $mode eq "func" } {
   lappend times "repair_design [seconds_since $start] s"
 
   set start [clock milliseconds]
-  repair_timing_helper -setup -repair_tns $setup_percent
+  repair_timing_on_estimates -setup -repair_tns $setup_percent
   lappend times "setup repair [seconds_since $start] s"
 
   set start [clock milliseconds]
   unset_case_analysis [get_ports scan_en]
-  repair_timing_helper -hold
+  repair_timing_on_estimates -hold
   set_case_analysis 0 [get_ports scan_en]
   lappend times "hold repair [seconds_since $start] s"
 }
@@ -205,7 +222,7 @@ if { $mode eq "func" } {
 # Repair hold in shift
 if { $mode eq "shift" } {
   set start [clock milliseconds]
-  repair_timing_helper -hold
+  repair_timing_on_estimates -hold
   lappend times "shift hold repair [seconds_since $start] s"
 }
 eco_log "$mode: [join $times {, }]"

@@ -176,23 +176,6 @@ if { $mode eq "clock" } {
   lappend times "clock balance [seconds_since $start] s, $changes leaf changes"
 }
 
-# Repair timing on the placement estimate of the changed nets
-# repair_timing switches the estimator to the detailed route's source when
-# the design is routed, and then times each net that it changes on the
-# global router's incremental route of that net. On the raised-stack
-# layout's converged route, that stopped the func session's setup repair
-# after 130 passes with GRT-0703 (no route segment at a pin). The routing
-# test is held false for the call, so the changed nets keep the placement
-# estimate set up above; every unchanged net keeps its extracted SPEF.
-proc repair_timing_on_estimates { args } {
-  rename ::design_is_routed ::route_eco_design_is_routed
-  proc ::design_is_routed { args } { return 0 }
-  catch { repair_timing_helper {*}$args } result options
-  rename ::design_is_routed {}
-  rename ::route_eco_design_is_routed ::design_is_routed
-  return -options $options $result
-}
-
 # Repair the functional mode
 # scan_en and test_mode are freed for repair_design and scan_en for hold,
 # as after the tree and after global routing.
@@ -208,13 +191,25 @@ if { $mode eq "func" } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   lappend times "repair_design [seconds_since $start] s"
 
+  # The setup repair stops after ROUTE_ECO_SETUP_ITERATIONS passes. On the
+  # raised-stack layout's converged route it stopped the session with
+  # GRT-0703 (no route segment at a pin) after pass 130, the same in two
+  # runs, although the estimator was on placement (the 23 nets that the
+  # clock session left without wires keep the design from counting as
+  # routed). The cause inside the repair is not known. Its worst slack
+  # stood at -34.2 ps from pass 60 on, and its total improved by under 1%
+  # from pass 100 to 130.
+  set setup_iterations 100
+  if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_ITERATIONS] } {
+    set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
+  }
   set start [clock milliseconds]
-  repair_timing_on_estimates -setup -repair_tns $setup_percent
+  repair_timing_helper -setup -repair_tns $setup_percent -max_iterations $setup_iterations
   lappend times "setup repair [seconds_since $start] s"
 
   set start [clock milliseconds]
   unset_case_analysis [get_ports scan_en]
-  repair_timing_on_estimates -hold
+  repair_timing_helper -hold
   set_case_analysis 0 [get_ports scan_en]
   lappend times "hold repair [seconds_since $start] s"
 }
@@ -222,7 +217,7 @@ if { $mode eq "func" } {
 # Repair hold in shift
 if { $mode eq "shift" } {
   set start [clock milliseconds]
-  repair_timing_on_estimates -hold
+  repair_timing_helper -hold
   lappend times "shift hold repair [seconds_since $start] s"
 }
 eco_log "$mode: [join $times {, }]"

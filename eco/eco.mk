@@ -3,7 +3,7 @@
 ECO_DIR      := $(FLOW_ROOT)/build/eco
 ECO_RESULTS   = $(ECO_DIR)/results/asap7/qufu_fxrx/ir_eco
 ECO_START    ?= $(FLOW_RESULTS)/6_final.odb
-ECO_REGIONS  ?= $(FLOW_ROOT)/runs/ir_virus_second_regions.tsv
+ECO_REGIONS  ?= $(FLOW_ROOT)/runs/ir_virus_raised_regions.tsv
 ECO_THREADS  ?= 8
 ECO_CONFIG   := signoff/qufu_fxrx_eco.toml
 TOGGLE_FOLDER ?= build/signoff/qufu_fxrx
@@ -16,7 +16,9 @@ ORFS_ECO = $(ORFS) WORK_HOME=$(ECO_DIR) FLOW_VARIANT=ir_eco NUM_CORES=$(ECO_THRE
 # Add the straps to a copy of the closed database and free the nets they cut
 # The copy stays as the start of the sign-off's frozen check. The hot
 # regions come from a map of the virus run (make ir-map); the committed
-# table is the second layout's.
+# table is the raised-stack layout's (sign-off power and ir on its route
+# without the timing ECO, commit e44a692). The timing ECO leaves the grid
+# as it is and moves no clock buffer.
 define eco_straps
 	rm -rf $(ECO_DIR)/*/asap7/qufu_fxrx/ir_eco
 	mkdir -p $(ECO_RESULTS)
@@ -27,13 +29,17 @@ define eco_straps
 endef
 
 # Reroute with the flow's route ECO step, check, write and stream the GDS
-# The step keeps every routed net, routes those without wires, repairs in
-# the flow's windows and fails on any violation that is left.
+# The step routes every net again from its global route, as the timing
+# ECO does, repairs in the flow's windows and fails on any violation that
+# is left. The incremental route (ROUTE_ECO_FIRST_MODE=INCR, every routed
+# net kept) met DRT-1231 on untouched flops in the timing ECO on the
+# converged route, so it is not used here either.
+ECO_ROUTE_MODE ?= ALL
 define eco_run
 	$(eco_straps)
 	test -f $(ROUTE_ALLOCATOR) || { echo "missing $(ROUTE_ALLOCATOR): install libjemalloc2"; exit 1; }
 	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_MK_DIR)/route_eco_route.tcl RUN_LOG_NAME_STEM=5_4_route_eco_route \
-	  ROUTE_ECO_FIRST_MODE=INCR
+	  ROUTE_ECO_FIRST_MODE=$(ECO_ROUTE_MODE)
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/ir_eco_finish.tcl RUN_LOG_NAME_STEM=ir_eco_finish \
 	  ECO_OUT=$(ECO_DIR)/ir_eco.odb
 	$(ORFS_ECO) do-gds

@@ -28,7 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Read the hot regions of the virus map
 # A region is hot when its worst drop on either rail is over 80% of the
 # specification's limit of 2.4%, so over 1.92% of the supply.
-set region_file [env_or ECO_REGIONS runs/ir_virus_second_regions.tsv]
+set region_file [env_or ECO_REGIONS runs/ir_virus_raised_regions.tsv]
 set hot_pct 1.92
 set hot_regions {}
 set handle [open $region_file]

@@ -191,20 +191,16 @@ if { $mode eq "func" } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   lappend times "repair_design [seconds_since $start] s"
 
-  # The setup repair stops after ROUTE_ECO_SETUP_ITERATIONS passes. On the
-  # raised-stack layout's converged route it stopped the session with
-  # GRT-0703 (no route segment at a pin) after pass 130, the same in two
-  # runs, although the estimator was on placement (the 23 nets that the
-  # clock session left without wires keep the design from counting as
-  # routed). The cause inside the repair is not known. Its worst slack
-  # stood at -34.2 ps from pass 60 on, and its total improved by under 1%
-  # from pass 100 to 130.
-  set setup_iterations 100
-  if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_ITERATIONS] } {
-    set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
-  }
+  # The setup repair leaves out its last-gasp phase. On the raised-stack
+  # layout's converged route the session stopped with GRT-0703 (no route
+  # segment at a pin) after the main loop, in three runs: right after its
+  # 130th pass twice, and 11 passes after it when the main loop was held
+  # to 100. The cause inside the repair is not known. The main loop's
+  # worst slack stood at -34.2 ps from pass 60 on.
   set start [clock milliseconds]
-  repair_timing_helper -setup -repair_tns $setup_percent -max_iterations $setup_iterations
+  set ::env(SKIP_LAST_GASP) 1
+  repair_timing_helper -setup -repair_tns $setup_percent
+  unset ::env(SKIP_LAST_GASP)
   lappend times "setup repair [seconds_since $start] s"
 
   set start [clock milliseconds]

@@ -191,15 +191,21 @@ if { $mode eq "func" } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   lappend times "repair_design [seconds_since $start] s"
 
-  # The setup repair leaves out its last-gasp phase. On the raised-stack
-  # layout's converged route the session stopped with GRT-0703 (no route
-  # segment at a pin) after the main loop, in three runs: right after its
-  # 130th pass twice, and 11 passes after it when the main loop was held
-  # to 100. The cause inside the repair is not known. The main loop's
-  # worst slack stood at -34.2 ps from pass 60 on.
+  # The setup repair stops after ROUTE_ECO_SETUP_ITERATIONS passes and
+  # leaves out its last-gasp phase. On the raised-stack layout's converged
+  # route the session stopped with GRT-0703 (no route segment at a pin) in
+  # four runs: between passes 130 and 140 of the main loop (twice with the
+  # last gasp, once without), and in the last gasp when the main loop was
+  # held to 100. The passes up to 130 were the same in every run. The cause
+  # inside the repair is not known. The worst slack stood at -34.2 ps from
+  # pass 60 to 130.
+  set setup_iterations 120
+  if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_ITERATIONS] } {
+    set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
+  }
   set start [clock milliseconds]
   set ::env(SKIP_LAST_GASP) 1
-  repair_timing_helper -setup -repair_tns $setup_percent
+  repair_timing_helper -setup -repair_tns $setup_percent -max_iterations $setup_iterations
   unset ::env(SKIP_LAST_GASP)
   lappend times "setup repair [seconds_since $start] s"
 

@@ -192,21 +192,24 @@ if { $mode eq "func" } {
   lappend times "repair_design [seconds_since $start] s"
 
   # The setup repair stops after ROUTE_ECO_SETUP_ITERATIONS passes and
-  # leaves out its last-gasp phase. On the raised-stack layout's converged
-  # route the session stopped with GRT-0703 (no route segment at a pin) in
-  # four runs: between passes 130 and 140 of the main loop (twice with the
-  # last gasp, once without), and in the last gasp when the main loop was
-  # held to 100. The passes up to 130 were the same in every run. The cause
-  # inside the repair is not known. The worst slack stood at -34.2 ps from
-  # pass 60 to 130.
+  # leaves out the phases after its main loop (the swap of critical cells
+  # to faster threshold voltages and the last gasp). On the raised-stack
+  # layout's converged route the session stopped with GRT-0703 (no route
+  # segment at a pin) in five runs, each time after the main loop: past
+  # pass 130 when the loop ran out, 11 passes after the loop's end when it
+  # was held to 100 or to 120, with or without the last gasp. The passes
+  # of the main loop were the same in every run. The cause inside the
+  # repair is not known. The worst slack stood at -34.2 ps from pass 60 to
+  # 100 and at -33.2 ps at pass 120.
   set setup_iterations 120
   if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_ITERATIONS] } {
     set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
   }
   set start [clock milliseconds]
   set ::env(SKIP_LAST_GASP) 1
+  set ::env(SKIP_CRIT_VT_SWAP) 1
   repair_timing_helper -setup -repair_tns $setup_percent -max_iterations $setup_iterations
-  unset ::env(SKIP_LAST_GASP)
+  unset ::env(SKIP_LAST_GASP) ::env(SKIP_CRIT_VT_SWAP)
   lappend times "setup repair [seconds_since $start] s"
 
   set start [clock milliseconds]

@@ -191,16 +191,16 @@ if { $mode eq "func" } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   lappend times "repair_design [seconds_since $start] s"
 
-  # The setup repair stops after ROUTE_ECO_SETUP_ITERATIONS passes and
-  # leaves out the phases after its main loop (the swap of critical cells
-  # to faster threshold voltages and the last gasp). On the raised-stack
-  # layout's converged route the session stopped with GRT-0703 (no route
-  # segment at a pin) in five runs, each time after the main loop: past
-  # pass 130 when the loop ran out, 11 passes after the loop's end when it
-  # was held to 100 or to 120, with or without the last gasp. The passes
-  # of the main loop were the same in every run. The cause inside the
-  # repair is not known. The worst slack stood at -34.2 ps from pass 60 to
-  # 100 and at -33.2 ps at pass 120.
+  # The setup repair may stop with GRT-0703 (no route segment at a pin).
+  # On the raised-stack layout's converged route it did so in six runs,
+  # each time after the main loop of the repair: past pass 130 when the
+  # loop ran out, and 11 passes after the loop's end when it was held to
+  # 100 or to 120, with or without the last gasp and the swap of critical
+  # cells to faster threshold voltages. The passes of the main loop were
+  # the same in every run, and the cause inside the repair is not known.
+  # The loop is held to ROUTE_ECO_SETUP_ITERATIONS passes, the phases after
+  # it are left out, and a GRT-0703 in what is left is logged and the
+  # session goes on with the changes made so far; any other error stops it.
   set setup_iterations 120
   if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_ITERATIONS] } {
     set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
@@ -208,8 +208,14 @@ if { $mode eq "func" } {
   set start [clock milliseconds]
   set ::env(SKIP_LAST_GASP) 1
   set ::env(SKIP_CRIT_VT_SWAP) 1
-  repair_timing_helper -setup -repair_tns $setup_percent -max_iterations $setup_iterations
+  set failed [catch { repair_timing_helper -setup -repair_tns $setup_percent \
+    -max_iterations $setup_iterations } result options]
   unset ::env(SKIP_LAST_GASP) ::env(SKIP_CRIT_VT_SWAP)
+  if { $failed && [string match *GRT-0703* $result] } {
+    eco_log "$mode: the setup repair stopped with GRT-0703; its changes so far are kept"
+  } elseif { $failed } {
+    error $result [dict get $options -errorinfo]
+  }
   lappend times "setup repair [seconds_since $start] s"
 
   set start [clock milliseconds]

@@ -54,6 +54,8 @@ ci: function-checks xcheck place check-floorplan check-floorplan-negative early
 # Full sign-off from a clean checkout, through the flow to GDS
 # The own checks run on the final layout after the command, and each one
 # runs even when an earlier one fails, so that one run reports them all.
+# Then the IR hot-spot ECO runs on the closed database, the command judges
+# it with its own configuration, and the views are written from it.
 signoff: gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
@@ -61,6 +63,9 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-skew SKEW_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory toggle-rates || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	if $(MAKE) --no-print-directory ir-eco; then \
+	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco || status=1; \
+	  $(MAKE) --no-print-directory views VIEWS_DB=$(ECO_DIR)/ir_eco.odb VIEWS_IR=build/signoff/eco/ir || status=1; \
+	else status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

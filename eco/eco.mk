@@ -44,6 +44,7 @@ define eco_run
 	  ECO_OUT=$(ECO_DIR)/ir_eco.odb
 	$(ORFS_ECO) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/ir_eco.gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 endef
 
 ir-eco-straps: | $(FLOW_RESULTS)/6_final.odb

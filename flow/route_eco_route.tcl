@@ -6,11 +6,51 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc eco_log { line } {
-  puts "Route ECO: $line"
-  set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt a]
-  puts $report $line
-  close $report
+# Give guides to the nets without wires or guides
+# A net that the setup repair changed in a pass that stopped with GRT-0703
+# (flow/route_eco.tcl) can be left without guides, and the detailed router
+# leaves such a net unrouted: on the raised-stack layout, u_pairer/net55962
+# (8 pins, 16.8 x 16.5 um) after 60 minutes of routing. The incremental
+# global route, with the net marked by taking a pin off and putting it
+# back, gave it none either. Such a net gets a guide on every signal layer
+# over the bounding box of its cells, so that the router may take any
+# path within it.
+set unguided {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  if { [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 } {
+    lappend unguided $net
+  }
+}
+foreach net $unguided {
+  if { [llength [$net getBTerms]] > 0 } {
+    error "Route ECO: [$net getName] has no wires or guides and reaches a port."
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set rect [odb::Rect]
+  $rect init [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low
+         && [$layer getRoutingLevel] <= $high } {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+  }
+  puts "Route ECO: guides over the cells of [$net getName], [llength [$net getITerms]] pins"
 }
 
 # Find the nets named by the router's DRT-1231 errors
@@ -139,7 +179,9 @@ if { [llength $rerouted] > 0 } {
   eco_log "route: rerouted for DRT-1231: [join $rerouted {, }]"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_eco_antennas.log
-if { ![design_is_routed] } {
+# A route with unrouted nets is written too, so that it can be read
+if { ![design_is_routed -verbose] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco_unrouted.odb
   error "Route ECO: the design has unrouted nets."
 }
 

@@ -459,6 +459,46 @@ own reports. A dash means the stage was not reached.
      - pass
      - router violations after each step: 55,845, 2,047, 271, 41, 15, 13, 13, 10, 6, 6, 0 (about 62 min, 10 threads, 33.5 GB); skew 61.9 ps at SS, 48.6 at FF, port registers within 23.1 and 20.3 ps; 5,113 hold buffers after the tree; cell area 40,272 um2; sign-off routing, drc, lvs, grid, macros, structure, power (197.7 mW) and ir (VDD 2.29%, VSS 2.10%) pass
      - 2026-12-26_converged_route.rst
+   * - Raised stacks, sign-off timing without the ECO
+     - layout ``e44a692``, checks at ``60bb44a``
+     - sign-off slack, electrical, parasitics, corners
+     - -51.4 (func and bist)
+     - -3.405
+     - -2.4 ps at FF, 8 endpoints
+     - -
+     - -
+     - 251 pins over the slew limit at SS, 52 at TT, 62 at FF; parasitics and corners pass
+     - 2026-12-26_route_eco_raised.rst
+   * - Raised stacks, route ECO
+     - ``0d70be7``
+     - clock, func, shift sessions; route of every net
+     - -32.8 after func (-51.4 before)
+     - -1.812 (-3.405 before)
+     - met at SS and FF
+     - -
+     - -
+     - setup repair stopped by GRT-0703 and kept; 378 cells added in func, 31 in shift, 7 clock delays; router violations after each step 69,413, 2,122, 267, 25, 9, 5, 5, 3, 1, 1, 0 (60.2 min, 12 threads, 34.5 GB), but one net without guides left unrouted, so no database
+     - 2026-12-26_route_eco_raised.rst
+   * - Raised stacks, route ECO route again
+     - ``ce86e18``
+     - route of every net, running when the work landed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the one net without guides gets guides over its cells
+     - 2026-12-26_route_eco_raised.rst
+   * - IR hot-spot ECO trial on the raised stacks
+     - ``6df6fd0``, database ``e44a692`` without the timing ECO
+     - straps, sign-off power and ir checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop VDD 1.87%, VSS 1.82% (2.29, 2.10 before), no region over 1.92%; 505 cut nets not routed again
+     - 2026-12-26_ir_eco_raised.rst
    * - IR hot-spot ECO trial on the second layout
      - ``9f99f47``
      - straps, sign-off power and ir checks

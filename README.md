@@ -19,9 +19,29 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The block now routes to convergence, but
-no layout has passed the whole sign-off run, and the routed layouts
-still miss setup.
+The design is not signed off. The block routes to convergence, but no
+layout has passed the whole sign-off run, and the routed layouts still
+miss setup.
+
+- Sign-off timing on the raised-stack route without the timing ECO
+  (runs/2026-12-26_route_eco_raised.rst): setup -51.4 ps at SS in func
+  and bist (273 endpoints, TNS -3.405 ns), hold -2.4 ps at FF (8
+  endpoints, memory BIST row address to bank 5), slew over Liberty's 320
+  ps at 251 pins at SS; parasitics and corners pass.
+- Timing ECO on that route (runs/2026-12-26_route_eco_raised.rst): the
+  func session's setup repair stopped with GRT-0703 after its main loop
+  in six runs, whatever was left out of it. Since commit `0d70be7` the
+  session keeps the repair's changes and goes on: setup -32.8 ps at SS
+  (TNS -1.812 ns), hold met at SS and FF, 81 slew violations repaired.
+  Its route of every net reached 0 violations in 60 minutes, but left one
+  net of the stopped pass unrouted, since it had no guides. The route
+  step now gives such a net guides (commit `ce86e18`). That route was running when the work landed.
+- IR hot-spot ECO (runs/2026-12-26_ir_eco_raised.rst): on the
+  raised-stack layout the virus map has five hot regions (VDD 2.29%,
+  VSS 2.10% at worst). The ECO's straps over the channels of banks 0, 1
+  and 3 bring every region under the 1.92% bound (VDD 1.87%, VSS 1.82%),
+  on the database without the timing ECO and with the 505 cut nets not
+  routed again. The ECO on the closed database has not run.
 
 - Detailed route (runs/2026-12-26_fourth_route.rst and
   runs/2026-12-26_converged_route.rst). The flow's router steps had given
@@ -65,7 +85,7 @@ still miss setup.
   (4 endpoints at `u_pairer/w2a_delete`) and met hold in func and shift,
   but its incremental route met DRT-1231 on a different untouched flop
   in each round and was stopped. The ECO now routes every net again
-  (commit `e44a692`); that route has not run.
+  (commit `e44a692`).
 
 The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and
@@ -155,10 +175,12 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It took 37 minutes on 15 cores in a clean clone
-of commit `e44a692`, beside a detailed route of 10 threads and a
-sign-off run of 2 jobs (30 minutes at `ab2d420` with less beside it),
-most of it in synthesis, placement, the mutants and coverage.
+run --early` on it. It took 36 minutes on 15 cores in a clean clone
+of commit `ed5f56e`, beside a 12-thread detailed route and a 3-job
+sign-off run (30 minutes at `ab2d420` with less beside it), most of it
+in synthesis, placement, the mutants and coverage. Later commits change
+only the route ECO's route step, which `make ci` does not run, and the
+records.
 
 Other targets:
 
@@ -183,11 +205,11 @@ Other targets:
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
-| `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database, and its own sign-off configuration |
+| `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), and its own sign-off configuration |
 | `make toggle-rates` | the virus toggle rates of the banks' data and `out_block` in a sign-off run's activity, against the specification's floors |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check, the toggle check and the views; fails where any fails |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check and the toggle check; then the IR hot-spot ECO, the sign-off run of its configuration and the views of the ECO database; fails where any fails |
 
 Build output goes to `build/`, which is not committed.
 

@@ -45,8 +45,9 @@ write its own), from a clone of ``60bb44a``:
      - 48 min
      - 14 of 14 items pass; one set of RC rules serves SS and FF
    * - clocks, sdc, constrained, exceptions
-     - see below
-     - see below
+     - over 130 min
+     - had not finished when the work landed (sign-off's per-endpoint
+       audit of each mode), so they have no result
 
 The func session's setup repair and GRT-0703
 --------------------------------------------

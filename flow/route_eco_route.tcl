@@ -6,6 +6,13 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc eco_log { line } {
+  puts "Route ECO: $line"
+  set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt a]
+  puts $report $line
+  close $report
+}
+
 # Give guides to the nets without wires or guides
 # A net that the setup repair changed in a pass that stopped with GRT-0703
 # (flow/route_eco.tcl) can be left without guides, and the detailed router
@@ -50,7 +57,7 @@ foreach net $unguided {
       odb::dbGuide_create $net $layer $layer $rect 0
     }
   }
-  puts "Route ECO: guides over the cells of [$net getName], [llength [$net getITerms]] pins"
+  eco_log "route: guides over the cells of [$net getName], [llength [$net getITerms]] pins"
 }
 
 # Find the nets named by the router's DRT-1231 errors

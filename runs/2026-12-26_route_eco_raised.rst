@@ -157,3 +157,46 @@ taken off and put back) gave it no guide either. Since ``ce86e18`` the
 route step gives such a net a guide on every signal layer over the
 bounding box of its cells before routing, and writes the database of a
 route with unrouted nets before failing, naming them.
+
+Route again at ``ce86e18``
+--------------------------
+
+The route step alone, on the saved database of the shift session, with
+12 threads (``RUN_SCRIPT=flow/route_eco_route.tcl`` through ORFS, from a
+clone of ``ce86e18``). It gave ``u_pairer/net55962`` guides over its
+cells and routed every net in one round without DRT-1231, with a peak of
+35.2 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20
+
+   * - Step
+     - Wall time
+     - Violations after
+   * - 0
+     - 31 min 6 s
+     - 69,469
+   * - 1
+     - 20 min 15 s
+     - 1,970
+   * - 2
+     - 4 min 44 s
+     - 308
+   * - 3 to 5
+     - 12 s to 1 min 19 s each
+     - 59, 22, 22
+   * - 6
+     - 2 min 32 s
+     - 0
+
+The step then stopped before writing the database, on a call to its log
+procedure: ``ce86e18`` had taken that procedure out with the text that it
+replaced. The procedure is back (commit ``70eec6a``), and the step
+was run whole on the platform's gcd example, with one net (``_018_``, 3
+pins) stripped of its wires and guides beforehand: the net got guides
+over its cells, the route ended with 0 violations after two steps, the
+check for unrouted nets passed and the database was written. The
+full-size route was not run again before the work landed, so no routed
+database carries the timing ECO, and the final report, skew, the GDS and
+the sign-off checks after the ECO have not run.

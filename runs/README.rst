@@ -481,13 +481,13 @@ own reports. A dash means the stage was not reached.
      - 2026-12-26_route_eco_raised.rst
    * - Raised stacks, route ECO route again
      - ``ce86e18``
-     - route of every net, running when the work landed
+     - route of every net; stopped before writing the database
      - -
      - -
      - -
      - -
      - -
-     - the one net without guides gets guides over its cells
+     - the one net without guides got guides over its cells; router violations after each step 69,469, 1,970, 308, 59, 22, 22, 0 (about 61 min, 12 threads, 35.2 GB); the step then stopped on its missing log procedure (restored in ``70eec6a``)
      - 2026-12-26_route_eco_raised.rst
    * - IR hot-spot ECO trial on the raised stacks
      - ``6df6fd0``, database ``e44a692`` without the timing ECO

@@ -35,7 +35,12 @@ miss setup.
   (TNS -1.812 ns), hold met at SS and FF, 81 slew violations repaired.
   Its route of every net reached 0 violations in 60 minutes, but left one
   net of the stopped pass unrouted, since it had no guides. The route
-  step now gives such a net guides (commit `ce86e18`). That route was running when the work landed.
+  step now gives such a net guides (commit `ce86e18`). Routed again at that commit, every net reached 0 violations after 7
+  steps (about 61 minutes, 35.2 GB), but the step stopped before writing
+  the database: that commit had taken out the step's log procedure. It
+  is back (commit `70eec6a`, tried on the platform's gcd example); the
+  full-size route was not run again, so no routed database carries the
+  timing ECO yet.
 - IR hot-spot ECO (runs/2026-12-26_ir_eco_raised.rst): on the
   raised-stack layout the virus map has five hot regions (VDD 2.29%,
   VSS 2.10% at worst). The ECO's straps over the channels of banks 0, 1
@@ -138,11 +143,11 @@ final layout, and fails where one fails. Each open item stands in
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | 0 router violations and no antenna violation after 11 steps (55,845 after the first pass, 2,047, 271, then 0), about 62 min at 10 threads, 33.5 GB peak, with the raised macro stacks (`qufu_fxrx_rtl3`); the fourth layout before that fix ended at 3 (56,534 after the first pass; 137,396 with fixed shapes at no cost) | `make route` at `e44a692` on the raised stacks; `af60fee` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | converged route without the timing ECO, flow report: setup -79.2 ps at SS (TNS -3.4 ns), hold -4.1 ps at FF; after the ECO's func session (not yet routed): setup -17.8 ps, hold met; second layout's sign-off run: -42.3 ps at SS in func and bist | `make final ROUTE_ECO=0` and route ECO sessions on `qufu_fxrx_rtl2c`, `e44a692` and `53d1b18`; `9916ac9` |
-| Slew | Liberty's limits | converged route without the timing ECO, flow report at SS: 326 pins over 320 ps, up to 442.6 ps, 70 of them clock gate SE pins on scan_en; second layout's sign-off run: 0.78 ns on 769 pins | `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the raised-stack route without the timing ECO: setup -51.4 ps at SS in func and bist (TNS -3.405 ns), hold -2.4 ps at FF in every mode (8 endpoints); the ECO's func session (not yet routed): setup -32.8 ps (TNS -1.812 ns), hold met; fourth layout's ECO session: -17.8 ps | `signoff run --only` timing checks at `60bb44a` on `qufu_fxrx_rtl3` (layout `e44a692`); route ECO at `0d70be7`; `53d1b18` |
+| Slew | Liberty's limits | sign-off electrical on the raised-stack route without the timing ECO: 251 pins over 320 ps at SS (worst 398.1 ps), 52 at TT and 62 at FF (write queue clock gate SE pins on scan_en, up to 359.9 ps); the ECO's func session repaired 81 slew violations (not yet routed); second layout's sign-off run: 0.78 ns on 769 pins | `signoff run --only` at `60bb44a` on `qufu_fxrx_rtl3`; `0d70be7`; `9916ac9` |
 | Skew | 80 ps | routed and extracted: 68.1 ps at SS, 49.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); raised stacks at global route after the repair: 78.9 ps at SS | converged route without the ECO (`qufu_fxrx_rtl2c`), `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
 | Port registers from their mean | 30 ps | routed and extracted: 22.5 ps at SS, 17.3 ps at FF (passes); raised stacks at global route: 33.8 ps above the mean at SS | converged route without the ECO, `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
-| Static IR drop, virus | at most 2.4% | VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10% (13.2 mV), both with regions over the 1.92% hot-spot bound; second layout: VDD 2.04%, VSS 2.33%, and 1.85%, 1.88% with the hot-spot straps (trial, not rerouted) | sign-off `ir` on the raised-stack route without the timing ECO, `e44a692`; `9916ac9`; ECO trial, `9f99f47` |
+| Static IR drop, virus | at most 2.4% | VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10% (13.2 mV), with five regions over the 1.92% hot-spot bound; with the IR ECO's straps (trial on the database without the timing ECO, cut nets not rerouted): VDD 1.87%, VSS 1.82%, no hot region | sign-off `ir` on the raised-stack route without the timing ECO, `e44a692`; ECO trial, sign-off `power,ir` of the ECO configuration at `6df6fd0` |
 | Power, virus at SS | none | 197.7 mW (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on the raised-stack route without the timing ECO, `e44a692` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |
 | DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's 168 of 840 windows) and `lvs` (7 of 7) pass on the raised-stack route; they passed on the fourth layout's converged route too, but for the stale pending rows, now removed; sign-off `routing` passes on the raised-stack route; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only` on `qufu_fxrx_rtl3` and `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |

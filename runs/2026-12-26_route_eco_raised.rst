@@ -14,7 +14,9 @@ Sign-off timing before the ECO
 ``signoff run --only slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions -j 3``
 on the final database without the ECO (``make final ROUTE_ECO=0`` at
 ``e44a692``; a copy of its ``6_final`` files, so that the ECO run could
-write its own), from a clone of ``60bb44a``:
+write its own), from a clone of ``60bb44a``. The run ends SIGNOFF
+PARTIAL with slack and electrical open under their pending rows and the
+other six checks passed:
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +47,10 @@ write its own), from a clone of ``60bb44a``:
      - 48 min
      - 14 of 14 items pass; one set of RC rules serves SS and FF
    * - clocks, sdc, constrained, exceptions
-     - over 130 min
-     - had not finished when the work landed (sign-off's per-endpoint
-       audit of each mode), so they have no result
+     - 167 min
+     - all pass: clocks 21 of 21, sdc 30 of 30, constrained 26 of 26,
+       exceptions 3 of 3 items; 206,650 timed endpoints, 11 exceptions
+       covering 676 endpoints
 
 The func session's setup repair and GRT-0703
 --------------------------------------------

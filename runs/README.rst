@@ -461,13 +461,13 @@ own reports. A dash means the stage was not reached.
      - 2026-12-26_converged_route.rst
    * - Raised stacks, sign-off timing without the ECO
      - layout ``e44a692``, checks at ``60bb44a``
-     - sign-off slack, electrical, parasitics, corners
+     - sign-off timing group (8 checks)
      - -51.4 (func and bist)
      - -3.405
      - -2.4 ps at FF, 8 endpoints
      - -
      - -
-     - 251 pins over the slew limit at SS, 52 at TT, 62 at FF; parasitics and corners pass
+     - 251 pins over the slew limit at SS, 52 at TT, 62 at FF; clocks, sdc, constrained, exceptions, parasitics and corners pass
      - 2026-12-26_route_eco_raised.rst
    * - Raised stacks, route ECO
      - ``0d70be7``

@@ -27,7 +27,8 @@ miss setup.
   (runs/2026-12-26_route_eco_raised.rst): setup -51.4 ps at SS in func
   and bist (273 endpoints, TNS -3.405 ns), hold -2.4 ps at FF (8
   endpoints, memory BIST row address to bank 5), slew over Liberty's 320
-  ps at 251 pins at SS; parasitics and corners pass.
+  ps at 251 pins at SS; clocks, sdc, constrained, exceptions,
+  parasitics and corners pass (167 minutes at 3 jobs).
 - Timing ECO on that route (runs/2026-12-26_route_eco_raised.rst): the
   func session's setup repair stopped with GRT-0703 after its main loop
   in six runs, whatever was left out of it. Since commit `0d70be7` the

@@ -36,8 +36,9 @@ miss setup.
   (TNS -1.812 ns), hold met at SS and FF, 81 slew violations repaired.
   Its route of every net reached 0 violations in 60 minutes, but left one
   net of the stopped pass unrouted, since it had no guides. The route
-  step now gives such a net guides (commit `ce86e18`). Routed again at that commit, every net reached 0 violations after 7
-  steps (about 61 minutes, 35.2 GB), but the step stopped before writing
+  step now gives such a net guides (commit `ce86e18`). Routed again at
+  that commit, every net reached 0 violations after 7 steps (about 61
+  minutes, 35.2 GB), but the step stopped before writing
   the database: that commit had taken out the step's log procedure. It
   is back (commit `70eec6a`, tried on the platform's gcd example); the
   full-size route was not run again, so no routed database carries the
@@ -47,8 +48,11 @@ miss setup.
   VSS 2.10% at worst). The ECO's straps over the channels of banks 0, 1
   and 3 bring every region under the 1.92% bound (VDD 1.87%, VSS 1.82%),
   on the database without the timing ECO and with the 505 cut nets not
-  routed again. The ECO on the closed database has not run.
-
+  routed again. The ECO on the closed database has not run. `make
+  signoff` now runs it after the closed database's checks, then its own
+  sign-off configuration (whose slack goals still hold the second
+  layout's figures) and the views of its database; that chain has not
+  run whole.
 - Detailed route (runs/2026-12-26_fourth_route.rst and
   runs/2026-12-26_converged_route.rst). The flow's router steps had given
   fixed shapes (rails, straps, their via stacks, pins) no cost, so half

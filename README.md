@@ -185,12 +185,10 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It took 36 minutes on 15 cores in a clean clone
-of commit `ed5f56e`, beside a 12-thread detailed route and a 3-job
-sign-off run (30 minutes at `ab2d420` with less beside it), most of it
-in synthesis, placement, the mutants and coverage. Later commits change
-only the route ECO's route step, which `make ci` does not run, and the
-records.
+run --early` on it. It took 33 minutes on 15 cores in a clean clone
+of commit `14ce13b`, alone on the machine (36 minutes at `ed5f56e`
+beside a 12-thread detailed route and a 3-job sign-off run), most of it
+in synthesis, placement, the mutants and coverage.
 
 Other targets:
 

@@ -180,6 +180,16 @@ if { $mode eq "clock" } {
 # scan_en and test_mode are freed for repair_design and scan_en for hold,
 # as after the tree and after global routing.
 if { $mode eq "func" } {
+  # Let the repair size the scan flops up
+  # SDF* stays out of synthesis and the earlier repairs, so that every
+  # flop is an SDFHx1 after scan replacement. On the route that weak
+  # driver starts most failing paths (a config flop's QN at 15 fF took
+  # 145 ps at SS), and its stronger sizes have the same pins.
+  # ROUTE_ECO_SIZE_FLOPS=0 keeps them at SDFHx1.
+  if { ![env_var_exists_and_non_empty ROUTE_ECO_SIZE_FLOPS] || $::env(ROUTE_ECO_SIZE_FLOPS) } {
+    unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
+  }
+
   set setup_percent 10
   if { [env_var_exists_and_non_empty ROUTE_ECO_SETUP_TNS_PERCENT] } {
     set setup_percent $::env(ROUTE_ECO_SETUP_TNS_PERCENT)

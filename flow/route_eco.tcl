@@ -180,13 +180,14 @@ if { $mode eq "clock" } {
 # scan_en and test_mode are freed for repair_design and scan_en for hold,
 # as after the tree and after global routing.
 if { $mode eq "func" } {
-  # Let the repair size the scan flops up
+  # Let the repair size the scan flops up, on request
   # SDF* stays out of synthesis and the earlier repairs, so that every
-  # flop is an SDFHx1 after scan replacement. On the route that weak
-  # driver starts most failing paths (a config flop's QN at 15 fF took
-  # 145 ps at SS), and its stronger sizes have the same pins.
-  # ROUTE_ECO_SIZE_FLOPS=0 keeps them at SDFHx1.
-  if { ![env_var_exists_and_non_empty ROUTE_ECO_SIZE_FLOPS] || $::env(ROUTE_ECO_SIZE_FLOPS) } {
+  # flop is an SDFHx1 after scan replacement. ROUTE_ECO_SIZE_FLOPS=1 lets
+  # the repair use the stronger sizes, which have the same pins. On the
+  # raised-stack route it left 30 flops above SDFHx1 (6 before) and took
+  # the session's estimate from -32.8 to -29.7 ps, but the route then
+  # ended at -37.8 ps against -30.0 ps without it, so it is off by default.
+  if { [env_var_exists_and_non_empty ROUTE_ECO_SIZE_FLOPS] && $::env(ROUTE_ECO_SIZE_FLOPS) } {
     unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
   }
 

@@ -90,77 +90,76 @@ figure = "ir_drop_pct"
 max = 1.92
 
 # Slack no worse than the closed database's, in every mode and corner
-# These are the figures of the sign-off run on the second layout (commit
-# 9916ac9). Renew them from the run on the closed database before this
-# configuration is run on its ECO.
+# These are the sign-off figures of the closed database, the raised-stack
+# route with the timing ECO (runs/2026-12-26_route_eco_closed.rst).
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = -0.042292
+min = -0.029953
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.147625
+min = 0.147755
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.198369
+min = 0.233478
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.63764
+min = 1.585212
 
 [[goal]]
 figure = "setup_slack_shift_TT_ns"
-min = 2.427757
+min = 2.384332
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 2.86857
+min = 2.838428
 
 [[goal]]
 figure = "setup_slack_bist_SS_ns"
-min = -0.042292
+min = -0.029953
 
 [[goal]]
 figure = "setup_slack_bist_TT_ns"
-min = 0.147625
+min = 0.147755
 
 [[goal]]
 figure = "setup_slack_bist_FF_ns"
-min = 0.198369
+min = 0.233478
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.025137
+min = 0.015087
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.012573
+min = 0.009781
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.007031
+min = 0.002716
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.025137
+min = 0.015087
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.012573
+min = 0.009781
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.007031
+min = 0.002716
 
 [[goal]]
 figure = "hold_slack_bist_SS_ns"
-min = 0.025137
+min = 0.015087
 
 [[goal]]
 figure = "hold_slack_bist_TT_ns"
-min = 0.012573
+min = 0.009781
 
 [[goal]]
 figure = "hold_slack_bist_FF_ns"
-min = 0.007031
+min = 0.002716

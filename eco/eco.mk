@@ -3,7 +3,7 @@
 ECO_DIR      := $(FLOW_ROOT)/build/eco
 ECO_RESULTS   = $(ECO_DIR)/results/asap7/qufu_fxrx/ir_eco
 ECO_START    ?= $(FLOW_RESULTS)/6_final.odb
-ECO_REGIONS  ?= $(FLOW_ROOT)/runs/ir_virus_raised_regions.tsv
+ECO_REGIONS  ?= $(FLOW_ROOT)/runs/ir_virus_closed_regions.tsv
 ECO_THREADS  ?= 8
 ECO_CONFIG   := signoff/qufu_fxrx_eco.toml
 TOGGLE_FOLDER ?= build/signoff/qufu_fxrx
@@ -16,9 +16,9 @@ ORFS_ECO = $(ORFS) WORK_HOME=$(ECO_DIR) FLOW_VARIANT=ir_eco NUM_CORES=$(ECO_THRE
 # Add the straps to a copy of the closed database and free the nets they cut
 # The copy stays as the start of the sign-off's frozen check. The hot
 # regions come from a map of the virus run (make ir-map); the committed
-# table is the raised-stack layout's (sign-off power and ir on its route
-# without the timing ECO, commit e44a692). The timing ECO leaves the grid
-# as it is and moves no clock buffer.
+# table is the closed database's (sign-off power and ir on the raised-stack
+# route with the timing ECO). It has the same five regions over 1.92% as
+# the map of that route before the timing ECO.
 define eco_straps
 	rm -rf $(ECO_DIR)/*/asap7/qufu_fxrx/ir_eco
 	mkdir -p $(ECO_RESULTS)

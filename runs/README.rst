@@ -489,6 +489,26 @@ own reports. A dash means the stage was not reached.
      - -
      - the one net without guides got guides over its cells; router violations after each step 69,469, 1,970, 308, 59, 22, 22, 0 (about 61 min, 12 threads, 35.2 GB); the step then stopped on its missing log procedure (restored in ``70eec6a``)
      - 2026-12-26_route_eco_raised.rst
+   * - Raised stacks, route ECO routed (best routed database)
+     - sessions ``0d70be7``, route ``8213b53``
+     - route of every net, final report, GDS, sign-off timing group (4 checks)
+     - -29.95 (func and bist, SS)
+     - -2.405
+     - met in every mode and corner (2.7 ps at FF)
+     - -
+     - -
+     - router violations after each step 69,469, 1,970, 308, 59, 22, 22, 0 (55.6 min, 12 threads, 35.2 GB); skew 60.4 ps at SS, 48.0 at FF, port registers within 21.8 and 19.8 ps; 140 pins over the slew limit at SS, 93 at TT, 112 at FF; cell area 40,310 um2 without fill
+     - 2026-12-26_route_eco_closed.rst
+   * - Raised stacks, route ECO with the scan flops sized up
+     - ``1b22e6a``
+     - func and shift sessions, route of every net, final report, GDS
+     - -29.7 after func; -37.8 in the final report
+     - -1.612 after func; -2.4 in the final report
+     - met at SS and FF
+     - -
+     - -
+     - 30 flops above SDFHx1 (6 before); router violations 69,746 after the first step, 0 after 11 steps (56.2 min); skew 60.9 ps at SS, 48.7 at FF; worse after the route than without the sizing, so the option is off by default (``bcf70bc``)
+     - 2026-12-26_route_eco_closed.rst
    * - IR hot-spot ECO trial on the raised stacks
      - ``6df6fd0``, database ``e44a692`` without the timing ECO
      - straps, sign-off power and ir checks

@@ -224,6 +224,22 @@ if { $mode eq "func" } {
   unset ::env(SKIP_LAST_GASP) ::env(SKIP_CRIT_VT_SWAP)
   if { $failed && [string match *GRT-0703* $result] } {
     eco_log "$mode: the setup repair stopped with GRT-0703; its changes so far are kept"
+
+    # Delete cells that the stopped repair left without signal nets
+    # The error can come in the middle of a buffer removal, after the
+    # buffer's pins were disconnected and before it was deleted. On the
+    # raised-stack route that left place29652 unconnected in the final
+    # netlist, which sign-off's structure check fails.
+    set unconnected {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] eq "CORE" && [cell_nets $inst] eq {} } {
+        lappend unconnected $inst
+      }
+    }
+    foreach inst $unconnected {
+      eco_log "$mode: deleted [$inst getName] ([[$inst getMaster] getName]), left unconnected"
+      odb::dbInst_destroy $inst
+    }
   } elseif { $failed } {
     error $result [dict get $options -errorinfo]
   }

@@ -66,6 +66,7 @@ signoff: gds
 	if $(MAKE) --no-print-directory ir-eco; then \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco || status=1; \
 	  $(MAKE) --no-print-directory views VIEWS_DB=$(ECO_DIR)/ir_eco.odb VIEWS_IR=build/signoff/eco/ir || status=1; \
+	  $(MAKE) --no-print-directory eco-skew || status=1; \
 	else status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status

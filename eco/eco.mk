@@ -11,7 +11,7 @@ TOGGLE_FOLDER ?= build/signoff/qufu_fxrx
 # The ECO's own flow folder, so that the route and gds steps work beside it
 ORFS_ECO = $(ORFS) WORK_HOME=$(ECO_DIR) FLOW_VARIANT=ir_eco NUM_CORES=$(ECO_THREADS)
 
-.PHONY: ir-eco-straps ir-eco toggle-rates toggle-rates-negative signoff-eco
+.PHONY: ir-eco-straps ir-eco eco-skew toggle-rates toggle-rates-negative signoff-eco
 
 # Add the straps to a copy of the closed database and free the nets they cut
 # The copy stays as the start of the sign-off's frozen check. The hot
@@ -55,6 +55,16 @@ ir-eco: | $(FLOW_RESULTS)/6_final.odb
 
 $(ECO_DIR)/ir_eco.odb: | $(FLOW_RESULTS)/6_final.odb
 	$(eco_run)
+
+# Skew and port registers of the ECO database, on the views' SS extraction
+# The straps move no cell, so the closed database's SDC serves.
+eco-skew: | $(ECO_DIR)/ir_eco.odb
+	test -s $(VIEWS_DIR)/spef/qufu_fxrx_ss.spef || { echo "eco-skew: run make views on the ECO database first"; exit 1; }
+	mkdir -p $(ECO_DIR)/skew
+	ln -sf $(ECO_DIR)/ir_eco.odb $(ECO_DIR)/skew/ir_eco.odb
+	ln -sf $(FLOW_RESULTS)/6_final.sdc $(ECO_DIR)/skew/ir_eco.sdc
+	$(MAKE) --no-print-directory clock-skew FLOW_RESULTS=$(ECO_DIR)/skew SKEW_STAGE=ir_eco \
+	  SKEW_SPEF=$(VIEWS_DIR)/spef/qufu_fxrx_ss.spef
 
 # Measure the toggle rates of a sign-off run's virus activity
 toggle-rates:

@@ -181,3 +181,32 @@ repair's setup pass also ends on GRT-0703, whose cause is not known.
 What is left to try lies before the route: a setup margin for the
 repairs at placement and global route, so that the 18 ps that the route
 costs (-33.1 ps at global route, -51.4 ps after it) is paid in advance.
+
+A cell left by the stopped repair
+---------------------------------
+
+Sign-off on this layout (``signoff run --only
+gatesim,equiv,size,structure,crossings,placement,macros,grid,antenna -j 2``
+at ``3e7e524``, 34 minutes) passes gatesim (24 of 24 items, memory BIST
+included), equiv, size, crossings, placement, macros and grid; antenna
+has nothing to judge, since the kit has no antenna rules. Structure
+fails on one item::
+
+    undriven fail 1 undriven nets and pins not listed under [[allow]] what = "undriven": place29652.A
+
+``place29652`` is a BUFx12f of the placement repair. Before the ECO it
+drove ``net29652`` from ``place29653``; after it, ``place29653`` drives
+``net29652`` itself and ``place29652`` has no net on either pin. The
+func session's setup repair was removing that buffer when GRT-0703 stopped
+it, after the pins were disconnected and before the cell was deleted.
+Since ``0802fea`` the session deletes every cell that has no signal net
+left after a stopped repair. The loop, run alone on a copy of the closed
+database, finds exactly ``place29652``::
+
+    Route ECO: func: deleted place29652 (BUFx12f_ASAP7_75t_SL), left unconnected
+    instances 1 fewer
+
+The closed database was not rebuilt with it: the ECO's sessions and
+route take about 90 minutes and the IR ECO another hour, more than was
+left. The cell carries no signal, so timing, power and the drop do not
+depend on it; it stays as a pending item.

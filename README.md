@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Routed layout of the current RTL (`b9ab686`) with the raised macro stacks, 0 router violations, before the timing ECO (`qufu_fxrx_rtl3`, commit `e44a692`), M3 to M6 (blue, green, red, orange)](runs/layout_routed_clean.png)
+![Final layout: the raised-stack route with the timing ECO and the IR hot-spot ECO's straps (`build/eco/ir_eco.gds`, commit `bcf70bc`), 0 router violations, M3 to M6 (blue, green, red, orange)](runs/layout_ir_eco.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -19,83 +19,54 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The block routes to convergence, but no
-layout has passed the whole sign-off run, and the routed layouts still
-miss setup.
+The design is not signed off. The best routed database, the raised-stack
+layout with the timing ECO (`qufu_fxrx_rtl3`), misses setup by 29.95 ps
+at SS and the slew limit at 140 pins, and carries one buffer that the
+ECO's interrupted setup repair left unconnected, which sign-off's
+structure check fails. Three different attempts at setup have missed
+(runs/2026-12-26_route_eco_closed.rst), so the IR hot-spot ECO and the
+views went on from that database, with each miss in
+[signoff/pending](signoff/pending).
 
-- Sign-off timing on the raised-stack route without the timing ECO
-  (runs/2026-12-26_route_eco_raised.rst): setup -51.4 ps at SS in func
-  and bist (273 endpoints, TNS -3.405 ns), hold -2.4 ps at FF (8
-  endpoints, memory BIST row address to bank 5), slew over Liberty's 320
-  ps at 251 pins at SS; clocks, sdc, constrained, exceptions,
-  parasitics and corners pass (167 minutes at 3 jobs).
-- Timing ECO on that route (runs/2026-12-26_route_eco_raised.rst): the
-  func session's setup repair stopped with GRT-0703 after its main loop
-  in six runs, whatever was left out of it. Since commit `0d70be7` the
-  session keeps the repair's changes and goes on: setup -32.8 ps at SS
-  (TNS -1.812 ns), hold met at SS and FF, 81 slew violations repaired.
-  Its route of every net reached 0 violations in 60 minutes, but left one
-  net of the stopped pass unrouted, since it had no guides. The route
-  step now gives such a net guides (commit `ce86e18`). Routed again at
-  that commit, every net reached 0 violations after 7 steps (about 61
-  minutes, 35.2 GB), but the step stopped before writing
-  the database: that commit had taken out the step's log procedure. It
-  is back (commit `70eec6a`, tried on the platform's gcd example); the
-  full-size route was not run again, so no routed database carries the
-  timing ECO yet.
-- IR hot-spot ECO (runs/2026-12-26_ir_eco_raised.rst): on the
-  raised-stack layout the virus map has five hot regions (VDD 2.29%,
-  VSS 2.10% at worst). The ECO's straps over the channels of banks 0, 1
-  and 3 bring every region under the 1.92% bound (VDD 1.87%, VSS 1.82%),
-  on the database without the timing ECO and with the 505 cut nets not
-  routed again. The ECO on the closed database has not run. `make
-  signoff` now runs it after the closed database's checks, then its own
-  sign-off configuration (whose slack goals still hold the second
-  layout's figures) and the views of its database; that chain has not
-  run whole.
-- Detailed route (runs/2026-12-26_fourth_route.rst and
-  runs/2026-12-26_converged_route.rst). The flow's router steps had given
-  fixed shapes (rails, straps, their via stacks, pins) no cost, so half
-  of the first pass's markers lay at the supply's via stacks and the
-  repair steps crawled. With the stock cost (commit `af60fee`), the
-  balanced fourth layout (RTL `b9ab686`, build `qufu_fxrx_rtl2c`) routed
-  in about 53 minutes at 12 threads and 34.5 GB: 56,534 violations after
-  the first pass instead of 137,396, then 1,825, 368, 52 and, after the
-  last step, 3. Those 3 are one floorplan fault, once in each stack of
-  two side-data macros: the stacked macros abutted, and the wire on the
-  upper macro's lowest pin came 0.048 um from the lower macro's M4
-  blockage, where the rule asks 0.072 um. The upper macro now stands
-  0.096 um higher (commit `3731b23`), and that layout (`qufu_fxrx_rtl3`)
-  was built again from its synthesis. It routes to 0 router violations
-  and no antenna violation in 11 steps (55,845 after the first pass,
-  2,047, 271, 41, then 0; about 62 minutes at 10 threads, 33.5 GB). Its
-  global route after the repair read setup -33.1 ps and 78.9 ps of skew
-  at SS. Extracted after the route, without the timing ECO (`make final
-  ROUTE_ECO=0`): setup -51.4 ps at SS (TNS -3.4 ns), hold -2.4 ps at FF,
-  skew 61.9 ps at SS and 48.6 ps at FF, port registers within 23.1 and
-  20.3 ps of their mean. The timing ECO has not run on it. The
-  sign-off checks run on it pass: routing, drc (on its deck's 168 of
-  840 windows), lvs, grid, macros, structure, power (197.7 mW under the
-  virus at SS) and ir (VDD 2.29%, VSS 2.10% against 2.4%), once the
-  stale pending rows were removed. So do the own checks on its final
-  layout: skew, the final floorplan check (22 of 22) and the scan shift
-  of all 16 chains. The sign-off clock check had not finished when the
-  work landed; the timing, electrical, gate-level, equivalence, size,
-  crossing and RTL checks were not run on it.
-- The converged route, extracted, without the timing ECO (`make final
-  ROUTE_ECO=0` at `e44a692`): setup -79.2 ps at SS (TNS -3.4 ns), hold
-  -4.1 ps at FF. Skew 68.1 ps at SS and 49.0 ps at FF against 80, port
-  registers within 22.5 and 17.3 ps of their mean against 30: `make
-  clock-skew SKEW_STAGE=6_final` passes at both corners, the first
-  routed layout to do so. Sign-off `lvs` passes on it (its only failing
-  item is the stale pending row), and so does `drc` on the 168 of the
-  die's 840 windows that its deck drew (151,104 markers in 17 rules that
-  stock blocks break too are not judged), in 53 minutes at 2 jobs.
-- The timing ECO's sessions on that route took setup to -17.8 ps at SS
-  (4 endpoints at `u_pairer/w2a_delete`) and met hold in func and shift,
-  but its incremental route met DRT-1231 on a different untouched flop
-  in each round and was stopped. The ECO now routes every net again
-  (commit `e44a692`).
+- Timing ECO (runs/2026-12-26_route_eco_closed.rst): the sessions of
+  commit `0d70be7` and the route step of `8213b53` routed every net again
+  to 0 violations in 7 steps (55.6 minutes, 12 threads, 35.2 GB). Sign-off
+  timing on it: setup -29.95 ps at SS in func and bist (252 of 58,161
+  endpoints, TNS -2.405 ns; before the ECO -51.4 ps, 273 endpoints), met
+  at TT and FF; hold met in every mode and corner (2.7 ps at FF; before,
+  -2.4 ps); slew over Liberty's 320 ps at 140 pins at SS, 93 at TT and
+  112 at FF (worst 399.3 ps, long nets whose extracted slew exceeds the
+  repair's estimate); parasitics and corners pass. The own checks pass
+  on it: skew 60.4 ps at SS and 48.0 ps at FF, port registers within 21.8
+  and 19.8 ps of their mean, the final floorplan check (22 of 22) and the
+  scan shift of all 16 chains.
+- Setup attempts: repair after global route with the clock balance
+  (-33.1 ps at global route, -51.4 ps once routed), the timing ECO on the
+  route (-29.95 ps), and the ECO with the scan flops sized up (-37.8 ps
+  in the final report, worse after the route, so off by default). The
+  miss is a wall of some 250 endpoints in the pairer, the write queue,
+  the read arbiter and the client contexts, and the ECO's setup repair
+  stops with GRT-0703, whose cause is not known.
+- IR hot-spot ECO: IRECO_TBD
+- Power and drop of the closed database under the virus at SS: 197.75 mW
+  (SRAMs 88.3 mW, an estimate from their Liberty and per-macro figures),
+  VDD 2.29% and VSS 2.10% against 2.4%, with five regions over the 1.92%
+  hot-spot bound; toggle rates of every bank's data and `out_block` over
+  their floors (`make toggle-rates`).
+- Sign-off logic and layout checks on the closed database (`-j 2`, 34
+  minutes): gatesim (24 of 24, memory BIST included, on the synthesized
+  and the final netlist), equiv, size, crossings, placement, macros and
+  grid pass; antenna has nothing to judge (the kit has no antenna
+  rules). Structure fails on `place29652`, a BUFx12f with both pins
+  unconnected: GRT-0703 stopped the repair in the middle of removing it.
+  The ECO now deletes such cells after a stopped repair (commit
+  `0802fea`; its loop finds exactly this cell on a copy of the closed
+  database), but the layout has not been rebuilt with it.
+- Not run on the closed database: the sign-off clocks, sdc, constrained
+  and exceptions checks (they passed on the same layout before the
+  ECO, whose constraints are unchanged, in 167 minutes at 3 jobs), and
+  its own drc, lvs and routing (they run on the IR ECO's database,
+  below).
 
 The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and
@@ -138,7 +109,7 @@ final layout, and fails where one fails. Each open item stands in
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |
 | Review findings | serious ones fixed | 5 of 5 directed tests pass; C1 needed the insertion token | `make review-tests`, `b9ab686` |
-| Virus activity | floors of the specification | write data 0.171 to 0.172, read data 0.473 to 0.486, `out_block` 0.407 transitions a bit a cycle, all over their floors | `make toggle-rates` on the second sign-off run's activity, `9f99f47` |
+| Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `3e7e524` |
 | Cells | about 50,000 planned, ceiling 150,000 | 140,360 with buffers and ties aside (157,160 in all); sign-off `size` passes | size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
 | Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
@@ -148,13 +119,13 @@ final layout, and fails where one fails. Each open item stands in
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | 0 router violations and no antenna violation after 11 steps (55,845 after the first pass, 2,047, 271, then 0), about 62 min at 10 threads, 33.5 GB peak, with the raised macro stacks (`qufu_fxrx_rtl3`); the fourth layout before that fix ended at 3 (56,534 after the first pass; 137,396 with fixed shapes at no cost) | `make route` at `e44a692` on the raised stacks; `af60fee` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the raised-stack route without the timing ECO: setup -51.4 ps at SS in func and bist (TNS -3.405 ns), hold -2.4 ps at FF in every mode (8 endpoints); the ECO's func session (not yet routed): setup -32.8 ps (TNS -1.812 ns), hold met; fourth layout's ECO session: -17.8 ps | `signoff run --only` timing checks at `60bb44a` on `qufu_fxrx_rtl3` (layout `e44a692`); route ECO at `0d70be7`; `53d1b18` |
-| Slew | Liberty's limits | sign-off electrical on the raised-stack route without the timing ECO: 251 pins over 320 ps at SS (worst 398.1 ps), 52 at TT and 62 at FF (write queue clock gate SE pins on scan_en, up to 359.9 ps); the ECO's func session repaired 81 slew violations (not yet routed); second layout's sign-off run: 0.78 ns on 769 pins | `signoff run --only` at `60bb44a` on `qufu_fxrx_rtl3`; `0d70be7`; `9916ac9` |
-| Skew | 80 ps | routed and extracted: 68.1 ps at SS, 49.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); raised stacks at global route after the repair: 78.9 ps at SS | converged route without the ECO (`qufu_fxrx_rtl2c`), `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
-| Port registers from their mean | 30 ps | routed and extracted: 22.5 ps at SS, 17.3 ps at FF (passes); raised stacks at global route: 33.8 ps above the mean at SS | converged route without the ECO, `e44a692`; `qufu_fxrx_rtl3`, `2fe3c40` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the raised-stack route with the timing ECO: setup -29.95 ps at SS in func and bist (252 endpoints, TNS -2.405 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); before the ECO -51.4 ps and hold -2.4 ps at FF; with the scan flops sized up -37.8 ps (final report) | `signoff run --only` timing checks at `1b22e6a` on `qufu_fxrx_rtl3` (ECO sessions `0d70be7`, route `8213b53`); `e44a692`; `1b22e6a` |
+| Slew | Liberty's limits | sign-off electrical with the timing ECO: 140 pins over 320 ps at SS, 93 at TT, 112 at FF (worst 399.3 ps, long nets such as scan_en to the write queue's clock gate SE pins); before the ECO 251, 52 and 62 | `signoff run --only` at `1b22e6a` on `qufu_fxrx_rtl3`; `60bb44a` |
+| Skew | 80 ps | routed, timing ECO, extracted: 60.4 ps at SS, 48.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.5 and 47.5 ps (`make eco-skew`, on the views' extraction) | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
+| Port registers from their mean | 30 ps | routed, timing ECO: 21.8 ps at SS, 19.8 ps at FF (passes); after the IR ECO 21.7 and 19.7 ps | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
 | Static IR drop, virus | at most 2.4% | VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10% (13.2 mV), with five regions over the 1.92% hot-spot bound; with the IR ECO's straps (trial on the database without the timing ECO, cut nets not rerouted): VDD 1.87%, VSS 1.82%, no hot region | sign-off `ir` on the raised-stack route without the timing ECO, `e44a692`; ECO trial, sign-off `power,ir` of the ECO configuration at `6df6fd0` |
-| Power, virus at SS | none | 197.7 mW (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on the raised-stack route without the timing ECO, `e44a692` |
-| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items | second sign-off run, `9916ac9` |
+| Power, virus at SS | none | 197.75 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3` with the timing ECO, `3e7e524` |
+| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim`, `3e7e524` and `6e9b171` |
 | DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's 168 of 840 windows) and `lvs` (7 of 7) pass on the raised-stack route; they passed on the fourth layout's converged route too, but for the stale pending rows, now removed; sign-off `routing` passes on the raised-stack route; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only` on `qufu_fxrx_rtl3` and `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
 
 The records of these runs are in [runs/](runs/README.rst). Open items

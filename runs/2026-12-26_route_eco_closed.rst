@@ -208,5 +208,5 @@ database, finds exactly ``place29652``::
 
 The closed database was not rebuilt with it: the ECO's sessions and
 route take about 90 minutes and the IR ECO another hour, more than was
-left. The cell carries no signal, so timing, power and the drop do not
-depend on it; it stays as a pending item.
+left. The cell carries no signal, so it adds only its leakage and its
+area; it stays as a pending item.

@@ -78,8 +78,9 @@ missing.
        and the worst 20 um regions
      - The worst figures equal sign-off's ``ir`` result of the same run
 
-The first run of ``make views`` on the second layout took 27 minutes on
-4 threads, with one big session at a time:
+The run of ``make views`` on the IR hot-spot ECO's database took 32
+minutes on 4 threads, with one big session at a time, beside a 4-job
+sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +90,31 @@ The first run of ``make views`` on the second layout took 27 minutes on
      - Wall time
      - Peak memory
    * - Netlist, abstract and scan trace
-     - 26 s
+     - 29 s
      - 1.8 GB
    * - GDS check and copy
      - 10 s
      - 1.0 GB
    * - SS corner (extraction, SPEF, model, port timing)
-     - 507 s
-     - 3.7 GB
+     - 661 s
+     - 3.8 GB
    * - TT corner
-     - 522 s
-     - 3.7 GB
+     - 623 s
+     - 3.8 GB
    * - FF corner
-     - 535 s
-     - 3.7 GB
+     - 594 s
+     - 3.8 GB
    * - Model checks, seven reads in OpenSTA
-     - 1.4 s at most
+     - 1.5 s at most
      - 0.05 GB
    * - Drop maps
-     - 3 s
+     - 5 s
      - 0.3 GB
+
+Each corner's model agrees with the flat block within 2 ps at every
+port (3,571 figures of the delivered models, 28 of the raw ones), and
+the check fails, as it must, when the FF models are held to the SS
+block (3,569 of 3,571 figures beyond 2 ps).
 
 Placement and pins
 ------------------
@@ -468,10 +474,10 @@ bumps, with every feed point held at the supply. The drop of the chip's
 own grid, the bumps and the package therefore comes on top of it. The
 limit is 3% of 0.63 V at 1.25 times the power-virus power, which is 2.4%
 at the virus power itself because the static solution is linear in
-current. The second sign-off run, on the second layout, found the
-figures below at 193.1 mW of virus power at SS (run record *Sign-off run
-on the second layout*, section Drop under the virus, and the status table
-of the project overview):
+current. The sign-off run of the IR hot-spot ECO's configuration on the
+final database found the figures below at 197.8 mW of virus power at SS
+(run record *IR hot-spot ECO on the closed database*, section Drop
+before and after):
 
 .. list-table::
    :header-rows: 1
@@ -483,28 +489,34 @@ of the project overview):
      - Share of the 3%
      - Left for the chip and package
    * - VDD
-     - 12.9 mV (2.04%)
-     - 2.55%
-     - 85%
-     - 0.45 points (2.8 mV)
+     - 11.8 mV (1.87%)
+     - 2.34%
+     - 78%
+     - 0.66 points (4.2 mV)
    * - VSS
-     - 14.7 mV (2.33%)
-     - 2.91%
-     - 97%
-     - 0.09 points (0.6 mV)
+     - 11.5 mV (1.82%)
+     - 2.28%
+     - 76%
+     - 0.72 points (4.5 mV)
 
-The chip's budget must therefore leave the block these shares, or the
-block's grid must be made stronger. The worst regions lie in the channels
-between the SRAMs of the bank band, where the SRAMs draw 88.5 mW. The
+The chip's budget must therefore leave the block these shares. Before
+the ECO the channels between the SRAMs of the bank band, where the SRAMs
+draw 88.3 mW, reached 2.29% on VDD and 2.10% on VSS; the ECO's straps
+there leave the west edge and the channel of bank 5 as the worst
+regions. The SRAM power is Liberty's figure plus the specification's
+per-macro figure, so the drop near the banks is an estimate. The
 maps show the worst drop on the cell rails in 1 um bins, with the SRAMs
 left white, and the table lists the worst 20 um regions of each rail.
 
 Open items
 ----------
 
-The first views were written from the second layout, whose route had
-only its first pass of detailed routing (188,704 router violations, DRC
-and LVS failing), with setup 42.3 ps short at SS and the scan enable's
-slew over Liberty's limit at 769 clock gate pins. The models and SPEF of
-that layout carry these misses. Write the views again from the repaired
-database before hand-off.
+The views are written from the IR hot-spot ECO's database, which is
+routed with 0 router violations and passes sign-off DRC and LVS, but is
+not signed off. Its timing carries the closed database's misses: setup
+29.95 ps short at SS in func and bist, and slew over Liberty's 320 ps at
+140 pins at SS (long nets, scan_en to the write queue's clock gates among
+them). The Liberty models and SPEF carry these misses, and a chip-level
+run will see them at the block's ports only where such a path reaches
+one. The netlist also carries one unconnected buffer (``place29652``).
+signoff/pending lists each item with its figure.

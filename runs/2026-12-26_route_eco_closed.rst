@@ -187,7 +187,7 @@ A cell left by the stopped repair
 
 Sign-off on this layout (``signoff run --only
 gatesim,equiv,size,structure,crossings,placement,macros,grid,antenna -j 2``
-at ``3e7e524``, 34 minutes) passes gatesim (24 of 24 items, memory BIST
+from a clone of ``bcf70bc``, 34 minutes) passes gatesim (24 of 24 items, memory BIST
 included), equiv, size, crossings, placement, macros and grid; antenna
 has nothing to judge, since the kit has no antenna rules. Structure
 fails on one item::

@@ -510,7 +510,7 @@ own reports. A dash means the stage was not reached.
      - 30 flops above SDFHx1 (6 before); router violations 69,746 after the first step, 0 after 11 steps (56.2 min); skew 60.9 ps at SS, 48.7 at FF; worse after the route than without the sizing, so the option is off by default (``bcf70bc``)
      - 2026-12-26_route_eco_closed.rst
    * - Closed database, sign-off power, ir and logic checks
-     - ``3e7e524`` on the route ECO's database
+     - ``bcf70bc`` on the route ECO's database
      - sign-off power, ir, gatesim, equiv, size, structure, crossings, placement, macros, grid, antenna
      - -
      - -
@@ -520,14 +520,14 @@ own reports. A dash means the stage was not reached.
      - 197.75 mW; VDD 2.29%, VSS 2.10%, five regions over 1.92%; toggle rates over their floors; all pass but structure (``place29652`` left unconnected by the interrupted setup repair); antenna has nothing to judge
      - 2026-12-26_ir_eco_closed.rst, 2026-12-26_route_eco_closed.rst
    * - IR hot-spot ECO on the closed database
-     - ``bcf70bc``
-     - straps, route of every net, GDS, views, ECO sign-off run
-     - see the record
-     - see the record
-     - see the record
+     - ECO ``bcf70bc``, sign-off and views ``3e7e524``, skew ``6e9b171``
+     - straps, route of every net, GDS, views, ECO sign-off run (19 checks)
+     - -31.07 (func and bist, SS)
+     - -2.541
+     - met in every mode and corner (2.7 ps at FF)
      - -
-     - see the record
-     - 14,180 shapes, 1,699 vias, 513 cut nets; router violations after each step 66,371, 1,845, 272, 32, 4, 4, 0 (51.2 min, 12 threads, 36.8 GB); skew 60.5 ps at SS, 47.5 at FF
+     - pass (drc, lvs, routing)
+     - drop VDD 1.87%, VSS 1.82%, no region over 1.92%; 14,180 shapes, 1,699 vias, 513 cut nets; router violations after each step 66,371, 1,845, 272, 32, 4, 4, 0 (51.2 min, 12 threads, 36.8 GB); skew 60.5 ps at SS, 47.5 at FF; slew over at 128 pins at SS; goals of losing no timing missed by 1.1 ps of setup at SS and up to 0.9 ps of hold
      - 2026-12-26_ir_eco_closed.rst
    * - IR hot-spot ECO trial on the raised stacks
      - ``6df6fd0``, database ``e44a692`` without the timing ECO

@@ -47,7 +47,24 @@ views went on from that database, with each miss in
   miss is a wall of some 250 endpoints in the pairer, the write queue,
   the read arbiter and the client contexts, and the ECO's setup repair
   stops with GRT-0703, whose cause is not known.
-- IR hot-spot ECO: IRECO_TBD
+- IR hot-spot ECO (runs/2026-12-26_ir_eco_closed.rst): on a copy of the
+  closed database, M5 and M7 straps with M6 stubs over the channels of
+  banks 0, 1 and 3 (14,180 shapes, 1,699 vias) cut 513 signal nets, and
+  the flow's route step routed every net again to 0 router violations
+  (51.2 minutes, 12 threads, 36.8 GB). Sign-off of its own configuration
+  (`signoff/qufu_fxrx_eco.toml`): drop VDD 1.87% and VSS 1.82% (2.29% and
+  2.10% before), with no region over the 1.92% bound; lock, frozen, lvs,
+  drc (on the deck's windows), power, ir, gatesim (memory BIST included,
+  on the final netlist), equiv, grid, placement, macros, parasitics and
+  corners pass, and so does routing (0 opens, shorts or rule
+  violations). Setup is -31.1 ps at SS (268 endpoints), 1.1 ps worse than
+  the closed database, shift setup 4.6 ps lower and hold up to 0.9 ps
+  lower, so the ECO misses its goal of losing no timing by that much;
+  slew (128 pins at SS) and structure miss as on the closed database.
+  Skew after the ECO is 60.5 ps at SS and 47.5 ps at FF (`make
+  eco-skew`). The views of its database are built (`make
+  views`, 32 minutes), and each corner's Liberty model agrees with the
+  flat block within 2 ps at every port.
 - Power and drop of the closed database under the virus at SS: 197.75 mW
   (SRAMs 88.3 mW, an estimate from their Liberty and per-macro figures),
   VDD 2.29% and VSS 2.10% against 2.4%, with five regions over the 1.92%
@@ -79,27 +96,17 @@ four findings do not fail on the design (review table C1 to C5 in
 the new RTL the bench passes 16 of 16 runs, coverage 3 of 3 items and the
 mutants 30 of 30 and 20 of 20.
 
-The last layout with a whole sign-off run is the second one (RTL
-`982d0c6`, commit `9916ac9`, runs/2026-12-25_signoff_second.rst), routed
-through the first pass only. That run passes the function, logic,
-crossing, placement, grid, macro, power, IR drop, clock and constraint
-checks, with hold, recovery and removal met in every mode and corner;
-DRC, LVS and routing fail on its unrepaired route, setup misses by 42.3
-ps at SS, and the scan enable's slew is over Liberty's limit at 769
-clock gate pins. The clock balance after global routing
-(runs/2026-12-26_clock_balance.rst) and the crowding fixes
-(runs/2026-12-25_route_crowding.rst, runs/2026-12-25_third_layout.rst)
-came after it.
+No layout has had one whole `make signoff` run. The closed database and
+the IR ECO's database were judged in parts, each with `signoff run
+--only` and its own output folder (runs/2026-12-26_route_eco_closed.rst,
+runs/2026-12-26_ir_eco_closed.rst); the last whole run was on the second
+layout (RTL `982d0c6`, commit `9916ac9`, runs/2026-12-25_signoff_second.rst).
+`make signoff` runs the command and then every own check on the final
+layout, the IR ECO, its sign-off configuration, the views and the skew
+check on the ECO database, and fails where one fails. Each open item
+stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-The stages after closure have scripts that ran on the second layout: the
-timing ECO after detailed routing (`make route-eco`, run by `make
-final`), the IR hot-spot ECO (`make ir-eco`, straps only so far), the
-virus toggle check (`make toggle-rates`) and the hand-off views (`make
-views`). `make signoff` runs the command and then every own check on the
-final layout, and fails where one fails. Each open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
-
-![Static IR drop on VSS under the virus, second layout: 14.7 mV (2.33%) at worst, beside the bank band](runs/ir_virus_second_VSS.png)
+![Static IR drop on VDD under the virus after the IR hot-spot ECO: 11.8 mV (1.87%) at worst, at the west edge](runs/ir_virus_eco_VDD.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -109,7 +116,7 @@ final layout, and fails where one fails. Each open item stands in
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |
 | Review findings | serious ones fixed | 5 of 5 directed tests pass; C1 needed the insertion token | `make review-tests`, `b9ab686` |
-| Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `3e7e524` |
+| Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `bcf70bc` |
 | Cells | about 50,000 planned, ceiling 150,000 | 140,360 with buffers and ties aside (157,160 in all); sign-off `size` passes | size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
 | Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
@@ -118,15 +125,15 @@ final layout, and fails where one fails. Each open item stands in
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | 0 router violations and no antenna violation after 11 steps (55,845 after the first pass, 2,047, 271, then 0), about 62 min at 10 threads, 33.5 GB peak, with the raised macro stacks (`qufu_fxrx_rtl3`); the fourth layout before that fix ended at 3 (56,534 after the first pass; 137,396 with fixed shapes at no cost) | `make route` at `e44a692` on the raised stacks; `af60fee` |
+| Detailed route | no violation | 0 router violations after the timing ECO's route of every net (69,469 after the first step, then 1,970, 308, 59, 22, 22, 0; 55.6 min, 12 threads, 35.2 GB) and after the IR ECO's (66,371, then 0 after 7 steps; 51.2 min, 36.8 GB); sign-off routing passes on the IR ECO's database (0 opens, shorts or rule violations) | route ECO at `8213b53` on `qufu_fxrx_rtl3`; `make ir-eco` at `bcf70bc` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the raised-stack route with the timing ECO: setup -29.95 ps at SS in func and bist (252 endpoints, TNS -2.405 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); before the ECO -51.4 ps and hold -2.4 ps at FF; with the scan flops sized up -37.8 ps (final report) | `signoff run --only` timing checks at `1b22e6a` on `qufu_fxrx_rtl3` (ECO sessions `0d70be7`, route `8213b53`); `e44a692`; `1b22e6a` |
 | Slew | Liberty's limits | sign-off electrical with the timing ECO: 140 pins over 320 ps at SS, 93 at TT, 112 at FF (worst 399.3 ps, long nets such as scan_en to the write queue's clock gate SE pins); before the ECO 251, 52 and 62 | `signoff run --only` at `1b22e6a` on `qufu_fxrx_rtl3`; `60bb44a` |
 | Skew | 80 ps | routed, timing ECO, extracted: 60.4 ps at SS, 48.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.5 and 47.5 ps (`make eco-skew`, on the views' extraction) | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
 | Port registers from their mean | 30 ps | routed, timing ECO: 21.8 ps at SS, 19.8 ps at FF (passes); after the IR ECO 21.7 and 19.7 ps | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
-| Static IR drop, virus | at most 2.4% | VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10% (13.2 mV), with five regions over the 1.92% hot-spot bound; with the IR ECO's straps (trial on the database without the timing ECO, cut nets not rerouted): VDD 1.87%, VSS 1.82%, no hot region | sign-off `ir` on the raised-stack route without the timing ECO, `e44a692`; ECO trial, sign-off `power,ir` of the ECO configuration at `6df6fd0` |
-| Power, virus at SS | none | 197.75 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3` with the timing ECO, `3e7e524` |
-| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim`, `3e7e524` and `6e9b171` |
-| DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's 168 of 840 windows) and `lvs` (7 of 7) pass on the raised-stack route; they passed on the fourth layout's converged route too, but for the stale pending rows, now removed; sign-off `routing` passes on the raised-stack route; second layout: DRC 21 rules, LVS 2,830 shorts | `signoff run --only` on `qufu_fxrx_rtl3` and `qufu_fxrx_rtl2c`, `e44a692`; `9916ac9` |
+| Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.82% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration at `3e7e524`; sign-off `ir` on the closed database at `bcf70bc` |
+| Power, virus at SS | none | 197.75 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3` with the timing ECO, `bcf70bc` |
+| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim`, `bcf70bc` (closed database) and `3e7e524` (ECO configuration) |
+| DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's windows) and `lvs` (7 of 7) pass on the IR ECO's database; on the raised-stack route before the timing ECO they passed too | ECO configuration at `3e7e524`; `e44a692` |
 
 The records of these runs are in [runs/](runs/README.rst). Open items
 stand in [signoff/pending](signoff/pending) with their figures. The
@@ -156,10 +163,10 @@ It runs `signoff run signoff/qufu_fxrx.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
-run --early` on it. It took 33 minutes on 15 cores in a clean clone
-of commit `14ce13b`, alone on the machine (36 minutes at `ed5f56e`
-beside a 12-thread detailed route and a 3-job sign-off run), most of it
-in synthesis, placement, the mutants and coverage.
+run --early` on it. It took 32 minutes on 15 cores in a clean clone
+of commit `6e9b171`, beside a 4-job sign-off run, and 33
+minutes at `14ce13b` alone on the machine, most of it in synthesis,
+placement, the mutants and coverage.
 
 Other targets:
 
@@ -184,11 +191,11 @@ Other targets:
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
-| `make ir-eco`, `make signoff-eco` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), and its own sign-off configuration |
+| `make ir-eco`, `make signoff-eco`, `make eco-skew` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), its own sign-off configuration, and the skew check on its database with the views' SS extraction |
 | `make toggle-rates` | the virus toggle rates of the banks' data and `out_block` in a sign-off run's activity, against the specification's floors |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check and the toggle check; then the IR hot-spot ECO, the sign-off run of its configuration and the views of the ECO database; fails where any fails |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check and the toggle check; then the IR hot-spot ECO, the sign-off run of its configuration, the views of the ECO database and the skew check on it; fails where any fails |
 
 Build output goes to `build/`, which is not committed.
 

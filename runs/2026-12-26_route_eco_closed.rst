@@ -53,9 +53,8 @@ estimate. The worst paths no longer share a cause. Five different pairs
 lie within 1.2 ps of the worst (``u_lane_input/w1_client`` to the
 pairer's delete flags, ``u_pairer/w2a_before`` to its bank select, the
 write queue's read select to its epoch marks and stored data, and a
-client's epoch to its low-fill flag), each 8 to 10 cells deep. This is
-the wall that the repair leaves when it runs out of moves, not one long
-wire.
+client's epoch to its low-fill flag). The miss is spread over many
+paths of several units, not one long wire.
 
 The own checks on this layout pass: the scan shift of all 16 chains
 (and its negative run with chain 5 broken fails), the final floorplan
@@ -148,7 +147,7 @@ and the layout without it is the best routed database.
 ``make final`` of that build first ran global placement again: the
 build folder had been laid with copies of only the databases that the
 ECO reads, and the order-only prerequisites of ``5_route.odb`` reach
-back to ``3_3_place_gp.odb``. It was stopped at the I/O placement,
+back to ``3_3_place_gp.odb``. It was stopped in global placement,
 before any saved database of the route was touched, and run again after
 the missing databases were copied in.
 

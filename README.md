@@ -82,8 +82,10 @@ views went on from that database, with each miss in
 - Not run on the closed database: the sign-off clocks, sdc, constrained
   and exceptions checks (they passed on the same layout before the
   ECO, whose constraints are unchanged, in 167 minutes at 3 jobs), and
-  its own drc, lvs and routing (they run on the IR ECO's database,
-  below).
+  its own drc, lvs and routing (they ran on the IR ECO's database
+  instead).
+- Release 1.0 is not made: the block is not signed off, and no whole
+  `make signoff` has run from a clean checkout.
 
 The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and

@@ -160,6 +160,12 @@ export CLOCK_BALANCE_ROUNDS          ?= 2
 export CLOCK_BALANCE_WIDTH           ?= 50
 export CLOCK_BALANCE_PORT_HALF_WIDTH ?= 15
 export CLOCK_BALANCE_ECO_WIDTH       ?= 60
+# The route ECO's repair_design aims 10% under the slew limit and builds
+# its buffers on a wire estimate scaled to what the extraction of the
+# raised-stack route showed (flow/route_eco.tcl).
+export ROUTE_ECO_SLEW_MARGIN      ?= 10
+export ROUTE_ECO_REPAIR_RES_SCALE ?= 2.5
+export ROUTE_ECO_REPAIR_CAP_SCALE ?= 2.0
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

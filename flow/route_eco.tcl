@@ -196,10 +196,68 @@ if { $mode eq "func" } {
     set setup_percent $::env(ROUTE_ECO_SETUP_TNS_PERCENT)
   }
 
+  # Repair slew and load with a margin (ROUTE_ECO_SLEW_MARGIN,
+  # ROUTE_ECO_CAP_MARGIN, in percent)
+  # The repair finds its violations on the extraction but builds each
+  # repaired net's buffers on the placement estimate, which the next
+  # extraction exceeds on long nets: on the raised-stack route the repair
+  # left every net under 320 ps on its estimate, and sign-off then found
+  # 140 pins over it at SS, up to 399.3 ps. The margin sets the repair's
+  # aim below the limit by that much, for the check and for the buffers.
   set start [clock milliseconds]
+  set saved_margins {}
+  foreach {own orfs} {ROUTE_ECO_SLEW_MARGIN SLEW_MARGIN ROUTE_ECO_CAP_MARGIN CAP_MARGIN} {
+    if { [info exists ::env($orfs)] } {
+      lappend saved_margins $orfs $::env($orfs)
+    }
+    if { [env_var_exists_and_non_empty $own] } {
+      set ::env($orfs) $::env($own)
+    }
+  }
+  # Scale the estimate of the wires that the repair builds
+  # (ROUTE_ECO_REPAIR_RES_SCALE, ROUTE_ECO_REPAIR_CAP_SCALE)
+  # A margin alone does not cover the gap. On the raised-stack route after
+  # the timing ECO, the extraction put 158 pins over 320 ps and the
+  # placement estimate 2; 145 of the 158 read under 200 ps on the estimate.
+  # The scan enable nets to the clock gates (net55898, 84 SE pins) had the
+  # same wire capacitance on both (35.8 and 34.3 fF) but 128 ps of wire
+  # delay against 53 ps, so about twice the resistance, and the point to
+  # point nets at the banks and the read crossbar had 2.1 to 2.7 times
+  # the estimated capacitance (a route around the macros that the Steiner
+  # estimate crosses). The platform's signal wire RC is scaled by these
+  # factors while repair_design runs, and restored for the timing repairs.
+  set rc_file $::env(PLATFORM_DIR)/setRC.tcl
+  set rc_stream [open $rc_file]
+  set rc_text [read $rc_stream]
+  close $rc_stream
+  if { ![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $rc_text \
+         -> signal_res signal_cap] } {
+    error "Route ECO: no signal wire RC found in $rc_file."
+  }
+  set res_scale 1.0
+  set cap_scale 1.0
+  if { [env_var_exists_and_non_empty ROUTE_ECO_REPAIR_RES_SCALE] } {
+    set res_scale $::env(ROUTE_ECO_REPAIR_RES_SCALE)
+  }
+  if { [env_var_exists_and_non_empty ROUTE_ECO_REPAIR_CAP_SCALE] } {
+    set cap_scale $::env(ROUTE_ECO_REPAIR_CAP_SCALE)
+  }
+  set_wire_rc -signal -resistance [expr {$signal_res * $res_scale}] \
+    -capacitance [expr {$signal_cap * $cap_scale}]
+  eco_log "$mode: repair_design with the signal wire RC scaled by $res_scale and $cap_scale,\
+slew margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]%,\
+load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
+
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design_helper
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  source $rc_file
+  foreach orfs {SLEW_MARGIN CAP_MARGIN} {
+    unset -nocomplain ::env($orfs)
+  }
+  foreach {orfs value} $saved_margins {
+    set ::env($orfs) $value
+  }
   lappend times "repair_design [seconds_since $start] s"
 
   # The setup repair may stop with GRT-0703 (no route segment at a pin).

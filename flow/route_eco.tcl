@@ -252,6 +252,23 @@ load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
   repair_design_helper
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   source $rc_file
+
+  # Estimate the nets that repair_design built again at the platform's RC
+  # Left on the scaled estimate, the 228 nets that it repaired on the
+  # raised-stack route read slower than they route, and the setup repair
+  # after it ended at -39.3 ps on its estimate against -32.8 ps without
+  # the scaling.
+  set designed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells $name] || [cell_nets $inst] ne [lindex [dict get $cells $name] 1] } {
+      foreach {pin net} [cell_nets $inst] {
+        dict set designed $net 1
+      }
+    }
+  }
+  estimate_nets [dict keys $designed]
+  eco_log "$mode: [dict size $designed] nets of repair_design estimated again at the platform's RC"
   foreach orfs {SLEW_MARGIN CAP_MARGIN} {
     unset -nocomplain ::env($orfs)
   }

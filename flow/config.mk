@@ -166,6 +166,9 @@ export CLOCK_BALANCE_ECO_WIDTH       ?= 60
 export ROUTE_ECO_SLEW_MARGIN      ?= 10
 export ROUTE_ECO_REPAIR_RES_SCALE ?= 2.5
 export ROUTE_ECO_REPAIR_CAP_SCALE ?= 2.0
+# It leaves the nets of paths with under 20 ps of setup slack as they are,
+# since its buffers on them cost setup.
+export ROUTE_ECO_DESIGN_KEEP_SLACK ?= 20
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

@@ -248,9 +248,41 @@ if { $mode eq "func" } {
 slew margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]%,\
 load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
 
+  # Keep repair_design off the nets of near-critical paths
+  # (ROUTE_ECO_DESIGN_KEEP_SLACK, in ps at any corner)
+  # With the scaled estimate and the margin, the repair buffered 228 nets
+  # and the route ended with 2 pins over the limit at SS instead of 158,
+  # but setup fell from -30.0 to -51.3 ps: two BUFx16f that it put on the
+  # u_pairer net from place28629 to w2_bank_inverted[19] took 156 ps. The
+  # nets of every path with less slack than this keep their buffering.
+  set keep_slack 20
+  if { [env_var_exists_and_non_empty ROUTE_ECO_DESIGN_KEEP_SLACK] } {
+    set keep_slack $::env(ROUTE_ECO_DESIGN_KEEP_SLACK)
+  }
+  set kept [dict create]
+  set kept_paths 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $keep_slack \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    incr kept_paths
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if { $net ne "NULL" && $net ne "" } {
+        dict set kept [get_full_name $net] $net
+      }
+    }
+  }
+  set kept_nets [dict values $kept]
+  if { [llength $kept_nets] > 0 } {
+    set_dont_touch $kept_nets
+  }
+  eco_log "$mode: repair_design keeps off [llength $kept_nets] nets of $kept_paths paths under $keep_slack ps"
+
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design_helper
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if { [llength $kept_nets] > 0 } {
+    unset_dont_touch $kept_nets
+  }
   source $rc_file
 
   # Estimate the nets that repair_design built again at the platform's RC

@@ -324,6 +324,7 @@ load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
     set setup_iterations $::env(ROUTE_ECO_SETUP_ITERATIONS)
   }
   set start [clock milliseconds]
+  set before_setup [cell_snapshot]
   set ::env(SKIP_LAST_GASP) 1
   set ::env(SKIP_CRIT_VT_SWAP) 1
   set failed [catch { repair_timing_helper -setup -repair_tns $setup_percent \
@@ -332,11 +333,18 @@ load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
   if { $failed && [string match *GRT-0703* $result] } {
     eco_log "$mode: the setup repair stopped with GRT-0703; its changes so far are kept"
 
-    # Delete cells that the stopped repair left without signal nets
+    # Put back the cells that the stopped repair left without signal nets
     # The error can come in the middle of a buffer removal, after the
-    # buffer's pins were disconnected and before it was deleted. On the
-    # raised-stack route that left place29652 unconnected in the final
-    # netlist, which sign-off's structure check fails.
+    # buffer's pins were disconnected and its loads moved to its input
+    # net, and before the cell was deleted. On the raised-stack route that
+    # left place29652 unconnected, and place29653 drove its 231 um net to
+    # u_pairer/w2_valid_inverted[6] alone: slew 399 to 555 ps at the D pin
+    # and, in one run, setup -90.9 ps on that path. Deleting the cell left
+    # that net as it was; the removal is undone instead, from the cells'
+    # nets recorded before the setup repair: the cell's pins go back on
+    # their nets, made again if the repair deleted them, and every other
+    # pin that was on one of those nets and is now on another of them goes
+    # back too. A cell that the repair itself had added is deleted.
     set unconnected {}
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getType] eq "CORE" && [cell_nets $inst] eq {} } {
@@ -344,8 +352,53 @@ load margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]%"
       }
     }
     foreach inst $unconnected {
-      eco_log "$mode: deleted [$inst getName] ([[$inst getMaster] getName]), left unconnected"
-      odb::dbInst_destroy $inst
+      set name [$inst getName]
+      if { ![dict exists $before_setup $name] } {
+        eco_log "$mode: deleted $name ([[$inst getMaster] getName]), added by the repair and left unconnected"
+        odb::dbInst_destroy $inst
+        continue
+      }
+      set own_nets [lindex [dict get $before_setup $name] 1]
+      set wanted [dict create]
+      foreach {pin net_name} $own_nets {
+        dict set wanted $net_name 1
+      }
+      set moves {}
+      dict for {other record} $before_setup {
+        foreach {pin net_name} [lindex $record 1] {
+          if { [dict exists $wanted $net_name] } {
+            lappend moves $other $pin $net_name
+          }
+        }
+      }
+      set moved 0
+      foreach {other pin net_name} $moves {
+        set net [$block findNet $net_name]
+        if { $net eq "NULL" } {
+          set net [odb::dbNet_create $block $net_name]
+          eco_log "$mode: made $net_name again"
+        }
+        set other_inst [$block findInst $other]
+        if { $other_inst eq "NULL" } {
+          eco_log "$mode: $other, on $net_name before the setup repair, is gone"
+          continue
+        }
+        set iterm [$other_inst findITerm $pin]
+        set current [$iterm getNet]
+        if { $other ne $name && ($current eq "NULL" || [$current getName] eq $net_name
+                                 || ![dict exists $wanted [$current getName]]) } {
+          continue
+        }
+        if { $current ne "NULL" } {
+          $iterm disconnect
+        }
+        $iterm connect $net
+        incr moved
+      }
+      set touched [dict keys $wanted]
+      estimate_nets $touched
+      eco_log "$mode: put back $name ([[$inst getMaster] getName]), left unconnected:\
+$moved pins moved back onto [join $touched {, }]"
     }
   } elseif { $failed } {
     error $result [dict get $options -errorinfo]

@@ -509,6 +509,16 @@ own reports. A dash means the stage was not reached.
      - -
      - 30 flops above SDFHx1 (6 before); router violations 69,746 after the first step, 0 after 11 steps (56.2 min); skew 60.9 ps at SS, 48.7 at FF; worse after the route than without the sizing, so the option is off by default (``bcf70bc``)
      - 2026-12-26_route_eco_closed.rst
+   * - Raised stacks, route ECO with a scaled estimate for the slew repair
+     - ``9e6f5cd``
+     - func and shift sessions, route of every net, final report, GDS
+     - -32.8 after func; -51.3 in the final report
+     - -1.743 after func; -2.4 in the final report
+     - met at SS and FF
+     - -
+     - -
+     - slew repair on the signal wire RC scaled by 2.5 and 2.0, 10% under the limit: 228 nets, 475 buffers; 2 pins over 320 ps at SS in func (158 before); ``place29652`` deleted after GRT-0703; router violations 71,754 after the first step, 0 after 7 steps (66.4 min, 35.0 GB); skew 64.1 ps at SS, 51.2 at FF; setup lost on one u_pairer path through two of the slew buffers
+     - 2026-12-27_route_eco_slew.rst
    * - Closed database, sign-off power, ir and logic checks
      - ``bcf70bc`` on the route ECO's database
      - sign-off power, ir, gatesim, equiv, size, structure, crossings, placement, macros, grid, antenna

@@ -519,6 +519,26 @@ own reports. A dash means the stage was not reached.
      - -
      - slew repair on the signal wire RC scaled by 2.5 and 2.0, 10% under the limit: 228 nets, 475 buffers; 2 pins over 320 ps at SS in func (158 before); ``place29652`` deleted after GRT-0703; router violations 71,754 after the first step, 0 after 7 steps (66.4 min, 35.0 GB); skew 64.1 ps at SS, 51.2 at FF; setup lost on one u_pairer path through two of the slew buffers
      - 2026-12-27_route_eco_slew.rst
+   * - Raised stacks, route ECO with the slew repair kept off near-critical nets
+     - ``d48bfb0``
+     - func and shift sessions, route of every net, final report, GDS
+     - -32.8 after func; -90.9 in the final report
+     - -1.820 after func; -2.6 in the final report
+     - met at SS and FF
+     - -
+     - -
+     - nets of 876 paths under 20 ps kept off the slew repair (4,825 nets); 222 nets, 462 buffers; 7 pins over 320 ps at SS in func; ``place29652`` deleted after GRT-0703, which leaves ``place29653`` driving the 231 um net to ``u_pairer/w2_valid_inverted[6]`` (541 ps, -90.9 ps); router violations 71,533 after the first step, 0 after 9 steps (66.5 min, 35.0 GB); skew 62.8 ps at SS, 49.8 at FF
+     - 2026-12-27_route_eco_slew.rst
+   * - Raised stacks, route ECO with the half-removed buffer put back
+     - ``5c6ca0a``
+     - func and shift sessions; route stopped by the end of the session after 2 steps
+     - -32.8 after func
+     - -1.792 after func
+     - met at SS and FF after func
+     - -
+     - -
+     - ``place29652`` put back on ``net29651`` and ``net29652`` (3 pins) after GRT-0703; router violations 70,518 and 1,965 after the first two steps (43 minutes for the first)
+     - 2026-12-27_route_eco_slew.rst
    * - Closed database, sign-off power, ir and logic checks
      - ``bcf70bc`` on the route ECO's database
      - sign-off power, ir, gatesim, equiv, size, structure, crossings, placement, macros, grid, antenna

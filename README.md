@@ -47,6 +47,20 @@ views went on from that database, with each miss in
   miss is a wall of some 250 endpoints in the pairer, the write queue,
   the read arbiter and the client contexts, and the ECO's setup repair
   stops with GRT-0703, whose cause is not known.
+- Slew repair in the timing ECO (runs/2026-12-27_route_eco_slew.rst):
+  the extraction of the closed database put 158 pins over 320 ps and the
+  placement estimate that the ECO's repair builds on put 2, with about
+  twice the resistance on the `scan_en` trees and 2.1 to 2.7 times the
+  capacitance of nets routed around the banks and the read crossbar.
+  Three rebuilds of the ECO from the saved route, each reported by the
+  flow's final report at SS in func (sign-off not run on them): buffers
+  built on a scaled estimate, 10% under the limit, left 2 pins over 320
+  ps but setup at -51.3 ps (two slew buffers on a pairer path, commit
+  `9e6f5cd`); with near-critical nets left alone, 7 pins and -90.9 ps
+  (`d48bfb0`), through the net that deleting `place29652` leaves on
+  `place29653`; the ECO now puts that half-removed buffer back on its
+  nets instead (`5c6ca0a`; its func session moved 3 pins back), and that
+  rebuild's route did not finish in the session.
 - IR hot-spot ECO (runs/2026-12-26_ir_eco_closed.rst): on a copy of the
   closed database, M5 and M7 straps with M6 stubs over the channels of
   banks 0, 1 and 3 (14,180 shapes, 1,699 vias) cut 513 signal nets, and
@@ -76,9 +90,9 @@ views went on from that database, with each miss in
   grid pass; antenna has nothing to judge (the kit has no antenna
   rules). Structure fails on `place29652`, a BUFx12f with both pins
   unconnected: GRT-0703 stopped the repair in the middle of removing it.
-  The ECO now deletes such cells after a stopped repair (commit
-  `0802fea`; its loop finds exactly this cell on a copy of the closed
-  database), but the layout has not been rebuilt with it.
+  Deleting such a cell (commit `0802fea`) left its long net on the
+  buffer before it, so the ECO now puts it back on its nets (`5c6ca0a`);
+  the layout has not been routed with that yet.
 - Not run on the closed database: the sign-off clocks, sdc, constrained
   and exceptions checks (they passed on the same layout before the
   ECO, whose constraints are unchanged, in 167 minutes at 3 jobs), and
@@ -166,7 +180,8 @@ lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. It took 32 minutes on 15 cores in a clean clone
-of commit `6e9b171`, beside a 4-job sign-off run, and 33
+of commit `6e9b171`, beside a 4-job sign-off run, 45 minutes at
+`5c6ca0a` beside a 12-thread detailed route, and 33
 minutes at `14ce13b` alone on the machine, most of it in synthesis,
 placement, the mutants and coverage.
 
@@ -190,7 +205,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction, and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
+| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
 | `make ir-eco`, `make signoff-eco`, `make eco-skew` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), its own sign-off configuration, and the skew check on its database with the views' SS extraction |

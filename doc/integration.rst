@@ -475,9 +475,9 @@ own grid, the bumps and the package therefore comes on top of it. The
 limit is 3% of 0.63 V at 1.25 times the power-virus power, which is 2.4%
 at the virus power itself because the static solution is linear in
 current. The sign-off run of the IR hot-spot ECO's configuration on the
-final database found the figures below at 197.8 mW of virus power at SS
-(run record *IR hot-spot ECO on the closed database*, section Drop
-before and after):
+final database found the figures below at 198.0 mW of virus power at SS
+(run record *The rebuilt timing ECO as the closed database*, section
+Sign-off of the ECO configuration):
 
 .. list-table::
    :header-rows: 1
@@ -494,16 +494,16 @@ before and after):
      - 78%
      - 0.66 points (4.2 mV)
    * - VSS
-     - 11.5 mV (1.82%)
-     - 2.28%
+     - 11.5 mV (1.83%)
+     - 2.29%
      - 76%
-     - 0.72 points (4.5 mV)
+     - 0.71 points (4.5 mV)
 
 The chip's budget must therefore leave the block these shares. Before
 the ECO the channels between the SRAMs of the bank band, where the SRAMs
 draw 88.3 mW, reached 2.29% on VDD and 2.10% on VSS; the ECO's straps
-there leave the west edge and the channel of bank 5 as the worst
-regions. The SRAM power is Liberty's figure plus the specification's
+there leave the west edge (VDD) and the region east of the bank band
+at 220 to 240 um (VSS) as the worst regions. The SRAM power is Liberty's figure plus the specification's
 per-macro figure, so the drop near the banks is an estimate. The
 maps show the worst drop on the cell rails in 1 um bins, with the SRAMs
 left white, and the table lists the worst 20 um regions of each rail.
@@ -514,9 +514,9 @@ Open items
 The views are written from the IR hot-spot ECO's database, which is
 routed with 0 router violations and passes sign-off DRC and LVS, but is
 not signed off. Its timing carries the closed database's misses: setup
-29.95 ps short at SS in func and bist, and slew over Liberty's 320 ps at
-140 pins at SS (long nets, scan_en to the write queue's clock gates among
-them). The Liberty models and SPEF carry these misses, and a chip-level
-run will see them at the block's ports only where such a path reaches
-one. The netlist also carries one unconnected buffer (``place29652``).
+32.8 ps short at SS in func and bist, and slew over Liberty's 320 ps at
+3 pins at SS (the worst 425 ps at the D pin of one pairer register, on a
+235 um net) and 1 at TT and FF. The Liberty models and SPEF carry these
+misses, and a chip-level run will see them at the block's ports only
+where such a path reaches one.
 signoff/pending lists each item with its figure.

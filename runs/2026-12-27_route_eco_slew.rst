@@ -6,11 +6,11 @@ The closed database, the raised-stack route with the timing ECO
 sign-off electrical with slew over Liberty's 320 ps at 140 pins at SS,
 93 at TT and 112 at FF, and structure on one cell that the ECO's stopped
 setup repair left unconnected. This record is about the ECO's
-``repair_design``: why it leaves those pins, and two changes to it, each
-run on the saved route before the ECO (``5_route_pre_eco.odb``) with the
-saved clock session reused, func and shift sessions and the route step
-at 12 threads, and ``make final`` and ``make gds`` at 12 threads, on the
-15-core, 47 GB machine.
+``repair_design``: why it leaves those pins, two changes to it and one
+to the setup repair after it, each run on the saved route before the ECO
+(``5_route_pre_eco.odb``) with the saved clock session reused, func and
+shift sessions and the route step at 12 threads, and ``make final`` and
+``make gds`` at 12 threads, on the 15-core, 47 GB machine.
 
 Why the repair leaves slew misses
 ---------------------------------
@@ -194,21 +194,40 @@ session::
 
 The three pins are the buffer's own two and the D pin of
 ``u_pairer/w2_valid_inverted[6]``, so the buffer drives the long net
-again as before the ECO. The route of every net had reached 1,965
-violations after its second step (70,518 after the first, 43 minutes)
-when the session ended, so this attempt has no routed database and no
-final report; it is the next run.
+again as before the ECO. The route of every net, run again from the
+saved func and shift sessions in the next session, took 10 steps
+(70,518, 1,965, 222, 32, 9, 8, 8, 5, 3, 3, 0 violations), 74.3 minutes
+at a peak of 35.1 GB, beside a CI run in a clean clone for its first 48
+minutes. The final report, extracted::
+
+    == final, extracted
+    cells 180529 (buffers 34572)
+    slow  setup WNS    -36.3 ps  TNS       -2.2 ns   hold WNS     0.0 ps  TNS      0.0 ns
+    fast  setup WNS      0.0 ps  TNS        0.0 ns   hold WNS     0.0 ps  TNS      0.0 ns
+    slow  core_clk flops 26374: latency 416.7 to 477.3 ps, mean 443.1, skew 60.6 ps
+    slow    port registers: 15.2 ps below and 22.5 ps above their mean of 453.3 ps
+    fast  core_clk flops 26374: latency 243.2 to 291.7 ps, mean 261.2, skew 48.5 ps
+    fast    port registers: 13.9 ps below and 20.1 ps above their mean of 271.5 ps
+
+Three pins are over 320 ps at SS in func: the D pin of
+``u_pairer/w2_valid_inverted[4]`` (419.8 ps), ``u_read_crossbar/wire56116/A``
+(338.5 ps) and ``g_bank[6].u_bank/_0736_/Y`` (326.9 ps). The worst setup
+path is ``u_client_context/g_client[11].epoch_q[1]`` to
+``fill_low_q`` (-36.3 ps), where the capture clock arrives 64.7 ps
+before the launch clock and a NAND3x1 drives 13.7 fF at 162 ps of slew;
+the next paths are at -31.7 and -31.0 ps. Sign-off ran on this database
+(runs/2026-12-27_closed_rebuilt.rst) and it became the closed database.
 
 Where this leaves slew and structure
 ------------------------------------
 
-The closed database stays the route of the timing ECO without these
-changes (``qufu_fxrx_rtl3``), with its sign-off figures: slew over 320
-ps at 140 pins at SS, 93 at TT, 112 at FF, and ``place29652``
-unconnected. The third attempt shows that the scaled estimate clears
-nearly every slew miss (2 pins left at SS in func in the flow's report),
-and the fourth that near-critical nets must be left alone or buffered
-with care. The fifth, which puts the half-removed buffer back, is meant
-to clear structure and the worst slew pin together, and its setup is not
-known yet. Sign-off's electrical and structure checks ran on none of
-these three databases.
+The fifth attempt (build ``qufu_fxrx_rtl3d``) replaces
+``qufu_fxrx_rtl3`` as the closed database. Sign-off on it
+(runs/2026-12-27_closed_rebuilt.rst): structure passes, slew is over 320
+ps at 3 pins at SS and 1 at TT and FF (worst 419.8 ps at the D of
+``u_pairer/w2_valid_inverted[4]``), against 140, 93 and 112 pins on the
+old closed database, and setup is -36.34 ps at SS (262 endpoints, TNS
+-2.206 ns) against -29.95 ps (252 endpoints, TNS -2.405 ns). The
+scaled estimate clears nearly every slew miss; the one that is left is
+again a D pin of the pairer's ``w2_valid_inverted`` register. Sign-off
+did not run on the third and fourth attempts.

@@ -529,17 +529,47 @@ own reports. A dash means the stage was not reached.
      - -
      - nets of 876 paths under 20 ps kept off the slew repair (4,825 nets); 222 nets, 462 buffers; 7 pins over 320 ps at SS in func; ``place29652`` deleted after GRT-0703, which leaves ``place29653`` driving the 231 um net to ``u_pairer/w2_valid_inverted[6]`` (541 ps, -90.9 ps); router violations 71,533 after the first step, 0 after 9 steps (66.5 min, 35.0 GB); skew 62.8 ps at SS, 49.8 at FF
      - 2026-12-27_route_eco_slew.rst
-   * - Raised stacks, route ECO with the half-removed buffer put back
-     - ``5c6ca0a``
-     - func and shift sessions; route stopped by the end of the session after 2 steps
-     - -32.8 after func
-     - -1.792 after func
-     - met at SS and FF after func
+   * - Raised stacks, route ECO with the half-removed buffer put back (closed database)
+     - ``5c6ca0a``; sign-off and own checks ``6195e17``
+     - func and shift sessions, route of every net, final report, GDS, sign-off timing group (6 checks), own checks
+     - -32.8 after func; -36.34 at sign-off (func and bist, SS, 262 endpoints)
+     - -1.792 after func; -2.206 at sign-off
+     - met in every mode and corner (2.7 ps at FF)
      - -
      - -
-     - ``place29652`` put back on ``net29651`` and ``net29652`` (3 pins) after GRT-0703; router violations 70,518 and 1,965 after the first two steps (43 minutes for the first)
-     - 2026-12-27_route_eco_slew.rst
-   * - Closed database, sign-off power, ir and logic checks
+     - ``place29652`` put back on ``net29651`` and ``net29652`` (3 pins) after GRT-0703; router violations after each step 70,518, 1,965, 222, 32, 9, 8, 8, 5, 3, 3, 0 (74.3 min, 12 threads, 35.1 GB); slew over 320 ps at 3 pins at SS, 1 at TT and FF; structure passes; skew 60.6 ps at SS, 48.5 at FF, port registers within 22.5 and 20.1 ps; final floorplan check 22 of 22, scan shift 16 of 16 chains
+     - 2026-12-27_route_eco_slew.rst, 2026-12-27_closed_rebuilt.rst
+   * - Rebuilt closed database, sign-off power, ir, routing and logic checks
+     - ``6195e17`` on ``qufu_fxrx_rtl3d``
+     - sign-off power, ir, routing, gatesim, equiv, size, crossings, placement, macros, grid, antenna
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 197.97 mW; VDD 2.29%, VSS 2.10%, the same five regions over 1.92%; 0 router violations; toggle rates over their floors; all pass; antenna has nothing to judge
+     - 2026-12-27_closed_rebuilt.rst
+   * - IR hot-spot ECO on the rebuilt closed database, incremental route
+     - ``6195e17``
+     - straps, incremental route (2 rounds)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 515 cut nets; DRT-1231 in the first round; 1,201 violations after the first step, 811 left after 14 repair steps (52.3 min, 10 threads, 36.3 GB); not used
+     - 2026-12-27_closed_rebuilt.rst
+   * - IR hot-spot ECO on the rebuilt closed database
+     - ``6195e17``
+     - straps, route of every net, GDS, views, ECO sign-off run (19 checks)
+     - -32.79 (func and bist, SS)
+     - -2.482
+     - met in every mode and corner (2.7 ps at FF)
+     - -
+     - pass (drc, lvs, routing)
+     - drop VDD 1.87%, VSS 1.83%, no region over 1.92%; 14,180 shapes, 1,699 vias, 515 cut nets; router violations after each step 66,912, 1,939, 288, 43, 15, 14, 13, 7, 2, 2, 0 (83.3 min, 10 threads, 36.9 GB); skew 60.9 ps at SS, 48.6 at FF; slew over at 3 pins at SS; structure passes; goals of losing no timing missed at 10 of 22 items by 0.06 to 3.3 ps (setup at TT, FF and in shift, hold at TT)
+     - 2026-12-27_closed_rebuilt.rst
+   * - Previous closed database, sign-off power, ir and logic checks
      - ``bcf70bc`` on the route ECO's database
      - sign-off power, ir, gatesim, equiv, size, structure, crossings, placement, macros, grid, antenna
      - -
@@ -549,7 +579,7 @@ own reports. A dash means the stage was not reached.
      - -
      - 197.75 mW; VDD 2.29%, VSS 2.10%, five regions over 1.92%; toggle rates over their floors; all pass but structure (``place29652`` left unconnected by the interrupted setup repair); antenna has nothing to judge
      - 2026-12-26_ir_eco_closed.rst, 2026-12-26_route_eco_closed.rst
-   * - IR hot-spot ECO on the closed database
+   * - IR hot-spot ECO on the previous closed database
      - ECO ``bcf70bc``, sign-off and views ``3e7e524``, skew ``6e9b171``
      - straps, route of every net, GDS, views, ECO sign-off run (19 checks)
      - -31.07 (func and bist, SS)

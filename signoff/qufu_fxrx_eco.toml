@@ -91,75 +91,75 @@ max = 1.92
 
 # Slack no worse than the closed database's, in every mode and corner
 # These are the sign-off figures of the closed database, the raised-stack
-# route with the timing ECO (runs/2026-12-26_route_eco_closed.rst).
+# route with the timing ECO rebuilt (runs/2026-12-27_closed_rebuilt.rst).
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = -0.029953
+min = -0.036339
 
 [[goal]]
 figure = "setup_slack_func_TT_ns"
-min = 0.147755
+min = 0.143425
 
 [[goal]]
 figure = "setup_slack_func_FF_ns"
-min = 0.233478
+min = 0.234265
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.585212
+min = 1.597048
 
 [[goal]]
 figure = "setup_slack_shift_TT_ns"
-min = 2.384332
+min = 2.399181
 
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
-min = 2.838428
+min = 2.853375
 
 [[goal]]
 figure = "setup_slack_bist_SS_ns"
-min = -0.029953
+min = -0.036339
 
 [[goal]]
 figure = "setup_slack_bist_TT_ns"
-min = 0.147755
+min = 0.143425
 
 [[goal]]
 figure = "setup_slack_bist_FF_ns"
-min = 0.233478
+min = 0.234265
 
 [[goal]]
 figure = "hold_slack_func_SS_ns"
-min = 0.015087
+min = 0.016125
 
 [[goal]]
 figure = "hold_slack_func_TT_ns"
-min = 0.009781
+min = 0.009115
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
-min = 0.002716
+min = 0.00271
 
 [[goal]]
 figure = "hold_slack_shift_SS_ns"
-min = 0.015087
+min = 0.016125
 
 [[goal]]
 figure = "hold_slack_shift_TT_ns"
-min = 0.009781
+min = 0.009115
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
-min = 0.002716
+min = 0.00271
 
 [[goal]]
 figure = "hold_slack_bist_SS_ns"
-min = 0.015087
+min = 0.016125
 
 [[goal]]
 figure = "hold_slack_bist_TT_ns"
-min = 0.009781
+min = 0.009115
 
 [[goal]]
 figure = "hold_slack_bist_FF_ns"
-min = 0.002716
+min = 0.00271

@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Final layout: the raised-stack route with the timing ECO and the IR hot-spot ECO's straps (`build/eco/ir_eco.gds`, commit `bcf70bc`), 0 router violations, M3 to M6 (blue, green, red, orange)](runs/layout_ir_eco.png)
+![Final layout: the raised-stack route with the timing ECO rebuilt and the IR hot-spot ECO's straps (`build/eco/ir_eco.gds`, `make ir-eco` at commit `6195e17`), 0 router violations, M3 to M6 (blue, green, red, orange)](runs/layout_ir_eco.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -19,85 +19,76 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The best routed database, the raised-stack
-layout with the timing ECO (`qufu_fxrx_rtl3`), misses setup by 29.95 ps
-at SS and the slew limit at 140 pins, and carries one buffer that the
-ECO's interrupted setup repair left unconnected, which sign-off's
-structure check fails. Three different attempts at setup have missed
+The design is not signed off. The closed database is now the raised-stack
+layout with the timing ECO rebuilt (build `qufu_fxrx_rtl3d`, ECO sessions
+of commit `5c6ca0a`, checks at `6195e17`): setup misses by 36.34 ps at SS
+in func and bist (262 endpoints) and slew by up to 99.8 ps at 3 pins at
+SS and 1 at TT and FF, and every other check that ran on it passes,
+structure included. Three different attempts at setup have missed
 (runs/2026-12-26_route_eco_closed.rst), so the IR hot-spot ECO and the
 views went on from that database, with each miss in
 [signoff/pending](signoff/pending).
 
-- Timing ECO (runs/2026-12-26_route_eco_closed.rst): the sessions of
-  commit `0d70be7` and the route step of `8213b53` routed every net again
-  to 0 violations in 7 steps (55.6 minutes, 12 threads, 35.2 GB). Sign-off
-  timing on it: setup -29.95 ps at SS in func and bist (252 of 58,161
-  endpoints, TNS -2.405 ns; before the ECO -51.4 ps, 273 endpoints), met
-  at TT and FF; hold met in every mode and corner (2.7 ps at FF; before,
-  -2.4 ps); slew over Liberty's 320 ps at 140 pins at SS, 93 at TT and
-  112 at FF (worst 399.3 ps, long nets whose extracted slew exceeds the
-  repair's estimate); parasitics and corners pass. The own checks pass
-  on it: skew 60.4 ps at SS and 48.0 ps at FF, port registers within 21.8
-  and 19.8 ps of their mean, the final floorplan check (22 of 22) and the
-  scan shift of all 16 chains.
-- Setup attempts: repair after global route with the clock balance
-  (-33.1 ps at global route, -51.4 ps once routed), the timing ECO on the
-  route (-29.95 ps), and the ECO with the scan flops sized up (-37.8 ps
-  in the final report, worse after the route, so off by default). The
-  miss is a wall of some 250 endpoints in the pairer, the write queue,
-  the read arbiter and the client contexts, and the ECO's setup repair
-  stops with GRT-0703, whose cause is not known.
-- Slew repair in the timing ECO (runs/2026-12-27_route_eco_slew.rst):
-  the extraction of the closed database put 158 pins over 320 ps and the
-  placement estimate that the ECO's repair builds on put 2, with about
-  twice the resistance on the `scan_en` trees and 2.1 to 2.7 times the
-  capacitance of nets routed around the banks and the read crossbar.
-  Three rebuilds of the ECO from the saved route, each reported by the
-  flow's final report at SS in func (sign-off not run on them): buffers
-  built on a scaled estimate, 10% under the limit, left 2 pins over 320
-  ps but setup at -51.3 ps (two slew buffers on a pairer path, commit
-  `9e6f5cd`); with near-critical nets left alone, 7 pins and -90.9 ps
-  (`d48bfb0`), through the net that deleting `place29652` leaves on
-  `place29653`; the ECO now puts that half-removed buffer back on its
-  nets instead (`5c6ca0a`; its func session moved 3 pins back), and that
-  rebuild's route did not finish in the session.
-- IR hot-spot ECO (runs/2026-12-26_ir_eco_closed.rst): on a copy of the
-  closed database, M5 and M7 straps with M6 stubs over the channels of
-  banks 0, 1 and 3 (14,180 shapes, 1,699 vias) cut 513 signal nets, and
-  the flow's route step routed every net again to 0 router violations
-  (51.2 minutes, 12 threads, 36.8 GB). Sign-off of its own configuration
-  (`signoff/qufu_fxrx_eco.toml`): drop VDD 1.87% and VSS 1.82% (2.29% and
-  2.10% before), with no region over the 1.92% bound; lock, frozen, lvs,
-  drc (on the deck's windows), power, ir, gatesim (memory BIST included,
-  on the final netlist), equiv, grid, placement, macros, parasitics and
-  corners pass, and so does routing (0 opens, shorts or rule
-  violations). Setup is -31.1 ps at SS (268 endpoints), 1.1 ps worse than
-  the closed database, shift setup 4.6 ps lower and hold up to 0.9 ps
-  lower, so the ECO misses its goal of losing no timing by that much;
-  slew (128 pins at SS) and structure miss as on the closed database.
-  Skew after the ECO is 60.5 ps at SS and 47.5 ps at FF (`make
-  eco-skew`). The views of its database are built (`make
-  views`, 32 minutes), and each corner's Liberty model agrees with the
-  flat block within 2 ps at every port.
-- Power and drop of the closed database under the virus at SS: 197.75 mW
+- Closed database (runs/2026-12-27_closed_rebuilt.rst): the timing ECO's
+  slew repair builds its buffers on a wire estimate scaled to the
+  extraction (2.5 times the resistance, 2.0 times the capacitance), 10%
+  under the limit, keeps off the nets of paths under 20 ps of setup
+  slack, and puts back on its nets a cell that GRT-0703 left
+  half-removed. Its route of every net took 10 steps to 0 violations
+  (74.3 minutes, 12 threads, 35.1 GB). Sign-off timing on it: setup
+  -36.34 ps at SS (TNS -2.206 ns), met at TT and FF; hold met in every
+  mode and corner (2.7 ps at FF); slew over Liberty's 320 ps at 3 pins at
+  SS and 1 at TT and FF (140, 93 and 112 on the previous closed database,
+  `qufu_fxrx_rtl3`, whose setup was -29.95 ps); parasitics, corners and
+  structure pass. The worst slew pin is the D of
+  `u_pairer/w2_valid_inverted[4]`, 235 um from its placement buffer, a
+  net that the slew repair did not rebuild, likely because it keeps off
+  the nets of near-critical paths.
+- Own checks on it pass: skew 60.6 ps at SS and 48.5 ps at FF, port
+  registers within 22.5 and 20.1 ps of their mean, the final floorplan
+  check (22 of 22) and the scan shift of all 16 chains.
+- Sign-off logic and layout checks on it (`-j 2`, 44 minutes): gatesim
+  (24 of 24, memory BIST included, on the synthesized and the final
+  netlist), equiv, size, crossings, placement, macros and grid pass;
+  antenna has nothing to judge (the kit has no antenna rules).
+- Power and drop of the closed database under the virus at SS: 197.97 mW
   (SRAMs 88.3 mW, an estimate from their Liberty and per-macro figures),
-  VDD 2.29% and VSS 2.10% against 2.4%, with five regions over the 1.92%
-  hot-spot bound; toggle rates of every bank's data and `out_block` over
-  their floors (`make toggle-rates`).
-- Sign-off logic and layout checks on the closed database (`-j 2`, 34
-  minutes): gatesim (24 of 24, memory BIST included, on the synthesized
-  and the final netlist), equiv, size, crossings, placement, macros and
-  grid pass; antenna has nothing to judge (the kit has no antenna
-  rules). Structure fails on `place29652`, a BUFx12f with both pins
-  unconnected: GRT-0703 stopped the repair in the middle of removing it.
-  Deleting such a cell (commit `0802fea`) left its long net on the
-  buffer before it, so the ECO now puts it back on its nets (`5c6ca0a`);
-  the layout has not been routed with that yet.
+  VDD 2.29% and VSS 2.10% against 2.4%, with the same five regions over
+  the 1.92% hot-spot bound as before the rebuild; sign-off routing passes
+  (0 router violations); toggle rates of every bank's data and
+  `out_block` over their floors (`make toggle-rates`).
+- IR hot-spot ECO on the closed database (runs/2026-12-27_closed_rebuilt.rst):
+  the same M5 and M7 straps with M6 stubs over the channels of banks 0,
+  1 and 3 (14,180 shapes, 1,699 vias) cut 515 signal nets. An
+  incremental route of those nets left 811 violations that its repair
+  steps could not clear; the route of every net reached 0 in 10 steps
+  (83.3 minutes, 10 threads, 36.9 GB). Sign-off of its own configuration
+  (`signoff/qufu_fxrx_eco.toml`, goals renewed to the closed database's
+  figures): drop VDD 1.87% and VSS 1.83% (2.29% and 2.10% before), with
+  no region over the 1.92% bound; lock, frozen, structure, equiv,
+  placement, gatesim (memory BIST included, on the final netlist), drc
+  (on the deck's windows), power, lvs, grid, macros, ir, parasitics and
+  corners pass. Setup is -32.79 ps at SS (283 endpoints, TNS -2.482 ns)
+  and slew is over at 3 pins at SS, as on the closed database.
+  Routing passes (0 router violations). The goals of losing no timing
+  miss at 10 of 22 items by 0.06 to 3.3 ps (setup at TT and FF and in
+  shift, hold at TT), although setup at SS is 3.5 ps better. Skew after the ECO is 60.9 ps at SS and 48.6 ps
+  at FF (`make eco-skew`). The views of its database are built (`make
+  views`, 43 minutes beside the sign-off run), and each corner's Liberty
+  model agrees with the flat block within 2 ps at every port.
+- Slew repair attempts (runs/2026-12-27_route_eco_slew.rst): on the old
+  closed database the extraction put 158 pins over 320 ps and the
+  placement estimate that the repair builds on put 2. A scaled estimate
+  alone left 2 pins but setup at -51.3 ps (commit `9e6f5cd`); keeping
+  near-critical nets out of it gave 7 pins and -90.9 ps, through the net
+  that the deletion of a half-removed buffer left (`d48bfb0`); putting
+  that buffer back (`5c6ca0a`) gave the closed database.
 - Not run on the closed database: the sign-off clocks, sdc, constrained
   and exceptions checks (they passed on the same layout before the
-  ECO, whose constraints are unchanged, in 167 minutes at 3 jobs), and
-  its own drc, lvs and routing (they ran on the IR ECO's database
-  instead).
+  timing ECO, whose constraints are unchanged, in 167 minutes at 3
+  jobs), and its own drc and lvs (they ran on the IR ECO's database
+  instead). Not run on the IR ECO's database: the same four constraint
+  checks.
 - Release 1.0 is not made: the block is not signed off, and no whole
   `make signoff` has run from a clean checkout.
 
@@ -114,15 +105,15 @@ mutants 30 of 30 and 20 of 20.
 
 No layout has had one whole `make signoff` run. The closed database and
 the IR ECO's database were judged in parts, each with `signoff run
---only` and its own output folder (runs/2026-12-26_route_eco_closed.rst,
-runs/2026-12-26_ir_eco_closed.rst); the last whole run was on the second
-layout (RTL `982d0c6`, commit `9916ac9`, runs/2026-12-25_signoff_second.rst).
-`make signoff` runs the command and then every own check on the final
-layout, the IR ECO, its sign-off configuration, the views and the skew
-check on the ECO database, and fails where one fails. Each open item
+--only` and its own output folder (runs/2026-12-27_closed_rebuilt.rst);
+the last whole run was on the second layout (RTL `982d0c6`, commit
+`9916ac9`, runs/2026-12-25_signoff_second.rst). `make signoff` runs the
+command and then every own check on the final layout, the IR ECO, its
+sign-off configuration, the views and the skew check on the ECO
+database, and fails where one fails. Each open item
 stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-![Static IR drop on VDD under the virus after the IR hot-spot ECO: 11.8 mV (1.87%) at worst, at the west edge](runs/ir_virus_eco_VDD.png)
+![Static IR drop on VDD under the virus after the IR hot-spot ECO on the closed database: 11.8 mV (1.87%) at worst, at the west edge (sign-off `ir` at `6195e17`)](runs/ir_virus_eco_VDD.png)
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -132,7 +123,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |
 | Review findings | serious ones fixed | 5 of 5 directed tests pass; C1 needed the insertion token | `make review-tests`, `b9ab686` |
-| Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `bcf70bc` |
+| Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
 | Cells | about 50,000 planned, ceiling 150,000 | 140,360 with buffers and ties aside (157,160 in all); sign-off `size` passes | size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
 | Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
@@ -141,15 +132,15 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | 0 router violations after the timing ECO's route of every net (69,469 after the first step, then 1,970, 308, 59, 22, 22, 0; 55.6 min, 12 threads, 35.2 GB) and after the IR ECO's (66,371, then 0 after 7 steps; 51.2 min, 36.8 GB); sign-off routing passes on the IR ECO's database (0 opens, shorts or rule violations) | route ECO at `8213b53` on `qufu_fxrx_rtl3`; `make ir-eco` at `bcf70bc` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the raised-stack route with the timing ECO: setup -29.95 ps at SS in func and bist (252 endpoints, TNS -2.405 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); before the ECO -51.4 ps and hold -2.4 ps at FF; with the scan flops sized up -37.8 ps (final report) | `signoff run --only` timing checks at `1b22e6a` on `qufu_fxrx_rtl3` (ECO sessions `0d70be7`, route `8213b53`); `e44a692`; `1b22e6a` |
-| Slew | Liberty's limits | sign-off electrical with the timing ECO: 140 pins over 320 ps at SS, 93 at TT, 112 at FF (worst 399.3 ps, long nets such as scan_en to the write queue's clock gate SE pins); before the ECO 251, 52 and 62 | `signoff run --only` at `1b22e6a` on `qufu_fxrx_rtl3`; `60bb44a` |
-| Skew | 80 ps | routed, timing ECO, extracted: 60.4 ps at SS, 48.0 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.5 and 47.5 ps (`make eco-skew`, on the views' extraction) | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
-| Port registers from their mean | 30 ps | routed, timing ECO: 21.8 ps at SS, 19.8 ps at FF (passes); after the IR ECO 21.7 and 19.7 ps | `qufu_fxrx_rtl3` with the ECO, `1b22e6a`; `6e9b171` |
-| Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.82% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV at `clock_sram_buffer_1`), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration at `3e7e524`; sign-off `ir` on the closed database at `bcf70bc` |
-| Power, virus at SS | none | 197.75 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3` with the timing ECO, `bcf70bc` |
-| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim`, `bcf70bc` (closed database) and `3e7e524` (ECO configuration) |
-| DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's windows) and `lvs` (7 of 7) pass on the IR ECO's database; on the raised-stack route before the timing ECO they passed too | ECO configuration at `3e7e524`; `e44a692` |
+| Detailed route | no violation | 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the closed database: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
+| Slew | Liberty's limits | sign-off electrical on the closed database: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
+| Skew | 80 ps | closed database, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction) | `qufu_fxrx_rtl3d`, `6195e17` |
+| Port registers from their mean | 30 ps | closed database: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps | `qufu_fxrx_rtl3d`, `6195e17` |
+| Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.83% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration and on the closed database (`qufu_fxrx_rtl3d`), both at `6195e17` |
+| Power, virus at SS | none | 197.97 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3d`, `6195e17` |
+| Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim` at `6195e17` on `qufu_fxrx_rtl3d` and in the ECO configuration |
+| DRC and LVS | none beyond a stock block | sign-off `drc` (3 of 3 items, on the deck's windows) and `lvs` (7 of 7) pass on the IR ECO's database; not run on the closed database itself | ECO configuration at `6195e17` |
 
 The records of these runs are in [runs/](runs/README.rst). Open items
 stand in [signoff/pending](signoff/pending) with their figures. The
@@ -181,7 +172,8 @@ flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. It took 32 minutes on 15 cores in a clean clone
 of commit `6e9b171`, beside a 4-job sign-off run, 45 minutes at
-`5c6ca0a` beside a 12-thread detailed route, and 33
+`5c6ca0a` beside a 12-thread detailed route, 42 minutes at `6195e17`
+with this page's records beside a 6-job sign-off run, and 33
 minutes at `14ce13b` alone on the machine, most of it in synthesis,
 placement, the mutants and coverage.
 

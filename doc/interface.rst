@@ -169,8 +169,11 @@ Every block is checked in the cycle after it enters:
 
 Rate adaptation on the write side works on single blocks in stream order.
 An idle block is a control block of type 0x1E whose eight control codes
-are all 0x00. An ordered set is a control block of type 0x4B. A packet
-boundary is an idle block, an ordered set or a start block (type 0x78).
+are all 0x00. An ordered set is a control block of type 0x4B. Only an
+ordered set whose bits ``[65:38]`` are zero, as clause 82 sends it, can be
+deleted. Rate adaptation keeps any other ordered set, even when it
+repeats. A packet boundary is an idle block, an ordered set or a start
+block (type 0x78).
 
 * While a client's fill is at or above its high threshold, the first
   deletable block of that client in a cycle is deleted. A deletable block
@@ -244,6 +247,8 @@ in reset.
   reset, and ``out_valid`` is low. The ring keeps
   forwarding packets, and a ring access to a core register during a core
   reset is answered with status ``CORE_RESET`` and has no effect.
+  ``CORE_IN_RESET``, and the ``CORE_RESET`` answer to core accesses, last
+  up to three ``ring_clk`` cycles after ``core_rst_n`` rises.
 * ``ring_rst_n`` alone clears the ring stop and the ring side of the
   register crossing. A packet in flight through the stop is lost, and an
   access in flight is either completed by the core or not started, and is
@@ -285,14 +290,17 @@ next request.
      - Write data, high byte first (0 for a read)
      - Read data (0 after a write or an error)
 
-A stop forwards a packet to ``ring_out_*`` two cycles later, byte by byte,
-because it needs byte 1 to tell a request for itself from a response.
-A request with a hop count above 0 is forwarded with the hop count less
-one. A request with hop count 0 is taken by the stop, which sends its
-response in place of the request once the access is done (within 16
-``ring_clk`` cycles of the last request byte). Responses (byte 1 with bit
-7 set) are forwarded unchanged. A packet that arrives while the stop is
-still busy with its own access is dropped and sets ``DROPPED`` in
+A stop forwards a packet byte by byte. A byte sampled on ``ring_in_*`` at
+one ``ring_clk`` edge is driven on ``ring_out_*`` from the next edge, so the
+next stop samples it two edges later. The stop needs that register stage
+to see byte 1, which tells a request for itself from a response. A request
+with a hop count above 0 is forwarded with the hop count less one. A
+request with hop count 0 is taken by the stop, which sends its response in
+place of the request once the access is done, its first byte within 16
+``ring_clk`` cycles of the last request byte. Responses (byte 1 with bit 7
+set) are forwarded unchanged. The stop is busy from the last byte of a
+request that it takes until it drives the last byte of its response, and
+a packet that arrives meanwhile is dropped and sets ``DROPPED`` in
 ``RING_STATUS``.
 
 Core registers are reached through a four-phase request and acknowledge
@@ -304,7 +312,9 @@ Registers
 ---------
 
 Ring registers are in the ``ring_clk`` domain and answer during a core
-reset. Every other register is a ``core_clk`` register.
+reset. Every other register is a ``core_clk`` register. A write to a
+read-only register is answered done and has no effect, and
+``BIST_CONTROL`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +340,8 @@ reset. Every other register is a ``core_clk`` register.
      - ``STATUS``
      - RO
      - [0] active write-side calendar, [1] active read-side calendar,
-       [2] switch pending, [3] BIST running.
+       [2] switch pending, set while either side's active calendar
+       differs from ``CALENDAR_SELECT``, [3] BIST running.
    * - 0x0102
      - ``SLOT_DROPS``
      - RO/WC
@@ -339,8 +350,9 @@ reset. Every other register is a ``core_clk`` register.
    * - 0x0103
      - ``BAD_BLOCKS``
      - RO/WC
-     - Blocks replaced by error blocks at the input. Saturating, cleared
-       by a write.
+     - Bad blocks on valid lanes, replaced by error blocks at the input,
+       including those then dropped for their slot or their client.
+       Saturating, cleared by a write.
    * - 0x0104
      - ``PARITY_ERRORS``
      - RO/WC
@@ -442,15 +454,17 @@ short bank conflicts never reach it: 16 blocks suit up to 5 slots, and an
        credits. Fill is held between the thresholds by rate adaptation.
    * - Fault
      - Entered on overflow (a word that would make fill exceed
-       ``7 * rows``) or underflow (fill 0 while the client's pace is
-       saturated). The client's epoch advances, its queued words are
-       discarded, its offsets and fill restart at 0, and it goes to
-       filling in the next cycle. Local-fault pairs are sent from the
-       cycle after the fault.
+       ``7 * rows``) or underflow (fill 0 while a running client's pace
+       is at its limit). The client's epoch advances, its queued words
+       are discarded, its offsets and fill restart at 0, and it goes to
+       filling in the next cycle. Local-fault pairs can be granted from
+       the cycle after the fault. Like reads, they are granted at the
+       client's pace and with credits, within the four grants a cycle.
 
 Writing enable 1 to a disabled client takes it to filling, with a new
-epoch and its offsets at 0. Writing enable 0 takes any state to disabled
-and discards its queued words.
+epoch and its offsets at 0. Writing enable 0 to an enabled client takes it
+to disabled from any state and discards its queued words. A write that
+leaves enable unchanged has no effect, and the epoch stays as it is.
 
 Requests that meet
 ------------------
@@ -497,5 +511,12 @@ Requests that meet
      - All fourteen macros run March C- at speed. The buffer contents are
        lost. Done and one result bit a macro are kept until the next start
        or core reset.
+   * - ``CLIENT_CONTROL`` enable written while BIST runs
+     - Not allowed, although the write is taken. Every client must stay
+       disabled until ``BIST_STATUS`` shows done. A client enabled
+       meanwhile loses its words to the march. They leave as error blocks
+       counted in ``PARITY_ERRORS``, except that client 0 can also receive
+       data blocks of zero payload, because the zeros that the march
+       leaves pass the parity and tag check for client 0.
    * - Deletion and insertion for one client in one cycle
      - Only one applies, whichever threshold the fill has crossed.

@@ -338,9 +338,10 @@ Overflow is a word that would make fill exceed ``7 * rows``. Underflow is
 fill 0 while a running client's pace is at its limit. Either takes
 the client to fault (interface guide, section Client contexts). The
 epoch advances when the client is enabled, when it is disabled and on a
-fault, so the queue frees every word of the old epoch. Words that W2
-completed for the old epoch reach the context in the fault cycle, and are
-not counted. The state machine goes disabled to filling (enable written 1), filling to
+fault, so the queue frees every word of the old epoch. A word counts in fill
+from the fourth edge after its second block is sampled on the lanes. A
+word of the old epoch that is not yet counted when the epoch advances is
+dropped. The state machine goes disabled to filling (enable written 1), filling to
 running (fill at or above the start threshold), running or filling to
 fault, fault to filling (next cycle), and any state to disabled (enable
 written 0).

@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include tests/review/review.mk
+include tests/read_side/read_side.mk
 include flow/views.mk
 include eco/eco.mk
 -include model/model.mk

@@ -15,6 +15,7 @@ module fxrx_lane_driver
   localparam int MODE_PACKETS = 0;
   localparam int MODE_IDLE = 1;
   localparam int MODE_REMOTE_FAULT = 2;
+  localparam int MODE_DATA = 3;
 
   localparam int PHASE_GAP = 0;
   localparam int PHASE_START = 1;
@@ -149,6 +150,14 @@ module fxrx_lane_driver
     end
     if (mode[client] == MODE_REMOTE_FAULT) begin
       return remote_fault_block();
+    end
+    if (mode[client] == MODE_DATA) begin
+      // Send the idles left by a restart, then data of all ones and all zeros in turn
+      if (phase_count[client] > 0) begin
+        phase_count[client]--;
+        return idle_block();
+      end
+      return data_block(block_number[client][0] ? '1 : '0);
     end
     case (phase[client])
       PHASE_GAP: begin

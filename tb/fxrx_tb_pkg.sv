@@ -3,7 +3,11 @@
 package fxrx_tb_pkg;
 
   // sizes of this build
+`ifdef FXRX_TB_CLIENTS
+  localparam int CLIENTS = `FXRX_TB_CLIENTS;
+`else
   localparam int CLIENTS = 16;
+`endif
   localparam int LANES = 8;
   localparam int PAIRS = 4;
   localparam int SLOTS = 80;

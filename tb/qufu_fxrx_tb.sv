@@ -53,7 +53,15 @@ module qufu_fxrx_tb;
   int client_pool[CLIENTS];
   bit client_enabled[CLIENTS];
 
+  // Pass the client count only to a build that sets it, because the
+  // sign-off bench may not override the design's parameters
+`ifdef FXRX_TB_CLIENTS
+  qufu_fxrx #(
+    .CLIENTS (CLIENTS)
+  ) dut (
+`else
   qufu_fxrx dut (
+`endif
     .lane_valid     (lane_valid),
     .lane_slot      (lane_slot),
     .lane_block     (lane_block),
@@ -2568,6 +2576,808 @@ module qufu_fxrx_tb;
     expect_register(REG_SLOT_DROPS, 32'(u_score.blocks_in - blocks_mark), "SLOT_DROPS after the reset");
   endtask
 
+  // Read side tests
+
+  // Check every planned client against the threshold and region rules
+  function automatic void check_plan();
+    bit taken[256];
+    int words;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (client_rows[c] == 0) begin
+        continue;
+      end
+      words = 7 * client_rows[c];
+      check(client_limit[c] >= 16 && client_limit[c] <= 63 && client_limit[c] < 2 * client_low[c]
+            && client_low[c] < client_start_level[c] && client_start_level[c] < client_high[c]
+            && client_high[c] + 8 <= words,
+            $sformatf("client %0d: pace limit %0d, thresholds %0d, %0d and %0d in %0d words break the rule", c,
+                      client_limit[c], client_low[c], client_start_level[c], client_high[c], words));
+      check(client_first_row[c] + client_rows[c] <= 256, $sformatf("client %0d region ends past row 255", c));
+      for (int r = client_first_row[c]; r < client_first_row[c] + client_rows[c] && r < 256; r++) begin
+        check(!taken[r], $sformatf("client %0d region overlaps another at row %0d", c, r));
+        taken[r] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Collect a client's slots from a table of slot owners, in slot order
+  function automatic void owned_slots(input int owner[SLOTS], input int client, ref int slots[$]);
+    slots.delete();
+    foreach (owner[s]) begin
+      if (owner[s] == client) begin
+        slots.push_back(s);
+      end
+    end
+  endfunction
+
+  // read_pace_big_client: one client of 30 slots among small ones, data only
+
+  task automatic test_read_pace_big_client();
+    localparam int BIG = 3;
+    localparam int BIG_SLOTS = 30;
+    localparam int BIG_FIRST_ROW = 85;
+    localparam int WARM_UP = 600;
+    localparam int WINDOW = 12000;
+    localparam int STEP = 500;
+    int others[$];
+    int owner[SLOTS];
+    int slots[$];
+    int client;
+    int row;
+    int state;
+    int epoch;
+    int fill;
+    bit left_running;
+    longint start_cycle;
+    longint window_cycle;
+    longint window_pairs;
+    longint window_big_pairs;
+    longint step_cycle;
+    longint step_pairs;
+    longint step_big_pairs;
+    longint span;
+    real out_rate;
+    real big_rate;
+
+    // Slots 0 to 29 to the big client, the others dealt in turn
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != BIG) begin
+        others.push_back(c);
+      end
+    end
+    foreach (owner[s]) begin
+      owner[s] = (s < BIG_SLOTS) ? BIG : others[(s - BIG_SLOTS) % others.size()];
+    end
+
+    // Regions of 3 rows a slot, the small ones below and above the big one
+    owned_slots(owner, BIG, slots);
+    plan_client(BIG, slots, BIG_FIRST_ROW);
+    client_limit[BIG] = 27;
+    set_thresholds(BIG, 14, 216, 622);
+    row = 0;
+    foreach (others[i]) begin
+      client = others[i];
+      owned_slots(owner, client, slots);
+      if (row < BIG_FIRST_ROW + 3 * BIG_SLOTS && row + 3 * slots.size() > BIG_FIRST_ROW) begin
+        row = BIG_FIRST_ROW + 3 * BIG_SLOTS;
+      end
+      plan_client(client, slots, row);
+      row += client_rows[client];
+      client_limit[client] = 16;
+      set_thresholds(client, 9, (21 * slots.size() + 1) / 2, 7 * client_rows[client] - 8);
+    end
+    check_plan();
+
+    // Hold each stream, one idle and then data, until every client is enabled
+    note($sformatf("client %0d on slots 0 to %0d, %0d clients of %0d or %0d slots, data only", BIG, BIG_SLOTS - 1,
+                   others.size(), (SLOTS - BIG_SLOTS) / others.size(), (SLOTS - BIG_SLOTS) / others.size() + 1));
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_pool[c] = 255;
+      u_lanes.budget[c] = 0;
+      u_lanes.restart_stream(c, 1'b0, 1);
+      u_lanes.set_mode(c, u_lanes.MODE_DATA);
+      u_credits.set_delay(c, 0, 20);
+      bring_up(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+
+    // Start every stream in one cycle
+    @(posedge core_clk);
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.budget[c] = -1;
+    end
+    @(negedge core_clk);
+    start_cycle = u_score.cycle;
+    window_cycle = start_cycle + WARM_UP;
+    note($sformatf("streams started at cycle %0d, steady window from cycle %0d to %0d after it", start_cycle, WARM_UP,
+                   WARM_UP + WINDOW));
+
+    // Count the window's pairs while the big client's fill is sampled
+    left_running = 1'b0;
+    fork
+      begin
+        @(negedge core_clk iff u_score.cycle >= window_cycle);
+        window_pairs = u_score.pairs_out;
+        window_big_pairs = u_score.pairs_client[BIG];
+        for (int c = 0; c < CLIENTS; c++) begin
+          u_score.mark_faults(c);
+        end
+        @(negedge core_clk iff u_score.cycle >= window_cycle + WINDOW);
+        window_pairs = u_score.pairs_out - window_pairs;
+        window_big_pairs = u_score.pairs_client[BIG] - window_big_pairs;
+      end
+      begin
+        step_cycle = start_cycle;
+        step_pairs = u_score.pairs_out;
+        step_big_pairs = u_score.pairs_client[BIG];
+        while (step_cycle < window_cycle + WINDOW) begin
+          read_client_status(BIG, state, epoch, fill);
+          @(negedge core_clk iff u_score.cycle >= step_cycle + STEP);
+          span = u_score.cycle - step_cycle;
+          note($sformatf("progress at cycle %0d: client %0d state %0d fill %0d, granted %0.3f words a cycle, group out %0.3f blocks a cycle",
+                         u_score.cycle - start_cycle, BIG, state, fill,
+                         real'(u_score.pairs_client[BIG] - step_big_pairs) / real'(span),
+                         2.0 * real'(u_score.pairs_out - step_pairs) / real'(span)));
+          if (u_score.cycle > window_cycle && state != STATE_RUNNING && !left_running) begin
+            left_running = 1'b1;
+            check(1'b0, $sformatf("client %0d in state %0d with fill %0d at cycle %0d after the start", BIG, state, fill,
+                                  u_score.cycle - start_cycle));
+          end
+          step_cycle = u_score.cycle;
+          step_pairs = u_score.pairs_out;
+          step_big_pairs = u_score.pairs_client[BIG];
+        end
+      end
+    join
+
+    // Judge the window
+    out_rate = 2.0 * real'(window_pairs) / real'(WINDOW);
+    big_rate = real'(window_big_pairs) / real'(WINDOW);
+    figure("big_client_blocks_out_per_cycle", out_rate);
+    figure("big_client_words_per_cycle", big_rate);
+    note($sformatf("window of %0d cycles: group out %0.4f blocks a cycle, client %0d granted %0.4f words a cycle against %0.4f paced",
+                   WINDOW, out_rate, BIG, big_rate, real'(BIG_SLOTS) / 32.0));
+    check(out_rate >= 4.99, $sformatf("group sent %0.4f blocks a cycle over the %0d-cycle window, below 4.99", out_rate,
+                                      WINDOW));
+    for (int c = 0; c < CLIENTS; c++) begin
+      check(u_score.fault_pairs[c] == 0,
+            $sformatf("client %0d sent %0d local-fault pairs in the window, the first at cycle %0d after the start", c,
+                      u_score.fault_pairs[c], u_score.fault_first_cycle[c] - start_cycle));
+    end
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // read_pace_large_limit: a 4-slot client of pace limit 62 among 24 clients
+
+  task automatic test_read_pace_large_limit();
+    localparam int LARGE = 2;
+    localparam int LARGE_FIRST_ROW = 12;
+    localparam int LARGE_ROWS = 12;
+    localparam int STEP = 10000;
+    int run_length;
+    logic [31:0] data;
+    logic [31:0] faults;
+    int order[SLOTS];
+    int owner[SLOTS];
+    int sizes[CLIENTS];
+    int slots[$];
+    int pick;
+    int swap;
+    int next;
+    int row;
+    int state;
+    int epoch;
+    int fill;
+    int peak;
+    longint peak_cycle;
+    longint start_cycle;
+    longint step_cycle;
+    longint step_pairs;
+    string slot_text;
+
+    if (CLIENTS != 24) begin
+      check(1'b0, $sformatf("the test needs a build of 24 clients, not %0d", CLIENTS));
+      return;
+    end
+    if (!$value$plusargs("run_cycles=%d", run_length)) begin
+      run_length = 120000;
+    end
+
+    // Eight clients of 4 slots, client 2 among them, and sixteen of 3, on random slots
+    foreach (sizes[c]) begin
+      sizes[c] = 3;
+    end
+    sizes[LARGE] = 4;
+    for (int n = 1; n < 8;) begin
+      pick = random_range(random_state, 0, CLIENTS - 1);
+      if (sizes[pick] == 3) begin
+        sizes[pick] = 4;
+        n++;
+      end
+    end
+    foreach (order[s]) begin
+      order[s] = s;
+    end
+    for (int s = SLOTS - 1; s > 0; s--) begin
+      pick = random_range(random_state, 0, s);
+      swap = order[s];
+      order[s] = order[pick];
+      order[pick] = swap;
+    end
+    next = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      for (int j = 0; j < sizes[c]; j++) begin
+        owner[order[next]] = c;
+        next++;
+      end
+    end
+
+    // Regions of 3 rows a slot around rows 12 to 23 of client 2
+    row = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      owned_slots(owner, c, slots);
+      if (c == LARGE) begin
+        plan_client(c, slots, LARGE_FIRST_ROW);
+        continue;
+      end
+      if (row < LARGE_FIRST_ROW + LARGE_ROWS && row + 3 * sizes[c] > LARGE_FIRST_ROW) begin
+        row = LARGE_FIRST_ROW + LARGE_ROWS;
+      end
+      plan_client(c, slots, row);
+      row += client_rows[c];
+    end
+    client_limit[LARGE] = 62;
+    set_thresholds(LARGE, 60, 75, 76);
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_pool[c] = 60;
+      u_lanes.set_packets(c, 8, 40, 1, 4);
+      u_credits.set_delay(c, 0, 12);
+    end
+    check_plan();
+    slot_text = "";
+    foreach (client_slots[LARGE][j]) begin
+      slot_text = {slot_text, $sformatf(" %0d", client_slots[LARGE][j])};
+    end
+    note($sformatf("client %0d on slots%s, rows %0d to %0d, thresholds 60, 75 and 76, pace limit 62", LARGE, slot_text,
+                   LARGE_FIRST_ROW, LARGE_FIRST_ROW + LARGE_ROWS - 1));
+
+    for (int c = 0; c < CLIENTS; c++) begin
+      bring_up(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+
+    // Sample client 2's fill and faults over the run
+    start_cycle = u_score.cycle;
+    step_cycle = start_cycle;
+    step_pairs = u_score.pairs_client[LARGE];
+    peak = 0;
+    peak_cycle = 0;
+    faults = '0;
+    note($sformatf("%0d cycles at the exact rate from cycle %0d, after the last enable", run_length, start_cycle));
+    while (u_score.cycle < start_cycle + run_length) begin
+      read_client_status(LARGE, state, epoch, fill);
+      if (state == STATE_RUNNING && fill > peak) begin
+        peak = fill;
+        peak_cycle = u_score.cycle - start_cycle;
+      end
+      read_register(client_register(LARGE, CLIENT_FAULTS), data);
+      if (data != '0 && faults == '0) begin
+        note($sformatf("client %0d CLIENT_FAULTS %08h by cycle %0d of the run, peak fill %0d", LARGE, data,
+                       u_score.cycle - start_cycle, peak));
+      end
+      faults = data;
+      if (u_score.cycle >= step_cycle + STEP) begin
+        note($sformatf("progress at cycle %0d: client %0d state %0d fill %0d, peak %0d at cycle %0d, %0.4f words a cycle, CLIENT_FAULTS %08h",
+                       u_score.cycle - start_cycle, LARGE, state, fill, peak, peak_cycle,
+                       real'(u_score.pairs_client[LARGE] - step_pairs) / real'(u_score.cycle - step_cycle), faults));
+        step_cycle = u_score.cycle;
+        step_pairs = u_score.pairs_client[LARGE];
+      end
+    end
+
+    // No client may fault
+    figure("large_limit_peak_fill", real'(peak));
+    note($sformatf("client %0d peak fill %0d words of %0d, high threshold 76, %0d overflows in %0d cycles", LARGE, peak,
+                   7 * LARGE_ROWS, faults[15:0], u_score.cycle - start_cycle));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // credit_load_traffic: CREDIT_POOL loads that meet a client's grants
+
+  // Load the counter while the client is granted, with the returns and the
+  // input held from the write's last request byte. The input is held too so
+  // that the fill stays in the region over both loads.
+  task automatic credit_load_round(input int client, input int load, input int pool);
+    // A pair granted by the load's cycle leaves within six cycles, and the
+    // load is done before the first response byte
+    localparam int GRANT_TO_OUT = 6;
+    logic [7:0] status;
+    logic [31:0] data;
+    longint hold_cycle;
+    longint response_cycle;
+    longint cut_cycle;
+    longint pairs_hold;
+    longint pairs_response;
+    longint pairs_cut;
+    longint pairs_after;
+    int credits_at_cut;
+
+    align_ring();
+    fork
+      u_ring.access(OP_WRITE, client_register(client, CREDIT_POOL), {24'd0, 8'(load)}, status, data);
+      begin
+        @(posedge ring_clk iff ring_in_valid === 1'b1);
+        repeat (7) @(posedge ring_clk);
+        u_credits.set_policy(client, u_credits.POLICY_HOLD);
+        u_lanes.budget[client] = 0;
+        hold_cycle = u_score.cycle;
+        pairs_hold = u_score.pairs_client[client];
+        @(posedge ring_clk iff ring_out_valid === 1'b1);
+        response_cycle = u_score.cycle;
+        pairs_response = u_score.pairs_client[client];
+        cut_cycle = response_cycle + GRANT_TO_OUT;
+        @(negedge core_clk iff u_score.cycle >= cut_cycle);
+        pairs_cut = u_score.pairs_client[client];
+        credits_at_cut = u_score.credits_left(client);
+        u_score.credit_load(client, load);
+      end
+    join
+    check(status == STATUS_DONE, $sformatf("CREDIT_POOL[%0d] write answered %02h", client, status));
+
+    // Count the pairs up to a read of the counter, with no credit returned
+    read_register(client_register(client, CREDIT_POOL), data);
+    pairs_after = u_score.pairs_client[client] - pairs_cut;
+    note($sformatf("load of %0d: %0d pairs from the last request byte to the first response byte %0d cycles later, %0d pairs after cycle %0d (response + %0d) up to the counter read",
+                   load, pairs_response - pairs_hold, response_cycle - hold_cycle, pairs_after, cut_cycle,
+                   GRANT_TO_OUT));
+    note($sformatf("load of %0d: CREDIT_POOL[%0d] reads %08h %0d cycles after the response", load, client, data,
+                   u_score.cycle - response_cycle));
+    check(pairs_after <= load,
+          $sformatf("client %0d sent %0d pairs after a load of %0d with no credit returned (from cycle %0d, response + %0d)",
+                    client, pairs_after, load, cut_cycle, GRANT_TO_OUT));
+    check(data[8] == 1'b1 && int'(data[7:0]) <= load,
+          $sformatf("CREDIT_POOL[%0d] reads %08h after a load of %0d with no credit returned, outside 0 to %0d", client,
+                    data, load, load));
+
+    // A client that ran out of credits before the load would pass without
+    // meeting it, so it must have stopped with credits left
+    if (pairs_after <= load) begin
+      check(credits_at_cut > 0, $sformatf("client %0d had used up its credits before the load of %0d, so no grant met it",
+                                          client, load));
+    end
+
+    // Drain the packet side, resume the input and load the pool again
+    u_credits.drop_owed(client);
+    u_lanes.budget[client] = -1;
+    load_pool(client, pool);
+    u_credits.set_delay(client, 1, 12);
+  endtask
+
+  task automatic test_credit_load_traffic();
+    localparam int CLIENT = 14;
+    localparam int SLOT_COUNT = 27;
+    localparam int POOL = 128;
+    int loads[2] = '{0, 3};
+    int slots[$];
+    int state;
+    int epoch;
+    int fill;
+
+    // Slots floor(80k / 27), the only ones in use
+    for (int k = 0; k < SLOT_COUNT; k++) begin
+      slots.push_back(SLOTS * k / SLOT_COUNT);
+    end
+    plan_client(CLIENT, slots, 0);
+    client_limit[CLIENT] = 26;
+    set_thresholds(CLIENT, 14, 195, 559);
+    client_pool[CLIENT] = POOL;
+    u_lanes.set_packets(CLIENT, 8, 40, 1, 4);
+    u_credits.set_delay(CLIENT, 1, 12);
+    check_plan();
+    note($sformatf("client %0d on %0d slots, %0d rows, credits back in 1 to 12 cycles", CLIENT, SLOT_COUNT,
+                   client_rows[CLIENT]));
+    bring_up(CLIENT);
+    enable_client(CLIENT);
+    cycles(5000);
+
+    foreach (loads[i]) begin
+      read_client_status(CLIENT, state, epoch, fill);
+      note($sformatf("client %0d in state %0d with fill %0d, loading %0d", CLIENT, state, fill, loads[i]));
+      check(state == STATE_RUNNING, $sformatf("client %0d in state %0d before the load", CLIENT, state));
+      credit_load_round(CLIENT, loads[i], POOL);
+      cycles(2000);
+    end
+    read_client_status(CLIENT, state, epoch, fill);
+    note($sformatf("client %0d in state %0d with fill %0d at the end", CLIENT, state, fill));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
+  // review_behind_local_fault: a lost client among clients throttled by credits
+
+  task automatic test_review_behind_local_fault();
+    localparam int LOST_SLOTS = 8;
+    localparam int WARM_UP = 3000;
+    localparam int STEP = 1000;
+    int throttled;
+    int throttled_slots;
+    int window;
+    real return_rate;
+    int lost;
+    int owner[SLOTS];
+    int slots[$];
+    int next;
+    int row;
+    int state;
+    int epoch;
+    int fill;
+    int allowance;
+    real expected_pairs;
+    real words_per_cycle;
+    longint start_cycle;
+    longint window_cycle;
+    longint lost_pairs;
+    longint step_cycle;
+    longint step_end;
+    longint step_lost_pairs;
+    longint step_pairs[CLIENTS];
+    longint window_pairs[CLIENTS];
+
+    // The case can be varied from the command line
+    if (!$value$plusargs("throttled=%d", throttled)) begin
+      throttled = 4;
+    end
+    if (!$value$plusargs("throttled_slots=%d", throttled_slots)) begin
+      throttled_slots = 18;
+    end
+    if (!$value$plusargs("return_rate=%f", return_rate)) begin
+      return_rate = 0.5;
+    end
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 8000;
+    end
+    lost = throttled;
+
+    // Every tenth slot to the lost client, the others dealt in turn
+    next = 0;
+    foreach (owner[s]) begin
+      owner[s] = NO_CLIENT;
+      if (s % (SLOTS / LOST_SLOTS) == SLOTS / LOST_SLOTS - 1) begin
+        owner[s] = lost;
+      end else if (next < throttled * throttled_slots) begin
+        owner[s] = next % throttled;
+        next++;
+      end
+    end
+    check(next == throttled * throttled_slots,
+          $sformatf("%0d clients of %0d slots do not fit beside %0d slots", throttled, throttled_slots, LOST_SLOTS));
+
+    // Regions of 3 rows a slot, the lost client last
+    row = 0;
+    for (int c = 0; c <= lost; c++) begin
+      owned_slots(owner, c, slots);
+      plan_client(c, slots, row);
+      row += client_rows[c];
+    end
+    check_plan();
+    note($sformatf("clients 0 to %0d of %0d slots, pace limit %0d, credits back at %0.3f words a cycle against a pace of %0.4f",
+                   throttled - 1, throttled_slots, client_limit[0], return_rate, real'(throttled_slots) / 32.0));
+    note($sformatf("client %0d of %0d slots, pace limit %0d, enabled with no blocks, credits back at once", lost,
+                   LOST_SLOTS, client_limit[lost]));
+
+    // Bring every client up with its stream and its credit policy
+    for (int c = 0; c < throttled; c++) begin
+      u_lanes.set_packets(c, 8, 24, 3, 8);
+      u_credits.set_policy(c, u_credits.POLICY_RATE, return_rate);
+      bring_up(c);
+    end
+    u_lanes.budget[lost] = 0;
+    bring_up(lost);
+    for (int c = 0; c <= lost; c++) begin
+      enable_client(c);
+    end
+    start_cycle = u_score.cycle;
+    cycles(WARM_UP);
+
+    // The throttled clients run at their credit rate, the lost one fills
+    for (int c = 0; c <= lost; c++) begin
+      read_client_status(c, state, epoch, fill);
+      note($sformatf("client %0d in state %0d with fill %0d after %0d cycles", c, state, fill, WARM_UP));
+      check(state == ((c == lost) ? STATE_FILLING : STATE_RUNNING),
+            $sformatf("client %0d in state %0d at the window start", c, state));
+    end
+
+    // Count the lost client's local-fault pairs over the window
+    window_cycle = u_score.cycle;
+    for (int c = 0; c <= lost; c++) begin
+      u_score.mark_faults(c);
+      window_pairs[c] = u_score.pairs_client[c];
+      step_pairs[c] = u_score.pairs_client[c];
+    end
+    step_cycle = window_cycle;
+    step_lost_pairs = 0;
+    note($sformatf("window of %0d cycles from cycle %0d", window, window_cycle - start_cycle));
+    while (u_score.cycle < window_cycle + window) begin
+      step_end = minimum(step_cycle + STEP, window_cycle + window);
+      @(negedge core_clk iff u_score.cycle >= step_end);
+      words_per_cycle = 0.0;
+      for (int c = 0; c < throttled; c++) begin
+        words_per_cycle += real'(u_score.pairs_client[c] - step_pairs[c]);
+        step_pairs[c] = u_score.pairs_client[c];
+      end
+      words_per_cycle /= real'(throttled) * real'(u_score.cycle - step_cycle);
+      note($sformatf("progress at cycle %0d: client %0d sent %0d local-fault pairs in %0d cycles, throttled clients %0.4f words a cycle each",
+                     u_score.cycle - window_cycle, lost, u_score.fault_pairs[lost] - step_lost_pairs,
+                     u_score.cycle - step_cycle, words_per_cycle));
+      step_lost_pairs = u_score.fault_pairs[lost];
+      step_cycle = u_score.cycle;
+    end
+
+    // Judge the window against the lost client's pace
+    lost_pairs = u_score.fault_pairs[lost];
+    expected_pairs = real'(window) * real'(LOST_SLOTS) / 32.0;
+    allowance = client_limit[lost] / 2 + 2;
+    figure("lost_client_local_fault_pairs", real'(lost_pairs));
+    figure("lost_client_paced_pairs", expected_pairs);
+    note($sformatf("window of %0d cycles: client %0d sent %0d local-fault pairs of %0.1f paced, %0d other pairs", window,
+                   lost, lost_pairs, expected_pairs, u_score.pairs_client[lost] - window_pairs[lost] - lost_pairs));
+    for (int c = 0; c < throttled; c++) begin
+      note($sformatf("window of %0d cycles: client %0d granted %0.4f words a cycle", window, c,
+                     real'(u_score.pairs_client[c] - window_pairs[c]) / real'(window)));
+    end
+    check(real'(lost_pairs) >= expected_pairs - allowance && real'(lost_pairs) <= expected_pairs + allowance,
+          $sformatf("client %0d sent %0d local-fault pairs in %0d cycles, its pace gives %0.1f plus or minus %0d", lost,
+                    lost_pairs, window, expected_pairs, allowance));
+    for (int c = 0; c < throttled; c++) begin
+      check(u_score.fault_pairs[c] == 0,
+            $sformatf("client %0d sent %0d local-fault pairs in the window", c, u_score.fault_pairs[c]));
+    end
+    read_client_status(lost, state, epoch, fill);
+    check(state == STATE_FILLING && fill == 0,
+          $sformatf("client %0d in state %0d with fill %0d at the window end", lost, state, fill));
+
+    // The lost client sends no data, so only the others are held to their streams
+    check_clean();
+    for (int c = 0; c < throttled; c++) begin
+      u_score.check_backlog(c, 2 * 7 * client_rows[c] + 48);
+      check(u_score.model[c].pairs > u_score.model[c].local_fault_pairs, $sformatf("client %0d sent no data", c));
+    end
+    report_clients();
+  endtask
+
+  // review_credit_return_after_load: returns in the cycle after a load that meets grants
+
+  // Queue one entry of forced returns a cycle for one client, the first
+  // sampled in scoreboard cycle first_cycle. The entries start at a ring edge
+  // in the high phase of core_clk, and two ring cycles are exactly 25 core
+  // cycles, so a CREDIT_POOL write started next lands at the same entry every time.
+  task automatic timed_returns(input int return_client, input int returns[$], output longint first_cycle);
+    do begin
+      @(posedge ring_clk);
+    end while (core_clk !== 1'b1);
+    @(posedge core_clk);
+    #0.1;
+    first_cycle = u_score.cycle + 1;
+    foreach (returns[i]) begin
+      u_credits.force_returns(4'((1 << returns[i]) - 1), return_client, return_client, return_client, return_client);
+    end
+  endtask
+
+  task automatic pool_write_now(input int client, input int value);
+    logic [7:0] status;
+    logic [31:0] data;
+    u_ring.access(OP_WRITE, client_register(client, CREDIT_POOL), {24'd0, 8'(value)}, status, data);
+    check(status == STATUS_DONE, $sformatf("CREDIT_POOL[%0d] write answered %02h", client, status));
+  endtask
+
+  // Find the entry whose return a load loses, on a disabled client that
+  // takes one return a cycle and is never granted
+  task automatic find_load_entry(input int client, output int entry);
+    localparam int SPAN = 240;
+    int returns[$];
+    logic [31:0] data;
+    longint first_cycle;
+
+    for (int i = 0; i < SPAN; i++) begin
+      returns.push_back(1);
+    end
+    timed_returns(client, returns, first_cycle);
+    pool_write_now(client, 0);
+    while (u_credits.forced.size() != 0) begin
+      @(negedge core_clk);
+    end
+    cycles(4);
+    read_register(client_register(client, CREDIT_POOL), data);
+    entry = SPAN - 1 - int'(data[7:0]);
+    note($sformatf("CREDIT_POOL[%0d] reads %08h after a load of 0 among %0d single returns, so the return of entry %0d was lost",
+                   client, data, SPAN, entry));
+    check(data[8] == 1'b1 && data[7:0] != '0 && int'(data[7:0]) < SPAN,
+          $sformatf("CREDIT_POOL[%0d] reads %08h, so the load did not land among the returns", client, data));
+  endtask
+
+  // Load a client that is granted four words a cycle, with returns in the
+  // load cycle and in the three cycles after it
+  task automatic load_meets_returns(input int client, input int load, input int entry);
+    localparam int BEFORE = 8;
+    localparam int AFTER = 3;
+    localparam int TRACE_FROM = -4;
+    localparam int TRACE_TO = 24;
+    // Pairs of grants from the written value leave no sooner than 11 cycles
+    // after their return, and pairs of older grants by 9 cycles after the
+    // lost return, so the cut lies between them
+    localparam int CUT = 11;
+    int returns[$];
+    int returns_before;
+    int returns_after;
+    int count;
+    int charged;
+    int expected;
+    int old_last;
+    int trace[TRACE_TO - TRACE_FROM + 1];
+    logic [31:0] data;
+    longint first_cycle;
+    longint lost_cycle;
+    longint start_pairs;
+    longint cut_pairs;
+    longint old_pairs;
+    longint new_pairs;
+    longint previous_pairs;
+    string trace_text;
+
+    // Returns before the load keep the client granted through it
+    returns_before = 0;
+    returns_after = 0;
+    for (int i = 0; i <= entry + AFTER; i++) begin
+      count = (i >= entry - BEFORE) ? PAIRS : 0;
+      returns.push_back(count);
+      if (i < entry) begin
+        returns_before += count;
+      end else if (i > entry) begin
+        returns_after += count;
+      end
+    end
+    read_register(client_register(client, CREDIT_POOL), data);
+    check(data == 32'h100, $sformatf("CREDIT_POOL[%0d] reads %08h before the load, not armed at 0", client, data));
+    old_last = TRACE_FROM + 1;
+
+    // Trace the client's pairs a cycle around the load while it is written.
+    // The scoreboard counts the client's credits again from the cut, from the
+    // written value less the charges, floored at 0, plus the returns after the load.
+    timed_returns(client, returns, first_cycle);
+    start_pairs = u_score.pairs_client[client];
+    lost_cycle = first_cycle + entry;
+    fork
+      pool_write_now(client, load);
+      begin
+        @(negedge core_clk iff u_score.cycle == lost_cycle + TRACE_FROM - 1);
+        previous_pairs = u_score.pairs_client[client];
+        foreach (trace[k]) begin
+          @(negedge core_clk);
+          trace[k] = int'(u_score.pairs_client[client] - previous_pairs);
+          previous_pairs = u_score.pairs_client[client];
+          if (trace[k] != 0 && k + TRACE_FROM < CUT) begin
+            old_last = k + TRACE_FROM;
+          end
+          if (k + TRACE_FROM == CUT - 1) begin
+            cut_pairs = u_score.pairs_client[client];
+            charged = trace[old_last - TRACE_FROM] + trace[old_last - TRACE_FROM - 1];
+            expected = maximum(load - charged, 0) + returns_after;
+            u_score.credit_load(client, expected);
+          end
+        end
+      end
+    join
+    while (u_credits.forced.size() != 0) begin
+      @(negedge core_clk);
+    end
+
+    // Settle, then read the counter with no return outstanding
+    cycles(60);
+    read_register(client_register(client, CREDIT_POOL), data);
+    old_pairs = cut_pairs - start_pairs;
+    new_pairs = u_score.pairs_client[client] - cut_pairs;
+    trace_text = "";
+    foreach (trace[k]) begin
+      trace_text = {trace_text, $sformatf(" %0d", trace[k])};
+    end
+    note($sformatf("load of %0d: pairs a cycle from cycle %0d to %0d of the lost return:%s", load, TRACE_FROM, TRACE_TO,
+                   trace_text));
+    note($sformatf("load of %0d: %0d pairs on %0d returns before the load, the last in cycle %0d, %0d in its last two cycles, %0d returns after the load",
+                   load, old_pairs, returns_before, old_last, charged, returns_after));
+    note($sformatf("load of %0d: CREDIT_POOL[%0d] reads %08h and %0d pairs left from cycle %0d, %0d expected in all",
+                   load, client, data, new_pairs, CUT, expected));
+    figure($sformatf("load_%0d_counter", load), real'(data[7:0]));
+    figure($sformatf("load_%0d_new_pairs", load), real'(new_pairs));
+    // Credits left unused at the load show that the grants were still running
+    check(old_pairs > 0 && old_pairs < returns_before,
+          $sformatf("%0d pairs left on %0d returns before the load, so no grant met the load", old_pairs,
+                    returns_before));
+    check(int'(data[7:0]) + int'(new_pairs) == expected,
+          $sformatf("after a load of %0d, CREDIT_POOL[%0d] reads %0d and %0d pairs left, %0d in all instead of %0d less %0d charged, floored at 0, plus %0d returns",
+                    load, client, data[7:0], new_pairs, int'(data[7:0]) + int'(new_pairs), load, charged,
+                    returns_after));
+  endtask
+
+  task automatic test_review_credit_return_after_load();
+    localparam int CLIENT = 5;
+    localparam int WITNESS = 9;
+    localparam int SLOT_COUNT = 48;
+    localparam int POOL = 255;
+    int loads[2] = '{0, 1};
+    int slots[$];
+    int entry;
+    int check_entry;
+    int state;
+    int epoch;
+    int fill;
+    logic [31:0] data;
+
+    // Three slots in every five, so the walker adds three blocks a cycle
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s % 5 < 3) begin
+        slots.push_back(s);
+      end
+    end
+    plan_client(CLIENT, slots, 0);
+    client_limit[CLIENT] = 60;
+    client_pool[CLIENT] = POOL;
+    u_lanes.set_packets(CLIENT, 8, 24, 3, 8);
+    u_credits.set_delay(CLIENT, 1, 12);
+    check_plan();
+    note($sformatf("client %0d on %0d slots, pace limit %0d, thresholds %0d, %0d and %0d", CLIENT, SLOT_COUNT,
+                   client_limit[CLIENT], client_low[CLIENT], client_start_level[CLIENT], client_high[CLIENT]));
+    bring_up(CLIENT);
+    enable_client(CLIENT);
+    load_pool(WITNESS, 0);
+    cycles(3000);
+
+    // Hold the returns until the counter is spent, then hold the input
+    note($sformatf("holding the credits of client %0d, then its input", CLIENT));
+    u_credits.set_policy(CLIENT, u_credits.POLICY_HOLD);
+    cycles(300);
+    u_lanes.budget[CLIENT] = 0;
+    cycles(100);
+    u_credits.drop_owed(CLIENT);
+    read_client_status(CLIENT, state, epoch, fill);
+    note($sformatf("client %0d in state %0d with fill %0d", CLIENT, state, fill));
+    check(state == STATE_RUNNING && fill > 200, $sformatf("client %0d in state %0d with fill %0d before the loads",
+                                                          CLIENT, state, fill));
+
+    // Find the load cycle on the disabled client, then load the granted one
+    find_load_entry(WITNESS, entry);
+    foreach (loads[i]) begin
+      load_meets_returns(CLIENT, loads[i], entry);
+      cycles(100);
+    end
+    find_load_entry(WITNESS, check_entry);
+    check(check_entry == entry, $sformatf("the load lost the return of entry %0d, then of entry %0d", entry,
+                                          check_entry));
+
+    // Drain the packet side, load the pool again and resume the input. The
+    // input resumes only after the load, because the fill rose while the
+    // credits were held.
+    u_credits.drop_owed(CLIENT);
+    load_pool(CLIENT, POOL);
+    u_credits.set_delay(CLIENT, 1, 12);
+    u_lanes.budget[CLIENT] = -1;
+    cycles(2000);
+    read_client_status(CLIENT, state, epoch, fill);
+    note($sformatf("client %0d in state %0d with fill %0d at the end", CLIENT, state, fill));
+    check(state == STATE_RUNNING, $sformatf("client %0d in state %0d at the end", CLIENT, state));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
   // Run
 
   function automatic int unsigned default_seed(string name);
@@ -2588,6 +3398,7 @@ module qufu_fxrx_tb;
     end
     random_state = (seed == 0) ? 32'h1 : seed;
     u_lanes.seed(seed ^ 32'h9E37_79B9);
+    u_credits.seed(seed ^ 32'h85EB_CA6B);
     $display("[%s] seed %0d", test_name, seed);
 
     // Watchdog
@@ -2619,6 +3430,11 @@ module qufu_fxrx_tb;
       "review_rescue": test_review_rescue();
       "review_fast_far_end": test_review_fast_far_end();
       "review_reset_gates": test_review_reset_gates();
+      "read_pace_big_client": test_read_pace_big_client();
+      "read_pace_large_limit": test_read_pace_large_limit();
+      "credit_load_traffic": test_credit_load_traffic();
+      "review_behind_local_fault": test_review_behind_local_fault();
+      "review_credit_return_after_load": test_review_credit_return_after_load();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 

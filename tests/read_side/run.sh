@@ -1,0 +1,165 @@
+#!/usr/bin/env bash
+# Directed tests of the read side
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+flow_home=${FLOW_HOME:-}
+if [ -z "$flow_home" ] || [ ! -d "$flow_home/platforms/asap7" ]; then
+  echo "READ SIDE FAIL: FLOW_HOME does not name the flow with the ASAP7 platform"
+  exit 1
+fi
+
+# Take the RTL from READ_SIDE_RTL, rtl/ by default
+rtl=${READ_SIDE_RTL:-rtl}
+rtl=${rtl%/}
+if [ ! -f "$rtl/qufu_fxrx.sv" ]; then
+  echo "READ SIDE FAIL: $rtl holds no qufu_fxrx.sv"
+  exit 1
+fi
+if [ "$rtl" = rtl ]; then
+  name=rtl
+else
+  path=$(cd "$rtl" && pwd)
+  name=$(basename "$(dirname "$path")")_$(basename "$path")
+fi
+out=${READ_SIDE_OUT:-build/read_side/$name}
+cells_dir=build/read_side/cells
+jobs=${READ_SIDE_JOBS:-4}
+run_options=${READ_SIDE_RUN_OPTIONS:-}
+mkdir -p "$out" "$cells_dir"
+status=0
+summary=()
+
+# Test, build and seed of each run
+runs=(
+  "read_pace_big_client 16 1"
+  "credit_load_traffic 16 1"
+  "read_pace_big_client 24 1"
+  "read_pace_large_limit 24 ${READ_SIDE_LARGE_SEED:-7}"
+  "credit_load_traffic 24 1"
+)
+if [ -n "${READ_SIDE_TESTS:-}" ]; then
+  selected=()
+  for run in "${runs[@]}"; do
+    for test in $READ_SIDE_TESTS; do
+      case "$test" in
+        "${run%% *}"|"${run% *}") selected+=("$run") ;;
+      esac
+    done
+  done
+  runs=("${selected[@]}")
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "READ SIDE FAIL: no test named by READ_SIDE_TESTS"
+  exit 1
+fi
+builds=$(for run in "${runs[@]}"; do set -- $run; echo "$2"; done | sort -u)
+
+# Write cell models from the slow-corner Liberty once
+cells=$cells_dir/cells.v
+if [ ! -s "$cells" ]; then
+  echo "[read_side] writing cell models from Liberty"
+  script=""
+  for lib in "$flow_home"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do
+    lib_name=$(basename "$lib" .gz)
+    case "$lib" in
+      *.gz) zcat "$lib" > "$cells_dir/$lib_name" ;;
+      *) cp "$lib" "$cells_dir/$lib_name" ;;
+    esac
+    script="$script read_liberty -ignore_miss_func $cells_dir/$lib_name;"
+  done
+  yosys -q -l "$cells_dir/yosys.log" -p "$script write_verilog -noattr $cells.part" || {
+    echo "READ SIDE FAIL: cell models"; exit 1; }
+  mv "$cells.part" "$cells"
+fi
+
+# Take the SRAM models with a plain write, as the sign-off bench does,
+# because the fakeram7 model ORs each written word into the old one
+for macro in fakeram7_256x32 fakeram_256x128; do
+  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= (wd_in);/' \
+    "$flow_home/platforms/asap7/verilog/$macro.v" > "$cells_dir/$macro.v"
+done
+if grep -q "| (mem" "$cells_dir"/fakeram*.v; then
+  echo "READ SIDE FAIL: SRAM models"
+  exit 1
+fi
+
+# Build the testbench once for each client count, with the sign-off bench's options
+design=($(jq -r '.files[]' design.json | sed "s#^rtl/#$rtl/#"))
+bench_files=($(jq -r '.bench.files[]' design.json))
+build_jobs=$(( jobs / $(echo "$builds" | wc -w) ))
+[ "$build_jobs" -ge 1 ] || build_jobs=1
+declare -A build_ok
+for clients in $builds; do
+  (
+    obj=$out/clients_$clients
+    rm -rf "$obj"
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DFXRX_TB_CLIENTS="$clients" \
+      --Mdir "$obj" --cc --main --exe --prefix Vbench --top-module qufu_fxrx_tb -o bench \
+      --x-initial unique --x-assign unique --output-groups 2 --output-split-cfuncs 1000 -Itb -I"$rtl" -I. \
+      "$cells_dir/fakeram7_256x32.v" "$cells_dir/fakeram_256x128.v" "$cells" tests/scan/icg_cells.v \
+      "${design[@]}" "${bench_files[@]}" > "$out/build_$clients.log" 2>&1 &&
+      make -s -C "$obj" -f Vbench.mk -j "$build_jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile_$clients.log" 2>&1
+  ) &
+  echo "[read_side] building the testbench at $clients clients on $rtl in $out"
+done
+start=$(date +%s)
+wait
+for clients in $builds; do
+  if [ -x "$out/clients_$clients/bench" ]; then
+    build_ok[$clients]=1
+  else
+    status=1
+    grep -m 5 "%Error" "$out/build_$clients.log"
+    tail -n 5 "$out/compile_$clients.log" 2>/dev/null
+    summary+=("FAIL  build at $clients clients")
+  fi
+done
+echo "[read_side] built in $(( $(date +%s) - start )) s"
+
+# Run each test at its client count, up to the job limit at a time
+run_test() {
+  local test=$1 clients=$2 seed=$3 log=$out/${1}_$2.log
+  local start=$(date +%s)
+  "$out/clients_$clients/bench" +verilator+seed+1 +test="$test" +seed="$seed" +period_ns=0.8 $run_options > "$log" 2>&1
+  echo $(( $(date +%s) - start )) > "$log.seconds"
+}
+for run in "${runs[@]}"; do
+  set -- $run
+  [ -n "${build_ok[$2]:-}" ] || continue
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  echo "[read_side] running $1 at $2 clients, seed $3"
+  rm -f "$out/${1}_$2.log" "$out/${1}_$2.log.seconds"
+  run_test "$1" "$2" "$3" &
+done
+wait
+
+# Judge each log
+for run in "${runs[@]}"; do
+  set -- $run
+  log=$out/${1}_$2.log
+  if [ -z "${build_ok[$2]:-}" ]; then
+    summary+=("FAIL  $1 at $2 clients, not built")
+    continue
+  fi
+  seconds=$(cat "$log.seconds" 2>/dev/null || echo "?")
+  if grep -q "^BENCH PASS" "$log"; then
+    summary+=("PASS  $1 at $2 clients  ${seconds} s")
+  else
+    status=1
+    summary+=("FAIL  $1 at $2 clients  ${seconds} s")
+    mapfile -t reasons < <({ grep -E "^\[$1\] ERROR" "$log"; grep -E "%Error|^\[(score|ring|lanes)\] ERROR|^BENCH FAIL" "$log"; } |
+      head -6)
+    for reason in "${reasons[@]}"; do
+      summary+=("      $reason")
+    done
+  fi
+  grep -E "window of|load of|peak fill" "$log" | sed "s/^/    $2 clients /"
+done
+
+echo "[read_side] results"
+printf '  %s\n' "${summary[@]}"
+exit $status

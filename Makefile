@@ -50,7 +50,7 @@ function-checks:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Checks of every landing
-ci: function-checks xcheck place check-floorplan check-floorplan-negative early
+ci: function-checks read-side-tests xcheck place check-floorplan check-floorplan-negative early
 
 # Full sign-off from a clean checkout, through the flow to GDS
 # The own checks run on the final layout after the command, and each one

@@ -281,3 +281,68 @@ Review of the architecture changes
        SS). The interface guide now gives ``scan_en`` the ``core_clk``
        budget, as the constraints do.
      - ``review-tests`` constraint check; ``signoff timing`` in shift
+
+Review of the pick by pace and the credit load
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Only running clients could be behind. Four clients of 18 slots
+       whose credits return at 0.5 word a cycle stay behind and request
+       whenever a credit returns, so they take all four picks, and a lost
+       8-slot client sends no local-fault pairs while that lasts.
+     - serious
+     - Every requesting client is behind once it is owed four words of
+       pace, local-fault pairs included, so the lost client joins the
+       rotation of the clients behind.
+     - ``review_behind_local_fault``
+   * - D2
+     - The interface guide charged every pair not yet sent to a
+       ``CREDIT_POOL`` load, but only the grants of the two cycles before
+       the load are charged, so up to 16 pairs more than the guide allows
+       can reach the packet side.
+     - serious
+     - The guide states what is built: grants after the load count from
+       the written value, the grants of the two cycles before it are
+       charged to it, and older pairs still in the read pipeline leave
+       without a charge.
+     - ``credit_load_traffic``
+   * - D3
+     - Returns taken in the cycle after a load paid off the grants of the
+       cycle before it, so a load of 1 with four grants before it and
+       four returns after it left 1 credit instead of 4.
+     - minor
+     - The charge stops at 0 before the returns are added.
+     - ``review_credit_return_after_load``
+   * - D4
+     - The rescue began within four blocks of the pace limit. A client of
+       limit 62 in a legal region with 8 words over its high threshold
+       could lag by 27 words before a rescue, and a long frame with no
+       deletable block would overflow it.
+     - serious
+     - The rescue begins at 12 blocks of pace (four under the least
+       limit) whatever the client's limit.
+     - ``read_pace_large_limit``; the frame case itself is not run
+   * - D5
+     - The rescue paragraph named one R1b priority, but there are two.
+     - minor
+     - Both priorities start at the rescued client, and the plan says so.
+     - ``review_rescue``
+   * - D6
+     - The pace-limit rule rested on four cycles of a client's average
+       rate. With 20 slots in a row the walker adds 5 blocks a cycle, so
+       20 blocks are in flight before the first grant lands, and a limit
+       of 16 loses 4 blocks a round.
+     - minor
+     - The interface guide gives the rule as the most pace gained in four
+       consecutive cycles plus a margin, with 27 blocks for 30 slots in a
+       row.
+     - ``read_pace_big_client`` (30 slots in a row, limit 27)

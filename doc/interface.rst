@@ -227,7 +227,12 @@ After ``core_rst_n`` the credit counters are 0 and returns are ignored.
 Software must drain the packet side and then write each client's pool
 size to ``CREDIT_POOL``, which loads the counter and arms it. From then
 on returns count. Disabling and enabling a client keeps its counter and
-its armed state. The packet side's credit pool for this group must be
+its armed state. ``CREDIT_POOL`` may also be written during traffic.
+Every grant after the load counts from the written value, and the grants
+of the two cycles before it are charged to that value too, down to 0, so
+after a load of ``L`` at most ``L`` pairs are granted until credits
+return. Returns after the load are added in full. Pairs of older grants
+that are still in the read pipeline (up to 16) leave without a charge. The packet side's credit pool for this group must be
 reset with ``core_rst_n``.
 
 Clocks and resets
@@ -431,10 +436,12 @@ high`` and ``high + 8 <= 7 * rows``, where ``limit`` is the client's pace
 limit in blocks. The read side saves at most that much pace for a client,
 so a low threshold above half the limit keeps a client whose packet side
 stalls from running dry when credits return. The limit must be at least
-16 blocks, and should grow with the client's slots so that the pace in
-flight in the read pipeline (about four cycles of the client's rate) and
-short bank conflicts never reach it: 16 blocks suit up to 5 slots, and an
-80-slot client needs about 48.
+16 blocks and must exceed the pace in flight in the read pipeline by a
+margin for short bank conflicts. The pace in flight is the most pace that
+the client gains in four consecutive cycles. The read calendar walker adds
+up to 5 blocks a cycle, so that is 20 blocks for a client with 20 or more
+slots in a row. 16 blocks suit up to 5 slots, 27 suit 30 slots in a row,
+and an 80-slot client needs about 48.
 
 .. list-table::
    :header-rows: 1

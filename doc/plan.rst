@@ -320,7 +320,11 @@ Fill, pace and credits change as follows in each cycle:
   80-slot client, and the other order caps it at 2.0 words a cycle. Pace
   is held at 0 while the client is disabled;
 * credits grow by credit returns once armed and fall by one for every
-  grant, read or local fault.
+  grant, read or local fault. A ``CREDIT_POOL`` write loads the written
+  value less the grants that the context takes in at the same edge, and
+  the grants of the cycle before the load are charged in the next cycle.
+  Each charge stops at 0 before the returns are added, so after a load of
+  ``L`` at most ``L`` pairs are granted until credits return.
 
 A grant of an old epoch still uses its pace and credit, because its pair
 is sent. Written marks and grants of an old epoch do not change the
@@ -386,9 +390,10 @@ is granted beyond its readable words, pace or credits.
        words or a local fault) and credits.
    * - R1b
      - Selects each client's flags at its grant count of the previous
-       cycle and picks up to four requesting clients by a priority that
-       rotates past the last client picked.
-     - The picks, one-hot, and the priority.
+       cycle and picks up to four requesting clients, those behind their
+       pace first. The clients behind and the others each have a
+       priority that rotates past the group's last pick.
+     - The picks, one-hot, and the two priorities.
    * - R1c
      - Counts each picked client's words from the context less the
        previous cycle's grants, and moves its first bank and its rows on
@@ -423,6 +428,22 @@ then 11 cycles. A client
 picked on a flag that the grants of the same cycle have used up gets a
 count of 0 in R1c and takes a candidate without a grant.
 
+A client is behind when its pace, less its grants that R1b can see, is
+four words or more. This holds for local-fault pairs too. R1a registers
+that flag for each grant count with the others. R1b picks the requesting
+clients that are behind ahead of every other client. A client whose picks meet written banks, or that
+shares the rotation with many other clients, is then picked in every
+cycle until it has caught up, so how often a client is picked follows its
+own rate and not the number of clients that request. Each group rotates
+past its own last pick, so neither can starve one of its members. The
+totals of the groups ahead of a client are counted in trees of their
+own, beside the prefix counts, so a request is still placed by one sum
+after them.
+
+A counter that a ``CREDIT_POOL`` write loads at the next edge is counted
+in R1c from the written value, because R2 grants those candidates after
+the load.
+
 R2, in cycle ``t``, takes the four candidates in order. A candidate whose
 client read in cycle ``t - 1`` starts at the bank after those reads. R2
 then grants the longest run of the client's next words whose banks are
@@ -439,11 +460,13 @@ bank for a long run that moves on by one bank in the time a client
 reads one word. A client whose next word lies behind that run then reads
 exactly at its own rate, never catches up, and its pace reaches its
 limit and is lost (the virus run lost 1.6% of its output this way). So
-a running client whose pace is within four blocks of its limit, with
+a running client with 12 blocks of pace (four under the least limit),
 four readable words, eight credits and no grant in the two previous
-cycles is rescued: R1b's priority starts at that client in the next
-cycle, and its next four banks are kept out of the write queue's pick for one SRAM
-cycle (``read_reserve``). Because the rescued client is granted two
+cycles is rescued: both of R1b's priorities start at that client in the
+next cycle, and its next four banks are kept out of the write queue's
+pick for one SRAM cycle (``read_reserve``). The trigger does not grow
+with the pace limit, because the fill's headroom over the high threshold
+(8 words at least) does not. Because the rescued client is granted two
 cycles after R1b picks it, ``read_reserve`` is registered twice, so the
 queue sees it when it picks the writes of that SRAM cycle. Rescues are
 at least eight cycles apart.
@@ -454,12 +477,12 @@ already moved past the banks that would be reserved, and the writes held
 back then fall on its next words in the following SRAM cycle. In the
 one-client run with burst rounds all 1780 blocks in come out (test
 ``one_client``). A client that is granted in every cycle is never
-rescued, however far its pace falls behind its own writes. With the
-two-stage arbiter such a client lost about 10 blocks of pace a burst
-round; with this arbiter the one-client run loses none, but no run yet
-drives the worst case for it, and this stays an open item. The write
-queue's peak in the virus run is held to the Depth table of the write
-queue.
+rescued. Once it is owed four words of pace it is behind and is picked
+first, so the words it gets are limited only by the banks that the writes
+take. The read-side tests (``make read-side-tests``) hold a 30-slot client
+among 15 or 23 small ones, and a 4-slot client with a pace limit of 62
+among 24, at their pace. The write queue's peak in the virus run is held
+to the Depth table of the write queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,10 +746,12 @@ and a four-stage read arbiter the design synthesized to 174,267 cells, or
 pass (see the record of the size pass) then removed per-client arithmetic
 ahead of the arbiter's candidate selection, adders on region values,
 hold multiplexers behind wide selects and the inverters behind output
-registers, without a change at the ports. The version described here
-synthesizes to 157,177 cells, or 140,360 with buffers and ties aside, of
-which the write queue has 37,716, the pairer 32,067, the client contexts
-21,364 and the read arbiter 11,927 (buffers and ties aside).
+registers, without a change at the ports, and gave 157,177 cells, or 140,360 with
+buffers and ties aside, of which the write queue had 37,716, the pairer
+32,067, the client contexts 21,364 and the read arbiter 11,927. The pick
+by pace in the read arbiter and the credit load in the client contexts
+bring the version described here to 161,048 cells, with 14,510 in the
+read arbiter and 22,268 in the client contexts (buffers and ties aside).
 
 Floorplan
 ---------

@@ -160,6 +160,7 @@ module fxrx_client_context
     logic [PACE_BITS-1:0] pace_next;
     logic [CREDIT_BITS:0] credit_sum;
     logic [CREDIT_BITS-1:0] credits_next;
+    logic [CREDIT_BITS-1:0] credits_left;
     logic armed_next;
     logic overrun_next;
 
@@ -313,19 +314,22 @@ module fxrx_client_context
     end
 
     // update the credits
+    // Grants in flight at a load were counted from the old value. They are
+    // charged to the new one down to 0, before the returns are added.
     assign credit_sum = {1'b0, credits_q} + (CREDIT_BITS + 1)'(armed_q ? credit_add[c] : 3'd0);
+    assign credits_left = (credits_q > CREDIT_BITS'(grant_count[c])) ? credits_q - CREDIT_BITS'(grant_count[c]) : '0;
     always_comb begin
       armed_next = armed_q;
       overrun_next = overrun_q;
       if (credit_load[c]) begin
-        credits_next = credit_load_value;
+        credits_next = (credit_load_value > CREDIT_BITS'(grant_count[c])) ? credit_load_value - CREDIT_BITS'(grant_count[c]) : '0;
         armed_next = 1'b1;
         overrun_next = 1'b0;
       end else if (credit_sum[CREDIT_BITS]) begin
         credits_next = {CREDIT_BITS{1'b1}} - CREDIT_BITS'(grant_count[c]);
         overrun_next = 1'b1;
       end else begin
-        credits_next = credit_sum[CREDIT_BITS-1:0] - CREDIT_BITS'(grant_count[c]);
+        credits_next = credits_left + CREDIT_BITS'(armed_q ? credit_add[c] : 3'd0);
       end
     end
 

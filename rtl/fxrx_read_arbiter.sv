@@ -23,6 +23,10 @@ module fxrx_read_arbiter
   input  logic [CLIENTS-1:0][PACE_BITS-1:0] pace_limit,
   input  logic [CLIENTS-1:0] client_credit_armed,
 
+  // credit counters loaded at the next edge
+  input  logic [CLIENTS-1:0] credit_load,
+  input  logic [CREDIT_BITS-1:0] credit_load_value,
+
   // pace and credits that the contexts add at the next edge
   input  logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add,
   input  logic [CLIENTS-1:0][2:0] credit_add,
@@ -107,6 +111,15 @@ module fxrx_read_arbiter
   hot_t [CLIENTS-1:0] ready_q;
   hot_t [CLIENTS-1:0] credit_ready_q;
 
+  // A client owed four words of pace beyond its grants is behind and is
+  // picked ahead of the others. Its own rate then sets how often it is
+  // picked, not the number of clients that request. Local-fault pairs are
+  // owed pace too, so filling and fault clients can be behind.
+  localparam int BEHIND_WORDS = GRANTS;
+
+  hot_t [CLIENTS-1:0] behind;
+  hot_t [CLIENTS-1:0] behind_q;
+
   // compare with every grant count of the next cycle
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
@@ -126,6 +139,7 @@ module fxrx_read_arbiter
         ready[c][x] = (pace_total[PACE_BITS:1] > PACE_BITS'(used))
                       && (running ? (5'(client_readable[c]) > reads) : local_fault);
         credit_ready[c][x] = (credit_total > (CREDIT_BITS + 1)'(used));
+        behind[c][x] = ({1'b0, pace_total[PACE_BITS:1]} >= 7'(used) + 7'(BEHIND_WORDS));
       end
     end
   end
@@ -134,9 +148,11 @@ module fxrx_read_arbiter
     if (!rst_n) begin
       ready_q <= '0;
       credit_ready_q <= '0;
+      behind_q <= '0;
     end else begin
       ready_q <= ready;
       credit_ready_q <= credit_ready;
+      behind_q <= behind;
     end
   end
 
@@ -148,81 +164,158 @@ module fxrx_read_arbiter
   // because R1a could not see it yet. The return is then granted as soon as
   // R1c finds it in the context.
   logic [CLIENTS-1:0] request;
+  logic [CLIENTS-1:0] request_behind;
 
   // take off the grants of the previous cycle
-
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       logic returning;
       returning = |credit_add[c];
       request[c] = 1'b0;
+      request_behind[c] = 1'b0;
       for (int x = 0; x <= GRANTS; x++) begin
         request[c] = request[c] | (granted_hot_q[c][x] & ready_q[c][x] & (credit_ready_q[c][x] | returning));
+        request_behind[c] = request_behind[c] | (granted_hot_q[c][x] & behind_q[c][x]);
       end
+      request_behind[c] = request_behind[c] & request[c];
     end
   end
 
-  // rotating priority: requests at or above the pointer come first
+  // Clients behind their pace are picked first, the others after them.
+  // Each group has a priority of its own that rotates past its last pick:
+  // requests at or above its pointer come first.
+  logic [CLIENTS-1:0] behind_mask_q;
+  logic [CLIENTS-1:0] behind_mask_next;
   logic [CLIENTS-1:0] priority_mask_q;
   logic [CLIENTS-1:0] priority_mask_next;
+  logic [CLIENTS-1:0] behind_after_last;
   logic [CLIENTS-1:0] after_last;
 
+  logic [CLIENTS-1:0] behind_high;
+  logic [CLIENTS-1:0] behind_low;
   logic [CLIENTS-1:0] high;
   logic [CLIENTS-1:0] low;
+  count_t [CLIENTS-1:0] behind_high_through;
+  count_t [CLIENTS-1:0] behind_low_through;
   count_t [CLIENTS-1:0] high_through;
   count_t [CLIENTS-1:0] low_through;
   count_t [CLIENTS-1:0] ahead;
+  count_t [CLIENTS-1:0] behind_ahead;
+  count_t [CLIENTS-1:0] rotation_ahead;
+  count_t behind_high_total;
+  count_t behind_low_total;
   count_t high_total;
   count_t low_total;
-  count_t picks;
+  count_t behind_total;
+  count_t behind_or_high_total;
+  count_t rotation_total;
+  count_t rotation_picks;
+  logic behind_wrapped;
+  logic wrapped;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick_q;
 
-  assign high = request & priority_mask_q;
-  assign low = request & ~priority_mask_q;
+  assign behind_high = request_behind & behind_mask_q;
+  assign behind_low = request_behind & ~behind_mask_q;
+  assign high = request & ~request_behind & priority_mask_q;
+  assign low = request & ~request_behind & ~priority_mask_q;
 
   // count requests, in parallel prefix
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
+      behind_high_through[c] = {{(GRANTS-1){1'b0}}, behind_high[c]};
+      behind_low_through[c] = {{(GRANTS-1){1'b0}}, behind_low[c]};
       high_through[c] = {{(GRANTS-1){1'b0}}, high[c]};
       low_through[c] = {{(GRANTS-1){1'b0}}, low[c]};
     end
     for (int span = 1; span < CLIENTS; span = span * 2) begin
       for (int c = CLIENTS - 1; c >= span; c--) begin
+        behind_high_through[c] = count_sum(behind_high_through[c], behind_high_through[c-span]);
+        behind_low_through[c] = count_sum(behind_low_through[c], behind_low_through[c-span]);
         high_through[c] = count_sum(high_through[c], high_through[c-span]);
         low_through[c] = count_sum(low_through[c], low_through[c-span]);
       end
     end
   end
 
+  assign behind_high_total = behind_high_through[CLIENTS-1];
+  assign behind_low_total = behind_low_through[CLIENTS-1];
   assign high_total = high_through[CLIENTS-1];
   assign low_total = low_through[CLIENTS-1];
-  assign picks = count_sum(high_total, low_total);
+
+  // Count three unions in trees of their own, so that no sum of totals
+  // lies on the path to the picks.
+  always_comb begin
+    count_t [CLIENTS-1:0] behind_tree;
+    count_t [CLIENTS-1:0] behind_or_high_tree;
+    count_t [CLIENTS-1:0] rotation_tree;
+    for (int c = 0; c < CLIENTS; c++) begin
+      behind_tree[c] = {{(GRANTS-1){1'b0}}, request_behind[c]};
+      behind_or_high_tree[c] = {{(GRANTS-1){1'b0}}, request_behind[c] | high[c]};
+      rotation_tree[c] = {{(GRANTS-1){1'b0}}, high[c] | low[c]};
+    end
+    for (int span = 1; span < CLIENTS; span = span * 2) begin
+      for (int c = 0; c + span < CLIENTS; c = c + 2 * span) begin
+        behind_tree[c] = count_sum(behind_tree[c], behind_tree[c+span]);
+        behind_or_high_tree[c] = count_sum(behind_or_high_tree[c], behind_or_high_tree[c+span]);
+        rotation_tree[c] = count_sum(rotation_tree[c], rotation_tree[c+span]);
+      end
+    end
+    behind_total = behind_tree[0];
+    behind_or_high_total = behind_or_high_tree[0];
+    rotation_total = rotation_tree[0];
+  end
+
+  // The rotation of the others gets the picks that the clients behind leave.
+  always_comb begin
+    for (int j = 0; j < GRANTS; j++) begin
+      rotation_picks[j] = rotation_total[j] & ~behind_total[GRANTS-1-j];
+    end
+  end
+
+  assign behind_wrapped = |(behind_total & ~behind_high_total);
+  assign wrapped = |(rotation_picks & ~high_total);
 
   // place each request
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
+      count_t behind_high_before;
+      count_t behind_low_before;
       count_t high_before;
       count_t low_before;
+      behind_high_before = (c == 0) ? '0 : behind_high_through[(c == 0) ? 0 : c - 1];
+      behind_low_before = (c == 0) ? '0 : behind_low_through[(c == 0) ? 0 : c - 1];
       high_before = (c == 0) ? '0 : high_through[(c == 0) ? 0 : c - 1];
       low_before = (c == 0) ? '0 : low_through[(c == 0) ? 0 : c - 1];
-      ahead[c] = priority_mask_q[c] ? high_before : count_sum(high_total, low_before);
+      behind_ahead[c] = behind_mask_q[c] ? behind_high_before : count_sum(behind_high_total, behind_low_before);
+      rotation_ahead[c] = priority_mask_q[c] ? high_before : count_sum(high_total, low_before);
+      if (request_behind[c]) begin
+        ahead[c] = behind_ahead[c];
+      end else if (priority_mask_q[c]) begin
+        ahead[c] = count_sum(behind_total, high_before);
+      end else begin
+        ahead[c] = count_sum(behind_or_high_total, low_before);
+      end
       pick[0][c] = request[c] & ~ahead[c][0];
       for (int k = 1; k < CANDIDATES; k++) begin
         pick[k][c] = request[c] & ahead[c][k-1] & ~ahead[c][k];
       end
-      after_last[c] = &(ahead[c] | ~picks);
+      behind_after_last[c] = &(behind_ahead[c] | ~behind_total);
+      after_last[c] = &(rotation_ahead[c] | ~rotation_picks);
     end
   end
 
   // With equal client rates, the write queue's long run of writes to one
   // bank moves on by one bank in the time a client reads one word, so a
   // client whose next word waits behind that run never catches up and loses
-  // pace at its limit. A client within four blocks of its limit is therefore
-  // rescued: its next four banks are kept free of writes for one SRAM cycle
-  // and the priority starts at it. Rescues are at least eight cycles apart
-  // to bound the writes they delay.
+  // pace at its limit. A client with 12 blocks of pace, four under the least
+  // limit, is therefore rescued: its next four banks are kept free of writes
+  // for one SRAM cycle and both priorities start at it. The trigger does not
+  // grow with the limit, because the fill's headroom over the high
+  // threshold does not. Rescues are at least eight cycles apart to bound the
+  // writes they delay.
   localparam int RESCUE_WORDS = GRANTS;
+  localparam int RESCUE_PACE = PACE_LIMIT_MIN - RESCUE_WORDS;
 
   logic [CLIENTS-1:0] lagging;
   logic [CLIENTS-1:0] lagging_q;
@@ -236,7 +329,7 @@ module fxrx_read_arbiter
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       lagging[c] = (client_state[c] == STATE_RUNNING)
-                   && ({1'b0, client_pace[c]} + (PACE_BITS + 1)'(RESCUE_WORDS) >= {1'b0, pace_limit[c]})
+                   && (client_pace[c] >= PACE_BITS'(RESCUE_PACE))
                    && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
                    && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS))
                    && granted_hot_q[c][0];
@@ -298,23 +391,25 @@ module fxrx_read_arbiter
     end
   end
 
-  // move the pointer past the last pick, or to the rescued client
+  // move the pointers past their last picks, or to the rescued client
   always_comb begin
     if (rescue) begin
+      behind_mask_next = rescue_mask;
       priority_mask_next = rescue_mask;
-    end else if (!high_total[GRANTS-1] && low_total[0]) begin
-      priority_mask_next = after_last | priority_mask_q;
     end else begin
-      priority_mask_next = after_last & priority_mask_q;
+      behind_mask_next = behind_wrapped ? (behind_after_last | behind_mask_q) : (behind_after_last & behind_mask_q);
+      priority_mask_next = wrapped ? (after_last | priority_mask_q) : (after_last & priority_mask_q);
     end
   end
 
-  // register the picks and the pointer
+  // register the picks and the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      behind_mask_q <= '1;
       priority_mask_q <= '1;
       pick_q <= '0;
     end else begin
+      behind_mask_q <= behind_mask_next;
       priority_mask_q <= priority_mask_next;
       pick_q <= pick;
     end
@@ -399,6 +494,16 @@ module fxrx_read_arbiter
   logic [CANDIDATES-1:0] pick_before_last;
   logic [CANDIDATES-1:0] pick_one_row;
 
+  // A counter loaded at the next edge is counted from its new value,
+  // because R2 grants these candidates after the load.
+  logic [CLIENTS-1:0][CREDIT_BITS-1:0] credits_seen;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      credits_seen[c] = credit_load[c] ? credit_load_value : client_credits[c];
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
       pick_running[k] = 1'b0;
@@ -417,7 +522,7 @@ module fxrx_read_arbiter
       for (int c = 0; c < CLIENTS; c++) begin
         pick_running[k] |= pick_q[k][c] & running[c];
         pick_pace[k] |= {PACE_BITS{pick_q[k][c]}} & client_pace[c];
-        pick_credits[k] |= {CREDIT_BITS{pick_q[k][c]}} & client_credits[c];
+        pick_credits[k] |= {CREDIT_BITS{pick_q[k][c]}} & credits_seen[c];
         pick_readable[k] |= {READABLE_BITS{pick_q[k][c]}} & client_readable[c];
         pick_granted_hot[k] |= {(GRANTS+1){pick_q[k][c]}} & granted_hot_q[c];
         pick_column[k] |= {3{pick_q[k][c]}} & client_read_column[c];
@@ -840,6 +945,14 @@ module fxrx_read_arbiter
 
   // The grants decided in this cycle and in the previous one are not yet in
   // the contexts, so together they must fit in the current context values.
+  // After a credit load the previous cycle's grants may exceed the loaded
+  // value, and the context then floors its counter at 0.
+  logic [CLIENTS-1:0] credit_load_q;
+
+  always_ff @(posedge clk) begin
+    credit_load_q <= rst_n ? credit_load : '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < CLIENTS; c++) begin
@@ -852,7 +965,7 @@ module fxrx_read_arbiter
           assert (7'({pending, 1'b0}) <= 7'(client_pace[c]))
             else $error("client %0d granted %0d words beyond its pace of %0d blocks", c, pending, client_pace[c]);
         end
-        assert (9'(pending) <= 9'(client_credits[c]))
+        assert ((9'(pending) <= 9'(client_credits[c])) || (credit_load_q[c] && count_next[c] == '0))
           else $error("client %0d granted %0d words beyond its %0d credits", c, pending, client_credits[c]);
         assert (pending_reads <= 5'(client_readable[c]))
           else $error("client %0d read %0d words beyond its %0d readable words", c, pending_reads, client_readable[c]);

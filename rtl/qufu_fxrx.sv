@@ -407,6 +407,8 @@ module qufu_fxrx
     .region_last_row         (region_last_row),
     .pace_limit              (pace_limit),
     .client_credit_armed     (client_credit_armed),
+    .credit_load             (credit_load),
+    .credit_load_value       (credit_load_value),
     .pace_add                (pace_add),
     .credit_add              (credit_add),
     .write_mask              (write_mask),

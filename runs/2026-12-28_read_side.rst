@@ -1,0 +1,98 @@
+Read side: pick by pace and the credit load
+===========================================
+
+Two defects of the read side lost data with legal input on the RTL of
+commit ``412b292``. A running client could fall behind its pace under
+load until it overflowed, and a ``CREDIT_POOL`` write during traffic
+could wrap the credit counter.
+
+Pace under load
+---------------
+
+R1b picked up to four requesting clients by a priority that rotated over
+clients, so every requesting client got the same share of picks whatever
+its slots. A pick often granted nothing, because R2 grants only the run
+of a client's next words up to the first bank that the write queue took
+for that SRAM cycle. The rescue acted only within four blocks of the pace
+limit. A 30-slot client among 15 small ones was granted about 0.6 words a
+cycle against 0.94 in its first cycles, and a 4-slot client with a pace
+limit of 62 among 24 clients lagged by up to 15 words with 8 words of
+headroom over its high threshold.
+
+The fix gives R1b two groups. A client whose pace, less the grants that
+R1b can see, is four words or more is behind, and the clients behind are
+picked ahead of the others. Each group has its own priority that rotates
+past its last pick. A first version picked the clients behind in client
+order: the virus run then lost clients 14 and 15 to local fault (3,020
+scoreboard errors), because more than four clients were behind at once,
+so the group got a rotation of its own. The group totals ahead of a
+client are counted in trees beside the prefix counts, so a request is
+still placed by one sum after them.
+
+Credit load
+-----------
+
+On a load the counter took the written value and dropped the grants that
+the context took in at the same edge, and the grants of the cycle before
+the load, counted from the old value, were subtracted from the new one
+with no floor. A load of 0 with two words in flight left 254 credits and
+tripped the arbiter's over-credit assertion. The context now charges both
+to the loaded value down to 0, and R1c counts a counter that is loaded at
+the next edge from the written value.
+
+Tests
+-----
+
+``make read-side-tests`` builds the testbench at 16 and 24 clients and
+runs the three directed tests of the read side. Before and after, from
+``READ_SIDE_RTL`` runs on copies of the two RTL versions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - RTL of ``412b292``
+     - RTL with the fix
+   * - ``read_pace_big_client``, 16 clients
+     - group out 4.9082 blocks a cycle, client 3 granted 0.8916 words a
+       cycle against 0.9375, overflow at cycle 1,586 of the run
+     - 5.0002 blocks a cycle, 0.9375 words a cycle, no fault
+   * - ``read_pace_big_client``, 24 clients
+     - 4.9388 blocks a cycle, 0.9068 words a cycle, overflow at cycle
+       2,038
+     - 4.9993 blocks a cycle, 0.9375 words a cycle, no fault
+   * - ``read_pace_large_limit``, 24 clients
+     - first overflow by cycle 1,300 of the run, 6 overflows in 120,250
+       cycles, peak fill 83 of 84 words
+     - no fault, peak fill 76 (the high threshold)
+   * - ``credit_load_traffic``, 16 and 24 clients
+     - ``client 14 granted 2 words beyond its 0 credits`` (assertion);
+       without assertions 176 pairs after the load of 0
+     - 0 pairs after either load (0 and 3), counter 0
+
+The credit driver's delayed returns at first drew their random delay in
+the index of an increment. Verilator evaluated the index twice, so
+returns moved between cycles and were lost or doubled, and clients read
+at their pace ran out of credits after about 100,000 cycles. The delay is
+now drawn into a variable first, and every figure above comes from the
+driver with that change.
+
+On the fixed RTL the sign-off bench passes 16 of 16 items (virus run:
+5.000 blocks a cycle in and out, queue peak 24), coverage 3 of 3, the
+mutants 30 of 30 and 20 of 20, and the review tests 6 of 6 with the
+``scan_en`` constraint check. The two review tests of findings D1 and D3
+fail on the version before those fixes: the lost client sent 0
+local-fault pairs in 8,000 cycles against 2,000, and after loads of 0 and
+1 the returns that followed were absorbed (8 credits and pairs in all
+instead of 12).
+
+Review
+------
+
+The change was reviewed against the requirements and the plan alone.
+The findings and what was done are in the design review's table (D1 to
+D6): local-fault clients can also be behind, the rescue starts at 12
+blocks of pace whatever the limit and moves both priorities, the charge
+of a load stops at 0 before the returns are added, and the interface
+guide states the load and the pace-limit rule as built.

@@ -511,6 +511,11 @@ left white, and the table lists the worst 20 um regions of each rail.
 Open items
 ----------
 
+Every figure of these notes comes from the layout of the RTL of commit
+``412b292``. The RTL changed after it in the read arbiter and the client
+contexts, without a change at the ports, and the views, maps and budgets
+are to be written again from the layout of the present RTL.
+
 The views are written from the IR hot-spot ECO's database, which is
 routed with 0 router violations and passes sign-off DRC and LVS, but is
 not signed off. Its timing carries the closed database's misses: setup

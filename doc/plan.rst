@@ -761,10 +761,10 @@ swap (each DFFHQN becomes an SDFH of the same drive and threshold), an
 allowance of 3% of cell area for what placement adds (the placement of
 commit ``02a3f49`` grew the cell area by 2.8%), and the fourteen macros
 at 48% utilization, with half a percent left for tap cells. For the
-synthesis of this version that is 22,041 um2 of cells, 1,939 um2 of scan
-growth and 12,289 um2 of macros, so a core of 78,016 um2. At an
-aspect ratio of 1.5 and a core margin of 2.16 um, the die is 347.5 x
-231.7 um. The flow computes this from the synthesis report at every run,
+synthesis of this version that is 22,465 um2 of cells, 1,947 um2 of scan
+growth and 12,289 um2 of macros, so a core of 78,757 um2. At an
+aspect ratio of 1.5 and a core margin of 2.16 um, the die is 349.1 x
+232.7 um. The flow computes this from the synthesis report at every run,
 and the bump feed points follow from the die.
 
 Bank band. Each bank has a north-south channel of its own, 10 um wide,

@@ -96,3 +96,14 @@ D6): local-fault clients can also be behind, the rescue starts at 12
 blocks of pace whatever the limit and moves both priorities, the charge
 of a load stops at 0 before the returns are added, and the interface
 guide states the load and the pace-limit rule as built.
+
+Layout of the new RTL
+---------------------
+
+The flow runs from synthesis with the RTL of ``0f53ff9`` (8 threads).
+Synthesis gave 161,048 cells (34,496 um2), 3,871 more than the RTL of
+``412b292``. The die follows the cell area to 349.11 x 232.74 um, so the
+bump feed points were written again (``make bumps``). The floorplan check
+passes 21 of 21 items on the global placement, its negative run fails on
+the three damaged targets as it must, and ``signoff run --early`` passes
+the placement (taps).

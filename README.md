@@ -19,7 +19,16 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The closed database is now the raised-stack
+The design is not signed off. The RTL changed at commit `0f53ff9`: the
+read arbiter picks the clients that are behind their pace ahead of the
+others, and a `CREDIT_POOL` load during traffic charges the grants in
+flight (runs/2026-12-28_read_side.rst). No layout of this RTL is finished
+yet. Its flow from synthesis is recorded, as far as it reached, in
+runs/2026-12-28_read_side.rst. Every layout figure below, the layout picture
+and the IR maps come from the closed database of the previous RTL
+(commit `412b292`), which the new layout will replace.
+
+The closed database of the previous RTL is the raised-stack
 layout with the timing ECO rebuilt (build `qufu_fxrx_rtl3d`, ECO sessions
 of commit `5c6ca0a`, checks at `6195e17`): setup misses by 36.34 ps at SS
 in func and bist (262 endpoints) and slew by up to 99.8 ps at 3 pins at
@@ -92,16 +101,21 @@ views went on from that database, with each miss in
 - Release 1.0 is not made: the block is not signed off, and no whole
   `make signoff` has run from a clean checkout.
 
-The RTL changed once after its freeze at `982d0c6`, at commit `b9ab686`.
+The RTL changed after its freeze at `982d0c6` first at commit `b9ab686`.
 A review of the architecture changes, read against the requirements and
 the as-built specification alone, found that idle insertion after a long
 lane gap could put five words a cycle into the write queue, which drains
 four, and a directed test lost 82 words that way. The pairer now inserts
 at most one idle a cycle for the whole group, by a lane token. The other
 four findings do not fail on the design (review table C1 to C5 in
-[doc/design_review.rst](doc/design_review.rst), `make review-tests`). On
-the new RTL the bench passes 16 of 16 runs, coverage 3 of 3 items and the
-mutants 30 of 30 and 20 of 20.
+[doc/design_review.rst](doc/design_review.rst), `make review-tests`).
+The RTL changed again at `0f53ff9` for the read side. Its review found six
+faults (D1 to D6), fixed in the same change, three in the RTL and three
+in the documents. On the RTL of `0f53ff9` the
+bench passes 16 of 16 runs, coverage 3 of 3 items, the mutants 30 of 30
+and 20 of 20, the read-side tests 5 of 5 (all five fail on the RTL of
+`412b292`) and the review tests 6 of 6 with the `scan_en` constraint
+check.
 
 No layout has had one whole `make signoff` run. The closed database and
 the IR ECO's database were judged in parts, each with `signoff run
@@ -117,14 +131,15 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `b9ab686` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 4.9985 | sign-off function checks, `b9ab686` |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 31.4 s of simulation in all on the new RTL, 46 s on a loaded machine at `9916ac9` | `make bench`, `b9ab686` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `b9ab686` |
-| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `b9ab686` |
-| Review findings | serious ones fixed | 5 of 5 directed tests pass; C1 needed the insertion token | `make review-tests`, `b9ab686` |
+| Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 5.000 (4.9985 on the RTL of `412b292`) | sign-off function checks, `0f53ff9` |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | 5 of 5 read-side tests pass: 5.0002 and 4.9993 blocks a cycle with a 30-slot client among 15 and 23, no fault of a 4-slot client of pace limit 62 among 24 in 120,250 cycles, 0 pairs after loads of 0 and 3; all five fail on the RTL of `412b292` | `make read-side-tests`, `0f53ff9` |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 41 s of simulation in all on a loaded machine (31.4 s alone at `b9ab686`) | `make bench`, `0f53ff9` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `0f53ff9` |
+| Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
+| Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `0f53ff9` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
-| Cells | about 50,000 planned, ceiling 150,000 | 140,360 with buffers and ties aside (157,160 in all); sign-off `size` passes | size pass, `982d0c6`; second sign-off run, `9916ac9` |
+| Cells | about 50,000 planned, ceiling 150,000 | 161,048 at synthesis in all (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis at `0f53ff9`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
 | Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
 | SLVT share | at most 28% | 17.8% at global placement | clean-clone CI run, `1c1aaa4` |
@@ -149,8 +164,10 @@ are recorded in runs/2026-12-25_signoff_first.rst. The bench took 46 s
 for its runs on a loaded machine and about 34 s alone, against a target
 of 40 s.
 
-The die and core outline at 48% utilization of the frozen RTL are
-347.49 x 231.66 um (80,499.5 um2) and 343.17 x 227.34 um (78,016 um2).
+The die and core outline at 48% utilization of the RTL of `0f53ff9` are
+349.11 x 232.74 um (81,251.9 um2) and 344.79 x 228.42 um (78,756.9 um2),
+against 347.49 x 231.66 um for the RTL of `412b292`; the bump feed points
+follow the die.
 
 ## Tools
 
@@ -167,7 +184,8 @@ The test command, which CI runs from a clean checkout:
     make ci
 
 It runs `signoff run signoff/qufu_fxrx.toml --only
-lock,design,bench,coverage,mutants`, the four-state reset check in Icarus, the
+lock,design,bench,coverage,mutants`, the read-side tests at 16 and 24
+clients, the four-state reset check in Icarus, the
 flow through global placement, the floorplan and scan check on the
 placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. It took 32 minutes on 15 cores in a clean clone
@@ -197,6 +215,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
+| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_RTL` names another RTL folder |
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |

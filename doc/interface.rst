@@ -495,6 +495,10 @@ Requests that meet
        cycle
      - The written value is loaded and the returns of that cycle are
        lost.
+   * - A ``CREDIT_POOL`` write while the client is granted
+     - Grants after the load count from the written value. The grants of
+       the two cycles before it are charged to that value, down to 0, and
+       the returns after it are added in full (section Credits).
    * - ``CLIENT_REGION``, ``CLIENT_THRESHOLD`` or ``CLIENT_START`` written
        while the client is enabled
      - ``CLIENT_REGION`` and ``CLIENT_START`` are refused (status 0x82,

@@ -105,5 +105,51 @@ Synthesis gave 161,048 cells (34,496 um2), 3,871 more than the RTL of
 ``412b292``. The die follows the cell area to 349.11 x 232.74 um, so the
 bump feed points were written again (``make bumps``). The floorplan check
 passes 21 of 21 items on the global placement, its negative run fails on
-the three damaged targets as it must, and ``signoff run --early`` passes
-the placement (taps).
+the three damaged targets as it must, and ``signoff run --early`` on the
+global placement passes::
+
+    PASS  placement    2 of 2 items passed, 20 s
+    PASS  exceptions   3 of 3 items passed, 672 s
+    PASS  constrained  26 of 26 items passed, 674 s
+    PASS  sdc          30 of 30 items passed, 675 s
+    figures: timed_endpoints=1.9311e+05 exceptions=11 excepted_endpoints=684 max_delays_ns=10.8
+
+Timing repair after placement (``3_6``, ideal clocks) ends at -94.0 ps
+and 613 endpoints (-165.7 ps and 988 before it), worse than the layouts
+of the previous RTL. A trial of the first version of the fix on the same
+flow ended at -61.5 ps and 296 endpoints. Endpoints over by unit, from
+the placed database with the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Endpoints
+     - Worst (ps)
+   * - client contexts
+     - 163
+     - -100.2
+   * - read arbiter
+     - 251
+     - -66.5
+   * - pairer
+     - 161
+     - -57.9
+   * - configuration
+     - 17
+     - -61.8
+   * - lane input, write queue, banks
+     - 52
+     - -43.2
+
+The contexts' worst path runs from ``g_client[11].epoch_q[1]`` to
+``readable_q[0]`` through two wires of 90 and 191 ps between buffers, so
+that client's context is spread over the die. In the read arbiter, 60 of
+the 251 endpoints are R1b's picks and 32 its two priorities: the path
+from a credit return in ``u_credit_input`` through the request, the
+prefix counts and the selection of a client's place now has one
+multiplexer more than with one rotation, and ends 66.5 ps short at
+``pick_q``. The rest of the arbiter's endpoints are R2's grant counts
+from the write queue's ``write_mask``. Whether the clock tree and the
+repair after global routing recover these is not yet known.

@@ -609,6 +609,36 @@ own reports. A dash means the stage was not reached.
      - -
      - drop VSS 1.88%, VDD 1.85% (2.33, 2.04 before); reroute not run
      - 2026-12-25_ir_eco_trial.rst
+   * - Read-side tests before the fix
+     - ``e43346a`` tests on the RTL of ``412b292``
+     - RTL directed tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 of 5 pass (30-slot client 0.89 words a cycle, overflow; 4-slot client 6 overflows; load of 0 over-credits)
+     - 2026-12-28_read_side.rst
+   * - Pick by pace and credit load
+     - ``0f53ff9``
+     - RTL bench, coverage, mutants, directed tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 16 of 16 (virus out 5.000), mutants 30 of 30 and 20 of 20, read-side 5 of 5, review 6 of 6
+     - 2026-12-28_read_side.rst
+   * - Synthesis and placement of the new RTL
+     - ``0f53ff9``
+     - global placement, early check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 161,048 cells, die 349.11 x 232.74 um, floorplan check 21 of 21, early check passes
+     - 2026-12-28_read_side.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -153,3 +153,42 @@ multiplexer more than with one rotation, and ends 66.5 ps short at
 ``pick_q``. The rest of the arbiter's endpoints are R2's grant counts
 from the write queue's ``write_mask``. Whether the clock tree and the
 repair after global routing recover these is not yet known.
+
+Where the units lie on the placed database (10th to 90th percentile of
+the cell centres, um; the bank band spans about y = 73 to 158):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Unit
+     - Cells
+     - x
+     - y
+   * - client contexts
+     - 24,559
+     - 49.5 to 189.0
+     - 17.4 to 224.2
+   * - read arbiter
+     - 17,624
+     - 92.0 to 178.0
+     - 100.3 to 211.8
+   * - write queue
+     - 40,545
+     - 174.7 to 319.3
+     - 70.9 to 215.3
+   * - pairer
+     - 38,218
+     - 17.3 to 114.1
+     - 46.3 to 166.2
+   * - credit input
+     - 457
+     - 195.9 to 209.7
+     - 171.6 to 180.0
+
+The contexts spread over the whole height of the die, through the bank
+band's channels to the read strip, so a path within one client's context
+crosses the band. The write-side units hold about 131,000 of the 166,000
+placed cells, far more than the strip north of the band takes, so they
+cannot all stay there. A region for the contexts beside the arbiter, and
+a shorter R1b, are the changes to judge next at placement.

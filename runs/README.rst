@@ -631,10 +631,10 @@ own reports. A dash means the stage was not reached.
      - 2026-12-28_read_side.rst
    * - Synthesis and placement of the new RTL
      - ``0f53ff9``
-     - global placement, early check
-     - -
-     - -
-     - -
+     - placement, repair (3_6), early check
+     - -94.0
+     - -14.49
+     - met
      - -
      - -
      - 161,048 cells, die 349.11 x 232.74 um, floorplan check 21 of 21, early check passes

@@ -140,10 +140,10 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `0f53ff9` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
 | Cells | about 50,000 planned, ceiling 150,000 | 161,048 at synthesis in all (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis at `0f53ff9`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
-| Setup at SS, 0.8 ns, after placement | WNS 0 | +0.08 ps after repair, ideal clocks (-128.0 before) | second layout, `9916ac9` |
-| Utilization at first placement | 48% | 47.37% | clean-clone CI run, `1c1aaa4` |
-| SLVT share | at most 28% | 17.8% at global placement | clean-clone CI run, `1c1aaa4` |
-| Scan chains | 16, balanced within 10% | 16 of 1,654 to 1,655 flops; all 16 shift in simulation on the final netlist, a broken chain fails | second layout, `make scan-sim` at `9916ac9` |
+| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `0f53ff9`: -94.0 ps at 613 endpoints after repair, ideal clocks (-165.7 before); second layout +0.08 ps | `make place-repair` on the RTL of `0f53ff9`; second layout, `9916ac9` |
+| Utilization at first placement | 48% | 47.85% | `make check-floorplan` on the RTL of `0f53ff9` |
+| SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
+| Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
 | Setup and hold after the clock tree | 0 | setup -6.1 ps at SS, hold met at SS and FF, shift included, with 6,023 hold buffers (second layout: -4.5 ps, 16,005) | third layout (RTL `982d0c6`), `c22dea3` |
 | Global route overflow | 0 | 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair); without the balance -49.4 ps (fourth layout) | balanced fourth layout, `1f75037`; `8d0e8c8` |

@@ -192,8 +192,10 @@ run --early` on it. It took 32 minutes on 15 cores in a clean clone
 of commit `6e9b171`, beside a 4-job sign-off run, 45 minutes at
 `5c6ca0a` beside a 12-thread detailed route, 42 minutes at `6195e17`
 with this page's records beside a 6-job sign-off run, and 33
-minutes at `14ce13b` alone on the machine, most of it in synthesis,
-placement, the mutants and coverage.
+minutes at `14ce13b` alone on the machine, and 58 minutes at `405b2a2`,
+with the read-side tests, beside an 8-thread flow run. Most of it goes
+to synthesis, placement, the mutants, coverage and the two testbench
+builds of the read-side tests.
 
 Other targets:
 

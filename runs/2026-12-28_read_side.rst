@@ -192,3 +192,11 @@ crosses the band. The write-side units hold about 131,000 of the 166,000
 placed cells, far more than the strip north of the band takes, so they
 cannot all stay there. A region for the contexts beside the arbiter, and
 a shorter R1b, are the changes to judge next at placement.
+
+The clock tree left setup at -510.6 ps at SS and hold at -75.6 ps before
+its repair (-518.7 ps on the fourth layout). The repair had reached
+-117.0 ps at 1,778 endpoints (TNS -53.9 ns) after 1,650 iterations, each
+step stuck on ``g_client[11].u_row_gate``, and was stopped unfinished
+with the other runs of the session, so no ``4_cts.odb`` of this RTL
+exists. Global routing, detailed routing, the timing and IR ECOs and
+sign-off of the new RTL are not run.

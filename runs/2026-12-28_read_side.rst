@@ -195,8 +195,8 @@ a shorter R1b, are the changes to judge next at placement.
 
 The clock tree left setup at -510.6 ps at SS and hold at -75.6 ps before
 its repair (-518.7 ps on the fourth layout). The repair had reached
--117.0 ps at 1,778 endpoints (TNS -53.9 ns) after 1,650 iterations, each
-step stuck on ``g_client[11].u_row_gate``, and was stopped unfinished
-with the other runs of the session, so no ``4_cts.odb`` of this RTL
-exists. Global routing, detailed routing, the timing and IR ECOs and
+-117.0 ps at 1,778 endpoints (TNS -54.1 ns) after 1,660 iterations, each
+step stuck on ``g_client[11].u_row_gate``, and was stopped there as not
+converging. The tree before its repair is saved (``4_1_cts.odb``), but no
+``4_cts.odb`` of this RTL exists. Global routing, detailed routing, the timing and IR ECOs and
 sign-off of the new RTL are not run.

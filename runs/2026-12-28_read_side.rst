@@ -115,10 +115,32 @@ global placement passes::
     figures: timed_endpoints=1.9311e+05 exceptions=11 excepted_endpoints=684 max_delays_ns=10.8
 
 Timing repair after placement (``3_6``, ideal clocks) ends at -94.0 ps
-and 613 endpoints (-165.7 ps and 988 before it), worse than the layouts
-of the previous RTL. A trial of the first version of the fix on the same
-flow ended at -61.5 ps and 296 endpoints. Endpoints over by unit, from
-the placed database with the placement estimate:
+and 613 endpoints (-165.7 ps and 988 before it). A trial of the first
+version of the fix on the same flow ended at -61.5 ps and 296 endpoints.
+The RTL of ``412b292``, built from synthesis with the same flow on the
+same machine (12 threads, a clone of ``412b292``), ends at -3.2 ps at one
+endpoint in the pairer (-131.3 ps and 592 before), so the change of the
+read side costs about 90 ps after placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - Before the repair
+     - After the repair
+   * - ``412b292``
+     - -131.3 ps, 592 endpoints
+     - -3.2 ps, 1 endpoint
+   * - first version of the fix
+     - -144.9 ps, 1,135 endpoints
+     - -61.5 ps, 296 endpoints
+   * - ``0f53ff9``
+     - -165.7 ps, 988 endpoints
+     - -94.0 ps, 613 endpoints
+
+Endpoints over by unit on the placed database of ``0f53ff9``, with the
+placement estimate:
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +212,11 @@ The contexts spread over the whole height of the die, through the bank
 band's channels to the read strip, so a path within one client's context
 crosses the band. The write-side units hold about 131,000 of the 166,000
 placed cells, far more than the strip north of the band takes, so they
-cannot all stay there. A region for the contexts beside the arbiter, and
-a shorter R1b, are the changes to judge next at placement.
+cannot all stay there. Since the RTL of ``412b292`` places to -3.2 ps on the same
+flow, the cost lies in the change itself: R1b's extra selection level,
+the arbiter's 2,600 more cells and its new inputs from every context and
+from the configuration. A shorter R1b and a region for the contexts
+beside the arbiter are the changes to judge next at placement.
 
 The clock tree left setup at -510.6 ps at SS and hold at -75.6 ps before
 its repair (-518.7 ps on the fourth layout). The repair had reached

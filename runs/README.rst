@@ -639,6 +639,16 @@ own reports. A dash means the stage was not reached.
      - -
      - 161,048 cells, die 349.11 x 232.74 um, floorplan check 21 of 21, early check passes
      - 2026-12-28_read_side.rst
+   * - Placement of the RTL of 412b292 on the same flow
+     - ``412b292``
+     - placement, repair (3_6)
+     - -3.2
+     - -0.003
+     - met
+     - -
+     - -
+     - the reference for the new RTL's -94.0 ps
+     - 2026-12-28_read_side.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -24,7 +24,11 @@ read arbiter picks the clients that are behind their pace ahead of the
 others, and a `CREDIT_POOL` load during traffic charges the grants in
 flight (runs/2026-12-28_read_side.rst). No layout of this RTL is finished
 yet. Its flow from synthesis is recorded, as far as it reached, in
-runs/2026-12-28_read_side.rst. Every layout figure below, the layout picture
+runs/2026-12-28_read_side.rst: timing repair after placement ends at
+-94.0 ps (613 endpoints), where the RTL of `412b292` reaches -3.2 ps on
+the same flow, and the clock tree's repair did not converge, so the
+change of the read side must be made shorter before the layout goes on.
+Every layout figure below, the layout picture
 and the IR maps come from the closed database of the previous RTL
 (commit `412b292`), which the new layout will replace.
 
@@ -140,7 +144,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `0f53ff9` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
 | Cells | about 50,000 planned, ceiling 150,000 | 161,048 at synthesis in all (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis at `0f53ff9`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
-| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `0f53ff9`: -94.0 ps at 613 endpoints after repair, ideal clocks (-165.7 before); second layout +0.08 ps | `make place-repair` on the RTL of `0f53ff9`; second layout, `9916ac9` |
+| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `0f53ff9`: -94.0 ps at 613 endpoints after repair, ideal clocks (-165.7 before); RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on the RTL of `0f53ff9` and on a clone of `412b292` |
 | Utilization at first placement | 48% | 47.85% | `make check-floorplan` on the RTL of `0f53ff9` |
 | SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
 | Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |

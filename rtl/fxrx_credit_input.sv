@@ -9,7 +9,8 @@ module fxrx_credit_input
   input  logic rst_n,
   input  logic [GRANTS-1:0] credit_valid,
   input  logic [GRANTS-1:0][CLIENT_BITS-1:0] credit_client,
-  output logic [CLIENTS-1:0][2:0] credit_add
+  output logic [CLIENTS-1:0][2:0] credit_add,
+  output logic [CLIENTS-1:0] credit_returning
 );
 
   logic [GRANTS-1:0] valid_q;
@@ -39,11 +40,17 @@ module fxrx_credit_input
     end
   end
 
+  // The arbiter's pick only asks whether a client has a return, so that
+  // flag is registered beside the count rather than decoded from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_add <= '0;
+      credit_returning <= '0;
     end else begin
       credit_add <= add_next;
+      for (int c = 0; c < CLIENTS; c++) begin
+        credit_returning[c] <= |add_next[c];
+      end
     end
   end
 

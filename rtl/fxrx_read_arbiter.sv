@@ -30,6 +30,7 @@ module fxrx_read_arbiter
   // pace and credits that the contexts add at the next edge
   input  logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add,
   input  logic [CLIENTS-1:0][2:0] credit_add,
+  input  logic [CLIENTS-1:0] credit_returning,
 
   // banks written in this SRAM cycle, and banks kept free of writes in the next
   input  logic [BANKS-1:0] write_mask,
@@ -169,12 +170,10 @@ module fxrx_read_arbiter
   // take off the grants of the previous cycle
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      logic returning;
-      returning = |credit_add[c];
       request[c] = 1'b0;
       request_behind[c] = 1'b0;
       for (int x = 0; x <= GRANTS; x++) begin
-        request[c] = request[c] | (granted_hot_q[c][x] & ready_q[c][x] & (credit_ready_q[c][x] | returning));
+        request[c] = request[c] | (granted_hot_q[c][x] & ready_q[c][x] & (credit_ready_q[c][x] | credit_returning[c]));
         request_behind[c] = request_behind[c] | (granted_hot_q[c][x] & behind_q[c][x]);
       end
       request_behind[c] = request_behind[c] & request[c];
@@ -495,12 +494,15 @@ module fxrx_read_arbiter
   logic [CANDIDATES-1:0] pick_one_row;
 
   // A counter loaded at the next edge is counted from its new value,
-  // because R2 grants these candidates after the load.
-  logic [CLIENTS-1:0][CREDIT_BITS-1:0] credits_seen;
+  // because R2 grants these candidates after the load. The written value
+  // is compared once for all candidates, and each candidate then takes
+  // that compare or its own.
+  logic [CANDIDATES-1:0] pick_load;
+  logic [COUNT_LIMIT-1:0] load_above;
 
   always_comb begin
-    for (int c = 0; c < CLIENTS; c++) begin
-      credits_seen[c] = credit_load[c] ? credit_load_value : client_credits[c];
+    for (int x = 0; x < COUNT_LIMIT; x++) begin
+      load_above[x] = (credit_load_value > CREDIT_BITS'(x));
     end
   end
 
@@ -509,6 +511,7 @@ module fxrx_read_arbiter
       pick_running[k] = 1'b0;
       pick_pace[k] = '0;
       pick_credits[k] = '0;
+      pick_load[k] = 1'b0;
       pick_readable[k] = '0;
       pick_granted_hot[k] = '0;
       pick_column[k] = '0;
@@ -522,7 +525,8 @@ module fxrx_read_arbiter
       for (int c = 0; c < CLIENTS; c++) begin
         pick_running[k] |= pick_q[k][c] & running[c];
         pick_pace[k] |= {PACE_BITS{pick_q[k][c]}} & client_pace[c];
-        pick_credits[k] |= {CREDIT_BITS{pick_q[k][c]}} & credits_seen[c];
+        pick_credits[k] |= {CREDIT_BITS{pick_q[k][c]}} & client_credits[c];
+        pick_load[k] |= pick_q[k][c] & credit_load[c];
         pick_readable[k] |= {READABLE_BITS{pick_q[k][c]}} & client_readable[c];
         pick_granted_hot[k] |= {(GRANTS+1){pick_q[k][c]}} & granted_hot_q[c];
         pick_column[k] |= {3{pick_q[k][c]}} & client_read_column[c];
@@ -546,7 +550,13 @@ module fxrx_read_arbiter
 
       for (int x = 0; x < REACH; x++) begin
         pace_above[x] = (x < COUNT_LIMIT) && (pick_pace[k] >= PACE_BITS'(2 * x + 2));
-        credits_above[x] = (x < COUNT_LIMIT) && (pick_credits[k] > CREDIT_BITS'(x));
+        if (x >= COUNT_LIMIT) begin
+          credits_above[x] = 1'b0;
+        end else if (pick_load[k]) begin
+          credits_above[x] = load_above[(x < COUNT_LIMIT) ? x : 0];
+        end else begin
+          credits_above[x] = (pick_credits[k] > CREDIT_BITS'(x));
+        end
         readable_above[x] = (pick_readable[k] > READABLE_BITS'(x));
       end
       for (int n = 0; n < COUNT_LIMIT; n++) begin

@@ -131,6 +131,7 @@ module qufu_fxrx
   // pace and credits
   logic [CLIENTS-1:0][PACE_ADD_BITS-1:0] pace_add;
   logic [CLIENTS-1:0][2:0] credit_add;
+  logic [CLIENTS-1:0] credit_returning;
 
   // grants
   logic [GRANTS-1:0] grant_valid;
@@ -384,8 +385,9 @@ module qufu_fxrx
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .credit_valid  (credit_valid),
-    .credit_client (credit_client),
-    .credit_add    (credit_add)
+    .credit_client    (credit_client),
+    .credit_add       (credit_add),
+    .credit_returning (credit_returning)
   );
 
   // R1 and R2
@@ -411,6 +413,7 @@ module qufu_fxrx
     .credit_load_value       (credit_load_value),
     .pace_add                (pace_add),
     .credit_add              (credit_add),
+    .credit_returning        (credit_returning),
     .write_mask              (write_mask),
     .read_reserve            (read_reserve),
     .grant_valid             (grant_valid),

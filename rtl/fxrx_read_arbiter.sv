@@ -182,7 +182,8 @@ module fxrx_read_arbiter
 
   // Clients behind their pace are picked first, the others after them.
   // Each group has a priority of its own that rotates past its last pick:
-  // requests at or above its pointer come first.
+  // requests at or above its pointer come first. A pointer is kept as a
+  // mask of the clients at or above it, which is a suffix in every cycle.
   logic [CLIENTS-1:0] behind_mask_q;
   logic [CLIENTS-1:0] behind_mask_next;
   logic [CLIENTS-1:0] priority_mask_q;
@@ -190,21 +191,18 @@ module fxrx_read_arbiter
   logic [CLIENTS-1:0] behind_after_last;
   logic [CLIENTS-1:0] after_last;
 
-  logic [CLIENTS-1:0] behind_high;
-  logic [CLIENTS-1:0] behind_low;
+  logic [CLIENTS-1:0] other;
   logic [CLIENTS-1:0] high;
   logic [CLIENTS-1:0] low;
-  count_t [CLIENTS-1:0] behind_high_through;
-  count_t [CLIENTS-1:0] behind_low_through;
-  count_t [CLIENTS-1:0] high_through;
-  count_t [CLIENTS-1:0] low_through;
+  logic [CLIENTS-1:0] behind_start;
+  logic [CLIENTS-1:0] start;
+  count_t [CLIENTS-1:0] behind_through;
+  count_t [CLIENTS-1:0] other_through;
   count_t [CLIENTS-1:0] ahead;
   count_t [CLIENTS-1:0] behind_ahead;
   count_t [CLIENTS-1:0] rotation_ahead;
   count_t behind_high_total;
-  count_t behind_low_total;
   count_t high_total;
-  count_t low_total;
   count_t behind_total;
   count_t behind_or_high_total;
   count_t rotation_total;
@@ -214,33 +212,43 @@ module fxrx_read_arbiter
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick_q;
 
-  assign behind_high = request_behind & behind_mask_q;
-  assign behind_low = request_behind & ~behind_mask_q;
-  assign high = request & ~request_behind & priority_mask_q;
-  assign low = request & ~request_behind & ~priority_mask_q;
+  assign other = request & ~request_behind;
+  assign high = other & priority_mask_q;
+  assign low = other & ~priority_mask_q;
 
-  // count requests, in parallel prefix
+  // find each pointer's client
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      behind_high_through[c] = {{(GRANTS-1){1'b0}}, behind_high[c]};
-      behind_low_through[c] = {{(GRANTS-1){1'b0}}, behind_low[c]};
-      high_through[c] = {{(GRANTS-1){1'b0}}, high[c]};
-      low_through[c] = {{(GRANTS-1){1'b0}}, low[c]};
+      behind_start[c] = behind_mask_q[c] & ((c == 0) || !behind_mask_q[(c == 0) ? 0 : c - 1]);
+      start[c] = priority_mask_q[c] & ((c == 0) || !priority_mask_q[(c == 0) ? 0 : c - 1]);
+    end
+  end
+
+  // Count each group's requests in a parallel prefix that starts again at
+  // the pointer, so one network counts both sides of it. A client's count
+  // then covers the requests from the pointer, or from client 0 below it.
+  always_comb begin
+    logic [CLIENTS-1:0] behind_open;
+    logic [CLIENTS-1:0] other_open;
+    for (int c = 0; c < CLIENTS; c++) begin
+      behind_through[c] = {{(GRANTS-1){1'b0}}, request_behind[c]};
+      other_through[c] = {{(GRANTS-1){1'b0}}, other[c]};
+      behind_open[c] = ~behind_start[c];
+      other_open[c] = ~start[c];
     end
     for (int span = 1; span < CLIENTS; span = span * 2) begin
       for (int c = CLIENTS - 1; c >= span; c--) begin
-        behind_high_through[c] = count_sum(behind_high_through[c], behind_high_through[c-span]);
-        behind_low_through[c] = count_sum(behind_low_through[c], behind_low_through[c-span]);
-        high_through[c] = count_sum(high_through[c], high_through[c-span]);
-        low_through[c] = count_sum(low_through[c], low_through[c-span]);
+        behind_through[c] = count_sum(behind_through[c], behind_through[c-span] & {GRANTS{behind_open[c]}});
+        other_through[c] = count_sum(other_through[c], other_through[c-span] & {GRANTS{other_open[c]}});
+        behind_open[c] = behind_open[c] & behind_open[c-span];
+        other_open[c] = other_open[c] & other_open[c-span];
       end
     end
   end
 
-  assign behind_high_total = behind_high_through[CLIENTS-1];
-  assign behind_low_total = behind_low_through[CLIENTS-1];
-  assign high_total = high_through[CLIENTS-1];
-  assign low_total = low_through[CLIENTS-1];
+  // An empty mask has no requests above its pointer.
+  assign behind_high_total = behind_through[CLIENTS-1] & {GRANTS{behind_mask_q[CLIENTS-1]}};
+  assign high_total = other_through[CLIENTS-1] & {GRANTS{priority_mask_q[CLIENTS-1]}};
 
   // Count three unions in trees of their own, so that no sum of totals
   // lies on the path to the picks.
@@ -251,7 +259,7 @@ module fxrx_read_arbiter
     for (int c = 0; c < CLIENTS; c++) begin
       behind_tree[c] = {{(GRANTS-1){1'b0}}, request_behind[c]};
       behind_or_high_tree[c] = {{(GRANTS-1){1'b0}}, request_behind[c] | high[c]};
-      rotation_tree[c] = {{(GRANTS-1){1'b0}}, high[c] | low[c]};
+      rotation_tree[c] = {{(GRANTS-1){1'b0}}, other[c]};
     end
     for (int span = 1; span < CLIENTS; span = span * 2) begin
       for (int c = 0; c + span < CLIENTS; c = c + 2 * span) begin
@@ -278,22 +286,18 @@ module fxrx_read_arbiter
   // place each request
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      count_t behind_high_before;
-      count_t behind_low_before;
-      count_t high_before;
-      count_t low_before;
-      behind_high_before = (c == 0) ? '0 : behind_high_through[(c == 0) ? 0 : c - 1];
-      behind_low_before = (c == 0) ? '0 : behind_low_through[(c == 0) ? 0 : c - 1];
-      high_before = (c == 0) ? '0 : high_through[(c == 0) ? 0 : c - 1];
-      low_before = (c == 0) ? '0 : low_through[(c == 0) ? 0 : c - 1];
-      behind_ahead[c] = behind_mask_q[c] ? behind_high_before : count_sum(behind_high_total, behind_low_before);
-      rotation_ahead[c] = priority_mask_q[c] ? high_before : count_sum(high_total, low_before);
+      count_t behind_before;
+      count_t other_before;
+      behind_before = (c == 0 || behind_start[c]) ? '0 : behind_through[(c == 0) ? 0 : c - 1];
+      other_before = (c == 0 || start[c]) ? '0 : other_through[(c == 0) ? 0 : c - 1];
+      behind_ahead[c] = behind_mask_q[c] ? behind_before : count_sum(behind_high_total, behind_before);
+      rotation_ahead[c] = priority_mask_q[c] ? other_before : count_sum(high_total, other_before);
       if (request_behind[c]) begin
         ahead[c] = behind_ahead[c];
       end else if (priority_mask_q[c]) begin
-        ahead[c] = count_sum(behind_total, high_before);
+        ahead[c] = count_sum(behind_total, other_before);
       end else begin
-        ahead[c] = count_sum(behind_or_high_total, low_before);
+        ahead[c] = count_sum(behind_or_high_total, other_before);
       end
       pick[0][c] = request[c] & ~ahead[c][0];
       for (int k = 1; k < CANDIDATES; k++) begin
@@ -979,6 +983,12 @@ module fxrx_read_arbiter
           else $error("client %0d granted %0d words beyond its %0d credits", c, pending, client_credits[c]);
         assert (pending_reads <= 5'(client_readable[c]))
           else $error("client %0d read %0d words beyond its %0d readable words", c, pending_reads, client_readable[c]);
+      end
+      for (int c = 1; c < CLIENTS; c++) begin
+        assert (!behind_mask_q[c-1] || behind_mask_q[c])
+          else $error("the behind priority mask is not a suffix");
+        assert (!priority_mask_q[c-1] || priority_mask_q[c])
+          else $error("the priority mask is not a suffix");
       end
       assert (32'(count_binary(granted[0])) + 32'(count_binary(granted[1]))
               + 32'(count_binary(granted[2])) + 32'(count_binary(granted[3])) <= GRANTS)

@@ -346,3 +346,62 @@ Review of the pick by pace and the credit load
        consecutive cycles plus a margin, with 27 blocks for 30 slots in a
        row.
      - ``read_pace_big_client`` (30 slots in a row, limit 27)
+
+Review of the read control placement
+------------------------------------
+
+The client contexts, the read arbiter and the credit counts moved from
+the north strip to a placement region south of the bank band. The review
+of that change gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named only the write marks and the bank mask as crossing
+       the band. The words, fill flags, epochs, reserved banks and grants
+       cross it too, and ``write_mask`` into R2 and the grants into the
+       channel registers can take no further register, with about 86 um
+       of each grant path over macros.
+     - serious
+     - The plan lists every crossing and why none can be registered
+       again. Their slack is read after placement repair and at every
+       later stage.
+     - Placement and route timing of these paths (run record of the
+       read control region)
+   * - E2
+     - The region took the credit port registers 59 um or more in from
+       the east edge, against the plan's port-register placement and
+       skew rule.
+     - minor
+     - The credit port registers stay out of the region.
+     - ``flow/placement_regions.tcl``; ``make clock-skew``
+   * - E3
+     - The write side needs about 14,500 um2 of cells against about
+       12,400 um2 that the north strip holds at 0.50, and the plan did
+       not say where the rest goes.
+     - minor
+     - The plan says that the excess goes to the flanks beside the band.
+     - Placement density map
+   * - E4
+     - The region covers the south face of the band, which the plan gave
+       to the read strip, and placed neither the read crossbar nor the
+       format stage.
+     - minor
+     - The plan places them in the channels and east of the band.
+     - Unit placement after global placement
+   * - E5
+     - The region script failed only when no cell matched, so a group of
+       the flops alone would pass.
+     - minor
+     - The script checks the area of each unit and that the units fit,
+       and the step after global placement fails when more than 1% of
+       the members lie outside the region.
+     - Seen to fail on a database before global placement (all 40,290
+       members outside)

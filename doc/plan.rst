@@ -783,6 +783,37 @@ the BIST compare, about 250 um2 in 840 um2. Address and control pins sit
 at the top of each pin edge and read data in the lower half, so the write
 strip is north of the band and the read strip south of it.
 
+Read control. The write side (pairer, write queue and calendar, about
+14,500 um2 of cells) is more than the north strip holds at the placement
+density of 0.50 (about 12,400 um2), and its excess goes to the flanks
+beside the band. The client contexts, the read arbiter and the credit
+counts (about 5,000 um2) are therefore placed south of the band, between
+its outer macro edges, above a 14 um strip along the south edge that
+holds the configuration registers, the ring stop and the register
+bridge. Each context then lies beside the arbiter that reads it and the
+configuration registers that bound it. The read crossbar and the format
+stage sit in the band's channels and east of the band, beside the output
+pins, and the credit port registers stay at the east edge.
+
+These signals cross the band between the two strips, each from a
+register to a register within one cycle: the words and write marks from
+the write side to the contexts (``w2_client_words``, ``mark_*``), the
+fill flags, state and epochs back to the pairer and the write queue, the
+write queue's bank mask to R2 (``write_mask``), the rescue's reserved
+banks to the write queue (``read_reserve``) and the grants to the bank
+access registers at the top of each channel. Neither ``write_mask`` nor
+the grants can take another register, because the write queue and R2
+decide for the same SRAM cycle and a granted read must reach ``out_*``
+in six cycles. Their slack is read after placement repair and at every
+later stage.
+
+``flow/placement_regions.tcl`` makes the region for global placement. It
+fails when it finds less than the whole of these units or when they
+would not fit the region at the placement density.
+``flow/post_global_place.tcl`` fails when more than 1% of the members lie
+outside the region after global placement, and then removes the region,
+so buffers and clock cells can be added among these cells.
+
 Pins. Lanes enter on the west edge and pairs and credits leave and enter
 on the east edge, each bus in bit order. Clocks, resets, the ring and the
 test ports are on the south edge, with ``core_clk`` at its middle.

@@ -91,6 +91,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placed at 0.45 to 0.56, reached 0.60 to 0.78 only after the tree and its
 # 16,000 hold buffers.
 export PLACE_DENSITY         = 0.50
+# The read control units are kept together south of the bank band
+# (flow/placement_regions.tcl).
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/placement_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 # Flops, latches, clock gates and a few logic cells have M2 shapes; every
 # legalization keeps one site free on each side of them (flow/padding.tcl).

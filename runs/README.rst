@@ -649,6 +649,46 @@ own reports. A dash means the stage was not reached.
      - -
      - the reference for the new RTL's -94.0 ps
      - 2026-12-28_read_side.rst
+   * - Read control region, netlist of 0f53ff9
+     - ``0f53ff9`` RTL, ``b41d60a`` flow
+     - placement, repair (3_6)
+     - -35.1
+     - -0.307
+     - met
+     - -
+     - -
+     - 25 endpoints, all in R1b
+     - 2026-12-28_read_control_region.rst
+   * - Read control region, RTL of ca12271
+     - ``b41d60a`` flow, ``ca12271`` RTL
+     - clock tree and its repair (4_cts)
+     - -89.2
+     - -23.0
+     - met
+     - -
+     - -
+     - placement repair -90.0 ps at 73 endpoints, all in R1b
+     - 2026-12-28_read_control_region.rst
+   * - Region of the contexts alone (trial)
+     - ``ca12271``
+     - placement, repair (3_6)
+     - -74.3
+     - -0.738
+     - met
+     - -
+     - -
+     - 27 endpoints
+     - 2026-12-28_read_control_region.rst
+   * - Region 20% narrower (trial)
+     - ``ca12271``
+     - placement, repair (3_6)
+     - -174.9
+     - -88.4
+     - met
+     - -
+     - -
+     - 1,567 endpoints
+     - 2026-12-28_read_control_region.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -23,11 +23,16 @@ The design is not signed off. The RTL changed at commit `0f53ff9`: the
 read arbiter picks the clients that are behind their pace ahead of the
 others, and a `CREDIT_POOL` load during traffic charges the grants in
 flight (runs/2026-12-28_read_side.rst). No layout of this RTL is finished
-yet. Its flow from synthesis is recorded, as far as it reached, in
-runs/2026-12-28_read_side.rst: timing repair after placement ends at
--94.0 ps (613 endpoints), where the RTL of `412b292` reaches -3.2 ps on
-the same flow, and the clock tree's repair did not converge, so the
-change of the read side must be made shorter before the layout goes on.
+yet. The client contexts, the read arbiter and the credit counts are now
+placed in a region south of the bank band (commit `b41d60a`,
+runs/2026-12-28_read_control_region.rst), which cures the contexts that
+the placer had torn apart. With it, timing repair after placement ends
+at -35.1 ps (netlist of `0f53ff9`) and -90.0 ps (RTL of `ca12271`, which
+has the same function), all in R1b, the pick of the read arbiter; the
+clock tree of the second reaches -89.2 ps at SS with hold met. Commit
+`25df26b` halves R1b's counting networks, with a yosys proof that its
+function is unchanged; it is not yet placed. Its layout, routing and
+sign-off are the next work.
 Every layout figure below, the layout picture
 and the IR maps come from the closed database of the previous RTL
 (commit `412b292`), which the new layout will replace.

@@ -435,10 +435,12 @@ clients that are behind ahead of every other client. A client whose picks meet w
 shares the rotation with many other clients, is then picked in every
 cycle until it has caught up, so how often a client is picked follows its
 own rate and not the number of clients that request. Each group rotates
-past its own last pick, so neither can starve one of its members. The
-totals of the groups ahead of a client are counted in trees of their
-own, beside the prefix counts, so a request is still placed by one sum
-after them.
+past its own last pick, so neither can starve one of its members. A
+group's pointer is kept as a mask of the clients at or above it, which
+is always a suffix, so one parallel prefix that starts again at the
+pointer counts the group's requests on both sides of it. The totals of
+the groups ahead of a client are counted in trees of their own, beside
+the prefix counts, so a request is still placed by one sum after them.
 
 A counter that a ``CREDIT_POOL`` write loads at the next edge is counted
 in R1c from the written value, because R2 grants those candidates after

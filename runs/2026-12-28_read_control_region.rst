@@ -95,7 +95,9 @@ Next
 its pointer, so R1b has two counting networks instead of four and each
 request drives half the cells. yosys proves that both pointer masks stay
 suffixes and that, on such states, the arbiter equals that of
-``ca12271``. This RTL is not yet placed. Its layout, from synthesis
+``ca12271``. It synthesizes to 160,394 cells (``make synth``, read arbiter
+15,208), against 160,849 for ``ca12271`` (read arbiter 15,695). This
+RTL is not yet placed. Its layout, from synthesis
 through routing and sign-off, is the next run.
 
 Not run: global routing, routing and sign-off of any of these

@@ -73,6 +73,10 @@ from a probe of the repaired database.
      - -174.9 ps, 1,567 endpoints
      - arbiter
 
+On the global placement of the ``ca12271`` run, the floorplan check
+passes 21 of 21 (``make check-floorplan``) and ``signoff run --early``
+passes lock, placement, exceptions, constrained and sdc.
+
 The region cures the torn contexts: their paths, -100 ps before, are
 within -3 ps. The contexts alone in the region leave the arbiter to
 drift away from them, and a narrower region packs the arbiter too

@@ -2610,20 +2610,76 @@ module qufu_fxrx_tb;
     end
   endfunction
 
-  // read_pace_big_client: one client of 30 slots among small ones, data only
+  // Read pace of one client of many slots in a row among small ones, data only
 
-  task automatic test_read_pace_big_client();
-    localparam int BIG = 3;
-    localparam int BIG_SLOTS = 30;
-    localparam int BIG_FIRST_ROW = 85;
-    localparam int WARM_UP = 600;
-    localparam int WINDOW = 12000;
-    localparam int STEP = 500;
+  // Plan the first slots for the big client and deal the others in turn to the rest. The small
+  // regions are placed in the given order, at the given first rows or, with none given, packed
+  // from row 0 and past the big region.
+  function automatic void plan_read_pace(input int big, input int big_slots, input int big_limit,
+                                         input int big_first_row, input int order[$], input int first_rows[$]);
     int others[$];
     int owner[SLOTS];
     int slots[$];
+    int placed[CLIENTS];
     int client;
     int row;
+    int words;
+
+    // Deal the slots
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != big) begin
+        others.push_back(c);
+      end
+    end
+    foreach (owner[s]) begin
+      owner[s] = (s < big_slots) ? big : others[(s - big_slots) % others.size()];
+    end
+
+    // Check the order names every small client once
+    check(order.size() == others.size() && (first_rows.size() == 0 || first_rows.size() == order.size()),
+          $sformatf("region order of %0d clients and %0d first rows for %0d small clients", order.size(),
+                    first_rows.size(), others.size()));
+    foreach (order[i]) begin
+      check(order[i] >= 0 && order[i] < CLIENTS && order[i] != big && placed[order[i]] == 0,
+            $sformatf("client %0d out of place in the region order", order[i]));
+      if (order[i] >= 0 && order[i] < CLIENTS) begin
+        placed[order[i]]++;
+      end
+    end
+
+    // Plan regions of 3 rows a slot
+    // Scale the big client's start level from 216 of 630 words, and keep its low level at 14 or
+    // more, as in the plan of 30 slots.
+    owned_slots(owner, big, slots);
+    plan_client(big, slots, big_first_row);
+    words = 7 * client_rows[big];
+    client_limit[big] = big_limit;
+    set_thresholds(big, maximum(14, big_limit / 2 + 1), (216 * words + 315) / 630, words - 8);
+    row = 0;
+    foreach (order[i]) begin
+      client = order[i];
+      owned_slots(owner, client, slots);
+      check(slots.size() > 0, $sformatf("client %0d has no slot left beside the %0d of client %0d", client,
+                                        big_slots, big));
+      if (first_rows.size() > 0) begin
+        row = first_rows[i];
+      end else if (row < big_first_row + client_rows[big] && row + 3 * slots.size() > big_first_row) begin
+        row = big_first_row + client_rows[big];
+      end
+      plan_client(client, slots, row);
+      row += client_rows[client];
+      client_limit[client] = 16;
+      set_thresholds(client, 9, (21 * slots.size() + 1) / 2, 7 * client_rows[client] - 8);
+    end
+    check_plan();
+  endfunction
+
+  // Run every stream from one cycle and judge the big client over a steady window
+  task automatic run_read_pace(input int big, input int big_slots, input string figure_name, input int phase = 0);
+    localparam int WARM_UP = 600;
+    localparam int WINDOW = 12000;
+    localparam int STEP = 500;
+    int small_count;
     int state;
     int epoch;
     int fill;
@@ -2639,38 +2695,10 @@ module qufu_fxrx_tb;
     real out_rate;
     real big_rate;
 
-    // Slots 0 to 29 to the big client, the others dealt in turn
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (c != BIG) begin
-        others.push_back(c);
-      end
-    end
-    foreach (owner[s]) begin
-      owner[s] = (s < BIG_SLOTS) ? BIG : others[(s - BIG_SLOTS) % others.size()];
-    end
-
-    // Regions of 3 rows a slot, the small ones below and above the big one
-    owned_slots(owner, BIG, slots);
-    plan_client(BIG, slots, BIG_FIRST_ROW);
-    client_limit[BIG] = 27;
-    set_thresholds(BIG, 14, 216, 622);
-    row = 0;
-    foreach (others[i]) begin
-      client = others[i];
-      owned_slots(owner, client, slots);
-      if (row < BIG_FIRST_ROW + 3 * BIG_SLOTS && row + 3 * slots.size() > BIG_FIRST_ROW) begin
-        row = BIG_FIRST_ROW + 3 * BIG_SLOTS;
-      end
-      plan_client(client, slots, row);
-      row += client_rows[client];
-      client_limit[client] = 16;
-      set_thresholds(client, 9, (21 * slots.size() + 1) / 2, 7 * client_rows[client] - 8);
-    end
-    check_plan();
-
     // Hold each stream, one idle and then data, until every client is enabled
-    note($sformatf("client %0d on slots 0 to %0d, %0d clients of %0d or %0d slots, data only", BIG, BIG_SLOTS - 1,
-                   others.size(), (SLOTS - BIG_SLOTS) / others.size(), (SLOTS - BIG_SLOTS) / others.size() + 1));
+    small_count = CLIENTS - 1;
+    note($sformatf("client %0d on slots 0 to %0d, %0d clients of %0d or %0d slots, data only", big, big_slots - 1,
+                   small_count, (SLOTS - big_slots) / small_count, (SLOTS - big_slots) / small_count + 1));
     for (int c = 0; c < CLIENTS; c++) begin
       client_pool[c] = 255;
       u_lanes.budget[c] = 0;
@@ -2681,6 +2709,16 @@ module qufu_fxrx_tb;
     end
     for (int c = 0; c < CLIENTS; c++) begin
       enable_client(c);
+    end
+
+    // Delay the lanes against the calendar walker
+    // Each empty cycle in the queue holds the lanes' slot pointer for one cycle. The shift is made while
+    // every budget is still 0, so no client sees a block out of turn.
+    if (phase > 0) begin
+      for (int i = 0; i < phase; i++) begin
+        u_lanes.positions_queue.push_back(0);
+      end
+      repeat (phase + 2) @(posedge core_clk);
     end
 
     // Start every stream in one cycle
@@ -2700,34 +2738,34 @@ module qufu_fxrx_tb;
       begin
         @(negedge core_clk iff u_score.cycle >= window_cycle);
         window_pairs = u_score.pairs_out;
-        window_big_pairs = u_score.pairs_client[BIG];
+        window_big_pairs = u_score.pairs_client[big];
         for (int c = 0; c < CLIENTS; c++) begin
           u_score.mark_faults(c);
         end
         @(negedge core_clk iff u_score.cycle >= window_cycle + WINDOW);
         window_pairs = u_score.pairs_out - window_pairs;
-        window_big_pairs = u_score.pairs_client[BIG] - window_big_pairs;
+        window_big_pairs = u_score.pairs_client[big] - window_big_pairs;
       end
       begin
         step_cycle = start_cycle;
         step_pairs = u_score.pairs_out;
-        step_big_pairs = u_score.pairs_client[BIG];
+        step_big_pairs = u_score.pairs_client[big];
         while (step_cycle < window_cycle + WINDOW) begin
-          read_client_status(BIG, state, epoch, fill);
+          read_client_status(big, state, epoch, fill);
           @(negedge core_clk iff u_score.cycle >= step_cycle + STEP);
           span = u_score.cycle - step_cycle;
           note($sformatf("progress at cycle %0d: client %0d state %0d fill %0d, granted %0.3f words a cycle, group out %0.3f blocks a cycle",
-                         u_score.cycle - start_cycle, BIG, state, fill,
-                         real'(u_score.pairs_client[BIG] - step_big_pairs) / real'(span),
+                         u_score.cycle - start_cycle, big, state, fill,
+                         real'(u_score.pairs_client[big] - step_big_pairs) / real'(span),
                          2.0 * real'(u_score.pairs_out - step_pairs) / real'(span)));
           if (u_score.cycle > window_cycle && state != STATE_RUNNING && !left_running) begin
             left_running = 1'b1;
-            check(1'b0, $sformatf("client %0d in state %0d with fill %0d at cycle %0d after the start", BIG, state, fill,
+            check(1'b0, $sformatf("client %0d in state %0d with fill %0d at cycle %0d after the start", big, state, fill,
                                   u_score.cycle - start_cycle));
           end
           step_cycle = u_score.cycle;
           step_pairs = u_score.pairs_out;
-          step_big_pairs = u_score.pairs_client[BIG];
+          step_big_pairs = u_score.pairs_client[big];
         end
       end
     join
@@ -2735,10 +2773,10 @@ module qufu_fxrx_tb;
     // Judge the window
     out_rate = 2.0 * real'(window_pairs) / real'(WINDOW);
     big_rate = real'(window_big_pairs) / real'(WINDOW);
-    figure("big_client_blocks_out_per_cycle", out_rate);
-    figure("big_client_words_per_cycle", big_rate);
+    figure($sformatf("%s_blocks_out_per_cycle", figure_name), out_rate);
+    figure($sformatf("%s_words_per_cycle", figure_name), big_rate);
     note($sformatf("window of %0d cycles: group out %0.4f blocks a cycle, client %0d granted %0.4f words a cycle against %0.4f paced",
-                   WINDOW, out_rate, BIG, big_rate, real'(BIG_SLOTS) / 32.0));
+                   WINDOW, out_rate, big, big_rate, real'(big_slots) / 32.0));
     check(out_rate >= 4.99, $sformatf("group sent %0.4f blocks a cycle over the %0d-cycle window, below 4.99", out_rate,
                                       WINDOW));
     for (int c = 0; c < CLIENTS; c++) begin
@@ -2749,6 +2787,96 @@ module qufu_fxrx_tb;
     check_clean();
     check_backlogs();
     report_clients();
+  endtask
+
+  // read_pace_big_client: client 3 on rows 85 up, the small regions packed in client order
+
+  task automatic test_read_pace_big_client();
+    int order[$];
+    int first_rows[$];
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != 3) begin
+        order.push_back(c);
+      end
+    end
+    plan_read_pace(3, 30, 27, 85, order, first_rows);
+    run_read_pace(3, 30, "big_client");
+  endtask
+
+  // read_pace_burst_client: client 2 on slots in a row from slot 0 and on rows from 37, the small
+  // regions around it
+
+  task automatic test_read_pace_burst_client();
+    int order[$];
+    int first_rows[$];
+    int phase;
+    int big_slots;
+    int big_limit;
+    int plan_errors;
+
+    if (CLIENTS < 16) begin
+      check(1'b0, $sformatf("the test needs a build of 16 clients or more, not %0d", CLIENTS));
+      return;
+    end
+
+    // Take the big client's slot count and pace limit
+    if (!$value$plusargs("slots=%d", big_slots)) begin
+      big_slots = 30;
+    end
+    if (!$value$plusargs("limit=%d", big_limit)) begin
+      big_limit = 27;
+    end
+    if (big_slots < 6 || big_slots > 60 || big_slots > SLOTS - (CLIENTS - 1)) begin
+      check(1'b0, $sformatf("+slots=%0d outside 6 to %0d at %0d clients", big_slots,
+                            minimum(60, SLOTS - (CLIENTS - 1)), CLIENTS));
+      return;
+    end
+    if (big_limit < 16 || big_limit > 63) begin
+      check(1'b0, $sformatf("+limit=%0d outside 16 to 63", big_limit));
+      return;
+    end
+
+    // Take the phase of the lanes against the calendar walker, in cycles of its 16-cycle round
+    if (!$value$plusargs("phase=%d", phase)) begin
+      phase = 0;
+    end
+    if (phase < 0 || phase > 15) begin
+      check(1'b0, $sformatf("phase %0d outside 0 to 15", phase));
+      return;
+    end
+
+    // Place the small regions of the 16-client build at fixed rows, with rows 0 to 8 and 21 to 27 free.
+    // The 24-client build packs the same order, then clients 16 to 23, from row 0 and past client 2.
+    // Any other slot count packs them too, because the fixed rows fit only the 30-slot region.
+    order = '{1, 10, 5, 12, 14, 8, 6, 15, 3, 11, 7, 4, 13, 9, 0};
+    if (CLIENTS == 16 && big_slots == 30) begin
+      first_rows = '{9, 28, 127, 139, 148, 157, 166, 175, 184, 196, 205, 214, 226, 235, 244};
+    end else begin
+      for (int c = 16; c < CLIENTS; c++) begin
+        order.push_back(c);
+      end
+    end
+    plan_errors = errors;
+    plan_read_pace(2, big_slots, big_limit, 37, order, first_rows);
+
+    // Show the layout
+    note($sformatf("client 2 on slots 0 to %0d with pace limit %0d, rows %0d to %0d, low %0d, start %0d, high %0d, lanes at phase %0d against the calendar walker",
+                   big_slots - 1, big_limit, client_first_row[2], client_first_row[2] + client_rows[2] - 1,
+                   client_low[2], client_start_level[2], client_high[2], phase));
+    foreach (order[i]) begin
+      note($sformatf("client %0d on %0d slots, rows %0d to %0d, start %0d, high %0d", order[i],
+                     client_slots[order[i]].size(), client_first_row[order[i]],
+                     client_first_row[order[i]] + client_rows[order[i]] - 1, client_start_level[order[i]],
+                     client_high[order[i]]));
+    end
+
+    // Stop on a plan that breaks the region or threshold rules
+    if (errors != plan_errors) begin
+      check(1'b0, $sformatf("no legal plan for client 2 on %0d slots with pace limit %0d", big_slots, big_limit));
+      return;
+    end
+
+    run_read_pace(2, big_slots, "burst_client", phase);
   endtask
 
   // read_pace_large_limit: a 4-slot client of pace limit 62 among 24 clients
@@ -3431,6 +3559,7 @@ module qufu_fxrx_tb;
       "review_fast_far_end": test_review_fast_far_end();
       "review_reset_gates": test_review_reset_gates();
       "read_pace_big_client": test_read_pace_big_client();
+      "read_pace_burst_client": test_read_pace_burst_client();
       "read_pace_large_limit": test_read_pace_large_limit();
       "credit_load_traffic": test_credit_load_traffic();
       "review_behind_local_fault": test_review_behind_local_fault();

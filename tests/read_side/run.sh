@@ -30,21 +30,40 @@ mkdir -p "$out" "$cells_dir"
 status=0
 summary=()
 
-# Test, build and seed of each run
-runs=(
-  "read_pace_big_client 16 1"
+# Test, build, seed and bench options of each run
+# The burst client runs at every phase of the lanes against the calendar walker.
+runs=("read_pace_big_client 16 1")
+for phase in $(seq 0 15); do
+  runs+=("read_pace_burst_client 16 1 +phase=$phase")
+done
+
+# Run the burst client at 20 and at 35 slots in a row too, each at its least pace limit
+for big in "+slots=20 +limit=27" "+slots=35 +limit=37"; do
+  for phase in $(seq 0 15); do
+    runs+=("read_pace_burst_client 16 1 $big +phase=$phase")
+  done
+done
+runs+=(
   "credit_load_traffic 16 1"
   "read_pace_big_client 24 1"
+)
+for phase in $(seq 0 15); do
+  runs+=("read_pace_burst_client 24 1 +phase=$phase")
+done
+runs+=(
   "read_pace_large_limit 24 ${READ_SIDE_LARGE_SEED:-7}"
   "credit_load_traffic 24 1"
 )
+
+# Keep the runs of the tests named in READ_SIDE_TESTS
 if [ -n "${READ_SIDE_TESTS:-}" ]; then
   selected=()
   for run in "${runs[@]}"; do
     for test in $READ_SIDE_TESTS; do
-      case "$test" in
-        "${run%% *}"|"${run% *}") selected+=("$run") ;;
-      esac
+      if [ "$test" = "${run%% *}" ]; then
+        selected+=("$run")
+        break
+      fi
     done
   done
   runs=("${selected[@]}")
@@ -118,11 +137,32 @@ for clients in $builds; do
 done
 echo "[read_side] built in $(( $(date +%s) - start )) s"
 
+# Name each run and its log after the test, the build and the bench options (+phase=3 gives phase 3)
+run_label() {
+  local label="$1 at $2 clients" option
+  shift 3
+  for option in "$@"; do
+    option=${option#+}
+    label="$label, ${option/=/ }"
+  done
+  echo "$label"
+}
+run_log() {
+  local log="$out/${1}_$2" option
+  shift 3
+  for option in "$@"; do
+    option=${option#+}
+    log="${log}_${option//=/}"
+  done
+  echo "$log.log"
+}
+
 # Run each test at its client count, up to the job limit at a time
 run_test() {
-  local test=$1 clients=$2 seed=$3 log=$out/${1}_$2.log
+  local test=$1 clients=$2 seed=$3 log=$4
+  shift 4
   local start=$(date +%s)
-  "$out/clients_$clients/bench" +verilator+seed+1 +test="$test" +seed="$seed" +period_ns=0.8 $run_options > "$log" 2>&1
+  "$out/clients_$clients/bench" +verilator+seed+1 +test="$test" +seed="$seed" +period_ns=0.8 "$@" $run_options > "$log" 2>&1
   echo $(( $(date +%s) - start )) > "$log.seconds"
 }
 for run in "${runs[@]}"; do
@@ -131,33 +171,35 @@ for run in "${runs[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
-  echo "[read_side] running $1 at $2 clients, seed $3"
-  rm -f "$out/${1}_$2.log" "$out/${1}_$2.log.seconds"
-  run_test "$1" "$2" "$3" &
+  log=$(run_log "$@")
+  echo "[read_side] running $(run_label "$@"), seed $3"
+  rm -f "$log" "$log.seconds"
+  run_test "$1" "$2" "$3" "$log" "${@:4}" &
 done
 wait
 
 # Judge each log
 for run in "${runs[@]}"; do
   set -- $run
-  log=$out/${1}_$2.log
+  log=$(run_log "$@")
+  label=$(run_label "$@")
   if [ -z "${build_ok[$2]:-}" ]; then
-    summary+=("FAIL  $1 at $2 clients, not built")
+    summary+=("FAIL  $label, not built")
     continue
   fi
   seconds=$(cat "$log.seconds" 2>/dev/null || echo "?")
   if grep -q "^BENCH PASS" "$log"; then
-    summary+=("PASS  $1 at $2 clients  ${seconds} s")
+    summary+=("PASS  $label  ${seconds} s")
   else
     status=1
-    summary+=("FAIL  $1 at $2 clients  ${seconds} s")
+    summary+=("FAIL  $label  ${seconds} s")
     mapfile -t reasons < <({ grep -E "^\[$1\] ERROR" "$log"; grep -E "%Error|^\[(score|ring|lanes)\] ERROR|^BENCH FAIL" "$log"; } |
       head -6)
     for reason in "${reasons[@]}"; do
       summary+=("      $reason")
     done
   fi
-  grep -E "window of|load of|peak fill" "$log" | sed "s/^/    $2 clients /"
+  grep -E "window of|load of|peak fill" "$log" | sed "s/^/    ${label#* at } /"
 done
 
 echo "[read_side] results"

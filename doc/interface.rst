@@ -435,13 +435,16 @@ Thresholds are in words. Software must keep ``limit / 2 < low < start <
 high`` and ``high + 8 <= 7 * rows``, where ``limit`` is the client's pace
 limit in blocks. The read side saves at most that much pace for a client,
 so a low threshold above half the limit keeps a client whose packet side
-stalls from running dry when credits return. The limit must be at least
-16 blocks and must exceed the pace in flight in the read pipeline by a
-margin for short bank conflicts. The pace in flight is the most pace that
-the client gains in four consecutive cycles. The read calendar walker adds
-up to 5 blocks a cycle, so that is 20 blocks for a client with 20 or more
-slots in a row. 16 blocks suit up to 5 slots, 27 suit 30 slots in a row,
-and an 80-slot client needs about 48.
+stalls from running dry when credits return. The limit must cover the
+pace in flight in the read pipeline, which is the most pace that the
+client gains in four consecutive cycles (up to 20 blocks, because the read
+calendar walker adds up to 5 blocks a cycle), and a margin for bank
+conflicts. For a client of ``s`` slots the least limit is the larger of
+``16 + ceil(32 * (s - 5) / 75)`` blocks (16 up to 5 slots) and the pace in
+flight plus 7 blocks. A client whose slots include a run of 31 to 45
+slots in a row needs 8 blocks more. So 27 blocks suit 20 to 30 slots in a
+row, 37 suit 35 slots in a row, 31 suit 40 slots on every other slot, and
+an 80-slot client needs 48.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +488,10 @@ Requests that meet
    * - A write and a read on one bank in one SRAM cycle
      - Never happens. The write queue chooses its writes first, and the
        arbiter grants reads only on the other banks of that SRAM cycle.
-       The one exception is a rescue: a running client whose pace is
-       within four blocks of its limit has its next four banks kept out
-       of the write pick for one SRAM cycle, at most once in eight
-       cycles.
+       The one exception is a rescue: a running client that starts a
+       burst of pace, or that has four words of pace and no grant in two
+       cycles, has its next four banks kept out of the write pick for one
+       SRAM cycle. Rescues are at least four cycles apart.
    * - Two or more credit returns for one client in one cycle
      - Each counts once. The count is added in the next cycle.
    * - Credit returns and a ``CREDIT_POOL`` write for one client in one

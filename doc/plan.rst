@@ -429,7 +429,7 @@ picked on a flag that the grants of the same cycle have used up gets a
 count of 0 in R1c and takes a candidate without a grant.
 
 A client is behind when its pace, less its grants that R1b can see, is
-four words or more. This holds for local-fault pairs too. R1a registers
+three words or more. This holds for local-fault pairs too. R1a registers
 that flag for each grant count with the others. R1b picks the requesting
 clients that are behind ahead of every other client. A client whose picks meet written banks, or that
 shares the rotation with many other clients, is then picked in every
@@ -457,34 +457,47 @@ form a serial chain. Grants fill the pair slots in order, at most four.
 The write queue decides the writes of an SRAM cycle in the cycle before R2
 grants the reads for it (R11).
 
-Rescue. When all clients write in step, the write queue can write one
-bank for a long run that moves on by one bank in the time a client
-reads one word. A client whose next word lies behind that run then reads
-exactly at its own rate, never catches up, and its pace reaches its
-limit and is lost (the virus run lost 1.6% of its output this way). So
-a running client with 12 blocks of pace (four under the least limit),
-four readable words, eight credits and no grant in the two previous
-cycles is rescued: both of R1b's priorities start at that client in the
-next cycle, and its next four banks are kept out of the write queue's
-pick for one SRAM cycle (``read_reserve``). The trigger does not grow
-with the pace limit, because the fill's headroom over the high threshold
-(8 words at least) does not. Because the rescued client is granted two
-cycles after R1b picks it, ``read_reserve`` is registered twice, so the
-queue sees it when it picks the writes of that SRAM cycle. Rescues are
-at least eight cycles apart.
+Rescue. R2 grants a client only the run of its next words up to the
+first bank that the writes take, and a client of many slots reads and
+writes its own words in the same order of banks at the same rate. When
+its burst of pace meets its own writes, or a long run of writes to one
+bank, several picks in a row grant nothing and the pace reaches its limit
+and is lost. The arbiter therefore keeps a client's next four banks out of
+the write queue's pick for one SRAM cycle (``read_reserve``) and starts
+both of R1b's priorities at that client in the next cycle. The banks
+must be known two cycles ahead, so a rescue is taken only for a client
+with no grant in flight, in two cases:
 
-Note that the second cycle without a grant is checked when the rescue is
-taken, not when the client is found. A client granted in that cycle has
-already moved past the banks that would be reserved, and the writes held
-back then fall on its next words in the following SRAM cycle. In the
-one-client run with burst rounds all 1780 blocks in come out (test
-``one_client``). A client that is granted in every cycle is never
-rescued. Once it is owed four words of pace it is behind and is picked
-first, so the words it gets are limited only by the banks that the writes
-take. The read-side tests (``make read-side-tests``) hold a 30-slot client
-among 15 or 23 small ones, and a 4-slot client with a pace limit of 62
-among 24, at their pace. The write queue's peak in the virus run is held
-to the Depth table of the write queue.
+* Start. A running client that does not request, will be owed three
+  words after the next edge, has no grant in the previous cycle and no R2
+  candidate in this cycle or the next. A client with 30 slots in a row
+  meets this as each burst of pace begins, and its first grant of four
+  words then keeps the burst under a limit of 27 blocks. The rescued
+  client also counts as behind at its next pick, so it is candidate 0.
+* Stuck. A running client with four words of pace and no grant in the two
+  previous cycles, as behind a long run of writes to one bank.
+
+Both need four readable words and eight credits. A start is taken first.
+Rescues are at least four cycles apart, and a stuck client is rescued
+only eight cycles or more after the last rescue, which bounds the writes
+that they delay. Because the rescued client is granted two cycles after
+R1b picks it, ``read_reserve`` is registered twice, so the queue sees it
+when it picks the writes of that SRAM cycle.
+
+For a stuck client, the second cycle without a grant is checked when the
+rescue is taken, not when the client is found. A client granted in that
+cycle has already moved past the banks that would be reserved, and the
+writes held back then fall on its next words in the following SRAM
+cycle. In the one-client run with burst rounds all 1780 blocks in come
+out (test ``one_client``). A client that is granted in every cycle is
+never rescued. Once it is owed three words of pace it is behind and is
+picked first, so the words it gets are limited only by the banks that the
+writes take. The read-side tests (``make read-side-tests``) hold a 30-slot
+client among 15 or 23 small ones at every phase of the lanes against the
+calendar walker, clients of 20 and 35 slots in a row at the least limits
+of the interface guide, and a 4-slot client with a pace limit of 62 among
+24, at their pace. The write queue's peak in the virus run is held to the
+Depth table of the write queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -112,14 +112,18 @@ module fxrx_read_arbiter
   hot_t [CLIENTS-1:0] ready_q;
   hot_t [CLIENTS-1:0] credit_ready_q;
 
-  // A client owed four words of pace beyond its grants is behind and is
+  // A client owed three words of pace beyond its grants is behind and is
   // picked ahead of the others. Its own rate then sets how often it is
   // picked, not the number of clients that request. Local-fault pairs are
   // owed pace too, so filling and fault clients can be behind.
-  localparam int BEHIND_WORDS = GRANTS;
+  localparam int BEHIND_WORDS = 3;
 
   hot_t [CLIENTS-1:0] behind;
   hot_t [CLIENTS-1:0] behind_q;
+
+  // the client rescued in this cycle, which counts as behind in the next
+  logic rescue;
+  logic [CLIENTS-1:0] rescue_client;
 
   // compare with every grant count of the next cycle
   always_comb begin
@@ -153,7 +157,9 @@ module fxrx_read_arbiter
     end else begin
       ready_q <= ready;
       credit_ready_q <= credit_ready;
-      behind_q <= behind;
+      for (int c = 0; c < CLIENTS; c++) begin
+        behind_q[c] <= behind[c] | {(GRANTS + 1){rescue & rescue_client[c]}};
+      end
     end
   end
 
@@ -211,6 +217,7 @@ module fxrx_read_arbiter
   logic wrapped;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick;
   logic [CANDIDATES-1:0][CLIENTS-1:0] pick_q;
+  logic [CANDIDATES-1:0][CLIENTS-1:0] candidate_onehot_q;
 
   assign other = request & ~request_behind;
   assign high = other & priority_mask_q;
@@ -308,56 +315,88 @@ module fxrx_read_arbiter
     end
   end
 
-  // With equal client rates, the write queue's long run of writes to one
-  // bank moves on by one bank in the time a client reads one word, so a
-  // client whose next word waits behind that run never catches up and loses
-  // pace at its limit. A client with 12 blocks of pace, four under the least
-  // limit, is therefore rescued: its next four banks are kept free of writes
-  // for one SRAM cycle and both priorities start at it. The trigger does not
-  // grow with the limit, because the fill's headroom over the high
-  // threshold does not. Rescues are at least eight cycles apart to bound the
-  // writes they delay.
+  // A client whose next words lie in banks that the writes take loses pace
+  // at its limit, so its next four banks are kept free of writes for one
+  // SRAM cycle and both priorities start at it. This rescue needs the
+  // client's read position two cycles ahead, so it is taken only when no
+  // grant of the client is in flight. It is taken in two cases:
+  //
+  // * Start. A client that does not request and will be owed three words
+  //   after the next edge, with no grant in the previous cycle and no
+  //   candidate in R2 in this cycle or the next. A client of many slots in
+  //   a row meets this at the start of each burst of pace, which is when
+  //   its first grants decide whether the burst reaches its limit.
+  // * Stuck. A client with four words of pace and no grant in the two
+  //   previous cycles, as behind a long run of writes to one bank.
+  //
+  // A start is taken first. Rescues are at least four cycles apart, and a
+  // stuck client is rescued at least eight cycles after the last rescue, to
+  // bound the writes they delay.
   localparam int RESCUE_WORDS = GRANTS;
-  localparam int RESCUE_PACE = PACE_LIMIT_MIN - RESCUE_WORDS;
+  localparam int RESCUE_PACE = 2 * RESCUE_WORDS;
+  localparam int START_PACE = 2 * BEHIND_WORDS;
 
+  logic [CLIENTS-1:0] in_flight;
+  logic [CLIENTS-1:0] starting;
   logic [CLIENTS-1:0] lagging;
   logic [CLIENTS-1:0] lagging_q;
   logic [CLIENTS-1:0] rescue_mask;
   logic [BANKS-1:0] rescue_banks;
   logic [BANKS-1:0] rescue_banks_q;
-  logic rescue;
   logic [2:0] rescue_wait_q;
 
-  // find the clients whose pace is close to the limit
+  // find the clients with a grant or a candidate in flight
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      lagging[c] = (client_state[c] == STATE_RUNNING)
-                   && (client_pace[c] >= PACE_BITS'(RESCUE_PACE))
-                   && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
-                   && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS))
-                   && granted_hot_q[c][0];
+      in_flight[c] = ~granted_hot_q[c][0];
+      for (int k = 0; k < CANDIDATES; k++) begin
+        in_flight[c] = in_flight[c] | candidate_onehot_q[k][c] | pick_q[k][c];
+      end
     end
   end
 
-  // Pick the lowest lagging client of the previous cycle and its next
-  // banks. A client granted since it was found is skipped, because it has
-  // moved past those banks and the writes held back would fall on its next
-  // words instead. The banks are worked out once, from the column and
-  // bank offset of the client picked.
+  // find the clients that start a burst and those stuck behind the writes
   always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic able;
+      able = (client_state[c] == STATE_RUNNING)
+             && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
+             && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS));
+      starting[c] = able && !request[c] && !in_flight[c]
+                    && (({1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c])) >= (PACE_BITS + 1)'(START_PACE));
+      lagging[c] = able && (client_pace[c] >= PACE_BITS'(RESCUE_PACE)) && granted_hot_q[c][0];
+    end
+  end
+
+  // Pick the lowest client of the case taken and its next banks. A stuck
+  // client granted since it was found is skipped, because it has moved past
+  // those banks and the writes held back would fall on its next words
+  // instead. The banks are worked out once, from the column and bank
+  // offset of the client picked.
+  always_comb begin
+    logic start_open;
+    logic stuck_open;
+    logic [CLIENTS-1:0] eligible;
     logic found;
     logic [2:0] column;
     logic [BANKS-1:0] offset;
+    start_open = (rescue_wait_q <= 3'd4) && (|starting);
+    stuck_open = (rescue_wait_q == '0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      eligible[c] = start_open ? starting[c] : (stuck_open && lagging_q[c] && granted_hot_q[c][0]);
+    end
     found = 1'b0;
     rescue_mask = '0;
+    rescue_client = '0;
     column = '0;
     offset = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      if (lagging_q[c] && granted_hot_q[c][0] && !found) begin
+      if (eligible[c] && !found) begin
         column = client_read_column[c];
         offset[(3 * c) % BANKS] = 1'b1;
+        rescue_client[c] = 1'b1;
       end
-      found = found | (lagging_q[c] && granted_hot_q[c][0]);
+      found = found | eligible[c];
       rescue_mask[c] = found;
     end
     rescue_banks = '0;
@@ -370,7 +409,7 @@ module fxrx_read_arbiter
         end
       end
     end
-    rescue = found && (rescue_wait_q == '0);
+    rescue = found;
   end
 
   // The rescued client is picked first in the next cycle and granted two
@@ -436,7 +475,6 @@ module fxrx_read_arbiter
   end
 
   // candidate registers
-  logic [CANDIDATES-1:0][CLIENTS-1:0] candidate_onehot_q;
   logic [CANDIDATES-1:0][CLIENT_BITS-1:0] candidate_client_q;
   logic [CANDIDATES-1:0][COUNT_LIMIT-1:0] candidate_level_q;
   logic [CANDIDATES-1:0] candidate_fault_q;

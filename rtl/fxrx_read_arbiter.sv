@@ -355,61 +355,60 @@ module fxrx_read_arbiter
     end
   end
 
-  // find the clients that start a burst and those stuck behind the writes
+  // Find the clients that start a burst and those stuck behind the writes,
+  // and the banks of each client's next four words. A client with no grant
+  // in the previous cycle requests only at grant count 0, so whether it
+  // requests is read from the registered flags and not from the request.
+  logic [CLIENTS-1:0][BANKS-1:0] rescue_window;
+
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       logic able;
+      logic idle;
+      logic [BANKS-1:0] column_hot;
       able = (client_state[c] == STATE_RUNNING)
              && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
              && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS));
-      starting[c] = able && !request[c] && !in_flight[c]
+      idle = !(ready_q[c][0] && (credit_ready_q[c][0] || credit_returning[c]));
+      starting[c] = able && idle && !in_flight[c]
                     && (({1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c])) >= (PACE_BITS + 1)'(START_PACE));
       lagging[c] = able && (client_pace[c] >= PACE_BITS'(RESCUE_PACE)) && granted_hot_q[c][0];
+      for (int b = 0; b < BANKS; b++) begin
+        column_hot[b] = (client_read_column[c] == 3'(b));
+      end
+      rescue_window[c] = '0;
+      for (int j = 0; j < BANKS; j++) begin
+        for (int w = 0; w < RESCUE_WORDS; w++) begin
+          rescue_window[c][(j + 3 * c + w) % BANKS] |= column_hot[j];
+        end
+      end
     end
   end
 
-  // Pick the lowest client of the case taken and its next banks. A stuck
-  // client granted since it was found is skipped, because it has moved past
-  // those banks and the writes held back would fall on its next words
-  // instead. The banks are worked out once, from the column and bank
-  // offset of the client picked.
+  // Pick the lowest client of the case taken. A stuck client granted since
+  // it was found is skipped, because it has moved past those banks and the
+  // writes held back would fall on its next words instead.
   always_comb begin
     logic start_open;
     logic stuck_open;
     logic [CLIENTS-1:0] eligible;
-    logic found;
-    logic [2:0] column;
-    logic [BANKS-1:0] offset;
     start_open = (rescue_wait_q <= 3'd4) && (|starting);
     stuck_open = (rescue_wait_q == '0);
     for (int c = 0; c < CLIENTS; c++) begin
       eligible[c] = start_open ? starting[c] : (stuck_open && lagging_q[c] && granted_hot_q[c][0]);
     end
-    found = 1'b0;
-    rescue_mask = '0;
-    rescue_client = '0;
-    column = '0;
-    offset = '0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (eligible[c] && !found) begin
-        column = client_read_column[c];
-        offset[(3 * c) % BANKS] = 1'b1;
-        rescue_client[c] = 1'b1;
+    rescue_mask = eligible;
+    for (int span = 1; span < CLIENTS; span = span * 2) begin
+      for (int c = CLIENTS - 1; c >= span; c--) begin
+        rescue_mask[c] = rescue_mask[c] | rescue_mask[c-span];
       end
-      found = found | eligible[c];
-      rescue_mask[c] = found;
     end
+    rescue_client = eligible & ~{rescue_mask[CLIENTS-2:0], 1'b0};
     rescue_banks = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int o = 0; o < BANKS; o++) begin
-        for (int w = 0; w < RESCUE_WORDS; w++) begin
-          if (offset[o] && column == 3'((b + 2 * BANKS - w - o) % BANKS)) begin
-            rescue_banks[b] = 1'b1;
-          end
-        end
-      end
+    for (int c = 0; c < CLIENTS; c++) begin
+      rescue_banks |= {BANKS{rescue_client[c]}} & rescue_window[c];
     end
-    rescue = found;
+    rescue = rescue_mask[CLIENTS-1];
   end
 
   // The rescued client is picked first in the next cycle and granted two

@@ -689,6 +689,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 1,567 endpoints
      - 2026-12-28_read_control_region.rst
+   * - Read control region, RTL of 25df26b
+     - ``b41d60a`` flow, ``25df26b`` RTL
+     - clock tree and its repair (4_cts)
+     - -22.0
+     - -0.5
+     - met
+     - -
+     - -
+     - placement repair -20.0 ps at 26 endpoints (TNS -0.245 ns), all in R1b's picks
+     - 2026-12-28_read_burst_rescue.rst
+   * - First placement of the burst rescue
+     - ``5b31793``
+     - placement, before repair (3_6 stopped)
+     - -449.6
+     - -141.8
+     - -
+     - -
+     - -
+     - 1,112 endpoints at the start of repair, worst at ``rescue_banks_q``
+     - 2026-12-28_read_burst_rescue.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -22,17 +22,21 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 The design is not signed off. The RTL changed at commit `0f53ff9`: the
 read arbiter picks the clients that are behind their pace ahead of the
 others, and a `CREDIT_POOL` load during traffic charges the grants in
-flight (runs/2026-12-28_read_side.rst). No layout of this RTL is finished
-yet. The client contexts, the read arbiter and the credit counts are now
-placed in a region south of the bank band (commit `b41d60a`,
-runs/2026-12-28_read_control_region.rst), which cures the contexts that
-the placer had torn apart. With it, timing repair after placement ends
-at -35.1 ps (netlist of `0f53ff9`) and -90.0 ps (RTL of `ca12271`, which
-has the same function), all in R1b, the pick of the read arbiter; the
-clock tree of the second reaches -89.2 ps at SS with hold met. Commit
-`25df26b` halves R1b's counting networks, with a yosys proof that its
-function is unchanged; it is not yet placed. Its layout, routing and
-sign-off are the next work.
+flight (runs/2026-12-28_read_side.rst). At commit `5b31793` it also
+rescues a client as its burst of pace starts, which holds a client of 30
+slots in a row at its pace limit of 27 at every phase of the lanes
+against the calendar walker (runs/2026-12-28_read_burst_rescue.rst);
+commit `402df73` finds the rescued client in a parallel prefix for
+timing, with a yosys proof that the function is unchanged. No layout of
+this RTL is finished yet. The client contexts, the read
+arbiter and the credit counts are placed in a region south of the bank
+band (commit `b41d60a`, runs/2026-12-28_read_control_region.rst), which
+cures the contexts that the placer had torn apart. On the RTL of
+`25df26b`, whose R1b counts each group in one prefix, timing repair
+after placement ends at -20.0 ps at 26 endpoints and the clock tree at
+-22.0 ps at SS (TNS -0.5 ns) with hold met in func and shift
+(runs/2026-12-28_read_burst_rescue.rst). The layout of `402df73`, its
+routing and its sign-off are the next work.
 Every layout figure below, the layout picture
 and the IR maps come from the closed database of the previous RTL
 (commit `412b292`), which the new layout will replace.
@@ -141,12 +145,12 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 5.000 (4.9985 on the RTL of `412b292`) | sign-off function checks, `0f53ff9` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | 5 of 5 read-side tests pass: 5.0002 and 4.9993 blocks a cycle with a 30-slot client among 15 and 23, no fault of a 4-slot client of pace limit 62 among 24 in 120,250 cycles, 0 pairs after loads of 0 and 3; all five fail on the RTL of `412b292` | `make read-side-tests`, `0f53ff9` |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 41 s of simulation in all on a loaded machine (31.4 s alone at `b9ab686`) | `make bench`, `0f53ff9` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | sign-off function checks, `0f53ff9` |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `5b31793` |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | 69 read-side runs: a 30-slot client in a row among 15 and 23 at every phase of the lanes (4.9950 to 5.0012 blocks a cycle), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; the 30-slot client fails at 11 and 8 of 16 phases on the RTL of `25df26b` | `make read-side-tests`, `5b31793` (20 slots at limit 27 run from the same bench build by hand) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 45 s of simulation in all on a loaded machine, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `5b31793` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; survivors 10, 91 and 101 in the read arbiter have no test yet | sign-off function checks, `5b31793` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
-| Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `0f53ff9` |
+| Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
 | Cells | about 50,000 planned, ceiling 150,000 | 161,048 at synthesis in all (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis at `0f53ff9`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
 | Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `0f53ff9`: -94.0 ps at 613 endpoints after repair, ideal clocks (-165.7 before); RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on the RTL of `0f53ff9` and on a clone of `412b292` |
@@ -226,7 +230,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_RTL` names another RTL folder |
+| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes and at 20 and 35 slots in a row, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_RTL` names another RTL folder |
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |

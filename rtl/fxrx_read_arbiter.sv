@@ -360,6 +360,7 @@ module fxrx_read_arbiter
   // in the previous cycle requests only at grant count 0, so whether it
   // requests is read from the registered flags and not from the request.
   logic [CLIENTS-1:0][BANKS-1:0] rescue_window;
+  logic [CLIENTS-1:0] ungranted;
 
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
@@ -373,6 +374,7 @@ module fxrx_read_arbiter
       starting[c] = able && idle && !in_flight[c]
                     && (({1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c])) >= (PACE_BITS + 1)'(START_PACE));
       lagging[c] = able && (client_pace[c] >= PACE_BITS'(RESCUE_PACE)) && granted_hot_q[c][0];
+      ungranted[c] = granted_hot_q[c][0];
       for (int b = 0; b < BANKS; b++) begin
         column_hot[b] = (client_read_column[c] == 3'(b));
       end
@@ -387,28 +389,41 @@ module fxrx_read_arbiter
 
   // Pick the lowest client of the case taken. A stuck client granted since
   // it was found is skipped, because it has moved past those banks and the
-  // writes held back would fall on its next words instead.
+  // writes held back would fall on its next words instead. Both cases are
+  // ranked side by side and chosen at the end, to keep the rescue short.
   always_comb begin
     logic start_open;
     logic stuck_open;
-    logic [CLIENTS-1:0] eligible;
-    start_open = (rescue_wait_q <= 3'd4) && (|starting);
-    stuck_open = (rescue_wait_q == '0);
-    for (int c = 0; c < CLIENTS; c++) begin
-      eligible[c] = start_open ? starting[c] : (stuck_open && lagging_q[c] && granted_hot_q[c][0]);
-    end
-    rescue_mask = eligible;
+    logic [CLIENTS-1:0] stuck;
+    logic [CLIENTS-1:0] start_mask;
+    logic [CLIENTS-1:0] stuck_mask;
+    logic [CLIENTS-1:0] start_client;
+    logic [CLIENTS-1:0] stuck_client;
+    logic [BANKS-1:0] start_banks;
+    logic [BANKS-1:0] stuck_banks;
+    stuck = lagging_q & ungranted;
+    start_mask = starting;
+    stuck_mask = stuck;
     for (int span = 1; span < CLIENTS; span = span * 2) begin
       for (int c = CLIENTS - 1; c >= span; c--) begin
-        rescue_mask[c] = rescue_mask[c] | rescue_mask[c-span];
+        start_mask[c] = start_mask[c] | start_mask[c-span];
+        stuck_mask[c] = stuck_mask[c] | stuck_mask[c-span];
       end
     end
-    rescue_client = eligible & ~{rescue_mask[CLIENTS-2:0], 1'b0};
-    rescue_banks = '0;
+    start_client = starting & ~{start_mask[CLIENTS-2:0], 1'b0};
+    stuck_client = stuck & ~{stuck_mask[CLIENTS-2:0], 1'b0};
+    start_banks = '0;
+    stuck_banks = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      rescue_banks |= {BANKS{rescue_client[c]}} & rescue_window[c];
+      start_banks |= {BANKS{start_client[c]}} & rescue_window[c];
+      stuck_banks |= {BANKS{stuck_client[c]}} & rescue_window[c];
     end
-    rescue = rescue_mask[CLIENTS-1];
+    start_open = (rescue_wait_q <= 3'd4) && start_mask[CLIENTS-1];
+    stuck_open = (rescue_wait_q == '0) && stuck_mask[CLIENTS-1];
+    rescue = start_open || stuck_open;
+    rescue_mask = start_open ? start_mask : (stuck_open ? stuck_mask : '0);
+    rescue_client = start_open ? start_client : (stuck_open ? stuck_client : '0);
+    rescue_banks = start_open ? start_banks : stuck_banks;
   end
 
   // The rescued client is picked first in the next cycle and granted two

@@ -481,8 +481,11 @@ Both need four readable words and eight credits. A start is taken first.
 Rescues are at least four cycles apart, and a stuck client is rescued
 only eight cycles or more after the last rescue, which bounds the writes
 that they delay. Because the rescued client is granted two cycles after
-R1b picks it, ``read_reserve`` is registered twice, so the queue sees it
-when it picks the writes of that SRAM cycle.
+R1b picks it, its banks are worked out in the next cycle from its column,
+which no grant has moved since, and registered as ``read_reserve``, so
+the queue sees them when it picks the writes of that SRAM cycle. The
+start and stuck cases are ranked side by side, each by a parallel prefix,
+and chosen at the end.
 
 For a stuck client, the second cycle without a grant is checked when the
 rescue is taken, not when the client is found. A client granted in that

@@ -341,8 +341,8 @@ module fxrx_read_arbiter
   logic [CLIENTS-1:0] lagging;
   logic [CLIENTS-1:0] lagging_q;
   logic [CLIENTS-1:0] rescue_mask;
+  logic [CLIENTS-1:0] rescue_client_q;
   logic [BANKS-1:0] rescue_banks;
-  logic [BANKS-1:0] rescue_banks_q;
   logic [2:0] rescue_wait_q;
 
   // find the clients with a grant or a candidate in flight
@@ -399,8 +399,6 @@ module fxrx_read_arbiter
     logic [CLIENTS-1:0] stuck_mask;
     logic [CLIENTS-1:0] start_client;
     logic [CLIENTS-1:0] stuck_client;
-    logic [BANKS-1:0] start_banks;
-    logic [BANKS-1:0] stuck_banks;
     stuck = lagging_q & ungranted;
     start_mask = starting;
     stuck_mask = stuck;
@@ -412,33 +410,34 @@ module fxrx_read_arbiter
     end
     start_client = starting & ~{start_mask[CLIENTS-2:0], 1'b0};
     stuck_client = stuck & ~{stuck_mask[CLIENTS-2:0], 1'b0};
-    start_banks = '0;
-    stuck_banks = '0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      start_banks |= {BANKS{start_client[c]}} & rescue_window[c];
-      stuck_banks |= {BANKS{stuck_client[c]}} & rescue_window[c];
-    end
     start_open = (rescue_wait_q <= 3'd4) && start_mask[CLIENTS-1];
     stuck_open = (rescue_wait_q == '0) && stuck_mask[CLIENTS-1];
     rescue = start_open || stuck_open;
     rescue_mask = start_open ? start_mask : (stuck_open ? stuck_mask : '0);
     rescue_client = start_open ? start_client : (stuck_open ? stuck_client : '0);
-    rescue_banks = start_open ? start_banks : stuck_banks;
   end
 
   // The rescued client is picked first in the next cycle and granted two
-  // cycles after that. Its banks are held one more cycle, so that they
-  // reach the write queue when it picks the writes of that SRAM cycle.
+  // cycles after that. Its banks are worked out in the next cycle, from a
+  // column that no grant has moved since, and registered there, so that
+  // they reach the write queue when it picks the writes of that SRAM cycle.
+  always_comb begin
+    rescue_banks = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      rescue_banks |= {BANKS{rescue_client_q[c]}} & rescue_window[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lagging_q <= '0;
-      rescue_banks_q <= '0;
+      rescue_client_q <= '0;
       read_reserve <= '0;
       rescue_wait_q <= '0;
     end else begin
       lagging_q <= lagging;
-      rescue_banks_q <= rescue ? rescue_banks : '0;
-      read_reserve <= rescue_banks_q;
+      rescue_client_q <= rescue ? rescue_client : '0;
+      read_reserve <= rescue_banks;
       if (rescue) begin
         rescue_wait_q <= 3'd7;
       end else if (rescue_wait_q != '0) begin

@@ -169,7 +169,9 @@ in which it was granted four words, and 10 holds candidate 0's
 candidate's reads cross two row boundaries within three cycles at the
 end of its region. An extra bench that ran the burst client at phase 5
 did not catch any of them (its client is client 2), so it was not kept.
-Each still needs a better test.
+Each still needs a better test. On ``2ac69d6`` (below) the mutants
+catch 29 of 30 and 19 of 20, and the survivors are 10 and 90, the same
+readable-words condition of client 12.
 
 Layout
 ------
@@ -203,4 +205,19 @@ reads the request of a client with no grant in flight from the
 registered ready and credit flags (it requests only at grant count 0),
 finds the rescued client by a parallel prefix and selects banks worked
 out for every client beside it. A yosys equivalence run proves all 5,725
-registers and outputs of the arbiter equal to those of ``5b31793``.
+registers and outputs of the arbiter equal to those of ``5b31793``. Its
+placement started repair at -456.8 ps at ``rescue_wait_q``, because the
+rescue flag ORed the start candidates and then the chosen case's
+candidates again, and ended at -75.2 ps at 751 endpoints spread over
+R1c, R2, the pairer and the write queue as well as the rescue
+(``rescue_banks_q`` -77.8 ps, the masks -69 ps).
+
+Commit ``637bf70`` ranks the start and stuck cases side by side and
+chooses at the end (proof: 5,830 registers and outputs equal to
+``402df73``). Commit ``2ac69d6`` registers the rescued client and selects
+its banks in the next cycle from its own column, which no grant has
+moved since. Every register and output of the arbiter other than
+``read_reserve`` is proved equal to ``637bf70``; ``read_reserve`` can
+differ only when a fault or a disable moves the column in between. On
+``2ac69d6`` the read-side tests pass 69 of 69 and the sign-off bench 16
+of 16, coverage 3 of 3 and mutants 2 of 2.

@@ -26,16 +26,18 @@ flight (runs/2026-12-28_read_side.rst). At commit `5b31793` it also
 rescues a client as its burst of pace starts, which holds a client of 30
 slots in a row at its pace limit of 27 at every phase of the lanes
 against the calendar walker (runs/2026-12-28_read_burst_rescue.rst);
-commit `402df73` finds the rescued client in a parallel prefix for
-timing, with a yosys proof that the function is unchanged. No layout of
-this RTL is finished yet. The client contexts, the read
+commits `402df73`, `637bf70` and `2ac69d6` shorten the rescue path for
+timing, with yosys proofs that the function is unchanged (but for the
+banks kept from the writes when a fault or disable meets a rescue), and
+the tests pass again on `2ac69d6`. No layout of this RTL is finished
+yet. The client contexts, the read
 arbiter and the credit counts are placed in a region south of the bank
 band (commit `b41d60a`, runs/2026-12-28_read_control_region.rst), which
 cures the contexts that the placer had torn apart. On the RTL of
 `25df26b`, whose R1b counts each group in one prefix, timing repair
 after placement ends at -20.0 ps at 26 endpoints and the clock tree at
 -22.0 ps at SS (TNS -0.5 ns) with hold met in func and shift
-(runs/2026-12-28_read_burst_rescue.rst). The layout of `402df73`, its
+(runs/2026-12-28_read_burst_rescue.rst). The layout of `2ac69d6`, its
 routing and its sign-off are the next work.
 Every layout figure below, the layout picture
 and the IR maps come from the closed database of the previous RTL
@@ -145,10 +147,10 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
-| Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `5b31793` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | 69 read-side runs: a 30-slot client in a row among 15 and 23 at every phase of the lanes (4.9950 to 5.0012 blocks a cycle), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; the 30-slot client fails at 11 and 8 of 16 phases on the RTL of `25df26b` | `make read-side-tests`, `5b31793` (20 slots at limit 27 run from the same bench build by hand) |
+| Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | 69 read-side runs: a 30-slot client in a row among 15 and 23 at every phase of the lanes (4.9950 to 5.0012 blocks a cycle), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; the 30-slot client fails at 11 and 8 of 16 phases on the RTL of `25df26b` | `make read-side-tests`, `2ac69d6`; also on `5b31793` (its 20-slot runs by hand from the same bench build) and in the CI dry run of `5b31793` |
 | Bench runs | all pass, under 40 s | 16 of 16 items; 45 s of simulation in all on a loaded machine, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `5b31793` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; survivors 10, 91 and 101 in the read arbiter have no test yet | sign-off function checks, `5b31793` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; survivors 10 (candidate 0's `pick_before_last`) and 90 (client 12's rescue condition on readable words) in the read arbiter have no test yet (on `5b31793`: 18 of 20, with 101 too) | sign-off function checks, `2ac69d6` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |

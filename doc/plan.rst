@@ -499,8 +499,11 @@ writes take. The read-side tests (``make read-side-tests``) hold a 30-slot
 client among 15 or 23 small ones at every phase of the lanes against the
 calendar walker, clients of 20 and 35 slots in a row at the least limits
 of the interface guide, and a 4-slot client with a pace limit of 62 among
-24, at their pace. The write queue's peak in the virus run is held to the
-Depth table of the write queue.
+24, at their pace. Moved to each other client number of a 16-client
+build, the same 30-slot client at pace limit 27 falls behind at 17 of 240
+pairs of client and phase (listed misses of the read-side tests). The
+write queue's peak in the virus run is held to the Depth table of the
+write queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~

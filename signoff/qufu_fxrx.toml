@@ -70,3 +70,19 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
 reason = "both resets are asserted asynchronously and released through fxrx_reset_sync in their own domain. In shift the synchronizers are bypassed, and the tester drives the resets as inputs on core_clk"
+
+# Burst client on client 12
+# Client 12 holds its pace only when each burst of pace starts with a
+# rescue, and no run of the main bench rescues it.
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=read_pace_burst_client +client=12 +phase=5 +window=3200"]

@@ -2674,11 +2674,14 @@ module qufu_fxrx_tb;
     check_plan();
   endfunction
 
-  // Run every stream from one cycle and judge the big client over a steady window
-  task automatic run_read_pace(input int big, input int big_slots, input string figure_name, input int phase = 0);
+  // Run every stream from one cycle and judge the big client over a steady window of whole rounds
+  // of the calendar walker
+  task automatic run_read_pace(input int big, input int big_slots, input string figure_name, input int phase = 0,
+                               input int window = 12000);
     localparam int WARM_UP = 600;
-    localparam int WINDOW = 12000;
     localparam int STEP = 500;
+    // Pace gained while a grant crosses the pipeline, ten cycles at five blocks a cycle
+    localparam int PIPELINE_PACE = 50;
     int small_count;
     int state;
     int epoch;
@@ -2692,6 +2695,7 @@ module qufu_fxrx_tb;
     longint step_pairs;
     longint step_big_pairs;
     longint span;
+    longint big_paced;
     real out_rate;
     real big_rate;
 
@@ -2730,7 +2734,7 @@ module qufu_fxrx_tb;
     start_cycle = u_score.cycle;
     window_cycle = start_cycle + WARM_UP;
     note($sformatf("streams started at cycle %0d, steady window from cycle %0d to %0d after it", start_cycle, WARM_UP,
-                   WARM_UP + WINDOW));
+                   WARM_UP + window));
 
     // Count the window's pairs while the big client's fill is sampled
     left_running = 1'b0;
@@ -2742,7 +2746,7 @@ module qufu_fxrx_tb;
         for (int c = 0; c < CLIENTS; c++) begin
           u_score.mark_faults(c);
         end
-        @(negedge core_clk iff u_score.cycle >= window_cycle + WINDOW);
+        @(negedge core_clk iff u_score.cycle >= window_cycle + window);
         window_pairs = u_score.pairs_out - window_pairs;
         window_big_pairs = u_score.pairs_client[big] - window_big_pairs;
       end
@@ -2750,7 +2754,7 @@ module qufu_fxrx_tb;
         step_cycle = start_cycle;
         step_pairs = u_score.pairs_out;
         step_big_pairs = u_score.pairs_client[big];
-        while (step_cycle < window_cycle + WINDOW) begin
+        while (step_cycle < window_cycle + window) begin
           read_client_status(big, state, epoch, fill);
           @(negedge core_clk iff u_score.cycle >= step_cycle + STEP);
           span = u_score.cycle - step_cycle;
@@ -2771,14 +2775,24 @@ module qufu_fxrx_tb;
     join
 
     // Judge the window
-    out_rate = 2.0 * real'(window_pairs) / real'(WINDOW);
-    big_rate = real'(window_big_pairs) / real'(WINDOW);
+    out_rate = 2.0 * real'(window_pairs) / real'(window);
+    big_rate = real'(window_big_pairs) / real'(window);
     figure($sformatf("%s_blocks_out_per_cycle", figure_name), out_rate);
     figure($sformatf("%s_words_per_cycle", figure_name), big_rate);
     note($sformatf("window of %0d cycles: group out %0.4f blocks a cycle, client %0d granted %0.4f words a cycle against %0.4f paced",
-                   WINDOW, out_rate, big, big_rate, real'(big_slots) / 32.0));
+                   window, out_rate, big, big_rate, real'(big_slots) / 32.0));
     check(out_rate >= 4.99, $sformatf("group sent %0.4f blocks a cycle over the %0d-cycle window, below 4.99", out_rate,
-                                      WINDOW));
+                                      window));
+
+    // Judge the big client's blocks against its pace
+    // The walker gives it one block a slot every 16 cycles, and the read side saves at most its
+    // pace limit, so over whole rounds it may lag only by that limit and the pipeline's pace.
+    big_paced = longint'(big_slots) * longint'(window) / 16;
+    note($sformatf("client %0d sent %0d blocks in the window against %0d paced, pace limit %0d", big,
+                   2 * window_big_pairs, big_paced, client_limit[big]));
+    check(2 * window_big_pairs + client_limit[big] + PIPELINE_PACE >= big_paced,
+          $sformatf("client %0d sent %0d blocks in the %0d-cycle window against %0d paced, more than its pace limit %0d behind",
+                    big, 2 * window_big_pairs, window, big_paced, client_limit[big]));
     for (int c = 0; c < CLIENTS; c++) begin
       check(u_score.fault_pairs[c] == 0,
             $sformatf("client %0d sent %0d local-fault pairs in the window, the first at cycle %0d after the start", c,
@@ -2803,15 +2817,17 @@ module qufu_fxrx_tb;
     run_read_pace(3, 30, "big_client");
   endtask
 
-  // read_pace_burst_client: client 2 on slots in a row from slot 0 and on rows from 37, the small
-  // regions around it
+  // read_pace_burst_client: a client, client 2 unless +client says another, on slots in a row from
+  // slot 0 and on rows from 37, the small regions around it
 
   task automatic test_read_pace_burst_client();
     int order[$];
     int first_rows[$];
+    int big;
     int phase;
     int big_slots;
     int big_limit;
+    int window;
     int plan_errors;
 
     if (CLIENTS < 16) begin
@@ -2819,12 +2835,19 @@ module qufu_fxrx_tb;
       return;
     end
 
-    // Take the big client's slot count and pace limit
+    // Take the big client, its slot count and its pace limit
+    if (!$value$plusargs("client=%d", big)) begin
+      big = 2;
+    end
     if (!$value$plusargs("slots=%d", big_slots)) begin
       big_slots = 30;
     end
     if (!$value$plusargs("limit=%d", big_limit)) begin
       big_limit = 27;
+    end
+    if (big < 0 || big >= CLIENTS) begin
+      check(1'b0, $sformatf("+client=%0d outside 0 to %0d", big, CLIENTS - 1));
+      return;
     end
     if (big_slots < 6 || big_slots > 60 || big_slots > SLOTS - (CLIENTS - 1)) begin
       check(1'b0, $sformatf("+slots=%0d outside 6 to %0d at %0d clients", big_slots,
@@ -2845,24 +2868,40 @@ module qufu_fxrx_tb;
       return;
     end
 
+    // Take the length of the steady window, whole rounds of the walker
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 12000;
+    end
+    if (window < 1600 || window > 12000 || window % 16 != 0) begin
+      check(1'b0, $sformatf("+window=%0d is not a multiple of 16 from 1600 to 12000", window));
+      return;
+    end
+
     // Place the small regions of the 16-client build at fixed rows, with rows 0 to 8 and 21 to 27 free.
-    // The 24-client build packs the same order, then clients 16 to 23, from row 0 and past client 2.
-    // Any other slot count packs them too, because the fixed rows fit only the 30-slot region.
+    // The 24-client build packs the same order, then clients 16 to 23, from row 0 and past the big
+    // client. Any other slot count or big client packs them too, because the fixed rows fit only the
+    // 30-slot region of client 2 and the small clients' slot counts beside it. Another big client
+    // trades places with client 2 in the order.
     order = '{1, 10, 5, 12, 14, 8, 6, 15, 3, 11, 7, 4, 13, 9, 0};
-    if (CLIENTS == 16 && big_slots == 30) begin
+    if (CLIENTS == 16 && big_slots == 30 && big == 2) begin
       first_rows = '{9, 28, 127, 139, 148, 157, 166, 175, 184, 196, 205, 214, 226, 235, 244};
     end else begin
       for (int c = 16; c < CLIENTS; c++) begin
         order.push_back(c);
       end
     end
+    foreach (order[i]) begin
+      if (order[i] == big) begin
+        order[i] = 2;
+      end
+    end
     plan_errors = errors;
-    plan_read_pace(2, big_slots, big_limit, 37, order, first_rows);
+    plan_read_pace(big, big_slots, big_limit, 37, order, first_rows);
 
     // Show the layout
-    note($sformatf("client 2 on slots 0 to %0d with pace limit %0d, rows %0d to %0d, low %0d, start %0d, high %0d, lanes at phase %0d against the calendar walker",
-                   big_slots - 1, big_limit, client_first_row[2], client_first_row[2] + client_rows[2] - 1,
-                   client_low[2], client_start_level[2], client_high[2], phase));
+    note($sformatf("client %0d on slots 0 to %0d with pace limit %0d, rows %0d to %0d, low %0d, start %0d, high %0d, lanes at phase %0d against the calendar walker",
+                   big, big_slots - 1, big_limit, client_first_row[big], client_first_row[big] + client_rows[big] - 1,
+                   client_low[big], client_start_level[big], client_high[big], phase));
     foreach (order[i]) begin
       note($sformatf("client %0d on %0d slots, rows %0d to %0d, start %0d, high %0d", order[i],
                      client_slots[order[i]].size(), client_first_row[order[i]],
@@ -2872,11 +2911,12 @@ module qufu_fxrx_tb;
 
     // Stop on a plan that breaks the region or threshold rules
     if (errors != plan_errors) begin
-      check(1'b0, $sformatf("no legal plan for client 2 on %0d slots with pace limit %0d", big_slots, big_limit));
+      check(1'b0, $sformatf("no legal plan for client %0d on %0d slots with pace limit %0d", big, big_slots,
+                            big_limit));
       return;
     end
 
-    run_read_pace(2, big_slots, "burst_client", phase);
+    run_read_pace(big, big_slots, "burst_client", phase, window);
   endtask
 
   // read_pace_large_limit: a 4-slot client of pace limit 62 among 24 clients

@@ -29,6 +29,7 @@ run_options=${READ_SIDE_RUN_OPTIONS:-}
 mkdir -p "$out" "$cells_dir"
 status=0
 summary=()
+misses_seen=0
 
 # Test, build, seed and bench options of each run
 # The burst client runs at every phase of the lanes against the calendar walker.
@@ -54,6 +55,34 @@ runs+=(
   "read_pace_large_limit 24 ${READ_SIDE_LARGE_SEED:-7}"
   "credit_load_traffic 24 1"
 )
+
+# Listed misses: the 30-slot burst client on other clients than client 2, at the phases where it
+# falls behind its pace on the present RTL. A listed miss that fails is reported and does not fail
+# the tests; one that passes fails them until it is taken off the list.
+misses=(
+  "0 2" "0 4" "0 11" "1 4" "1 10" "1 14" "4 10" "4 11" "6 6" "7 5" "7 9" "7 10"
+  "10 7" "10 8" "11 6" "12 10" "13 7"
+)
+declare -A listed
+for miss in "${misses[@]}"; do
+  set -- $miss
+  listed["read_pace_burst_client 16 1 +client=$1 +phase=$2"]=1
+done
+
+# Run the burst client on every client at every phase with READ_SIDE_SWEEP=1, else the listed misses
+if [ "${READ_SIDE_SWEEP:-0}" = 1 ]; then
+  for client in $(seq 0 15); do
+    [ "$client" = 2 ] && continue
+    for phase in $(seq 0 15); do
+      runs+=("read_pace_burst_client 16 1 +client=$client +phase=$phase")
+    done
+  done
+else
+  for miss in "${misses[@]}"; do
+    set -- $miss
+    runs+=("read_pace_burst_client 16 1 +client=$1 +phase=$2")
+  done
+fi
 
 # Keep the runs of the tests named in READ_SIDE_TESTS
 if [ -n "${READ_SIDE_TESTS:-}" ]; then
@@ -188,7 +217,18 @@ for run in "${runs[@]}"; do
     continue
   fi
   seconds=$(cat "$log.seconds" 2>/dev/null || echo "?")
-  if grep -q "^BENCH PASS" "$log"; then
+  if [ -n "${listed[$run]:-}" ]; then
+    if grep -q "^BENCH FAIL" "$log"; then
+      summary+=("MISS  $label  ${seconds} s, listed")
+      misses_seen=$((misses_seen + 1))
+    elif grep -q "^BENCH PASS" "$log"; then
+      status=1
+      summary+=("FAIL  $label  ${seconds} s, a listed miss that passes: take it off the list")
+    else
+      status=1
+      summary+=("FAIL  $label  ${seconds} s, a listed miss that did not finish")
+    fi
+  elif grep -q "^BENCH PASS" "$log"; then
     summary+=("PASS  $label  ${seconds} s")
   else
     status=1
@@ -204,4 +244,5 @@ done
 
 echo "[read_side] results"
 printf '  %s\n' "${summary[@]}"
+echo "[read_side] $misses_seen listed misses failed as listed"
 exit $status

@@ -85,26 +85,30 @@ proc clock_source { inst } {
   return ""
 }
 
-# End each chain on a core_clk flop
+# End each chain on a core_clk flop that is not a synchronizer stage
 # In func and bist the ring stop's flops run on ring_clk, and a chain that
 # ended on one would carry a ring_clk signal to a scan output that the
-# constraints time on core_clk. The last core_clk flop of such a chain is
+# constraints time on core_clk. The plan (Test) keeps synchronizer stages
+# off the ends of a chain. The last flop of such a chain that meets both is
 # moved to its end.
+proc chain_end_ok { inst } {
+  expr {[clock_source $inst] eq "core_clk" && ![string match *sync_stage* [$inst getName]]}
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set cells [lindex $chain_cells $chain]
-  if { [clock_source [lindex $cells end]] eq "core_clk" } {
+  if { [chain_end_ok [lindex $cells end]] } {
     continue
   }
   for { set index [expr {[llength $cells] - 2}] } { $index >= 0 } { incr index -1 } {
-    if { [clock_source [lindex $cells $index]] eq "core_clk" } {
+    if { [chain_end_ok [lindex $cells $index]] } {
       break
     }
   }
   if { $index < 0 } {
-    utl::error FLW 954 "Scan chain $chain has no core_clk flop."
+    utl::error FLW 954 "Scan chain $chain has no core_clk flop outside the synchronizers."
   }
   set last [lindex $cells $index]
-  puts "Scan chain $chain: [[lindex $cells end] getName] is not on core_clk; [$last getName] moves to the end"
+  puts "Scan chain $chain: [[lindex $cells end] getName] may not end it; [$last getName] moves to the end"
   lset chain_cells $chain [concat [lreplace $cells $index $index] [list $last]]
 }
 

@@ -709,6 +709,36 @@ own reports. A dash means the stage was not reached.
      - -
      - 1,112 endpoints at the start of repair, worst at ``rescue_banks_q``
      - 2026-12-28_read_burst_rescue.rst
+   * - Placement of the rescue path ranked side by side
+     - ``637bf70``
+     - placement, repair (3_6)
+     - -2.0
+     - -0.006
+     - met
+     - -
+     - -
+     - 4 endpoints, worst in the pairer; -147.0 ps at the start of repair
+     - 2026-12-29_layout_rescue.rst
+   * - Layout of the registered rescue, clock tree
+     - ``2ac69d6``
+     - clock tree and its repair (4_cts)
+     - -37.2
+     - -2.3
+     - met
+     - -
+     - -
+     - 161,058 cells at synthesis; placement repair -17.9 ps at 3 endpoints; 4,676 and 851 hold buffers
+     - 2026-12-29_layout_rescue.rst
+   * - Burst client on every client
+     - ``6820c45`` bench, ``2ac69d6`` RTL
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17 of 240 pairs of client and phase fall behind their pace; mutants 29 of 30 and 20 of 20 with the extra bench
+     - 2026-12-29_burst_every_client.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

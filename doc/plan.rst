@@ -465,45 +465,53 @@ bank, several picks in a row grant nothing and the pace reaches its limit
 and is lost. The arbiter therefore keeps a client's next four banks out of
 the write queue's pick for one SRAM cycle (``read_reserve``) and starts
 both of R1b's priorities at that client in the next cycle. The banks
-must be known two cycles ahead, so a rescue is taken only for a client
-with no grant in flight, in two cases:
+must be known two cycles ahead, so a rescue is taken only for a running
+client that is not in R1c, in two cases:
 
-* Start. A running client that does not request, will be owed three
-  words after the next edge, has no grant in the previous cycle and no R2
-  candidate in this cycle or the next. A client with 30 slots in a row
-  meets this as each burst of pace begins, and its first grant of four
-  words then keeps the burst under a limit of 27 blocks. The rescued
-  client also counts as behind at its next pick, so it is candidate 0.
-* Stuck. A running client with four words of pace and no grant in the two
+* Start. A client whose pace reaches three words with three blocks or
+  more added in one cycle, in that cycle or, if it was in R1c then, in
+  the next. A client with 30 slots in a row meets this as each burst of
+  pace begins, also when words of the previous burst are still owed.
+* Stuck. A client with four words of pace and no grant in the two
   previous cycles, as behind a long run of writes to one bank.
 
 Both need four readable words and eight credits. A start is taken first.
 Rescues are at least four cycles apart, and a stuck client is rescued
 only eight cycles or more after the last rescue, which bounds the writes
-that they delay. Because the rescued client is granted two cycles after
-R1b picks it, its banks are worked out in the next cycle from its column,
-which no grant has moved since, and registered as ``read_reserve``, so
-the queue sees them when it picks the writes of that SRAM cycle. The
-start and stuck cases are ranked side by side, each by a parallel prefix,
-and chosen at the end.
+that they delay. The rescued client counts as behind at its next pick, so
+it is candidate 0, and is granted two cycles after R1b picks it. Its
+banks are worked out in the next cycle from its column, moved on by its
+grants of the rescue cycle, and registered as ``read_reserve``, so the
+queue sees them when it picks the writes of that SRAM cycle. A pick of
+the client in the rescue cycle itself would be granted after the banks
+are fixed, so R1c gives it a count of 0. The start and stuck cases are
+ranked side by side, each by a parallel prefix, and chosen at the end.
+
+A rescue is followed by a streak of up to two more SRAM cycles, each
+with the next four banks kept free, while the client's pace still grows
+or it is owed eight words, and it has eight readable words and the
+credits. The client stays first in both priorities for the streak. The
+banks move on by four a cycle, which is where the client reads when it
+was granted four words, so a 30-slot client takes 12 words in the first
+three SRAM cycles of its burst and its pace stays well under 27 blocks.
+A client granted fewer words only leaves its reserved banks unwritten for
+that cycle.
 
 For a stuck client, the second cycle without a grant is checked when the
 rescue is taken, not when the client is found. A client granted in that
 cycle has already moved past the banks that would be reserved, and the
 writes held back then fall on its next words in the following SRAM
 cycle. In the one-client run with burst rounds all 1780 blocks in come
-out (test ``one_client``). A client that is granted in every cycle is
-never rescued. Once it is owed three words of pace it is behind and is
-picked first, so the words it gets are limited only by the banks that the
-writes take. The read-side tests (``make read-side-tests``) hold a 30-slot
+out (test ``one_client``). A client that is owed three words of pace is
+behind and is picked first, so the words it gets between rescues are
+limited only by the banks that the writes take. The read-side tests (``make read-side-tests``) hold a 30-slot
 client among 15 or 23 small ones at every phase of the lanes against the
-calendar walker, clients of 20 and 35 slots in a row at the least limits
-of the interface guide, and a 4-slot client with a pace limit of 62 among
-24, at their pace. Moved to each other client number of a 16-client
-build, the same 30-slot client at pace limit 27 falls behind at 17 of 240
-pairs of client and phase (listed misses of the read-side tests). The
-write queue's peak in the virus run is held to the Depth table of the
-write queue.
+calendar walker, also moved to 22 other client numbers, clients of 20
+and 35 slots in a row at the least limits of the interface guide, and a
+4-slot client with a pace limit of 62 among 24, at their pace. With
+``READ_SIDE_SWEEP=1`` they move the 30-slot client to every client number
+at every phase of a 16-client and a 24-client build. The write queue's
+peak in the virus run is held to the Depth table of the write queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,9 +121,12 @@ module fxrx_read_arbiter
   hot_t [CLIENTS-1:0] behind;
   hot_t [CLIENTS-1:0] behind_q;
 
-  // the client rescued in this cycle, which counts as behind in the next
+  // the client rescued or kept in its streak in this cycle, which counts as
+  // behind in the next
   logic rescue;
   logic [CLIENTS-1:0] rescue_client;
+  logic streak;
+  logic [CLIENTS-1:0] streak_client_q;
 
   // compare with every grant count of the next cycle
   always_comb begin
@@ -158,7 +161,7 @@ module fxrx_read_arbiter
       ready_q <= ready;
       credit_ready_q <= credit_ready;
       for (int c = 0; c < CLIENTS; c++) begin
-        behind_q[c] <= behind[c] | {(GRANTS + 1){rescue & rescue_client[c]}};
+        behind_q[c] <= behind[c] | {(GRANTS + 1){(rescue & rescue_client[c]) | (streak & streak_client_q[c])}};
       end
     end
   end
@@ -317,15 +320,15 @@ module fxrx_read_arbiter
 
   // A client whose next words lie in banks that the writes take loses pace
   // at its limit, so its next four banks are kept free of writes for one
-  // SRAM cycle and both priorities start at it. This rescue needs the
-  // client's read position two cycles ahead, so it is taken only when no
-  // grant of the client is in flight. It is taken in two cases:
+  // SRAM cycle and both priorities start at it. The banks must be known
+  // two cycles ahead, so the client may not be in R1c when it is rescued,
+  // and its pick in the rescue cycle is granted nothing. It is taken in two
+  // cases:
   //
-  // * Start. A client that does not request and will be owed three words
-  //   after the next edge, with no grant in the previous cycle and no
-  //   candidate in R2 in this cycle or the next. A client of many slots in
-  //   a row meets this at the start of each burst of pace, which is when
-  //   its first grants decide whether the burst reaches its limit.
+  // * Start. A client whose pace reaches three words with three blocks or
+  //   more added in one cycle, in that cycle or the next. A client of many
+  //   slots in a row meets this at the start of each burst of pace, which
+  //   is when its first grants decide whether the burst reaches its limit.
   // * Stuck. A client with four words of pace and no grant in the two
   //   previous cycles, as behind a long run of writes to one bank.
   //
@@ -335,8 +338,11 @@ module fxrx_read_arbiter
   localparam int RESCUE_WORDS = GRANTS;
   localparam int RESCUE_PACE = 2 * RESCUE_WORDS;
   localparam int START_PACE = 2 * BEHIND_WORDS;
+  localparam int START_ADD = 3;
 
   logic [CLIENTS-1:0] in_flight;
+  logic [CLIENTS-1:0] crossing;
+  logic [CLIENTS-1:0] crossing_q;
   logic [CLIENTS-1:0] starting;
   logic [CLIENTS-1:0] lagging;
   logic [CLIENTS-1:0] lagging_q;
@@ -345,12 +351,13 @@ module fxrx_read_arbiter
   logic [BANKS-1:0] rescue_banks;
   logic [2:0] rescue_wait_q;
 
-  // find the clients with a grant or a candidate in flight
+  // find the clients in R1c, whose grants in the next cycle are not known
+  // in time for their banks
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      in_flight[c] = ~granted_hot_q[c][0];
+      in_flight[c] = 1'b0;
       for (int k = 0; k < CANDIDATES; k++) begin
-        in_flight[c] = in_flight[c] | candidate_onehot_q[k][c] | pick_q[k][c];
+        in_flight[c] = in_flight[c] | pick_q[k][c];
       end
     end
   end
@@ -365,14 +372,14 @@ module fxrx_read_arbiter
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       logic able;
-      logic idle;
       logic [BANKS-1:0] column_hot;
       able = (client_state[c] == STATE_RUNNING)
              && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
              && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS));
-      idle = !(ready_q[c][0] && (credit_ready_q[c][0] || credit_returning[c]));
-      starting[c] = able && idle && !in_flight[c]
+      crossing[c] = able && (client_pace[c] < PACE_BITS'(START_PACE))
+                    && (pace_add[c] >= PACE_ADD_BITS'(START_ADD))
                     && (({1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c])) >= (PACE_BITS + 1)'(START_PACE));
+      starting[c] = !in_flight[c] && (crossing[c] || (able && crossing_q[c]));
       lagging[c] = able && (client_pace[c] >= PACE_BITS'(RESCUE_PACE)) && granted_hot_q[c][0];
       ungranted[c] = granted_hot_q[c][0];
       for (int b = 0; b < BANKS; b++) begin
@@ -418,26 +425,82 @@ module fxrx_read_arbiter
   end
 
   // The rescued client is picked first in the next cycle and granted two
-  // cycles after that. Its banks are worked out in the next cycle, from a
-  // column that no grant has moved since, and registered there, so that
-  // they reach the write queue when it picks the writes of that SRAM cycle.
+  // cycles after that. Its banks are worked out in the next cycle, from its
+  // column moved on by its grants of the rescue cycle, and registered there,
+  // so that they reach the write queue when it picks the writes of that
+  // SRAM cycle.
   always_comb begin
-    rescue_banks = '0;
+    logic [BANKS-1:0] window;
+    logic [GRANT_COUNT_BITS-1:0] reads;
+    window = '0;
+    reads = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      rescue_banks |= {BANKS{rescue_client_q[c]}} & rescue_window[c];
+      window |= {BANKS{rescue_client_q[c]}} & rescue_window[c];
+      reads |= {GRANT_COUNT_BITS{rescue_client_q[c]}} & grant_read_count[c];
     end
+    rescue_banks = '0;
+    for (int g = 0; g <= GRANTS; g++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        rescue_banks[(b + g) % BANKS] |= (reads == GRANT_COUNT_BITS'(g)) & window[b];
+      end
+    end
+  end
+
+  // A rescued client keeps its streak for up to STREAK more SRAM cycles
+  // while its pace still grows or it is owed eight words, and it has eight
+  // readable words and the credits. It stays first in both priorities, and
+  // the banks kept free move on by four, to the words after those of its
+  // last grant. A streak on a client granted fewer words only keeps banks
+  // free that no read uses.
+  localparam int STREAK = 2;
+
+  logic [1:0] streak_left_q;
+  logic streak_step_q;
+
+  always_comb begin
+    logic able;
+    logic [CREDIT_BITS:0] credit_need;
+    credit_need = (streak_left_q == 2'(STREAK)) ? (CREDIT_BITS + 1)'(2 * RESCUE_WORDS) : (CREDIT_BITS + 1)'(3 * RESCUE_WORDS);
+    able = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [PACE_BITS:0] pace_total;
+      pace_total = {1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c]);
+      able = able | (streak_client_q[c] && (client_state[c] == STATE_RUNNING)
+                     && ((pace_add[c] != '0) || (pace_total >= (PACE_BITS + 1)'(4 * RESCUE_WORDS)))
+                     && (client_readable[c] >= READABLE_BITS'(2 * RESCUE_WORDS))
+                     && ({1'b0, client_credits[c]} >= credit_need));
+    end
+    streak = (streak_left_q != '0) && able && !rescue;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lagging_q <= '0;
+      crossing_q <= '0;
       rescue_client_q <= '0;
       read_reserve <= '0;
       rescue_wait_q <= '0;
+      streak_left_q <= '0;
+      streak_client_q <= '0;
+      streak_step_q <= 1'b0;
     end else begin
       lagging_q <= lagging;
+      crossing_q <= crossing & ~(rescue ? rescue_client : '0);
       rescue_client_q <= rescue ? rescue_client : '0;
-      read_reserve <= rescue_banks;
+      streak_step_q <= streak;
+      if (rescue) begin
+        streak_left_q <= 2'(STREAK);
+        streak_client_q <= rescue_client;
+      end else if (streak) begin
+        streak_left_q <= streak_left_q - 1'b1;
+      end else begin
+        streak_left_q <= '0;
+      end
+      if (streak_step_q) begin
+        read_reserve <= {read_reserve[BANKS-5:0], read_reserve[BANKS-1:BANKS-4]};
+      end else begin
+        read_reserve <= rescue_banks;
+      end
       if (rescue) begin
         rescue_wait_q <= 3'd7;
       end else if (rescue_wait_q != '0) begin
@@ -451,6 +514,9 @@ module fxrx_read_arbiter
     if (rescue) begin
       behind_mask_next = rescue_mask;
       priority_mask_next = rescue_mask;
+    end else if (streak) begin
+      behind_mask_next = behind_mask_q;
+      priority_mask_next = priority_mask_q;
     end else begin
       behind_mask_next = behind_wrapped ? (behind_after_last | behind_mask_q) : (behind_after_last & behind_mask_q);
       priority_mask_next = wrapped ? (after_last | priority_mask_q) : (after_last & priority_mask_q);
@@ -596,6 +662,16 @@ module fxrx_read_arbiter
     end
   end
 
+  // A rescued client picked in the cycle of its rescue is granted nothing
+  // here, so that its banks stay those worked out for the rescue.
+  logic [CANDIDATES-1:0] pick_rescued;
+
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      pick_rescued[k] = |(pick_q[k] & rescue_client_q);
+    end
+  end
+
   // count each candidate's words at every level, skipping the previous grants
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
@@ -623,7 +699,7 @@ module fxrx_read_arbiter
           send_level = send_level | (pick_granted_hot[k][g] & pace_above[g+n] & credits_above[g+n]);
           read_level = read_level | (pick_read_hot[k][g] & readable_above[g+n]);
         end
-        candidate_level[k][n] = send_level & (!pick_running[k] | read_level);
+        candidate_level[k][n] = send_level & (!pick_running[k] | read_level) & ~pick_rescued[k];
       end
     end
   end

@@ -29,7 +29,6 @@ run_options=${READ_SIDE_RUN_OPTIONS:-}
 mkdir -p "$out" "$cells_dir"
 status=0
 summary=()
-misses_seen=0
 
 # Test, build, seed and bench options of each run
 # The burst client runs at every phase of the lanes against the calendar walker.
@@ -56,30 +55,25 @@ runs+=(
   "credit_load_traffic 24 1"
 )
 
-# Listed misses: the 30-slot burst client on other clients than client 2, at the phases where it
-# falls behind its pace on the present RTL. A listed miss that fails is reported and does not fail
-# the tests; one that passes fails them until it is taken off the list.
-misses=(
-  "0 2" "0 4" "0 11" "1 4" "1 10" "1 14" "4 10" "4 11" "6 6" "7 5" "7 9" "7 10"
-  "10 7" "10 8" "11 6" "12 10" "13 7"
+# Run the 30-slot burst client on other clients too, at the 22 pairs of client and phase that the
+# sweep found hardest, or on every client at every phase with READ_SIDE_SWEEP=1, at 16 clients and
+# at 24
+pairs=(
+  "0 2" "0 4" "0 11" "1 4" "1 10" "1 14" "4 10" "4 11" "5 4" "6 6" "7 5" "7 9" "7 10"
+  "8 14" "9 10" "10 6" "10 7" "10 8" "11 6" "12 10" "13 7" "15 10"
 )
-declare -A listed
-for miss in "${misses[@]}"; do
-  set -- $miss
-  listed["read_pace_burst_client 16 1 +client=$1 +phase=$2"]=1
-done
-
-# Run the burst client on every client at every phase with READ_SIDE_SWEEP=1, else the listed misses
 if [ "${READ_SIDE_SWEEP:-0}" = 1 ]; then
-  for client in $(seq 0 15); do
-    [ "$client" = 2 ] && continue
-    for phase in $(seq 0 15); do
-      runs+=("read_pace_burst_client 16 1 +client=$client +phase=$phase")
+  for clients in 16 24; do
+    for client in $(seq 0 $((clients - 1))); do
+      [ "$client" = 2 ] && continue
+      for phase in $(seq 0 15); do
+        runs+=("read_pace_burst_client $clients 1 +client=$client +phase=$phase")
+      done
     done
   done
 else
-  for miss in "${misses[@]}"; do
-    set -- $miss
+  for pair in "${pairs[@]}"; do
+    set -- $pair
     runs+=("read_pace_burst_client 16 1 +client=$1 +phase=$2")
   done
 fi
@@ -217,18 +211,7 @@ for run in "${runs[@]}"; do
     continue
   fi
   seconds=$(cat "$log.seconds" 2>/dev/null || echo "?")
-  if [ -n "${listed[$run]:-}" ]; then
-    if grep -q "^BENCH FAIL" "$log"; then
-      summary+=("MISS  $label  ${seconds} s, listed")
-      misses_seen=$((misses_seen + 1))
-    elif grep -q "^BENCH PASS" "$log"; then
-      status=1
-      summary+=("FAIL  $label  ${seconds} s, a listed miss that passes: take it off the list")
-    else
-      status=1
-      summary+=("FAIL  $label  ${seconds} s, a listed miss that did not finish")
-    fi
-  elif grep -q "^BENCH PASS" "$log"; then
+  if grep -q "^BENCH PASS" "$log"; then
     summary+=("PASS  $label  ${seconds} s")
   else
     status=1
@@ -244,5 +227,4 @@ done
 
 echo "[read_side] results"
 printf '  %s\n' "${summary[@]}"
-echo "[read_side] $misses_seen listed misses failed as listed"
 exit $status

@@ -86,3 +86,18 @@ files = [
   "tb/qufu_fxrx_tb.sv"
 ]
 plusargs = ["+test=read_pace_burst_client +client=12 +phase=5 +window=3200"]
+
+# Burst client on client 4 at phase 12
+# Client 4 holds its pace only with the rescue's streak of free banks.
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=read_pace_burst_client +client=4 +phase=12"]

@@ -739,6 +739,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 17 of 240 pairs of client and phase fall behind their pace; mutants 29 of 30 and 20 of 20 with the extra bench
      - 2026-12-29_burst_every_client.rst
+   * - Rescue streak, read-side sweep at 16 and 24 clients
+     - ``364edbc``
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 677 of 677 read-side runs pass, group 4.9957 to 5.0030 blocks a cycle; 161,256 cells at synthesis
+     - 2026-12-29_rescue_streak.rst
+   * - Rescue streak, placement
+     - ``364edbc``
+     - placement repair
+     - 0.1
+     - 0.0
+     - met
+     - -
+     - -
+     - -217.8 ps at 810 endpoints before repair; 584 hold buffers
+     - 2026-12-29_rescue_streak.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

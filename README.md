@@ -19,8 +19,8 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off, and the read side does not yet meet its
-rule in every legal configuration. The RTL changed at commit `0f53ff9`:
+The design is not signed off, and the RTL of the read side is not yet
+laid out. The RTL changed at commit `0f53ff9`:
 the read arbiter picks the clients that are behind their pace ahead of
 the others, and a `CREDIT_POOL` load during traffic charges the grants
 in flight (runs/2026-12-28_read_side.rst). At commit `5b31793` it also
@@ -29,24 +29,27 @@ slots in a row at its pace limit of 27 at every phase of the lanes
 against the calendar walker (runs/2026-12-28_read_burst_rescue.rst);
 commits `402df73`, `637bf70` and `2ac69d6` shorten the rescue path for
 timing, with yosys proofs that the function is unchanged (but for the
-banks kept from the writes when a fault or disable meets a rescue). The
-same 30-slot client moved to each other client of a 16-client build
-falls behind its pace at 17 of 240 pairs of client and phase (group
-4.9702 to 4.9935 blocks a cycle), which the read-side tests list as
-misses (runs/2026-12-29_burst_every_client.rst). A trace shows bursts
-that begin while the last words of the one before are still granted, so
-no start rescue is taken, and bursts that reach the limit despite it.
-The RTL must change again.
+banks kept from the writes when a fault or disable meets a rescue). On
+`2ac69d6` the same 30-slot client moved to each other client of a
+16-client build fell behind its pace at 17 of 240 pairs of client and
+phase (runs/2026-12-29_burst_every_client.rst). Commit `364edbc` follows
+a rescue with a streak of up to two more SRAM cycles of free banks,
+rescues a client with grants in flight and takes a start also when words
+of the last burst are still owed. The 30-slot client then keeps its pace
+on every client number at every phase of a 16-client and a 24-client
+build (677 of 677 read-side runs, group 4.9957 to 5.0030 blocks a cycle,
+runs/2026-12-29_rescue_streak.rst).
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
-runs/2026-12-28_read_control_region.rst). The layout of `2ac69d6`
+runs/2026-12-28_read_control_region.rst). The layout of `364edbc` was
+only placed. The layout of `2ac69d6`
 (run record of the layout of the rescue path) ends placement repair at -17.9 ps at
 3 endpoints and the clock tree at -37.2 ps at SS with hold met in func
 and shift, but its global route needs 23 extra iterations to clear the
-overflow and reads -270.3 ps at 3,397 endpoints after the slew repair,
-on R2's grants from the write queue's `write_mask`, the BIST compare and
-the pairer. It was not routed in detail. The routed and sign-off figures
+overflow and reads -218.2 ps (TNS -46.7 ns) after the repair, on R2's
+grants from the write queue's `write_mask`, the BIST compare and the
+pairer. It was not routed in detail. The routed and sign-off figures
 below, the layout picture and the IR maps come from the closed database
 of the previous RTL (commit `412b292`), which a new layout will replace.
 The rows of placement and the clock tree name their RTL.
@@ -156,14 +159,14 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | not met: the 30-slot client at pace limit 27 moved to the other 15 clients of a 16-client build falls behind at 17 of 240 pairs of client and phase (group 4.9702 to 4.9935 blocks a cycle), listed misses of the tests. The 69 other read-side runs pass: client 2 on 30 slots in a row among 15 and 23 at every phase (4.9950 to 5.0012), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3 | sweep of `read_pace_burst_client`, `6820c45` (runs/2026-12-29_burst_every_client.rst); `make read-side-tests`, `2ac69d6` |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 45 s of simulation in all on a loaded machine, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `5b31793` |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 50 s of simulation in all on a loaded machine, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `364edbc` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 with the extra bench of client 12's burst, which catches 90 (client 12's rescue condition on readable words); survivor 10 (candidate 0's `pick_before_last` held at 1) changes a row that no read reaches, by reasoning and a count in simulation, not by proof | mutant check of the sign-off configuration of `6820c45` on the RTL of `2ac69d6` |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
-| Cells | about 50,000 planned, ceiling 150,000 | 161,058 at synthesis in all (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `2ac69d6`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
-| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `2ac69d6`: -17.9 ps at 3 endpoints after repair, ideal clocks (-334.7 ps before); `637bf70`: -2.0 ps at 4; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on clones of `2ac69d6` and `637bf70` (run record of the layout of the rescue path) and of `412b292` |
+| Cells | about 50,000 planned, ceiling 150,000 | 161,256 at synthesis in all, 16,058 in the read arbiter (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `364edbc`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
+| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `364edbc`: met after repair (+0.1 ps), ideal clocks (-217.8 ps at 810 endpoints before), 584 hold buffers; `2ac69d6`: -17.9 ps at 3 endpoints; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst), `2ac69d6` (run record of the layout of the rescue path) and `412b292` |
 | Utilization at first placement | 48% | 47.85% | `make check-floorplan` on the RTL of `0f53ff9` |
 | SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
 | Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
@@ -240,7 +243,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes and at 20 and 35 slots in a row, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; the 30-slot client on other clients at the 17 listed misses, each reported as MISS while it fails (`READ_SIDE_SWEEP=1` runs it on every client at every phase); `READ_SIDE_RTL` names another RTL folder |
+| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes, on 22 other client numbers and at 20 and 35 slots in a row, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_SWEEP=1` runs the 30-slot client on every client at every phase of both builds (30 minutes with 10 jobs, 19 of them to build); `READ_SIDE_RTL` names another RTL folder |
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |

@@ -88,7 +88,9 @@ files = [
 plusargs = ["+test=read_pace_burst_client +client=12 +phase=5 +window=3200"]
 
 # Burst client on client 4 at phase 12
-# Client 4 holds its pace only with the rescue's streak of free banks.
+# Client 4 holds its pace only with the rescue's streak of free banks. The
+# seed is fixed at 1, with which the client falls behind without the
+# streak. With the bench's own seed it keeps its pace either way.
 [[extra_bench]]
 top = "qufu_fxrx_tb"
 files = [
@@ -100,4 +102,4 @@ files = [
   "tb/fxrx_credit_driver.sv",
   "tb/qufu_fxrx_tb.sv"
 ]
-plusargs = ["+test=read_pace_burst_client +client=4 +phase=12"]
+plusargs = ["+test=read_pace_burst_client +client=4 +phase=12 +seed=1"]

@@ -97,7 +97,17 @@ at phase 11 and client 4 at phase 12 fall behind (client 4 sent 22,388
 blocks in the window against 22,500 paced, group 4.9908 blocks a cycle).
 With a window of 3,200 cycles both pass and with 6,400 only client 4
 fails, so the sign-off configuration now runs client 4 at phase 12 with
-the full window as a second extra bench.
+the full window and seed 1 as a second extra bench (with the sign-off
+bench's own seed it kept its pace without the streak).
+
+The mutant check still leaves survivor 4. It holds the compare at 0 in
+one of the 16 copies of the loop, that of client 9 (``streak_client_q[9]``
+in the mutated netlist), so only client 9 loses its streak. Client 9 as
+the burst client keeps its pace without the streak at all 16 phases and
+seeds 1 to 8 (128 runs), so no run that catches it was found. The mutant
+check of ``dc4c904`` (``-j 6``, 15 min 21 s): design 14 of 14, bench 16
+of 16 (55 s of simulation), coverage 3 of 3, mutants 2 of 2, 96.7% in
+all and 95.0% in control, survivor 4.
 
 The review tests (``make review-tests``, six runs, the rescue's among
 them) and the four-state check (``tests/xcheck/run.sh``) pass on the
@@ -142,3 +152,6 @@ Open
 
 * The layout of this RTL past placement, routing and sign-off in every
   mode and corner were not run.
+* Survivor 4 (client 9's streak) has no run that catches it. The need for
+  the streak is shown only by clients 3 and 4, each at one phase, at seed
+  1.

@@ -160,8 +160,8 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
 | Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 50 s of simulation in all on a loaded machine, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `364edbc` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 with the extra bench of client 12's burst, which catches 90 (client 12's rescue condition on readable words); survivor 10 (candidate 0's `pick_before_last` held at 1) changes a row that no read reaches, by reasoning and a count in simulation, not by proof | mutant check of the sign-off configuration of `6820c45` on the RTL of `2ac69d6` |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 55 s of simulation in all with the second extra bench, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `dc4c904` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% in all and 95.0% in control, with the extra benches of client 12's burst and of client 4's burst at phase 12 (seed 1), which fails without the rescue's streak; survivor 4, the streak's readable compare held at 0 in client 9's copy, which no run found so far catches (client 9 keeps its pace without the streak at 16 phases and 8 seeds) | mutant check of the sign-off configuration of `dc4c904` (runs/2026-12-29_rescue_streak.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |

@@ -144,14 +144,43 @@ Placement
      - 584
 
 The worst path before repair now ends at R1b's pointer, which the streak
-holds through one more multiplexer. The clock tree of this placement was
-started after the record was written.
+holds through one more multiplexer.
+
+Clock tree
+----------
+
+``make cts FLOW_THREADS=6`` on the same clone, beside other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, SS, placement parasitics
+     - ``364edbc``
+     - ``2ac69d6``
+   * - Tree built, before repair
+     - -670.8 ps, TNS -622.2 ns, skew 75.4 ps
+     - -618.9 ps
+   * - After setup repair
+     - -28.6 ps, TNS -0.2 ns (19 endpoints at the repair's end, worst
+       R1b's ``behind_mask_q[11]``)
+     - -37.2 ps, TNS -2.3 ns, 268 endpoints
+   * - Hold repair
+     - met at SS and FF, 5,353 buffers
+     - met, 4,676 buffers
+   * - Shift mode hold repair
+     - met, 393 buffers (from -142.1 ps)
+     - met, 851 buffers
+
+Global routing of this tree was not started, because it and its repair
+take longer than the time left before these records were written.
 
 Open
 ----
 
-* The layout of this RTL past placement, routing and sign-off in every
-  mode and corner were not run.
+* The layout of this RTL past the clock tree, routing and sign-off in
+  every mode and corner were not run. The causes found at global route
+  on ``2ac69d6`` (run record of the layout of the rescue path) are not
+  yet addressed in the floorplan or the flow.
 * Survivor 4 (client 9's streak) has no run that catches it. The need for
   the streak is shown only by clients 3 and 4, each at one phase, at seed
   1.

@@ -759,6 +759,16 @@ own reports. A dash means the stage was not reached.
      - -
      - -217.8 ps at 810 endpoints before repair; 584 hold buffers
      - 2026-12-29_rescue_streak.rst
+   * - Rescue streak, clock tree
+     - ``364edbc``
+     - clock tree
+     - -28.6
+     - -0.2
+     - met
+     - -
+     - -
+     - tree built -670.8 ps, skew 75.4 ps; 5,353 and 393 hold buffers
+     - 2026-12-29_rescue_streak.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

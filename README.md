@@ -42,8 +42,9 @@ runs/2026-12-29_rescue_streak.rst).
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
-runs/2026-12-28_read_control_region.rst). The layout of `364edbc` was
-only placed. The layout of `2ac69d6`
+runs/2026-12-28_read_control_region.rst). The layout of `364edbc`
+reaches the clock tree at -28.6 ps at SS with hold met (placement repair
+met), and was not routed. The layout of `2ac69d6`
 (run record of the layout of the rescue path) ends placement repair at -17.9 ps at
 3 endpoints and the clock tree at -37.2 ps at SS with hold met in func
 and shift, but its global route needs 23 extra iterations to clear the
@@ -170,7 +171,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Utilization at first placement | 48% | 47.85% | `make check-floorplan` on the RTL of `0f53ff9` |
 | SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
 | Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
-| Setup and hold after the clock tree | 0 | RTL of `2ac69d6`: setup -37.2 ps at SS (TNS -2.3 ns, 268 endpoints), hold met at SS and FF, shift included, with 4,676 and 851 hold buffers; third layout (RTL `982d0c6`): -6.1 ps | `make cts` on a clone of `2ac69d6`; `c22dea3` |
+| Setup and hold after the clock tree | 0 | RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
 | Global route overflow | 0 | RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17` |
@@ -218,8 +219,9 @@ run --early` on it. It took 32 minutes on 15 cores in a clean clone
 of commit `6e9b171`, beside a 4-job sign-off run, 45 minutes at
 `5c6ca0a` beside a 12-thread detailed route, 42 minutes at `6195e17`
 with this page's records beside a 6-job sign-off run, and 33
-minutes at `14ce13b` alone on the machine, and 58 minutes at `405b2a2`,
-with the read-side tests, beside an 8-thread flow run. Most of it goes
+minutes at `14ce13b` alone on the machine, 58 minutes at `405b2a2`,
+with the read-side tests, beside an 8-thread flow run, and 75 minutes on
+the tree of `f940ee9` beside a clock tree run and a mutant check. Most of it goes
 to synthesis, placement, the mutants, coverage and the two testbench
 builds of the read-side tests.
 

@@ -151,6 +151,10 @@ export HOLD_SLACK_MARGIN = 5
 # then repairs slew, setup on the worst tenth of the failing endpoints,
 # and hold, with the global route's parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Timing-critical nets are routed on the layers of least resistance, in
+# the stage's own route and in every later session that routes
+# (flow/global_route.tcl).
+export ENABLE_RESISTANCE_AWARE = 1
 export GRT_REPAIR            ?= 1
 export GRT_SETUP_TNS_PERCENT ?= 10
 # The clock tree is balanced on the global route's wires first, in

@@ -24,3 +24,15 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
+
+# Route timing-critical nets on the layers of least resistance
+# Without it the router left long nets on M2 to M4 with detours: the
+# pairer's 216 um net to w2_bank_inverted took 373 ps at global route
+# against 108 ps on the placement's estimate, and setup at SS fell from
+# -28.6 ps after the tree to -410.8 ps. With it the same route read -31.2
+# ps. ORFS passes the flag to the stage's own route; every later session
+# that routes takes these options.
+set ::route_options {}
+if { $::env(ENABLE_RESISTANCE_AWARE) } {
+  lappend ::route_options -resistance_aware
+}

@@ -47,7 +47,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Global route repair: non-default rules taken off $ndr_nets nets"
 
 if { $::env(GRT_REPAIR) } {
-  global_route -congestion_iterations 30 \
+  global_route {*}$::route_options -congestion_iterations 30 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_repair.rpt
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -73,10 +73,10 @@ if { $::env(GRT_REPAIR) } {
   # SS from -22.1 to -63.0 ps on the third layout, -49.4 to -102.0 ps on
   # the fourth, whose incremental route was clean). The repaired database
   # is kept before a full route, which fails on any overflow it leaves.
-  if { [catch { global_route -end_incremental } message] } {
+  if { [catch { global_route -end_incremental {*}$::route_options } message] } {
     puts "Global route: the incremental route ended congested ($message), routing every net again"
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+    global_route {*}$::route_options -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
   }
   estimate_parasitics -global_routing
   report_stage "global route, after repair"

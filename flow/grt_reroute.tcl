@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] global_route.tcl]
 set_propagated_clock [all_clocks]
 
 # Route every net with the full congestion rounds
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
+global_route {*}$::route_options -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
 estimate_parasitics -global_routing
 report_stage "global route, routed again"
 check_scan_port_buffers

@@ -514,7 +514,7 @@ foreach name [dict keys $changed] {
 # (the repair's trials among them), so the nets to route are counted after
 # it. Nets that it rerouted keep their wires: the router's repair steps
 # take those up where they conflict.
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental {*}$::route_options -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_route_eco_$mode.rpt
 
 set unwired [unwired_nets]

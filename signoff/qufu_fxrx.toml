@@ -103,3 +103,20 @@ files = [
   "tb/qufu_fxrx_tb.sv"
 ]
 plusargs = ["+test=read_pace_burst_client +client=4 +phase=12 +seed=1"]
+
+# Burst client on client 9, 32 slots in a row
+# Client 9 holds its pace on 32 slots at the least pace limit of 36 only
+# with the rescue's streak. On 30 slots it loses about 40 blocks once
+# without the streak and keeps its pace after, so no other run shows it.
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=read_pace_burst_client +client=9 +slots=32 +limit=36 +phase=15 +seed=1"]

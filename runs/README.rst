@@ -769,6 +769,36 @@ own reports. A dash means the stage was not reached.
      - -
      - tree built -670.8 ps, skew 75.4 ps; 5,353 and 393 hold buffers
      - 2026-12-29_rescue_streak.rst
+   * - Rescue streak, stock global route
+     - ``364edbc``
+     - global route repair
+     - -132.6
+     - -
+     - -
+     - 0
+     - -
+     - -410.8 ps at global route; repair stopped with GRT-0228
+     - 2026-12-29_resistance_aware_route.rst
+   * - Rescue streak, resistance-aware global route
+     - ``364edbc``, flow of ``cbb220c``
+     - global route repair
+     - -1.6
+     - 0.0
+     - met
+     - 0
+     - -
+     - -31.2 ps at global route; skew 59.6 ps
+     - 2026-12-29_resistance_aware_route.rst
+   * - Burst client from 6 to 60 slots in a row
+     - ``364edbc``
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - client 9 on 19 slots and clients of 46 to 60 slots fall behind at their least limit; client 9 on 32 slots catches survivor 4
+     - 2026-12-29_least_limit_probe.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -1,0 +1,85 @@
+Burst client at other slot counts
+=================================
+
+The read-side tests ran the burst client on 30 slots in a row on every
+client, and on 20 and 35 slots on client 2 (runs/2026-12-29_rescue_streak.rst).
+A search for a run that catches mutant survivor 4 (the streak's readable
+compare held at 0 in client 9's copy only) ran client 9 on every slot
+count from 6 to 60 in a row at its least pace limit, at all 16 phases,
+on the 16-client build of ``364edbc``, with and without the mutant. It
+found a catching run, and runs that fail on the RTL itself.
+
+Survivor 4
+----------
+
+On 30 slots client 9 uses the streak often (2,159 rescues and 2,491
+streak cycles in a traced run at phase 7), but without it the client
+loses about 40 blocks once, in the first 3,000 cycles, and then keeps
+its pace, within the bench's allowance of the limit plus 50 blocks. On
+32 slots at the least limit of 36 it keeps losing blocks without the
+streak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (client 9, seed 1)
+     - RTL of ``364edbc``
+     - Streak compare of client 9 held at 0
+   * - ``+slots=32 +limit=36 +phase=15``
+     - pass, 24,000 of 24,000 blocks, at all 16 phases
+     - fail, 23,884 of 24,000 blocks
+
+The run is now the third extra bench of the sign-off configuration
+(``88ef508``). Each run takes 5 to 6 s.
+
+Misses of the RTL
+-----------------
+
+Runs of ``bench +test=read_pace_burst_client +seed=1`` on the 16-client
+build of ``364edbc``, client 2 unless named, at the least pace limit of
+the interface guide (Client contexts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots in a row
+     - Limit
+     - Phases passing
+     - Failure
+   * - 19, client 9
+     - 26 (28 and 30 too)
+     - 15 of 16 (phase 7 fails)
+     - 13,932 of 14,250 blocks, group 4.972 blocks a cycle at limit 30
+   * - 19, client 2
+     - 26, 28, 30
+     - 16 of 16
+     -
+   * - 46
+     - 34
+     - 9 of 16
+     - 33,760 of 34,500 blocks at phase 2, group 4.938
+   * - 52
+     - 37
+     - 4 of 16
+     - 38,238 of 39,000 blocks at phase 0, group 4.936
+   * - 58
+     - 39
+     - 1 of 16
+     - 42,006 of 43,500 blocks at phase 0, group 4.876
+   * - 60
+     - 40
+     - 4 of 16
+     - underflow at phase 0, group 4.872
+
+At 46 slots limits of 40 to 52 passed the four phases tried (0, 5, 10
+and 15). At 58 slots a limit of 48 still fails one of them (local-fault
+pairs after data at phase 10), and at 60 slots a limit of 52 fails two.
+So clients of 46 slots and more in a row fall behind at their least
+limit, the longest runs at any limit tried, and the RTL needs a repair
+there, as it does for client 9 on 19 slots.
+One run of each kind is a listed miss of ``make read-side-tests``
+(``66d70d0``); a listed miss that passes fails the tests, which was seen
+once by listing a passing run.
+
+Not covered: windows shorter than 12,000 cycles, the 24-client build at
+these slot counts, and runs of 36 to 45 slots on other clients than 9.

@@ -40,11 +40,22 @@ on every client number at every phase of a 16-client and a 24-client
 build (677 of 677 read-side runs, group 4.9957 to 5.0030 blocks a cycle,
 runs/2026-12-29_rescue_streak.rst).
 
+The read side still falls behind at the least pace limit of the
+interface guide in two kinds of legal configuration, so its repair is
+not complete: client 9 on 19 slots in a row at one phase of 16, and a
+client of 46 to 60 slots in a row at most phases (group 4.87 to 4.94
+blocks a cycle). Five such runs are listed misses of `make
+read-side-tests` (runs/2026-12-29_least_limit_probe.rst).
+
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
 runs/2026-12-28_read_control_region.rst). The layout of `364edbc`
 reaches the clock tree at -28.6 ps at SS with hold met (placement repair
-met), and was not routed. The layout of `2ac69d6`
+met). Its global route now puts the timing-critical nets on the layers
+of least resistance (commit `cbb220c`), which took setup at SS from
+-410.8 ps to -31.2 ps at global route and to -1.6 ps after the repair,
+with hold met and a skew of 59.6 ps
+(runs/2026-12-29_resistance_aware_route.rst). The layout of `2ac69d6`
 (run record of the layout of the rescue path) ends placement repair at -17.9 ps at
 3 endpoints and the clock tree at -37.2 ps at SS with hold met in func
 and shift, but its global route needs 23 extra iterations to clear the
@@ -160,7 +171,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | not met: client 9 on 19 slots in a row at phase 7 and clients of 46 to 60 slots in a row at their least limits fall behind (five listed misses; 46 slots pass 9, 52 pass 4, 58 pass 1 and 60 pass 4 of 16 phases). Met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | probe of `364edbc` (runs/2026-12-29_least_limit_probe.rst); `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
 | Bench runs | all pass, under 40 s | 16 of 16 items; 55 s of simulation in all with the second extra bench, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `dc4c904` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% in all and 95.0% in control, with the extra benches of client 12's burst and of client 4's burst at phase 12 (seed 1), which fails without the rescue's streak; survivor 4, the streak's readable compare held at 0 in client 9's copy, which no run found so far catches (client 9 keeps its pace without the streak at 16 phases and 8 seeds) | mutant check of the sign-off configuration of `dc4c904` (runs/2026-12-29_rescue_streak.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
@@ -172,8 +183,8 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
 | Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
 | Setup and hold after the clock tree | 0 | RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
-| Global route overflow | 0 | RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
-| Setup and hold at global route, SS | 0 | RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
+| Global route overflow | 0 | RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
+| Setup and hold at global route, SS | 0 | RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the closed database: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
 | Slew | Liberty's limits | sign-off electrical on the closed database: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |

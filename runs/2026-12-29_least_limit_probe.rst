@@ -30,7 +30,16 @@ streak:
      - fail, 23,884 of 24,000 blocks
 
 The run is now the third extra bench of the sign-off configuration
-(``88ef508``). Each run takes 5 to 6 s.
+(``88ef508``). Each run takes 5 to 6 s. The function checks of
+``88ef508`` (``make function-checks``, 3 jobs, 33 minutes) pass: bench 16
+of 16 items with 50 s of simulation, coverage 3 of 3, and mutants 30 of
+30 in all and 20 of 20 in control (96.7% and 95.0% by the main bench
+alone). The mutant of survivor 4 is now drawn as number 4 and caught by
+this run::
+
+    4,all,caught,"qufu_fxrx_tb.test=read_pace_burst_client,client=9,slots=32,limit=36,phase=15,seed=1",
+      "rtl/fxrx_read_arbiter.sv:468: 'client_readable[c] >= READABLE_BITS'(2 * RESCUE_WORDS)' stuck at 0 ..."
+
 
 Misses of the RTL
 -----------------

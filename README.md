@@ -172,8 +172,8 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
 | Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | not met: client 9 on 19 slots in a row at phase 7 and clients of 46 to 60 slots in a row at their least limits fall behind (five listed misses; 46 slots pass 9, 52 pass 4, 58 pass 1 and 60 pass 4 of 16 phases). Met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | probe of `364edbc` (runs/2026-12-29_least_limit_probe.rst); `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 55 s of simulation in all with the second extra bench, over the 40 s mark (31.4 s alone at `b9ab686`) | sign-off function checks, `dc4c904` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% in all and 95.0% in control, with the extra benches of client 12's burst and of client 4's burst at phase 12 (seed 1), which fails without the rescue's streak; survivor 4, the streak's readable compare held at 0 in client 9's copy, which no run found so far catches (client 9 keeps its pace without the streak at 16 phases and 8 seeds) | mutant check of the sign-off configuration of `dc4c904` (runs/2026-12-29_rescue_streak.rst) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 50 s of simulation in all with three extra benches, over the 40 s mark (55 s with two at `dc4c904` on a loaded machine, 31.4 s alone at `b9ab686`) | sign-off function checks, `88ef508` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% in all (30 of 30) and 100% in control (20 of 20) with the extra benches of the burst client on client 12, on client 4 at phase 12 and on client 9 on 32 slots at phase 15; 96.7% and 95.0% by the main bench alone. Survivor 4 of `dc4c904`, the streak's readable compare held at 0 in client 9's copy, is caught by the client 9 run | mutant check of the sign-off configuration of `88ef508` (runs/2026-12-29_least_limit_probe.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |

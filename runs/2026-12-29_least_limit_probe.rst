@@ -90,5 +90,40 @@ One run of each kind is a listed miss of ``make read-side-tests``
 (``66d70d0``); a listed miss that passes fails the tests, which was seen
 once by listing a passing run.
 
+Causes
+------
+
+Traces of the failing runs (``$display`` in scratch copies of the RTL)
+show two causes and leave a third part open:
+
+* The readable count of a context stops at 8 words. R1c takes off the
+  last cycle's grants and R2 the grants of its own cycle, so the grants
+  of any three cycles in a row of one client add up to at most 8 words,
+  2.67 a cycle, against the 2.5 that a burst of 58 slots needs. Client 2
+  on 58 slots was granted 1, 4, 3, 1, 4, 2, 2, 3, 3 words in nine
+  cycles, its pace stayed at the limit of 40 and blocks were lost in
+  every round.
+* The start flag of a rescue is held for one cycle only, and rescues
+  are at least four cycles apart. Client 9 on 19 slots at phase 7
+  crossed its start one and two cycles after client 7's rescue, so its
+  burst ran without one. Its first bank was then written again and
+  again, and the stuck rescues every eight cycles went to the
+  lower-numbered small clients that were also stuck. Client 2 wins such
+  ties, so it passes.
+* A client of 46 slots and more is in R1c in every cycle, so it never
+  takes a start rescue. In a trace of client 2 on 58 slots, 42% of its
+  candidates were cut at a written bank and 32% had a count under four.
+  Its loss is exactly one or two blocks in every 16-cycle round, a
+  ceiling whose cause was not found.
+
+A trial version, not committed, raised the readable window to 10 words
+and held the start flag while pace is added, until the client is
+rescued. It passed the read-side sweep (677 of 677) and all 16 phases of
+client 9 on 19 slots at limits 26, 28 and 30, but left clients of 46 to
+60 slots failing at many phases (client 2 on 58 slots at limit 40: 2 of
+16 phases, on 60 slots at limit 52: 14 of 16), and client 9 on 15 slots
+at phase 14 fell 78 blocks short at limit 22, a run not tried on the RTL
+of ``364edbc``. Its function checks and synthesis were not run.
+
 Not covered: windows shorter than 12,000 cycles, the 24-client build at
 these slot counts, and runs of 36 to 45 slots on other clients than 9.

@@ -98,5 +98,28 @@ GRT-0228 (an edge's usage read as 65535) in the incremental route, after
 GRT-0304 on a restored net. A second resistance-aware run with
 ``-critical_nets_percentage 10`` gave the same figures to the last digit.
 
-Not run yet: detailed routing, the route ECO and sign-off of this
-layout.
+Detailed route
+--------------
+
+``make route FLOW_THREADS=10`` from the repaired global route, in the
+flow's own steps (flow/route_steps.tcl):
+
+.. code-block:: text
+
+   Route step 0: 62359 violations
+   Route step 2: 343 violations
+   Route step 3: 70 violations
+   Route step 4: 51 violations
+   Route step 5: 50 violations
+   Route step 6: 50 violations
+   Route step 7: 39 violations
+   Route: 5_2_route.stop found, ending after step 7
+
+The steps after the third made little progress, so the run was ended
+after step 7 (2 hours 14 minutes), with 39 violations left, 2.22 m of
+wire and 0 antenna violations. ``5_2_route.odb`` and ``5_route.odb`` are
+saved, and ``make route-resume`` goes on from them. Where the 39
+violations lie was not read.
+
+Not run yet: the rest of the route repair, the route ECO, extraction
+and sign-off of this layout.

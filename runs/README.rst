@@ -789,6 +789,16 @@ own reports. A dash means the stage was not reached.
      - -
      - -31.2 ps at global route; skew 59.6 ps
      - 2026-12-29_resistance_aware_route.rst
+   * - Rescue streak, detailed route
+     - ``364edbc``, flow of ``cbb220c``
+     - detailed route, step 7
+     - -
+     - -
+     - -
+     - 0
+     - 39
+     - ended after step 7; 62,359 after the first step
+     - 2026-12-29_resistance_aware_route.rst
    * - Burst client from 6 to 60 slots in a row
      - ``364edbc``
      - RTL tests

@@ -2610,13 +2610,63 @@ module qufu_fxrx_tb;
     end
   endfunction
 
-  // Read pace of one client of many slots in a row among small ones, data only
+  // Read pace of one client of many slots among small ones, data only
 
-  // Plan the first slots for the big client and deal the others in turn to the rest. The small
-  // regions are placed in the given order, at the given first rows or, with none given, packed
-  // from row 0 and past the big region.
+  // Name a client's slots as runs in a row
+  function automatic string slot_runs(int client);
+    bit owned[SLOTS];
+    int first;
+    int runs;
+    int length;
+    int start;
+    string text;
+    foreach (client_slots[client][i]) begin
+      owned[client_slots[client][i]] = 1'b1;
+    end
+    if (client_slots[client].size() == 0) begin
+      return "no slots";
+    end
+    if (client_slots[client].size() == SLOTS) begin
+      return $sformatf("slots 0 to %0d", SLOTS - 1);
+    end
+    first = 0;
+    while (!owned[first] || owned[(first + SLOTS - 1) % SLOTS]) begin
+      first++;
+    end
+    runs = 0;
+    text = "slots";
+    for (int i = 0; i < SLOTS; i += length) begin
+      length = 0;
+      while (i + length < SLOTS && owned[(first + i + length) % SLOTS]) begin
+        length++;
+      end
+      start = (first + i) % SLOTS;
+      if (length > 0) begin
+        text = {text, (runs > 0) ? "," : ""};
+        if (start + length > SLOTS) begin
+          text = {text, $sformatf(" %0d to %0d, 0 to %0d", start, SLOTS - 1, start + length - 1 - SLOTS)};
+        end else begin
+          text = {text, $sformatf(" %0d to %0d", start, start + length - 1)};
+        end
+        runs++;
+      end else begin
+        length = 1;
+      end
+    end
+    if (runs > 3) begin
+      text = $sformatf("%0d slots in %0d runs from slot %0d", client_slots[client].size(), runs, first);
+    end
+    return text;
+  endfunction
+
+  // Give the big client its slots from first_slot on, in a row or, when spread, the slots
+  // first_slot + k at which floor(big_slots * k / 80) steps up before k + 1. Deal the other
+  // slots in turn to the rest, from the slot after the big run. A client left without a slot gets
+  // no region. The small regions are placed in the given order, at the given first rows or, with
+  // none given, packed from row 0 and past the big region.
   function automatic void plan_read_pace(input int big, input int big_slots, input int big_limit,
-                                         input int big_first_row, input int order[$], input int first_rows[$]);
+                                         input int big_first_row, input int order[$], input int first_rows[$],
+                                         input int first_slot = 0, input bit spread = 1'b0);
     int others[$];
     int owner[SLOTS];
     int slots[$];
@@ -2624,6 +2674,8 @@ module qufu_fxrx_tb;
     int client;
     int row;
     int words;
+    int offset;
+    int dealt;
 
     // Deal the slots
     for (int c = 0; c < CLIENTS; c++) begin
@@ -2632,7 +2684,20 @@ module qufu_fxrx_tb;
       end
     end
     foreach (owner[s]) begin
-      owner[s] = (s < big_slots) ? big : others[(s - big_slots) % others.size()];
+      offset = (s - first_slot + SLOTS) % SLOTS;
+      if (spread) begin
+        owner[s] = ((big_slots * offset) / SLOTS != (big_slots * (offset + 1)) / SLOTS) ? big : NO_CLIENT;
+      end else begin
+        owner[s] = (offset < big_slots) ? big : NO_CLIENT;
+      end
+    end
+    dealt = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      offset = (first_slot + big_slots + i) % SLOTS;
+      if (owner[offset] == NO_CLIENT) begin
+        owner[offset] = others[dealt % others.size()];
+        dealt++;
+      end
     end
 
     // Check the order names every small client once
@@ -2659,8 +2724,9 @@ module qufu_fxrx_tb;
     foreach (order[i]) begin
       client = order[i];
       owned_slots(owner, client, slots);
-      check(slots.size() > 0, $sformatf("client %0d has no slot left beside the %0d of client %0d", client,
-                                        big_slots, big));
+      if (slots.size() == 0) begin
+        continue;
+      end
       if (first_rows.size() > 0) begin
         row = first_rows[i];
       end else if (row < big_first_row + client_rows[big] && row + 3 * slots.size() > big_first_row) begin
@@ -2683,6 +2749,8 @@ module qufu_fxrx_tb;
     // Pace gained while a grant crosses the pipeline, ten cycles at five blocks a cycle
     localparam int PIPELINE_PACE = 50;
     int small_count;
+    int small_least;
+    int small_most;
     int state;
     int epoch;
     int fill;
@@ -2700,19 +2768,34 @@ module qufu_fxrx_tb;
     real big_rate;
 
     // Hold each stream, one idle and then data, until every client is enabled
-    small_count = CLIENTS - 1;
-    note($sformatf("client %0d on slots 0 to %0d, %0d clients of %0d or %0d slots, data only", big, big_slots - 1,
-                   small_count, (SLOTS - big_slots) / small_count, (SLOTS - big_slots) / small_count + 1));
+    // A client that was dealt no slot stays disabled.
+    small_count = 0;
+    small_least = SLOTS;
+    small_most = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != big && client_rows[c] > 0) begin
+        small_count++;
+        small_least = minimum(small_least, client_slots[c].size());
+        small_most = maximum(small_most, client_slots[c].size());
+      end
+    end
+    note($sformatf("client %0d on %s, %0d clients of %0d%s slots, %0d without a slot, data only", big, slot_runs(big),
+                   small_count, small_least, (small_most > small_least) ? $sformatf(" or %0d", small_most) : "",
+                   CLIENTS - 1 - small_count));
     for (int c = 0; c < CLIENTS; c++) begin
       client_pool[c] = 255;
       u_lanes.budget[c] = 0;
       u_lanes.restart_stream(c, 1'b0, 1);
       u_lanes.set_mode(c, u_lanes.MODE_DATA);
       u_credits.set_delay(c, 0, 20);
-      bring_up(c);
+      if (client_rows[c] > 0) begin
+        bring_up(c);
+      end
     end
     for (int c = 0; c < CLIENTS; c++) begin
-      enable_client(c);
+      if (client_rows[c] > 0) begin
+        enable_client(c);
+      end
     end
 
     // Delay the lanes against the calendar walker
@@ -2818,7 +2901,8 @@ module qufu_fxrx_tb;
   endtask
 
   // read_pace_burst_client: a client, client 2 unless +client says another, on slots in a row from
-  // slot 0 and on rows from 37, the small regions around it
+  // slot 0 or +first, or spread over the round with +spread=1, on rows from 37 or lower, the small
+  // regions around it
 
   task automatic test_read_pace_burst_client();
     int order[$];
@@ -2827,6 +2911,8 @@ module qufu_fxrx_tb;
     int phase;
     int big_slots;
     int big_limit;
+    int first_slot;
+    int spread;
     int window;
     int plan_errors;
 
@@ -2849,13 +2935,24 @@ module qufu_fxrx_tb;
       check(1'b0, $sformatf("+client=%0d outside 0 to %0d", big, CLIENTS - 1));
       return;
     end
-    if (big_slots < 6 || big_slots > 60 || big_slots > SLOTS - (CLIENTS - 1)) begin
-      check(1'b0, $sformatf("+slots=%0d outside 6 to %0d at %0d clients", big_slots,
-                            minimum(60, SLOTS - (CLIENTS - 1)), CLIENTS));
+    if (big_slots < 6 || big_slots > 77) begin
+      check(1'b0, $sformatf("+slots=%0d outside 6 to 77", big_slots));
       return;
     end
     if (big_limit < 16 || big_limit > 63) begin
       check(1'b0, $sformatf("+limit=%0d outside 16 to 63", big_limit));
+      return;
+    end
+
+    // Take the big client's first slot and whether its slots are spread
+    if (!$value$plusargs("first=%d", first_slot)) begin
+      first_slot = 0;
+    end
+    if (!$value$plusargs("spread=%d", spread)) begin
+      spread = 0;
+    end
+    if (first_slot < 0 || first_slot >= SLOTS || spread < 0 || spread > 1) begin
+      check(1'b0, $sformatf("+first=%0d outside 0 to %0d or +spread=%0d not 0 or 1", first_slot, SLOTS - 1, spread));
       return;
     end
 
@@ -2879,11 +2976,12 @@ module qufu_fxrx_tb;
 
     // Place the small regions of the 16-client build at fixed rows, with rows 0 to 8 and 21 to 27 free.
     // The 24-client build packs the same order, then clients 16 to 23, from row 0 and past the big
-    // client. Any other slot count or big client packs them too, because the fixed rows fit only the
-    // 30-slot region of client 2 and the small clients' slot counts beside it. Another big client
-    // trades places with client 2 in the order.
+    // client. Any other slots or big client pack them too, because the fixed rows fit only the
+    // 30-slot region of client 2 from slot 0 and the small clients' slot counts beside it. Another
+    // big client trades places with client 2 in the order. The big region starts at row 37, or
+    // lower so that it ends by row 255.
     order = '{1, 10, 5, 12, 14, 8, 6, 15, 3, 11, 7, 4, 13, 9, 0};
-    if (CLIENTS == 16 && big_slots == 30 && big == 2) begin
+    if (CLIENTS == 16 && big_slots == 30 && big == 2 && first_slot == 0 && spread == 0) begin
       first_rows = '{9, 28, 127, 139, 148, 157, 166, 175, 184, 196, 205, 214, 226, 235, 244};
     end else begin
       for (int c = 16; c < CLIENTS; c++) begin
@@ -2896,13 +2994,18 @@ module qufu_fxrx_tb;
       end
     end
     plan_errors = errors;
-    plan_read_pace(big, big_slots, big_limit, 37, order, first_rows);
+    plan_read_pace(big, big_slots, big_limit, minimum(37, 256 - 3 * big_slots), order, first_rows, first_slot,
+                   spread == 1);
 
     // Show the layout
-    note($sformatf("client %0d on slots 0 to %0d with pace limit %0d, rows %0d to %0d, low %0d, start %0d, high %0d, lanes at phase %0d against the calendar walker",
-                   big, big_slots - 1, big_limit, client_first_row[big], client_first_row[big] + client_rows[big] - 1,
+    note($sformatf("client %0d on %s with pace limit %0d, rows %0d to %0d, low %0d, start %0d, high %0d, lanes at phase %0d against the calendar walker",
+                   big, slot_runs(big), big_limit, client_first_row[big], client_first_row[big] + client_rows[big] - 1,
                    client_low[big], client_start_level[big], client_high[big], phase));
     foreach (order[i]) begin
+      if (client_rows[order[i]] == 0) begin
+        note($sformatf("client %0d on no slot, disabled", order[i]));
+        continue;
+      end
       note($sformatf("client %0d on %0d slots, rows %0d to %0d, start %0d, high %0d", order[i],
                      client_slots[order[i]].size(), client_first_row[order[i]],
                      client_first_row[order[i]] + client_rows[order[i]] - 1, client_start_level[order[i]],

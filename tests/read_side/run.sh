@@ -79,6 +79,25 @@ else
   done
 fi
 
+# Run the burst client from other first slots at 46 to 77 slots in a row, and on 60 slots spread
+# over the round, each at its least pace limit, at the phase that shows a lag most plainly
+runs+=(
+  "read_pace_burst_client 24 1 +client=23 +first=18 +slots=46 +limit=34 +phase=13"
+  "read_pace_burst_client 16 1 +first=58 +slots=51 +limit=36 +phase=0"
+  "read_pace_burst_client 24 1 +first=58 +slots=51 +limit=36 +phase=11"
+  "read_pace_burst_client 16 1 +first=34 +slots=66 +limit=43 +phase=0"
+  "read_pace_burst_client 24 1 +first=34 +slots=66 +limit=43 +phase=0"
+  "read_pace_burst_client 16 1 +first=14 +slots=70 +limit=44 +phase=3"
+  "read_pace_burst_client 24 1 +first=14 +slots=70 +limit=44 +phase=3"
+  "read_pace_burst_client 16 1 +first=11 +slots=77 +limit=47 +phase=0"
+  "read_pace_burst_client 24 1 +first=11 +slots=77 +limit=47 +phase=0"
+  "read_pace_burst_client 24 1 +slots=60 +limit=40 +phase=0"
+  "read_pace_burst_client 24 1 +client=21 +spread=1 +slots=60 +limit=40 +phase=0"
+)
+
+# Run 60 slots in a row at the highest pace limit too
+runs+=("read_pace_burst_client 16 1 +slots=60 +limit=63 +phase=14")
+
 # Listed misses: runs at the least pace limit that fall behind on the present RTL
 # A listed miss that fails is reported and does not fail the tests. One that passes, or does not
 # finish, fails them, so that the list is kept true.

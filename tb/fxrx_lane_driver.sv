@@ -29,6 +29,7 @@ module fxrx_lane_driver
   int positions_per_cycle = 5;
   int positions_queue[$];
   int gap_period = 0;
+  int extra_period = 0;
   longint position_count = 0;
   bit scatter = 1'b0;
   bit pack_high = 1'b0;
@@ -64,6 +65,11 @@ module fxrx_lane_driver
   // any k cycles, kept as a bucket of 8 that refills by 5 a cycle
   longint slot_last_cycle[SLOTS];
   int tokens = 8;
+
+  // A far end 200 ppm fast sends one position more every extra_period cycles, within the
+  // 5k + 3 + ceil(k / 1300) blocks of the interface guide (Block lanes in). For 16 cycles after
+  // such a cycle a slot may come back after 15 cycles.
+  longint extra_cycle = -100;
 
   initial begin
     lane_valid = '0;
@@ -236,6 +242,11 @@ module fxrx_lane_driver
     tokens = (tokens + 5 > 8) ? 8 : tokens + 5;
     if (running) begin
       positions = (positions_queue.size() != 0) ? positions_queue.pop_front() : positions_per_cycle;
+      if (extra_period > 0 && cycle % extra_period == extra_period - 1) begin
+        positions++;
+        tokens++;
+        extra_cycle = cycle;
+      end
       for (int p = 0; p < positions; p++) begin
         position_count++;
         if (gap_period > 0 && position_count % gap_period == 0) begin
@@ -269,7 +280,7 @@ module fxrx_lane_driver
           continue;
         end
         if (slot < SLOTS) begin
-          if (cycle - slot_last_cycle[slot] < 16) begin
+          if (cycle - slot_last_cycle[slot] < ((cycle - extra_cycle < 16) ? 15 : 16)) begin
             $display("[lanes] ERROR: slot %0d sent twice within 16 cycles at %0.1f ns", slot, $realtime);
             errors++;
           end

@@ -3161,6 +3161,221 @@ module qufu_fxrx_tb;
     report_clients();
   endtask
 
+  // read_pace_tight: 24 clients of 3 or 4 slots in a row with thresholds a word apart, pace limit 16
+  // and pools of 12, on packets with error blocks from a far end 200 ppm fast
+
+  task automatic test_read_pace_tight();
+    localparam int HOLD = 300;
+    localparam int WARM_UP = 2000;
+    localparam int STEP = 10000;
+    localparam int EXTRA_PERIOD = 1325;
+    // Pace gained while a grant crosses the pipeline, as in run_read_pace
+    localparam int PIPELINE_PACE = 50;
+    int run_length;
+    int owner[SLOTS];
+    int slots[$];
+    int row;
+    int words;
+    int client;
+    int pass;
+    int wide;
+    int state;
+    int epoch;
+    int fill;
+    int least_client;
+    bit left_running[CLIENTS];
+    bit faults_seen[CLIENTS];
+    bit fault_noted[CLIENTS];
+    logic [31:0] data;
+    longint enabled_cycle;
+    longint start_cycle;
+    longint window_cycle;
+    longint window_end;
+    longint window_pairs[CLIENTS];
+    longint step_cycle;
+    longint step_pairs;
+    longint step_client_pairs[CLIENTS];
+    longint paced;
+    real share;
+    real least_share;
+
+    if (CLIENTS != 24) begin
+      check(1'b0, $sformatf("the test needs a build of 24 clients, not %0d", CLIENTS));
+      return;
+    end
+    if (!$value$plusargs("run_cycles=%d", run_length)) begin
+      run_length = 90000;
+    end
+    if (run_length < WARM_UP + 1600) begin
+      check(1'b0, $sformatf("+run_cycles=%0d is below %0d", run_length, WARM_UP + 1600));
+      return;
+    end
+
+    // Give client c the slots s with floor(24 s / 80) = c and pack the regions in client order
+    // Each client's low, start and high thresholds are a word apart around half its words.
+    foreach (owner[s]) begin
+      owner[s] = CLIENTS * s / SLOTS;
+    end
+    row = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      owned_slots(owner, c, slots);
+      plan_client(c, slots, row);
+      row += client_rows[c];
+      words = 7 * client_rows[c];
+      client_limit[c] = 16;
+      client_pool[c] = 12;
+      set_thresholds(c, words / 2 - 1, words / 2, words / 2 + 1);
+    end
+    check_plan();
+    note("24 clients of 3 or 4 slots in a row, thresholds 30, 31 and 32 of 63 words or 41, 42 and 43 of 84, pace limit 16, pools of 12");
+
+    // Hold the streams and the credits until every client is enabled
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.set_packets(c, 1, 22, 0, 10);
+      u_lanes.bad_per_mille[c] = 4;
+      u_lanes.budget[c] = 0;
+      u_credits.set_policy(c, u_credits.POLICY_HOLD);
+      bring_up(c);
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      enable_client(c);
+    end
+    enabled_cycle = u_score.cycle;
+
+    // Start every stream in one cycle, with one block more every 1,325 cycles
+    @(posedge core_clk);
+    u_lanes.extra_period = EXTRA_PERIOD;
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_lanes.budget[c] = -1;
+    end
+    @(negedge core_clk);
+    start_cycle = u_score.cycle;
+    window_cycle = start_cycle + WARM_UP;
+    window_end = window_cycle + (enabled_cycle + run_length - window_cycle) / 16 * 16;
+    note($sformatf("packets of 3 to 24 blocks with 0 to 10 idles, an error block in 250, one block more every %0d cycles, from cycle %0d after the last enable",
+                   EXTRA_PERIOD, start_cycle - enabled_cycle));
+    note($sformatf("pace judged from cycle %0d to %0d after the last enable", window_cycle - enabled_cycle,
+                   window_end - enabled_cycle));
+
+    fork
+      // Return the held credits after the first cycles of traffic, then each 1 to 12 cycles after its pair
+      begin
+        cycles(HOLD);
+        for (int c = 0; c < CLIENTS; c++) begin
+          u_credits.set_delay(c, 1, 12);
+        end
+        note($sformatf("credits held for %0d cycles, now returned 1 to 12 cycles after each pair", HOLD));
+      end
+
+      // Count each client's pairs over the window
+      begin
+        @(negedge core_clk iff u_score.cycle >= window_cycle);
+        for (int c = 0; c < CLIENTS; c++) begin
+          window_pairs[c] = u_score.pairs_client[c];
+          u_score.mark_faults(c);
+        end
+        @(negedge core_clk iff u_score.cycle >= window_end);
+        for (int c = 0; c < CLIENTS; c++) begin
+          window_pairs[c] = u_score.pairs_client[c] - window_pairs[c];
+        end
+      end
+
+      // Report progress and the first local-fault pair of each client in the window
+      begin
+        step_cycle = u_score.cycle;
+        step_pairs = u_score.pairs_out;
+        for (int c = 0; c < CLIENTS; c++) begin
+          step_client_pairs[c] = u_score.pairs_client[c];
+        end
+        while (u_score.cycle < window_end) begin
+          cycles(16);
+          for (int c = 0; c < CLIENTS; c++) begin
+            if (u_score.cycle > window_cycle && u_score.fault_pairs[c] > 0 && !fault_noted[c]) begin
+              fault_noted[c] = 1'b1;
+              note($sformatf("client %0d sent a local-fault pair at cycle %0d after the last enable", c,
+                             u_score.fault_first_cycle[c] - enabled_cycle));
+            end
+          end
+          if (u_score.cycle >= step_cycle + STEP || u_score.cycle >= window_end) begin
+            least_share = 2.0;
+            least_client = 0;
+            for (int c = 0; c < CLIENTS; c++) begin
+              share = 32.0 * real'(u_score.pairs_client[c] - step_client_pairs[c])
+                      / (real'(client_slots[c].size()) * real'(u_score.cycle - step_cycle));
+              if (share < least_share) begin
+                least_share = share;
+                least_client = c;
+              end
+              step_client_pairs[c] = u_score.pairs_client[c];
+            end
+            note($sformatf("progress at cycle %0d: group out %0.4f blocks a cycle, least client %0d at %0.4f of its pace",
+                           u_score.cycle - enabled_cycle,
+                           2.0 * real'(u_score.pairs_out - step_pairs) / real'(u_score.cycle - step_cycle),
+                           least_client, least_share));
+            step_cycle = u_score.cycle;
+            step_pairs = u_score.pairs_out;
+          end
+        end
+      end
+
+      // Read each client's status and faults in turn and rewrite its thresholds
+      // Every third pass widens them by a word each way and the next pass narrows them again,
+      // and the other passes write the value already held.
+      begin
+        client = 0;
+        pass = 0;
+        while (u_score.cycle < window_end) begin
+          read_client_status(client, state, epoch, fill);
+          if (u_score.cycle > window_cycle && state != STATE_RUNNING && !left_running[client]) begin
+            left_running[client] = 1'b1;
+            check(1'b0, $sformatf("client %0d in state %0d with fill %0d at cycle %0d after the last enable", client,
+                                  state, fill, u_score.cycle - enabled_cycle));
+          end
+          read_register(client_register(client, CLIENT_FAULTS), data);
+          if (data != '0 && !faults_seen[client]) begin
+            faults_seen[client] = 1'b1;
+            note($sformatf("client %0d CLIENT_FAULTS %08h by cycle %0d after the last enable, fill %0d", client, data,
+                           u_score.cycle - enabled_cycle, fill));
+          end
+          wide = (pass % 3 == 1) ? 1 : 0;
+          words = 7 * client_rows[client];
+          set_thresholds(client, words / 2 - 1 - wide, words / 2, words / 2 + 1 + wide);
+          write_register(client_register(client, CLIENT_THRESHOLD), threshold_value(client));
+          client++;
+          if (client == CLIENTS) begin
+            client = 0;
+            pass++;
+          end
+        end
+        note($sformatf("%0d passes of register reads and threshold writes over the clients", pass));
+      end
+    join
+
+    // Judge each client's blocks against its pace
+    // The pace does not depend on the blocks, so a client that keeps running with credits sends one
+    // word for every two blocks of pace, idles, error blocks and inserted idles alike. It may lag
+    // only by its pace limit and the pipeline's pace.
+    least_share = 2.0;
+    least_client = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      paced = longint'(client_slots[c].size()) * (window_end - window_cycle) / 16;
+      if (real'(2 * window_pairs[c]) / real'(paced) < least_share) begin
+        least_share = real'(2 * window_pairs[c]) / real'(paced);
+        least_client = c;
+      end
+      check(2 * window_pairs[c] + client_limit[c] + PIPELINE_PACE >= paced,
+            $sformatf("client %0d sent %0d blocks in the %0d-cycle window against %0d paced, more than its pace limit %0d behind",
+                      c, 2 * window_pairs[c], window_end - window_cycle, paced, client_limit[c]));
+    end
+    paced = longint'(client_slots[least_client].size()) * (window_end - window_cycle) / 16;
+    note($sformatf("window of %0d cycles: client %0d sent the least, %0d blocks against %0d paced",
+                   window_end - window_cycle, least_client, 2 * window_pairs[least_client], paced));
+    figure("tight_least_pace_share", least_share);
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
   // credit_load_traffic: CREDIT_POOL loads that meet a client's grants
 
   // Load the counter while the client is granted, with the returns and the
@@ -3704,6 +3919,7 @@ module qufu_fxrx_tb;
       "read_pace_big_client": test_read_pace_big_client();
       "read_pace_burst_client": test_read_pace_burst_client();
       "read_pace_large_limit": test_read_pace_large_limit();
+      "read_pace_tight": test_read_pace_tight();
       "credit_load_traffic": test_credit_load_traffic();
       "review_behind_local_fault": test_review_behind_local_fault();
       "review_credit_return_after_load": test_review_credit_return_after_load();

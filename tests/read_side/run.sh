@@ -98,6 +98,12 @@ runs+=(
 # Run 60 slots in a row at the highest pace limit too
 runs+=("read_pace_burst_client 16 1 +slots=60 +limit=63 +phase=14")
 
+# Run 24 clients with thresholds a word apart on packets from a fast far end, at two seeds
+runs+=(
+  "read_pace_tight 24 10"
+  "read_pace_tight 24 11"
+)
+
 # Listed misses: runs at the least pace limit that fall behind on the present RTL
 # A listed miss that fails is reported and does not fail the tests. One that passes, or does not
 # finish, fails them, so that the list is kept true.

@@ -29,7 +29,6 @@ run_options=${READ_SIDE_RUN_OPTIONS:-}
 mkdir -p "$out" "$cells_dir"
 status=0
 summary=()
-misses_seen=0
 
 # Test, build, seed and bench options of each run
 # The burst client runs at every phase of the lanes against the calendar walker.
@@ -104,17 +103,14 @@ runs+=(
   "read_pace_tight 24 11"
 )
 
-# Listed misses: runs at the least pace limit that fall behind on the present RTL
-# A listed miss that fails is reported and does not fail the tests. One that passes, or does not
-# finish, fails them, so that the list is kept true.
-misses=(
+# Run client 9 on 19 slots in a row, and client 2 on 46 to 60, at their least pace limits
+runs+=(
   "read_pace_burst_client 16 1 +client=9 +slots=19 +limit=26 +phase=7"
   "read_pace_burst_client 16 1 +slots=46 +limit=34 +phase=2"
   "read_pace_burst_client 16 1 +slots=52 +limit=37 +phase=0"
   "read_pace_burst_client 16 1 +slots=58 +limit=39 +phase=0"
   "read_pace_burst_client 16 1 +slots=60 +limit=40 +phase=0"
 )
-runs+=("${misses[@]}")
 
 # Keep the runs of the tests named in READ_SIDE_TESTS
 if [ -n "${READ_SIDE_TESTS:-}" ]; then
@@ -249,27 +245,6 @@ for run in "${runs[@]}"; do
     continue
   fi
   seconds=$(cat "$log.seconds" 2>/dev/null || echo "?")
-  listed=0
-  for miss in "${misses[@]}"; do
-    [ "$miss" = "$run" ] && listed=1
-  done
-  if [ "$listed" = 1 ]; then
-    if grep -q "^BENCH PASS" "$log"; then
-      status=1
-      summary+=("FAIL  $label  ${seconds} s, a listed miss that passes: take it off the list")
-    elif grep -q "^BENCH FAIL" "$log"; then
-      misses_seen=$((misses_seen + 1))
-      summary+=("MISS  $label  ${seconds} s, listed")
-      mapfile -t reasons < <(grep -E "^\[$1\] ERROR" "$log" | head -2)
-      for reason in "${reasons[@]}"; do
-        summary+=("      $reason")
-      done
-    else
-      status=1
-      summary+=("FAIL  $label  ${seconds} s, a listed miss that did not finish")
-    fi
-    continue
-  fi
   if grep -q "^BENCH PASS" "$log"; then
     summary+=("PASS  $label  ${seconds} s")
   else
@@ -286,5 +261,4 @@ done
 
 echo "[read_side] results"
 printf '  %s\n' "${summary[@]}"
-echo "[read_side] $misses_seen of ${#misses[@]} listed misses failed as listed"
 exit $status

@@ -194,9 +194,11 @@ for clients in $builds; do
 done
 echo "[read_side] built in $(( $(date +%s) - start )) s"
 
-# Name each run and its log after the test, the build and the bench options (+phase=3 gives phase 3)
+# Name each run and its log after the test, the build, a seed other than 1 and the bench options
+# (+phase=3 gives phase 3)
 run_label() {
   local label="$1 at $2 clients" option
+  [ "$3" = 1 ] || label="$label, seed $3"
   shift 3
   for option in "$@"; do
     option=${option#+}
@@ -206,6 +208,7 @@ run_label() {
 }
 run_log() {
   local log="$out/${1}_$2" option
+  [ "$3" = 1 ] || log="${log}_seed$3"
   shift 3
   for option in "$@"; do
     option=${option#+}
@@ -229,7 +232,7 @@ for run in "${runs[@]}"; do
     wait -n
   done
   log=$(run_log "$@")
-  echo "[read_side] running $(run_label "$@"), seed $3"
+  echo "[read_side] running $(run_label "$@")"
   rm -f "$log" "$log.seconds"
   run_test "$1" "$2" "$3" "$log" "${@:4}" &
 done

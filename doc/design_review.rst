@@ -249,7 +249,8 @@ Review of the architecture changes
      - None needed. With 4 clients of 20 slots and 2 of 40, aligned
        start, data only and bursts of ``5k + 3`` for 20,000 cycles, every
        client kept pace within the blocks in flight and its fill stayed
-       flat.
+       flat. The lead (F1) has since replaced the rescue, and the test
+       runs on it.
      - ``review_rescue``
    * - C3
      - A far end 200 ppm fast needs 5.000755 blocks a cycle, which
@@ -328,13 +329,15 @@ Review of the pick by pace and the credit load
        could lag by 27 words before a rescue, and a long frame with no
        deletable block would overflow it.
      - serious
-     - The rescue begins at 12 blocks of pace (four under the least
-       limit) whatever the client's limit.
+     - The rescue began at 12 blocks of pace (four under the least
+       limit) whatever the client's limit. The lead that replaced it
+       (F1) passes to a client owed six words, whatever its limit.
      - ``read_pace_large_limit``; the frame case itself is not run
    * - D5
      - The rescue paragraph named one R1b priority, but there are two.
      - minor
-     - Both priorities start at the rescued client, and the plan says so.
+     - Both priorities started at the rescued client. Since F3 neither
+       pointer jumps, and the plan says so.
      - ``review_rescue``
    * - D6
      - The pace-limit rule rested on four cycles of a client's average
@@ -405,3 +408,51 @@ of that change gave these findings.
        the members lie outside the region.
      - Seen to fail on a database before global placement (all 40,290
        members outside)
+
+Review of the read side at the least pace limit
+-----------------------------------------------
+
+The interface guide allows any client its least pace limit, and the
+read-side tests were widened to runs of slots that start anywhere in the
+calendar, spread clients and tight thresholds. Three cases failed on
+the rescue of the previous arbiter, and the lead replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A client of 46 to 70 slots in a row at its least limit is in R1c
+       in every cycle, so it never took a start rescue, and R2 cut its
+       runs at the banks that its own writes took. Client 23 on 46 slots
+       among 24 clients sent 33,746 of 34,500 paced blocks in a window of
+       12,000 cycles (group 4.937 blocks a cycle) and was faulted.
+     - serious
+     - One running client, the lead, has its reads planned two cycles
+       ahead and their banks kept from the writes, and the contexts count
+       twelve readable words (section R1 and R2, arbiter, Lead).
+     - ``read_pace_burst_client`` at 46, 51, 52, 58, 60, 66, 70 and 77
+       slots in a row, some wrapping past slot 79 (77 slots also passed
+       before the fix)
+   * - F2
+     - Client 21 on 60 slots, three of every four, at its least limit
+       sent 44,242 of 45,000 paced blocks in the window (group 4.937
+       blocks a cycle).
+     - serious
+     - As F1.
+     - ``read_pace_burst_client`` with ``+spread=1``
+   * - F3
+     - A rescue moved both of R1b's pointers to the rescued client, and
+       rescues came every fourth cycle at 24 clients, so the clients
+       behind after them waited. With 24 clients of 3 or 4 slots,
+       thresholds one word apart and 12 credits each, clients overflowed
+       on 4 of 14 packet streams.
+     - serious
+     - Both pointers rotate past their own last picks in every cycle. The
+       lead is not a request of R1b and changes no pointer.
+     - ``read_pace_tight`` (seeds 10 and 11)

@@ -486,12 +486,10 @@ Requests that meet
    * - Requests
      - Outcome
    * - A write and a read on one bank in one SRAM cycle
-     - Never happens. The write queue chooses its writes first, and the
-       arbiter grants reads only on the other banks of that SRAM cycle.
-       The one exception is a rescue: a running client that starts a
-       burst of pace, or that has four words of pace and no grant in two
-       cycles, has its next four banks kept out of the write pick for one
-       SRAM cycle. Rescues are at least four cycles apart.
+     - Never happens. The banks of up to four planned reads of one
+       running client, the lead, are kept out of the write pick of the
+       SRAM cycle. The write queue then chooses its writes, and the
+       arbiter grants the other reads only on the banks left.
    * - Two or more credit returns for one client in one cycle
      - Each counts once. The count is added in the next cycle.
    * - Credit returns and a ``CREDIT_POOL`` write for one client in one

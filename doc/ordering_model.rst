@@ -173,9 +173,8 @@ follows them.
 #. R1c counts from the contexts of its own cycle, not from the R1a flags.
    The flags are a cycle old and lack the grants of two cycles, so a
    count taken from them would need a bypass of two cycles of grants. The
-   readable words, which the contexts hold only up to eight, would then
-   limit one client to two words a cycle. The flags only decide the picks,
-   and a pick that finds no words costs a candidate, never a wrong grant.
+   flags only decide the picks, and a pick that finds no words costs a
+   candidate, never a wrong grant.
 #. A fault drops its client's picks and R1c candidate, so R2 grants
    nothing to that client in the next cycle. Grants decided in the fault
    cycle and in the cycle before still charge pace and credits, because

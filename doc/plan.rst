@@ -390,10 +390,12 @@ is granted beyond its readable words, pace or credits.
        words or a local fault) and credits.
    * - R1b
      - Selects each client's flags at its grant count of the previous
-       cycle and picks up to four requesting clients, those behind their
-       pace first. The clients behind and the others each have a
-       priority that rotates past the group's last pick.
-     - The picks, one-hot, and the two priorities.
+       cycle and picks up to four requesting clients, the lead first and
+       then those behind their pace. The clients behind and the others
+       each have a priority that rotates past the group's last pick.
+       Plans the lead's words two cycles ahead.
+     - The picks, one-hot, the two priorities, the lead and its plan,
+       and the banks that the plan reserves (``read_reserve``).
    * - R1c
      - Counts each picked client's words from the context less the
        previous cycle's grants, and moves its first bank and its rows on
@@ -457,61 +459,64 @@ form a serial chain. Grants fill the pair slots in order, at most four.
 The write queue decides the writes of an SRAM cycle in the cycle before R2
 grants the reads for it (R11).
 
-Rescue. R2 grants a client only the run of its next words up to the
-first bank that the writes take, and a client of many slots reads and
-writes its own words in the same order of banks at the same rate. When
-its burst of pace meets its own writes, or a long run of writes to one
-bank, several picks in a row grant nothing and the pace reaches its limit
-and is lost. The arbiter therefore keeps a client's next four banks out of
-the write queue's pick for one SRAM cycle (``read_reserve``) and starts
-both of R1b's priorities at that client in the next cycle. The banks
-must be known two cycles ahead, so a rescue is taken only for a running
-client that is not in R1c, in two cases:
+Lead. R2 grants a client only the run of its next words up to the first
+bank that the writes take, and a client of many slots reads and writes
+its own words in the same order of banks at about the same rate. A
+client read in every cycle would then meet the writes in most cycles
+and fall behind its pace, however it is picked. The arbiter therefore
+makes one running client at a time the lead and plans its reads two
+cycles ahead, so that the writes keep off them.
 
-* Start. A client whose pace reaches three words with three blocks or
-  more added in one cycle, in that cycle or, if it was in R1c then, in
-  the next. A client with 30 slots in a row meets this as each burst of
-  pace begins, also when words of the previous burst are still owed.
-* Stuck. A client with four words of pace and no grant in the two
-  previous cycles, as behind a long run of writes to one bank.
+In the cycle in which R1b picks, the lead's plan for the SRAM cycle of
+that pick is fixed: up to four words, as many as its pace, readable
+words and credits allow beyond its grants still in flight, and within
+R1c's count limit of eight. The banks of those words, counted on from
+its read column by its reads in flight, are registered as
+``read_reserve``, so the write queue keeps them out of its pick for that
+SRAM cycle (section Write queue, Pick). A planned lead takes the first
+pick and is candidate 0. The other picks move down by one and the fourth
+is dropped. R2 grants candidate 0 exactly the planned words, which lie on
+reserved banks and so are free. The lead is not a request of R1b, so it
+takes no other pick, and both priorities rotate past their own last
+picks in every cycle.
 
-Both need four readable words and eight credits. A start is taken first.
-Rescues are at least four cycles apart, and a stuck client is rescued
-only eight cycles or more after the last rescue, which bounds the writes
-that they delay. The rescued client counts as behind at its next pick, so
-it is candidate 0, and is granted two cycles after R1b picks it. Its
-banks are worked out in the next cycle from its column, moved on by its
-grants of the rescue cycle, and registered as ``read_reserve``, so the
-queue sees them when it picks the writes of that SRAM cycle. A pick of
-the client in the rescue cycle itself would be granted after the banks
-are fixed, so R1c gives it a count of 0. The start and stuck cases are
-ranked side by side, each by a parallel prefix, and chosen at the end.
+A plan counts every grant of the lead in flight, so a client becomes the
+lead only once its earlier grants have left R1c and R2, and a new lead
+waits up to two cycles for its first plan. After a ``CREDIT_POOL`` write
+to the lead, or a grant that does not match its plan (after a fault),
+planning waits two cycles, because the grants then in flight may be
+fewer than planned. The client contexts count up to twelve readable
+words, which covers the two cycles of grants in flight and the next
+cycle's four.
 
-A rescue is followed by a streak of up to two more SRAM cycles, each
-with the next four banks kept free, while the client's pace still grows
-or it is owed eight words, and it has eight readable words and the
-credits. The client stays first in both priorities for the streak. The
-banks move on by four a cycle, which is where the client reads when it
-was granted four words, so a 30-slot client takes 12 words in the first
-three SRAM cycles of its burst and its pace stays well under 27 blocks.
-A client granted fewer words only leaves its reserved banks unwritten for
-that cycle.
+The lead is chosen as follows, from the picks, flags and plan of the
+previous cycle, which keeps the choice off R1b's path:
 
-For a stuck client, the second cycle without a grant is checked when the
-rescue is taken, not when the client is found. A client granted in that
-cycle has already moved past the banks that would be reserved, and the
-writes held back then fall on its next words in the following SRAM
-cycle. In the one-client run with burst rounds all 1780 blocks in come
-out (test ``one_client``). A client that is owed three words of pace is
-behind and is picked first, so the words it gets between rescues are
-limited only by the banks that the writes take. The read-side tests (``make read-side-tests``) hold a 30-slot
-client among 15 or 23 small ones at every phase of the lanes against the
-calendar walker, also moved to 22 other client numbers, clients of 20
-and 35 slots in a row at the least limits of the interface guide, and a
-4-slot client with a pace limit of 62 among 24, at their pace. With
-``READ_SIDE_SWEEP=1`` they move the 30-slot client to every client number
-at every phase of a 16-client and a 24-client build. The write queue's
-peak in the virus run is held to the Depth table of the write queue.
+* When there is no running lead, the first client behind in R1b's
+  order becomes the lead.
+* A client lags when it is owed six words or more of pace. When the lead
+  could be planned no word, or has held the lead for 16 cycles, and a
+  client lags, the first lagging client after the lead in client order
+  becomes the lead.
+
+So a lead of many slots keeps the lead while it is owed words, and
+clients that fall behind behind it take the lead in turn. The other
+clients share the four picks with the rotation as before. A client that
+is owed three words of pace is behind and is picked first, so the words
+it gets are limited only by the banks that the writes take.
+
+The read-side tests (``make read-side-tests``) hold a 30-slot client
+among 15 or 23 small ones at every phase of the lanes against the
+calendar walker, also moved to 22 other client numbers, clients of 19,
+20, 35, 46, 51, 52, 58, 60, 66, 70 and 77 slots in a row, some wrapping
+past slot 79, and of 60 slots on three of every four slots, each at the
+least limit of the interface guide, a 4-slot client with a pace limit of
+62 among 24, and 24 clients of 3 or 4 slots with thresholds one word
+apart, 12 credits each, fast lanes, packets, errors and register traffic,
+at their pace and with no fault. With ``READ_SIDE_SWEEP=1`` they move the
+30-slot client to every client number at every phase of a 16-client and
+a 24-client build. The write queue's peak in the virus run is held to the
+Depth table of the write queue.
 
 R3 to R8, read pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -724,7 +729,7 @@ true form, because there the inverted form synthesized larger.
        within the cycle. ``client_fill_high`` is fill at or above the
        high threshold, and ``client_fill_low`` fill below the low
        threshold, both registered. ``client_readable`` is the number of
-       consecutive written words from the read position (0 to 8).
+       consecutive written words from the read position (0 to 12).
        ``client_read_at_last`` and ``client_read_before_last`` flag a read
        row that is the region's last row or the row before it.
    * - ``region_first_row``, ``region_last_row``, ``region_capacity``
@@ -828,7 +833,7 @@ These signals cross the band between the two strips, each from a
 register to a register within one cycle: the words and write marks from
 the write side to the contexts (``w2_client_words``, ``mark_*``), the
 fill flags, state and epochs back to the pairer and the write queue, the
-write queue's bank mask to R2 (``write_mask``), the rescue's reserved
+write queue's bank mask to R2 (``write_mask``), the lead's reserved
 banks to the write queue (``read_reserve``) and the grants to the bank
 access registers at the top of each channel. Neither ``write_mask`` nor
 the grants can take another register, because the write queue and R2

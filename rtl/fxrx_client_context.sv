@@ -55,7 +55,9 @@ module fxrx_client_context
 );
 
   localparam int COLUMNS = BANKS;
-  localparam int WINDOW = 8;
+  // Count up to twelve readable words. The arbiter's lead plans its grants
+  // two cycles ahead from this count, so it must hold four cycles of grants.
+  localparam int WINDOW = 12;
   // words from column 0 of the read row to the window's far end
   localparam int SPAN = COLUMNS - 1 + GRANTS + WINDOW;
 
@@ -63,6 +65,7 @@ module fxrx_client_context
   localparam int LAP_TAP = 5;
   localparam logic [LAP_BITS-1:0] LAP_ZERO = '0;
   localparam logic [LAP_BITS-1:0] LAP_ONE = 9'b000000001;
+  localparam logic [LAP_BITS-1:0] LAP_TWO = 9'b000000011;
 
   // Compare a new fill with a threshold. The fill is given as the top part
   // of the old fill (bits 10:2) and the new bottom part (-4 to 7), whose
@@ -154,6 +157,7 @@ module fxrx_client_context
     logic [COLUMNS-1:0][LAP_BITS-1:0] ahead_next;
     logic [COLUMNS-1:0] none;
     logic [COLUMNS-1:0] one;
+    logic [COLUMNS-1:0] two;
     logic [WINDOW-1:0] run_left;
     logic [READABLE_BITS-1:0] readable_next;
     logic [PACE_BITS+1:0] pace_sum;
@@ -269,23 +273,33 @@ module fxrx_client_context
         ahead_next[j] = ({LAP_BITS{up}} & forward) | ({LAP_BITS{down}} & backward) | ({LAP_BITS{hold}} & ahead_q[j]);
         none[j] = (ahead_q[j] == LAP_ZERO);
         one[j] = (ahead_q[j] == LAP_ONE);
+        two[j] = (ahead_q[j] == LAP_TWO);
       end
     end
 
     // The run of written words is found in place, counted from column 0 of
     // the read row, so the columns need no rotation. A word less than seven
-    // words past the read position needs one written lap in its column, and
-    // any later word two. Each readable prefix is one wide AND over the words
-    // from the old read position to its own end.
+    // words past the read position needs one written lap in its column, a
+    // word from seven to thirteen past it two, and any later word three.
+    // Each readable prefix is one wide AND over the words from the old read
+    // position to its own end.
     always_comb begin
       logic [COLUMNS-1:0] first_written;
       logic [COLUMNS-1:0] second_written;
+      logic [COLUMNS-1:0] third_written;
       logic [SPAN-1:0] written;
       logic [SPAN-1:0] outside;
       first_written = ~none | marked;
       second_written = (~none & ~one) | (one & marked);
+      third_written = (~none & ~one & ~two) | (two & marked);
       for (int x = 0; x < SPAN; x++) begin
-        written[x] = (5'(x) < 5'(column_q) + 5'(COLUMNS)) ? first_written[x % COLUMNS] : second_written[x % COLUMNS];
+        if (5'(x) < 5'(column_q) + 5'(COLUMNS)) begin
+          written[x] = first_written[x % COLUMNS];
+        end else if (5'(x) < 5'(column_q) + 5'(2 * COLUMNS)) begin
+          written[x] = second_written[x % COLUMNS];
+        end else begin
+          written[x] = third_written[x % COLUMNS];
+        end
       end
       for (int i = 0; i < WINDOW; i++) begin
         for (int x = 0; x < SPAN; x++) begin
@@ -294,9 +308,10 @@ module fxrx_client_context
         run_left[i] = &(written | outside);
       end
       readable_next[3] = run_left[7];
-      readable_next[2] = run_left[3] & ~run_left[7];
-      readable_next[1] = (run_left[1] & ~run_left[3]) | (run_left[5] & ~run_left[7]);
-      readable_next[0] = (run_left[0] & ~run_left[1]) | (run_left[2] & ~run_left[3]) | (run_left[4] & ~run_left[5]) | (run_left[6] & ~run_left[7]);
+      readable_next[2] = (run_left[3] & ~run_left[7]) | run_left[11];
+      readable_next[1] = (run_left[1] & ~run_left[3]) | (run_left[5] & ~run_left[7]) | (run_left[9] & ~run_left[11]);
+      readable_next[0] = (run_left[0] & ~run_left[1]) | (run_left[2] & ~run_left[3]) | (run_left[4] & ~run_left[5])
+                         | (run_left[6] & ~run_left[7]) | (run_left[8] & ~run_left[9]) | (run_left[10] & ~run_left[11]);
     end
 
     // update the pace

@@ -121,23 +121,28 @@ module fxrx_read_arbiter
   hot_t [CLIENTS-1:0] behind;
   hot_t [CLIENTS-1:0] behind_q;
 
-  // the client rescued or kept in its streak in this cycle, which counts as
-  // behind in the next
-  logic rescue;
-  logic [CLIENTS-1:0] rescue_client;
-  logic streak;
-  logic [CLIENTS-1:0] streak_client_q;
+  // A client owed six words lags, and may take the lead from another.
+  localparam int LAG_WORDS = 6;
+
+  hot_t [CLIENTS-1:0] lagging;
+  hot_t [CLIENTS-1:0] lagging_q;
+
+  // the lead, which takes no picks of R1b's rotation
+  logic [CLIENTS-1:0] lead_q;
+  logic [CLIENTS-1:0] running;
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_running
+    assign running[c] = (client_state[c] == STATE_RUNNING);
+  end
 
   // compare with every grant count of the next cycle
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      logic running;
       logic local_fault;
       logic [PACE_BITS:0] pace_total;
       logic [CREDIT_BITS:0] credit_total;
       logic [4:0] used;
       logic [4:0] reads;
-      running = (client_state[c] == STATE_RUNNING);
       local_fault = (client_state[c] == STATE_FILLING) || (client_state[c] == STATE_FAULT);
       pace_total = {1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c]);
       credit_total = {1'b0, client_credits[c]} + (CREDIT_BITS + 1)'(client_credit_armed[c] ? credit_add[c] : 3'd0);
@@ -145,9 +150,10 @@ module fxrx_read_arbiter
         used = 5'(grant_count[c]) + 5'(x);
         reads = 5'(grant_read_count[c]) + 5'(x);
         ready[c][x] = (pace_total[PACE_BITS:1] > PACE_BITS'(used))
-                      && (running ? (5'(client_readable[c]) > reads) : local_fault);
+                      && (running[c] ? (5'(client_readable[c]) > reads) : local_fault);
         credit_ready[c][x] = (credit_total > (CREDIT_BITS + 1)'(used));
         behind[c][x] = ({1'b0, pace_total[PACE_BITS:1]} >= 7'(used) + 7'(BEHIND_WORDS));
+        lagging[c][x] = ({1'b0, pace_total[PACE_BITS:1]} >= 7'(used) + 7'(LAG_WORDS));
       end
     end
   end
@@ -157,12 +163,12 @@ module fxrx_read_arbiter
       ready_q <= '0;
       credit_ready_q <= '0;
       behind_q <= '0;
+      lagging_q <= '0;
     end else begin
       ready_q <= ready;
       credit_ready_q <= credit_ready;
-      for (int c = 0; c < CLIENTS; c++) begin
-        behind_q[c] <= behind[c] | {(GRANTS + 1){(rescue & rescue_client[c]) | (streak & streak_client_q[c])}};
-      end
+      behind_q <= behind;
+      lagging_q <= lagging;
     end
   end
 
@@ -175,17 +181,22 @@ module fxrx_read_arbiter
   // R1c finds it in the context.
   logic [CLIENTS-1:0] request;
   logic [CLIENTS-1:0] request_behind;
+  logic [CLIENTS-1:0] request_lagging;
 
   // take off the grants of the previous cycle
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       request[c] = 1'b0;
       request_behind[c] = 1'b0;
+      request_lagging[c] = 1'b0;
       for (int x = 0; x <= GRANTS; x++) begin
         request[c] = request[c] | (granted_hot_q[c][x] & ready_q[c][x] & (credit_ready_q[c][x] | credit_returning[c]));
         request_behind[c] = request_behind[c] | (granted_hot_q[c][x] & behind_q[c][x]);
+        request_lagging[c] = request_lagging[c] | (granted_hot_q[c][x] & lagging_q[c][x]);
       end
+      request[c] = request[c] & ~lead_q[c];
       request_behind[c] = request_behind[c] & request[c];
+      request_lagging[c] = request_lagging[c] & request[c];
     end
   end
 
@@ -283,14 +294,26 @@ module fxrx_read_arbiter
     rotation_total = rotation_tree[0];
   end
 
-  // The rotation of the others gets the picks that the clients behind leave.
+  // The rotation of the others gets the picks that the lead and the clients
+  // behind leave. A planned lead takes the first pick, and the last pick of
+  // the rotation is dropped.
+  logic lead_pick;
+  count_t behind_kept;
+  count_t ahead_of_rotation;
+
   always_comb begin
+    behind_kept = behind_total;
+    ahead_of_rotation = behind_total;
+    if (lead_pick) begin
+      behind_kept[GRANTS-1] = 1'b0;
+      ahead_of_rotation = {behind_total[GRANTS-2:0], 1'b1};
+    end
     for (int j = 0; j < GRANTS; j++) begin
-      rotation_picks[j] = rotation_total[j] & ~behind_total[GRANTS-1-j];
+      rotation_picks[j] = rotation_total[j] & ~ahead_of_rotation[GRANTS-1-j];
     end
   end
 
-  assign behind_wrapped = |(behind_total & ~behind_high_total);
+  assign behind_wrapped = |(behind_kept & ~behind_high_total);
   assign wrapped = |(rotation_picks & ~high_total);
 
   // place each request
@@ -313,46 +336,51 @@ module fxrx_read_arbiter
       for (int k = 1; k < CANDIDATES; k++) begin
         pick[k][c] = request[c] & ahead[c][k-1] & ~ahead[c][k];
       end
-      behind_after_last[c] = &(behind_ahead[c] | ~behind_total);
+      behind_after_last[c] = &(behind_ahead[c] | ~behind_kept);
       after_last[c] = &(rotation_ahead[c] | ~rotation_picks);
     end
   end
 
-  // A client whose next words lie in banks that the writes take loses pace
-  // at its limit, so its next four banks are kept free of writes for one
-  // SRAM cycle and both priorities start at it. The banks must be known
-  // two cycles ahead, so the client may not be in R1c when it is rescued,
-  // and its pick in the rescue cycle is granted nothing. It is taken in two
-  // cases:
+  // A client read at a high rate meets the banks that the writes take in
+  // most cycles, so one running client at a time is made the lead, and its
+  // reads are planned two cycles ahead. The plan for an SRAM cycle is fixed
+  // when R1b picks the lead, as the words that its pace, readable words and
+  // credits allow beyond the grants in flight, up to four and within R1c's
+  // count limit. The banks of those words are registered as read_reserve,
+  // which keeps the writes of that SRAM cycle off them, and R2 grants the
+  // lead as candidate 0 exactly the words planned. The lead takes no
+  // other picks. A plan needs every grant of the lead in flight to be
+  // planned too, so a new lead waits up to two cycles.
   //
-  // * Start. A client whose pace reaches three words with three blocks or
-  //   more added in one cycle, in that cycle or the next. A client of many
-  //   slots in a row meets this at the start of each burst of pace, which
-  //   is when its first grants decide whether the burst reaches its limit.
-  // * Stuck. A client with four words of pace and no grant in the two
-  //   previous cycles, as behind a long run of writes to one bank.
-  //
-  // A start is taken first. Rescues are at least four cycles apart, and a
-  // stuck client is rescued at least eight cycles after the last rescue, to
-  // bound the writes they delay.
-  localparam int RESCUE_WORDS = GRANTS;
-  localparam int RESCUE_PACE = 2 * RESCUE_WORDS;
-  localparam int START_PACE = 2 * BEHIND_WORDS;
-  localparam int START_ADD = 3;
+  // The first client behind in R1b's order becomes the lead when there is
+  // none, or when the lead has stopped running. A lagging client takes over
+  // when the lead could be planned no word or has held the lead for TENURE
+  // cycles, the first one after the lead in client order.
+  localparam int TENURE = 16;
 
   logic [CLIENTS-1:0] in_flight;
-  logic [CLIENTS-1:0] crossing;
-  logic [CLIENTS-1:0] crossing_q;
-  logic [CLIENTS-1:0] starting;
-  logic [CLIENTS-1:0] lagging;
-  logic [CLIENTS-1:0] lagging_q;
-  logic [CLIENTS-1:0] rescue_mask;
-  logic [CLIENTS-1:0] rescue_client_q;
-  logic [BANKS-1:0] rescue_banks;
-  logic [2:0] rescue_wait_q;
+  logic [CLIENTS-1:0] lead_next;
+  logic [CLIENTS-1:0] new_lead;
+  logic [CLIENTS-1:0] lead_last_q;
+  logic [CLIENTS-1:0] new_lead_q;
+  logic [CLIENTS-1:0] next_lagging_q;
+  logic lagging_seen_q;
+  logic lead_idle_q;
+  logic lead_fresh;
+  logic [4:0] lead_age_q;
+  logic [1:0] lead_hold_q;
+  logic lead_running;
+  logic lead_armed;
+  logic lead_load;
+  count_t lead_plan;
+  logic [BANKS-1:0] lead_banks;
+  logic plan_r1c_q;
+  count_t plan_r1c_hot_q;
+  logic plan_r2_q;
+  count_t plan_r2_hot_q;
+  logic plan_miss;
 
-  // find the clients in R1c, whose grants in the next cycle are not known
-  // in time for their banks
+  // find the clients in R1c
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       in_flight[c] = 1'b0;
@@ -362,165 +390,185 @@ module fxrx_read_arbiter
     end
   end
 
-  // Find the clients that start a burst and those stuck behind the writes,
-  // and the banks of each client's next four words. A client with no grant
-  // in the previous cycle requests only at grant count 0, so whether it
-  // requests is read from the registered flags and not from the request.
-  logic [CLIENTS-1:0][BANKS-1:0] rescue_window;
-  logic [CLIENTS-1:0] ungranted;
-
+  // plan the lead's words and banks
   always_comb begin
+    logic [PACE_BITS-1:0] pace;
+    logic [GRANT_COUNT_BITS-1:0] sent;
+    logic [GRANT_COUNT_BITS-1:0] read;
+    logic [READABLE_BITS-1:0] readable;
+    logic [CREDIT_BITS-1:0] credits;
+    logic [BANKS-1:0] base_hot;
+    logic in_r1c;
+    logic in_r2;
+    logic r1c_planned;
+    logic r2_planned;
+    logic [GRANT_COUNT_BITS-1:0] planned_r1c;
+    logic [GRANT_COUNT_BITS-1:0] planned_r2;
+    logic [4:0] planned;
+    logic [4:0] sent_ahead;
+    logic [4:0] read_ahead;
+    logic [BANKS-1:0] bank_hot;
+
+    lead_running = 1'b0;
+    lead_load = 1'b0;
+    pace = '0;
+    sent = '0;
+    read = '0;
+    readable = '0;
+    credits = '0;
+    base_hot = '0;
+    in_r1c = 1'b0;
+    in_r2 = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
-      logic able;
-      logic [BANKS-1:0] column_hot;
-      able = (client_state[c] == STATE_RUNNING)
-             && (client_readable[c] >= READABLE_BITS'(RESCUE_WORDS))
-             && (client_credits[c] >= CREDIT_BITS'(2 * RESCUE_WORDS));
-      crossing[c] = able && (client_pace[c] < PACE_BITS'(START_PACE))
-                    && (pace_add[c] >= PACE_ADD_BITS'(START_ADD))
-                    && (({1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c])) >= (PACE_BITS + 1)'(START_PACE));
-      starting[c] = !in_flight[c] && (crossing[c] || (able && crossing_q[c]));
-      lagging[c] = able && (client_pace[c] >= PACE_BITS'(RESCUE_PACE)) && granted_hot_q[c][0];
-      ungranted[c] = granted_hot_q[c][0];
+      lead_running |= lead_q[c] & running[c];
+      lead_load |= lead_q[c] & credit_load[c];
+      pace |= {PACE_BITS{lead_q[c]}} & client_pace[c];
+      sent |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_count[c];
+      read |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_read_count[c];
+      readable |= {READABLE_BITS{lead_q[c]}} & client_readable[c];
+      credits |= {CREDIT_BITS{lead_q[c]}} & client_credits[c];
       for (int b = 0; b < BANKS; b++) begin
-        column_hot[b] = (client_read_column[c] == 3'(b));
+        base_hot[(b + 3 * c) % BANKS] |= lead_q[c] & (client_read_column[c] == 3'(b));
       end
-      rescue_window[c] = '0;
-      for (int j = 0; j < BANKS; j++) begin
-        for (int w = 0; w < RESCUE_WORDS; w++) begin
-          rescue_window[c][(j + 3 * c + w) % BANKS] |= column_hot[j];
-        end
+      in_r1c |= lead_q[c] & in_flight[c];
+      for (int k = 0; k < CANDIDATES; k++) begin
+        in_r2 |= lead_q[c] & candidate_onehot_q[k][c];
+      end
+    end
+
+    // take off the grants in flight
+    r1c_planned = plan_r1c_q & |(pick_q[0] & lead_q);
+    r2_planned = plan_r2_q & |(candidate_onehot_q[0] & lead_q);
+    planned_r1c = r1c_planned ? count_binary(plan_r1c_hot_q) : '0;
+    planned_r2 = r2_planned ? count_binary(plan_r2_hot_q) : '0;
+    planned = 5'(planned_r1c) + 5'(planned_r2);
+    sent_ahead = 5'(sent) + planned;
+    read_ahead = 5'(read) + planned;
+    lead_armed = lead_running && !lead_load && (lead_hold_q == '0) && (!in_r1c || r1c_planned)
+                 && (!in_r2 || r2_planned);
+    for (int j = 0; j < GRANTS; j++) begin
+      lead_plan[j] = lead_armed
+                     && ({1'b0, pace[PACE_BITS-1:1]} >= 6'(sent_ahead) + 6'(j + 1))
+                     && (5'(readable) >= read_ahead + 5'(j + 1))
+                     && ({1'b0, credits} >= 9'(sent_ahead) + 9'(j + 1))
+                     && (planned + 5'(j + 1) <= 5'(COUNT_LIMIT));
+    end
+
+    // find the banks of the planned words
+    // A client's banks are its columns turned by 3 * client, which is a
+    // constant for each client, so the turn is done ahead of the selection.
+    bank_hot = '0;
+    for (int g = 0; g <= 3 * GRANTS; g++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_hot[(b + g) % BANKS] |= (read_ahead == 5'(g)) & base_hot[b];
+      end
+    end
+    lead_banks = '0;
+    for (int j = 0; j < GRANTS; j++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lead_banks[(b + j) % BANKS] |= bank_hot[b] & lead_plan[j];
       end
     end
   end
 
-  // Pick the lowest client of the case taken. A stuck client granted since
-  // it was found is skipped, because it has moved past those banks and the
-  // writes held back would fall on its next words instead. Both cases are
-  // ranked side by side and chosen at the end, to keep the rescue short.
+  assign lead_pick = lead_plan[0];
+
+  // choose the lead
+  // The choice is made from the previous cycle's picks, lagging clients and
+  // plan, which keeps it off R1b's path. A lead is new in the cycle after it
+  // changed, and the previous lead's plan is then ignored.
+  logic [CLIENTS-1:0] next_lagging;
+  logic lagging_seen;
+
   always_comb begin
-    logic start_open;
-    logic stuck_open;
-    logic [CLIENTS-1:0] stuck;
-    logic [CLIENTS-1:0] start_mask;
-    logic [CLIENTS-1:0] stuck_mask;
-    logic [CLIENTS-1:0] start_client;
-    logic [CLIENTS-1:0] stuck_client;
-    stuck = lagging_q & ungranted;
-    start_mask = starting;
-    stuck_mask = stuck;
+    logic [CLIENTS-1:0] after_lead;
+    logic lead_seen;
+    logic [CLIENTS-1:0] later;
+    logic [CLIENTS-1:0] later_seen;
+    logic [CLIENTS-1:0] lag_seen;
+    logic hand_over;
+
+    // find the first lagging client after the lead, or else the first
+    lead_seen = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      after_lead[c] = lead_seen;
+      lead_seen = lead_seen | lead_q[c];
+    end
+    later = request_lagging & running & after_lead;
+    later_seen = later;
+    lag_seen = request_lagging & running;
     for (int span = 1; span < CLIENTS; span = span * 2) begin
       for (int c = CLIENTS - 1; c >= span; c--) begin
-        start_mask[c] = start_mask[c] | start_mask[c-span];
-        stuck_mask[c] = stuck_mask[c] | stuck_mask[c-span];
+        later_seen[c] = later_seen[c] | later_seen[c-span];
+        lag_seen[c] = lag_seen[c] | lag_seen[c-span];
       end
     end
-    start_client = starting & ~{start_mask[CLIENTS-2:0], 1'b0};
-    stuck_client = stuck & ~{stuck_mask[CLIENTS-2:0], 1'b0};
-    start_open = (rescue_wait_q <= 3'd4) && start_mask[CLIENTS-1];
-    stuck_open = (rescue_wait_q == '0) && stuck_mask[CLIENTS-1];
-    rescue = start_open || stuck_open;
-    rescue_mask = start_open ? start_mask : (stuck_open ? stuck_mask : '0);
-    rescue_client = start_open ? start_client : (stuck_open ? stuck_client : '0);
-  end
-
-  // The rescued client is picked first in the next cycle and granted two
-  // cycles after that. Its banks are worked out in the next cycle, from its
-  // column moved on by its grants of the rescue cycle, and registered there,
-  // so that they reach the write queue when it picks the writes of that
-  // SRAM cycle.
-  always_comb begin
-    logic [BANKS-1:0] window;
-    logic [GRANT_COUNT_BITS-1:0] reads;
-    window = '0;
-    reads = '0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      window |= {BANKS{rescue_client_q[c]}} & rescue_window[c];
-      reads |= {GRANT_COUNT_BITS{rescue_client_q[c]}} & grant_read_count[c];
+    if (later_seen[CLIENTS-1]) begin
+      next_lagging = later & ~{later_seen[CLIENTS-2:0], 1'b0};
+    end else begin
+      next_lagging = request_lagging & running & ~{lag_seen[CLIENTS-2:0], 1'b0};
     end
-    rescue_banks = '0;
-    for (int g = 0; g <= GRANTS; g++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        rescue_banks[(b + g) % BANKS] |= (reads == GRANT_COUNT_BITS'(g)) & window[b];
-      end
+
+    lagging_seen = lag_seen[CLIENTS-1];
+    new_lead = pick[0] & request_behind;
+    lead_fresh = (lead_q != lead_last_q);
+    hand_over = (lead_idle_q || lead_age_q == 5'(TENURE)) && !lead_fresh && lagging_seen_q;
+    if (!lead_running) begin
+      lead_next = new_lead_q & running;
+    end else if (hand_over) begin
+      lead_next = next_lagging_q & running;
+    end else begin
+      lead_next = lead_q;
     end
-  end
-
-  // A rescued client keeps its streak for up to STREAK more SRAM cycles
-  // while its pace still grows or it is owed eight words, and it has eight
-  // readable words and the credits. It stays first in both priorities, and
-  // the banks kept free move on by four, to the words after those of its
-  // last grant. A streak on a client granted fewer words only keeps banks
-  // free that no read uses.
-  localparam int STREAK = 2;
-
-  logic [1:0] streak_left_q;
-  logic streak_step_q;
-
-  always_comb begin
-    logic able;
-    logic [CREDIT_BITS:0] credit_need;
-    credit_need = (streak_left_q == 2'(STREAK)) ? (CREDIT_BITS + 1)'(2 * RESCUE_WORDS) : (CREDIT_BITS + 1)'(3 * RESCUE_WORDS);
-    able = 1'b0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      logic [PACE_BITS:0] pace_total;
-      pace_total = {1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c]);
-      able = able | (streak_client_q[c] && (client_state[c] == STATE_RUNNING)
-                     && ((pace_add[c] != '0) || (pace_total >= (PACE_BITS + 1)'(4 * RESCUE_WORDS)))
-                     && (client_readable[c] >= READABLE_BITS'(2 * RESCUE_WORDS))
-                     && ({1'b0, client_credits[c]} >= credit_need));
-    end
-    streak = (streak_left_q != '0) && able && !rescue;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lagging_q <= '0;
-      crossing_q <= '0;
-      rescue_client_q <= '0;
+      lead_q <= '0;
+      lead_last_q <= '0;
+      new_lead_q <= '0;
+      next_lagging_q <= '0;
+      lagging_seen_q <= 1'b0;
+      lead_idle_q <= 1'b0;
+      lead_age_q <= '0;
+      lead_hold_q <= '0;
+      plan_r1c_q <= 1'b0;
+      plan_r1c_hot_q <= '0;
+      plan_r2_q <= 1'b0;
+      plan_r2_hot_q <= '1;
       read_reserve <= '0;
-      rescue_wait_q <= '0;
-      streak_left_q <= '0;
-      streak_client_q <= '0;
-      streak_step_q <= 1'b0;
     end else begin
-      lagging_q <= lagging;
-      crossing_q <= crossing & ~(rescue ? rescue_client : '0);
-      rescue_client_q <= rescue ? rescue_client : '0;
-      streak_step_q <= streak;
-      if (rescue) begin
-        streak_left_q <= 2'(STREAK);
-        streak_client_q <= rescue_client;
-      end else if (streak) begin
-        streak_left_q <= streak_left_q - 1'b1;
-      end else begin
-        streak_left_q <= '0;
+      lead_q <= lead_next;
+      lead_last_q <= lead_q;
+      new_lead_q <= new_lead;
+      next_lagging_q <= next_lagging;
+      lagging_seen_q <= lagging_seen;
+      lead_idle_q <= lead_armed && !lead_plan[0];
+      if (lead_fresh) begin
+        lead_age_q <= 5'd1;
+      end else if (lead_age_q != 5'(TENURE)) begin
+        lead_age_q <= lead_age_q + 1'b1;
       end
-      if (streak_step_q) begin
-        read_reserve <= {read_reserve[BANKS-5:0], read_reserve[BANKS-1:BANKS-4]};
-      end else begin
-        read_reserve <= rescue_banks;
+
+      // Hold the plans for two cycles after a credit load or a grant that
+      // missed its plan, because the grants then in flight may be fewer.
+      if (lead_load || plan_miss) begin
+        lead_hold_q <= 2'd2;
+      end else if (lead_hold_q != '0) begin
+        lead_hold_q <= lead_hold_q - 1'b1;
       end
-      if (rescue) begin
-        rescue_wait_q <= 3'd7;
-      end else if (rescue_wait_q != '0) begin
-        rescue_wait_q <= rescue_wait_q - 1'b1;
-      end
+      plan_r1c_q <= lead_pick;
+      plan_r1c_hot_q <= lead_plan;
+      plan_r2_q <= plan_r1c_q;
+      plan_r2_hot_q <= plan_r1c_q ? plan_r1c_hot_q : '1;
+      read_reserve <= lead_banks;
     end
   end
 
-  // move the pointers past their last picks, or to the rescued client
+  // move the pointers past their last picks
   always_comb begin
-    if (rescue) begin
-      behind_mask_next = rescue_mask;
-      priority_mask_next = rescue_mask;
-    end else if (streak) begin
-      behind_mask_next = behind_mask_q;
-      priority_mask_next = priority_mask_q;
-    end else begin
-      behind_mask_next = behind_wrapped ? (behind_after_last | behind_mask_q) : (behind_after_last & behind_mask_q);
-      priority_mask_next = wrapped ? (after_last | priority_mask_q) : (after_last & priority_mask_q);
-    end
+    behind_mask_next = behind_wrapped ? (behind_after_last | behind_mask_q) : (behind_after_last & behind_mask_q);
+    priority_mask_next = wrapped ? (after_last | priority_mask_q) : (after_last & priority_mask_q);
   end
 
   // register the picks and the pointers
@@ -532,7 +580,9 @@ module fxrx_read_arbiter
     end else begin
       behind_mask_q <= behind_mask_next;
       priority_mask_q <= priority_mask_next;
-      pick_q <= pick;
+      for (int k = 0; k < CANDIDATES; k++) begin
+        pick_q[k] <= lead_pick ? ((k == 0) ? lead_q : pick[(k == 0) ? 0 : k - 1]) : pick[k];
+      end
     end
   end
 
@@ -543,13 +593,11 @@ module fxrx_read_arbiter
   // The count is taken from the contexts of this cycle, not from the R1a
   // flags. R2 then bypasses one cycle of grants, and the count goes up to
   // 8 words so that R2 can take four off and still grant four.
-  logic [CLIENTS-1:0] running;
   logic [CLIENTS-1:0] region_one_row;
 
   // Compare the rows ahead of the selection, which keeps the compares off the candidates' row
   // path. The contexts compare the read rows.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
-    assign running[c] = (client_state[c] == STATE_RUNNING);
     assign region_one_row[c] = (region_first_row[c] == region_last_row[c]);
   end
 
@@ -662,16 +710,6 @@ module fxrx_read_arbiter
     end
   end
 
-  // A rescued client picked in the cycle of its rescue is granted nothing
-  // here, so that its banks stay those worked out for the rescue.
-  logic [CANDIDATES-1:0] pick_rescued;
-
-  always_comb begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      pick_rescued[k] = |(pick_q[k] & rescue_client_q);
-    end
-  end
-
   // count each candidate's words at every level, skipping the previous grants
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin
@@ -699,7 +737,7 @@ module fxrx_read_arbiter
           send_level = send_level | (pick_granted_hot[k][g] & pace_above[g+n] & credits_above[g+n]);
           read_level = read_level | (pick_read_hot[k][g] & readable_above[g+n]);
         end
-        candidate_level[k][n] = send_level & (!pick_running[k] | read_level) & ~pick_rescued[k];
+        candidate_level[k][n] = send_level & (!pick_running[k] | read_level);
       end
     end
   end
@@ -835,6 +873,11 @@ module fxrx_read_arbiter
         end
       end
 
+      // hold the lead to its plan
+      if (k == 0) begin
+        need[k] = need[k] & plan_r2_hot_q;
+      end
+
       // longest run on its own
       for (int j = 0; j < GRANTS; j++) begin
         own_run[k][j] = need[k][j];
@@ -844,6 +887,8 @@ module fxrx_read_arbiter
       end
     end
   end
+
+  assign plan_miss = plan_r2_q && (own_run[0] != plan_r2_hot_q);
 
   // conflict[m][k][w][g]: word w of candidate k meets a bank of candidate m
   // when candidate m is granted g words
@@ -1089,9 +1134,11 @@ module fxrx_read_arbiter
   // After a credit load the previous cycle's grants may exceed the loaded
   // value, and the context then floors its counter at 0.
   logic [CLIENTS-1:0] credit_load_q;
+  logic [CLIENTS-1:0] credit_load_q2;
 
   always_ff @(posedge clk) begin
     credit_load_q <= rst_n ? credit_load : '0;
+    credit_load_q2 <= rst_n ? credit_load_q : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -1117,6 +1164,9 @@ module fxrx_read_arbiter
         assert (!priority_mask_q[c-1] || priority_mask_q[c])
           else $error("the priority mask is not a suffix");
       end
+      assert (!plan_miss || candidate_fault_q[0] || |(candidate_onehot_q[0] & (credit_load | credit_load_q | credit_load_q2)))
+        else $error("lead client %0d granted %0d words against %0d planned", candidate_client_q[0],
+                    count_binary(own_run[0]), count_binary(plan_r2_hot_q));
       assert (32'(count_binary(granted[0])) + 32'(count_binary(granted[1]))
               + 32'(count_binary(granted[2])) + 32'(count_binary(granted[3])) <= GRANTS)
         else $error("more than %0d grants in a cycle", GRANTS);

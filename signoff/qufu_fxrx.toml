@@ -72,8 +72,8 @@ modes = ["func", "bist"]
 reason = "both resets are asserted asynchronously and released through fxrx_reset_sync in their own domain. In shift the synchronizers are bypassed, and the tester drives the resets as inputs on core_clk"
 
 # Burst client on client 12
-# Client 12 holds its pace only when each burst of pace starts with a
-# rescue, and no run of the main bench rescues it.
+# The main bench runs no client of many slots in a row but client 2, so
+# this run puts the lead on another client number.
 [[extra_bench]]
 top = "qufu_fxrx_tb"
 files = [
@@ -88,9 +88,8 @@ files = [
 plusargs = ["+test=read_pace_burst_client +client=12 +phase=5 +window=3200"]
 
 # Burst client on client 4 at phase 12
-# Client 4 holds its pace only with the rescue's streak of free banks. The
-# seed is fixed at 1, with which the client falls behind without the
-# streak. With the bench's own seed it keeps its pace either way.
+# The seed is fixed at 1, the phase and seed at which client 4 fell behind
+# on an earlier form of the arbiter.
 [[extra_bench]]
 top = "qufu_fxrx_tb"
 files = [
@@ -105,9 +104,8 @@ files = [
 plusargs = ["+test=read_pace_burst_client +client=4 +phase=12 +seed=1"]
 
 # Burst client on client 9, 32 slots in a row
-# Client 9 holds its pace on 32 slots at the least pace limit of 36 only
-# with the rescue's streak. On 30 slots it loses about 40 blocks once
-# without the streak and keeps its pace after, so no other run shows it.
+# Client 9 on 32 slots at the least pace limit of 36, the longest run of
+# slots at its least limit in the sign-off bench.
 [[extra_bench]]
 top = "qufu_fxrx_tb"
 files = [

@@ -118,3 +118,20 @@ files = [
   "tb/qufu_fxrx_tb.sv"
 ]
 plusargs = ["+test=read_pace_burst_client +client=9 +slots=32 +limit=36 +phase=15 +seed=1"]
+
+# Lead client stopped while client 10 runs
+# Client 2 underflows while it holds the lead, and it sends its local-fault
+# pairs only if a lead that leaves the running state is replaced. Client 10
+# runs throughout, so no other client being read keeps the old lead.
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=read_lead_fault"]

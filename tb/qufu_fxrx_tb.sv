@@ -2285,8 +2285,27 @@ module qufu_fxrx_tb;
   endtask
 
   task automatic test_review_rescue();
-    rescue_run(4, 24, 20000);
-    rescue_run(2, pace_limit(40), 20000);
+    int count;
+    int window;
+
+    // Take the client count, 4 or 2 or both by default, and the window
+    if (!$value$plusargs("clients=%d", count)) begin
+      count = 0;
+    end
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 20000;
+    end
+    if ((count != 0 && count != 2 && count != 4) || window < 1280 || window > 20000) begin
+      check(1'b0, $sformatf("+clients=%0d is not 2 or 4, or +window=%0d is outside 1280 to 20000", count, window));
+      return;
+    end
+
+    if (count != 2) begin
+      rescue_run(4, 24, window);
+    end
+    if (count != 4) begin
+      rescue_run(2, pace_limit(40), window);
+    end
   endtask
 
   // review_fast_far_end: the whole group 151 ppm fast, above the burst limit
@@ -2740,48 +2759,11 @@ module qufu_fxrx_tb;
     check_plan();
   endfunction
 
-  // Run every stream from one cycle and judge the big client over a steady window of whole rounds
-  // of the calendar walker
-  task automatic run_read_pace(input int big, input int big_slots, input string figure_name, input int phase = 0,
-                               input int window = 12000);
-    localparam int WARM_UP = 600;
-    localparam int STEP = 500;
-    // Pace gained while a grant crosses the pipeline, ten cycles at five blocks a cycle
-    localparam int PIPELINE_PACE = 50;
-    int small_count;
-    int small_least;
-    int small_most;
-    int state;
-    int epoch;
-    int fill;
-    bit left_running;
-    longint start_cycle;
-    longint window_cycle;
-    longint window_pairs;
-    longint window_big_pairs;
-    longint step_cycle;
-    longint step_pairs;
-    longint step_big_pairs;
-    longint span;
-    longint big_paced;
-    real out_rate;
-    real big_rate;
-
+  // Bring up every client that has slots on data only, with each stream held until all are
+  // enabled, and start the streams in one cycle with the lanes phase cycles behind the walker
+  task automatic start_read_streams(input int phase, output longint start_cycle);
     // Hold each stream, one idle and then data, until every client is enabled
     // A client that was dealt no slot stays disabled.
-    small_count = 0;
-    small_least = SLOTS;
-    small_most = 0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      if (c != big && client_rows[c] > 0) begin
-        small_count++;
-        small_least = minimum(small_least, client_slots[c].size());
-        small_most = maximum(small_most, client_slots[c].size());
-      end
-    end
-    note($sformatf("client %0d on %s, %0d clients of %0d%s slots, %0d without a slot, data only", big, slot_runs(big),
-                   small_count, small_least, (small_most > small_least) ? $sformatf(" or %0d", small_most) : "",
-                   CLIENTS - 1 - small_count));
     for (int c = 0; c < CLIENTS; c++) begin
       client_pool[c] = 255;
       u_lanes.budget[c] = 0;
@@ -2815,6 +2797,50 @@ module qufu_fxrx_tb;
     end
     @(negedge core_clk);
     start_cycle = u_score.cycle;
+  endtask
+
+  // Run every stream from one cycle and judge the big client over a steady window of whole rounds
+  // of the calendar walker
+  task automatic run_read_pace(input int big, input int big_slots, input string figure_name, input int phase = 0,
+                               input int window = 12000);
+    localparam int WARM_UP = 600;
+    localparam int STEP = 500;
+    // Pace gained while a grant crosses the pipeline, ten cycles at five blocks a cycle
+    localparam int PIPELINE_PACE = 50;
+    int small_count;
+    int small_least;
+    int small_most;
+    int state;
+    int epoch;
+    int fill;
+    bit left_running;
+    longint start_cycle;
+    longint window_cycle;
+    longint window_pairs;
+    longint window_big_pairs;
+    longint step_cycle;
+    longint step_pairs;
+    longint step_big_pairs;
+    longint span;
+    longint big_paced;
+    real out_rate;
+    real big_rate;
+
+    // Start the streams
+    small_count = 0;
+    small_least = SLOTS;
+    small_most = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != big && client_rows[c] > 0) begin
+        small_count++;
+        small_least = minimum(small_least, client_slots[c].size());
+        small_most = maximum(small_most, client_slots[c].size());
+      end
+    end
+    note($sformatf("client %0d on %s, %0d clients of %0d%s slots, %0d without a slot, data only", big, slot_runs(big),
+                   small_count, small_least, (small_most > small_least) ? $sformatf(" or %0d", small_most) : "",
+                   CLIENTS - 1 - small_count));
+    start_read_streams(phase, start_cycle);
     window_cycle = start_cycle + WARM_UP;
     note($sformatf("streams started at cycle %0d, steady window from cycle %0d to %0d after it", start_cycle, WARM_UP,
                    WARM_UP + window));
@@ -3022,6 +3048,157 @@ module qufu_fxrx_tb;
     run_read_pace(big, big_slots, "burst_client", phase, window);
   endtask
 
+  // read_lead_fault: a client of 30 slots in a row, client 2 unless +client says another, beside five
+  // clients of 4 slots including client 10, has its input stopped while it holds the lead, so it
+  // underflows and must send local-fault pairs at its pace until its input resumes
+
+  task automatic test_read_lead_fault();
+    localparam int BIG_SLOTS = 30;
+    localparam int BIG_LIMIT = 27;
+    localparam int SMALL_SLOTS = 4;
+    localparam int WARM_UP = 600;
+    localparam int SETTLE = 96;
+    localparam int STATE_WAIT = 2000;
+    // Pace gained while a grant crosses the pipeline, as in run_read_pace
+    localparam int PIPELINE_PACE = 50;
+    int others[5] = '{1, 5, 10, 12, 14};
+    int slots[$];
+    int big;
+    int phase;
+    int window;
+    int row;
+    int words;
+    int state;
+    int epoch;
+    int fill;
+    int allowance;
+    longint start_cycle;
+    longint stop_cycle;
+    longint resume_cycle;
+    longint window_cycle;
+    longint window_pairs[CLIENTS];
+    longint paced;
+
+    if (CLIENTS < 16) begin
+      check(1'b0, $sformatf("the test needs a build of 16 clients or more, not %0d", CLIENTS));
+      return;
+    end
+
+    // Take the big client, the phase of the lanes and the length of the fault window
+    if (!$value$plusargs("client=%d", big)) begin
+      big = 2;
+    end
+    if (!$value$plusargs("phase=%d", phase)) begin
+      phase = 0;
+    end
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 800;
+    end
+    if (big < 0 || big >= CLIENTS || phase < 0 || phase > 15) begin
+      check(1'b0, $sformatf("+client=%0d outside 0 to %0d or +phase=%0d outside 0 to 15", big, CLIENTS - 1, phase));
+      return;
+    end
+    if (window < 160 || window > 4000 || window % 16 != 0) begin
+      check(1'b0, $sformatf("+window=%0d is not a multiple of 16 from 160 to 4000", window));
+      return;
+    end
+
+    // Give the big client slots 0 to 29 and each small client 4 slots in a row after them
+    // The other 30 slots stay unassigned, which keeps the bring-up short. A small client that is
+    // the big one trades places with client 2.
+    for (int s = 0; s < BIG_SLOTS; s++) begin
+      slots.push_back(s);
+    end
+    plan_client(big, slots, 0);
+    words = 7 * client_rows[big];
+    client_limit[big] = BIG_LIMIT;
+    set_thresholds(big, 14, 216, words - 8);
+    row = client_rows[big];
+    foreach (others[i]) begin
+      if (others[i] == big) begin
+        others[i] = 2;
+      end
+      slots.delete();
+      for (int s = 0; s < SMALL_SLOTS; s++) begin
+        slots.push_back(BIG_SLOTS + SMALL_SLOTS * i + s);
+      end
+      plan_client(others[i], slots, row);
+      row += client_rows[others[i]];
+      client_limit[others[i]] = 16;
+      set_thresholds(others[i], 9, (21 * SMALL_SLOTS + 1) / 2, 7 * client_rows[others[i]] - 8);
+    end
+    check_plan();
+    note($sformatf("client %0d on %s with pace limit %0d, start %0d, beside clients %0d, %0d, %0d, %0d and %0d of %0d slots, lanes at phase %0d",
+                   big, slot_runs(big), BIG_LIMIT, client_start_level[big], others[0], others[1], others[2], others[3],
+                   others[4], SMALL_SLOTS, phase));
+
+    // Run every stream until the big client holds the lead
+    u_score.model[big].fault_allowed = 1'b1;
+    start_read_streams(phase, start_cycle);
+    cycles(WARM_UP);
+    read_client_status(big, state, epoch, fill);
+    check(state == STATE_RUNNING, $sformatf("client %0d in state %0d with fill %0d before its input stops", big, state,
+                                            fill));
+
+    // Stop the big client's input and wait for its underflow
+    note($sformatf("stopping the input of client %0d with fill %0d", big, fill));
+    u_lanes.stopped[big] = 1'b1;
+    stop_cycle = u_score.cycle;
+    do begin
+      read_client_status(big, state, epoch, fill);
+    end while (state == STATE_RUNNING && u_score.cycle < stop_cycle + STATE_WAIT);
+    check(state != STATE_RUNNING, $sformatf("client %0d still running %0d cycles after its input stopped", big,
+                                            u_score.cycle - stop_cycle));
+    note($sformatf("client %0d in state %0d with fill %0d, %0d cycles after its input stopped", big, state, fill,
+                   u_score.cycle - stop_cycle));
+
+    // Count the local-fault pairs over whole rounds of the walker, past the burst of saved pace
+    // A client in fault or filling is owed local-fault pairs at its pace like reads, so it may
+    // lag only by its pace limit and the pipeline's pace.
+    cycles(SETTLE);
+    window_cycle = u_score.cycle;
+    for (int c = 0; c < CLIENTS; c++) begin
+      u_score.mark_faults(c);
+      window_pairs[c] = u_score.pairs_client[c];
+    end
+    @(negedge core_clk iff u_score.cycle >= window_cycle + window);
+    paced = longint'(BIG_SLOTS) * longint'(window) / 32;
+    allowance = (BIG_LIMIT + PIPELINE_PACE) / 2;
+    note($sformatf("window of %0d cycles: client %0d sent %0d local-fault pairs of %0d paced, %0d pairs in all", window,
+                   big, u_score.fault_pairs[big], paced, u_score.pairs_client[big] - window_pairs[big]));
+    figure("lead_fault_pairs", real'(u_score.fault_pairs[big]));
+    check(u_score.fault_pairs[big] + allowance >= paced && u_score.fault_pairs[big] <= paced + allowance,
+          $sformatf("client %0d sent %0d local-fault pairs in %0d cycles, its pace gives %0d plus or minus %0d", big,
+                    u_score.fault_pairs[big], window, paced, allowance));
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c != big) begin
+        check(u_score.fault_pairs[c] == 0,
+              $sformatf("client %0d sent %0d local-fault pairs in the window", c, u_score.fault_pairs[c]));
+      end
+    end
+
+    // Resume the input with idles, the first of which the client must restart from
+    note($sformatf("resuming the input of client %0d", big));
+    u_score.model[big].restart_exact();
+    u_lanes.restart_stream(big, 1'b0, 2);
+    u_lanes.stopped[big] = 1'b0;
+    resume_cycle = u_score.cycle;
+    do begin
+      read_client_status(big, state, epoch, fill);
+    end while (state != STATE_RUNNING && u_score.cycle < resume_cycle + STATE_WAIT);
+    check(state == STATE_RUNNING, $sformatf("client %0d in state %0d with fill %0d %0d cycles after its input resumed",
+                                            big, state, fill, u_score.cycle - resume_cycle));
+    cycles(WARM_UP);
+    check(u_score.model[big].resyncs == 1 && !u_score.model[big].resync,
+          $sformatf("client %0d: %0d restarts, waiting %0d", big, u_score.model[big].resyncs,
+                    u_score.model[big].resync));
+    expect_register(client_register(big, CLIENT_FAULTS), 32'h0001_0000,
+                    $sformatf("CLIENT_FAULTS[%0d], one underflow", big));
+    check_clean();
+    check_backlogs();
+    report_clients();
+  endtask
+
   // read_pace_large_limit: a 4-slot client of pace limit 62 among 24 clients
 
   task automatic test_read_pace_large_limit();
@@ -3161,8 +3338,8 @@ module qufu_fxrx_tb;
     report_clients();
   endtask
 
-  // read_pace_tight: 24 clients of 3 or 4 slots in a row with thresholds a word apart, pace limit 16
-  // and pools of 12, on packets with error blocks from a far end 200 ppm fast
+  // read_pace_tight: 24 clients of 3 or 4 slots in a row, or 16 of 5, with thresholds a word apart,
+  // pace limit 16 and pools of 12 or +pool, on packets with error blocks from a far end 200 ppm fast
 
   task automatic test_read_pace_tight();
     localparam int HOLD = 300;
@@ -3172,6 +3349,7 @@ module qufu_fxrx_tb;
     // Pace gained while a grant crosses the pipeline, as in run_read_pace
     localparam int PIPELINE_PACE = 50;
     int run_length;
+    int pool;
     int owner[SLOTS];
     int slots[$];
     int row;
@@ -3199,19 +3377,26 @@ module qufu_fxrx_tb;
     real share;
     real least_share;
 
-    if (CLIENTS != 24) begin
-      check(1'b0, $sformatf("the test needs a build of 24 clients, not %0d", CLIENTS));
+    if (CLIENTS != 16 && CLIENTS != 24) begin
+      check(1'b0, $sformatf("the test needs a build of 16 or 24 clients, not %0d", CLIENTS));
       return;
     end
     if (!$value$plusargs("run_cycles=%d", run_length)) begin
       run_length = 90000;
+    end
+    if (!$value$plusargs("pool=%d", pool)) begin
+      pool = 12;
+    end
+    if (pool < 8 || pool > 255) begin
+      check(1'b0, $sformatf("+pool=%0d outside 8 to 255", pool));
+      return;
     end
     if (run_length < WARM_UP + 1600) begin
       check(1'b0, $sformatf("+run_cycles=%0d is below %0d", run_length, WARM_UP + 1600));
       return;
     end
 
-    // Give client c the slots s with floor(24 s / 80) = c and pack the regions in client order
+    // Give client c the slots s with floor(CLIENTS * s / 80) = c and pack the regions in client order
     // Each client's low, start and high thresholds are a word apart around half its words.
     foreach (owner[s]) begin
       owner[s] = CLIENTS * s / SLOTS;
@@ -3223,11 +3408,13 @@ module qufu_fxrx_tb;
       row += client_rows[c];
       words = 7 * client_rows[c];
       client_limit[c] = 16;
-      client_pool[c] = 12;
+      client_pool[c] = pool;
       set_thresholds(c, words / 2 - 1, words / 2, words / 2 + 1);
     end
     check_plan();
-    note("24 clients of 3 or 4 slots in a row, thresholds 30, 31 and 32 of 63 words or 41, 42 and 43 of 84, pace limit 16, pools of 12");
+    note($sformatf("%0d clients of %0d to %0d slots in a row, thresholds a word apart around half of %0d to %0d words, pace limit 16, pools of %0d",
+                   CLIENTS, client_slots[0].size(), client_slots[CLIENTS - 1].size(), 7 * client_rows[0],
+                   7 * client_rows[CLIENTS - 1], pool));
 
     // Hold the streams and the credits until every client is enabled
     for (int c = 0; c < CLIENTS; c++) begin
@@ -3918,6 +4105,7 @@ module qufu_fxrx_tb;
       "review_reset_gates": test_review_reset_gates();
       "read_pace_big_client": test_read_pace_big_client();
       "read_pace_burst_client": test_read_pace_burst_client();
+      "read_lead_fault": test_read_lead_fault();
       "read_pace_large_limit": test_read_pace_large_limit();
       "read_pace_tight": test_read_pace_tight();
       "credit_load_traffic": test_credit_load_traffic();

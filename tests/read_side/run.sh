@@ -112,6 +112,9 @@ runs+=(
   "read_pace_burst_client 16 1 +slots=60 +limit=40 +phase=0"
 )
 
+# Stop the burst client's input while it holds the lead, so it must send local-fault pairs at its pace
+runs+=("read_lead_fault 16 1")
+
 # Keep the runs of the tests named in READ_SIDE_TESTS
 if [ -n "${READ_SIDE_TESTS:-}" ]; then
   selected=()

@@ -809,6 +809,26 @@ own reports. A dash means the stage was not reached.
      - -
      - client 9 on 19 slots and clients of 46 to 60 slots fall behind at their least limit; client 9 on 32 slots catches survivor 4
      - 2026-12-29_least_limit_probe.rst
+   * - Lead, read-side tests
+     - ``c8bc16f``
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 696 of 696 read-side runs; bench, coverage and mutants pass (survivors 10, 95 and 109)
+     - 2026-12-30_read_lead.rst
+   * - Lead, placement
+     - ``c8bc16f``
+     - placement repair, stopped
+     - -794.0
+     - -450.2
+     - -
+     - -
+     - -
+     - 163,221 cells, 34,729 um2; 2,985 failing endpoints at the repair's start
+     - 2026-12-30_read_lead.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -19,33 +19,39 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off, and the RTL of the read side is not yet
-laid out. The RTL changed at commit `0f53ff9`:
-the read arbiter picks the clients that are behind their pace ahead of
-the others, and a `CREDIT_POOL` load during traffic charges the grants
-in flight (runs/2026-12-28_read_side.rst). At commit `5b31793` it also
-rescues a client as its burst of pace starts, which holds client 2 on 30
-slots in a row at its pace limit of 27 at every phase of the lanes
-against the calendar walker (runs/2026-12-28_read_burst_rescue.rst);
-commits `402df73`, `637bf70` and `2ac69d6` shorten the rescue path for
-timing, with yosys proofs that the function is unchanged (but for the
-banks kept from the writes when a fault or disable meets a rescue). On
-`2ac69d6` the same 30-slot client moved to each other client of a
-16-client build fell behind its pace at 17 of 240 pairs of client and
-phase (runs/2026-12-29_burst_every_client.rst). Commit `364edbc` follows
-a rescue with a streak of up to two more SRAM cycles of free banks,
-rescues a client with grants in flight and takes a start also when words
-of the last burst are still owed. The 30-slot client then keeps its pace
-on every client number at every phase of a 16-client and a 24-client
-build (677 of 677 read-side runs, group 4.9957 to 5.0030 blocks a cycle,
-runs/2026-12-29_rescue_streak.rst).
+The design is not signed off, and the RTL of the read side at commit
+`c8bc16f` is not laid out beyond placement. The RTL changed at commit
+`0f53ff9`: the read arbiter picks the clients that are behind their pace
+ahead of the others, and a `CREDIT_POOL` load during traffic charges the
+grants in flight (runs/2026-12-28_read_side.rst). Commits `5b31793` to
+`364edbc` added a rescue that kept a client's next banks free of writes
+(runs/2026-12-28_read_burst_rescue.rst, runs/2026-12-29_rescue_streak.rst),
+which held a 30-slot client at its pace but left clients of 46 slots and
+more in a row, a client of 60 slots on three of every four slots, and 24
+small clients with tight thresholds behind their pace or overflowing
+(runs/2026-12-29_least_limit_probe.rst).
 
-The read side still falls behind at the least pace limit of the
-interface guide in two kinds of legal configuration, so its repair is
-not complete: client 9 on 19 slots in a row at one phase of 16, and a
-client of 46 to 60 slots in a row at most phases (group 4.87 to 4.94
-blocks a cycle). Five such runs are listed misses of `make
-read-side-tests` (runs/2026-12-29_least_limit_probe.rst).
+Commit `c8bc16f` replaces the rescue with a lead: one running client
+whose reads are planned two cycles ahead and whose banks are kept from
+the writes, while R1b's pointers always rotate past their own last picks
+(runs/2026-12-30_read_lead.rst). On it every read-side run passes (696
+of 696 with `READ_SIDE_SWEEP=1`, among them clients of 46 to 77 slots in
+a row at their least limits, 60 slots on three of every four, and 24
+clients with thresholds one word apart), and so do the sign-off bench,
+coverage and mutants (2 of 2). Two mutant survivors are not caught by
+any test, for the reasons in the run record.
+
+Its layout is open. At the start of placement repair setup at SS is
+-794.0 ps (TNS -450.2 ns, 2,985 endpoints), against -217.8 ps at 810
+endpoints for the RTL of `364edbc`: the lead's plan selects the lead's
+pace, credits, readable words and read column from contexts spread over
+the read control region, and its first word decides R1b's pointers, the
+picks and `read_reserve`. The repair was stopped before its first
+iteration, and the RTL needs a form that takes the lead's plan off R1b's
+path first. No clock tree, route, extraction, ECO or sign-off has run on
+this RTL. The last finished layout is the
+closed database of the RTL of `412b292` and its IR hot-spot ECO, whose
+figures are given below; the layout of `364edbc` reached detailed route.
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
@@ -172,14 +178,14 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `2ac69d6` and `5b31793` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | not met: client 9 on 19 slots in a row at phase 7 and clients of 46 to 60 slots in a row at their least limits fall behind (five listed misses; 46 slots pass 9, 52 pass 4, 58 pass 1 and 60 pass 4 of 16 phases). Met in the read-side tests: the 30-slot client at pace limit 27 on every client number at every phase of a 16-client and a 24-client build (group 4.9957 to 5.0030 blocks a cycle, the client granted 0.9351 to 0.9380 words a cycle against 0.9375), 20 and 35 slots in a row at limits 27 and 37 at every phase, a 4-slot client of pace limit 62 among 24 with no fault, 0 pairs after loads of 0 and 3; 677 of 677 runs. On `2ac69d6` 17 of 240 pairs fell behind | probe of `364edbc` (runs/2026-12-29_least_limit_probe.rst); `READ_SIDE_SWEEP=1 make read-side-tests` at `364edbc` (runs/2026-12-29_rescue_streak.rst); sweep at `6820c45` (runs/2026-12-29_burst_every_client.rst) |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 50 s of simulation in all with three extra benches, over the 40 s mark (55 s with two at `dc4c904` on a loaded machine, 31.4 s alone at `b9ab686`) | sign-off function checks, `88ef508` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% in all (30 of 30) and 100% in control (20 of 20) with the extra benches of the burst client on client 12, on client 4 at phase 12 and on client 9 on 32 slots at phase 15; 96.7% and 95.0% by the main bench alone. Survivor 4 of `dc4c904`, the streak's readable compare held at 0 in client 9's copy, is caught by the client 9 run | mutant check of the sign-off configuration of `88ef508` (runs/2026-12-29_least_limit_probe.rst) |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests: 696 of 696 runs, group 4.9985 to 5.0017 blocks a cycle; clients of 19, 46, 51, 52, 58, 60, 66, 70 and 77 slots in a row (some wrapping past slot 79) and of 60 slots on three of every four at their least limits, 60 slots at limit 63, the 30-slot client on every client number at every phase of a 16-client and a 24-client build (granted 0.9375 words a cycle), 24 clients of 3 or 4 slots with thresholds one word apart and 12 credits on packets from a fast far end, a 4-slot client of limit 62 among 24, 0 pairs after loads of 0 and 3. The RTL of `364edbc` fails 17 of these runs | `READ_SIDE_SWEEP=1 make read-side-tests` on `c8bc16f` (runs/2026-12-30_read_lead.rst) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 56 s of simulation in all with three extra benches, over the 40 s mark; `read_lead_fault` adds a fourth of 5.9 s | sign-off function checks, `c8bc16f` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) with survivors 10, 95 and 109 in the lead; 95 is caught by `read_lead_fault`, added after the check and not yet run in it; 10 (plan hold of one cycle) and 109 (`in_r2` held at 0) change no output on legal input by the reasoning in the run record, and no test catches them | mutant check of `c8bc16f` (runs/2026-12-30_read_lead.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
-| Cells | about 50,000 planned, ceiling 150,000 | 161,256 at synthesis in all, 16,058 in the read arbiter (157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `364edbc`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
-| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `364edbc`: met after repair (+0.1 ps), ideal clocks (-217.8 ps at 810 endpoints before), 584 hold buffers; `2ac69d6`: -17.9 ps at 3 endpoints; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst), `2ac69d6` (run record of the layout of the rescue path) and `412b292` |
+| Cells | about 50,000 planned, ceiling 150,000 | 163,221 at synthesis in all, 16,626 in the read arbiter (161,256 for `364edbc`; 157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `c8bc16f`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
+| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `c8bc16f`: -794.0 ps at 2,985 endpoints at the start of the repair, which was stopped; RTL of `364edbc`: met after repair (+0.1 ps), ideal clocks (-217.8 ps at 810 endpoints before), 584 hold buffers; `2ac69d6`: -17.9 ps at 3 endpoints; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on `c8bc16f` (runs/2026-12-30_read_lead.rst); clones of `364edbc` (runs/2026-12-29_rescue_streak.rst), `2ac69d6` (run record of the layout of the rescue path) and `412b292` |
 | Utilization at first placement | 48% | 47.85% | `make check-floorplan` on the RTL of `0f53ff9` |
 | SLVT share | at most 28% | 17.8% at global placement | `make check-floorplan` on the RTL of `0f53ff9` |
 | Scan chains | 16, balanced within 10% | 16 of 1,661 to 1,662 flops at global placement (RTL of `0f53ff9`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
@@ -257,7 +263,7 @@ Other targets:
 | `make check-floorplan-negative` | the same check on a copy of the placed database with added cells, SLVT swaps and a moved chain head, which must fail on exactly utilization, SLVT share and scan balance |
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
-| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes, on 22 other client numbers and at 20 and 35 slots in a row, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_SWEEP=1` runs the 30-slot client on every client at every phase of both builds (30 minutes with 10 jobs, 19 of them to build); `READ_SIDE_RTL` names another RTL folder |
+| `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes, on 22 other client numbers, runs of 19 to 77 slots in a row at their least pace limits, 60 slots spread over the round, 24 clients with tight thresholds on packets from a fast far end, a lead that leaves the running state, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_SWEEP=1` runs the 30-slot client on every client at every phase of both builds (53 minutes with 6 jobs, 26 of them to build); `READ_SIDE_RTL` names another RTL folder |
 | `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |

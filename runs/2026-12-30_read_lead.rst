@@ -137,6 +137,8 @@ simulation), coverage 3 of 3, mutants 2 of 2 with three survivors:
        free banks
 
 The mutant check was not run again after ``read_lead_fault`` was added.
+With it, ``make read-side-tests`` on ``e2620ef`` (8 jobs, build 1,803 s)
+passes 111 of 111 runs, and ``make bench`` passes 16 of 16 items.
 The review tests (6 of 6 with the ``scan_en`` constraint check), the
 four-state check and ``make lint`` pass on ``c8bc16f``.
 

@@ -473,12 +473,16 @@ words and credits allow beyond its grants still in flight, and within
 R1c's count limit of eight. The banks of those words, counted on from
 its read column by its reads in flight, are registered as
 ``read_reserve``, so the write queue keeps them out of its pick for that
-SRAM cycle (section Write queue, Pick). A planned lead takes the first
-pick and is candidate 0. The other picks move down by one and the fourth
-is dropped. R2 grants candidate 0 exactly the planned words, which lie on
-reserved banks and so are free. The lead is not a request of R1b, so it
-takes no other pick, and both priorities rotate past their own last
-picks in every cycle.
+SRAM cycle (section Write queue, Pick). The lead takes the first pick
+and is candidate 0 when the previous cycle found that it would have a
+word beyond that cycle's plan, from its pace and credits with those that
+arrive at the edge added. This keeps the plan's compares off R1b's path.
+The other picks move down by one and the fourth is dropped. R2 grants
+candidate 0 exactly the planned words, which lie on reserved banks and
+so are free. A lead picked with nothing left to plan is granted no word,
+which costs that pick and nothing else. The lead is not a request of
+R1b, so it takes no other pick, and both priorities rotate past their
+own last picks in every cycle.
 
 A plan counts every grant of the lead in flight, so a client becomes the
 lead only once its earlier grants have left R1c and R2, and a new lead

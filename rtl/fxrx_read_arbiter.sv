@@ -352,6 +352,11 @@ module fxrx_read_arbiter
   // other picks. A plan needs every grant of the lead in flight to be
   // planned too, so a new lead waits up to two cycles.
   //
+  // Whether the lead takes the first pick is registered in the cycle
+  // before, from that cycle's plan and the pace and credits that arrive at
+  // its edge, so the plan stays off R1b's path. A lead picked with nothing
+  // left to plan is granted no word.
+  //
   // The first client behind in R1b's order becomes the lead when there is
   // none, or when the lead has stopped running. A lagging client takes over
   // when the lead could be planned no word or has held the lead for TENURE
@@ -372,6 +377,9 @@ module fxrx_read_arbiter
   logic lead_running;
   logic lead_armed;
   logic lead_load;
+  logic lead_go_q;
+  logic lead_go;
+  count_t lead_possible;
   count_t lead_plan;
   logic [BANKS-1:0] lead_banks;
   logic plan_r1c_q;
@@ -393,6 +401,8 @@ module fxrx_read_arbiter
   // plan the lead's words and banks
   always_comb begin
     logic [PACE_BITS-1:0] pace;
+    logic [PACE_ADD_BITS-1:0] pace_arriving;
+    logic [2:0] credits_arriving;
     logic [GRANT_COUNT_BITS-1:0] sent;
     logic [GRANT_COUNT_BITS-1:0] read;
     logic [READABLE_BITS-1:0] readable;
@@ -408,10 +418,17 @@ module fxrx_read_arbiter
     logic [4:0] sent_ahead;
     logic [4:0] read_ahead;
     logic [BANKS-1:0] bank_hot;
+    logic [PACE_BITS:0] pace_next;
+    logic [CREDIT_BITS:0] credits_next;
+    hot_t more;
+    hot_t plan_hot;
+    logic accounted;
 
     lead_running = 1'b0;
     lead_load = 1'b0;
     pace = '0;
+    pace_arriving = '0;
+    credits_arriving = '0;
     sent = '0;
     read = '0;
     readable = '0;
@@ -423,6 +440,8 @@ module fxrx_read_arbiter
       lead_running |= lead_q[c] & running[c];
       lead_load |= lead_q[c] & credit_load[c];
       pace |= {PACE_BITS{lead_q[c]}} & client_pace[c];
+      pace_arriving |= {PACE_ADD_BITS{lead_q[c]}} & pace_add[c];
+      credits_arriving |= {3{lead_q[c] & client_credit_armed[c]}} & credit_add[c];
       sent |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_count[c];
       read |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_read_count[c];
       readable |= {READABLE_BITS{lead_q[c]}} & client_readable[c];
@@ -444,15 +463,34 @@ module fxrx_read_arbiter
     planned = 5'(planned_r1c) + 5'(planned_r2);
     sent_ahead = 5'(sent) + planned;
     read_ahead = 5'(read) + planned;
-    lead_armed = lead_running && !lead_load && (lead_hold_q == '0) && (!in_r1c || r1c_planned)
-                 && (!in_r2 || r2_planned);
+    accounted = (!in_r1c || r1c_planned) && (!in_r2 || r2_planned);
+    lead_armed = lead_running && !lead_load && (lead_hold_q == '0) && accounted;
     for (int j = 0; j < GRANTS; j++) begin
-      lead_plan[j] = lead_armed
-                     && ({1'b0, pace[PACE_BITS-1:1]} >= 6'(sent_ahead) + 6'(j + 1))
-                     && (5'(readable) >= read_ahead + 5'(j + 1))
-                     && ({1'b0, credits} >= 9'(sent_ahead) + 9'(j + 1))
-                     && (planned + 5'(j + 1) <= 5'(COUNT_LIMIT));
+      lead_possible[j] = lead_armed
+                         && ({1'b0, pace[PACE_BITS-1:1]} >= 6'(sent_ahead) + 6'(j + 1))
+                         && (5'(readable) >= read_ahead + 5'(j + 1))
+                         && ({1'b0, credits} >= 9'(sent_ahead) + 9'(j + 1))
+                         && (planned + 5'(j + 1) <= 5'(COUNT_LIMIT));
     end
+    lead_plan = lead_possible & {GRANTS{lead_go_q}};
+
+    // predict a word beyond this plan in the next cycle
+    // The pace and credits of the next cycle are those of this one with the
+    // arrivals at the edge added, and its grants in flight are this cycle's
+    // and this plan. The readable words are taken to move on with the reads
+    // absorbed at the edge, as they do while the window is full. A
+    // prediction that fails costs a pick, never a grant.
+    pace_next = {1'b0, pace} + (PACE_BITS + 1)'(pace_arriving);
+    credits_next = {1'b0, credits} + (CREDIT_BITS + 1)'(credits_arriving);
+    for (int j = 0; j <= GRANTS; j++) begin
+      more[j] = ({1'b0, pace_next[PACE_BITS:1]} >= 7'(sent_ahead) + 7'(j + 1))
+                && (5'(readable) >= planned + 5'(j + 1))
+                && ({1'b0, credits_next} >= 10'(sent_ahead) + 10'(j + 1));
+    end
+    plan_hot = count_onehot(lead_plan);
+    lead_go = lead_running && accounted && !lead_load && !plan_miss && (lead_hold_q <= 2'd1)
+              && |(plan_hot & more)
+              && (5'(count_binary(lead_plan)) + 5'(planned_r1c) < 5'(COUNT_LIMIT));
 
     // find the banks of the planned words
     // A client's banks are its columns turned by 3 * client, which is a
@@ -471,7 +509,7 @@ module fxrx_read_arbiter
     end
   end
 
-  assign lead_pick = lead_plan[0];
+  assign lead_pick = lead_go_q;
 
   // choose the lead
   // The choice is made from the previous cycle's picks, lagging clients and
@@ -525,6 +563,7 @@ module fxrx_read_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_q <= '0;
+      lead_go_q <= 1'b0;
       lead_last_q <= '0;
       new_lead_q <= '0;
       next_lagging_q <= '0;
@@ -539,11 +578,12 @@ module fxrx_read_arbiter
       read_reserve <= '0;
     end else begin
       lead_q <= lead_next;
+      lead_go_q <= lead_go && (lead_next == lead_q);
       lead_last_q <= lead_q;
       new_lead_q <= new_lead;
       next_lagging_q <= next_lagging;
       lagging_seen_q <= lagging_seen;
-      lead_idle_q <= lead_armed && !lead_plan[0];
+      lead_idle_q <= lead_armed && !lead_possible[0];
       if (lead_fresh) begin
         lead_age_q <= 5'd1;
       end else if (lead_age_q != 5'(TENURE)) begin

@@ -11,7 +11,7 @@ include flow/views.mk
 include eco/eco.mk
 -include model/model.mk
 
-.PHONY: all lint bench mutants function-checks early ci signoff xcheck scan-sim
+.PHONY: all lint bench mutants function-checks early ci ci-function ci-read-side ci-flow signoff xcheck scan-sim
 
 all: place
 
@@ -50,7 +50,19 @@ function-checks:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Checks of every landing
-ci: function-checks read-side-tests xcheck place check-floorplan check-floorplan-negative early
+# The function checks, the read-side tests and the flow run side by side,
+# with 14 cores between them.
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-read-side ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory function-checks SIGNOFF_CORES=6
+
+ci-read-side:
+	READ_SIDE_JOBS=4 $(MAKE) --no-print-directory read-side-tests xcheck
+
+ci-flow:
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-negative early FLOW_THREADS=4 SIGNOFF_CORES=4
 
 # Full sign-off from a clean checkout, through the flow to GDS
 # The own checks run on the final layout after the command, and each one

@@ -51,18 +51,19 @@ function-checks:
 
 # Checks of every landing
 # The function checks, the read-side tests and the flow run side by side,
-# with 14 cores between them.
+# with 14 cores between them. Each branch runs its own steps in order with
+# -j 1, because the flow's stages must not share the job server.
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-read-side ci-flow
 
 ci-function:
-	$(MAKE) --no-print-directory function-checks SIGNOFF_CORES=6
+	$(MAKE) --no-print-directory -j 1 function-checks SIGNOFF_CORES=6
 
 ci-read-side:
-	READ_SIDE_JOBS=4 $(MAKE) --no-print-directory read-side-tests xcheck
+	READ_SIDE_JOBS=4 $(MAKE) --no-print-directory -j 1 read-side-tests xcheck
 
 ci-flow:
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-negative early FLOW_THREADS=4 SIGNOFF_CORES=4
+	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-negative early FLOW_THREADS=4 SIGNOFF_CORES=4
 
 # Full sign-off from a clean checkout, through the flow to GDS
 # The own checks run on the final layout after the command, and each one

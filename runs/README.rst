@@ -829,6 +829,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 163,221 cells, 34,729 um2; 2,985 failing endpoints at the repair's start
      - 2026-12-30_read_lead.rst
+   * - Registered lead pick, read-side tests
+     - ``56acdae``
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 697 of 697 read-side runs with the sweep; bench, coverage and mutants pass (survivors 10 and 108)
+     - 2026-12-31_lead_pick.rst
+   * - Registered lead pick, placement
+     - ``56acdae``
+     - placement repair
+     - -55.2
+     - -12.6
+     - met, 468 buffers
+     - -
+     - -
+     - 163,763 cells, 34,824 um2; 421 failing endpoints (692 at the repair's start, -225.9 ps)
+     - 2026-12-31_lead_pick.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

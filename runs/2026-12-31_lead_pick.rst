@@ -87,8 +87,13 @@ read arbiter (163,221 and 16,626 for ``c8bc16f``). The floorplan check
 passes 21 of 21 items on its global placement, with the bump feed points
 written again for its die of 350.730 x 233.820 um (utilization 47.83%,
 SLVT 16.4%, 16 chains of 1,670 to 1,671 flops), and ``make early``
-passes its five checks. The clock tree, route, extraction, ECOs and
-sign-off have not run on this RTL.
+passes its five checks. A clock tree run (``make cts``, 2 threads) was
+started on the repaired placement. Its timing repair after the tree began
+at -143.6 ps at 1,541 endpoints (a clock gate's enable in the
+configuration), stood at -64.1 ps on ``entry_current`` from iteration
+360 to 787, and was at -77.4 ps (TNS -21.4 ns) after 2,590 iterations,
+when it was stopped as not converging. Route,
+extraction, ECOs and sign-off have not run on this RTL.
 
 .. image:: placement_density_lead_pick.png
 

@@ -238,10 +238,10 @@ placed database and its negative run on a damaged copy, and `signoff
 run --early` on it. Since commit `ca1fb82` the function checks, the
 read-side tests with the four-state check, and the flow with its checks
 run side by side, on 6, 4 and 4 cores. In a clean clone of commit
-`793cebb`, beside a 2-thread clock tree run, the function checks and
-the read-side tests with the four-state check passed within 37 minutes,
-and the flow's branch, the longest, was at placement then. Run one after
-another, the checks took 32 minutes on 15 cores in a clean clone
+`793cebb`, beside a 2-thread clock tree run, `.ci/run` passed in 56
+minutes. The function checks and the read-side tests with the four-state
+check were done within 37 minutes, and the flow's branch took the rest.
+Run one after another, the checks took 32 minutes on 15 cores in a clean clone
 of commit `6e9b171`, beside a 4-job sign-off run, 45 minutes at
 `5c6ca0a` beside a 12-thread detailed route, 42 minutes at `6195e17`
 with this page's records beside a 6-job sign-off run, and 33

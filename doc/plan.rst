@@ -469,14 +469,20 @@ cycles ahead, so that the writes keep off them.
 
 In the cycle in which R1b picks, the lead's plan for the SRAM cycle of
 that pick is fixed: up to four words, as many as its pace, readable
-words and credits allow beyond its grants still in flight, and within
+words and credits allow beyond its grants still in flight (a return in
+the credit input register counted among the credits), and within
 R1c's count limit of eight. The banks of those words, counted on from
 its read column by its reads in flight, are registered as
 ``read_reserve``, so the write queue keeps them out of its pick for that
 SRAM cycle (section Write queue, Pick). The lead takes the first pick
 and is candidate 0 when the previous cycle found that it would have a
 word beyond that cycle's plan, from its pace and credits with those that
-arrive at the edge added. This keeps the plan's compares off R1b's path.
+arrive at the edge added. When that cycle found it short only of
+credits, the lead also takes the first pick in a cycle in which a return
+for it is in the credit input register, as a request of R1b would. Its
+first pair then leaves 11 cycles after the return, as any client's does
+(section R1c). Both flags are registers, which keeps the plan's compares
+off R1b's path.
 The other picks move down by one and the fourth is dropped. R2 grants
 candidate 0 exactly the planned words, which lie on reserved banks and
 so are free. A lead picked with nothing left to plan is granted no word,

@@ -127,6 +127,9 @@ module fxrx_read_arbiter
   hot_t [CLIENTS-1:0] lagging;
   hot_t [CLIENTS-1:0] lagging_q;
 
+  // credits with the returns that arrive at the next edge
+  logic [CLIENTS-1:0][CREDIT_BITS:0] credit_total;
+
   // the lead, which takes no picks of R1b's rotation
   logic [CLIENTS-1:0] lead_q;
   logic [CLIENTS-1:0] running;
@@ -140,18 +143,17 @@ module fxrx_read_arbiter
     for (int c = 0; c < CLIENTS; c++) begin
       logic local_fault;
       logic [PACE_BITS:0] pace_total;
-      logic [CREDIT_BITS:0] credit_total;
       logic [4:0] used;
       logic [4:0] reads;
       local_fault = (client_state[c] == STATE_FILLING) || (client_state[c] == STATE_FAULT);
       pace_total = {1'b0, client_pace[c]} + (PACE_BITS + 1)'(pace_add[c]);
-      credit_total = {1'b0, client_credits[c]} + (CREDIT_BITS + 1)'(client_credit_armed[c] ? credit_add[c] : 3'd0);
+      credit_total[c] = {1'b0, client_credits[c]} + (CREDIT_BITS + 1)'(client_credit_armed[c] ? credit_add[c] : 3'd0);
       for (int x = 0; x <= GRANTS; x++) begin
         used = 5'(grant_count[c]) + 5'(x);
         reads = 5'(grant_read_count[c]) + 5'(x);
         ready[c][x] = (pace_total[PACE_BITS:1] > PACE_BITS'(used))
                       && (running[c] ? (5'(client_readable[c]) > reads) : local_fault);
-        credit_ready[c][x] = (credit_total > (CREDIT_BITS + 1)'(used));
+        credit_ready[c][x] = (credit_total[c] > (CREDIT_BITS + 1)'(used));
         behind[c][x] = ({1'b0, pace_total[PACE_BITS:1]} >= 7'(used) + 7'(BEHIND_WORDS));
         lagging[c][x] = ({1'b0, pace_total[PACE_BITS:1]} >= 7'(used) + 7'(LAG_WORDS));
       end
@@ -354,8 +356,10 @@ module fxrx_read_arbiter
   //
   // Whether the lead takes the first pick is registered in the cycle
   // before, from that cycle's plan and the pace and credits that arrive at
-  // its edge, so the plan stays off R1b's path. A lead picked with nothing
-  // left to plan is granted no word.
+  // its edge, so the plan stays off R1b's path. A lead short only of
+  // credits is picked as well when a return for it is in the credit input
+  // register, as any other client would be, and its plan counts that
+  // return. A lead picked with nothing left to plan is granted no word.
   //
   // The first client behind in R1b's order becomes the lead when there is
   // none, or when the lead has stopped running. A lagging client takes over
@@ -379,6 +383,9 @@ module fxrx_read_arbiter
   logic lead_load;
   logic lead_go_q;
   logic lead_go;
+  logic lead_wait_q;
+  logic lead_wait;
+  logic lead_returning;
   count_t lead_possible;
   count_t lead_plan;
   logic [BANKS-1:0] lead_banks;
@@ -402,11 +409,10 @@ module fxrx_read_arbiter
   always_comb begin
     logic [PACE_BITS-1:0] pace;
     logic [PACE_ADD_BITS-1:0] pace_arriving;
-    logic [2:0] credits_arriving;
     logic [GRANT_COUNT_BITS-1:0] sent;
     logic [GRANT_COUNT_BITS-1:0] read;
     logic [READABLE_BITS-1:0] readable;
-    logic [CREDIT_BITS-1:0] credits;
+    logic [CREDIT_BITS:0] credits;
     logic [BANKS-1:0] base_hot;
     logic in_r1c;
     logic in_r2;
@@ -419,8 +425,8 @@ module fxrx_read_arbiter
     logic [4:0] read_ahead;
     logic [BANKS-1:0] bank_hot;
     logic [PACE_BITS:0] pace_next;
-    logic [CREDIT_BITS:0] credits_next;
     hot_t more;
+    hot_t more_uncredited;
     hot_t plan_hot;
     logic accounted;
 
@@ -428,7 +434,6 @@ module fxrx_read_arbiter
     lead_load = 1'b0;
     pace = '0;
     pace_arriving = '0;
-    credits_arriving = '0;
     sent = '0;
     read = '0;
     readable = '0;
@@ -441,11 +446,10 @@ module fxrx_read_arbiter
       lead_load |= lead_q[c] & credit_load[c];
       pace |= {PACE_BITS{lead_q[c]}} & client_pace[c];
       pace_arriving |= {PACE_ADD_BITS{lead_q[c]}} & pace_add[c];
-      credits_arriving |= {3{lead_q[c] & client_credit_armed[c]}} & credit_add[c];
       sent |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_count[c];
       read |= {GRANT_COUNT_BITS{lead_q[c]}} & grant_read_count[c];
       readable |= {READABLE_BITS{lead_q[c]}} & client_readable[c];
-      credits |= {CREDIT_BITS{lead_q[c]}} & client_credits[c];
+      credits |= {(CREDIT_BITS + 1){lead_q[c]}} & credit_total[c];
       for (int b = 0; b < BANKS; b++) begin
         base_hot[(b + 3 * c) % BANKS] |= lead_q[c] & (client_read_column[c] == 3'(b));
       end
@@ -469,10 +473,10 @@ module fxrx_read_arbiter
       lead_possible[j] = lead_armed
                          && ({1'b0, pace[PACE_BITS-1:1]} >= 6'(sent_ahead) + 6'(j + 1))
                          && (5'(readable) >= read_ahead + 5'(j + 1))
-                         && ({1'b0, credits} >= 9'(sent_ahead) + 9'(j + 1))
+                         && ({1'b0, credits} >= 10'(sent_ahead) + 10'(j + 1))
                          && (planned + 5'(j + 1) <= 5'(COUNT_LIMIT));
     end
-    lead_plan = lead_possible & {GRANTS{lead_go_q}};
+    lead_plan = lead_possible & {GRANTS{lead_pick}};
 
     // predict a word beyond this plan in the next cycle
     // The pace and credits of the next cycle are those of this one with the
@@ -481,16 +485,16 @@ module fxrx_read_arbiter
     // absorbed at the edge, as they do while the window is full. A
     // prediction that fails costs a pick, never a grant.
     pace_next = {1'b0, pace} + (PACE_BITS + 1)'(pace_arriving);
-    credits_next = {1'b0, credits} + (CREDIT_BITS + 1)'(credits_arriving);
     for (int j = 0; j <= GRANTS; j++) begin
-      more[j] = ({1'b0, pace_next[PACE_BITS:1]} >= 7'(sent_ahead) + 7'(j + 1))
-                && (5'(readable) >= planned + 5'(j + 1))
-                && ({1'b0, credits_next} >= 10'(sent_ahead) + 10'(j + 1));
+      more_uncredited[j] = ({1'b0, pace_next[PACE_BITS:1]} >= 7'(sent_ahead) + 7'(j + 1))
+                           && (5'(readable) >= planned + 5'(j + 1));
+      more[j] = more_uncredited[j] && ({1'b0, credits} >= 10'(sent_ahead) + 10'(j + 1));
     end
     plan_hot = count_onehot(lead_plan);
-    lead_go = lead_running && accounted && !lead_load && !plan_miss && (lead_hold_q <= 2'd1)
-              && |(plan_hot & more)
-              && (5'(count_binary(lead_plan)) + 5'(planned_r1c) < 5'(COUNT_LIMIT));
+    lead_wait = lead_running && accounted && !lead_load && !plan_miss && (lead_hold_q <= 2'd1)
+                && (5'(count_binary(lead_plan)) + 5'(planned_r1c) < 5'(COUNT_LIMIT));
+    lead_go = lead_wait && |(plan_hot & more);
+    lead_wait = lead_wait && |(plan_hot & more_uncredited) && !lead_go;
 
     // find the banks of the planned words
     // A client's banks are its columns turned by 3 * client, which is a
@@ -509,7 +513,9 @@ module fxrx_read_arbiter
     end
   end
 
-  assign lead_pick = lead_go_q;
+  // pick a lead that waits for credit when a return for it arrives
+  assign lead_returning = |(lead_q & credit_returning);
+  assign lead_pick = lead_go_q | (lead_wait_q & lead_returning);
 
   // choose the lead
   // The choice is made from the previous cycle's picks, lagging clients and
@@ -564,6 +570,7 @@ module fxrx_read_arbiter
     if (!rst_n) begin
       lead_q <= '0;
       lead_go_q <= 1'b0;
+      lead_wait_q <= 1'b0;
       lead_last_q <= '0;
       new_lead_q <= '0;
       next_lagging_q <= '0;
@@ -579,6 +586,7 @@ module fxrx_read_arbiter
     end else begin
       lead_q <= lead_next;
       lead_go_q <= lead_go && (lead_next == lead_q);
+      lead_wait_q <= lead_wait && (lead_next == lead_q);
       lead_last_q <= lead_q;
       new_lead_q <= new_lead;
       next_lagging_q <= next_lagging;

@@ -135,3 +135,34 @@ files = [
   "tb/qufu_fxrx_tb.sv"
 ]
 plusargs = ["+test=read_lead_fault"]
+
+# Credit return to a stalled lead, 2 slots
+# A client of 2 slots spends a pool of 2 and waits for credit as the lead.
+# Each of 24 returns of 1 to 4 credits must bring its first pair out 11
+# cycles later.
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=review_credit_return_lead +slots=2"]
+
+# Credit return to a stalled lead, 6 slots
+[[extra_bench]]
+top = "qufu_fxrx_tb"
+files = [
+  "tb/fxrx_tb_pkg.sv",
+  "tb/fxrx_stream_model.sv",
+  "tb/fxrx_scoreboard.sv",
+  "tb/fxrx_ring_master.sv",
+  "tb/fxrx_lane_driver.sv",
+  "tb/fxrx_credit_driver.sv",
+  "tb/qufu_fxrx_tb.sv"
+]
+plusargs = ["+test=review_credit_return_lead +slots=6"]

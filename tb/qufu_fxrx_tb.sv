@@ -4051,6 +4051,132 @@ module qufu_fxrx_tb;
     report_clients();
   endtask
 
+  // review_credit_return_lead: first pair of a credit return to a stalled lead
+
+  task automatic test_review_credit_return_lead();
+    localparam int POOL = 2;
+    localparam int RETURNS = 24;
+    localparam int WARM_UP = 6000;
+    localparam int LATENCY = 11;
+    localparam int TIMEOUT = 64;
+    int client;
+    int slot_count;
+    int slots[$];
+    int refill;
+    int count;
+    int phase;
+    int latency;
+    int at_latency;
+    int one_late;
+    int other;
+    int state;
+    int epoch;
+    int fill;
+    longint pairs_mark;
+    longint return_cycle;
+
+    // Take the client, the last one by default, and its slot count
+    if (!$value$plusargs("client=%d", client)) begin
+      client = CLIENTS - 1;
+    end
+    if (!$value$plusargs("slots=%d", slot_count)) begin
+      slot_count = 2;
+    end
+    if (client < 0 || client >= CLIENTS) begin
+      check(1'b0, $sformatf("+client=%0d outside 0 to %0d", client, CLIENTS - 1));
+      return;
+    end
+    if (slot_count < 1 || slot_count > 16) begin
+      check(1'b0, $sformatf("+slots=%0d outside 1 to 16", slot_count));
+      return;
+    end
+
+    // Spread the slots evenly over calendar A, at the least pace limit
+    for (int j = 0; j < slot_count; j++) begin
+      slots.push_back((client + SLOTS * j / slot_count) % SLOTS);
+    end
+    plan_client(client, slots, 0);
+    client_pool[client] = POOL;
+    check_plan();
+    note($sformatf("client %0d on %0d slots (%s), pace limit %0d, thresholds %0d, %0d and %0d, pool %0d", client,
+                   slot_count, slot_runs(client), client_limit[client], client_low[client],
+                   client_start_level[client], client_high[client], POOL));
+
+    // Bring the client up on idles with its returns held
+    u_lanes.set_mode(client, u_lanes.MODE_IDLE);
+    u_credits.set_policy(client, u_credits.POLICY_HOLD);
+    bring_up(client);
+    enable_client(client);
+    cycles(WARM_UP);
+
+    // Check that the pool is spent and the client runs
+    read_client_status(client, state, epoch, fill);
+    note($sformatf("client %0d in state %0d with fill %0d after %0d pairs", client, state, fill,
+                   u_score.pairs_client[client]));
+    check(state == STATE_RUNNING && fill >= client_low[client],
+          $sformatf("client %0d in state %0d with fill %0d after %0d cycles", client, state, fill, WARM_UP));
+    check(u_score.pairs_client[client] == POOL && u_score.credits_left(client) == 0,
+          $sformatf("client %0d sent %0d pairs on a pool of %0d", client, u_score.pairs_client[client], POOL));
+
+    // Return 1 to 4 credits in one cycle and time the first pair. The pace
+    // must refill from 0 before each return, and the returns step through
+    // the 16 cycles of the round so that they meet the walker at every phase.
+    refill = 16 * ((client_limit[client] + slot_count - 1) / slot_count) + 32;
+    at_latency = 0;
+    one_late = 0;
+    other = 0;
+    for (int i = 0; i < RETURNS; i++) begin
+      count = 1 + i % PAIRS;
+      phase = (5 * i) % 16;
+      cycles(refill);
+      @(negedge core_clk iff u_score.cycle % 16 == phase);
+      @(posedge core_clk);
+      pairs_mark = u_score.pairs_client[client];
+      u_credits.force_returns(4'((1 << count) - 1), client, client, client, client);
+
+      // The driver sets the return at the next falling edge
+      repeat (2) @(negedge core_clk);
+      return_cycle = u_score.last_return_cycle[client];
+      check(return_cycle == u_score.cycle, $sformatf("return %0d sampled in cycle %0d, not %0d", i, return_cycle,
+                                                      u_score.cycle));
+
+      // Wait for the first pair
+      latency = -1;
+      while (u_score.cycle < return_cycle + TIMEOUT) begin
+        if (u_score.pairs_client[client] != pairs_mark) begin
+          latency = int'(u_score.last_pair_cycle[client] - return_cycle);
+          break;
+        end
+        @(negedge core_clk);
+      end
+      if (latency == LATENCY) begin
+        at_latency++;
+      end else if (latency == LATENCY + 1) begin
+        one_late++;
+      end else begin
+        other++;
+      end
+      note($sformatf("return %0d: %0d credits in cycle %0d (phase %0d), first pair after %0d cycles", i, count,
+                     return_cycle, return_cycle % 16, latency));
+      check(latency == LATENCY, $sformatf("return %0d of %0d credits: first pair after %0d cycles, expected %0d", i,
+                                          count, latency, LATENCY));
+
+      // Let the client spend the credits and stall again
+      wait_stalled(client);
+      check(u_score.pairs_client[client] - pairs_mark == count,
+            $sformatf("client %0d sent %0d pairs for %0d credits", client, u_score.pairs_client[client] - pairs_mark,
+                      count));
+    end
+
+    note($sformatf("credit return to first pair over %0d returns: %0d at %0d cycles, %0d at %0d, %0d other", RETURNS,
+                   at_latency, LATENCY, one_late, LATENCY + 1, other));
+    figure("credit_return_lead_at_11", real'(at_latency));
+    figure("credit_return_lead_at_12", real'(one_late));
+    figure("credit_return_lead_other", real'(other));
+    check_clean();
+    report_clients();
+  endtask
+
   // Run
 
   function automatic int unsigned default_seed(string name);
@@ -4111,6 +4237,7 @@ module qufu_fxrx_tb;
       "credit_load_traffic": test_credit_load_traffic();
       "review_behind_local_fault": test_review_behind_local_fault();
       "review_credit_return_after_load": test_review_credit_return_after_load();
+      "review_credit_return_lead": test_review_credit_return_lead();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 

@@ -25,7 +25,7 @@ if [ -n "$netlist" ]; then
   run_options=${REVIEW_RUN_OPTIONS:-+verilator+rand+reset+2}
 else
   out=$base/rtl
-  tests=${REVIEW_TESTS:-review_queue_insert review_rescue review_fast_far_end review_reset_gates review_behind_local_fault review_credit_return_after_load}
+  tests=${REVIEW_TESTS:-review_queue_insert review_rescue review_fast_far_end review_reset_gates review_behind_local_fault review_credit_return_after_load review_credit_return_lead}
   run_options=${REVIEW_RUN_OPTIONS:-}
 fi
 mkdir -p "$out" "$cells_dir"

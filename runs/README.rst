@@ -849,6 +849,36 @@ own reports. A dash means the stage was not reached.
      - -
      - 163,763 cells, 34,824 um2; 421 failing endpoints (692 at the repair's start, -225.9 ps)
      - 2026-12-31_lead_pick.rst
+   * - Lead credit return, read-side and function tests
+     - ``7eed9d7``
+     - RTL tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 697 of 697 read-side runs with the sweep; credit return to a stalled lead 11 cycles in 24 of 24 (23 of 24 at 12 on ``56acdae``); bench, coverage and mutants pass (survivors 10 and 108)
+     - 2026-12-31_lead_credit_return.rst
+   * - Lead credit return with epoch flags and a lead copy, placement
+     - first form of ``7eed9d7``, not committed
+     - global placement
+     - -932.6
+     - -718.1
+     - -
+     - -
+     - -
+     - repair stopped at its start (-842.6 ps, 3,491 endpoints); ``56acdae`` placed again on the same settings gave -222.86 ps
+     - 2026-12-31_lead_credit_return.rst
+   * - Lead credit return, placement
+     - ``7eed9d7``
+     - placement repair
+     - -47.5
+     - -12.8
+     - met, 536 buffers
+     - -
+     - -
+     - 164,651 cells; 71 failing endpoints (434 at the repair's start, -186.0 ps)
+     - 2026-12-31_lead_credit_return.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -20,7 +20,7 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off, and the RTL of the read side at commit
-`56acdae` is not laid out beyond placement repair. The RTL changed at commit
+`7eed9d7` is not laid out beyond placement repair. The RTL changed at commit
 `0f53ff9`: the read arbiter picks the clients that are behind their pace
 ahead of the others, and a `CREDIT_POOL` load during traffic charges the
 grants in flight (runs/2026-12-28_read_side.rst). Commits `5b31793` to
@@ -46,14 +46,26 @@ clients with thresholds one word apart, and so do the sign-off bench,
 coverage and mutants (2 of 2). Two mutant survivors are not caught by
 any test, for the reasons in the run record.
 
-Its layout has reached placement repair, which ends at -55.2 ps at SS
-(TNS -12.6 ns, 421 endpoints) with hold met, against +0.1 ps for the RTL
-of `364edbc`. The worst paths run from the contexts' epochs to the write
-queue's `entry_current`, through R1b and R2, and from the lead's register
-through its selection to `lead_go_q` and `read_reserve`. No clock tree,
-route, extraction, ECO or sign-off has finished on this RTL. The last finished layout is the closed database of the RTL
-of `412b292` and its IR hot-spot ECO, whose figures are given below; the
-layout of `364edbc` reached detailed route.
+Commit `7eed9d7` lets a lead that waits only for credit take the first
+pick in the cycle in which a return for it is in the credit input
+register, as any other client would, so that its first pair leaves 11
+cycles after the return, not 12 as on `56acdae`
+(runs/2026-12-31_lead_credit_return.rst). The bench test
+`review_credit_return_lead` checks 24 returns to a stalled lead of 2 and
+of 6 slots, and fails on `56acdae` (23 of 24 at 12 cycles). On
+`7eed9d7` it passes, and so do the function checks and the read-side
+tests (figures in the table below).
+
+The layout of `7eed9d7` has reached placement repair, which ends at
+-47.5 ps at SS (TNS -12.8 ns, 71 endpoints) with hold met, against -55.2
+ps at 421 endpoints for `56acdae` and +0.1 ps for the RTL of `364edbc`.
+The worst paths run from the lead's register through its context
+selection to `lead_wait_q`, `lead_go_q` and `read_reserve`, and from the
+lane epoch compare to the write queue's `entry_current`. No clock tree,
+route, extraction, ECO or sign-off has finished on this RTL. The last
+finished layout is the closed database of the RTL of `412b292` and its
+IR hot-spot ECO, whose figures are given below; the layout of `364edbc`
+reached detailed route.
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
@@ -180,17 +192,18 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 |---|---|---|---|
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `56acdae`, `2ac69d6` and `5b31793` |
-| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests: 697 of 697 runs, group 4.9985 to 5.0017 blocks a cycle; clients of 19, 46, 51, 52, 58, 60, 66, 70 and 77 slots in a row (some wrapping past slot 79) and of 60 slots on three of every four at their least limits, 60 slots at limit 63, the 30-slot client on every client number at every phase of a 16-client and a 24-client build (granted 0.9375 words a cycle), 24 clients of 3 or 4 slots with thresholds one word apart and 12 credits on packets from a fast far end, a 4-slot client of limit 62 among 24, the lead stopped while it holds the lead, 0 pairs after loads of 0 and 3. The RTL of `364edbc` fails 17 of these runs | `READ_SIDE_SWEEP=1 make read-side-tests` on `56acdae` (runs/2026-12-31_lead_pick.rst) |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 59 s of simulation in all on a loaded machine, with four extra benches, over the 40 s mark | sign-off function checks, `56acdae` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) with survivors 10 (plan hold of one cycle) and 108 (`in_r2` held at 0) in the lead, which move a hand-over of the lead or its first plan by one cycle and change no granted word, by the reasoning in the run record; no test catches them | mutant check of `56acdae` (runs/2026-12-31_lead_pick.rst) |
+| Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests on `7eed9d7` as on `56acdae`: 697 of 697 runs, group 4.9985 to 5.0017 blocks a cycle; clients of 19, 46, 51, 52, 58, 60, 66, 70 and 77 slots in a row (some wrapping past slot 79) and of 60 slots on three of every four at their least limits, 60 slots at limit 63, the 30-slot client on every client number at every phase of a 16-client and a 24-client build (granted 0.9375 words a cycle), 24 clients of 3 or 4 slots with thresholds one word apart and 12 credits on packets from a fast far end, a 4-slot client of limit 62 among 24, the lead stopped while it holds the lead, 0 pairs after loads of 0 and 3. The RTL of `364edbc` fails 17 of these runs | `READ_SIDE_SWEEP=1 make read-side-tests` on `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) and `56acdae` (runs/2026-12-31_lead_pick.rst) |
+| Credit return to pair | 11 cycles (plan, section R1c) | 11 cycles for each of 24 returns to a stalled lead of 2 and of 6 slots, at 16 and 24 clients (12 cycles for 23 of 24 on `56acdae`); 11 cycles at least for a rotation client in the main bench | `review_credit_return_lead` in the sign-off bench and by hand at 24 clients, `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; 72 s of simulation in all on a loaded machine, with six extra benches, over the 40 s mark | sign-off function checks, `7eed9d7` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items, 96.7% and 90.0%) with survivors 10 (plan hold of one cycle) and 108 (`in_r2` held at 0) in the lead, which move a hand-over of the lead or its first plan by one cycle and change no granted word, by the reasoning in the run record of `56acdae`; no test catches them | mutant check of `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
-| Cells | about 50,000 planned, ceiling 150,000 | 163,763 at synthesis in all, 16,834 in the read arbiter (163,221 for `c8bc16f`, 161,256 for `364edbc`; 157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `56acdae`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
-| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `56acdae`: -55.2 ps (TNS -12.6 ns, 421 endpoints) after repair, -225.9 ps at 692 endpoints before, 468 hold buffers; `c8bc16f`: -794.0 ps at 2,985 endpoints at the start of the repair, which was stopped; RTL of `364edbc`: met after repair (+0.1 ps), ideal clocks (-217.8 ps at 810 endpoints before), 584 hold buffers; `2ac69d6`: -17.9 ps at 3 endpoints; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on `56acdae` (runs/2026-12-31_lead_pick.rst) and `c8bc16f` (runs/2026-12-30_read_lead.rst); clones of `364edbc` (runs/2026-12-29_rescue_streak.rst), `2ac69d6` (run record of the layout of the rescue path) and `412b292` |
-| Utilization at first placement | 48% | 47.83% | `make check-floorplan` on the RTL of `56acdae` |
-| SLVT share | at most 28% | 16.4% at global placement | `make check-floorplan` on the RTL of `56acdae` |
-| Scan chains | 16, balanced within 10% | 16 of 1,670 to 1,671 flops at global placement (RTL of `56acdae`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
+| Cells | about 50,000 planned, ceiling 150,000 | 164,651 at synthesis in all, 17,356 in the read arbiter (163,763 for `56acdae`, 163,221 for `c8bc16f`, 161,256 for `364edbc`; 157,177 on the RTL of `412b292`, 140,360 with buffers and ties aside, where sign-off `size` passed) | synthesis of `7eed9d7`; size pass, `982d0c6`; second sign-off run, `9916ac9` |
+| Setup at SS, 0.8 ns, after placement | WNS 0 | RTL of `7eed9d7`: -47.5 ps (TNS -12.8 ns, 71 endpoints) after repair, -186.0 ps at 434 endpoints before, 536 hold buffers; `56acdae`: -55.2 ps (TNS -12.6 ns, 421 endpoints) after repair, -225.9 ps at 692 endpoints before, 468 hold buffers; `c8bc16f`: -794.0 ps at 2,985 endpoints at the start of the repair, which was stopped; RTL of `364edbc`: met after repair (+0.1 ps), ideal clocks (-217.8 ps at 810 endpoints before), 584 hold buffers; `2ac69d6`: -17.9 ps at 3 endpoints; RTL of `412b292` on the same flow: -3.2 ps at 1 endpoint | `make place-repair` on `7eed9d7` (runs/2026-12-31_lead_credit_return.rst), `56acdae` (runs/2026-12-31_lead_pick.rst) and `c8bc16f` (runs/2026-12-30_read_lead.rst); clones of `364edbc` (runs/2026-12-29_rescue_streak.rst), `2ac69d6` (run record of the layout of the rescue path) and `412b292` |
+| Utilization at first placement | 48% | 47.70% | `make check-floorplan` on the RTL of `7eed9d7` |
+| SLVT share | at most 28% | 16.7% at global placement | `make check-floorplan` on the RTL of `7eed9d7` |
+| Scan chains | 16, balanced within 10% | 16 of 1,670 to 1,671 flops at global placement (RTL of `7eed9d7`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
 | Setup and hold after the clock tree | 0 | RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
 | Global route overflow | 0 | RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
@@ -211,8 +224,8 @@ are recorded in runs/2026-12-25_signoff_first.rst. The bench took 46 s
 for its runs on a loaded machine and about 34 s alone, against a target
 of 40 s.
 
-The die at 48% utilization of the RTL of `56acdae` is 350.730 x
-233.820 um, against 349.11 x 232.74 um for the RTL of `0f53ff9` and
+The die at 48% utilization of the RTL of `7eed9d7` is 351.540 x
+234.360 um, against 350.730 x 233.820 um for the RTL of `56acdae`, 349.11 x 232.74 um for the RTL of `0f53ff9` and
 347.49 x 231.66 um for the RTL of `412b292`. The bump feed points follow
 the die and are written again by `make bumps` whenever it changes.
 

@@ -168,8 +168,8 @@ failing, against 421 for ``56acdae``:
    0*   |       0 |       0 |        0 |      0 |     0 | -186.008 | -23071.8 |  434
    final|       9 |    1952 |       13 |      3 |    36 |  -47.527 | -12808.8 |   71
 
-A clock tree run (``make cts``, 8 threads) was started on it. Its
-state at the end of this work is given under Open.
+A clock tree run (``make cts``, 8 threads) was started on it. It had
+not finished at the end of this work (see Open).
 
 Open
 ----
@@ -177,7 +177,14 @@ Open
 * Setup after placement repair misses by 47.5 ps at 71 endpoints. The
   clock tree, the resistance-aware global route of ``cbb220c`` and its
   repair, detailed route, ECOs, extraction and sign-off with the IR drop
-  under the virus have not run to an end on this RTL. CTS_STATE
+  under the virus have not run to an end on this RTL. The clock tree
+  run reported setup at -696.6 ps at SS with the tree built and before
+  its slew repair, and a skew of 93.7 ps at SS (64.6 ps at FF) against
+  the limit of 80 ps. Its setup repair began at -120.5 ps at 1,480
+  endpoints (the enable of a clone of a region clock gate in the
+  configuration) and stood at -67.8 ps on ``lead_wait_q`` from
+  iteration 370 to 390, when this work ended and the run was stopped
+  with it.
 * The lead's selection is the worst path at both stages. A copy of
   ``lead_q`` beside the contexts is still untried on its own, since the
   first form that carried one placed badly for a cause not found.

@@ -62,7 +62,8 @@ ps at 421 endpoints for `56acdae` and +0.1 ps for the RTL of `364edbc`.
 The worst paths run from the lead's register through its context
 selection to `lead_wait_q`, `lead_go_q` and `read_reserve`, and from the
 lane epoch compare to the write queue's `entry_current`. No clock tree,
-route, extraction, ECO or sign-off has finished on this RTL. The last
+route, extraction, ECO or sign-off has finished on this RTL: a clock
+tree run was stopped in its setup repair at -67.8 ps. The last
 finished layout is the closed database of the RTL of `412b292` and its
 IR hot-spot ECO, whose figures are given below; the layout of `364edbc`
 reached detailed route.
@@ -204,7 +205,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Utilization at first placement | 48% | 47.70% | `make check-floorplan` on the RTL of `7eed9d7` |
 | SLVT share | at most 28% | 16.7% at global placement | `make check-floorplan` on the RTL of `7eed9d7` |
 | Scan chains | 16, balanced within 10% | 16 of 1,670 to 1,671 flops at global placement (RTL of `7eed9d7`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
-| Setup and hold after the clock tree | 0 | RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
+| Setup and hold after the clock tree | 0 | RTL of `7eed9d7`: not finished, the repair after the tree began at -120.5 ps at 1,480 endpoints and stood at -67.8 ps on `lead_wait_q` from iteration 370 to 390 when the run was stopped, skew 93.7 ps at SS with the tree built; RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on `7eed9d7` (runs/2026-12-31_lead_credit_return.rst), on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
 | Global route overflow | 0 | RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |

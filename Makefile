@@ -66,21 +66,35 @@ ci-flow:
 	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-negative early FLOW_THREADS=4 SIGNOFF_CORES=4
 
 # Full sign-off from a clean checkout, through the flow to GDS
+# The route ECO and the IR hot-spot ECO run with ROUTE_VIOLATIONS_STOP=0,
+# so that a route with router violations left still reaches its GDS and
+# the command, whose routing and drc checks judge it. The count of each
+# route is then read from its report, and any violation fails the target.
 # The own checks run on the final layout after the command, and each one
 # runs even when an earlier one fails, so that one run reports them all.
 # Then the IR hot-spot ECO runs on the closed database, the command judges
 # it with its own configuration, and the views are written from it.
-signoff: gds
+signoff:
+	$(MAKE) --no-print-directory gds ROUTE_VIOLATIONS_STOP=0
 	status=0; \
+	$(call route_count,$(FLOW_REPORTS)/5_4_route_eco.rpt,route ECO) \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory toggle-rates || status=1; \
-	if $(MAKE) --no-print-directory ir-eco; then \
+	if $(MAKE) --no-print-directory ir-eco ROUTE_VIOLATIONS_STOP=0; then \
+	  $(call route_count,$(ECO_DIR)/reports/asap7/qufu_fxrx/ir_eco/5_4_route_eco.rpt,IR hot-spot ECO) \
 	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco || status=1; \
 	  $(MAKE) --no-print-directory views VIEWS_DB=$(ECO_DIR)/ir_eco.odb VIEWS_IR=build/signoff/eco/ir || status=1; \
 	  $(MAKE) --no-print-directory eco-skew || status=1; \
 	else status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
+
+# Read the router violations of a route ECO from the last count in its report
+# A report without a count fails, as a count above zero does.
+route_count = violations=$$(sed -n 's/^route: .*, \([0-9]*\) violations$$/\1/p' $(1) 2>/dev/null | tail -n 1); \
+	if [ -z "$$violations" ]; then echo "make signoff: no count of router violations in $(1)"; status=1; \
+	elif [ "$$violations" -gt 0 ]; then echo "make signoff: the $(2) left $$violations router violations"; status=1; \
+	else echo "make signoff: the $(2) left no router violation"; fi;

@@ -22,7 +22,10 @@ if { $violations eq "" } {
 }
 puts "ECO: $violations router violations after the route step"
 if { $violations > 0 } {
-  utl::error FLW 992 "The ECO route has $violations violations."
+  if { ![info exists ::env(ROUTE_VIOLATIONS_STOP)] || $::env(ROUTE_VIOLATIONS_STOP) } {
+    utl::error FLW 992 "The ECO route has $violations violations."
+  }
+  puts "ECO: the flow goes on with $violations violations (ROUTE_VIOLATIONS_STOP=0)"
 }
 
 # Check that every cut net has a wire again

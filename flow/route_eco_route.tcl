@@ -200,10 +200,17 @@ if { [env_var_exists_and_non_empty FILL_CELLS] } {
 global_connect
 
 report_design_area
-# A route with violations left is still written, so that it can be read,
-# but the step fails and make goes no further.
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+
+# Stop on violations that are left, unless ROUTE_VIOLATIONS_STOP=0
+# make signoff sets it to 0 to carry a route with violations on to the GDS
+# and the sign-off, whose routing and drc checks then fail on it, and fails
+# itself with the count from this step's report.
 if { $violations > 0 } {
-  error "Route ECO: $violations router violations are left\
+  if { ![env_var_exists_and_non_empty ROUTE_VIOLATIONS_STOP] || $::env(ROUTE_VIOLATIONS_STOP) } {
+    error "Route ECO: $violations router violations are left\
 (see $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)."
+  }
+  puts "Route ECO: $violations router violations are left, and the flow goes on\
+(ROUTE_VIOLATIONS_STOP=0, see $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt)"
 }

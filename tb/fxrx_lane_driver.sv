@@ -16,6 +16,7 @@ module fxrx_lane_driver
   localparam int MODE_IDLE = 1;
   localparam int MODE_REMOTE_FAULT = 2;
   localparam int MODE_DATA = 3;
+  localparam int MODE_SLOT_TABLE = 4;
 
   localparam int PHASE_GAP = 0;
   localparam int PHASE_START = 1;
@@ -54,6 +55,9 @@ module fxrx_lane_driver
   bit stopped[CLIENTS];
   int unsigned block_number[CLIENTS];
 
+  // fixed block of each slot, sent by clients in MODE_SLOT_TABLE
+  logic [65:0] slot_block[SLOTS];
+
   // counts
   longint cycle = 0;
   longint unassigned_sent = 0;
@@ -78,6 +82,7 @@ module fxrx_lane_driver
     foreach (slot_client[s]) begin
       slot_client[s] = NO_CLIENT;
       slot_last_cycle[s] = -100;
+      slot_block[s] = idle_block();
     end
     for (int c = 0; c < CLIENTS; c++) begin
       mode[c] = MODE_PACKETS;
@@ -259,7 +264,7 @@ module fxrx_lane_driver
           if (stopped[client] || budget[client] == 0) begin
             continue;
           end
-          block = next_block(client);
+          block = (mode[client] == MODE_SLOT_TABLE) ? slot_block[slot] : next_block(client);
           if (budget[client] > 0) begin
             budget[client]--;
           end

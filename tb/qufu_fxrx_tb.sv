@@ -533,6 +533,76 @@ module qufu_fxrx_tb;
     note($sformatf("BIST_STATUS %08h after %0d polls", status, polls));
   endtask
 
+  // Ordered sets against the client's blocks of the previous cycle
+  task automatic ordered_set_deletion(input int client, input int first_row);
+    localparam int POOL = 2;
+    localparam int ROWS = 48;
+    localparam int HOLD = 100;
+    localparam int DRAIN = 600;
+    localparam int LEAST_DELETED = 16;
+    int slots[$];
+    logic [65:0] other_set;
+    logic [65:0] repeated_set;
+    logic [65:0] merged_set;
+    int state;
+    int epoch;
+    int fill;
+
+    // Place two sets in one cycle and one in the next
+    // The driver takes five slots a cycle from slot 0, so slots 2 and 3 share a cycle and slot 6 comes in
+    // the next, as do 18, 19 and 22. The lanes above them keep slot 0 from reset, which is not the client's.
+    slots = '{2, 3, 6, 18, 19, 22};
+    plan_client(client, slots, first_row);
+    set_thresholds(client, client_limit[client] / 2 + 1, client_limit[client] / 2 + 2, client_limit[client] / 2 + 4);
+    // Take 48 rows, because the fill goes on rising while the ring reads the status
+    client_rows[client] = ROWS;
+    client_pool[client] = POOL;
+    check_plan();
+    note($sformatf("client %0d on slots %s, thresholds %0d, %0d and %0d, pool %0d", client, slot_runs(client),
+                   client_low[client], client_start_level[client], client_high[client], POOL));
+
+    // Enable the client on idles with the returns held
+    // The sets start only once the client is enabled. The model takes up a stream at the first stored
+    // boundary equal to the first block out, and a set sent before the enable would match too early.
+    foreach (slots[i]) begin
+      u_lanes.slot_block[slots[i]] = idle_block();
+    end
+    u_lanes.set_mode(client, u_lanes.MODE_SLOT_TABLE);
+    u_credits.set_policy(client, u_credits.POLICY_HOLD);
+    bring_up(client);
+    enable_client(client);
+
+    // Repeat the set of slot 3 on slot 6, and send on slot 22 the bits of both sets before it
+    // Above the high threshold slot 6 must be deleted and slot 22 kept, because only a copy of the
+    // previous block may go.
+    other_set = ordered_set_block(8'h01, 8'h00, 8'h00, 4'h0);
+    repeated_set = remote_fault_block();
+    merged_set = ordered_set_block(8'h01, 8'h00, 8'h02, 4'h0);
+    u_lanes.slot_block[2] = other_set;
+    u_lanes.slot_block[3] = repeated_set;
+    u_lanes.slot_block[6] = repeated_set;
+    u_lanes.slot_block[18] = other_set;
+    u_lanes.slot_block[19] = repeated_set;
+    u_lanes.slot_block[22] = merged_set;
+
+    // Fill past the high threshold
+    cycles(HOLD);
+    read_client_status(client, state, epoch, fill);
+    note($sformatf("client %0d in state %0d with fill %0d, credits held", client, state, fill));
+    check(state == STATE_RUNNING && fill >= client_high[client],
+          $sformatf("client %0d in state %0d with fill %0d, not running at or above %0d", client, state, fill,
+                    client_high[client]));
+
+    // Return the credits and read the stored sets out
+    u_credits.set_policy(client, u_credits.POLICY_AT_ONCE);
+    cycles(DRAIN);
+    note($sformatf("client %0d deleted %0d ordered sets in %0d pairs", client, u_score.model[client].deleted,
+                   u_score.pairs_client[client]));
+    check(u_score.model[client].deleted >= LEAST_DELETED,
+          $sformatf("client %0d deleted %0d repeated ordered sets, at least %0d expected", client,
+                    u_score.model[client].deleted, LEAST_DELETED));
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
 
@@ -582,6 +652,12 @@ module qufu_fxrx_tb;
     write_register(REG_BIST_CONTROL, 32'd1);
     wait_bist(data);
     check(data[29:16] == 14'd0, $sformatf("macros failed the second BIST: %04h", data[29:16]));
+
+    // Rate adaptation on ordered sets after the second BIST
+    ordered_set_deletion(5, 30);
+    check_clean();
+    check_backlogs();
+    report_clients();
   endtask
 
   // core_reset: core reset alone in mid-traffic

@@ -57,8 +57,10 @@ round. It checks every first pair, not only the shortest.
 
 The runs at 24 clients were built by hand with the review script's
 options and ``-DFXRX_TB_CLIENTS=24`` (2,185 s to build), because the
-sign-off bench and the review script build 16 clients only. The sign-off
-bench runs the test at 16 clients for 2 and 6 slots.
+sign-off bench and the review script build 16 clients only. The test
+runs at 16 clients for 2 and 6 slots as two extra benches, which the
+sign-off coverage and mutant checks run. The sign-off bench check runs
+only the twelve runs of the design's own bench.
 
 Other checks of ``7eed9d7``:
 

@@ -879,6 +879,26 @@ own reports. A dash means the stage was not reached.
      - -
      - 164,651 cells; 71 failing endpoints (434 at the repair's start, -186.0 ps)
      - 2026-12-31_lead_credit_return.rst
+   * - Ordered-set compare in the bist run
+     - ``d610b87``
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the pairer with ``||`` for ``&&`` in ``lane_recent`` fails the bench (bist, 15 of 16); bench, coverage, mutants, read-side (111 of 111) and review tests pass on the RTL
+     - 2027-01-01_signoff_route_stop.rst
+   * - Clean clone of ``fb92145``, ``make gds`` on 8 threads
+     - ``fb92145`` (RTL ``7eed9d7``)
+     - RUN_STAGE
+     - -41.6
+     - -4.7
+     - met at SS and FF
+     - 0 after 17 extra iterations
+     - RUN_DRC
+     - clock tree -62.5 ps (112 endpoints); skew 96.3 ps at SS after the repair at global route
+     - 2027-01-01_signoff_route_stop.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

@@ -56,17 +56,26 @@ of 6 slots, and fails on `56acdae` (23 of 24 at 12 cycles). On
 `7eed9d7` it passes, and so do the function checks and the read-side
 tests (figures in the table below).
 
-The layout of `7eed9d7` has reached placement repair, which ends at
--47.5 ps at SS (TNS -12.8 ns, 71 endpoints) with hold met, against -55.2
-ps at 421 endpoints for `56acdae` and +0.1 ps for the RTL of `364edbc`.
-The worst paths run from the lead's register through its context
-selection to `lead_wait_q`, `lead_go_q` and `read_reserve`, and from the
-lane epoch compare to the write queue's `entry_current`. No clock tree,
-route, extraction, ECO or sign-off has finished on this RTL: a clock
-tree run was stopped in its setup repair at -67.8 ps. The last
-finished layout is the closed database of the RTL of `412b292` and its
-IR hot-spot ECO, whose figures are given below; the layout of `364edbc`
-reached detailed route.
+The layout of `7eed9d7`, run from a clean clone of `fb92145` with
+`make gds FLOW_THREADS=8`, ends placement repair at -47.5 ps at SS (TNS
+-12.8 ns, 71 endpoints) with hold met, the clock tree at -62.5 ps (TNS
+-3.0 ns, 112 endpoints) with hold met at SS and FF, and global route
+with no overflow after 17 extra iterations at -69.8 ps (TNS -7.1 ns)
+after the clock balance, with a skew of 70.7 ps at SS
+(runs/2027-01-01_signoff_route_stop.rst). The repair after global
+route ends at -41.6 ps (TNS -4.7 ns) with hold met, but with a skew of
+96.3 ps at SS and port registers up to 32.4 ps from their mean, over
+their targets. The worst path after the clock tree ends at
+`lead_wait_q`, from the lead's register through its context selection,
+and after the repair at global route at the read arbiter's
+`priority_mask_q[13]`. No extraction, ECO or sign-off has finished on
+this RTL here. Run from a clean checkout of `fb92145` elsewhere, `make
+signoff` stopped in the route ECO with 637 router violations left and
+no sign-off run. `make signoff` (commit `f5aac6e`) now carries a route
+with violations on to the GDS and the command, and fails on the count.
+The last finished layout is the closed database
+of the RTL of `412b292` and its IR hot-spot ECO, whose figures are given
+below.
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
@@ -177,14 +186,20 @@ and 20 of 20, the read-side tests 5 of 5 (all five fail on the RTL of
 `412b292`) and the review tests 6 of 6 with the `scan_en` constraint
 check.
 
-No layout has had one whole `make signoff` run. The closed database and
+No layout of the present RTL has had one whole `make signoff` run. The closed database and
 the IR ECO's database were judged in parts, each with `signoff run
 --only` and its own output folder (runs/2026-12-27_closed_rebuilt.rst);
 the last whole run was on the second layout (RTL `982d0c6`, commit
 `9916ac9`, runs/2026-12-25_signoff_second.rst). `make signoff` runs the
 command and then every own check on the final layout, the IR ECO, its
 sign-off configuration, the views and the skew check on the ECO
-database, and fails where one fails. Each open item
+database, and fails where one fails. A route ECO that leaves router
+violations no longer stops it: the layout goes on to its GDS and the
+command, whose routing and drc checks judge it, and the target fails
+with the count that it reads from the ECO's report. The command's
+record of a whole run (runs/signoff.csv) still holds the figures of the
+second layout's run and the bench figures of `6df6fd0`, so its `record`
+check will fail until a whole run of the present RTL renews it. Each open item
 stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 ![Static IR drop on VDD under the virus after the IR hot-spot ECO on the closed database: 11.8 mV (1.87%) at worst, at the west edge (sign-off `ir` at `6195e17`)](runs/ir_virus_eco_VDD.png)
@@ -194,9 +209,9 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Throughput in, virus run | at least 4.99 blocks a cycle | 5.000 | sign-off function checks, `0f53ff9` |
 | Throughput out, virus run | at least 4.99 blocks a cycle | 4.997 (5.000 at `0f53ff9`, 4.9985 on the RTL of `412b292`) | sign-off function checks, `56acdae`, `2ac69d6` and `5b31793` |
 | Read side at the client's pace | at least 4.99 blocks a cycle out, no fault, at most `L` pairs after a load of `L` | met in the read-side tests on `7eed9d7` as on `56acdae`: 697 of 697 runs, group 4.9985 to 5.0017 blocks a cycle; clients of 19, 46, 51, 52, 58, 60, 66, 70 and 77 slots in a row (some wrapping past slot 79) and of 60 slots on three of every four at their least limits, 60 slots at limit 63, the 30-slot client on every client number at every phase of a 16-client and a 24-client build (granted 0.9375 words a cycle), 24 clients of 3 or 4 slots with thresholds one word apart and 12 credits on packets from a fast far end, a 4-slot client of limit 62 among 24, the lead stopped while it holds the lead, 0 pairs after loads of 0 and 3. The RTL of `364edbc` fails 17 of these runs | `READ_SIDE_SWEEP=1 make read-side-tests` on `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) and `56acdae` (runs/2026-12-31_lead_pick.rst) |
-| Credit return to pair | 11 cycles (plan, section R1c) | 11 cycles for each of 24 returns to a stalled lead of 2 and of 6 slots, at 16 and 24 clients (12 cycles for 23 of 24 on `56acdae`); 11 cycles at least for a rotation client in the main bench | `review_credit_return_lead` in the sign-off bench and by hand at 24 clients, `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) |
-| Bench runs | all pass, under 40 s | 16 of 16 items; 72 s of simulation in all on a loaded machine, with six extra benches, over the 40 s mark | sign-off function checks, `7eed9d7` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items, 96.7% and 90.0%) with survivors 10 (plan hold of one cycle) and 108 (`in_r2` held at 0) in the lead, which move a hand-over of the lead or its first plan by one cycle and change no granted word, by the reasoning in the run record of `56acdae`; no test catches them | mutant check of `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) |
+| Credit return to pair | 11 cycles (plan, section R1c) | 11 cycles for each of 24 returns to a stalled lead of 2 and of 6 slots, at 16 and 24 clients (12 cycles for 23 of 24 on `56acdae`); 11 cycles at least for a rotation client in the main bench | `review_credit_return_lead` as an extra bench of the sign-off coverage and mutant checks, and by hand at 24 clients, `7eed9d7` (runs/2026-12-31_lead_credit_return.rst) |
+| Bench runs | all pass, under 40 s | 16 of 16 items; `rtl_simulation_s` 35.2 at 5 jobs beside an 8-thread clock tree run (72 s on `7eed9d7` on a more loaded machine) | sign-off function checks, `d610b87` (runs/2027-01-01_signoff_route_stop.rst) and `7eed9d7` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items, 96.7% and 90.0%) with survivors 10 (plan hold of one cycle) and 108 (`in_r2` held at 0) in the lead, which move a hand-over of the lead or its first plan by one cycle and change no granted word, by the reasoning in the run record of `56acdae`; no test catches them; a fault put in by hand in the pairer's ordered-set compare (`||` for `&&` in `lane_recent`) passed every CI test on `fb92145` and now fails the bench's bist run | mutant check of `d610b87` and `7eed9d7`; the fault by hand on `d610b87` (runs/2027-01-01_signoff_route_stop.rst, runs/2026-12-31_lead_credit_return.rst) |
 | Line and branch coverage | 90% | pass (3 of 3 items) | sign-off function checks, `0f53ff9` |
 | Review findings | serious ones fixed | 6 of 6 directed tests and the `scan_en` constraint check pass; C1 needed the insertion token, and D1, D3 and D4 changes of the RTL | `make review-tests`, `5b31793` |
 | Virus activity | floors of the specification | write data 0.159 to 0.161, read data 0.469 to 0.472, `out_block` 0.392 transitions a bit a cycle (means), all over their floors | `make toggle-rates` on the closed database's power run, `6195e17` |
@@ -205,14 +220,14 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Utilization at first placement | 48% | 47.70% | `make check-floorplan` on the RTL of `7eed9d7` |
 | SLVT share | at most 28% | 16.7% at global placement | `make check-floorplan` on the RTL of `7eed9d7` |
 | Scan chains | 16, balanced within 10% | 16 of 1,670 to 1,671 flops at global placement (RTL of `7eed9d7`); all 16 shift in simulation on the final netlist of the second layout, a broken chain fails | `make check-floorplan`; second layout, `make scan-sim` at `9916ac9` |
-| Setup and hold after the clock tree | 0 | RTL of `7eed9d7`: not finished, the repair after the tree began at -120.5 ps at 1,480 endpoints and stood at -67.8 ps on `lead_wait_q` from iteration 370 to 390 when the run was stopped, skew 93.7 ps at SS with the tree built; RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make cts` on `7eed9d7` (runs/2026-12-31_lead_credit_return.rst), on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
-| Global route overflow | 0 | RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
-| Setup and hold at global route, SS | 0 | RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
+| Setup and hold after the clock tree | 0 | RTL of `7eed9d7`: setup -62.5 ps at SS on `lead_wait_q` (TNS -3.0 ns, 112 endpoints) after 2,683 s of repair from -696.6 ps, hold met at SS and FF with 5,072 buffers, skew 93.7 ps at SS and 64.6 ps at FF; RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst), on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
+| Global route overflow | 0 | RTL of `7eed9d7`: 0 after 17 of 30 extra iterations, and the repair's incremental route ended clean; RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
+| Setup and hold at global route, SS | 0 | RTL of `7eed9d7`: setup -69.8 ps (TNS -7.1 ns) after the clock balance, -41.6 ps (TNS -4.7 ns) after the repair, hold met at SS and FF after it, skew 70.7 ps before the repair and 96.3 ps after it, port registers up to 32.4 ps from their mean; RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
+| Detailed route | no violation | RTL of `7eed9d7`: ROUTE_FIGURE; 637 router violations after the route ECO in a `make signoff` from a clean checkout of `fb92145` elsewhere, log not kept here; RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the closed database: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
 | Slew | Liberty's limits | sign-off electrical on the closed database: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
-| Skew | 80 ps | closed database, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction) | `qufu_fxrx_rtl3d`, `6195e17` |
-| Port registers from their mean | 30 ps | closed database: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps | `qufu_fxrx_rtl3d`, `6195e17` |
+| Skew | 80 ps | closed database, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction); RTL of `7eed9d7` after the repair at global route, on the global route's parasitics: 96.3 ps at SS, 55.9 ps at FF, over the target | `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
+| Port registers from their mean | 30 ps | closed database: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps; RTL of `7eed9d7` after the repair at global route: 32.4 ps at SS, 19.7 ps at FF | `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
 | Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.83% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration and on the closed database (`qufu_fxrx_rtl3d`), both at `6195e17` |
 | Power, virus at SS | none | 197.97 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3d`, `6195e17` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim` at `6195e17` on `qufu_fxrx_rtl3d` and in the ECO configuration |
@@ -286,14 +301,14 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
 | `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes, on 22 other client numbers, runs of 19 to 77 slots in a row at their least pace limits, 60 slots spread over the round, 24 clients with tight thresholds on packets from a fast far end, a lead that leaves the running state, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_SWEEP=1` runs the 30-slot client on every client at every phase of both builds (53 minutes with 6 jobs, 26 of them to build); `READ_SIDE_RTL` names another RTL folder |
-| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation; `make final` runs it first |
+| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation unless `ROUTE_VIOLATIONS_STOP=0`; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
 | `make ir-eco`, `make signoff-eco`, `make eco-skew` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), its own sign-off configuration, and the skew check on its database with the views' SS extraction |
 | `make toggle-rates` | the virus toggle rates of the banks' data and `out_block` in a sign-off run's activity, against the specification's floors |
 | `make scan-sim` | shift every scan chain of the final netlist in Icarus, and a broken chain that must fail |
 | `make model` | the Murphi models of the buffer ordering (outside CI) |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check and the toggle check; then the IR hot-spot ECO, the sign-off run of its configuration, the views of the ECO database and the skew check on it; fails where any fails |
+| `make signoff` | the flow to GDS, with the route ECO and the IR hot-spot ECO going on past router violations (`ROUTE_VIOLATIONS_STOP=0`), the whole sign-off run, then the scan shift simulation, the skew check at both corners, the final floorplan check and the toggle check; then the IR hot-spot ECO, the sign-off run of its configuration, the views of the ECO database and the skew check on it; fails where any fails, and where either ECO's route left a violation or no count |
 
 Build output goes to `build/`, which is not committed.
 

@@ -50,11 +50,8 @@ reports before it landed:
      - ``make signoff: no count of router violations in none.rpt``
      - fails
 
-Where the 637 violations lie is not known here. The layout of
-``7eed9d7`` has not reached the route ECO on this machine, and the
-layouts of the read control region have not routed clean before it (the
-layout of ``364edbc`` kept 39 violations after step 7 of its detailed
-route, runs/2026-12-29_resistance_aware_route.rst).
+Where the 637 violations lie is not known here. On this machine the
+layout of ``7eed9d7`` reached the route ECO but not its route (below).
 
 Layout of ``fb92145`` from a clean clone
 ----------------------------------------
@@ -130,7 +127,39 @@ ps window. The earliest register arrival fell from 399.7 to 363.4 ps in
 the repair, while the latest stayed at 459.7 to 471.0 ps. Which change
 of the repair moved the early leaves was not read.
 
-ROUTE_ROW
+The detailed route (15 steps, 79 minutes on 8 threads, 35.3 GB at its
+peak) comes down to 3 violations, all M4 spacing of one net
+(``net56495``) at the corner where the side macros of banks 4 and 5 meet
+(220.5, 117.6 um)::
+
+    Route step 0: 65524 violations
+    Route step 1: 2048 violations
+    Route step 2: 394 violations
+    Route step 3: 78 violations
+    Route step 4: 25 violations
+    Route step 6: 5 violations
+    Route step 9: 4 violations
+    Route step 13: 3 violations
+    Route step 14: 3 violations
+
+So the route before the ECO nearly converges on this machine, and the
+637 violations are the count of the route ECO's own route, which
+follows the ECO's changes and routes every net again from its global
+route. Its first sessions on
+this run read, from the route ECO's report::
+
+    clock before  slow  setup WNS    -85.8 ps  TNS    -26.799 ns   hold WNS     0.0 ps  TNS    0.000 ns
+    clock: clock balance 5 s, 274 leaf changes
+    clock: 255 cells added, 0 resized, 19 removed, 416 rewired; legalized in 4 s; wires of 903 changed nets destroyed, 1158 nets without wires
+    func before   slow  setup WNS    -83.0 ps  TNS    -25.296 ns   hold WNS   -11.3 ps  TNS   -0.064 ns
+    func before   fast  setup WNS      0.0 ps  TNS      0.000 ns   hold WNS   -15.7 ps  TNS   -0.817 ns
+    func: the setup repair stopped with GRT-0703; its changes so far are kept
+
+The run was ended in the route ECO's hold repair in func, before its
+route, so the count of 637 was not made again here and where those
+violations lie is not known. Setup at SS on the extracted route is
+-83.0 ps (TNS -25.3 ns) before the ECO, against -41.6 ps on the global
+route's estimate after its repair.
 
 Test of the ordered-set compare
 -------------------------------

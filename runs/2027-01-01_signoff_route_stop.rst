@@ -21,9 +21,9 @@ Cause and fix
 
 The route ECO's last step failed on any router violation that was left,
 and make took that as a failure of ``6_final.odb``, on which the GDS and
-the whole sign-off depend. The step's own count is a copy of what the
-command's routing and drc checks judge, so the stop kept the layout from
-them and left no figure of any other check.
+the whole sign-off depend. The command's routing and drc checks judge
+the same route, so the stop kept the layout from them and left no figure
+of any other check.
 
 Commit ``f5aac6e`` runs the route ECO and the IR hot-spot ECO from
 ``make signoff`` with ``ROUTE_VIOLATIONS_STOP=0``. The step then writes
@@ -99,7 +99,7 @@ buffers.
      - -69.7 ps
      - -7.2 ns
      - -
-     - met, FF -5.2 ps
+     - met at SS, FF -5.2 ps
      - 89.8 ps, FF 60.2 ps
    * - Global route, after the clock balance
      - -69.8 ps
@@ -123,9 +123,9 @@ buffers.
 
 After the repair the skew at SS is over the 80 ps target, and the port
 registers lie 32.4 ps below and 31.4 ps above their mean, over the 30
-ps window. The earliest register arrival fell from 399.7 to 363.4 ps in
-the repair, while the latest stayed at 459.7 to 471.0 ps. Which change
-of the repair moved the early leaves was not read.
+ps window. In the repair the earliest register arrival fell from 399.7
+to 363.4 ps and the latest only from 471.0 to 459.7 ps. Which change of
+the repair moved the early leaves was not read.
 
 The detailed route (15 steps, 79 minutes on 8 threads, 35.3 GB at its
 peak) comes down to 3 violations, all M4 spacing of one net

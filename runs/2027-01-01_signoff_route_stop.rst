@@ -51,7 +51,8 @@ reports before it landed:
      - fails
 
 Where the 637 violations lie is not known here. On this machine the
-layout of ``7eed9d7`` reached the route ECO but not its route (below).
+layout of ``7eed9d7`` reached the first step of the route ECO's route
+(below).
 
 Layout of ``fb92145`` from a clean clone
 ----------------------------------------
@@ -154,12 +155,20 @@ this run read, from the route ECO's report::
     func before   slow  setup WNS    -83.0 ps  TNS    -25.296 ns   hold WNS   -11.3 ps  TNS   -0.064 ns
     func before   fast  setup WNS      0.0 ps  TNS      0.000 ns   hold WNS   -15.7 ps  TNS   -0.817 ns
     func: the setup repair stopped with GRT-0703; its changes so far are kept
+    func: 1339 cells added, 56 resized, 0 removed, 2413 rewired; legalized in 5 s; wires of 6300 changed nets destroyed, 8799 nets without wires
+    func after    slow  setup WNS    -61.4 ps  TNS    -19.005 ns   hold WNS     0.0 ps  TNS    0.000 ns
+    func after    fast  setup WNS      0.0 ps  TNS      0.000 ns   hold WNS     0.0 ps  TNS    0.000 ns
+    shift: 36 cells added, 0 resized, 0 removed, 36 rewired; legalized in 4 s; wires of 106 changed nets destroyed, 8941 nets without wires
 
-The run was ended in the route ECO's hold repair in func, before its
-route, so the count of 637 was not made again here and where those
-violations lie is not known. Setup at SS on the extracted route is
--83.0 ps (TNS -25.3 ns) before the ECO, against -41.6 ps on the global
-route's estimate after its repair.
+Setup at SS on the extracted route is -83.0 ps (TNS -25.3 ns) before
+the ECO, against -41.6 ps on the global route's estimate after its
+repair, and -61.4 ps (TNS -19.0 ns) after the ECO's repairs, on wire
+estimates for the 8,941 nets left without wires. The route
+ECO's route of every net then had 90,361 violations after its first
+step, against 65,524 for the route before the ECO, and 90,668 at 60% of
+that step against 28,480. The run was ended there to land, so the count
+of 637 was not made again here and where those violations lie is not
+known.
 
 Test of the ordered-set compare
 -------------------------------

@@ -891,13 +891,13 @@ own reports. A dash means the stage was not reached.
      - 2027-01-01_signoff_route_stop.rst
    * - Clean clone of ``fb92145``, ``make gds`` on 8 threads
      - ``fb92145`` (RTL ``7eed9d7``)
-     - route ECO, func session (ended to land)
+     - route ECO, first step of its route (ended to land)
      - -41.6
      - -4.7
      - met at SS and FF
      - 0 after 17 extra iterations
      - 3 after the detailed route
-     - clock tree -62.5 ps (112 endpoints); skew 96.3 ps at SS after the repair at global route; -83.0 ps (TNS -25.3 ns) on the extracted route before the ECO
+     - clock tree -62.5 ps (112 endpoints); skew 96.3 ps at SS after the repair at global route; -83.0 ps (TNS -25.3 ns) on the extracted route before the ECO, -61.4 ps after its repairs; 90,361 violations after the first step of the ECO's route (65,524 before the ECO)
      - 2027-01-01_signoff_route_stop.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,

@@ -70,8 +70,9 @@ their targets. The worst path after the clock tree ends at
 and after the repair at global route at the read arbiter's
 `priority_mask_q[13]`. The detailed route ends at 3 router violations
 after its 15 steps, and setup on its extraction is -83.0 ps at SS. No
-ECO or sign-off has finished on this RTL here: the run was ended in the
-route ECO's repair sessions. Run from a clean checkout of `fb92145` elsewhere, `make
+ECO or sign-off has finished on this RTL here: the run was ended after
+the first step of the route ECO's route, which had 90,361 violations
+against 65,524 after the same step before the ECO. Run from a clean checkout of `fb92145` elsewhere, `make
 signoff` stopped in the route ECO with 637 router violations left and
 no sign-off run. `make signoff` (commit `f5aac6e`) now carries a route
 with violations on to the GDS and the command, and fails on the count.
@@ -225,7 +226,7 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Setup and hold after the clock tree | 0 | RTL of `7eed9d7`: setup -62.5 ps at SS on `lead_wait_q` (TNS -3.0 ns, 112 endpoints) after 2,683 s of repair from -696.6 ps, hold met at SS and FF with 5,072 buffers, skew 93.7 ps at SS and 64.6 ps at FF; RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst), on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
 | Global route overflow | 0 | RTL of `7eed9d7`: 0 after 17 of 30 extra iterations, and the repair's incremental route ended clean; RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `7eed9d7`: setup -69.8 ps (TNS -7.1 ns) after the clock balance, -41.6 ps (TNS -4.7 ns) after the repair, hold met at SS and FF after it, skew 70.7 ps before the repair and 96.3 ps after it, port registers up to 32.4 ps from their mean; RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | RTL of `7eed9d7`: 3 router violations after the 15 steps of the detailed route before the ECO (65,524 after the first step; M4 spacing of one net where the side macros of banks 4 and 5 meet; 79 min, 8 threads, 35.3 GB), setup -83.0 ps at SS (TNS -25.3 ns) on its extraction; 637 router violations after the route ECO in a `make signoff` from a clean checkout of `fb92145` elsewhere, log not kept here; RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
+| Detailed route | no violation | RTL of `7eed9d7`: 3 router violations after the 15 steps of the detailed route before the ECO (65,524 after the first step; M4 spacing of one net where the side macros of banks 4 and 5 meet; 79 min, 8 threads, 35.3 GB), setup -83.0 ps at SS (TNS -25.3 ns) on its extraction; the route ECO's repairs to -61.4 ps, and its route of every net had 90,361 violations after its first step when the run was ended; 637 router violations after the route ECO in a `make signoff` from a clean checkout of `fb92145` elsewhere, log not kept here; RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
 | Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the closed database: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
 | Slew | Liberty's limits | sign-off electrical on the closed database: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
 | Skew | 80 ps | closed database, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction); RTL of `7eed9d7` after the repair at global route, on the global route's parasitics: 96.3 ps at SS, 55.9 ps at FF, over the target | `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |

@@ -29,9 +29,9 @@ define eco_straps
 endef
 
 # Reroute with the flow's route ECO step, check, write and stream the GDS
-# The step routes every net again from its global route, as the timing
-# ECO does, repairs in the flow's windows and fails on any violation that
-# is left. The incremental route (ROUTE_ECO_FIRST_MODE=INCR, every routed
+# The step routes every net again, globally and then in detail, as the
+# timing ECO does, repairs in the flow's windows and fails on any
+# violation that is left. The incremental route (ROUTE_ECO_FIRST_MODE=INCR, every routed
 # net kept) met DRT-1231 on untouched flops in the timing ECO on the
 # converged route, so it is not used here either.
 ECO_ROUTE_MODE ?= ALL

@@ -81,8 +81,8 @@ endef
 
 # Timing repair on the routed block (flow/route_eco.tcl), a session for
 # each mode after an extraction session of its own
-# (flow/route_eco_extract.tcl), then detailed routing of the changed nets
-# (flow/route_eco_route.tcl). The route it starts from is kept as
+# (flow/route_eco_extract.tcl), then a global and a detailed route of
+# every net (flow/route_eco_route.tcl). The route it starts from is kept as
 # 5_route_pre_eco.odb, and its result replaces 5_route.odb. A 5_route.odb
 # that is already the result starts again from 5_route_pre_eco.odb.
 # The clock balance (mode clock, flow/route_eco.tcl) runs first, unless

@@ -129,3 +129,9 @@ foreach column $columns {
   }
   set x [expr {$x + [dict get $widths [lindex $column 0]]}]
 }
+
+# Block the gaps between the stacked side-data macros for routing
+source [file join [file dirname [info script]] stack_gap_obstructions.tcl]
+if { [block_stack_gaps] != [expr {[llength $banks] / 2}] } {
+  utl::error FLW 914 "Expected a stack gap for each pair of side-data macros."
+}

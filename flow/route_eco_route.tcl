@@ -6,6 +6,10 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Block the gaps of the side-data stacks, on a floorplan made before they were
+source [file join [file dirname [info script]] stack_gap_obstructions.tcl]
+block_stack_gaps
+
 proc eco_log { line } {
   puts "Route ECO: $line"
   set report [open $::env(REPORTS_DIR)/5_4_route_eco.rpt a]
@@ -110,6 +114,43 @@ if { $first_mode ni {ALL INCR} } {
   error "Route ECO: ROUTE_ECO_FIRST_MODE is $first_mode, not ALL or INCR."
 }
 lset steps 0 7 $first_mode
+
+# Destroy every signal wire before the route of every net
+# Left in place, the old wires are the first step's starting point. On the
+# route of 7eed9d7 that step then ended at 90,361 violations against
+# 65,524 for the same step from the global route alone. With the wires
+# destroyed, the step starts from track assignment on the guides, as the
+# route before the ECO does, and ended at 71,169. ROUTE_ECO_KEEP_WIRES=1
+# keeps them.
+set keep_wires [expr {[env_var_exists_and_non_empty ROUTE_ECO_KEEP_WIRES] && $::env(ROUTE_ECO_KEEP_WIRES)}]
+if { $first_mode eq "ALL" && !$keep_wires } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  eco_log "route: wires of $destroyed signal nets destroyed before the route of every net"
+
+  # Route every net globally again, with the stage's congestion rounds
+  # The ECO's incremental global routes allow congestion, and with the
+  # resistance-aware layer choice they put the changed nets on M6 and M7
+  # over the bank band, where M6 runs between the macro grid's straps: on
+  # 7eed9d7 the guides on M6 over banks 4 and 5 grew from 7,255 to 9,031
+  # and on M7 from 1,537 to 2,169, and the route of every net ended with
+  # 689 violations there, 478 of them on M6. A full route that fails on
+  # any overflow gives the detailed router guides that it can meet.
+  source [file join [file dirname [info script]] global_route.tcl]
+  set start [clock milliseconds]
+  global_route {*}$::route_options -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_route_eco.rpt
+  eco_log "route: global route of every net in [format %.1f [expr {([clock milliseconds] - $start) / 60000.0}]] min"
+}
 
 proc route_steps { steps ripup_modes } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1 -single_step_dr

@@ -899,6 +899,36 @@ own reports. A dash means the stage was not reached.
      - 3 after the detailed route
      - clock tree -62.5 ps (112 endpoints); skew 96.3 ps at SS after the repair at global route; -83.0 ps (TNS -25.3 ns) on the extracted route before the ECO, -61.4 ps after its repairs; 90,361 violations after the first step of the ECO's route (65,524 before the ECO)
      - 2027-01-01_signoff_route_stop.rst
+   * - Route ECO's route alone, incremental (``ROUTE_ECO_FIRST_MODE=INCR``), on the databases of that clone
+     - ``12ab4e6`` (RTL ``7eed9d7``)
+     - route ECO, second step of its route (ended by hand)
+     - -
+     - -
+     - -
+     - -
+     - 19,496 after the first step
+     - DRT-1231 on the SE and SI pins of two flops that the ECO did not touch
+     - 2027-01-02_route_eco_convergence.rst
+   * - Route ECO's route alone, wires destroyed first
+     - working tree of ``12ab4e6`` (RTL ``7eed9d7``)
+     - route ECO, its route's 15 steps
+     - -
+     - -
+     - -
+     - -
+     - 689
+     - 71,169 after the first step; all 689 in the band at banks 4 and 5, 478 on M6, under guides of the ECO's incremental routes
+     - 2027-01-02_route_eco_convergence.rst
+   * - Route ECO's route alone with a global route of every net, then ``make final`` and ``make gds``
+     - ``4306024`` (RTL ``7eed9d7``)
+     - GDS
+     - -87.9
+     - -21.3
+     - -1.8 ps at FF
+     - 0
+     - 0 after 10 steps
+     - 191,565 cells (39,439 buffers), 41,712 um2 of cells and macros (52%); skew 100.3 ps at SS, 60.8 ps at FF; port registers within 24.0 ps; 632 pins over the slew limit
+     - 2027-01-02_route_eco_convergence.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,
 draws a new set and leaves 19 (below) and two new survivors in the full

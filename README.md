@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock holds the configuration and
 starts memory BIST. The block is hardened flat in ASAP7 at 1.25 GHz with
 OpenROAD-flow-scripts.
 
-![Final layout: the raised-stack route with the timing ECO rebuilt and the IR hot-spot ECO's straps (`build/eco/ir_eco.gds`, `make ir-eco` at commit `6195e17`), 0 router violations, M3 to M6 (blue, green, red, orange)](runs/layout_ir_eco.png)
+![Routed layout of the RTL of `7eed9d7` after the route ECO (`6_final.gds`, the route ECO's route of commit `4306024` on the databases of a clean clone of `fb92145`, then `make final` and `make gds`), 0 router violations, not signed off, M3 to M6 (blue, green, red, orange)](runs/layout_routed_7eed9d7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the chip-level
@@ -19,8 +19,9 @@ the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off, and the RTL of the read side at commit
-`7eed9d7` is not laid out beyond placement repair. The RTL changed at commit
+The design is not signed off. The layout of the RTL of the read side at
+commit `7eed9d7` is routed without router violations, but it misses its
+timing targets and no whole sign-off run has judged it. The RTL changed at commit
 `0f53ff9`: the read arbiter picks the clients that are behind their pace
 ahead of the others, and a `CREDIT_POOL` load during traffic charges the
 grants in flight (runs/2026-12-28_read_side.rst). Commits `5b31793` to
@@ -60,25 +61,30 @@ The layout of `7eed9d7`, run from a clean clone of `fb92145` with
 `make gds FLOW_THREADS=8`, ends placement repair at -47.5 ps at SS (TNS
 -12.8 ns, 71 endpoints) with hold met, the clock tree at -62.5 ps (TNS
 -3.0 ns, 112 endpoints) with hold met at SS and FF, and global route
-with no overflow after 17 extra iterations at -69.8 ps (TNS -7.1 ns)
-after the clock balance, with a skew of 70.7 ps at SS
-(runs/2027-01-01_signoff_route_stop.rst). The repair after global
+with no overflow after 17 extra iterations. The repair after global
 route ends at -41.6 ps (TNS -4.7 ns) with hold met, but with a skew of
-96.3 ps at SS and port registers up to 32.4 ps from their mean, over
-their targets. The worst path after the clock tree ends at
-`lead_wait_q`, from the lead's register through its context selection,
-and after the repair at global route at the read arbiter's
-`priority_mask_q[13]`. The detailed route ends at 3 router violations
-after its 15 steps, and setup on its extraction is -83.0 ps at SS. No
-ECO or sign-off has finished on this RTL here: the run was ended after
-the first step of the route ECO's route, which had 90,361 violations
-against 65,524 after the same step before the ECO. Run from a clean checkout of `fb92145` elsewhere, `make
-signoff` stopped in the route ECO with 637 router violations left and
-no sign-off run. `make signoff` (commit `f5aac6e`) now carries a route
-with violations on to the GDS and the command, and fails on the count.
-The last finished layout is the closed database
-of the RTL of `412b292` and its IR hot-spot ECO, whose figures are given
-below.
+96.3 ps at SS (runs/2027-01-01_signoff_route_stop.rst). The detailed
+route ends at 3 router violations, and setup on its extraction is -83.0
+ps at SS.
+
+The route ECO's route of every net did not converge on that layout (637
+violations in a `make signoff` elsewhere). Since commit `4306024` it
+destroys every signal wire and routes every net globally again before
+the detailed route, because the ECO's incremental global routes had
+crowded M6 over the bank band, and the floorplan blocks the gaps of the
+side-data stacks for routing (runs/2027-01-02_route_eco_convergence.rst).
+Run on the databases of that clone, the route came to 0 router
+violations after 10 steps, `make final` and `make gds` followed, and
+sign-off's routing check passes on it. The
+routed layout misses its timing targets: setup -87.9 ps at SS (TNS -21.3
+ns) on the read arbiter's `candidate_next_row_q`, hold -1.8 ps at FF,
+632 pins over the slew limit and a skew of 100.3 ps at SS, on the flow's
+final extraction; the port registers lie within 24.0 ps of their mean.
+The ECO's repairs were chosen on the old wires, and the new route gives
+most nets other paths. No whole `make signoff` has run with this
+route. The last finished and signed-checked layout is the closed
+database of the RTL of `412b292` and its IR hot-spot ECO, whose figures
+are given below.
 
 The client contexts, the read arbiter and the credit counts are placed
 in a region south of the bank band (commit `b41d60a`,
@@ -226,11 +232,11 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Setup and hold after the clock tree | 0 | RTL of `7eed9d7`: setup -62.5 ps at SS on `lead_wait_q` (TNS -3.0 ns, 112 endpoints) after 2,683 s of repair from -696.6 ps, hold met at SS and FF with 5,072 buffers, skew 93.7 ps at SS and 64.6 ps at FF; RTL of `364edbc`: setup -28.6 ps at SS (TNS -0.2 ns), hold met at SS and FF, shift included, with 5,353 and 393 hold buffers, skew 75.4 ps; `2ac69d6`: -37.2 ps (TNS -2.3 ns, 268 endpoints); third layout (RTL `982d0c6`): -6.1 ps | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst), on clones of `364edbc` (runs/2026-12-29_rescue_streak.rst) and `2ac69d6`; `c22dea3` |
 | Global route overflow | 0 | RTL of `7eed9d7`: 0 after 17 of 30 extra iterations, and the repair's incremental route ended clean; RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `7eed9d7`: setup -69.8 ps (TNS -7.1 ns) after the clock balance, -41.6 ps (TNS -4.7 ns) after the repair, hold met at SS and FF after it, skew 70.7 ps before the repair and 96.3 ps after it, port registers up to 32.4 ps from their mean; RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
-| Detailed route | no violation | RTL of `7eed9d7`: 3 router violations after the 15 steps of the detailed route before the ECO (65,524 after the first step; M4 spacing of one net where the side macros of banks 4 and 5 meet; 79 min, 8 threads, 35.3 GB), setup -83.0 ps at SS (TNS -25.3 ns) on its extraction; the route ECO's repairs to -61.4 ps, and its route of every net had 90,361 violations after its first step when the run was ended; 637 router violations after the route ECO in a `make signoff` from a clean checkout of `fb92145` elsewhere, log not kept here; RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | sign-off slack on the closed database: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
-| Slew | Liberty's limits | sign-off electrical on the closed database: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
-| Skew | 80 ps | closed database, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction); RTL of `7eed9d7` after the repair at global route, on the global route's parasitics: 96.3 ps at SS, 55.9 ps at FF, over the target | `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
-| Port registers from their mean | 30 ps | closed database: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps; RTL of `7eed9d7` after the repair at global route: 32.4 ps at SS, 19.7 ps at FF | `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
+| Detailed route | no violation | RTL of `7eed9d7`: 0 router violations after the route ECO's global route of every net and 10 steps of its detailed route (66,968 after the first step; 21.3 and 67.3 min, 8 threads), and sign-off routing passes on it (6 of 6 items); 689 with the ECO's incremental guides and 637 with the old wires kept (a `make signoff` from a clean checkout of `fb92145` elsewhere); 3 after the 15 steps of the detailed route before the ECO (65,524 after the first step; M4 spacing of one scan enable net through the gap of the stack of banks 4 and 5, now blocked); RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | the route ECO's route of `4306024` on the databases of a clean clone of `fb92145` (runs/2027-01-02_route_eco_convergence.rst, runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | RTL of `7eed9d7` after the route ECO, flow's final report: setup -87.9 ps at SS (TNS -21.3 ns), on `u_read_arbiter/candidate_next_row_q[7]` from `pick_q[14]`, hold -1.8 ps at FF (-83.0 ps and -15.7 ps on the route before the ECO's repairs); sign-off slack on the closed database of the RTL of `412b292`: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `make final` after the route ECO's route of `4306024`; `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
+| Slew | Liberty's limits | RTL of `7eed9d7` after the route ECO: 632 pins over 320 ps in the flow's final report, worst 589.0 ps at an input of bank 4's payload wrapper; sign-off electrical on the closed database of the RTL of `412b292`: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `make final` after the route ECO's route of `4306024`; `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
+| Skew | 80 ps | RTL of `7eed9d7` after the route ECO, extracted: 100.3 ps at SS, over the target, and 60.8 ps at FF (`make clock-skew SKEW_STAGE=6_final` fails); closed database of the RTL of `412b292`, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction); RTL of `7eed9d7` after the repair at global route, on the global route's parasitics: 96.3 ps at SS, 55.9 ps at FF, over the target | route ECO's route of `4306024`; `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
+| Port registers from their mean | 30 ps | RTL of `7eed9d7` after the route ECO: 24.0 ps at SS, 14.0 ps at FF (passes); closed database of the RTL of `412b292`: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps; RTL of `7eed9d7` after the repair at global route: 32.4 ps at SS, 19.7 ps at FF | route ECO's route of `4306024`; `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
 | Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.83% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration and on the closed database (`qufu_fxrx_rtl3d`), both at `6195e17` |
 | Power, virus at SS | none | 197.97 mW on the closed database (SRAMs 88.3, an estimate from their Liberty and per-macro figures) | sign-off `power` on `qufu_fxrx_rtl3d`, `6195e17` |
 | Gate-level bench, final netlist | all runs, memory BIST included | pass, 24 of 24 items, on the closed database and on the IR ECO's | sign-off `gatesim` at `6195e17` on `qufu_fxrx_rtl3d` and in the ECO configuration |
@@ -304,7 +310,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make review-tests` | the directed tests of the review findings on the RTL (`make review-tests-netlist` runs the reset test on the synthesized netlist) |
 | `make read-side-tests` | the directed tests of the read side (a 30-slot client among small ones, also at every phase of the lanes, on 22 other client numbers, runs of 19 to 77 slots in a row at their least pace limits, 60 slots spread over the round, 24 clients with tight thresholds on packets from a fast far end, a lead that leaves the running state, a 4-slot client of pace limit 62 among 24 clients, a `CREDIT_POOL` load during traffic), on testbench builds of 16 and 24 clients; `READ_SIDE_SWEEP=1` runs the 30-slot client on every client at every phase of both builds (53 minutes with 6 jobs, 26 of them to build); `READ_SIDE_RTL` names another RTL folder |
-| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a detailed route that routes every net again from the updated global route (`ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets) and fails on any violation unless `ROUTE_VIOLATIONS_STOP=0`; `make final` runs it first |
+| `make route-eco` | the timing ECO on the routed database: a clock balance round on the extracted wires (`ROUTE_ECO_CLOCK=0` leaves it out), setup, hold and slew repair in func and shift, each in a session with its own extraction (the slew repair builds its buffers on a wire estimate scaled to the extraction, 10% under the limit, and leaves the nets of paths under 20 ps of setup slack alone; a cell that a repair stopped by GRT-0703 left unconnected is put back on its nets), and a route of every net, globally and then in detail, with every signal wire destroyed first (`ROUTE_ECO_KEEP_WIRES=1` starts from the old wires and the ECO's incremental guides, `ROUTE_ECO_FIRST_MODE=INCR` keeps the routed nets), which fails on any violation unless `ROUTE_VIOLATIONS_STOP=0`; `make final` runs it first |
 | `make check-floorplan-final`, `make check-floorplan-final-negative` | the floorplan and scan check on the final layout (outline against the die area goal, halos, signal wires on M2 to M7), and its run on a damaged copy, which must fail |
 | `make views` | the hand-off views of the final database (or `VIEWS_DB`): netlist, LEF, GDS, SPEF and Liberty at each corner, mode SDCs, scan and BIST descriptions, drop maps |
 | `make ir-eco`, `make signoff-eco`, `make eco-skew` | the IR hot-spot ECO on a copy of the closed database (straps over the hot regions of `ECO_REGIONS`, then a detailed route of every net and the GDS), its own sign-off configuration, and the skew check on its database with the views' SS extraction |

@@ -28,7 +28,8 @@ Trials
    * - only the nets without wires (``ROUTE_ECO_FIRST_MODE=INCR``)
      - 19,496
      - stopped: DRT-1231 in step 1 on two flops that the ECO did not
-       touch, then 20,719 at 30% of the second round's step 0
+       add, resize or move, then 20,719 at 30% of the second round's
+       step 0
      - 33 min, ended by hand
    * - every net, wires destroyed first
      - 71,169
@@ -55,7 +56,8 @@ Cause
 
 With the wires destroyed, the first step started near the route before
 the ECO (15,992 violations at 40% against 14,308), so the old wires had
-only slowed that step. The 689 violations that were left all lay in the
+raised that step's count, but without them the route still did not
+converge. The 689 violations that were left all lay in the
 bank band between x = 200 and 245 um, around the side-data stack of
 banks 4 and 5 and its two channels:
 
@@ -170,7 +172,7 @@ report reads the extraction at each corner:
      - -
      - -
      - 24.0 and 14.0 ps
-   * - Pins over the slew limit
+   * - Pins over the slew limit at any corner
      - 300 found by the ECO
      - -
      - 632
@@ -195,9 +197,15 @@ routing -j 4``, 22.3 minutes) passes::
     PASS  routing      6 of 6 items passed, 1338 s
     figures: wire_length_um=2.3574e+06
 
-Sign-off's timing sessions (``signoff run --only
-lock,slack,electrical,clocks -j 4``) give the same worst figures in their
-reports of func and bist:
+Sign-off's timing checks (``signoff run --only
+lock,slack,electrical,clocks -j 4``, 41.6 minutes to the slack and
+electrical verdicts) give the same worst figures::
+
+    OPEN  electrical   10 of 19 items passed, 2497 s
+            fail slew/func/SS: 630 pins over; worst g_bank[4].u_bank/u_payload/_079_/A2 0.5889 ns (at most 0.32)
+    OPEN  slack        61 of 66 items passed, 2499 s
+            fail setup/func/SS: -0.087949 ns (at least 0), u_read_arbiter/pick_q[14]$_SDFF_PN0_/QN to u_read_arbiter/candidate_next_row_q[7]$_DFF_P_/D; 1195 of 58859 endpoints miss, by 21.29 ns in all
+            fail hold/func/FF: -0.001827 ns (at least 0), u_write_queue/g_issue[5].stored_data[39]$_DFF_P_/QN to u_write_queue/read_select[2]$_DFF_P_/SI; 1 of 58791 endpoints miss, by 0.001827 ns in all
 
 .. list-table::
    :header-rows: 1
@@ -207,20 +215,24 @@ reports of func and bist:
      - Hold WNS
      - Pins over the slew limit
    * - SS
-     - -87.9 ps
-     - 16.4 ps
-     - 631
+     - -87.9 ps, 1,195 endpoints
+     - met
+     - 630
    * - TT
-     - 79.3 ps
-     - 5.0 ps
-     - 345
+     - met
+     - met
+     - 344
    * - FF
-     - 127.5 ps
-     - -1.8 ps
-     - 305
+     - met
+     - -1.8 ps, 1 endpoint (a scan input)
+     - 304
 
-At SS, 204 of the 631 pins are D pins of the write queue's stored
-words. No load or fanout limit is broken.
+Setup and hold read the same in bist, and hold and slew the same in
+shift. At SS, 204 of the slow pins are D pins of the write queue's
+stored words. No load or fanout limit is broken.
+The same run's clocks check had given no verdict after 80 minutes and
+was stopped to land, so sign-off's own skew and clock slew figures of
+this layout are not known.
 
 Not run
 -------
@@ -229,8 +241,13 @@ No whole ``make signoff`` has run with this route, so the command's
 other checks, the IR hot-spot ECO (whose route uses the same step), its
 sign-off and the views were not made for this layout. The ECO's sessions
 were not run again with the fix: the route started from their saved
-database. A second round of the ECO on this route, which would choose
-its repairs on the wires that now stand, has not run. The first
+database. A second round of the ECO's sessions ran on this route, in a folder of
+its own, and chose its repairs on the wires that now stand: 37 leaf
+changes of the clock balance, 818 cells added in func, whose setup
+repair again stopped with GRT-0703 and left -56.5 ps at SS on its
+estimate (from -87.9 ps), and 25 hold cells in shift. Its route has not
+run, and a route of every net would again replace the wires that those
+repairs were chosen on. The first
 step's count with the wires destroyed but the ECO's incremental guides
 kept, and its count with a route of every net globally, come from
 runs of one thread count (8) on one machine. ``.ci/run`` did not run in

@@ -907,7 +907,7 @@ own reports. A dash means the stage was not reached.
      - -
      - -
      - 19,496 after the first step
-     - DRT-1231 on the SE and SI pins of two flops that the ECO did not touch
+     - DRT-1231 on the SE and SI pins of two flops that the ECO did not add, resize or move
      - 2027-01-02_route_eco_convergence.rst
    * - Route ECO's route alone, wires destroyed first
      - working tree of ``12ab4e6`` (RTL ``7eed9d7``)
@@ -921,13 +921,13 @@ own reports. A dash means the stage was not reached.
      - 2027-01-02_route_eco_convergence.rst
    * - Route ECO's route alone with a global route of every net, then ``make final`` and ``make gds``
      - ``4306024`` (RTL ``7eed9d7``)
-     - GDS
+     - GDS, sign-off routing (passes), slack and electrical
      - -87.9
      - -21.3
      - -1.8 ps at FF
      - 0
      - 0 after 10 steps
-     - 191,565 cells (39,439 buffers), 41,712 um2 of cells and macros (52%); skew 100.3 ps at SS, 60.8 ps at FF; port registers within 24.0 ps; 632 pins over the slew limit
+     - 191,565 cells (39,439 buffers), 41,712 um2 of cells and macros (52%); skew 100.3 ps at SS, 60.8 ps at FF; port registers within 24.0 ps; 630 pins over the slew limit at SS (sign-off electrical)
      - 2027-01-02_route_eco_convergence.rst
 
 The fourth mutant run (``8a61f02``), on the four-stage read arbiter,

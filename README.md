@@ -76,10 +76,12 @@ side-data stacks for routing (runs/2027-01-02_route_eco_convergence.rst).
 Run on the databases of that clone, the route came to 0 router
 violations after 10 steps, `make final` and `make gds` followed, and
 sign-off's routing check passes on it. The
-routed layout misses its timing targets: setup -87.9 ps at SS (TNS -21.3
-ns) on the read arbiter's `candidate_next_row_q`, hold -1.8 ps at FF,
-632 pins over the slew limit and a skew of 100.3 ps at SS, on the flow's
-final extraction; the port registers lie within 24.0 ps of their mean.
+routed layout misses its timing targets. Sign-off's slack and
+electrical checks read setup -87.9 ps at SS (TNS -21.3 ns, 1,195
+endpoints) on the read arbiter's `candidate_next_row_q`, hold -1.8 ps at
+FF on one scan input, and 630 pins over the slew limit at SS, and the
+skew is 100.3 ps at SS on the flow's final extraction. The port
+registers lie within 24.0 ps of their mean.
 The ECO's repairs were chosen on the old wires, and the new route gives
 most nets other paths. No whole `make signoff` has run with this
 route. The last finished and signed-checked layout is the closed
@@ -233,8 +235,8 @@ stands in [signoff/pending](signoff/pending) with its figure and cause.
 | Global route overflow | 0 | RTL of `7eed9d7`: 0 after 17 of 30 extra iterations, and the repair's incremental route ended clean; RTL of `364edbc`: 0 after 15 extra iterations, stock and resistance-aware route alike, and the repair's incremental route ended clean; RTL of `2ac69d6`: 0 after 23 of 30 extra iterations (601, 111 and 26 overflowing edges on the way); fourth layout: 0 at 0.50, 0.40, 0.25, 0.25, 0.10 and 0.25 of M2 to M7 kept back, and the incremental route after the repair ended clean | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc` with the flow of `cbb220c`; on a clone of `2ac69d6` (run record of the layout of the rescue path); balanced fourth layout, `1f75037`; third layout, `5895675` |
 | Setup and hold at global route, SS | 0 | RTL of `7eed9d7`: setup -69.8 ps (TNS -7.1 ns) after the clock balance, -41.6 ps (TNS -4.7 ns) after the repair, hold met at SS and FF after it, skew 70.7 ps before the repair and 96.3 ps after it, port registers up to 32.4 ps from their mean; RTL of `364edbc`, resistance-aware route: setup -31.2 ps (TNS -2.5 ns) at global route, -1.6 ps (TNS 0.0 ns) after the repair, hold met at SS and FF, skew 59.6 ps; the stock route read -410.8 ps and its repair stopped with GRT-0228 at -132.6 ps; RTL of `2ac69d6`: setup -218.2 ps (TNS -46.7 ns) after the repair (-420.4 ps before), hold -17.8 ps at SS and -68.5 ps at FF, skew 151.7 ps after the repair's second full route; fourth layout: setup -25.6 ps (TNS -1.1 ns), hold met at SS and FF, after the clock balance and the repair (-177.1 ps before the repair) | `make gds` in a clean clone of `fb92145` (runs/2027-01-01_signoff_route_stop.rst); `make grt` on a clone of `364edbc`, stock and with the flow of `cbb220c` (runs/2026-12-29_resistance_aware_route.rst); on a clone of `2ac69d6`; balanced fourth layout, `1f75037`; `8d0e8c8` |
 | Detailed route | no violation | RTL of `7eed9d7`: 0 router violations after the route ECO's global route of every net and 10 steps of its detailed route (66,968 after the first step; 21.3 and 67.3 min, 8 threads), and sign-off routing passes on it (6 of 6 items); 689 with the ECO's incremental guides and 637 with the old wires kept (a `make signoff` from a clean checkout of `fb92145` elsewhere); 3 after the 15 steps of the detailed route before the ECO (65,524 after the first step; M4 spacing of one scan enable net through the gap of the stack of banks 4 and 5, now blocked); RTL of `364edbc`: 39 router violations after step 7 of the route (62,359 after the first step, 50 after steps 5 and 6; 134 min, 10 threads), ended there and not repaired further; previous RTL: 0 router violations after the timing ECO's route of every net (70,518 after the first step, 0 after 10; 74.3 min, 12 threads, 35.1 GB) and after the IR ECO's (66,912, then 0 after 10 steps; 83.3 min, 10 threads, 36.9 GB); sign-off routing passes on both databases (0 opens, shorts or rule violations) | the route ECO's route of `4306024` on the databases of a clean clone of `fb92145` (runs/2027-01-02_route_eco_convergence.rst, runs/2027-01-01_signoff_route_stop.rst); route ECO sessions `5c6ca0a` on `qufu_fxrx_rtl3d`; `make ir-eco` and sign-off at `6195e17`; `make route` on a clone of `364edbc` with the flow of `cbb220c` |
-| Setup and hold, routed, extracted | 0 in every mode and corner | RTL of `7eed9d7` after the route ECO, flow's final report: setup -87.9 ps at SS (TNS -21.3 ns), on `u_read_arbiter/candidate_next_row_q[7]` from `pick_q[14]`, hold -1.8 ps at FF (-83.0 ps and -15.7 ps on the route before the ECO's repairs); sign-off slack on the closed database of the RTL of `412b292`: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `make final` after the route ECO's route of `4306024`; `signoff run --only` timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
-| Slew | Liberty's limits | RTL of `7eed9d7` after the route ECO: 632 pins over 320 ps in the flow's final report, worst 589.0 ps at an input of bank 4's payload wrapper; sign-off electrical on the closed database of the RTL of `412b292`: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `make final` after the route ECO's route of `4306024`; `signoff run --only` at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
+| Setup and hold, routed, extracted | 0 in every mode and corner | RTL of `7eed9d7` after the route ECO, sign-off slack: setup -87.9 ps at SS in func and bist (1,195 endpoints, TNS -21.29 ns), on `u_read_arbiter/candidate_next_row_q[7]` from `pick_q[14]`, met at TT and FF, hold -1.8 ps at FF at one scan input in every mode (-83.0 ps and -15.7 ps on the route before the ECO's repairs); sign-off slack on the closed database of the RTL of `412b292`: setup -36.34 ps at SS in func and bist (262 endpoints, TNS -2.206 ns), met at TT and FF; hold met in every mode and corner (2.7 ps at FF); the previous closed database -29.95 ps (252 endpoints), before any ECO -51.4 ps | `signoff run --only` after the route ECO's route of `4306024` and `make final`; timing checks at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` on `qufu_fxrx_rtl3` |
+| Slew | Liberty's limits | RTL of `7eed9d7` after the route ECO, sign-off electrical: 630 pins over 320 ps at SS, 344 at TT and 304 at FF in every mode, worst 588.9 ps at an input of bank 4's payload wrapper; sign-off electrical on the closed database of the RTL of `412b292`: 3 pins over 320 ps at SS, 1 at TT and FF (worst 419.8 ps at the D of `u_pairer/w2_valid_inverted[4]`); the previous closed database 140, 93 and 112 pins | `signoff run --only` after the route ECO's route of `4306024` and `make final`; at `6195e17` on `qufu_fxrx_rtl3d`; `1b22e6a` |
 | Skew | 80 ps | RTL of `7eed9d7` after the route ECO, extracted: 100.3 ps at SS, over the target, and 60.8 ps at FF (`make clock-skew SKEW_STAGE=6_final` fails); closed database of the RTL of `412b292`, extracted: 60.6 ps at SS, 48.5 ps at FF (`make clock-skew SKEW_STAGE=6_final` passes); after the IR ECO 60.9 and 48.6 ps (`make eco-skew`, on the views' extraction); RTL of `7eed9d7` after the repair at global route, on the global route's parasitics: 96.3 ps at SS, 55.9 ps at FF, over the target | route ECO's route of `4306024`; `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
 | Port registers from their mean | 30 ps | RTL of `7eed9d7` after the route ECO: 24.0 ps at SS, 14.0 ps at FF (passes); closed database of the RTL of `412b292`: 22.5 ps at SS, 20.1 ps at FF (passes); after the IR ECO 22.6 and 20.3 ps; RTL of `7eed9d7` after the repair at global route: 32.4 ps at SS, 19.7 ps at FF | route ECO's route of `4306024`; `qufu_fxrx_rtl3d`, `6195e17`; `make gds` in a clean clone of `fb92145` |
 | Static IR drop, virus | at most 2.4%; no 20 um region over 1.92% after the ECO | after the IR hot-spot ECO: VDD 1.87% (11.8 mV), VSS 1.83% (11.5 mV), no region over 1.92%; closed database before it: VDD 2.29% (14.4 mV), VSS 2.10%, five regions over 1.92% | sign-off `ir` of the ECO configuration and on the closed database (`qufu_fxrx_rtl3d`), both at `6195e17` |
